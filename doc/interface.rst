@@ -303,6 +303,8 @@ The slice is exact only if the compute dies keep these rules.
    Home answers a no-allocate ``READ_UNIQUE`` with a retry, and the die sends
    the request again later.
 4. Clean drops go on to home, which completes them to the die.
+5. A die that gets a forwarded read for a line that it doesn't hold passes
+   the read on to home.
 
 Decisions
 ---------
@@ -519,7 +521,7 @@ address that the map doesn't hold gets ``SLVERR``; reads of it return 0.
      - ``ID``
      - 7:0 ``NUM_BANKS``, 11:8 revision (0 base, 1 final), 31:16 0x5253
      - RO
-     - 
+     - constant
      - Identifies the slice.
 
 Every operation of a bank (a request or the eviction engine's final write)

@@ -1,0 +1,722 @@
+Gardiner-RSF specification
+==========================
+
+Gardiner-RSF is one snoop filter slice of the server processor's I/O die.
+The die carries four slices, one for each pair of DDR5 channels, and every
+slice sees the coherent requests of all eight compute dies to the memory
+behind its two channels. For each request the slice decides whether it can
+go straight to the memory controller, to the one die that holds its 4 KB
+region, or must go to the home agent, which resolves every request by
+itself. The slice is one flat level, ``gardiner_rsf``, in ASAP7 at 1.1 GHz,
+delivered in two revisions (``base`` and ``final``) on one outline, pin
+placement and SRAM placement. What you see at the pins is specified in
+"Gardiner-RSF interface". This document describes how the slice produces
+it, where its parts are placed and how its sizes were derived.
+
+Units and data flow
+-------------------
+
+A request enters on one of the four fabric channels, waits in that
+channel's credit buffer and is steered by the hash of its region to one of
+``NUM_BANKS`` banks. The bank reads the set, decides, writes the set back
+and passes the request to the egress crossbar, which sends it on the
+memory-controller, owner-forward or home-agent channel. The eviction engine
+of each bank sends its back-invalidates on the fourth output channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Contents
+     - Cells (estimate)
+   * - Ingress
+     - 4
+     - Credit buffer of 8 flits for each fabric channel, request decode,
+       region hash
+     - 9,000 for all four
+   * - Steering
+     - 1
+     - A 4:1 round-robin arbiter for each bank, broadcast of the request
+       fields to the banks
+     - 4,000
+   * - Bank
+     - ``NUM_BANKS`` (4 to 8, planned 8)
+     - Input queue of 2, lookup pipeline, tracker of 8 slots, eviction
+       engine, four ``fakeram_256x128`` and one ``fakeram7_256x32``
+     - 6,700 each
+   * - Egress
+     - 4
+     - An 8:1 round-robin arbiter, output buffer and credit counter for each
+       destination
+     - 11,000 for all four
+   * - Registers
+     - 1
+     - AXI4-Lite slave on ``aclk``, enables and ECC counters in the ``clk``
+       domain
+     - 2,000
+
+The estimates total 80,000 cells at eight banks and 53,000 at four, about a
+third fewer. ``NUM_BANKS`` is the sizing parameter. The first synthesis
+counts the cells, and ``NUM_BANKS`` is then set within 4 to 8 to come
+nearest 80,000 cells and 40 SRAMs. The bank hash (exclusive OR of the
+region's five bytes, modulo ``NUM_BANKS``) works for every value in that
+range.
+
+Bank pipeline
+-------------
+
+A bank starts one request every second cycle. Its SRAMs are single-ported,
+so each request reads its set in an odd cycle of the bank and writes it
+back three cycles later, in the even cycle that the next request leaves
+free. The table counts cycles from the one in which you see the flit at the
+``reqN_`` pins. Each row names the register that is loaded at the start of
+the cycle and the work done in the cycle before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register loaded
+     - Work before it
+   * - 0
+     - (flit at the ``reqN_`` pins, 360 ps after the clock)
+     -
+   * - 1
+     - Ingress register
+     - Buffer write, opcode decode, region fold, credit count
+   * - 2
+     - Bank input register
+     - Bank select, steering arbitration and broadcast, egress reservation
+   * - 3
+     - SRAM read
+     - Set address to the five SRAMs of the bank
+   * - 4
+     - Corrected register
+     - SEC-DED check and correction of the eight entries and the
+       replacement word, same-set bypass
+   * - 5
+     - Decision register
+     - Tag compare, tracker and eviction checks, destination, updated entry
+       and replacement state
+   * - 6
+     - SRAM write, egress merge register
+     - Encoding and ECC injection, first stage of the destination arbiter
+   * - 7
+     - Egress port register (flit at the ``mc_`` pins)
+     - Second stage of the destination arbiter
+
+An isolated direct request is therefore at the ``mc_`` pins in cycle 7, one
+cycle inside the bound of 8. The spare cycle is kept for a register that
+timing closure may need on the longest wires. The memory-controller channel
+carries one flit a cycle, so direct requests that leave several banks in
+one cycle go out one after another, and no design could meet the bound for
+all of them. The bound is read as the latency of a request that meets no
+other request at its bank and no other flit on ``mc_``. The testbench
+measures it on such requests and also reports the latencies under load.
+
+Entries and replacement words
+-----------------------------
+
+Each ``fakeram_256x128`` word holds two entries of one set. SRAM ``k`` (0 to
+3) holds way ``2k`` in bits 63:0 and way ``2k+1`` in bits 127:64. The SRAM
+address is the set.
+
+.. list-table:: Entry (one 64-bit half-word)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 31:0
+     - tag
+     - Region bits 39:8, so the tag holds the full region.
+   * - 39:32
+     - presence
+     - Bit ``d`` is set while die ``d`` may hold a line of the region.
+   * - 42:40
+     - owner
+     - The die that allocated the region.
+   * - 44:43
+     - state
+     - 0 free, 1 shared, 2 unique, 3 unused.
+   * - 51:45
+     - count
+     - Lines that the dies hold, saturating at 127.
+   * - 58:52
+     - check
+     - SEC-DED check bits over bits 51:0.
+   * - 63:59
+     - zero
+     - Written as zero, ignored on read.
+
+The ``fakeram7_256x32`` of the bank holds one replacement word for each
+set.
+
+.. list-table:: Replacement word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 6:0
+     - pLRU
+     - Tree pseudo-LRU state, as in "Gardiner-RSF interface", Replacement.
+   * - 7
+     - pending
+     - The set has an eviction in progress.
+   * - 10:8
+     - victim way
+     - The way under eviction while pending is set.
+   * - 11
+     - poison
+     - The set had an uncorrectable error.
+   * - 17:12
+     - check
+     - SEC-DED check bits over bits 11:0.
+   * - 31:18
+     - zero
+     - Written as zero, ignored on read.
+
+The pending flag and victim way are kept in the set itself, so a lookup
+learns from its own read that its set is under eviction. The victim's
+region and the pending allocation are kept in the eviction engine.
+
+SEC-DED
+~~~~~~~
+
+Each entry is protected by 7 check bits over its 52 data bits, and the
+replacement word by 6 check bits over its 12 data bits. The codes are
+Hsiao codes, in which every column of the check matrix has odd weight, and
+no check bit is inverted, so the all-zero word is a valid codeword. That
+lets the SRAM clear write zeros, which read as a free entry and an empty
+replacement word. Any single-bit error in a codeword is corrected, and any
+double-bit error is detected. The check matrices are defined once, in the
+RTL package ``rsf_secded_pkg``. When you write SRAM contents by backdoor in
+the testbench, encode them with those matrices.
+
+A write-back always writes both entries of the SRAM word, as corrected, so a
+correctable error in the partner entry is scrubbed by any operation on the
+set. An entry with an uncorrectable error is never re-encoded. It is written
+back with its stored bits, so the error stays visible, and the set is
+poisoned. A replacement word with an uncorrectable error is re-encoded with
+poison set, because poison must be recorded in that word. Its other fields
+are not used again for that set.
+
+Decisions
+---------
+
+The decision for each case of opcode, hit and eviction state is given in
+"Gardiner-RSF interface", Decisions. The filter must be exact whenever it
+routes away from home: every line that a die caches belongs to a tracked
+region, a tracked region's presence covers every die that holds its lines,
+and no direct request reaches memory ahead of a write to its line that is
+still on its way through home. The rules below follow from that.
+
+A write-back that goes to home leaves presence and count as they are. The
+slice cannot see when home writes memory, so a region freed by such a
+write-back could be allocated again by another die's read, which would go
+direct and overtake the write in home. Only clean drops and direct
+write-backs count a region down, and the bank orders direct write-backs on
+the memory-controller channel with its other direct requests. The count is
+then too high for a while, which is safe and costs only an earlier eviction.
+
+For the same reason a die issues no request for a line while its own
+write-back of that line is outstanding, and a write-back through home
+completes only when home has written memory. Otherwise the die's own reread
+would find presence holding only itself and go direct, ahead of its
+write-back.
+
+Clean drops go on to home after the bank's decision, and home completes
+them to the die. A die acknowledges a back-invalidate only when it holds no
+line of the region and every request that it has sent for the region,
+drops included, has completed. A drop that was still in the ingress buffer
+when its die acknowledged could otherwise reach the bank after the region
+had been freed and allocated again by another die, and count the new entry
+down to zero while that die holds a line.
+
+Once an eviction has started, reads of the victim region go to home marked
+no-allocate and add no die to the victim. The die uses such a fill once and
+does not cache it, so it holds no line of the region that the filter
+doesn't know about. Because no die is added, the set of back-invalidates is
+fixed when the eviction starts, and one round of them always ends the
+eviction. A die that reread the victim after each back-invalidate could
+otherwise keep the eviction running without end.
+
+Home answers a no-allocate ``READ_UNIQUE`` with a retry. A die that stored
+into a use-once unique fill would hold modified data of a region that the
+filter doesn't track. For the same reason a unique fill that arrives for a
+region after its back-invalidate is written back before the die
+acknowledges.
+
+Back-invalidates carry the bank and the victim slot, and each
+acknowledgement carries the die, the bank and the slot. Several banks can
+evict regions held by the same die, and each acknowledgement must reach the
+engine that is waiting for it.
+
+A miss to a full set never waits for the eviction that it starts. It becomes
+the engine's pending allocation and goes on as a miss, and a miss that finds
+the engine busy goes to home marked no-allocate. Because no request waits
+for an eviction, a die's write-back never waits behind the eviction that
+waits for it.
+
+The owner-forward partner is assumed to answer a forwarded read from its own
+copy, or to pass it to home when it holds no copy of that line. Presence is
+kept per region, so a forwarded read often finds no copy of its line.
+
+Tracker
+-------
+
+Each bank has a tracker of 8 slots. A direct request takes the lowest free
+slot in its decision cycle, and its slot number and bank form the completion
+tag in the route field. The memory-controller completion with that tag
+frees the slot. With every slot taken, a request that would go direct goes
+to home instead.
+
+The tracker check is single-cycle. A slot written at the end of one decision
+cycle is compared in the next cycle, both by the eviction engine's drain
+check and by the next decision. The comparators (8 regions of 40 bits) read
+the slot registers directly and are never registered, because a registered
+compare would let an eviction send back-invalidates ahead of the direct
+request decided just before it. This compare sits in the decision stage's
+budget and is one of its longest paths.
+
+Eviction engine
+---------------
+
+Each bank has one eviction engine. It is started by a miss to a full set
+while it is idle, and it then works through these steps:
+
+1. Mark the set pending with the pseudo-LRU victim way, and take the miss as
+   the pending allocation (region, presence of the requester, owner,
+   state and a count of 1).
+2. Wait until no tracker slot holds a direct request to the victim region.
+   Every direct request to the victim then has completed at memory before
+   any back-invalidate goes out.
+3. Send one back-invalidate to each die of the victim's presence, lowest die
+   first, as ``binv_`` credits allow.
+4. Collect the acknowledgements. The engine keeps one bit for each die that
+   it is waiting for.
+5. Request a start slot and run the final write as an operation through the
+   bank pipeline.
+
+The final write reads the set like a request, takes the same-set bypass
+from the request ahead of it and is seen by the requests behind it through
+the same bypass. That is why the engine enters the pipeline as an operation
+rather than writing the SRAM on its own: every lookup that read the set
+before it is already decided, and none can write an old copy of the set over
+the engine's result. The write puts the pending allocation into the victim's
+way, or leaves the way free if the pending count has fallen to zero, points
+the pseudo-LRU away from the way and clears the pending flag. Only the
+engine frees the victim's way. A victim is never freed by its count while
+its set is pending.
+
+Reads of the pending allocation go to home, add their requester to the
+pending presence and count one line, so the region's holders are all
+tracked when it is written. If the set is poisoned while the eviction runs,
+the engine still sends and collects its back-invalidates, and its final
+write clears only the pending flag. Every request to a poisoned set goes to
+home, so the pending allocation need not be written.
+
+Stall and bypass
+----------------
+
+The same-set bypass and the egress reservation are the only bypass and the
+only stall in the bank.
+
+A request started two cycles after another one to the same set reads the set
+before the other's write-back. It takes the entries and the replacement word
+from its predecessor's decision register into its own corrected register.
+A stream of requests to one region therefore runs at the bank's full rate.
+A request four or more cycles behind reads the written set from the SRAM.
+
+Each bank has one output queue in decision order. A bank starts a request
+only while its output queue has a free place for every request that it has
+in flight, including the one that it starts. A destination without credits
+therefore stops the banks that feed it, the bank input queues fill, steering
+stops taking flits from ingress, and the fabric runs out of credits. No
+accepted request is ever dropped.
+
+Errors, enables and counters
+----------------------------
+
+A correctable error is corrected in the corrected register and scrubbed by
+the write-back. An uncorrectable error in an entry of the set, or in its
+replacement word, poisons the set, and the request that found it goes to
+home and changes nothing. Every later request to the set does the same
+until the SRAM clear after the next core reset, which is the only way to
+remove poison.
+
+The enables (``CTRL.DIRECT_EN``, ``CTRL.FORWARD_EN``) and
+``CTRL.FILTER_VALID`` live in the ``clk`` domain and are read by every
+decision. The ECC counters also count in the ``clk`` domain. In one cycle
+each counter adds the number of banks that flagged an operation, so errors
+in several banks in one cycle are all counted. The AXI side reads the
+counters as a timed path. The two clocks are synchronous, and all bits of a
+counter are captured on the same ``aclk`` edge from one ``clk`` register
+state, so a read is never torn and needs no synchronizer.
+
+An armed ``ECC_INJECT`` flips its bit (or two adjacent bits) in the encoded
+write data of the next SRAM write of its bank. You arm it, then send a
+request to the set that you want to corrupt. ``TARGET`` selects the half
+word of SRAM ``way / 2``, or the replacement word. ``ARM`` clears in the
+cycle of that write. Injected errors are stored like real ones, so the next
+read of the set corrects or detects them.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Scan shift
+     - Source
+   * - ``clk``
+     - 0.909 ns (1.1 GHz)
+     - 10 ns
+     - Core clock port
+   * - ``aclk``
+     - 1.818 ns (550 MHz)
+     - 10 ns
+     - ``clk`` divided by two outside the slice, rising edges aligned with
+       every second ``clk`` edge
+
+The divider is outside the slice, so ``aclk`` is constrained as a clock at
+its own pin with its phase at the boundary, and the AXI port's budgets are
+taken against it. The two clocks are synchronous. Every path between them
+is a timed path, and there is no synchronizer between them. A path from
+``clk`` to ``aclk`` can be launched on a ``clk`` edge that falls between two
+``aclk`` edges, so it is timed in one ``clk`` period. The clock trees of
+``clk`` and ``aclk`` are built and balanced together, because their skew
+comes off every crossing path.
+
+Clock gates with a test enable sit in front of the bank pipeline register
+groups. They are held open while a core reset is asserted, because the
+registers behind them use synchronous resets.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pin. Each passes through
+a two-flop synchronizer in its own clock domain, and every register then
+has a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+What each reset does at the pins is given in "Gardiner-RSF interface",
+Clocks and resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - Every ``clk`` register, the SRAMs afterwards
+   * - ``aresetn``
+     - 4 ``aclk`` cycles
+     - The AXI4-Lite port
+
+The minimum of ``rst_n`` is derived as follows. The first synchronizer flop
+can go metastable on the first edge after the pin falls and on the first
+edge after it rises, so 8 cycles at the pin give the ``clk`` logic at least
+6 cycles of reset. One cycle resets every ``clk`` register, the pipelines,
+trackers, credit counters and engines included, because the resets are
+synchronous and the clock gates are open. The ``aclk`` side sees the core
+reset through one flop on ``aclk``, which is a timed path. It needs the core
+reset for two ``clk`` cycles to be sure of one ``aclk`` edge, and it then
+keeps the AXI4-Lite port closed. The pin must therefore be low for one
+cycle lost at each end and two cycles of reset, 4 cycles in all, and 8 give
+a margin of 4. The 8 ``clk`` cycles equal the 4 ``aclk``
+cycles of ``aresetn`` in time, so one reset pulse can serve both pins.
+
+The minimum of ``aresetn`` follows in the same way. One ``aclk`` cycle can
+be lost at each end of the pulse in its synchronizer, and one cycle resets
+every ``aclk`` register, so 3 cycles are needed and 4 give a margin of 1.
+The ``aclk`` registers hold no handshake that waits on the core, because a
+register access is a timed transfer that completes in fixed time. An
+abandoned transfer therefore leaves nothing behind in the ``clk`` domain.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset drops all traffic in the slice and clears the filter. Once
+``rst_n`` is high again, every bank writes all-zero words into its five
+SRAMs, one set a cycle, for 256 cycles. This removes every entry, pending
+flag and poison flag. ``STATUS.CLEAR_DONE`` then rises, and only then does
+ingress return its credits, so no request meets a bank that is still
+clearing.
+
+``rst_n`` must be applied together with the link reset of the partner on
+every channel. The partners reset their credit counts and drop every
+completion that they owe the slice, so no credit or stale completion from
+before the reset reaches the cleared state.
+
+The reset also clears ``CTRL.FILTER_VALID``. The dies may still hold lines
+that the cleared filter doesn't know about, so every request goes to home
+until software sets the bit again. While it is clear, reads still allocate,
+add presence and count, so the regions that the dies take after the reset
+are tracked. Write-backs and clean drops change nothing, because they may
+belong to lines taken before the reset.
+
+Software takes the slice back into use in this order:
+
+1. Apply ``rst_n`` for at least 8 ``clk`` cycles, with the partners' link
+   reset.
+2. Poll ``STATUS`` until ``CLEAR_DONE`` is 1.
+3. Make every compute die write back and drop every line of this slice's
+   memory, and wait until all those write-backs and drops have completed.
+4. Write ``CTRL`` with ``FILTER_VALID`` set, and the enables as wanted.
+
+Requests that reach the pins from the cycle in which ``axi_bvalid`` of that
+write rises see the filter as valid.
+
+AXI4-Lite reset alone, and both together
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An AXI4-Lite reset resets the port only. Requests keep flowing, and the
+registers keep their values because they live in the ``clk`` domain. When
+both resets are asserted, each does what it does alone. The port accepts a
+transfer only when its own logic is out of reset and its copy of the core
+reset has been released, whichever reset ends last.
+
+Scan
+----
+
+The slice has 16 scan chains. Chains 0 to 14 hold the ``clk`` registers and
+chain 15 the ``aclk`` registers, so no chain mixes clocks. The ``clk``
+registers are spread evenly over their 15 chains, and each synchronizer's
+flops are on a chain of their own clock. Scan flops are swapped in after the
+floorplan and stitched by location after the first global placement. While
+``scan_en`` is high, the SRAM wrappers hold their chip enables off and the
+clock gates are open. Shift runs at 100 MHz on both clocks, and the scan
+ports have 40% of the shift clock period as input and output delay.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a rectangle whose height is 1.2 times its width. Utilization is
+the standard-cell area of the scan-inserted netlist over the core area less
+the SRAM footprints. The outline is fixed at RTL freeze so that the base
+revision lands at 54%, and the final revision then lands at 58%. Only this
+reading of utilization makes the two figures agree with the cell estimates,
+since 54% times 86,000 / 80,000 is 58%. The outline never grows after it is
+fixed. The standard-cell area, and with it the frozen outline, are set by
+the trial synthesis.
+
+SRAM placement
+~~~~~~~~~~~~~~
+
+The SRAMs have all their pins on the left edge on M4 and block M1 to M4.
+They stand in three tiers, each 84 um high (one ``fakeram_256x128``). Each
+tier holds six mirrored pairs (MY, then R0), so that the two SRAMs of a pair
+face one channel of about 7 um between them. The channel holds the SRAM
+interface registers and the SEC-DED logic. Pairs stand back to back with no
+gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tier
+     - West to east
+   * - North
+     - Banks 5, 6 and 7, two pairs each
+   * - Middle
+     - Ingress strip, bank 3, replacement tile, bank 4
+   * - South
+     - Banks 0, 1 and 2, two pairs each
+
+The replacement tile holds the eight ``fakeram7_256x32``, stacked two high
+in two mirrored pairs, so that every bank is at most one tile from its
+replacement SRAM. The strip at the west end of the middle tier holds the
+ingress buffers beside the fabric pins.
+
+Horizontal bands between the tiers, and one along the south edge, hold the
+lookup, tracker and eviction logic of the banks beside them and carry the
+steering broadcast and the egress merge. The port registers of ``ofw_`` and
+``binv_`` sit at the west ends of the bands, and those of ``mc_`` and
+``ha_`` at the east ends. The trial floorplan sets the channel, band and
+region sizes from the placed cell area of each group, and leaves room beside
+each bank's tracker and eviction logic for the final revision.
+
+Pins and routing layers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric, owner-forward and back-invalidate channels are on the west
+edge, the memory-controller and home-agent channels on the east edge, and
+AXI4-Lite, clocks, resets and scan on the south edge. West and east pins are
+on M4 and M6, grouped by channel in front of the middle tier and the bands,
+because M4 is blocked in front of an SRAM. South pins are on M5. Signals
+route on M2 to M7, and vertical routing blockages on M7 take one third of
+its tracks over the core for the parent's die-to-die buses. The pins by side
+and layer, and the M7 bands, are listed in "Gardiner-RSF integration notes".
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails under the cell rows, M5 straps that also reach
+the SRAMs' M4 supply pins, M6 straps, and M7 straps outside the reserved
+bands. The M7 straps are the supply pins. The parent feeds them where its M8
+straps cross them, and the IR analysis uses only those crossings as sources.
+The static IR-drop limit of 3% on each rail is the slice's own share, from
+those points down.
+
+Sizes and margins
+-----------------
+
+SRAM area and core
+~~~~~~~~~~~~~~~~~~
+
+A ``fakeram_256x128`` is 16.72 um by 84 um (1,404 um\ :sup:`2`) and a
+``fakeram7_256x32`` is 8.36 um by 42 um (351 um\ :sup:`2`). Eight banks use
+32 and 8 of them, 40 SRAMs with 47,750 um\ :sup:`2` in all. The estimate of
+80,000 cells takes about 15,000 um\ :sup:`2`. At 54% the cells need 27,800
+um\ :sup:`2` beside the SRAMs, so the core is about 75,550 um\ :sup:`2`, or
+251 um by 301 um at 1:1.2. The SRAM tiers need the width set out below, so
+the core is taken as about 252 um by 302 um until the trial synthesis gives
+the cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width
+     - Derivation
+   * - Pair of ``fakeram_256x128`` with its channel
+     - 40.4 um
+     - 2 x 16.72 + 7
+   * - Bank tile (two pairs)
+     - 80.9 um
+     - 2 x 40.4
+   * - South or north tier
+     - 242.6 um
+     - 3 bank tiles, about 9 um of the core width left at the ends
+   * - Replacement tile
+     - 47.4 um
+     - 2 x (2 x 8.36 + 7)
+   * - Middle tier
+     - 209.2 um
+     - Two bank tiles and the replacement tile
+   * - Ingress strip
+     - about 38 um
+     - West of the middle tier, leaving about 5 um at its east end
+
+The ingress holds 4,096 buffer flops among its 9,000 cells, about 1,700
+um\ :sup:`2`, which at 54% fill 37 um of an 84 um tier. A bank's 6,700
+cells take about 1,260 um\ :sup:`2`, or 2,330 um\ :sup:`2` at 54%, against
+2,230 um\ :sup:`2` in its two channels and its share of a 13 um band, so
+the banks also take part of the spare width at the tier ends. The
+three tiers take 252 um of the height, which leaves about 50 um for the
+south band, the two bands between the tiers (about 13 um each) and about
+11 um along the north edge that the trial floorplan gives to the band that
+needs it.
+
+Timing budget of each stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The period is 909 ps with 27 ps of setup uncertainty and 5% OCV, taken here
+as about 45 ps a stage. An LVT flop at the slow corner has about 75 ps from
+clock to output and 15 ps of setup. The SRAM has 218 ps from clock to
+output and 50 ps of setup, with 10% added because its model is typical
+only. Every figure that rests on the SRAM's timing is therefore an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (cycle)
+     - Fixed costs
+     - Left for logic and wire
+     - Main load
+   * - Fabric pin to ingress register (0)
+     - 360 ps input delay, setup
+     - 460 ps
+     - Decode and region fold beside the west pins
+   * - Ingress to bank input register (1)
+     - Clock to output, setup
+     - 745 ps
+     - Arbitration and broadcast over up to about 350 um
+   * - Bank input register to SRAM (2)
+     - Clock to output, 55 ps SRAM setup
+     - 705 ps
+     - Set address from the band into the channels
+   * - SRAM to corrected register (3)
+     - 240 ps SRAM clock to output, setup
+     - 580 ps
+     - SEC-DED of eight entries and the replacement word, bypass select
+   * - Corrected to decision register (4)
+     - Clock to output, setup
+     - 745 ps
+     - Eight tag compares, eight tracker compares, destination, new entry
+   * - Decision register to SRAM and egress merge (5)
+     - Clock to output, 55 ps SRAM setup
+     - 705 ps
+     - Encoding and injection, first arbiter stage
+   * - Egress merge to egress port register (6)
+     - Clock to output, setup
+     - 745 ps
+     - Second arbiter stage, wire to the band end
+   * - Egress port register to pin (7)
+     - Clock to output, 450 ps output delay east (360 ps west)
+     - 310 ps east, 400 ps west
+     - Wire from the band end to the pin
+
+The clock tree's insertion delay adds to the input stage and comes off the
+output stage, which is why the port registers sit at the ends of the bands,
+next to their pins.
+
+Throughput, tracker and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank starts one request every two cycles, so eight banks could start
+four a cycle. The slice is specified to sustain ``NUM_BANKS``/4 requests a
+cycle (2.0 at eight banks), half of the banks' peak rate, which leaves the
+bank input queues room for uneven steering. With at most half of them to one
+destination, no output channel needs more than its one flit a cycle. Four
+streams to single regions in four banks also reach 2.0, because the
+same-set bypass keeps each of those banks at its full rate.
+
+At that rate each bank decides 0.25 requests a cycle, of which at most half,
+0.125 a cycle, go direct. A tracker slot is held from the decision to the
+completion, so 8 slots carry 0.125 a cycle for completions of up to 64
+cycles. The workload's memory model completes direct requests in 40 cycles,
+which leaves the tracker a margin of 1.6. Completions slower than 64 cycles
+would cap the direct rate.
+
+The SRAM power at full activity is 2.5 mW for each ``fakeram_256x128`` and
+0.8 mW for each ``fakeram7_256x32``, 86.4 mW at eight banks. The power of
+the standard cells is set by the activity of the workload run.
+
+Protocol models
+---------------
+
+The decision rules are model-checked in Murphi before the bank RTL is
+written, and ``make model`` runs the two models. ``rsf_messages`` models the
+messages between the dies, the slice, home and memory, with home and the
+memory controller as separate unordered paths to memory, ingress as a
+queue and acknowledgements on an unqueued path. ``rsf_pipeline`` models one
+bank cycle by cycle with its tables, tracker, eviction engine, same-set
+bypass and egress reservation, and no other stall or bypass. Both check
+ownership, data, order and deadlock at the smallest size at which requests
+collide. Neither model has been run at this revision of the specification.
+
+Revisions
+---------
+
+The final revision adds a four-entry victim buffer to each bank. An eviction
+then moves the victim entry out of its way at once, so the new region takes
+the way without a pending allocation, and up to four evictions run in a
+bank. The buffer keeps each entry until its back-invalidates are
+acknowledged, and a lookup that hits the buffer restores the entry instead
+of going to home. The single-cycle tracker rule covers these hits too.
+
+The final revision keeps the base outline, pins and SRAM placement exactly,
+and everything else may be rebuilt. Its RTL is selected by the revision, so
+the base stays buildable. The victim slot field of ``binv_`` and
+``binv_cpl_`` already exists and is always 0 in the base revision. In the
+final revision a slot is used again only after all of its acknowledgements
+have returned, even if its entry was restored before that.
