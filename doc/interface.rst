@@ -428,7 +428,10 @@ Registers
 The registers sit behind an AXI4-Lite slave on ``aclk`` with a 12-bit byte
 address and 32-bit data. They live in the core domain and are reset by
 ``rst_n``. Writes honour ``axi_wstrb`` for each byte. A transfer to an
-address that the map doesn't hold gets ``SLVERR``; reads of it return 0.
+address that the map doesn't hold, including one whose bits 1:0 are not
+zero, gets ``SLVERR``; reads of it return 0. Writes to ``STATUS`` and
+``ID`` get ``OKAY`` and change nothing. Any write to an ECC counter clears
+it, whatever its data and strobes.
 
 .. list-table::
    :header-rows: 1
