@@ -364,15 +364,19 @@ tracker slot, and goes to home otherwise. A forwarded request needs
      - home, no change
 
 A read of a region that goes to home, or of a forwarded one, still adds the
-requester and counts one line. A count never goes below zero, and a count of
+requester and counts one line. A read that goes to home only because the
+tracker is full or an enable is clear still allocates, or starts an
+eviction, exactly as the table says for the direct case. A count never goes below zero, and a count of
 127 is saturated and is never changed again. A tracked region whose count
 reaches zero is freed. ``READ_UNIQUE`` sets the state to unique; a region
 allocated by ``READ_SHARED`` starts shared. The owner is the die that
 allocated the region.
 
 A set whose entries or replacement word had an uncorrectable error is
-poisoned. Every request to a poisoned set goes to home and changes nothing,
-until the SRAM clear after the next core reset.
+poisoned. Every request to a poisoned set goes to home without the
+no-allocate bit and changes nothing, until the SRAM clear after the next
+core reset. An eviction whose set is poisoned before its final write still
+sends and collects its back-invalidates, then installs nothing.
 
 While ``CTRL.FILTER_VALID`` is clear, every request goes to home. Reads still
 allocate, add presence, count and start evictions as in the table, while
@@ -530,7 +534,9 @@ it, whatever its data and strobes.
 Every operation of a bank (a request or the eviction engine's final write)
 reads its set and writes it back. An armed injection applies to the next
 such write in its bank, so you arm it and then send a request to the set
-that you want to corrupt.
+that you want to corrupt. A ``TARGET`` of 9 to 15, or a ``BIT`` beyond the
+codeword, flips nothing but still clears ``ARM``. A double flip at the
+codeword's last bit flips that bit alone.
 
 AXI4-Lite port
 ~~~~~~~~~~~~~~

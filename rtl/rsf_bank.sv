@@ -1,0 +1,477 @@
+// Snoop filter bank
+
+module rsf_bank
+  import rsf_pkg::*;
+  import rsf_secded_pkg::*;
+#(
+  parameter int BANK_INDEX = 0
+) (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              scan_en,
+  input  logic              filter_valid,
+  input  logic              direct_en,
+  input  logic              forward_en,
+  output logic              clear_done,
+  output logic              evicting,
+  input  logic              in_valid,
+  input  logic [FLIT_W-1:0] in_flit,
+  output logic              in_ready,
+  output logic              out_valid,
+  output logic [1:0]        out_dest,
+  output logic [FLIT_W-1:0] out_flit,
+  input  logic              out_pop,
+  output logic              binv_valid,
+  output logic [FLIT_W-1:0] binv_flit,
+  input  logic              binv_pop,
+  input  logic              mc_cpl_valid,
+  input  logic [2:0]        mc_cpl_slot,
+  input  logic              binv_cpl_valid,
+  input  logic [2:0]        binv_cpl_die,
+  input  logic [1:0]        binv_cpl_slot,
+  output logic              ecc_corrected,
+  output logic              ecc_uncorrected,
+  input  logic              inject_arm,
+  input  logic              inject_double,
+  input  logic [3:0]        inject_target,
+  input  logic [5:0]        inject_bit,
+  output logic              inject_done
+);
+
+  // The payload is the flit without its route field
+  localparam int PAYLOAD_W = FLIT_W - ROUTE_W;
+  localparam int ROUTE_USED_W = 6;
+  localparam int INFO_W = 2 + ROUTE_USED_W;
+  localparam int OUTPUT_DEPTH = 4;
+  localparam int OUTPUT_COUNT_W = $clog2(OUTPUT_DEPTH + 1);
+  localparam int ENTRY_SRAMS = NUM_WAYS / 2;
+  localparam int HALF_W = 64;
+
+  logic                                   clearing;
+  logic [SET_W-1:0]                       clear_address;
+  logic                                   clear_write;
+  logic                                   queue_push;
+  logic                                   queue_valid;
+  logic [PAYLOAD_W-1:0]                   queue_head;
+  logic [OUTPUT_COUNT_W-1:0]              output_count;
+  logic                                   final_request;
+  logic                                   can_start;
+  logic                                   engine_go;
+  logic                                   request_go;
+  logic                                   start;
+  logic [SET_W-1:0]                       start_set;
+  logic                                   stage1_valid;
+  logic                                   stage2_valid;
+  logic                                   stage3_valid;
+  logic                                   stage1_engine;
+  logic                                   stage2_engine;
+  logic                                   stage1_bypass;
+  logic [SET_W-1:0]                       stage2_set;
+  logic [SET_W-1:0]                       stage3_set;
+  logic                                   fields_clk;
+  logic [OPCODE_W-1:0]                    decision_opcode;
+  logic [DIE_W-1:0]                       decision_die;
+  logic [REGION_W-1:0]                    decision_region;
+  logic [TAG_W-1:0]                       decision_tag;
+  logic [SET_W-1:0]                       decision_set;
+  logic                                   sram_request;
+  logic                                   sram_write;
+  logic [SET_W-1:0]                       sram_address;
+  logic [ENTRY_SRAMS-1:0][127:0]          entry_read_data;
+  logic [ENTRY_SRAMS-1:0][127:0]          entry_write_data;
+  logic [ENTRY_SRAMS-1:0][127:0]          entry_check_word;
+  logic [31:0]                            repl_read_data;
+  logic [31:0]                            repl_write_data;
+  logic [REPL_CODE_W-1:0]                 repl_check_word;
+  logic                                   corrected_clk;
+  logic                                   decision_clk;
+  logic [NUM_WAYS-1:0][ENTRY_CODE_W-1:0]  checked_codeword;
+  logic [NUM_WAYS-1:0]                    checked_corrected;
+  logic [NUM_WAYS-1:0]                    checked_uncorrectable;
+  logic [REPL_CODE_W-1:0]                 repl_checked_codeword;
+  logic                                   repl_checked_corrected;
+  logic                                   repl_checked_uncorrectable;
+  logic [NUM_WAYS-1:0][ENTRY_CODE_W-1:0]  corrected_codeword;
+  logic [NUM_WAYS-1:0][ENTRY_DATA_W-1:0]  corrected_entries;
+  logic [NUM_WAYS-1:0]                    corrected_uncorrectable;
+  logic [NUM_WAYS:0]                      corrected_single;
+  logic [REPL_DATA_W-1:0]                 repl_corrected_data;
+  logic [REPL_CHECK_W-1:0]                repl_corrected_check;
+  logic                                   repl_corrected_uncorrectable;
+  logic [NUM_WAYS-1:0]                    modify;
+  logic [ENTRY_DATA_W-1:0]                next_entry;
+  logic [REPL_DATA_W-1:0]                 next_repl;
+  logic [NUM_WAYS-1:0]                    decision_modify;
+  logic [ENTRY_DATA_W-1:0]                decision_entry;
+  logic [ENTRY_CHECK_W-1:0]               decision_check;
+  logic [REPL_DATA_W-1:0]                 repl_decision_data;
+  logic [REPL_CHECK_W-1:0]                repl_decision_check;
+  logic                                   repl_decision_uncorrectable;
+  logic [REPL_CHECK_W-1:0]                repl_fresh_check;
+  logic [REPL_CODE_W-1:0]                 repl_write_codeword;
+  logic [NUM_WAYS-1:0][HALF_W-1:0]        write_half;
+  logic [1:0]                             dest;
+  logic [ROUTE_USED_W-1:0]                route;
+  logic                                   direct;
+  logic                                   evict_start;
+  logic [TAG_W-1:0]                       victim_tag;
+  logic [NUM_DIES-1:0]                    victim_presence;
+  logic                                   pending_read;
+  logic                                   pending_release;
+  logic                                   tracker_full;
+  logic [2:0]                             tracker_slot;
+  logic                                   victim_held;
+  logic                                   engine_busy;
+  logic [SET_W-1:0]                       engine_set;
+  logic [REGION_W-1:0]                    victim_region;
+  logic [TAG_W-1:0]                       pending_tag;
+  logic [ENTRY_DATA_W-1:0]                install_entry;
+  logic [PAYLOAD_W-1:0]                   output_payload;
+  logic [INFO_W-1:0]                      output_info;
+  logic                                   inject_used;
+  logic                                   inject_write;
+  logic [ENTRY_CODE_W-1:0]                inject_mask;
+  logic [NUM_WAYS:0]                      inject_select;
+  logic [ENTRY_CODE_W-1:0]                decision_mask;
+  logic [NUM_WAYS:0]                      decision_inject;
+  logic                                   decision_armed;
+
+  // Clear every SRAM address after reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clearing <= 1'b1;
+      clear_address <= '0;
+      clear_done <= 1'b0;
+    end else if (clearing) begin
+      clear_address <= clear_address + 1'b1;
+      if (clear_address == '1) begin
+        clearing <= 1'b0;
+        clear_done <= 1'b1;
+      end
+    end
+  end
+
+  assign clear_write = clearing & ~rst;
+
+  // Input queue
+  assign queue_push = in_valid & in_ready;
+
+  rsf_bank_input_queue #(
+    .WIDTH(PAYLOAD_W)
+  ) u_input_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .enable    (clear_done),
+    .push      (queue_push),
+    .push_data ({in_flit[FLIT_W-1:ATTR_LSB], in_flit[ROUTE_LSB-1:0]}),
+    .pop       (request_go),
+    .ready     (in_ready),
+    .head_valid(queue_valid),
+    .head_data (queue_head)
+  );
+
+  // Start at most every second cycle and never in a write cycle. The engine's
+  // final operation goes ahead of requests.
+  assign can_start = clear_done & ~stage1_valid & ~stage3_valid;
+  assign engine_go = can_start & final_request;
+  assign request_go = can_start & ~final_request & queue_valid & (output_count < OUTPUT_COUNT_W'(OUTPUT_DEPTH));
+  assign start = engine_go | request_go;
+  assign start_set = final_request ? engine_set : queue_head[REGION_LSB +: SET_W];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
+      stage1_bypass <= 1'b0;
+    end else begin
+      stage1_valid <= start;
+      stage2_valid <= stage1_valid;
+      stage3_valid <= stage2_valid;
+      stage1_bypass <= start & stage2_valid & (start_set == stage2_set);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_engine <= engine_go;
+    stage2_engine <= stage1_engine;
+  end
+
+  // Hold the decision fields from the start. The next request starts no
+  // earlier than this one's decision, so one register is enough.
+  rsf_clock_gate u_fields_gate (
+    .clk        (clk),
+    .enable     (request_go),
+    .test_enable(scan_en),
+    .gated_clk  (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk) begin
+    decision_opcode <= queue_head[OPCODE_LSB +: OPCODE_W];
+    decision_die <= queue_head[DIE_LSB +: DIE_W];
+    decision_region <= queue_head[REGION_LSB +: REGION_W];
+  end
+
+  assign decision_tag = decision_region[SET_W +: TAG_W];
+  assign decision_set = decision_region[SET_W-1:0];
+  assign stage2_set = stage2_engine ? engine_set : decision_set;
+
+  // SRAM port
+  assign sram_request = start | stage3_valid | clear_write;
+  assign sram_write = stage3_valid | clear_write;
+  assign sram_address = clearing ? clear_address : (stage3_valid ? stage3_set : start_set);
+
+  // Pick the injection at the decision, for the write that follows
+  assign inject_mask = (ENTRY_CODE_W'(1) << inject_bit) | (inject_double ? (ENTRY_CODE_W'(2) << inject_bit) : '0);
+
+  always_comb begin
+    for (int target = 0; target <= NUM_WAYS; target++) begin
+      inject_select[target] = inject_arm && !inject_used && (inject_target == 4'(target));
+    end
+  end
+
+  // An armed write completes the injection even when the target names no codeword
+  assign inject_write = stage3_valid & decision_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inject_used <= 1'b0;
+      inject_done <= 1'b0;
+    end else begin
+      inject_used <= inject_arm & (inject_used | inject_write);
+      inject_done <= inject_write;
+    end
+  end
+
+  // Gate the corrected and decision registers
+  rsf_clock_gate u_corrected_gate (
+    .clk        (clk),
+    .enable     (stage1_valid),
+    .test_enable(scan_en),
+    .gated_clk  (corrected_clk)
+  );
+
+  rsf_clock_gate u_decision_gate (
+    .clk        (clk),
+    .enable     (stage2_valid),
+    .test_enable(scan_en),
+    .gated_clk  (decision_clk)
+  );
+
+  // Entry SRAMs, ways 2k and 2k+1 in SRAM k
+  for (genvar k = 0; k < ENTRY_SRAMS; k++) begin : gen_entry_sram
+    rsf_sram_entry u_sram (
+      .clk       (clk),
+      .scan_en   (scan_en),
+      .request   (sram_request),
+      .write     (sram_write),
+      .address   (sram_address),
+      .write_data(clearing ? '0 : entry_write_data[k]),
+      .read_data (entry_read_data[k])
+    );
+
+    // Take the write data of the predecessor that writes the set just read
+    assign entry_check_word[k] = stage1_bypass ? entry_write_data[k] : entry_read_data[k];
+    assign entry_write_data[k] = {write_half[2*k+1], write_half[2*k]};
+  end
+
+  // Check and correct every way
+  for (genvar way = 0; way < NUM_WAYS; way++) begin : gen_way
+    logic [ENTRY_CODE_W-1:0] write_codeword;
+
+    rsf_secded_entry_decoder u_decoder (
+      .codeword          (entry_check_word[way/2][HALF_W*(way%2) +: ENTRY_CODE_W]),
+      .corrected_codeword(checked_codeword[way]),
+      .corrected         (checked_corrected[way]),
+      .uncorrectable     (checked_uncorrectable[way])
+    );
+
+    always_ff @(posedge corrected_clk) begin
+      corrected_codeword[way] <= checked_codeword[way];
+      corrected_uncorrectable[way] <= checked_uncorrectable[way];
+      corrected_single[way] <= checked_corrected[way];
+    end
+
+    assign corrected_entries[way] = corrected_codeword[way][ENTRY_DATA_W-1:0];
+
+    // Write back the corrected codeword unless the decision changed the way.
+    // This scrubs a single error and keeps the stored bits of an uncorrectable entry.
+    assign write_codeword = decision_modify[way] ? {decision_check, decision_entry} : corrected_codeword[way];
+    assign write_half[way] = {{(HALF_W - ENTRY_CODE_W){1'b0}}, write_codeword ^ (decision_inject[way] ? decision_mask : '0)};
+  end
+
+  // Replacement SRAM
+  rsf_sram_repl u_repl_sram (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .request   (sram_request),
+    .write     (sram_write),
+    .address   (sram_address),
+    .write_data(clearing ? '0 : repl_write_data),
+    .read_data (repl_read_data)
+  );
+
+  assign repl_check_word = stage1_bypass ? repl_write_data[REPL_CODE_W-1:0] : repl_read_data[REPL_CODE_W-1:0];
+
+  rsf_secded_repl_decoder u_repl_decoder (
+    .codeword          (repl_check_word),
+    .corrected_codeword(repl_checked_codeword),
+    .corrected         (repl_checked_corrected),
+    .uncorrectable     (repl_checked_uncorrectable)
+  );
+
+  always_ff @(posedge corrected_clk) begin
+    repl_corrected_data <= repl_checked_codeword[REPL_DATA_W-1:0];
+    repl_corrected_check <= repl_checked_codeword[REPL_CODE_W-1:REPL_DATA_W];
+    repl_corrected_uncorrectable <= repl_checked_uncorrectable;
+    corrected_single[NUM_WAYS] <= repl_checked_corrected;
+  end
+
+  // Decide
+  rsf_bank_decision #(
+    .BANK_INDEX(BANK_INDEX)
+  ) u_decision (
+    .engine_op          (stage2_engine),
+    .opcode             (decision_opcode),
+    .die                (decision_die),
+    .tag                (decision_tag),
+    .entries            (corrected_entries),
+    .entry_uncorrectable(corrected_uncorrectable),
+    .repl               (repl_corrected_data),
+    .repl_uncorrectable (repl_corrected_uncorrectable),
+    .filter_valid       (filter_valid),
+    .direct_en          (direct_en),
+    .forward_en         (forward_en),
+    .tracker_full       (tracker_full),
+    .tracker_slot       (tracker_slot),
+    .engine_busy        (engine_busy),
+    .pending_tag        (pending_tag),
+    .install_entry      (install_entry),
+    .modify             (modify),
+    .next_entry         (next_entry),
+    .next_repl          (next_repl),
+    .dest               (dest),
+    .route              (route),
+    .direct             (direct),
+    .evict_start        (evict_start),
+    .victim_tag         (victim_tag),
+    .victim_presence    (victim_presence),
+    .pending_read       (pending_read),
+    .pending_release    (pending_release)
+  );
+
+  // Decision register, read by the write in the next cycle
+  always_ff @(posedge decision_clk) begin
+    decision_modify <= modify;
+    decision_entry <= next_entry;
+    repl_decision_data <= next_repl;
+    repl_decision_check <= repl_corrected_check;
+    repl_decision_uncorrectable <= repl_corrected_uncorrectable;
+    decision_mask <= inject_mask;
+    decision_inject <= inject_select;
+    decision_armed <= inject_arm & ~inject_used;
+    stage3_set <= stage2_set;
+  end
+
+  // Encode the changed entry and the replacement word
+  rsf_secded_entry_encoder u_encoder (
+    .data (decision_entry),
+    .check(decision_check)
+  );
+
+  rsf_secded_repl_encoder u_repl_encoder (
+    .data (repl_decision_data),
+    .check(repl_fresh_check)
+  );
+
+  assign repl_write_codeword = {repl_decision_uncorrectable ? repl_decision_check : repl_fresh_check, repl_decision_data};
+  assign repl_write_data = {{(32 - REPL_CODE_W){1'b0}}, repl_write_codeword ^ (decision_inject[NUM_WAYS] ? decision_mask[REPL_CODE_W-1:0] : '0)};
+
+  // Pulse once for each operation
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ecc_corrected <= 1'b0;
+      ecc_uncorrected <= 1'b0;
+    end else begin
+      ecc_corrected <= stage2_valid & (|corrected_single);
+      ecc_uncorrected <= stage2_valid & ((|corrected_uncorrectable) | repl_corrected_uncorrectable);
+    end
+  end
+
+  // Tracker
+  rsf_tracker u_tracker (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .decide       (stage2_valid),
+    .allocate     (stage2_valid & direct),
+    .region       (decision_region),
+    .complete     (mc_cpl_valid),
+    .complete_slot(mc_cpl_slot),
+    .victim_region(victim_region),
+    .full         (tracker_full),
+    .free_slot    (tracker_slot),
+    .victim_held  (victim_held)
+  );
+
+  // Eviction engine
+  rsf_evict_engine #(
+    .BANK_INDEX(BANK_INDEX)
+  ) u_engine (
+    .clk                  (clk),
+    .rst                  (rst),
+    .scan_en              (scan_en),
+    .decide               (stage2_valid),
+    .start                (stage2_valid & evict_start),
+    .start_set            (decision_set),
+    .start_victim_tag     (victim_tag),
+    .start_victim_presence(victim_presence),
+    .start_pending_tag    (decision_tag),
+    .die                  (decision_die),
+    .read_unique          (decision_opcode == OP_READ_UNIQUE),
+    .pending_read         (stage2_valid & pending_read),
+    .pending_release      (stage2_valid & pending_release),
+    .victim_held          (victim_held),
+    .final_start          (engine_go),
+    .final_done           (stage2_valid & stage2_engine),
+    .binv_pop             (binv_pop),
+    .binv_cpl_valid       (binv_cpl_valid),
+    .binv_cpl_die         (binv_cpl_die),
+    .binv_cpl_slot        (binv_cpl_slot),
+    .busy                 (engine_busy),
+    .final_request        (final_request),
+    .set                  (engine_set),
+    .victim_region        (victim_region),
+    .pending_tag          (pending_tag),
+    .install_entry        (install_entry),
+    .binv_valid           (binv_valid),
+    .binv_flit            (binv_flit)
+  );
+
+  assign evicting = engine_busy;
+
+  // Output queue, reserved at the start
+  rsf_output_queue #(
+    .PAYLOAD_W(PAYLOAD_W),
+    .INFO_W   (INFO_W),
+    .DEPTH    (OUTPUT_DEPTH)
+  ) u_output_queue (
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .allocate        (request_go),
+    .allocate_payload(queue_head),
+    .decide          (stage2_valid & ~stage2_engine),
+    .decide_info     ({dest, route}),
+    .pop             (out_pop),
+    .count           (output_count),
+    .head_valid      (out_valid),
+    .head_payload    (output_payload),
+    .head_info       (output_info)
+  );
+
+  assign out_dest = output_info[ROUTE_USED_W +: 2];
+  assign out_flit = {output_payload[PAYLOAD_W-1:ROUTE_LSB], {(ROUTE_W - ROUTE_USED_W){1'b0}}, output_info[ROUTE_USED_W-1:0], output_payload[ROUTE_LSB-1:0]};
+
+endmodule

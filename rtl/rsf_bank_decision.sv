@@ -1,0 +1,287 @@
+// Decision of one bank operation
+
+module rsf_bank_decision
+  import rsf_pkg::*;
+#(
+  parameter int BANK_INDEX = 0
+) (
+  input  logic                                  engine_op,
+  input  logic [OPCODE_W-1:0]                   opcode,
+  input  logic [DIE_W-1:0]                      die,
+  input  logic [TAG_W-1:0]                      tag,
+  input  logic [NUM_WAYS-1:0][ENTRY_DATA_W-1:0] entries,
+  input  logic [NUM_WAYS-1:0]                   entry_uncorrectable,
+  input  logic [REPL_DATA_W-1:0]                repl,
+  input  logic                                  repl_uncorrectable,
+  input  logic                                  filter_valid,
+  input  logic                                  direct_en,
+  input  logic                                  forward_en,
+  input  logic                                  tracker_full,
+  input  logic [2:0]                            tracker_slot,
+  input  logic                                  engine_busy,
+  input  logic [TAG_W-1:0]                      pending_tag,
+  input  logic [ENTRY_DATA_W-1:0]               install_entry,
+  output logic [NUM_WAYS-1:0]                   modify,
+  output logic [ENTRY_DATA_W-1:0]               next_entry,
+  output logic [REPL_DATA_W-1:0]                next_repl,
+  output logic [1:0]                            dest,
+  output logic [5:0]                            route,
+  output logic                                  direct,
+  output logic                                  evict_start,
+  output logic [TAG_W-1:0]                      victim_tag,
+  output logic [NUM_DIES-1:0]                   victim_presence,
+  output logic                                  pending_read,
+  output logic                                  pending_release
+);
+
+  logic                    is_read;
+  logic                    is_unique;
+  logic                    is_write_back;
+  logic                    is_clean_drop;
+  logic                    is_lookup;
+  logic [NUM_DIES-1:0]     requester;
+  logic [6:0]              lru;
+  logic                    pending;
+  logic [2:0]              pending_way;
+  logic                    poison;
+  logic                    poisoned;
+  logic [NUM_WAYS-1:0]     pending_way_select;
+  logic [NUM_WAYS-1:0]     free;
+  logic [NUM_WAYS-1:0]     hit;
+  logic [NUM_WAYS-1:0]     only_requester;
+  logic [NUM_WAYS-1:0]     one_other;
+  logic [NUM_WAYS-1:0][DIE_W-1:0] other_die;
+  logic [NUM_DIES-1:0]     hit_presence;
+  logic [DIE_W-1:0]        hit_owner;
+  logic [1:0]              hit_state;
+  logic [COUNT_W-1:0]      hit_count;
+  logic                    hit_saturated;
+  logic [COUNT_W-1:0]      read_count;
+  logic [COUNT_W-1:0]      release_count;
+  logic [ENTRY_DATA_W-1:0] read_entry;
+  logic [ENTRY_DATA_W-1:0] release_entry;
+  logic                    victim_hit;
+  logic                    pending_hit;
+  logic                    usable;
+  logic                    normal;
+  logic                    any_hit;
+  logic                    hit_only_requester;
+  logic                    hit_one_other;
+  logic [DIE_W-1:0]        forward_die;
+  logic                    set_full;
+  logic [NUM_WAYS-1:0]     allocate_way;
+  logic                    direct_allowed;
+  logic                    forward_allowed;
+  logic                    read_hit;
+  logic                    read_allocate;
+  logic                    read_evict;
+  logic                    read_direct;
+  logic                    read_forward;
+  logic                    no_allocate;
+  logic                    write_back_direct;
+  logic                    release_hit;
+  logic                    install;
+  logic [ENTRY_DATA_W-1:0] allocate_entry;
+  logic                    touch;
+  logic [NUM_WAYS-1:0]     touch_way;
+  logic [2:0]              lru_victim;
+  logic [6:0]              next_lru;
+  logic [NUM_WAYS-1:0]     lru_victim_select;
+
+  // Decode the request
+  assign is_read = (opcode == OP_READ_SHARED) || (opcode == OP_READ_UNIQUE);
+  assign is_unique = opcode == OP_READ_UNIQUE;
+  assign is_write_back = opcode == OP_WRITE_BACK;
+  assign is_clean_drop = opcode == OP_CLEAN_DROP;
+  assign is_lookup = ~engine_op & (is_read | is_write_back | is_clean_drop);
+
+  always_comb begin
+    for (int index = 0; index < NUM_DIES; index++) begin
+      requester[index] = die == DIE_W'(index);
+    end
+  end
+
+  // Replacement word fields
+  assign lru = repl[REPL_LRU_LSB +: 7];
+  assign pending = repl[REPL_PENDING_BIT];
+  assign pending_way = repl[REPL_VICTIM_LSB +: 3];
+  assign poison = repl[REPL_POISON_BIT];
+  assign poisoned = poison | repl_uncorrectable | (|entry_uncorrectable);
+
+  always_comb begin
+    for (int way = 0; way < NUM_WAYS; way++) begin
+      pending_way_select[way] = pending_way == 3'(way);
+    end
+  end
+
+  // Look up every way
+  for (genvar way = 0; way < NUM_WAYS; way++) begin : gen_way
+    rsf_bank_way u_way (
+      .entry_tag     (entries[way][ENTRY_TAG_LSB +: TAG_W]),
+      .state         (entries[way][ENTRY_STATE_LSB +: 2]),
+      .presence      (entries[way][ENTRY_PRESENCE_LSB +: NUM_DIES]),
+      .tag           (tag),
+      .requester     (requester),
+      .free          (free[way]),
+      .hit           (hit[way]),
+      .only_requester(only_requester[way]),
+      .one_other     (one_other[way]),
+      .other_die     (other_die[way])
+    );
+  end
+
+  // Check the eviction cases first
+  assign victim_hit = pending & |(hit & pending_way_select);
+  assign pending_hit = pending & (tag == pending_tag);
+  assign usable = is_lookup & ~poisoned;
+  assign normal = usable & ~victim_hit & ~pending_hit;
+
+  // Combine the ways
+  always_comb begin
+    forward_die = '0;
+    for (int way = 0; way < NUM_WAYS; way++) begin
+      forward_die = forward_die | (hit[way] ? other_die[way] : '0);
+    end
+  end
+
+  assign any_hit = |hit;
+  assign hit_only_requester = |(hit & only_requester);
+  assign hit_one_other = |(hit & one_other);
+  assign set_full = ~|free;
+
+  // Pick the lowest free way
+  always_comb begin
+    allocate_way = '0;
+    for (int way = NUM_WAYS - 1; way >= 0; way--) begin
+      if (free[way]) begin
+        allocate_way = NUM_WAYS'(1) << way;
+      end
+    end
+  end
+
+  // Classify the lookup
+  assign direct_allowed = filter_valid & direct_en & ~tracker_full;
+  assign forward_allowed = filter_valid & forward_en;
+  assign read_hit = normal & is_read & any_hit;
+  assign read_allocate = normal & is_read & ~any_hit & ~set_full;
+  assign read_evict = normal & is_read & ~any_hit & set_full & ~engine_busy;
+  assign read_direct = direct_allowed & ((read_hit & hit_only_requester) | read_allocate | read_evict);
+  assign read_forward = forward_allowed & read_hit & hit_one_other;
+  assign write_back_direct = normal & is_write_back & direct_allowed & (~any_hit | hit_only_requester);
+  assign release_hit = (write_back_direct & any_hit) | (normal & is_clean_drop & any_hit & filter_valid);
+  assign no_allocate = usable & is_read & (victim_hit | (~pending_hit & ~any_hit & set_full & engine_busy));
+  assign install = engine_op & ~poisoned;
+
+  // Choose the destination and route field
+  assign direct = read_direct | write_back_direct;
+
+  always_comb begin
+    if (direct) begin
+      dest = DEST_MC;
+      route = {tracker_slot, 3'(BANK_INDEX)};
+    end else if (read_forward) begin
+      dest = DEST_OFW;
+      route = {3'b000, forward_die};
+    end else begin
+      dest = DEST_HA;
+      route = {5'b00000, no_allocate};
+    end
+  end
+
+  // Select the fields of the hit way
+  always_comb begin
+    hit_presence = '0;
+    hit_owner = '0;
+    hit_state = '0;
+    hit_count = '0;
+    for (int way = 0; way < NUM_WAYS; way++) begin
+      hit_presence = hit_presence | (hit[way] ? entries[way][ENTRY_PRESENCE_LSB +: NUM_DIES] : '0);
+      hit_owner = hit_owner | (hit[way] ? entries[way][ENTRY_OWNER_LSB +: DIE_W] : '0);
+      hit_state = hit_state | (hit[way] ? entries[way][ENTRY_STATE_LSB +: 2] : '0);
+      hit_count = hit_count | (hit[way] ? entries[way][ENTRY_COUNT_LSB +: COUNT_W] : '0);
+    end
+  end
+
+  // Add the requester and count one line
+  assign hit_saturated = hit_count == COUNT_SATURATED;
+  assign read_count = hit_saturated ? hit_count : hit_count + 1'b1;
+  assign read_entry = {read_count, is_unique ? STATE_UNIQUE : hit_state, hit_owner, hit_presence | requester, tag};
+
+  // Uncount one line and free the region at zero
+  assign release_count = (hit_saturated || hit_count == '0) ? hit_count : hit_count - 1'b1;
+  assign release_entry = (hit_count == COUNT_W'(1)) ? '0 : {release_count, hit_state, hit_owner, hit_presence, tag};
+
+  // Write the new entry into at most one way
+  assign allocate_entry = {COUNT_W'(1), is_unique ? STATE_UNIQUE : STATE_SHARED, die, requester, tag};
+
+  always_comb begin
+    if (read_hit) begin
+      next_entry = read_entry;
+    end else if (release_hit) begin
+      next_entry = release_entry;
+    end else if (read_allocate) begin
+      next_entry = allocate_entry;
+    end else begin
+      next_entry = install_entry;
+    end
+  end
+
+  always_comb begin
+    if (read_hit || release_hit) begin
+      modify = hit;
+    end else if (read_allocate) begin
+      modify = allocate_way;
+    end else if (install) begin
+      modify = pending_way_select;
+    end else begin
+      modify = '0;
+    end
+  end
+
+  // Update the replacement state
+  assign touch = read_hit | read_allocate | install;
+  assign touch_way = read_hit ? hit : (read_allocate ? allocate_way : pending_way_select);
+
+  rsf_plru u_plru (
+    .state     (lru),
+    .touch     (touch),
+    .touch_way (touch_way),
+    .victim    (lru_victim),
+    .next_state(next_lru)
+  );
+
+  // An uncorrectable word goes back exactly as it was read
+  always_comb begin
+    next_repl = repl;
+    if (!repl_uncorrectable) begin
+      next_repl[REPL_LRU_LSB +: 7] = next_lru;
+      next_repl[REPL_POISON_BIT] = poisoned;
+    end
+    if (read_evict) begin
+      next_repl[REPL_PENDING_BIT] = 1'b1;
+      next_repl[REPL_VICTIM_LSB +: 3] = lru_victim;
+    end
+    if (install) begin
+      next_repl[REPL_PENDING_BIT] = 1'b0;
+      next_repl[REPL_VICTIM_LSB +: 3] = 3'b000;
+    end
+  end
+
+  // Start an eviction
+  always_comb begin
+    for (int way = 0; way < NUM_WAYS; way++) begin
+      lru_victim_select[way] = lru_victim == 3'(way);
+    end
+    victim_tag = '0;
+    victim_presence = '0;
+    for (int way = 0; way < NUM_WAYS; way++) begin
+      victim_tag = victim_tag | (lru_victim_select[way] ? entries[way][ENTRY_TAG_LSB +: TAG_W] : '0);
+      victim_presence = victim_presence | (lru_victim_select[way] ? entries[way][ENTRY_PRESENCE_LSB +: NUM_DIES] : '0);
+    end
+  end
+
+  assign evict_start = read_evict;
+  assign pending_read = usable & ~victim_hit & pending_hit & is_read;
+  assign pending_release = usable & ~victim_hit & pending_hit & is_clean_drop & filter_valid;
+
+endmodule
