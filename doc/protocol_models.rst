@@ -1,0 +1,340 @@
+Protocol models
+===============
+
+The snoop filter's protocol is checked by two Murphi models under
+``model/`` before the bank RTL is trusted. ``rsf_messages.m`` follows the
+messages between the compute dies, the slice, the home agent and the memory
+controller, with the slice deciding each request atomically.
+``rsf_pipeline.m`` follows one bank cycle by cycle, with its SRAM set, its
+pipeline registers, the in-flight tracker and the eviction engine. Both use
+the decision table, the eviction rules, the rules of the die side and the
+order rules of the interface specification, and both are sized so that
+requests collide in one set.
+
+Message model
+-------------
+
+Each die sends its requests through its own ingress FIFO, and the bank
+decides the head of one FIFO at a time. A direct request goes to the memory
+controller, which keeps the order of requests to one line and completes
+each one twice: data to the die, and a completion to the bank that frees
+the tracker slot. The two arrive in either order. A home request goes to
+the home agent, which serves its queue in any order. Home and the memory
+controller reach memory on separate paths, so nothing orders a home write
+against a direct read except the slice. Owner forwards go to the die that
+holds the region. Back-invalidates and their acknowledgements travel on
+their own paths and overtake everything else.
+
+Data values are one bit per copy of a line (memory, each cache, each fill
+and each write-back in flight), set when the copy holds the latest value.
+A store by the die that holds the line modified clears the bit in every
+other copy. Any message that its receiver does not expect in its state
+(a fill without a read, an acknowledgement that the engine is not waiting
+for, a second back-invalidate) stops the run with an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Value
+   * - Dies
+     - 2
+   * - Regions, lines per region
+     - 2, 1
+   * - Banks, sets, ways
+     - 1, 1, 1
+   * - Tracker slots
+     - 1
+   * - Ingress FIFO per die
+     - 2
+   * - Lines with a request outstanding, per die
+     - 1
+   * - Saturated count
+     - 2
+
+One way is enough to make the two regions evict each other. With two lines
+with outstanding requests per die, the run passed 21 million states without
+an error and was stopped at the five-minute limit, so the model allows one.
+
+Pipeline model
+--------------
+
+One request starts every second cycle. It reads the set in the next cycle,
+is corrected one cycle later, decided in the cycle after that, and written
+back three cycles after its read. The corrected register takes the
+predecessor's decision register when that one is writing in the same cycle
+(the same-set bypass). A request starts only while the bank's output queue
+has room for it and for every request in flight, and the output queue
+drains when the destination has a credit. The tracker is written in the
+decision cycle, and the engine checks it in the next one. The engine marks
+the set pending, waits until the tracker holds no direct request to the
+victim, sends the back-invalidates, and enters the pipeline as an operation
+of its own once every die has acknowledged. Victim and pending allocation
+are decided against the engine's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Value
+   * - Dies
+     - 2
+   * - Regions
+     - 3 (4 for the finding 6 variant)
+   * - Banks, sets, ways
+     - 1, 1, 2, with a one-bit pseudo-LRU
+   * - Tracker slots
+     - 1
+   * - Output queue
+     - 2
+   * - Requests outstanding per die
+     - 1
+   * - Saturated count
+     - 2
+
+A run with ingress FIFOs, a separate memory-controller completion, home
+completions of releases and back-invalidates in flight passed 27 million
+states in five minutes without finishing. The model was cut down as
+follows, and the message model covers each of these instead:
+
+* A die's request enters the bank at a start slot of its choosing, without
+  an ingress FIFO.
+* The memory controller completes a direct request as its flit leaves the
+  output queue.
+* Home completes a release when the bank decides it.
+* A back-invalidate reaches its die, and an acknowledgement reaches the
+  engine, at once.
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Message model
+     - Pipeline model
+   * - A modified line has no other copy, and at most one die holds a line
+       dirty.
+     - invariant
+     -
+   * - Every cached copy holds the latest value. Every direct read and every
+       read that home serves returns it.
+     - invariant, checks at the memory read
+     -
+   * - A direct read never reaches memory while a write-back of its line is
+       in an ingress FIFO or at home.
+     - check at the memory read
+     -
+   * - Every die that holds a line is in the presence of its region or of
+       the pending allocation.
+     - invariant
+     - invariant
+   * - No region is tracked twice in a set, nor tracked and pending.
+     -
+     - invariant
+   * - The victim keeps its way until the engine's final write, and only
+       the engine frees it.
+     -
+     - invariant, check at every decision
+   * - The set's pending flag is set exactly while the engine is busy.
+     -
+     - invariant
+   * - No direct request to the victim is in the tracker once the
+       back-invalidates have gone out.
+     - invariant
+     - invariant
+   * - No read and write of the SRAM fall in one cycle, and the output queue
+       never overflows.
+     -
+     - checks at every cycle
+   * - Progress.
+     - deadlock check (stuttering)
+     - every eviction ends (liveness)
+
+Running the models
+------------------
+
+``make model`` needs the Debian package ``rumur`` (``apt-get install -y
+rumur``) and a C compiler, and stops with a message if either is missing.
+It generates each checker into ``build/model/``, compiles it with ``cc -O2
+-mcx16``, and runs it with a limit of 300 seconds. The two models with every
+fix in place run on 4 threads. A variant with a fix taken out runs on one,
+so that it always reports the same counterexample. The whole
+run takes about six minutes, most of it in the C compiler. Run it without
+``-j``, because a checker can already use 4 threads. It is not part of CI.
+
+Every run writes ``build/model/NAME.log``, and a counterexample is printed
+at the end of its log. The summary gives each run's states, rules fired,
+seconds and verdict. A run with every fix in place passes when it finds no
+error. A run with a fix taken out passes when it stops with the error that
+the fix prevents, and a run cut by the time limit fails.
+
+The constant ``REMOVED`` at the top of each model selects the fix to take
+out. ``make model`` sets it with ``sed``, so you can also run a single
+variant by hand:
+
+.. code-block:: sh
+
+   sed 's/^  REMOVED : NO_FIX_REMOVED;/  REMOVED : FINDING_3;/' \
+       model/rsf_messages.m > /tmp/finding_3.m
+   rumur --threads 4 --output /tmp/finding_3.c /tmp/finding_3.m
+   cc -O2 -mcx16 -o /tmp/finding_3 /tmp/finding_3.c -lpthread
+   /tmp/finding_3
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Fix taken out
+     - States
+     - Rules fired
+     - Seconds
+     - Verdict
+   * - ``rsf_messages``
+     - none
+     - 2,424,618
+     - 12,462,957
+     - 38
+     - no error
+   * - ``rsf_messages-FINDING_1``
+     - a write-back through home leaves the count as it is
+     - 2,868
+     - 5,871
+     - 0
+     - direct read overtakes a write-back
+   * - ``rsf_messages-FINDING_3``
+     - a die acknowledges after its write-backs complete
+     - 115,665
+     - 391,655
+     - 4
+     - direct read overtakes a write-back
+   * - ``rsf_messages-FINDING_4``
+     - a miss to a full set never waits for the eviction
+     - 1,375
+     - 3,040
+     - 0
+     - deadlock
+   * - ``rsf_messages-CASE_1``
+     - no request for a line while its write-back is outstanding
+     - 4,030
+     - 8,787
+     - 0
+     - direct read overtakes a write-back
+   * - ``rsf_messages-CASE_2``
+     - a die acknowledges after home completes its clean drops
+     - 450,190
+     - 1,767,022
+     - 17
+     - die holds a line outside the presence
+   * - ``rsf_messages-CASE_3``
+     - a die acknowledges after its reads complete
+     - 7,027
+     - 16,364
+     - 1
+     - die holds a line outside the presence
+   * - ``rsf_messages-CASE_4``
+     - home retries a no-allocate ``READ_UNIQUE``
+     - 2,738
+     - 5,611
+     - 0
+     - die holds a line outside the presence
+   * - ``rsf_pipeline``
+     - none
+     - 1,831,735
+     - 6,520,045
+     - 58
+     - no error, liveness proved
+   * - ``rsf_pipeline-FINDING_2``
+     - a region under eviction is never freed by its count
+     - 1,274
+     - 2,152
+     - 0
+     - victim way freed by a lookup
+   * - ``rsf_pipeline-FINDING_6``
+     - a miss that finds the engine busy goes to home
+     - 21,308
+     - 43,863
+     - 1
+     - die holds a line outside the presence
+   * - ``rsf_pipeline-FINDING_7``
+     - the final write goes through the pipeline
+     - 1,691
+     - 2,955
+     - 0
+     - pending flag set while the engine is idle
+   * - ``rsf_pipeline-NO_BYPASS``
+     - the same-set bypass
+     - 44
+     - 74
+     - 0
+     - die holds a line outside the presence
+
+Findings 5 and 8 to 14 of the design review concern credits under load,
+resets, ECC, the floorplan and throughput, which these models do not
+contain. The bypass run is the model's own check that the bypass is needed
+for correctness as well as for throughput. Each counterexample is written
+as a directed test in ``tests/cases/model_*.txt``, which gives the requests
+and acknowledgements at the slice's pins and the outcome that you must see
+with the fix in place.
+
+Modelling decisions
+-------------------
+
+These choices fill gaps in the interface specification or keep the models
+small. Each was needed for the models to run.
+
+* Home is an ideal agent. It serves a read by snooping every die at once
+  (a modified or owned copy is written to memory, and every other copy is
+  invalidated for a unique read or made shared for a shared read), but only
+  while no write-back of the line is in an ingress FIFO, at the memory
+  controller or at home, no fill of the line is on its way to a die, and no
+  direct request of the line is queued at the memory controller. This
+  stands for a die that answers a snoop of a line only after its own
+  requests for that line have completed.
+* A die that receives an owner forward waits until its own request for that
+  line has completed. It then serves a shared read from its copy (a
+  modified copy becomes owned and stays dirty), hands a unique read its
+  copy and invalidates its own, and passes the read on to home when it no
+  longer holds the line.
+* A read that the table sends direct but that finds the tracker full goes
+  to home without the no-allocate bit and changes the filter as the table
+  says.
+* A die drops a shared line silently only while a back-invalidate of its
+  region is open. Otherwise it sends ``CLEAN_DROP``.
+* A unique fill that arrives while a back-invalidate is open is kept until
+  the die has written it back, and the acknowledgement waits for that.
+* A count of 2 stands for the saturated count of 127.
+* The owner and state fields of an entry do not change any decision and are
+  left out. So are poison and ECC, ``CTRL.FILTER_VALID`` and the enables
+  (all held at 1), resets, several banks and sets, the order of
+  back-invalidates between dies, and the victim buffer of the final
+  revision.
+* Idle fields are undefined in both models, and dies and regions are
+  scalarsets, so that symmetric states are counted once.
+
+Gaps in the interface specification
+-----------------------------------
+
+The models pass with the specification's rules only under the first two
+decisions above, which the specification does not state.
+
+A snoop of a line with a write-back outstanding must wait. A write-back
+passes through the slice before it reaches home or memory, so home can
+serve another die's read of the line first. With the write-back and
+direct-request conditions taken out of the home agent's wait (a change of
+``HomeQuiet`` by hand, which ``make model`` does not run), the message
+model returns a stale value. Die 1 takes line L of a pending allocation
+unique through home, stores and writes it back, and home then serves die
+0's read of L from memory while the write-back is still in die 1's ingress
+FIFO. The rules of the die side
+need a fifth rule, that a die answers a snoop or an owner forward of a line
+only after its own write-back of that line has completed.
+
+The specification does not say what a die does with an owner forward of a
+line that it does not hold, which is the usual case for a region with
+several lines. The model's die passes it on to home once its own request
+for the line has completed.
