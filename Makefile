@@ -81,9 +81,8 @@ do-%:
 images: $(BUILD)/images/placed.png
 $(BUILD)/images/placed.png: $(BUILD)/place/$(DESIGN).odb flow/image.tcl
 	@mkdir -p $(LOGS) $(BUILD)/images
-	@echo "images: placement and congestion into $(BUILD)/images"
-	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=$(abspath $@) \
-	  CONGESTION_FILE=$(abspath $(BUILD)/images/congestion.png) \
+	@echo "images: placement picture into $(BUILD)/images"
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.25 \
 	  openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $(LOGS)/images.log 2>&1 \
 	  || { tail -20 $(LOGS)/images.log; exit 1; }
 

@@ -9,6 +9,6 @@ read_def $::env(IMAGE_DEF)
 file mkdir [file dirname $::env(IMAGE_FILE)]
 
 # Draw the cells and macros without the power grid
-save_image -resolution 0.25 \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Nets/Signal false} \
+save_image -resolution $::env(IMAGE_RESOLUTION) \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(IMAGE_FILE)
