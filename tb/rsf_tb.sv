@@ -1,0 +1,1531 @@
+// Gardiner-RSF top-level testbench
+
+module rsf_tb;
+
+  import rsf_pkg::*;
+  import rsf_ref_model_pkg::*;
+  import rsf_agents_pkg::*;
+
+  localparam int OUT_MC = 0;
+  localparam int OUT_OFW = 1;
+  localparam int OUT_HA = 2;
+  localparam int OUT_BINV = 3;
+  localparam int RING = 512;
+
+  // Clocks: aclk is clk divided by two, rising with every second clk edge
+  logic clk;
+  logic aclk;
+  real period_ns;
+  longint cycle;
+
+  initial begin
+    clk = 1'b0;
+    aclk = 1'b0;
+    period_ns = 0.909;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      aclk = ~aclk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Pins
+  logic rst_n;
+  logic aresetn;
+  logic scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  wire [SCAN_CHAINS-1:0] scan_out;
+
+  logic req_valid [NUM_CHANNELS];
+  logic [FLIT_W-1:0] req_flit [NUM_CHANNELS];
+  wire req_credit [NUM_CHANNELS];
+
+  wire out_valid [4];
+  wire [FLIT_W-1:0] out_flit [4];
+  logic out_credit [4];
+
+  logic mc_cpl_valid;
+  logic [5:0] mc_cpl_tag;
+  logic binv_cpl_valid;
+  logic [2:0] binv_cpl_die;
+  logic [2:0] binv_cpl_bank;
+  logic [1:0] binv_cpl_slot;
+
+  logic axi_awvalid;
+  wire axi_awready;
+  logic [11:0] axi_awaddr;
+  logic axi_wvalid;
+  wire axi_wready;
+  logic [31:0] axi_wdata;
+  logic [3:0] axi_wstrb;
+  wire axi_bvalid;
+  logic axi_bready;
+  wire [1:0] axi_bresp;
+  logic axi_arvalid;
+  wire axi_arready;
+  logic [11:0] axi_araddr;
+  wire axi_rvalid;
+  logic axi_rready;
+  wire [31:0] axi_rdata;
+  wire [1:0] axi_rresp;
+
+  gardiner_rsf dut (
+    .clk           (clk),
+    .aclk          (aclk),
+    .rst_n         (rst_n),
+    .aresetn       (aresetn),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .req0_valid    (req_valid[0]),
+    .req0_flit     (req_flit[0]),
+    .req0_credit   (req_credit[0]),
+    .req1_valid    (req_valid[1]),
+    .req1_flit     (req_flit[1]),
+    .req1_credit   (req_credit[1]),
+    .req2_valid    (req_valid[2]),
+    .req2_flit     (req_flit[2]),
+    .req2_credit   (req_credit[2]),
+    .req3_valid    (req_valid[3]),
+    .req3_flit     (req_flit[3]),
+    .req3_credit   (req_credit[3]),
+    .ofw_valid     (out_valid[OUT_OFW]),
+    .ofw_flit      (out_flit[OUT_OFW]),
+    .ofw_credit    (out_credit[OUT_OFW]),
+    .binv_valid    (out_valid[OUT_BINV]),
+    .binv_flit     (out_flit[OUT_BINV]),
+    .binv_credit   (out_credit[OUT_BINV]),
+    .binv_cpl_valid(binv_cpl_valid),
+    .binv_cpl_die  (binv_cpl_die),
+    .binv_cpl_bank (binv_cpl_bank),
+    .binv_cpl_slot (binv_cpl_slot),
+    .mc_valid      (out_valid[OUT_MC]),
+    .mc_flit       (out_flit[OUT_MC]),
+    .mc_credit     (out_credit[OUT_MC]),
+    .mc_cpl_valid  (mc_cpl_valid),
+    .mc_cpl_tag    (mc_cpl_tag),
+    .ha_valid      (out_valid[OUT_HA]),
+    .ha_flit       (out_flit[OUT_HA]),
+    .ha_credit     (out_credit[OUT_HA]),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awaddr    (axi_awaddr),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bresp     (axi_bresp),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_araddr    (axi_araddr),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp)
+  );
+
+  // Bench state
+  rsf_ref_model model;
+  rsf_dies dies;
+  rsf_random rng;
+  int num_banks;
+  int bench_errors;
+  bit bench_live;
+  string test_name;
+  string run_name;
+  int test_errors_at_start;
+  string passed_tests [$];
+  string failed_tests [$];
+  longint max_cycles;
+  int serial_next;
+
+  // fabric side of the request channels
+  rsf_request fabric_queue [NUM_CHANNELS][$];
+  int fabric_credit [NUM_CHANNELS];
+  int fabric_returned [NUM_CHANNELS];
+  int fabric_sent [NUM_CHANNELS];
+  bit fabric_pause [NUM_CHANNELS];
+  longint fabric_first_credit [NUM_CHANNELS];
+  int sent_unobserved;
+  longint sent_total;
+  int inflight_set [int];
+  rsf_request last_sent [NUM_CHANNELS];
+
+  // output partners
+  int out_depth [4];
+  int out_owed [4];
+  int out_slice_credit [4];
+  bit out_hold [4];
+  int out_gap_percent [4];
+  int out_extra [4];
+  int out_flits [4];
+  longint credit_start;
+
+  // memory controller and dies
+  rsf_request mc_pending [$];
+  bit mc_hold;
+  int mc_latency;
+  rsf_event ring [RING][$];
+  int event_count;
+  int home_latency_min;
+  int home_latency_max;
+
+  // back-invalidate acknowledgements
+  rsf_die_region ack_queue [$];
+  longint ack_time [$];
+  bit auto_ack;
+  int ack_delay_min;
+  int ack_delay_max;
+  int manual_die [$];
+  int manual_bank [$];
+  int manual_slot [$];
+  longint manual_at [$];
+
+  // resets
+  bit core_link_reset;
+  longint rst_fall;
+  longint rst_rise;
+  bit model_reset_due;
+  longint aresetn_fall;
+  longint aresetn_rise;
+
+  // traffic workers
+  rsf_worker workers [$];
+  int worker_channel [NUM_CHANNELS][$];
+  bit traffic_on;
+  int traffic_backlog;
+  bit drops_paused;
+
+  // register shadows
+  logic [2:0] ctrl_shadow;
+  logic [31:0] inject_shadow;
+
+  // AXI4-Lite master
+  rsf_axi_op axi_queue [$];
+  rsf_axi_op axi_op;
+
+  function automatic void bench_fail(string message);
+    bench_errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic int total_errors();
+    return bench_errors + model.errors + dies.violations;
+  endfunction
+
+  function automatic int set_key(logic [39:0] region);
+    return bank_of(region, num_banks) * 256 + int'(region[7:0]);
+  endfunction
+
+  // Requests from the dies
+  function automatic rsf_request queue_request(int channel, logic [3:0] opcode, int die, logic [45:0] line,
+                                              longint not_before, int owner);
+    rsf_request request;
+    request = new();
+    serial_next++;
+    request.serial = serial_next;
+    request.channel = channel;
+    request.opcode = opcode;
+    request.die = die[2:0];
+    request.line = line;
+    request.region = line[45:6];
+    request.flit = '0;
+    request.flit[OPCODE_LSB +: OPCODE_W] = opcode;
+    request.flit[DIE_LSB +: DIE_W] = die[2:0];
+    request.flit[TXN_LSB +: TXN_W] = TXN_W'(rng.next());
+    request.flit[LINE_LSB +: LINE_W] = line;
+    request.flit[96:73] = 24'(serial_next);
+    request.flit[127:97] = 31'(rng.next());
+    request.not_before = not_before;
+    request.owner_tag = owner;
+    dies.on_send(request);
+    fabric_queue[channel].push_back(request);
+    if (owner >= 0) workers[owner].outstanding++;
+    return request;
+  endfunction
+
+  // A line's region decides its set, and the set decides the channel.
+  function automatic int channel_of(logic [39:0] region);
+    return int'(region[1:0]);
+  endfunction
+
+  function automatic rsf_request send_intent(rsf_intent intent, longint not_before);
+    rsf_request request;
+    request = queue_request(channel_of(intent.line[45:6]), intent.opcode, intent.die, intent.line,
+                            not_before, intent.owner_tag);
+    request.retry_of_unique = intent.retry_of_unique;
+    return request;
+  endfunction
+
+  function automatic void schedule(rsf_request request, int kind, longint due);
+    rsf_event item;
+    item = new();
+    item.due = due;
+    item.kind = kind;
+    item.request = request;
+    ring[due % RING].push_back(item);
+    event_count++;
+  endfunction
+
+  function automatic bit in_reset_window(longint t);
+    return core_link_reset || (rst_rise >= 0 && t <= rst_rise + 2);
+  endfunction
+
+  // Rule 1 of the die side, then the acknowledgement after a short delay
+  function automatic void check_ack(rsf_die_region holder, longint now);
+    if (!auto_ack || holder.ack_queued || !holder.may_acknowledge()) return;
+    holder.ack_queued = 1;
+    ack_queue.push_back(holder);
+    ack_time.push_back(now + rng.range(ack_delay_min, ack_delay_max));
+  endfunction
+
+  // A die's answer to a back-invalidate: write back, drop, then acknowledge
+  function automatic void flush_region(rsf_die_region holder, longint now);
+    for (int i = 0; i < 64; i++) begin
+      logic [45:0] line;
+      line = {holder.region, 6'(i)};
+      if (holder.busy_lines[i]) continue;
+      if (holder.modified_lines[i]) begin
+        void'(queue_request(channel_of(holder.region), OP_WRITE_BACK, holder.die, line, 0, -1));
+      end else if (holder.shared_lines[i]) begin
+        if (rng.chance(50)) void'(queue_request(channel_of(holder.region), OP_CLEAN_DROP, holder.die, line, 0, -1));
+        else holder.shared_lines[i] = 0;
+      end
+    end
+    check_ack(holder, now);
+  endfunction
+
+  // Pins sampled at the end of cycle now
+  function automatic void sample_pins(longint now);
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      if (req_credit[c] === 1'b1) begin
+        if (rst_fall >= 0 && now >= rst_fall + 3 && in_reset_window(now)) begin
+          bench_fail($sformatf("req%0d_credit high while the core is in reset", c));
+        end else if (!core_link_reset) begin
+          if (fabric_first_credit[c] < 0) begin
+            fabric_first_credit[c] = now;
+            if (rst_rise >= 0 && now < rst_rise + 256)
+              bench_fail($sformatf("req%0d_credit returned %0d cycles after rst_n rose, before the SRAM clear",
+                                   c, now - rst_rise));
+          end
+          fabric_credit[c]++;
+          fabric_returned[c]++;
+          if (fabric_credit[c] > INGRESS_DEPTH || fabric_returned[c] > INGRESS_DEPTH + fabric_sent[c])
+            bench_fail($sformatf("req%0d_credit returned more than the 8 places of the buffer", c));
+        end
+      end
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      if (out_valid[k] === 1'b1) observe_pin(k, out_flit[k], now);
+    end
+  endfunction
+
+  function automatic void observe_pin(int k, logic [FLIT_W-1:0] flit, longint now);
+    rsf_request request;
+    bit early;
+    early = rst_fall >= 0 && now < rst_fall + 3 && core_link_reset;
+    if (!early && rst_fall >= 0 && in_reset_window(now)) begin
+      bench_fail($sformatf("%s_valid high while the core is in reset", k == OUT_BINV ? "binv" : dest_name(k)));
+      return;
+    end
+    out_flits[k]++;
+    if (!early) begin
+      if (out_slice_credit[k] == 0) begin
+        bench_fail($sformatf("%s flit %032h sent without a credit", k == OUT_BINV ? "binv" : dest_name(k), flit));
+      end else begin
+        out_slice_credit[k]--;
+      end
+      out_owed[k]++;
+    end
+
+    if (k == OUT_BINV) begin
+      rsf_die_region holder;
+      model.observe_binv(flit, now);
+      if (early) return;
+      holder = dies.get(int'(flit[6:4]), flit[64:25]);
+      dies.on_binv(int'(flit[6:4]), flit[64:25], int'(flit[67:65]), int'(flit[69:68]));
+      flush_region(holder, now);
+      return;
+    end
+
+    request = model.observe_output(k, flit, now);
+    if (request == null) return;
+    sent_unobserved--;
+    if (inflight_set.exists(set_key(request.region))) inflight_set[set_key(request.region)]--;
+    if (early) return;
+    if (k == OUT_MC) begin
+      mc_pending.push_back(request);
+    end else if (k == OUT_OFW) begin
+      schedule(request, FILL, now + rng.range(8, 30));
+    end else begin
+      int kind;
+      if (is_read(request.opcode)) begin
+        if (request.route[0]) kind = (request.opcode == OP_READ_UNIQUE) ? RETRY : FILL_ONCE;
+        else kind = FILL;
+      end else begin
+        kind = DONE;
+      end
+      schedule(request, kind, now + rng.range(home_latency_min, home_latency_max));
+    end
+  endfunction
+
+  // Completions that reach the dies in cycle t
+  function automatic void run_events(longint t);
+    rsf_event due [$];
+    for (int i = ring[t % RING].size() - 1; i >= 0; i--) begin
+      if (ring[t % RING][i].due == t) begin
+        due.push_front(ring[t % RING][i]);
+        ring[t % RING].delete(i);
+      end
+    end
+    foreach (due[i]) begin
+      rsf_request request;
+      rsf_die_region holder;
+      event_count--;
+      request = due[i].request;
+      holder = dies.get(request.die, request.line[45:6]);
+      if (due[i].kind == RESEND) begin
+        if (dies.line_free(request.die, request.line) && !holder.invalidating) begin
+          rsf_request again;
+          again = queue_request(channel_of(request.region), request.opcode, request.die, request.line, 0,
+                                request.owner_tag);
+          again.retry_of_unique = 1;
+        end
+        continue;
+      end
+      if (request.owner_tag >= 0) workers[request.owner_tag].outstanding--;
+      if (dies.on_complete(request, due[i].kind)) begin
+        void'(queue_request(channel_of(request.region), OP_WRITE_BACK, request.die, request.line, 0, -1));
+      end
+      if (due[i].kind == RETRY) begin
+        // Rule 3 of the die side: home answered with a retry, so send the read again later.
+        schedule(request, RESEND, t + rng.range(30, 90));
+      end
+      check_ack(holder, t);
+    end
+  endfunction
+
+  // Pins driven for cycle t
+  function automatic void drive_pins(longint t);
+    // back-invalidate acknowledgements, manual ones first
+    binv_cpl_valid <= 1'b0;
+    begin
+      bit sent;
+      sent = 0;
+      for (int i = 0; i < manual_at.size(); i++) begin
+        if (manual_at[i] <= t) begin
+          binv_cpl_valid <= 1'b1;
+          binv_cpl_die <= 3'(manual_die[i]);
+          binv_cpl_bank <= 3'(manual_bank[i]);
+          binv_cpl_slot <= 2'(manual_slot[i]);
+          model.observe_ack(manual_die[i], manual_bank[i], manual_slot[i], t);
+          manual_die.delete(i);
+          manual_bank.delete(i);
+          manual_slot.delete(i);
+          manual_at.delete(i);
+          sent = 1;
+          break;
+        end
+      end
+      if (!sent && !core_link_reset) begin
+        for (int i = 0; i < ack_queue.size(); i++) begin
+          rsf_die_region holder;
+          int key;
+          holder = ack_queue[i];
+          key = set_key(holder.region);
+          // Send an acknowledgement only while no request to the victim's set is in flight, so
+          // that every such request is decided wholly before or after the engine's final write.
+          if (ack_time[i] > t) continue;
+          if (inflight_set.exists(key) && inflight_set[key] > 0) continue;
+          binv_cpl_valid <= 1'b1;
+          binv_cpl_die <= 3'(holder.die);
+          binv_cpl_bank <= 3'(holder.binv_bank);
+          binv_cpl_slot <= 2'(holder.binv_slot);
+          model.observe_ack(holder.die, holder.binv_bank, holder.binv_slot, t);
+          dies.acknowledged(holder);
+          ack_queue.delete(i);
+          ack_time.delete(i);
+          break;
+        end
+      end
+    end
+
+    // fabric
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      req_valid[c] <= 1'b0;
+      if (!core_link_reset && !fabric_pause[c] && fabric_credit[c] > 0 && fabric_queue[c].size() > 0 &&
+          fabric_queue[c][0].not_before <= t) begin
+        rsf_request request;
+        int key;
+        request = fabric_queue[c].pop_front();
+        request.t_in = t;
+        req_valid[c] <= 1'b1;
+        req_flit[c] <= request.flit;
+        fabric_credit[c]--;
+        fabric_sent[c]++;
+        sent_total++;
+        sent_unobserved++;
+        model.add_request(request);
+        key = set_key(request.region);
+        if (!inflight_set.exists(key)) inflight_set[key] = 0;
+        inflight_set[key]++;
+        last_sent[c] = request;
+      end
+    end
+
+    // memory-controller completions, in order, one a cycle
+    mc_cpl_valid <= 1'b0;
+    if (!core_link_reset && !mc_hold && mc_pending.size() > 0 && mc_pending[0].t_out + mc_latency <= t) begin
+      rsf_request request;
+      request = mc_pending.pop_front();
+      mc_cpl_valid <= 1'b1;
+      mc_cpl_tag <= {request.route[2:0], request.route[5:3]};
+      model.record_completion(request, t);
+      schedule(request, is_read(request.opcode) ? FILL : DONE, t + 1);
+    end
+
+    // output credits
+    for (int k = 0; k < 4; k++) begin
+      out_credit[k] <= 1'b0;
+      if (core_link_reset || t < credit_start) continue;
+      if (out_extra[k] > 0) begin
+        out_credit[k] <= 1'b1;
+        out_extra[k]--;
+        if (out_slice_credit[k] < 15) out_slice_credit[k]++;
+      end else if (!out_hold[k] && out_owed[k] > 0 && !rng.chance(out_gap_percent[k])) begin
+        out_credit[k] <= 1'b1;
+        out_owed[k]--;
+        if (out_slice_credit[k] < 15) out_slice_credit[k]++;
+      end
+    end
+  endfunction
+
+  // Keep each channel's queue filled from the workers
+  function automatic void generate_traffic(longint t);
+    if (!traffic_on) return;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      int attempts;
+      attempts = 0;
+      while (fabric_queue[c].size() < traffic_backlog && attempts < 6 && worker_channel[c].size() > 0) begin
+        rsf_worker worker;
+        rsf_intent intent;
+        attempts++;
+        worker = workers[worker_channel[c][rng.below(worker_channel[c].size())]];
+        intent = worker.next(dies, rng);
+        if (intent == null) continue;
+        if (drops_paused && intent.opcode == OP_CLEAN_DROP) continue;
+        void'(send_intent(intent, 0));
+        worker.sent++;
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    longint now;
+    now = cycle;
+    if (bench_live) begin
+      sample_pins(now);
+      if (model_reset_due && now >= rst_fall + 3) begin
+        model_reset_due = 0;
+        model.core_reset(now);
+      end
+      run_events(now + 1);
+      generate_traffic(now + 1);
+      drive_pins(now + 1);
+      if (now > max_cycles) begin
+        bench_fail($sformatf("watchdog: run passed %0d cycles in test %s", max_cycles, test_name));
+        finish_run();
+      end
+    end
+  end
+
+  // Link reset of every partner, together with rst_n
+  function automatic void link_reset(longint now);
+    core_link_reset = 1;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      fabric_queue[c].delete();
+      fabric_credit[c] = 0;
+      fabric_returned[c] = 0;
+      fabric_sent[c] = 0;
+      fabric_first_credit[c] = -1;
+    end
+    for (int k = 0; k < 4; k++) begin
+      out_slice_credit[k] = 0;
+      out_owed[k] = out_depth[k];
+      out_extra[k] = 0;
+    end
+    mc_pending.delete();
+    for (int i = 0; i < RING; i++) ring[i].delete();
+    event_count = 0;
+    ack_queue.delete();
+    ack_time.delete();
+    manual_die.delete();
+    manual_bank.delete();
+    manual_slot.delete();
+    manual_at.delete();
+    inflight_set.delete();
+    sent_unobserved = 0;
+    foreach (workers[i]) workers[i].outstanding = 0;
+    dies.link_reset();
+    ctrl_shadow = CTRL_RESET;
+    inject_shadow = '0;
+  endfunction
+
+  // AXI4-Lite master on aclk
+  always @(posedge aclk) begin
+    longint now;
+    now = cycle;
+    if (!aresetn) begin
+      if (axi_op != null) begin
+        axi_op.abandoned = 1;
+        axi_op = null;
+      end
+      axi_awvalid <= 1'b0;
+      axi_wvalid <= 1'b0;
+      axi_bready <= 1'b0;
+      axi_arvalid <= 1'b0;
+      axi_rready <= 1'b0;
+      if (bench_live && now >= aresetn_fall + 8 && aresetn_fall >= 0) begin
+        if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_bvalid !== 1'b0 || axi_arready !== 1'b0 ||
+            axi_rvalid !== 1'b0 || axi_rdata !== '0 || axi_bresp !== '0 || axi_rresp !== '0)
+          bench_fail("AXI4-Lite outputs not low while aresetn is low");
+      end
+    end else begin
+      if (bench_live && rst_fall >= 0 && now >= rst_fall + 6 && (!rst_n || now <= rst_rise + 1)) begin
+        if (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1)
+          bench_fail("AXI4-Lite port ready while the core is in reset");
+      end
+      if (axi_op == null && axi_queue.size() > 0) axi_op = axi_queue.pop_front();
+      if (axi_op != null) axi_step(axi_op, now);
+    end
+  end
+
+
+  function automatic void axi_step(rsf_axi_op op, longint now);
+    if (op.write) begin
+      if (axi_awvalid && axi_awready) begin
+        op.t_address_taken = now;
+        axi_awvalid <= 1'b0;
+      end else if (op.t_address < 0 && op.address_due()) begin
+        axi_awvalid <= 1'b1;
+        axi_awaddr <= op.addr;
+        op.t_address = now + 1;
+      end
+      if (axi_wvalid && axi_wready) begin
+        op.t_data_taken = now;
+        axi_wvalid <= 1'b0;
+      end else if (op.t_data < 0 && op.data_due()) begin
+        axi_wvalid <= 1'b1;
+        axi_wdata <= op.data;
+        axi_wstrb <= op.strb;
+        op.t_data = now + 1;
+      end
+      if (axi_bvalid === 1'b1 && op.t_response < 0) op.t_response = now - 1;
+      if (axi_bvalid === 1'b1 && axi_bready) begin
+        op.resp = axi_bresp;
+        op.t_done = now;
+        axi_bready <= 1'b0;
+        axi_op = null;
+        write_done(op);
+      end else if (op.t_address_taken >= 0 && op.t_data_taken >= 0 && op.response_due()) begin
+        axi_bready <= 1'b1;
+      end
+    end else begin
+      if (axi_arvalid && axi_arready) begin
+        op.t_address_taken = now;
+        axi_arvalid <= 1'b0;
+      end else if (op.t_address < 0 && op.address_due()) begin
+        axi_arvalid <= 1'b1;
+        axi_araddr <= op.addr;
+        op.t_address = now + 1;
+      end
+      if (axi_rvalid === 1'b1 && op.t_response < 0) op.t_response = now - 1;
+      if (axi_rvalid === 1'b1 && axi_rready) begin
+        op.resp = axi_rresp;
+        op.rdata = axi_rdata;
+        op.t_done = now;
+        axi_rready <= 1'b0;
+        axi_op = null;
+        op.done = 1;
+      end else if (op.t_address_taken >= 0 && op.response_due()) begin
+        axi_rready <= 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic logic [31:0] merge_strobes(logic [31:0] old_value, logic [31:0] value, logic [3:0] strb);
+    logic [31:0] merged;
+    merged = old_value;
+    for (int b = 0; b < 4; b++) if (strb[b]) merged[b * 8 +: 8] = value[b * 8 +: 8];
+    return merged;
+  endfunction
+
+  // The registers as a completed write leaves them
+  function automatic void write_done(rsf_axi_op op);
+    longint t_start;
+    t_start = (op.t_address > op.t_data) ? op.t_address : op.t_data;
+    op.done = 1;
+    case (op.addr)
+      REG_CTRL: begin
+        logic [31:0] merged;
+        merged = merge_strobes({29'd0, ctrl_shadow}, op.data, op.strb);
+        ctrl_shadow = merged[2:0];
+        model.ctrl_write(ctrl_shadow, t_start, op.t_response);
+      end
+      REG_ECC_INJECT: begin
+        inject_shadow = merge_strobes(inject_shadow, op.data, op.strb) & 32'h7FFF;
+        model.inject_write(inject_shadow, t_start, op.t_response);
+        inject_shadow[0] = 1'b0;
+      end
+      REG_ECC_CORRECTED: if (op.strb != 0) model.counter_clear(0, op.t_response);
+      REG_ECC_UNCORRECTED: if (op.strb != 0) model.counter_clear(1, op.t_response);
+      default: ;
+    endcase
+  endfunction
+
+  task automatic axi_run(rsf_axi_op op, int limit = 400);
+    int waited;
+    axi_queue.push_back(op);
+    waited = 0;
+    while (!op.done && !op.abandoned && waited < limit) begin
+      @(posedge aclk);
+      waited++;
+    end
+    if (!op.done && !op.abandoned) bench_fail($sformatf("AXI4-Lite %s of %03h got no response", op.write ? "write" : "read", op.addr));
+  endtask
+
+  task automatic axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF,
+                           logic [1:0] resp_expected = RESP_OKAY);
+    rsf_axi_op op;
+    op = new();
+    op.write = 1;
+    op.addr = addr;
+    op.data = data;
+    op.strb = strb;
+    op.address_delay = rng.below(2);
+    op.data_delay = rng.below(2);
+    op.response_delay = rng.below(2);
+    axi_run(op);
+    if (op.done && op.resp !== resp_expected)
+      bench_fail($sformatf("AXI4-Lite write of %03h answered %0d, expected %0d", addr, op.resp, resp_expected));
+  endtask
+
+  task automatic axi_read(logic [11:0] addr, output logic [31:0] data, input logic [1:0] resp_expected = RESP_OKAY);
+    rsf_axi_op op;
+    op = new();
+    op.write = 0;
+    op.addr = addr;
+    op.address_delay = rng.below(2);
+    op.response_delay = rng.below(2);
+    axi_run(op);
+    data = op.rdata;
+    if (op.done && op.resp !== resp_expected)
+      bench_fail($sformatf("AXI4-Lite read of %03h answered %0d, expected %0d", addr, op.resp, resp_expected));
+  endtask
+
+  task automatic expect_register(logic [11:0] addr, logic [31:0] mask, logic [31:0] expected, string what);
+    logic [31:0] value;
+    axi_read(addr, value);
+    if ((value & mask) !== (expected & mask))
+      bench_fail($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h", what, addr, value,
+                           expected, mask));
+  endtask
+
+  task automatic write_ctrl(logic [2:0] value);
+    axi_write(REG_CTRL, {29'd0, value});
+  endtask
+
+  // Waits
+  task automatic tick(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_seen(rsf_request request, int limit = 3000);
+    int waited;
+    waited = 0;
+    while ((request.t_in < 0 || !request.observed) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!request.observed) bench_fail($sformatf("%s never left the slice", request.describe()));
+  endtask
+
+  task automatic wait_sent(rsf_request request, int limit = 3000);
+    int waited;
+    waited = 0;
+    while (request.t_in < 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (request.t_in < 0) bench_fail($sformatf("%s was never sent", request.describe()));
+  endtask
+
+  function automatic bit bench_idle(bit need_engines);
+    for (int c = 0; c < NUM_CHANNELS; c++) if (fabric_queue[c].size() > 0) return 0;
+    if (sent_unobserved > 0 || mc_pending.size() > 0 || event_count > 0) return 0;
+    if (ack_queue.size() > 0 || manual_at.size() > 0) return 0;
+    if (need_engines && dies.invalidating.size() > 0) return 0;
+    model.settle(cycle);
+    if (model.unprocessed() > 0) return 0;
+    if (need_engines && (model.any_engine_busy() || model.binvs_unmatched() > 0)) return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_idle(int limit = 20000, bit need_engines = 1);
+    int waited;
+    waited = 0;
+    while (!bench_idle(need_engines) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!bench_idle(need_engines)) begin
+      bench_fail($sformatf("slice did not drain in %0d cycles: %0d requests unseen, %0d undecided, %0d mc completions, %0d die events, %0d dies invalidating, engine busy %0d, %0d back-invalidates unmatched",
+                           limit, sent_unobserved, model.unprocessed(), mc_pending.size(), event_count,
+                           dies.invalidating.size(), model.any_engine_busy(), model.binvs_unmatched()));
+    end
+  endtask
+
+  // Resets
+  task automatic core_reset(int low_cycles = 8);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    rst_fall = cycle + 1;
+    rst_rise = -1;
+    link_reset(cycle + 1);
+    model_reset_due = 1;
+    tick(low_cycles);
+    rst_n <= 1'b1;
+    rst_rise = cycle + 1;
+    credit_start = rst_rise + 8;
+    core_link_reset = 0;
+  endtask
+
+  task automatic axi_reset(int low_aclk_cycles = 4);
+    @(posedge aclk);
+    aresetn <= 1'b0;
+    aresetn_fall = cycle + 1;
+    repeat (low_aclk_cycles) @(posedge aclk);
+    aresetn <= 1'b1;
+    aresetn_rise = cycle + 1;
+  endtask
+
+  // Bring the slice into use after a core reset
+  task automatic bring_up(bit set_valid = 1, logic [2:0] enables = 3'b110);
+    logic [31:0] value;
+    int waited;
+    waited = 0;
+    do begin
+      axi_read(REG_STATUS, value);
+      waited++;
+    end while (!value[0] && waited < 400);
+    if (!value[0]) bench_fail("STATUS.CLEAR_DONE never rose after the core reset");
+    waited = 0;
+    while (waited < 200) begin
+      bit all;
+      all = 1;
+      for (int c = 0; c < NUM_CHANNELS; c++) if (fabric_returned[c] < INGRESS_DEPTH) all = 0;
+      if (all) break;
+      @(posedge clk);
+      waited++;
+    end
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      if (fabric_returned[c] < INGRESS_DEPTH || fabric_returned[c] > INGRESS_DEPTH + fabric_sent[c])
+        bench_fail($sformatf("req%0d got %0d credits after the clear, expected 8", c, fabric_returned[c]));
+    flush_dies();
+    if (set_valid) write_ctrl(enables | 3'b001);
+  endtask
+
+  // Software flush: every die writes back and drops what it holds
+  task automatic flush_dies();
+    // Let fills in flight arrive first, so that the flush sees every line held
+    wait_idle(20000, 0);
+    foreach (dies.regions[key]) begin
+      rsf_die_region holder;
+      holder = dies.regions[key];
+      for (int i = 0; i < 64; i++) begin
+        if (holder.busy_lines[i]) continue;
+        if (holder.modified_lines[i] || holder.shared_lines[i])
+          void'(queue_request(channel_of(holder.region), holder.modified_lines[i] ? OP_WRITE_BACK : OP_CLEAN_DROP,
+                              holder.die, {holder.region, 6'(i)}, 0, -1));
+      end
+    end
+    wait_idle(20000, 0);
+    if (dies.lines_held() != 0) bench_fail($sformatf("dies still hold %0d lines after the flush", dies.lines_held()));
+  endtask
+
+  // Tests
+  task automatic start_test(string name);
+    test_name = name;
+    test_errors_at_start = total_errors();
+    $display("TEST %s: start at cycle %0d", name, cycle);
+  endtask
+
+  task automatic end_test();
+    int errors;
+    errors = total_errors() - test_errors_at_start;
+    if (errors == 0) begin
+      passed_tests.push_back(test_name);
+      $display("TEST %s: PASS at cycle %0d", test_name, cycle);
+    end else begin
+      failed_tests.push_back(test_name);
+      $display("TEST %s: FAIL with %0d errors at cycle %0d", test_name, errors, cycle);
+    end
+  endtask
+
+  function automatic void finish_run();
+    model.summary();
+    $display("bench: %0d requests sent, flits mc %0d ofw %0d ha %0d binv %0d", sent_total, out_flits[OUT_MC],
+             out_flits[OUT_OFW], out_flits[OUT_HA], out_flits[OUT_BINV]);
+    foreach (passed_tests[i]) $display("bench: passed %s", passed_tests[i]);
+    foreach (failed_tests[i]) $display("bench: failed %s", failed_tests[i]);
+    if (total_errors() == 0 && failed_tests.size() == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // Helpers for directed tests
+  function automatic logic [39:0] new_region(int bank, int set_index);
+    return make_region(bank, set_index, num_banks, rng);
+  endfunction
+
+  function automatic logic [45:0] line_in(logic [39:0] region, int index);
+    return {region, 6'(index)};
+  endfunction
+
+  function automatic rsf_request request_now(logic [3:0] opcode, int die, logic [45:0] line, longint at = 0);
+    return queue_request(channel_of(line[45:6]), opcode, die, line, at, -1);
+  endfunction
+
+  task automatic expect_out(rsf_request request, int dest, int detail = -1, string what = "");
+    wait_seen(request);
+    if (!request.observed) return;
+    if (request.dest != dest) begin
+      bench_fail($sformatf("%s: %s went to %s, expected %s", what, request.describe(), dest_name(request.dest),
+                           dest_name(dest)));
+    end else if (dest == int'(DEST_OFW) && detail >= 0 && int'(request.route[2:0]) != detail) begin
+      bench_fail($sformatf("%s: %s forwarded to die %0d, expected die %0d", what, request.describe(),
+                           request.route[2:0], detail));
+    end else if (dest == int'(DEST_HA) && detail >= 0 && int'(request.route[0]) != detail) begin
+      bench_fail($sformatf("%s: %s no-allocate %0d, expected %0d", what, request.describe(), request.route[0],
+                           detail));
+    end
+  endtask
+
+  // Send one request, wait until it and its completion are through
+  task automatic step(logic [3:0] opcode, int die, logic [45:0] line, int dest, int detail = -1, string what = "");
+    rsf_request request;
+    request = request_now(opcode, die, line);
+    expect_out(request, dest, detail, what);
+    wait_idle(4000, 0);
+  endtask
+
+  task automatic expect_latency(rsf_request request, int limit, string what);
+    wait_seen(request);
+    if (request.observed && request.t_out - request.t_in > limit)
+      bench_fail($sformatf("%s: latency %0d cycles, the bound is %0d", what, request.t_out - request.t_in, limit));
+  endtask
+
+  // Every row of the decision table once
+  task automatic test_table();
+    logic [39:0] shared_region;
+    logic [39:0] private_region;
+    logic [39:0] cold_region;
+    start_test("table");
+    shared_region = new_region(0, 16);
+    private_region = new_region(1, 21);
+    cold_region = new_region(2, 34);
+
+    step(OP_READ_SHARED, 1, line_in(shared_region, 0), DEST_MC, -1, "miss with a free way");
+    step(OP_READ_SHARED, 1, line_in(shared_region, 1), DEST_MC, -1, "hit, presence only the requester");
+    step(OP_READ_SHARED, 2, line_in(shared_region, 2), DEST_OFW, 1, "hit, one other die");
+    step(OP_READ_SHARED, 3, line_in(shared_region, 3), DEST_HA, 0, "hit, two other dies");
+    step(OP_READ_UNIQUE, 1, line_in(shared_region, 4), DEST_HA, 0, "unique read, other presence");
+    step(OP_WRITE_BACK, 1, line_in(shared_region, 4), DEST_HA, 0, "write-back, other presence");
+    step(OP_CLEAN_DROP, 1, line_in(shared_region, 0), DEST_HA, 0, "clean drop of a tracked region");
+    step(4'h6, 2, line_in(shared_region, 5), DEST_HA, 0, "opcode outside the table");
+    step(4'hF, 3, line_in(cold_region, 5), DEST_HA, 0, "opcode outside the table, untracked region");
+
+    step(OP_READ_UNIQUE, 4, line_in(private_region, 0), DEST_MC, -1, "unique miss");
+    step(OP_WRITE_BACK, 4, line_in(private_region, 0), DEST_MC, -1, "direct write-back frees the region");
+    step(OP_READ_SHARED, 5, line_in(private_region, 1), DEST_MC, -1, "freed region allocated again");
+    step(OP_READ_SHARED, 6, line_in(private_region, 1), DEST_OFW, 5, "forward to the new owner");
+
+    step(OP_WRITE_BACK, 6, line_in(cold_region, 0), DEST_MC, -1, "write-back miss");
+    step(OP_CLEAN_DROP, 6, line_in(cold_region, 1), DEST_HA, 0, "clean drop miss");
+    if (model.lookup(cold_region, model_entry) >= 0) bench_fail("a write-back miss allocated its region");
+
+    // enables
+    write_ctrl(3'b101);
+    step(OP_READ_SHARED, 5, line_in(private_region, 2), DEST_HA, 0, "DIRECT_EN clear");
+    write_ctrl(3'b011);
+    step(OP_READ_SHARED, 2, line_in(shared_region, 6), DEST_HA, 0, "three dies, FORWARD_EN clear");
+    step(OP_READ_SHARED, 7, line_in(private_region, 3), DEST_HA, 0, "FORWARD_EN clear");
+    write_ctrl(3'b110);
+    step(OP_READ_SHARED, 3, line_in(cold_region, 2), DEST_HA, 0, "FILTER_VALID clear, miss still allocates");
+    step(OP_READ_SHARED, 3, line_in(cold_region, 3), DEST_HA, 0, "FILTER_VALID clear, hit");
+    step(OP_CLEAN_DROP, 3, line_in(cold_region, 2), DEST_HA, 0, "FILTER_VALID clear, drop changes nothing");
+    write_ctrl(3'b111);
+    step(OP_READ_SHARED, 3, line_in(cold_region, 4), DEST_MC, -1, "allocated while FILTER_VALID was clear");
+    step(OP_CLEAN_DROP, 3, line_in(cold_region, 3), DEST_HA, 0, "drop after FILTER_VALID set");
+    wait_idle();
+    end_test();
+  endtask
+
+  // Isolated direct requests, then four at once to four banks
+  task automatic test_latency();
+    int worst;
+    rsf_request group [NUM_CHANNELS];
+    logic [39:0] region;
+    start_test("latency");
+    worst = 0;
+    for (int i = 0; i < 24; i++) begin
+      rsf_request request;
+      region = new_region(i % num_banks, 4 * (i / num_banks) + (i % NUM_CHANNELS) + 64);
+      request = request_now(i % 3 == 0 ? OP_READ_UNIQUE : OP_READ_SHARED, i % NUM_DIES, line_in(region, i));
+      wait_seen(request);
+      if (request.observed) begin
+        if (request.dest != int'(DEST_MC)) bench_fail($sformatf("isolated miss %s did not go direct", request.describe()));
+        if (request.t_out - request.t_in > worst) worst = int'(request.t_out - request.t_in);
+      end
+      wait_idle(4000, 0);
+      // a hit from the same die is also direct
+      request = request_now(OP_READ_SHARED, i % NUM_DIES, line_in(region, i + 1));
+      wait_seen(request);
+      if (request.observed && request.dest == int'(DEST_MC) && request.t_out - request.t_in > worst)
+        worst = int'(request.t_out - request.t_in);
+      wait_idle(4000, 0);
+    end
+    $display("latency: largest isolated direct latency %0d cycles", worst);
+    $display("FIGURE direct_latency_cycles %0d", worst);
+    if (worst > 8) bench_fail($sformatf("isolated direct latency %0d cycles exceeds the bound of 8", worst));
+
+    // four at once on four channels to four banks
+    for (int round = 0; round < 4; round++) begin
+      longint at;
+      string text;
+      at = cycle + 4;
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        region = new_region((c * 2 + round) % num_banks, 4 * (40 + round) + c);
+        group[c] = queue_request(c, OP_READ_SHARED, c, line_in(region, 0), at, -1);
+      end
+      text = "";
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        wait_seen(group[c]);
+        text = {text, $sformatf(" %0d", group[c].t_out - group[c].t_in)};
+      end
+      $display("latency: four direct requests at once, latencies%s cycles", text);
+      wait_idle(4000, 0);
+    end
+    end_test();
+  endtask
+
+  entry_t model_entry;
+
+  // Run setup
+  initial begin
+    logic [31:0] value;
+    longint seed;
+    int requested_cycles;
+
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      req_valid[c] = 1'b0;
+      req_flit[c] = '0;
+      fabric_pause[c] = 0;
+      fabric_first_credit[c] = -1;
+      last_sent[c] = null;
+    end
+    for (int k = 0; k < 4; k++) begin
+      out_credit[k] = 1'b0;
+      out_depth[k] = 15;
+      out_hold[k] = 0;
+      out_gap_percent[k] = 0;
+      out_extra[k] = 0;
+      out_flits[k] = 0;
+    end
+    mc_cpl_valid = 1'b0;
+    mc_cpl_tag = '0;
+    binv_cpl_valid = 1'b0;
+    binv_cpl_die = '0;
+    binv_cpl_bank = '0;
+    binv_cpl_slot = '0;
+    axi_awvalid = 1'b0;
+    axi_awaddr = '0;
+    axi_wvalid = 1'b0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    axi_bready = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_araddr = '0;
+    axi_rready = 1'b0;
+    axi_op = null;
+
+    if (!$value$plusargs("test=%s", run_name)) run_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    requested_cycles = 0;
+    void'($value$plusargs("cycles=%d", requested_cycles));
+    rng = new(seed);
+    dies = new();
+    model = new(MAX_BANKS);
+    bench_errors = 0;
+    serial_next = 0;
+    sent_total = 0;
+    sent_unobserved = 0;
+    event_count = 0;
+    mc_hold = 0;
+    mc_latency = 40;
+    home_latency_min = 20;
+    home_latency_max = 60;
+    auto_ack = 1;
+    ack_delay_min = 1;
+    ack_delay_max = 12;
+    traffic_on = 0;
+    traffic_backlog = 2;
+    drops_paused = 0;
+    max_cycles = requested_cycles > 0 ? requested_cycles : 200000;
+    ctrl_shadow = CTRL_RESET;
+    inject_shadow = '0;
+    aresetn_fall = 0;
+    aresetn_rise = -1;
+    num_banks = MAX_BANKS;
+    test_name = "reset";
+
+    // Both resets at their minimum length from whatever state the design starts in
+    $display("bench: run %s, seed %0d, clk period %0.3f ns", run_name, seed, period_ns);
+    rst_fall = 0;
+    rst_rise = -1;
+    link_reset(0);
+    bench_live = 1;
+    repeat (8) @(posedge clk);
+    rst_n <= 1'b1;
+    aresetn <= 1'b1;
+    rst_rise = cycle + 1;
+    aresetn_rise = cycle + 1;
+    credit_start = rst_rise + 8;
+    core_link_reset = 0;
+    model.core_reset(cycle);
+
+    axi_read(REG_ID, value);
+    if (value[31:16] !== 16'h5253 || value[11:8] !== 4'd0 || value[7:0] < 4 || value[7:0] > 8) begin
+      bench_fail($sformatf("ID reads %08h, expected 0x5253 in 31:16, revision 0 and 4 to 8 banks", value));
+    end else begin
+      num_banks = int'(value[7:0]);
+    end
+    model.num_banks = num_banks;
+    $display("bench: slice has %0d banks", num_banks);
+    expect_register(REG_CTRL, 32'h7, 32'h6, "CTRL after reset");
+    bring_up();
+
+    case (run_name)
+      "workload": run_workload();
+      "latency": test_latency();
+      "directed": run_directed();
+      "eviction": run_eviction();
+      "enables": run_enables();
+      "credits": run_credits();
+      "reset_core": run_reset_core();
+      "reset_axi": run_reset_axi();
+      "reset_both": run_reset_both();
+      "ecc": run_ecc();
+      "random": run_random();
+      default: bench_fail($sformatf("no run named %s", run_name));
+    endcase
+    wait_idle();
+    finish_run();
+  end
+
+  // Fill one set with eight regions held by the given dies
+  task automatic fill_set(int bank, int set_index, int first_die, int second_die, ref logic [39:0] regions [$]);
+    regions.delete();
+    for (int w = 0; w < NUM_WAYS; w++) begin
+      regions.push_back(new_region(bank, set_index));
+      step(OP_READ_SHARED, first_die, line_in(regions[w], 0), DEST_MC, -1, "fill the set");
+      if (second_die >= 0)
+        step(OP_READ_SHARED, second_die, line_in(regions[w], 1), DEST_OFW, first_die, "second die");
+    end
+    if (model.ways_used(regions[0]) != NUM_WAYS) bench_fail("the set did not fill");
+  endtask
+
+  function automatic void release_acks();
+    auto_ack = 1;
+    foreach (dies.invalidating[i]) check_ack(dies.invalidating[i], cycle);
+  endfunction
+
+  // A miss to a full set goes direct within the bound and starts an eviction
+  task automatic dir_full_set_miss_latency();
+    logic [39:0] regions [$];
+    logic [39:0] incoming;
+    rsf_request request;
+    entry_t found;
+    start_test("dir_full_set_miss_latency");
+    fill_set(3, 40, 1, -1, regions);
+    incoming = new_region(3, 40);
+    request = request_now(OP_READ_SHARED, 2, line_in(incoming, 0));
+    expect_out(request, DEST_MC, -1, "miss to a full set");
+    expect_latency(request, 8, "miss to a full set");
+    $display("dir_full_set_miss_latency: latency %0d cycles", request.t_out - request.t_in);
+    wait_idle();
+    if (model.lookup(incoming, found) < 0) bench_fail("the pending allocation was not installed");
+    step(OP_READ_SHARED, 2, line_in(incoming, 1), DEST_MC, -1, "hit on the installed region");
+    end_test();
+  endtask
+
+  // Back-invalidates go to each die of the victim, lowest first, with bank and slot 0
+  task automatic dir_binv_tag();
+    logic [39:0] regions [$];
+    int binv_before;
+    start_test("dir_binv_tag");
+    fill_set(5, 77, 6, 2, regions);
+    binv_before = out_flits[OUT_BINV];
+    step(OP_READ_UNIQUE, 4, line_in(new_region(5, 77), 0), DEST_MC, -1, "miss to a full set");
+    wait_idle();
+    if (out_flits[OUT_BINV] - binv_before != 2)
+      bench_fail($sformatf("%0d back-invalidates for a victim held by two dies", out_flits[OUT_BINV] - binv_before));
+    end_test();
+  endtask
+
+  // A unique miss to a full set while the engine is busy goes to home, no-allocate, and is retried
+  task automatic dir_unique_no_allocate();
+    logic [39:0] first_set [$];
+    logic [39:0] second_set [$];
+    rsf_request request;
+    start_test("dir_unique_no_allocate");
+    fill_set(6, 12, 3, -1, first_set);
+    fill_set(6, 13, 5, -1, second_set);
+    auto_ack = 0;
+    step(OP_READ_SHARED, 0, line_in(new_region(6, 12), 0), DEST_MC, -1, "miss starts an eviction");
+    tick(20);
+    if (!model.engine_busy(6)) bench_fail("the eviction did not start");
+    request = request_now(OP_READ_UNIQUE, 7, line_in(new_region(6, 13), 0));
+    expect_out(request, DEST_HA, 1, "unique miss with the engine busy");
+    tick(100);
+    release_acks();
+    wait_idle();
+    end_test();
+  endtask
+
+  task automatic run_directed();
+    test_table();
+    dir_full_set_miss_latency();
+    dir_binv_tag();
+    dir_unique_no_allocate();
+  endtask
+
+  // Traffic sources
+  function automatic int add_worker(int bank, int set_index, int die_count, int first_die, int lines,
+                                    int depth);
+    rsf_worker worker;
+    logic [39:0] region;
+    region = new_region(bank, set_index);
+    worker = new(workers.size(), region, lines);
+    for (int d = 0; d < die_count; d++) worker.die_list.push_back((first_die + d) % NUM_DIES);
+    worker.max_outstanding = depth;
+    worker.channel = channel_of(region);
+    workers.push_back(worker);
+    worker_channel[worker.channel].push_back(worker.index);
+    return worker.index;
+  endfunction
+
+  function automatic void clear_workers();
+    workers.delete();
+    for (int c = 0; c < NUM_CHANNELS; c++) worker_channel[c].delete();
+  endfunction
+
+  // Accepted requests a cycle over a window of steady traffic
+  task automatic measure_rate(int warm, int window, output real rate);
+    int starved [NUM_CHANNELS];
+    int stalled [NUM_CHANNELS];
+    longint count_start;
+    longint cycle_start;
+    tick(warm);
+    count_start = sent_total;
+    cycle_start = cycle;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      starved[c] = 0;
+      stalled[c] = 0;
+    end
+    repeat (window) begin
+      @(posedge clk);
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        if (fabric_queue[c].size() == 0) starved[c]++;
+        else if (req_valid[c] !== 1'b1) stalled[c]++;
+      end
+    end
+    rate = real'(sent_total - count_start) / real'(cycle - cycle_start);
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      $display("%s: req%0d had nothing to send in %0d cycles and waited in %0d cycles", test_name, c,
+               starved[c], stalled[c]);
+  endtask
+
+  // Let the dies give back what they hold, then drain
+  task automatic stop_traffic();
+    traffic_on = 0;
+    wait_idle();
+    flush_dies();
+    wait_idle();
+    clear_workers();
+  endtask
+
+  // Mixed traffic on every channel, every bank
+  task automatic test_mixed_traffic();
+    real rate;
+    int flits_before [3];
+    int flits [3];
+    int total;
+    start_test("workload");
+    for (int k = 0; k < 3; k++) flits_before[k] = out_flits[k];
+
+    // Give each bank private, paired and shared regions, one region a set, so that no set fills.
+    for (int b = 0; b < num_banks; b++) begin
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        int w;
+        w = add_worker(b, c, 1, b + c, 64, 8);
+        workers[w].unique_percent = 100;
+        w = add_worker(b, c + 16, 1, b + c + 3, 64, 2);
+        workers[w].unique_percent = 50;
+        workers[w].drop_percent = 50;
+        w = add_worker(b, c + 32, 2, b + 2 * c, 1, 2);
+        workers[w].unique_percent = 0;
+        workers[w].drop_percent = 100;
+        w = add_worker(b, c + 36, 2, b + 2 * c + 1, 1, 2);
+        workers[w].unique_percent = 0;
+        workers[w].drop_percent = 100;
+        w = add_worker(b, c + 40, 2, b + 2 * c + 5, 1, 2);
+        workers[w].unique_percent = 0;
+        workers[w].drop_percent = 100;
+        w = add_worker(b, c + 48, 3, b + 3 * c, 64, 1);
+      end
+    end
+    traffic_backlog = 6;
+    traffic_on = 1;
+    measure_rate(400, 3000, rate);
+    stop_traffic();
+
+    total = 0;
+    for (int k = 0; k < 3; k++) begin
+      flits[k] = out_flits[k] - flits_before[k];
+      total += flits[k];
+    end
+    $display("workload: %0d requests out, mc %0d ofw %0d ha %0d", total, flits[OUT_MC], flits[OUT_OFW],
+             flits[OUT_HA]);
+    for (int k = 0; k < 3; k++)
+      if (2 * flits[k] > total + total / 10)
+        bench_fail($sformatf("workload: %s took %0d of %0d requests, the mix must keep it near half or below",
+                             dest_name(k), flits[k], total));
+    $display("workload: %0.3f requests a cycle over 3000 cycles of mixed traffic", rate);
+    $display("FIGURE requests_per_cycle %0.3f", rate);
+    if (rate < 0.5 * num_banks / 2.0)
+      bench_fail($sformatf("workload: %0.3f requests a cycle, the slice must sustain %0.1f", rate, num_banks / 4.0));
+    end_test();
+  endtask
+
+  // Four single-region streams, each from one die to its own bank
+  task automatic test_four_streams();
+    real rate;
+    int flits_before [3];
+    start_test("four_streams");
+    for (int k = 0; k < 3; k++) flits_before[k] = out_flits[k];
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      int w;
+      w = add_worker((2 * c + 1) % num_banks, 200 + c, 1, 2 * c, 64, 48);
+      workers[w].unique_percent = 0;
+      workers[w].drop_percent = 100;
+    end
+    traffic_backlog = 8;
+    traffic_on = 1;
+    measure_rate(300, 2000, rate);
+    stop_traffic();
+    $display("four_streams: requests out mc %0d ofw %0d ha %0d", out_flits[OUT_MC] - flits_before[OUT_MC],
+             out_flits[OUT_OFW] - flits_before[OUT_OFW], out_flits[OUT_HA] - flits_before[OUT_HA]);
+    $display("four_streams: %0.3f requests a cycle from four single-region streams", rate);
+
+    // The bank's own rate is 2.0 for four banks. The tracker sends reads beyond eight in flight a bank to
+    // home, so the busiest output can bound the rate first; check against the lower of the two.
+    begin
+      int most;
+      int total;
+      real bound;
+      most = 0;
+      total = 0;
+      for (int k = 0; k < 3; k++) begin
+        int taken;
+        taken = out_flits[k] - flits_before[k];
+        total += taken;
+        if (taken > most) most = taken;
+      end
+      bound = num_banks / 4.0;
+      if (most > 0 && real'(total) / real'(most) < bound) bound = real'(total) / real'(most);
+      $display("four_streams: the busiest output allows %0.3f requests a cycle", bound);
+      if (rate < 0.95 * bound)
+        bench_fail($sformatf("four_streams: %0.3f requests a cycle, below 95%% of %0.3f", rate, bound));
+      if (rate < 1.25)
+        bench_fail($sformatf("four_streams: %0.3f requests a cycle, a same-set stall gives 1.0", rate));
+    end
+    end_test();
+  endtask
+
+  task automatic run_workload();
+    test_mixed_traffic();
+    test_four_streams();
+  endtask
+  task automatic run_eviction(); endtask
+  // Light mixed traffic in every bank
+  function automatic void add_light_workers();
+    for (int b = 0; b < num_banks; b++) begin
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        int w;
+        w = add_worker(b, c + 64, 1, b + c, 64, 3);
+        w = add_worker(b, c + 80, 2, b + 2 * c, 2, 2);
+        workers[w].drop_percent = 100;
+        w = add_worker(b, c + 96, 3, b + 3 * c, 64, 1);
+      end
+    end
+  endfunction
+
+  // DIRECT_EN and FORWARD_EN changed while requests are in flight
+  task automatic test_enables_in_traffic();
+    start_test("enables_in_traffic");
+    add_light_workers();
+    traffic_backlog = 3;
+    traffic_on = 1;
+    for (int round = 0; round < 8; round++) begin
+      tick(150);
+      write_ctrl(3'b001 | (3'(round % 4) << 1));
+      $display("enables_in_traffic: CTRL set to %0h at cycle %0d", 3'b001 | (3'(round % 4) << 1), cycle);
+    end
+    tick(150);
+    write_ctrl(3'b111);
+    stop_traffic();
+    end_test();
+  endtask
+
+  // Both enables clear at full rate: everything goes to home
+  task automatic test_enables_clear();
+    int flits_before [3];
+    start_test("enables_clear");
+    for (int k = 0; k < 3; k++) flits_before[k] = out_flits[k];
+    write_ctrl(3'b001);
+    add_light_workers();
+    traffic_backlog = 4;
+    traffic_on = 1;
+    tick(1000);
+    stop_traffic();
+    if (out_flits[OUT_MC] != flits_before[OUT_MC] || out_flits[OUT_OFW] != flits_before[OUT_OFW])
+      bench_fail("requests left on mc_ or ofw_ with both enables clear");
+    $display("enables_clear: %0d requests to home", out_flits[OUT_HA] - flits_before[OUT_HA]);
+    write_ctrl(3'b111);
+    end_test();
+  endtask
+
+  task automatic run_enables();
+    test_enables_in_traffic();
+    test_enables_clear();
+  endtask
+
+  // Each output partner holds its credits at zero for 200 cycles in traffic
+  task automatic test_credit_hold(int k);
+    string name;
+    name = $sformatf("credit_hold_%s", k == OUT_BINV ? "binv" : dest_name(k));
+    start_test(name);
+    add_light_workers();
+    traffic_backlog = 3;
+    traffic_on = 1;
+    tick(200);
+    out_hold[k] = 1;
+    tick(200);
+    out_hold[k] = 0;
+    tick(200);
+    stop_traffic();
+    end_test();
+  endtask
+
+  task automatic run_credits();
+    test_credit_hold(OUT_HA);
+    test_credit_hold(OUT_MC);
+    test_credit_hold(OUT_OFW);
+  endtask
+  // Core reset in mid-traffic, then a read in the first cycle that credits return
+  task automatic core_reset_in_traffic(string name, bit with_axi);
+    rsf_request first;
+    start_test(name);
+    add_light_workers();
+    traffic_backlog = 3;
+    traffic_on = 1;
+    tick(300 + rng.below(50));
+    traffic_on = 0;
+    fork
+      core_reset(8);
+      if (with_axi) axi_reset(4);
+    join
+    clear_workers();
+    first = request_now(OP_READ_SHARED, 3, line_in(new_region(2, 9), 0));
+    wait_seen(first, 1000);
+    $display("%s: first read sent at cycle %0d, %0d cycles after rst_n rose, went to %s", name, first.t_in,
+             first.t_in - rst_rise, dest_name(first.dest));
+    expect_out(first, DEST_HA, 0, "read in the first credit cycle, FILTER_VALID clear");
+    bring_up();
+    expect_register(REG_CTRL, 32'h7, 32'h7, "CTRL after bring-up");
+    add_light_workers();
+    traffic_on = 1;
+    tick(300);
+    stop_traffic();
+    end_test();
+  endtask
+
+  // AXI4-Lite reset in mid-traffic and in a register transfer
+  task automatic axi_reset_in_traffic();
+    rsf_axi_op op;
+    start_test("axi_reset_in_traffic");
+    add_light_workers();
+    traffic_backlog = 3;
+    traffic_on = 1;
+    tick(200);
+    op = new();
+    op.write = 1;
+    op.addr = REG_ECC_INJECT;
+    op.data = 32'h0;
+    op.address_delay = 3;
+    op.data_delay = 3;
+    axi_queue.push_back(op);
+    tick(2 + rng.below(6));
+    axi_reset(4);
+    tick(8);
+    expect_register(REG_CTRL, 32'h7, 32'h7, "CTRL kept over the AXI4-Lite reset");
+    write_ctrl(3'b011);
+    expect_register(REG_CTRL, 32'h7, 32'h3, "CTRL written after the AXI4-Lite reset");
+    write_ctrl(3'b111);
+    tick(200);
+    stop_traffic();
+    end_test();
+  endtask
+
+  task automatic run_reset_core();
+    core_reset_in_traffic("reset_core_in_traffic", 0);
+  endtask
+
+  task automatic run_reset_axi();
+    axi_reset_in_traffic();
+  endtask
+
+  task automatic run_reset_both();
+    core_reset_in_traffic("reset_both_in_traffic", 1);
+  endtask
+  task automatic run_ecc(); endtask
+  task automatic run_random(); endtask
+
+//TESTS
+
+endmodule
