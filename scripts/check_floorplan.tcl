@@ -288,7 +288,15 @@ proc driving_port {net} {
   }
   return ""
 }
-# The scan input pins and output ports that a net reaches through buffers
+# The gate on a chain's end that passes it to scan_out while scan_en is high
+proc is_scan_out_gate {iterm} {
+  set inst [$iterm getInst]
+  if {![string match AND2* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} {
+    return 0
+  }
+  return [expr {[driving_port [[$inst findITerm B] getNet]] eq "scan_en"}]
+}
+# The scan input pins and output ports that a net reaches through buffers and that gate
 proc scan_loads {net} {
   set found {}
   set nets [list $net]
@@ -305,7 +313,7 @@ proc scan_loads {net} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SI"} {
           lappend found $inst
-        } elseif {[is_buffer $inst]} {
+        } elseif {[is_buffer $inst] || [is_scan_out_gate $iterm]} {
           lappend next [[$inst findITerm Y] getNet]
         }
       }
