@@ -117,7 +117,7 @@ gate: $(BUILD)/place/$(DESIGN).odb $(BUILD)/groute/$(DESIGN).guide scripts/flow_
 	  status=$$?; grep "^gate:" $(LOGS)/gate.log; exit $$status
 
 # Sign-off of the sources: lock, design description and testbench
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 function:
 	signoff run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) --out build/signoff-function
 
