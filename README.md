@@ -15,15 +15,17 @@ revision, with a victim buffer, comes later on the same outline.
 
 Measured on the base revision at eight banks. Placement figures are from
 the trial placement (commit 00ea259, `runs/2026-12-23-trial-placement.rst`),
-bench figures from the testbench's workload and latency runs. Slack rests
+bench figures from the testbench's workload and latency runs in the sign-off
+command's bench check (commit of the testbench's reset, enable and credit
+runs). Slack rests
 on the SRAMs' typical-only timing and is an estimate.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock at SS 0.63 V 100 C, setup | 0.909 ns, slack >= 0 | +50 ps at placement, +4 ps on global-route parasitics | trial placement |
 | Hold at FF | slack >= 0 | not yet timed (no clock tree) | |
-| Sustained throughput | 2.0 requests a cycle | see the bench figure in runs/ | workload |
-| Ingress to memory controller, no contention | at most 8 cycles | see the bench figure in runs/ | latency |
+| Sustained throughput | 2.0 requests a cycle | 2.00 (on the bar; mix mc 42%, ofw 8%, ha 50%) | bench run workload |
+| Ingress to memory controller, no contention | at most 8 cycles | 7 cycles (four at once to four banks: 7, 8, 9, 10) | bench run latency |
 | SLVT share of cells | at most 32% | 12.6% placed, 12.2% synthesized | trial placement |
 | Utilization (cells over core less SRAMs) | 54% base | 53.95% scan-inserted at the floorplan, 57.5% placed | trial placement |
 | Outline | about 1:1.2, frozen at RTL freeze | 257.094 x 308.610 um core (trial) | trial placement |
@@ -40,8 +42,12 @@ scan, a trial global route, the floorplan and scan check, the equivalence
 proof of the placed netlist, the reset check and the scan flush.
 
 Open: clock trees, detailed routing, GDS and the full sign-off run, which
-has not been made, so the design is **not signed off**. The items that are
-known to miss stand in `signoff/pending`.
+has not been made, so the design is **not signed off**. The trial global
+route overflows, the mutant score is 18 of 30 against a bar of 26, and the
+ECC run, most eviction directed tests and the protocol models'
+counterexamples are not yet in the testbench (see the review table in
+`doc/design_review.rst`). The items that are known to miss stand in
+`signoff/pending`.
 
 ## Using it
 
