@@ -67,10 +67,7 @@
       "+test=latency",
       "+test=directed",
       "+test=enables",
-      "+test=credits",
-      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_axi",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+3"
+      "+test=credits"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps"

@@ -370,7 +370,6 @@ package rsf_ref_model_pkg;
     int owner_tag;
     bit retry_of_unique;
     longint not_before;
-    longint t_done;
 
     function new();
       serial = 0;
@@ -387,7 +386,6 @@ package rsf_ref_model_pkg;
       owner_tag = -1;
       retry_of_unique = 0;
       not_before = 0;
-      t_done = -1;
     endfunction
 
     function string describe();
