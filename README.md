@@ -16,8 +16,7 @@ revision, with a victim buffer, comes later on the same outline.
 Measured on the base revision at eight banks. Placement figures are from
 the trial placement (commit 00ea259, `runs/2026-12-23-trial-placement.rst`),
 bench figures from the testbench's workload and latency runs in the sign-off
-command's bench check (commit of the testbench's reset, enable and credit
-runs). Slack rests
+command's bench check (commit cdbd95f). Slack rests
 on the SRAMs' typical-only timing and is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -44,8 +43,8 @@ proof of the placed netlist, the reset check and the scan flush.
 Open: clock trees, detailed routing, GDS and the full sign-off run, which
 has not been made, so the design is **not signed off**. The trial global
 route overflows, the mutant score is 18 of 30 against a bar of 26, and the
-ECC run, most eviction directed tests and the protocol models'
-counterexamples are not yet in the testbench (see the review table in
+ECC run, the reset runs, most eviction directed tests and the protocol
+models' counterexamples are not yet in the testbench (see the review table in
 `doc/design_review.rst`). The items that are known to miss stand in
 `signoff/pending`.
 
