@@ -172,3 +172,21 @@ reading of the fixed plan. No requirement was eased.
      - Back-invalidates carry bank and victim slot, and acknowledgements
        carry die, bank and slot.
      - dir_binv_tag
+
+Coverage so far
+---------------
+
+Not every test that the table names is in the testbench yet. The committed
+testbench holds the runs workload (with four_streams), latency, directed
+(with the decision table, dir_full_set_miss_latency, dir_binv_tag and
+dir_unique_no_allocate), enables and credits, and all of them pass. The
+other named tests, the runs reset_core, reset_axi, reset_both and ecc, and
+the directed tests written from the protocol models' counterexamples are
+still to be written, so findings 1 to 3, 6 to 11, 13, 15, 16 and 18 are
+shown so far by the protocol models alone where the models hold them, and
+findings 8, 9, 11 and 13 by no run yet. The four_streams test checks that
+four single-region streams are not held to the rate of a same-set stall
+(1.0 requests a cycle) and reach 95% of what their busiest output allows
+(1.52 requests a cycle). It does not reach 2.0, because a stream of
+requests to one region sends most of them to one destination. The IR-drop
+sign-off has not been run.
