@@ -182,9 +182,9 @@ testbench holds the runs workload (with four_streams), latency, directed
 dir_unique_no_allocate), enables and credits, and all of them pass. The
 other named tests, the runs reset_core, reset_axi, reset_both and ecc, and
 the directed tests written from the protocol models' counterexamples are
-still to be written, so findings 1 to 3, 6 to 11, 13, 15, 16 and 18 are
-shown so far by the protocol models alone where the models hold them, and
-findings 8, 9, 11 and 13 by no run yet. The four_streams test checks that
+still to be written. Findings 1 to 3, 6, 7, 15, 16 and 18 are therefore
+shown so far by the protocol models alone, finding 10 by the floorplan
+check, and findings 8, 9 and 13 by no run yet. The four_streams test checks that
 four single-region streams are not held to the rate of a same-set stall
 (1.0 requests a cycle) and reach 95% of what their busiest output allows
 (1.52 requests a cycle). It does not reach 2.0, because a stream of
