@@ -48,6 +48,20 @@ models' counterexamples are not yet in the testbench (see the review table in
 `doc/design_review.rst`). The items that are known to miss stand in
 `signoff/pending`.
 
+Misses seen in testbench work that has not landed yet, each still to be
+settled as a fault of the RTL or of the test:
+
+- With `ha_credit` returned in a burst during the credits run, the home
+  partner saw a flit on `ha_` without a credit (cycle 5041).
+- A back-invalidate acknowledgement at `binv_cpl_` in the same cycle as a
+  read of the pending region at `reqN_` is not seen by that read, while the
+  interface says that a completion in cycle t is seen by every request from
+  cycle t on. Offsets of -3 to -1 and 1 to 10 cycles agree with the
+  interface.
+- With an uncorrectable flip in a replacement word while an eviction waits,
+  `STATUS.EVICTING` stayed 1 after every acknowledgement, and
+  `ECC_UNCORRECTED` counted one more operation than the reference model.
+
 ## Using it
 
 The test command, which CI runs on every landing:
