@@ -51,8 +51,10 @@ models' counterexamples are not yet in the testbench (see the review table in
 Misses seen in testbench work that has not landed yet, each still to be
 settled as a fault of the RTL or of the test:
 
-- With `ha_credit` returned in a burst during the credits run, the home
-  partner saw a flit on `ha_` without a credit (cycle 5041).
+- With `ha_` credits held and the partner's buffer of 15 full, the bench
+  returned 8 more credits; the slice then sent three flits on `ha_` beyond
+  the 15 that the partner had room for (first at cycle 5041), while the
+  interface says that a credit taking the count past 15 is ignored.
 - A back-invalidate acknowledgement at `binv_cpl_` in the same cycle as a
   read of the pending region at `reqN_` is not seen by that read, while the
   interface says that a completion in cycle t is seen by every request from
