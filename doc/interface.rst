@@ -205,7 +205,8 @@ Each has the same three ports.
 The slice holds no credit on an output channel after a core reset. The
 partner returns one credit for each place in its buffer (at most 15), and
 one for each flit that it takes. The slice sends a flit only while it holds
-a credit. A credit that would take the count past 15 is ignored.
+a credit. A flit and a credit at the pins in the same cycle net out, the
+flit first. A credit that would take the count past 15 is ignored.
 
 ``mc_``, ``ofw_`` and ``ha_`` carry the request flit with its route field
 filled in. Every other bit is as it arrived.
@@ -283,8 +284,13 @@ Completions
 
 Completions have no flow control, and each input takes one a cycle. The
 slice always accepts them. A completion that matches nothing in flight is
-ignored. A completion that is high at the pins in cycle ``t`` is seen by
-every request that reaches the ``reqN_`` pins from cycle ``t`` on.
+ignored. A ``mc_cpl_`` completion that is high at the pins in cycle ``t``
+is seen by every request that reaches the ``reqN_`` pins from cycle ``t``
+on. A ``binv_cpl_`` acknowledgement that is high in cycle ``t`` is seen by
+every request from cycle ``t+1`` on. A request at the pins in cycle ``t``
+or earlier that meets no other request at its bank is decided before it.
+One that waits behind other requests to its bank may be decided on either
+side of it, and both outcomes keep the filter exact.
 
 Rules of the die side
 ~~~~~~~~~~~~~~~~~~~~~
@@ -537,6 +543,12 @@ such write in its bank, so you arm it and then send a request to the set
 that you want to corrupt. A ``TARGET`` of 9 to 15, or a ``BIT`` beyond the
 codeword, flips nothing but still clears ``ARM``. A double flip at the
 codeword's last bit flips that bit alone.
+
+The ECC counters count operations, not bits. An entry with an uncorrectable
+error is written back as it was read, so every later operation on its set
+counts it again. A replacement word with an uncorrectable error is written
+back re-encoded with the poison flag set, so only the first operation that
+reads it counts it.
 
 AXI4-Lite port
 ~~~~~~~~~~~~~~

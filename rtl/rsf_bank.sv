@@ -53,6 +53,9 @@ module rsf_bank
   logic                                   queue_push;
   logic                                   queue_valid;
   logic [PAYLOAD_W-1:0]                   queue_head;
+  logic [1:0]                             queue_occupancy;
+  logic [1:0]                             ahead;
+  logic                                   engine_turn;
   logic [OUTPUT_COUNT_W-1:0]              output_count;
   logic                                   final_request;
   logic                                   can_start;
@@ -96,7 +99,6 @@ module rsf_bank
   logic [NUM_WAYS-1:0]                    corrected_uncorrectable;
   logic [NUM_WAYS:0]                      corrected_single;
   logic [REPL_DATA_W-1:0]                 repl_corrected_data;
-  logic [REPL_CHECK_W-1:0]                repl_corrected_check;
   logic                                   repl_corrected_uncorrectable;
   logic [NUM_WAYS-1:0]                    modify;
   logic [ENTRY_DATA_W-1:0]                next_entry;
@@ -105,8 +107,6 @@ module rsf_bank
   logic [ENTRY_DATA_W-1:0]                decision_entry;
   logic [ENTRY_CHECK_W-1:0]               decision_check;
   logic [REPL_DATA_W-1:0]                 repl_decision_data;
-  logic [REPL_CHECK_W-1:0]                repl_decision_check;
-  logic                                   repl_decision_uncorrectable;
   logic [REPL_CHECK_W-1:0]                repl_fresh_check;
   logic [REPL_CODE_W-1:0]                 repl_write_codeword;
   logic [NUM_WAYS-1:0][HALF_W-1:0]        write_half;
@@ -168,16 +168,32 @@ module rsf_bank
     .pop       (request_go),
     .ready     (in_ready),
     .head_valid(queue_valid),
-    .head_data (queue_head)
+    .head_data (queue_head),
+    .occupancy (queue_occupancy)
   );
 
-  // Start at most every second cycle and never in a write cycle. The engine's
-  // final operation goes ahead of requests.
+  // Count the queued requests that go before the engine's final operation
+  // Requests already queued when the last acknowledgement is collected reached
+  // the pins no later than that acknowledgement, so they start first. The
+  // final operation goes ahead of every later request.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ahead <= 2'd0;
+    end else if (!final_request) begin
+      ahead <= queue_occupancy - {1'b0, request_go};
+    end else if (request_go) begin
+      ahead <= ahead - 2'd1;
+    end
+  end
+
+  assign engine_turn = final_request & (ahead == 2'd0);
+
+  // Start at most every second cycle and never in a write cycle
   assign can_start = clear_done & ~stage1_valid & ~stage3_valid;
-  assign engine_go = can_start & final_request;
-  assign request_go = can_start & ~final_request & queue_valid & (output_count < OUTPUT_COUNT_W'(OUTPUT_DEPTH));
+  assign engine_go = can_start & engine_turn;
+  assign request_go = can_start & ~engine_turn & queue_valid & (output_count < OUTPUT_COUNT_W'(OUTPUT_DEPTH));
   assign start = engine_go | request_go;
-  assign start_set = final_request ? engine_set : queue_head[REGION_LSB +: SET_W];
+  assign start_set = engine_turn ? engine_set : queue_head[REGION_LSB +: SET_W];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -323,7 +339,6 @@ module rsf_bank
 
   always_ff @(posedge corrected_clk) begin
     repl_corrected_data <= repl_checked_codeword[REPL_DATA_W-1:0];
-    repl_corrected_check <= repl_checked_codeword[REPL_CODE_W-1:REPL_DATA_W];
     repl_corrected_uncorrectable <= repl_checked_uncorrectable;
     corrected_single[NUM_WAYS] <= repl_checked_corrected;
   end
@@ -366,8 +381,6 @@ module rsf_bank
     decision_modify <= modify;
     decision_entry <= next_entry;
     repl_decision_data <= next_repl;
-    repl_decision_check <= repl_corrected_check;
-    repl_decision_uncorrectable <= repl_corrected_uncorrectable;
     decision_mask <= inject_mask;
     decision_inject <= inject_select;
     decision_armed <= inject_arm & ~inject_used;
@@ -385,7 +398,7 @@ module rsf_bank
     .check(repl_fresh_check)
   );
 
-  assign repl_write_codeword = {repl_decision_uncorrectable ? repl_decision_check : repl_fresh_check, repl_decision_data};
+  assign repl_write_codeword = {repl_fresh_check, repl_decision_data};
   assign repl_write_data = {{(32 - REPL_CODE_W){1'b0}}, repl_write_codeword ^ (decision_inject[NUM_WAYS] ? decision_mask[REPL_CODE_W-1:0] : '0)};
 
   // Pulse once for each operation

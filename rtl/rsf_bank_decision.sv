@@ -250,18 +250,19 @@ module rsf_bank_decision
     .next_state(next_lru)
   );
 
-  // An uncorrectable word goes back exactly as it was read
+  // Record poison in the word, which is re-encoded even when it was
+  // uncorrectable. Its other fields are then never used for the set again.
   always_comb begin
     next_repl = repl;
+    next_repl[REPL_POISON_BIT] = poisoned;
     if (!repl_uncorrectable) begin
       next_repl[REPL_LRU_LSB +: 7] = next_lru;
-      next_repl[REPL_POISON_BIT] = poisoned;
     end
     if (read_evict) begin
       next_repl[REPL_PENDING_BIT] = 1'b1;
       next_repl[REPL_VICTIM_LSB +: 3] = lru_victim;
     end
-    if (install) begin
+    if (engine_op) begin
       next_repl[REPL_PENDING_BIT] = 1'b0;
       next_repl[REPL_VICTIM_LSB +: 3] = 3'b000;
     end

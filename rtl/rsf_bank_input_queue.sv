@@ -12,7 +12,8 @@ module rsf_bank_input_queue #(
   input  logic             pop,
   output logic             ready,
   output logic             head_valid,
-  output logic [WIDTH-1:0] head_data
+  output logic [WIDTH-1:0] head_data,
+  output logic [1:0]       occupancy
 );
 
   logic [1:0]       count;
@@ -24,6 +25,7 @@ module rsf_bank_input_queue #(
   logic [WIDTH-1:0] tail_data;
 
   assign head_valid = count != 2'd0;
+  assign occupancy = count;
   assign next_count = count + {1'b0, push} - {1'b0, pop};
 
   // Count and register ready

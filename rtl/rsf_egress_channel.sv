@@ -99,16 +99,31 @@ module rsf_egress_channel import rsf_pkg::*; #(
   end
 
   // Count credits, saturating at 15
+  // The count follows the pins, where a flit and a credit in one cycle net out
+  // and a credit that finds 15 is dropped. The registered credit is a cycle
+  // late, so it is dropped when the count plus the flit now at the pins is 15
+  // and no flit was at the pins with the credit.
   logic [3:0] credits;
+  logic sent_before;
+  logic credit_dropped;
 
   assign send = (queue_count != 2'd0) && (credits != 4'd0);
+  assign credit_dropped = !sent_before && (port_valid ? (credits == 4'd14) : (credits == 4'd15));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_before <= 1'b0;
+    end else begin
+      sent_before <= port_valid;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       credits <= 4'd0;
-    end else if (credit_pulse && !send && (credits != 4'd15)) begin
+    end else if (credit_pulse && !credit_dropped && !send) begin
       credits <= credits + 4'd1;
-    end else if (!credit_pulse && send) begin
+    end else if (!(credit_pulse && !credit_dropped) && send) begin
       credits <= credits - 4'd1;
     end
   end
