@@ -6,9 +6,11 @@ set platform $::env(PLATFORM_DIR)
 file mkdir $out
 set_thread_count $::env(THREADS)
 
-# Read the SS corner, LVT first so that its units hold, the SRAM views last
+# Read the SS corner in LVT and SLVT, LVT first so that its units hold, the SRAM views last
+# RVT is left out on purpose. Synthesis prices only the leakiest twin of a cell, so with RVT offered it
+# takes RVT for every gate with slack and LVT for the flops alone, and placement then swaps half of them back.
 set libraries {}
-foreach flavor {LVT RVT SLVT} {
+foreach flavor {LVT SLVT} {
   foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz} {
     lappend libraries $platform/lib/NLDM/asap7sc7p5t_[format $group $flavor]
   }
