@@ -5,9 +5,12 @@ read_stage place
 set report_dir $build_dir/groute
 file mkdir $report_dir
 
-# Route globally on the signal layers, leaving a quarter of each layer's tracks free
+# Route globally on the signal layers, leaving a quarter of the tracks free on the pin layers and less above
+# M5 to M7 hold no cell pins and few vias, so the detailed router fills their tracks more fully than those of M2 to M4.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
 
 # Report the overflow and the timing on global-route parasitics

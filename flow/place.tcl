@@ -6,10 +6,11 @@ source $build_dir/floorplan_plan.tcl
 set report_dir $build_dir/place
 file mkdir $report_dir
 
-# Place for timing from the stitched placement
-set place_density [expr {min(0.9, $plan_utilization + 0.14)}]
+# Place for timing from the stitched placement, leaving buffering and sizing to the repairs below
+# Resizing inside the placer added 6% of cell area and some 3,000 buffers that the repairs did not take out again.
+set place_density [expr {min(0.9, $plan_utilization + $density_margin)}]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_placement -timing_driven -skip_initial_place -density $place_density
+global_placement -timing_driven -skip_initial_place -density $place_density -keep_resize_below_overflow 0
 
 # Buffer the ports and repair slew, capacitance and fanout with the scan enable free
 # The functional mode holds scan_en at 0, which would leave its net with its 25,000 loads unbuffered.
@@ -89,10 +90,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set count [dict create LVT 0 RVT 0 SLVT 0]
 set cell_area 0.0
+set repair_buffers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[regexp {^(BUF|HB|INV)} [$master getName]] && ![regexp {^_\d+_$} [$inst getName]]} {
+    incr repair_buffers
+  }
   switch -glob -- [$master getName] {
     *_ASAP7_75t_SL { dict incr count SLVT }
     *_ASAP7_75t_L { dict incr count LVT }
@@ -104,6 +109,7 @@ set summary [open $report_dir/summary.txt w]
 puts $summary [format "setup_wns_ps %.1f" $wns]
 puts $summary [format "setup_tns_ps %.1f" $tns]
 puts $summary [format "cells %d" $cells]
+puts $summary [format "repair_buffers %d" $repair_buffers]
 foreach flavor {LVT RVT SLVT} {
   puts $summary [format "%s_share_pct %.1f" $flavor [expr {100.0 * [dict get $count $flavor] / $cells}]]
 }

@@ -23,13 +23,18 @@ foreach flavor {LVT RVT SLVT} {
 lappend slow_libs $platform_dir/lib/NLDM/fakeram_256x128.lib $platform_dir/lib/NLDM/fakeram7_256x32.lib
 
 # Cells that the flow never adds
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* ICG*}
+# RVT stays out as in synthesis, so that repair chooses between LVT and SLVT alone.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* ICG* *_ASAP7_75t_R}
 set tap_cell TAPCELL_ASAP7_75t_L
 set site asap7sc7p5t
 
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+set layer_adjustments {M2-M4 0.25 M5-M7 0.15}
+
+# Placement density over the utilization of the floorplan
+set density_margin 0.08
 
 # Constraints
 set func_sdc constraints/gardiner_rsf_func.sdc

@@ -5,7 +5,7 @@ read_stage scan
 source $build_dir/floorplan_plan.tcl
 
 # Place roughly, so that the chains can follow the cells
-set place_density [expr {min(0.9, $plan_utilization + 0.14)}]
+set place_density [expr {min(0.9, $plan_utilization + $density_margin)}]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -density $place_density
 
