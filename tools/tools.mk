@@ -25,3 +25,6 @@ tools-check:
 	@for tool in $(TOOLS_NEEDED); do \
 	  command -v $$tool > /dev/null || { echo "tools-check: missing $$tool"; exit 1; }; \
 	done; echo "tools-check: all $(words $(TOOLS_NEEDED)) tools found"
+
+# Settings of the router's own, sourced by each stage after placement
+export PNR_STAGE_HOOK := tools/pnr_stage.tcl
