@@ -122,14 +122,21 @@ these bands, and on M8 and above.
 Power feed
 ----------
 
-The slice's supply pins are its M7 straps, which lie outside the reserved
-bands. Your M8 straps must cross them at a pitch of 40 um or less, which
-gives seven or eight rows of feed points over the 302 um height, with a via
-stack at every crossing. The slice's IR analysis uses only those crossings
-as sources. Its 3% limit on each rail is the slice's own share, from those
-points down, so the drop of your grid down to the crossings must fit in the
-rest of the die's budget. A wider M8 pitch needs a new IR analysis of the
-slice.
+The slice's supply pins are its M7 straps. They stand in VDD and VSS pairs
+of 1.088 um straps, two pairs in each gap between the reserved bands, so
+that a pair stands about every 21 um across the width. Your M8 straps must
+cross them at a pitch of 40 um or less, with a via stack at every crossing.
+The slice's IR analysis takes the crossings of a 40 um pitch as its only
+sources, in eight rows from 20 um above the core's south edge. Its 3% limit
+on each rail is the slice's own share, from those points down, so the drop
+of your grid down to the crossings must fit in the rest of the die's
+budget. A wider M8 pitch needs a new IR analysis of the slice.
+
+At that pitch the estimated static drop is 2.3% on each rail at the typical
+corner. The estimate counts every SRAM at its Liberty power plus the power
+in the table below, and the standard cells at an activity of 0.2 on a
+placed design with its clock tree, so it must be repeated with the
+workload's activity on the routed design.
 
 .. list-table::
    :header-rows: 1

@@ -154,6 +154,9 @@ if {$middle_banks > 1} {
 puts [format "floorplan: ingress region %.2f um wide at the west end of the middle tier" $ingress_width]
 
 # Stack the replacement SRAMs two high, the lower row for the southern banks
+# The rows stand one grid step apart, because the lower row's clock pin lies 0.55 um below the seam and
+# abutted rows left M4 spacing faults there between its wire, the upper row's pins and the supply vias.
+set repl_gap $tier_grid
 set repl_order [concat [lrange $middle_list 0 0] $south_list $north_list [lrange $middle_list 1 end]]
 set slot 0
 foreach bank $repl_order {
@@ -162,7 +165,7 @@ foreach bank $repl_order {
   set left [expr {$repl_x + ($column / 2) * $repl_pair + ($column % 2) * ($repl_width + $channel)}]
   set orientation [expr {$column % 2 ? "R0" : "MY"}]
   set inst [dict get $repl_srams $bank]
-  place_macro -macro_name [$inst getName] -location [list $left [expr {$middle_y + $row * $repl_height}]] -orientation $orientation
+  place_macro -macro_name [$inst getName] -location [list $left [expr {$middle_y + $row * ($repl_height + $repl_gap)}]] -orientation $orientation
   incr slot
 }
 

@@ -11,14 +11,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails, M5 and M6 straps over the whole core, SRAMs included
+# The M5 pairs stand every 2.7 um, so that no rail runs more than 1.35 um to its via stack and every replacement SRAM has three pairs over it.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Put two M7 pairs in each gap between the reserved bands; these straps are the block's supply pins
-set m7_width 0.544
+# Each strap carries the current of a 21 um column for 20 um to the nearest M8 crossing, hence the width.
+set m7_width 1.088
 set m7_spacing 0.5
 set m7_pitch [expr {$plan_band_pitch / 2}]
 set m7_offset [expr {$plan_band_pitch / 4 - $m7_width - $m7_spacing / 2}]
@@ -38,7 +40,7 @@ add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
 # List the feed points where the parent's M8 straps cross the M7 straps
-set m8_pitch 10.8
+set m8_pitch 40.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 file mkdir $build_dir/pdn

@@ -31,7 +31,9 @@ set site asap7sc7p5t
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
-set layer_adjustments {M2-M4 0.25 M5-M7 0.15}
+# M6 keeps less back, because the global router charges the SRAM pins to M6 in the gcells at the pin edges,
+# where the detailed router reaches them on M4 from the channel.
+set layer_adjustments {M2-M4 0.25 M5 0.15 M6 0.10 M7 0.15}
 
 # Placement density over the utilization of the floorplan
 set density_margin 0.08
