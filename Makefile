@@ -21,7 +21,7 @@ SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 LOGS := $(BUILD)/logs
 
-.PHONY: all synth floorplan pdn scan stitch place groute images gate check-floorplan check-floorplan-bad early equivalence function test clean
+.PHONY: all synth floorplan pdn scan stitch place groute cts route finish gds clocks clocks-bad utilization utilization-bad route-gate route-gate-bad images gate check-floorplan check-floorplan-bad early equivalence function test clean
 
 all: place groute images gate check-floorplan
 
@@ -73,6 +73,74 @@ groute: $(BUILD)/groute/$(DESIGN).guide
 $(BUILD)/groute/$(DESIGN).guide: $(BUILD)/place/$(DESIGN).odb flow/groute.tcl $(STAGE_SCRIPTS)
 	$(call run_stage,groute)
 
+# Stages after placement, timed at SS and FF
+# The route stage stops on global-route overflow unless signoff/pending lists it.
+export ROUTE_ALLOW_OVERFLOW := $(shell grep -q '^groute_overflow ' signoff/pending 2>/dev/null && echo 1)
+CORNER_SCRIPTS := flow/settings.tcl flow/corners.tcl tools/pnr_stage.tcl
+
+cts: $(BUILD)/cts/$(DESIGN).odb
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl $(CORNER_SCRIPTS)
+	$(call run_stage,cts)
+
+route: $(BUILD)/route/$(DESIGN).odb
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/route.tcl $(CORNER_SCRIPTS)
+	$(call run_stage,route)
+
+finish: $(BUILD)/final/$(DESIGN).odb
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/finish.tcl $(CORNER_SCRIPTS)
+	$(call run_stage,finish)
+
+$(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb ;
+
+# GDS of the final DEF, cells from the platform's libraries and SRAMs from their LEF abstracts
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+GDS_CELLS := $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+gds: $(BUILD)/final/$(DESIGN).gds
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def scripts/merge_gds.py
+	@echo "gds: merging $< into $@, log in $(LOGS)/gds.log"
+	@klayout -zz -r scripts/merge_gds.py -rd def_file=$< -rd gds=$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd abstract='fakeram.*' > $(LOGS)/gds.log 2>&1 \
+	  || { grep -v '^Warning' $(LOGS)/gds.log | tail -20; rm -f $@; exit 1; }
+	@grep "^merge:" $(LOGS)/gds.log
+
+# Clock arrivals at the registers, the port registers and the SRAMs of the routed design
+clocks: $(BUILD)/route/$(DESIGN).odb scripts/clock_report.tcl
+	@CLOCK_STAGE=route $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clocks.log 2>&1; \
+	  status=$$?; grep "^clocks:" $(LOGS)/clocks.log; exit $$status
+
+# The same report on the placed design, which has no tree and must be refused
+clocks-bad: $(BUILD)/place/$(DESIGN).odb scripts/clock_report.tcl
+	@CLOCK_STAGE=place $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clocks_bad.log 2>&1; \
+	  if grep -q "^clocks: FAIL" $(LOGS)/clocks_bad.log; then echo "clocks-bad: refused as it must be"; \
+	  else echo "clocks-bad: the placed design was not refused"; exit 1; fi
+
+# Utilization and threshold mix of the final database
+utilization: $(BUILD)/final/$(DESIGN).odb scripts/utilization.tcl
+	@UTIL_STAGE=final $(PNR_RUN) scripts/utilization.tcl > $(LOGS)/utilization.log 2>&1; \
+	  status=$$?; grep "^utilization:" $(LOGS)/utilization.log; exit $$status
+
+# The same check with most cells turned SLVT, which it must reject
+utilization-bad: $(BUILD)/final/$(DESIGN).odb scripts/utilization.tcl
+	@UTIL_STAGE=final UTIL_EDIT=tests/cases/slvt_bad.tcl $(PNR_RUN) scripts/utilization.tcl > $(LOGS)/utilization_bad.log 2>&1; \
+	  if grep -q "^utilization: FAIL" $(LOGS)/utilization_bad.log; then echo "utilization-bad: rejected as it must be"; \
+	  else echo "utilization-bad: the SLVT-heavy design was not rejected"; exit 1; fi
+
+# Gate on the routed design in both modes: router violations, unrouted nets, slack at SS and FF
+route-gate: $(BUILD)/route/$(DESIGN).odb scripts/route_gate.tcl
+	@status=0; for mode in func shift; do \
+	  GATE_STAGE=route GATE_MODE=$$mode $(PNR_RUN) scripts/route_gate.tcl > $(LOGS)/route_gate_$$mode.log 2>&1 || status=1; \
+	  grep "^route-gate:" $(LOGS)/route_gate_$$mode.log; \
+	done; exit $$status
+
+# The same gate on the unrouted tree stage, which it must reject
+route-gate-bad: $(BUILD)/cts/$(DESIGN).odb scripts/route_gate.tcl
+	@GATE_STAGE=cts GATE_MODE=func $(PNR_RUN) scripts/route_gate.tcl > $(LOGS)/route_gate_bad.log 2>&1; \
+	  if grep -q "^route-gate: routed nets: FAIL" $(LOGS)/route_gate_bad.log; then echo "route-gate-bad: rejected as it must be"; \
+	  else echo "route-gate-bad: the unrouted design was not rejected"; exit 1; fi
+
 # Run one stage again from the saved database of the one before
 do-%:
 	$(call run_stage,$*)
@@ -122,7 +190,8 @@ function:
 	signoff run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) --out build/signoff-function
 
 # Continuous integration
-test: tools-check function xcheck xcheck-bad place groute gate check-floorplan check-floorplan-bad early equivalence xcheck-netlist scan-flush scan-flush-bad
+test: tools-check function xcheck xcheck-bad place groute gate check-floorplan check-floorplan-bad early equivalence xcheck-netlist scan-flush scan-flush-bad \
+  cts route route-gate route-gate-bad clocks clocks-bad finish utilization utilization-bad
 
 clean:
 	rm -rf $(BUILD)

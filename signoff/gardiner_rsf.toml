@@ -3,6 +3,9 @@ include = "signoff/gardiner_rsf.limits.toml"
 name = "gardiner_rsf-$revision"
 design = "design.json"
 
+# aclk is clk divided by two outside the slice, with rising edges on every second clk edge
+related_clocks = [["aclk", "clk"]]
+
 [vars]
 revision = "base"
 

@@ -1,0 +1,192 @@
+# Gardiner-RSF clock trees
+
+source flow/settings.tcl
+source flow/corners.tcl
+read_stage_corners place
+set report_dir $build_dir/cts
+file mkdir $report_dir
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Price clock wires as M5, where the trunks are routed, instead of the platform's mean of all layers
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# Take the SRAM clock pins off the clock net
+# The SRAMs are hung on the register tree once it is built, so that they are not balanced with the registers.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    [$inst findITerm clk] disconnect
+    lappend srams $inst
+  }
+}
+puts "cts: [llength $srams] SRAM clock pins held off the tree"
+
+# Build the trees of clk and aclk with SLVT buffers, skew bounded
+# SLVT buffers cut the insertion delay at SS from about 400 to 330 ps, and with it the 5% derate on the branches that the scan chains cross. In trials against the largest LVT buffers, the ends that missed hold at FF before repair fell from 2,800 to 1,700.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set max_skew 25
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL -max_skew $max_skew -max_sink_slew 50
+
+# Find the ungated nets of a clock tree, with the buffers that drive them
+proc ungated_tree_nets {port} {
+  set nets {}
+  set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm Y] getNet]
+        lappend nets [list $out $inst]
+        lappend queue $out
+      }
+    }
+  }
+  return $nets
+}
+
+# Clock arrival at a pin at the slow corner, in ps
+proc slow_arrival {pin} {
+  get_property -object_type pin $pin arrival_max_rise
+}
+
+# Delay aclk by a chain of buffers at its port until its registers meet those of clk
+# The tree builder balances each clock alone, and the aclk tree of 87 registers is about 300 ps shorter than the clk tree. The transfers between the clocks are timed paths, so the two insertion delays must match.
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set core_latency [mean_clock_arrival clk slow]
+set axi_port_net [[$block findBTerm aclk] getNet]
+set delay_cells 0
+while {[mean_clock_arrival aclk slow] < $core_latency - 10 && $delay_cells < 40} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [$axi_port_net getName] -buffer_name aclk_delay -net_name aclk_delay
+  estimate_parasitics -placement
+  incr delay_cells
+}
+puts [format "cts: %d buffers delay aclk, mean register arrival %.1f ps against %.1f ps of clk at SS" \
+  $delay_cells [mean_clock_arrival aclk slow] $core_latency]
+
+# Hang each SRAM through a buffer of its own on an ungated clk tree net that arrives about 100 ps before the mean register at SS
+# Balanced with the registers, every SRAM input would miss the 55 ps hold of the macro views (50 ps and the 10% derate) and need its own delay cells, about 4,700 pins in all. Clocked early, the SRAM inputs meet hold, the write paths give up that time and the read paths through the SEC-DED decoder gain it. Gated nets are never used, because the SRAM clocks must run whenever the chip enables are asserted.
+set sram_lead 100.0
+set lead_window 20.0
+set sram_target [expr {$core_latency - $sram_lead}]
+set candidates {}
+foreach entry [ungated_tree_nets clk] {
+  lassign $entry net driver
+  set arrival [slow_arrival [get_pins [$driver getName]/Y]]
+  if {abs($arrival - $sram_target) <= $lead_window} {
+    lappend candidates $net
+  }
+}
+puts "cts: [llength $candidates] ungated clk nets arrive within $lead_window ps of [format %.1f $sram_target] ps at SS"
+if {![llength $candidates]} {
+  error "cts: no clk tree net arrives near the SRAM target"
+}
+
+# Join each SRAM to the candidate net with a pin nearest to its clock pin, through a buffer beside the pin
+# An SRAM clock pin loads as much as 50 register clock pins, which would slow the shared net and every register below it.
+set longest 0.0
+foreach sram $srams {
+  set pin [$sram findITerm clk]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e30
+  foreach net $candidates {
+    foreach iterm [$net getITerms] {
+      set other [$iterm getBBox]
+      set distance [expr {abs(([$other xMin] + [$other xMax]) / 2 - $x) + abs(([$other yMin] + [$other yMax]) / 2 - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  $pin connect $best
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins [list [$sram getName]/clk] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name sram_clock -net_name sram_clock
+  set longest [expr {max($longest, double($best_distance) / $dbu)}]
+}
+puts [format "cts: longest SRAM clock branch %.1f um" $longest]
+estimate_parasitics -placement
+set offsets [lmap sram $srams {expr {$core_latency - [slow_arrival [get_pins [$sram getName]/clk]]}}]
+puts [format "cts: SRAMs clocked %.1f to %.1f ps before the mean register at SS" \
+  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+
+# Time the tree with port budgets from the mean register arrival
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_corner_slacks cts "before repair"
+report_clock_latency > $report_dir/latency_before_repair.rpt
+
+# Count failing hold ends by the kind of pin and the clocks
+proc write_hold_kinds {file} {
+  set kinds [dict create]
+  set worst [dict create]
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path_end endpoint]
+    set name [get_full_name $pin]
+    set kind [lindex [split $name /] end]
+    if {[string match *u_macro/* $name]} {
+      set kind "SRAM [regsub {\[\d+\]} $kind {}]"
+    }
+    set launch [get_name [get_property $path_end startpoint_clock]]
+    set capture [get_name [get_property $path_end endpoint_clock]]
+    set start [get_property $path_end startpoint]
+    set from [expr {[get_property $start is_port] ? "port" : "register"}]
+    set key "$launch -> $capture, $from to $kind"
+    dict incr kinds $key
+    if {![dict exists $worst $key]} {
+      dict set worst $key $path_end
+    }
+  }
+  set handle [open $file w]
+  dict for {kind count} $kinds {
+    puts $handle [format "%6d  %s" $count $kind]
+  }
+  close $handle
+  dict for {kind path_end} $worst {
+    report_checks -path_delay min -from [get_property $path_end startpoint] -to [get_property $path_end endpoint] -format full_clock -digits 1 >> $file
+  }
+}
+
+# Repair setup at both corners
+repair_timing -setup -setup_margin 10
+detailed_placement
+
+# Repair hold with the scan enable free, so that the shift paths are repaired too
+# The functional mode holds scan_en at 0, which hides the chains; the shift mode holds it at 1, which stops the clock gates in the timer.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+# The scan enable is constant in both signed-off modes, so its own hold checks are left out of this repair.
+set_false_path -hold -from [get_ports scan_en]
+write_hold_kinds $report_dir/hold_before_repair.txt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $report_dir/hold_paths_before_repair.rpt
+# Free the LVT hold cells for this repair alone, because one of them gives the delay of several small buffers
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 5
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement
+
+write_stage cts
+
+# Report timing in the functional mode
+estimate_parasitics -placement
+report_corner_slacks cts "after repair"
+report_clock_latency > $report_dir/latency.rpt
+report_clock_skew > $report_dir/skew.rpt
+report_clock_skew -hold >> $report_dir/skew.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -digits 1 > $report_dir/setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $report_dir/hold_paths.rpt
+puts "cts: [llength [$block getInsts]] instances"

@@ -1,0 +1,39 @@
+# Gardiner-RSF fill and final views
+
+source flow/settings.tcl
+source flow/corners.tcl
+read_stage_corners route
+set report_dir $build_dir/final
+file mkdir $report_dir
+
+# Fill the gaps in the rows with plain fillers of every threshold, since the filler beside a cell must match its implant
+set fill_cells {}
+foreach flavor {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Write the final database and DEF
+write_stage final
+
+# Write the functional netlist, without taps and fillers
+write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $report_dir/$design.v
+
+# Count the cells of the final database
+set block [ord::get_db_block]
+set counts [dict create cells 0 taps 0 fillers 0 macros 0]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    dict incr counts macros
+  } elseif {$master eq $tap_cell} {
+    dict incr counts taps
+  } elseif {$master in $fill_cells} {
+    dict incr counts fillers
+  } else {
+    dict incr counts cells
+  }
+}
+puts "finish: [dict get $counts cells] cells, [dict get $counts macros] SRAMs, [dict get $counts taps] taps, [dict get $counts fillers] fillers"

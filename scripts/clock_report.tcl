@@ -1,0 +1,152 @@
+# Gardiner-RSF clock arrivals at registers, ports and SRAMs
+
+source flow/settings.tcl
+source flow/corners.tcl
+set stage $::env(CLOCK_STAGE)
+read_stage_corners $stage
+set block [ord::get_db_block]
+set report_file $build_dir/$stage/clock_report.txt
+
+proc fail {message} {
+  puts "clocks: FAIL ($message)"
+  exit 1
+}
+
+# Check that each clock port drives a tree, not its registers directly
+foreach port {clk aclk} {
+  set loads [llength [[[$block findBTerm $port] getNet] getITerms]]
+  if {$loads > 4} {
+    fail "$port drives $loads pins directly, so no clock tree is built in the $stage stage"
+  }
+}
+
+# Time the tree with parasitics of the stage
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+if {$stage in {route final}} {
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+# Clock latency of a pin's rising edge at one corner, midway between early and late
+proc latency {pin clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Collect register clock pins by clock, leaving out the SRAMs and clock gates
+set registers [dict create]
+foreach clock {clk aclk} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [get_property [get_property $pin instance] ref_name]
+    if {[string match fakeram* $cell] || [string match ICG* $cell]} continue
+    lappend pins $pin
+  }
+  if {![llength $pins]} {
+    fail "no registers on $clock"
+  }
+  dict set registers $clock $pins
+}
+
+# Measure the latency of every register at each corner
+set means [dict create]
+set handle [open $report_file w]
+foreach corner {slow fast} {
+  foreach clock {clk aclk} {
+    set values {}
+    foreach pin [dict get $registers $clock] {
+      set value [latency $pin $clock $corner]
+      if {$value eq ""} {
+        fail "no $clock arrival at [get_full_name $pin] at $corner"
+      }
+      dict set means $corner $clock pins [get_full_name [get_property $pin instance]] $value
+      lappend values $value
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set means $corner $clock mean $mean
+    set line [format "clocks: %s %s %d registers, latency mean %.1f, least %.1f, most %.1f ps" $corner $clock \
+      [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    puts $line
+    puts $handle $line
+  }
+  set line [format "clocks: %s aclk mean minus clk mean %.1f ps" $corner \
+    [expr {[dict get $means $corner aclk mean] - [dict get $means $corner clk mean]}]]
+  puts $line
+  puts $handle $line
+}
+
+# Find the registers on port paths, leaving out clocks, resets and scan
+set data_inputs {}
+foreach port [all_inputs] {
+  if {![regexp {^(clk|aclk|rst_n|aresetn|scan_)} [get_full_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![regexp {^scan_} [get_full_name $port]]} {
+    lappend data_outputs $port
+  }
+}
+set port_registers [dict create]
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only] [get_fanin -to $data_outputs -startpoints_only]] {
+  if {[catch {get_property $pin instance} inst] || $inst eq ""} continue
+  dict set port_registers [get_full_name $inst] 1
+}
+if {![dict size $port_registers]} {
+  fail "no registers on port paths"
+}
+
+# Measure how far the port registers lie from their clock's mean
+# Sign-off allows 5% of the period or 30 ps at every corner; the tighter 30 ps is shown here.
+foreach corner {slow fast} {
+  foreach clock {clk aclk} {
+    set worst 0.0
+    set worst_pin ""
+    set count 0
+    set mean [dict get $means $corner $clock mean]
+    dict for {name value} [dict get $means $corner $clock pins] {
+      if {![dict exists $port_registers $name]} continue
+      incr count
+      if {abs($value - $mean) > abs($worst)} {
+        set worst [expr {$value - $mean}]
+        set worst_pin $name
+      }
+    }
+    if {!$count} {
+      fail "no port registers found on $clock"
+    }
+    set line [format "clocks: %s %s %d port registers, farthest %+.1f ps from the mean (%s), limit 30 ps" $corner $clock $count $worst $worst_pin]
+    puts $line
+    puts $handle $line
+  }
+}
+
+# Measure how early the SRAMs are clocked against the mean register
+foreach corner {slow fast} {
+  set offsets {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set value [latency [get_pins [$inst getName]/clk] clk $corner]
+    if {$value eq ""} {
+      fail "no clk arrival at [$inst getName]/clk at $corner"
+    }
+    lappend offsets [expr {[dict get $means $corner clk mean] - $value}]
+  }
+  if {![llength $offsets]} {
+    fail "no SRAMs found"
+  }
+  set line [format "clocks: %s %d SRAMs clocked early by %.1f to %.1f ps, mean %.1f ps" $corner [llength $offsets] \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]]
+  puts $line
+  puts $handle $line
+}
+close $handle
+puts "clocks: PASS, figures in $report_file"

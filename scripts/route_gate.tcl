@@ -1,0 +1,89 @@
+# Gardiner-RSF gate on the routed design: router violations, unrouted nets and slack
+
+source flow/settings.tcl
+source flow/corners.tcl
+set stage $::env(GATE_STAGE)
+set mode $::env(GATE_MODE)
+read_stage_corners $stage
+set block [ord::get_db_block]
+set pending_file signoff/pending
+set failures 0
+
+# Read the project's own pending rows
+set pending {}
+if {[file exists $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*([A-Za-z0-9_]+)\s} $line -> key]} {
+      lappend pending $key
+    }
+  }
+  close $handle
+}
+
+proc gate {name ok detail {key ""}} {
+  global failures pending
+  if {$ok} {
+    puts "route-gate: $name: pass ($detail)"
+  } elseif {$key ne "" && [lsearch -exact $pending $key] >= 0} {
+    puts "route-gate: $name: miss listed in signoff/pending as $key ($detail)"
+  } else {
+    puts "route-gate: $name: FAIL ($detail)"
+    incr failures
+  }
+}
+
+# Count the router's violations, as the router checks them afresh
+set drc_report $build_dir/$stage/gate_drc.rpt
+file delete $drc_report
+detailed_route -check_only -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
+if {![file exists $drc_report]} {
+  gate "router violations" 0 "the router wrote no report"
+} else {
+  set handle [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  gate "router violations" [expr {$violations == 0}] "$violations in $drc_report" route_violations
+}
+
+# Count the signal nets with pins to join and no wire
+set unrouted 0
+set first ""
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+    if {$first eq ""} {
+      set first [$net getName]
+    }
+  }
+}
+gate "routed nets" [expr {$unrouted == 0}] [expr {$unrouted ? "$unrouted unrouted, such as $first" : "every signal net has wire"}]
+
+# Time the mode at both corners on extracted parasitics
+set ::clock_tree_built 1
+if {$mode eq "shift"} {
+  read_sdc constraints/gardiner_rsf_shift.sdc
+} else {
+  read_sdc $func_sdc
+}
+set_propagated_clock [all_clocks]
+if {$unrouted == 0} {
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+dict for {corner values} [corner_slacks] {
+  foreach check {setup hold} {
+    set wns [dict get $values ${check}_wns]
+    set tns [dict get $values ${check}_tns]
+    gate "$mode $check at $corner" [expr {$wns >= 0.0}] [format "WNS %.1f ps, TNS %.1f ps" $wns $tns] route_${mode}_${check}_${corner}
+  }
+}
+
+if {$failures > 0} {
+  puts "route-gate: FAIL ($failures)"
+  exit 1
+}
+puts "route-gate: PASS"
