@@ -1,5 +1,5 @@
 # Gardiner-RSF sign-off configuration, both revisions
-include = "signoff/gardiner_rsf.limits.toml"
+include = ["signoff/gardiner_rsf.limits.toml", "signoff/gardiner_rsf.power.toml"]
 name = "gardiner_rsf-$revision"
 design = "design.json"
 
