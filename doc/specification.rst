@@ -396,6 +396,25 @@ Clock gates with a test enable sit in front of the bank pipeline register
 groups. They are held open while a core reset is asserted, because the
 registers behind them use synchronous resets.
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock has its own tree of SLVT buffers, built with a skew bound of
+25 ps. The ``aclk`` tree, with its 87 registers, is much shorter than the
+``clk`` tree, so a chain of buffers at the ``aclk`` pin delays it until the
+mean register arrivals of the two clocks agree within about 20 ps.
+
+The SRAMs are clocked early on purpose. Each ``fakeram`` input needs 50 ps of
+hold (55 ps with the 10% derate on the typical-only view), and its clock to
+output is 218 ps. Clocked with the registers, every one of the about 4,700
+SRAM inputs would need delay cells. Instead, each SRAM clock pin gets a
+buffer of its own, fed from an ungated ``clk`` tree net that arrives about
+100 ps before the mean register. The write paths give up that time, which
+their short register-to-pin wiring can spare, and the read paths through the
+SEC-DED decoder gain it. The SRAM clocks are never taken behind a clock gate,
+because the chip enables alone decide when an SRAM works. The lead of each
+SRAM is measured on the routed design by the project's clock report.
+
 Resets
 ------
 
