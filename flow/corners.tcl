@@ -49,3 +49,52 @@ proc report_corner_slacks {stage label} {
       [dict get $values setup_wns] [dict get $values setup_tns] [dict get $values hold_wns] [dict get $values hold_tns]]
   }
 }
+
+# Read a mode's constraints on the loaded parasitics
+# The port budgets count from the register nearest the mean clock arrival, which is chosen when the constraints are read, so they are read again whenever the parasitics change.
+proc read_mode_constraints {sdc} {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
+# Time both modes at once for hold repair
+# The functional mode holds scan_en at 0, which hides the chains, and the shift mode holds it at 1, which stops the clock gates in the timer. The scan enable is constant in both signed-off modes, so its own hold checks are left out.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+}
+
+# Count failing hold ends by the kind of pin and the clocks, with the worst path of each kind, and return their number
+proc write_hold_kinds {file} {
+  set kinds [dict create]
+  set worst [dict create]
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path_end endpoint]
+    set name [get_full_name $pin]
+    set kind [lindex [split $name /] end]
+    if {[string match *u_macro/* $name]} {
+      set kind "SRAM [regsub {\[\d+\]} $kind {}]"
+    }
+    set launch [get_name [get_property $path_end startpoint_clock]]
+    set capture [get_name [get_property $path_end endpoint_clock]]
+    set start [get_property $path_end startpoint]
+    set from [expr {[get_property $start is_port] ? "port" : "register"}]
+    set key "$launch -> $capture, $from to $kind"
+    dict incr kinds $key
+    if {![dict exists $worst $key]} {
+      dict set worst $key $path_end
+    }
+  }
+  set handle [open $file w]
+  set total 0
+  dict for {kind count} $kinds {
+    puts $handle [format "%6d  %s" $count $kind]
+    incr total $count
+  }
+  close $handle
+  dict for {kind path_end} $worst {
+    report_checks -path_delay min -from [get_property $path_end startpoint] -to [get_property $path_end endpoint] -format full_clock -digits 1 >> $file
+  }
+  return $total
+}

@@ -128,62 +128,23 @@ estimate_parasitics -placement
 report_corner_slacks cts "before repair"
 report_clock_latency > $report_dir/latency_before_repair.rpt
 
-# Count failing hold ends by the kind of pin and the clocks
-proc write_hold_kinds {file} {
-  set kinds [dict create]
-  set worst [dict create]
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-    set pin [get_property $path_end endpoint]
-    set name [get_full_name $pin]
-    set kind [lindex [split $name /] end]
-    if {[string match *u_macro/* $name]} {
-      set kind "SRAM [regsub {\[\d+\]} $kind {}]"
-    }
-    set launch [get_name [get_property $path_end startpoint_clock]]
-    set capture [get_name [get_property $path_end endpoint_clock]]
-    set start [get_property $path_end startpoint]
-    set from [expr {[get_property $start is_port] ? "port" : "register"}]
-    set key "$launch -> $capture, $from to $kind"
-    dict incr kinds $key
-    if {![dict exists $worst $key]} {
-      dict set worst $key $path_end
-    }
-  }
-  set handle [open $file w]
-  dict for {kind count} $kinds {
-    puts $handle [format "%6d  %s" $count $kind]
-  }
-  close $handle
-  dict for {kind path_end} $worst {
-    report_checks -path_delay min -from [get_property $path_end startpoint] -to [get_property $path_end endpoint] -format full_clock -digits 1 >> $file
-  }
-}
-
 # Repair setup at both corners
 repair_timing -setup -setup_margin 10
-detailed_placement
-
-# Repair hold with the scan enable free, so that the shift paths are repaired too
-# The functional mode holds scan_en at 0, which hides the chains; the shift mode holds it at 1, which stops the clock gates in the timer.
-estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-# The scan enable is constant in both signed-off modes, so its own hold checks are left out of this repair.
-set_false_path -hold -from [get_ports scan_en]
-write_hold_kinds $report_dir/hold_before_repair.txt
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $report_dir/hold_paths_before_repair.rpt
-# Free the LVT hold cells for this repair alone, because one of them gives the delay of several small buffers
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 5
-set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
-set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 
 write_stage cts
 
+# Count the hold misses in both modes, which the route stage repairs
+# Hold is repaired once, on the global routes. The clock nets take other layers and lengths there than in this estimate, so a repair here was followed by a second one of more than half its size.
+estimate_parasitics -placement
+free_scan_enable
+puts "cts: [write_hold_kinds $report_dir/hold_before_repair.txt] hold ends fail in either mode, by kind in $report_dir/hold_before_repair.txt"
+set_case_analysis 0 [get_ports scan_en]
+
 # Report timing in the functional mode
 estimate_parasitics -placement
-report_corner_slacks cts "after repair"
+report_corner_slacks cts "after setup repair"
 report_clock_latency > $report_dir/latency.rpt
 report_clock_skew > $report_dir/skew.rpt
 report_clock_skew -hold >> $report_dir/skew.rpt

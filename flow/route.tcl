@@ -31,15 +31,17 @@ if {[catch {global_route {*}$groute_options} message]} {
 
 # Repair setup and hold at both corners on global-route parasitics
 estimate_parasitics -global_routing
+read_mode_constraints $func_sdc
 report_corner_slacks route "global route"
 repair_timing -setup -setup_margin 5
 
-# Repair hold with the scan enable free and the LVT hold cells allowed, as in the tree stage
-unset_case_analysis [get_ports scan_en]
-# The scan enable is constant in both signed-off modes, so its own hold checks are left out of this repair.
-set_false_path -hold -from [get_ports scan_en]
+# Repair hold in both modes, with a margin for the extracted parasitics of sign-off
+# This is the one hold repair of the flow. Its margin of 5 ps covers the small differences of extraction and sign-off from the global routes at the fast corner.
+free_scan_enable
+puts "route: [write_hold_kinds $report_dir/hold_before_repair.txt] hold ends fail in either mode, by kind in $report_dir/hold_before_repair.txt"
+# Free the LVT hold cells for this repair alone, because one of them gives the delay of several small buffers
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin 5
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
@@ -48,6 +50,7 @@ check_placement
 # Route the moved and added cells again
 global_route {*}$groute_options
 estimate_parasitics -global_routing
+read_mode_constraints $func_sdc
 report_corner_slacks route "global route after repair"
 
 # Check antennas on the global routes
@@ -87,6 +90,7 @@ puts $summary "antenna_violations $antenna_violations"
 
 # Time the routed design at both corners on extracted parasitics
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_mode_constraints $func_sdc
 report_corner_slacks route "extracted"
 dict for {corner values} [corner_slacks] {
   dict for {name value} $values {

@@ -62,18 +62,12 @@ foreach net [$block getNets] {
 gate "routed nets" [expr {$unrouted == 0}] [expr {$unrouted ? "$unrouted unrouted, such as $first" : "every signal net has wire"}]
 
 # Time the mode at both corners on extracted parasitics
-set ::clock_tree_built 1
-if {$mode eq "shift"} {
-  read_sdc constraints/gardiner_rsf_shift.sdc
-} else {
-  read_sdc $func_sdc
-}
-set_propagated_clock [all_clocks]
 if {$unrouted == 0} {
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }
+read_mode_constraints [expr {$mode eq "shift" ? "constraints/gardiner_rsf_shift.sdc" : $func_sdc}]
 dict for {corner values} [corner_slacks] {
   foreach check {setup hold} {
     set wns [dict get $values ${check}_wns]
