@@ -84,14 +84,18 @@ set row_height 0.27
 set target_utilization 0.54
 set aspect 1.2
 
-# A frozen outline gives the core width, and later revisions keep it
-if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
-  set core_width $::env(CORE_WIDTH)
-} else {
-  set core_width [expr {sqrt(($cell_area / $target_utilization + $macro_area) / $aspect)}]
+# Size the core by the rule, for the record
+set rule_width [expr {sqrt(($cell_area / $target_utilization + $macro_area) / $aspect)}]
+set rule_width [expr {max($rule_width, $least_width, $least_height / $aspect)}]
+set rule_width [expr {ceil($rule_width / $site_width - 1e-6) * $site_width}]
+puts [format "floorplan: the 54%% rule gives a core %.3f um wide for this netlist" $rule_width]
+
+# Keep the outline frozen at RTL freeze, for both revisions
+# The rule gave 256.176 um from the base's scan-inserted cell area of 16,724.8 um2. The outline never grows.
+set core_width 256.176
+if {$core_width < max($least_width, $least_height / $aspect)} {
+  error "floorplan: the SRAM tiers do not fit a core $core_width um wide"
 }
-set core_width [expr {max($core_width, $least_width, $least_height / $aspect)}]
-set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
 set core_height [expr {ceil($aspect * $core_width / $row_height - 1e-6) * $row_height}]
 set utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
 puts [format "floorplan: scan-inserted cell area %.1f um2, SRAM area %.1f um2" $cell_area $macro_area]
