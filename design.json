@@ -66,8 +66,15 @@
       "+test=workload",
       "+test=latency",
       "+test=directed",
+      "+test=eviction",
       "+test=enables",
-      "+test=credits"
+      "+test=credits",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_axi",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=ecc",
+      "+test=random +verilator+rand+reset+2 +verilator+seed+11 +seed=5",
+      "+test=cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps"

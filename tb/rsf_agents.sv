@@ -145,6 +145,24 @@ package rsf_agents_pkg;
     endfunction
   endclass
 
+  // A wait that a test asks for
+  class rsf_call;
+    int kind;
+    rsf_request request;
+    int dest;
+    int detail;
+    string what;
+    int limit;
+    bit need_engines;
+    bit done;
+
+    function new();
+      done = 0;
+      limit = 3000;
+      need_engines = 1;
+    endfunction
+  endclass
+
   // A request that a die wants to send
   class rsf_intent;
     logic [3:0] opcode;

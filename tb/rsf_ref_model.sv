@@ -370,6 +370,8 @@ package rsf_ref_model_pkg;
     int owner_tag;
     bit retry_of_unique;
     longint not_before;
+    longint t_done;
+    int final_side;
 
     function new();
       serial = 0;
@@ -386,6 +388,8 @@ package rsf_ref_model_pkg;
       owner_tag = -1;
       retry_of_unique = 0;
       not_before = 0;
+      t_done = -1;
+      final_side = -1;
     endfunction
 
     function string describe();
@@ -439,6 +443,7 @@ package rsf_ref_model_pkg;
     int binv_claimed;
     longint last_out [NUM_CHANNELS][3];
     rsf_request sensitive [$];
+    rsf_request last_decided;
 
     function new(int bank_index);
       index = bank_index;
@@ -458,6 +463,7 @@ package rsf_ref_model_pkg;
       for (int c = 0; c < NUM_CHANNELS; c++)
         for (int d = 0; d < 3; d++) last_out[c][d] = -1;
       sensitive.delete();
+      last_decided = null;
     endfunction
 
     function set_t get_set(int set_index);
@@ -489,6 +495,7 @@ package rsf_ref_model_pkg;
     int dest_count [4];
     int row_count [10];
     int alternatives_used;
+    int either_side_count;
 
     // ECC_INJECT as written, and the counters as ranges
     bit inject_armed;
@@ -511,6 +518,7 @@ package rsf_ref_model_pkg;
       checked_count = 0;
       unchecked_count = 0;
       alternatives_used = 0;
+      either_side_count = 0;
       for (int i = 0; i < 4; i++) dest_count[i] = 0;
       for (int i = 0; i < 10; i++) row_count[i] = 0;
       reset_state(0);
@@ -645,6 +653,9 @@ package rsf_ref_model_pkg;
         binv = banks[bank_index].binvs[i];
         if (binv.die == die && binv.t_ack < 0 && binv.t_sent < t) begin
           binv.t_ack = t;
+          if (verbose > 0)
+            $display("model: bank %0d acknowledgement from die %0d for %010h at cycle %0d", bank_index, die,
+                     binv.region, t);
           process_bank(banks[bank_index]);
           return;
         end
@@ -889,25 +900,26 @@ package rsf_ref_model_pkg;
       bit uncorrected;
       rsf_eviction eviction;
       eviction = bank.current_eviction();
+      eviction.t_end = last_ack(bank);
       s = bank.get_set(bank.engine.set_index);
       final_write(s, bank.engine, corrected, uncorrected);
       bank.sets[eviction.set_index] = s;
       count_errors(corrected, uncorrected);
       apply_injection(bank, eviction.set_index, t_in, t_out);
       eviction.done = 1;
-      eviction.t_end = last_ack(bank);
       if (verbose > 0)
         $display("model: bank %0d eviction of %010h finished after the acknowledgement at cycle %0d",
                  bank.index, eviction.victim_region, eviction.t_end);
     endfunction
 
-    // Apply the engine's final write once every request that may follow it has arrived
+    // Apply the engine's final write once every request that precedes it has been decided. An
+    // acknowledgement in cycle t orders the final write after every request at the pins up to t.
     function void settle_engine(rsf_bank_model bank, longint now);
       longint acked;
       acked = last_ack(bank);
-      if (bank.engine.busy && acked >= 0 && now >= acked) begin
-        foreach (bank.order[i]) if (!bank.order[i].dropped && bank.order[i].t_in < acked) return;
-        finish_eviction(bank, acked, acked);
+      if (bank.engine.busy && acked >= 0 && now > acked) begin
+        foreach (bank.order[i]) if (!bank.order[i].dropped && bank.order[i].t_in <= acked) return;
+        finish_eviction(bank, acked + 1, acked + 1);
       end
     endfunction
 
@@ -915,6 +927,7 @@ package rsf_ref_model_pkg;
       longint acked;
       bit finish_due;
       bit finish_options [$];
+      bit other_options [$];
       logic [2:0] ctrl_list [$];
       bit slot_list [$];
       outcome_t fits [$];
@@ -928,20 +941,24 @@ package rsf_ref_model_pkg;
       int choice;
       int victim_index;
 
-      // engine's final write before or after this request
+      // Engine's final write before or after this request. A request at the pins after the cycle
+      // of the last acknowledgement is decided after it. One at the pins by then is decided before
+      // it, unless it met an undecided request of its bank and left after the acknowledgement, in
+      // which case either side is allowed and the pins show which one the slice took.
       acked = last_ack(bank);
       finish_due = 0;
       if (bank.engine.busy && acked >= 0) begin
-        if (request.t_in >= acked) begin
-          finish_eviction(bank, request.t_in, request.t_in);
-          finish_options.push_back(0);
-        end else if (request.t_out <= acked) begin
-          finish_options.push_back(0);
-          finish_due = 1;
-        end else begin
+        finish_due = 1;
+        if (request.t_in > acked) begin
+          finish_options.push_back(1);
+          other_options.push_back(0);
+        end else if (request.t_out > acked && met_undecided(bank, request)) begin
           finish_options.push_back(0);
           finish_options.push_back(1);
-          finish_due = 1;
+          either_side_count++;
+        end else begin
+          finish_options.push_back(0);
+          other_options.push_back(1);
         end
       end else begin
         finish_options.push_back(0);
@@ -1002,13 +1019,16 @@ package rsf_ref_model_pkg;
       end
 
       request.processed = 1;
+      bank.last_decided = request;
       if (fits.size() == 0) begin
         fail($sformatf("%s went to %s, the decision table gives %s", request.describe(),
                        dest_name(request.dest), outcome_text(nominal, bank)));
-        // Carry on from the table's outcome so that one fault is reported once.
-        fits.push_back(nominal);
-        match_finish.push_back(0);
-        match_victim.push_back(bank.get_set(victim_index));
+        // Carry on from an outcome that the pins show, so that one fault is reported once.
+        resync(bank, request, finish_options, other_options, ctrl_list, fits, match_finish);
+        if (fits.size() == 0) begin
+          fits.push_back(nominal);
+          match_finish.push_back(finish_options[0]);
+        end
       end else begin
         for (int i = 1; i < fits.size(); i++) begin
           if (!same_set(settled_set[0], settled_set[i]) || !same_set(settled_victim[0], settled_victim[i]) ||
@@ -1027,12 +1047,16 @@ package rsf_ref_model_pkg;
       for (int i = fits.size() - 1; i >= 0; i--) if (!match_finish[i]) choice = i;
 
       // commit
-      if (match_finish[choice]) finish_eviction(bank, request.t_in, request.t_out);
+      if (match_finish[choice]) begin
+        finish_eviction(bank, request.t_in, request.t_out);
+        if (victim_index == request.set_index) bank.sets[request.set_index] = fits[choice].set_after;
+      end
       bank.sets[request.set_index] = fits[choice].set_after;
       bank.engine = fits[choice].engine_after;
       count_errors(fits[choice].corrected, fits[choice].uncorrected);
       apply_injection(bank, request.set_index, request.t_in, request.t_out);
       request.row = fits[choice].row;
+      if (finish_due) request.final_side = match_finish[choice];
       checked_count++;
       if (request.dest >= 0 && request.dest < 3) dest_count[request.dest]++;
       if (request.row >= 0) row_count[request.row]++;
@@ -1052,6 +1076,54 @@ package rsf_ref_model_pkg;
       end
 
       if (verbose > 1) $display("model: %s as %s", request.describe(), row_name(request.row));
+    endfunction
+
+    // True when request reached its bank while another request of the bank was still undecided.
+    // Only the pins are seen, so a request counts as undecided until it left the slice.
+    function bit met_undecided(rsf_bank_model bank, rsf_request request);
+      if (bank.last_decided != null && bank.last_decided != request && !bank.last_decided.dropped &&
+          bank.last_decided.t_out > request.t_in)
+        return 1;
+      foreach (bank.order[i]) begin
+        if (bank.order[i].t_in > request.t_in) break;
+        if (bank.order[i] != request && !bank.order[i].dropped && bank.order[i].t_in == request.t_in) return 1;
+      end
+      return 0;
+    endfunction
+
+    // Outcomes outside what the specification allows, tried only to follow the slice after a failure
+    function void resync(rsf_bank_model bank, rsf_request request, ref bit finish_options [$],
+                         ref bit other_options [$], ref logic [2:0] ctrl_list [$], ref outcome_t fits [$],
+                         ref bit match_finish [$]);
+      bit all_finish [$];
+      all_finish = finish_options;
+      foreach (other_options[i]) all_finish.push_back(other_options[i]);
+      foreach (all_finish[f]) begin
+        foreach (ctrl_versions[c]) begin
+          for (int slot_free = 1; slot_free >= 0; slot_free--) begin
+            set_t s;
+            set_t victim_set;
+            engine_t e;
+            outcome_t o;
+            bit corrected;
+            bit uncorrected;
+            e = bank.engine;
+            s = bank.get_set(request.set_index);
+            if (all_finish[f] && e.busy) begin
+              victim_set = bank.get_set(e.set_index);
+              final_write(victim_set, e, corrected, uncorrected);
+              if (bank.engine.set_index == request.set_index) s = victim_set;
+            end
+            o = decide(s, e, request.set_index, request.region, request.opcode, request.die,
+                       ctrl_versions[c].value, slot_free[0]);
+            if (outcome_matches(o, request)) begin
+              fits.push_back(o);
+              match_finish.push_back(all_finish[f] && bank.engine.busy);
+              return;
+            end
+          end
+        end
+      end
     endfunction
 
     // Requests to one set from two channels must have a fixed order
@@ -1203,9 +1275,9 @@ package rsf_ref_model_pkg;
     endfunction
 
     function void summary();
-      $display("model: %0d requests checked (mc %0d, ofw %0d, ha %0d), %0d back-invalidates, %0d with alternatives, %0d left unchecked by resets",
+      $display("model: %0d requests checked (mc %0d, ofw %0d, ha %0d), %0d back-invalidates, %0d with alternatives, %0d free to meet the final write on either side, %0d left unchecked by resets",
                checked_count, dest_count[DEST_MC], dest_count[DEST_OFW], dest_count[DEST_HA],
-               dest_count[DEST_BINV], alternatives_used, unchecked_count);
+               dest_count[DEST_BINV], alternatives_used, either_side_count, unchecked_count);
     endfunction
   endclass
 

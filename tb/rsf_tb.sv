@@ -167,11 +167,13 @@ module rsf_tb;
   int out_gap_percent [4];
   int out_extra [4];
   int out_flits [4];
+  bit credit_in_cycle [4];
   longint credit_start;
 
   // memory controller and dies
   rsf_request mc_pending [$];
   bit mc_hold;
+  int mc_release;
   int mc_latency;
   rsf_event ring [RING][$];
   int event_count;
@@ -182,6 +184,8 @@ module rsf_tb;
   rsf_die_region ack_queue [$];
   longint ack_time [$];
   bit auto_ack;
+  bit silent_flush;
+  rsf_die_region manual_holder [$];
   int ack_delay_min;
   int ack_delay_max;
   int manual_die [$];
@@ -296,7 +300,8 @@ module rsf_tb;
       if (holder.modified_lines[i]) begin
         void'(queue_request(channel_of(holder.region), OP_WRITE_BACK, holder.die, line, 0, -1));
       end else if (holder.shared_lines[i]) begin
-        if (rng.chance(50)) void'(queue_request(channel_of(holder.region), OP_CLEAN_DROP, holder.die, line, 0, -1));
+        if (!silent_flush && rng.chance(50))
+          void'(queue_request(channel_of(holder.region), OP_CLEAN_DROP, holder.die, line, 0, -1));
         else holder.shared_lines[i] = 0;
       end
     end
@@ -324,8 +329,11 @@ module rsf_tb;
       end
     end
 
+    // A credit and a flit in one cycle net out, so a credit then never takes the count past 15.
     for (int k = 0; k < 4; k++) begin
       if (out_valid[k] === 1'b1) observe_pin(k, out_flit[k], now);
+      if (credit_in_cycle[k] && out_slice_credit[k] < 15) out_slice_credit[k]++;
+      credit_in_cycle[k] = 0;
     end
   endfunction
 
@@ -337,6 +345,8 @@ module rsf_tb;
       bench_fail($sformatf("%s_valid high while the core is in reset", k == OUT_BINV ? "binv" : dest_name(k)));
       return;
     end
+    // Judge no output before the reset has acted
+    if (early) return;
     out_flits[k]++;
     if (!early) begin
       if (out_slice_credit[k] == 0) begin
@@ -403,9 +413,12 @@ module rsf_tb;
         continue;
       end
       if (request.owner_tag >= 0) workers[request.owner_tag].outstanding--;
+      request.t_done = t;
       if (dies.on_complete(request, due[i].kind)) begin
         void'(queue_request(channel_of(request.region), OP_WRITE_BACK, request.die, request.line, 0, -1));
       end
+      // Lines that were busy when the back-invalidate came are given back now.
+      if (holder.invalidating && !holder.holds_nothing()) flush_region(holder, t);
       if (due[i].kind == RETRY) begin
         // Rule 3 of the die side: home answered with a retry, so send the read again later.
         schedule(request, RESEND, t + rng.range(30, 90));
@@ -416,49 +429,6 @@ module rsf_tb;
 
   // Pins driven for cycle t
   function automatic void drive_pins(longint t);
-    // back-invalidate acknowledgements, manual ones first
-    binv_cpl_valid <= 1'b0;
-    begin
-      bit sent;
-      sent = 0;
-      for (int i = 0; i < manual_at.size(); i++) begin
-        if (manual_at[i] <= t) begin
-          binv_cpl_valid <= 1'b1;
-          binv_cpl_die <= 3'(manual_die[i]);
-          binv_cpl_bank <= 3'(manual_bank[i]);
-          binv_cpl_slot <= 2'(manual_slot[i]);
-          model.observe_ack(manual_die[i], manual_bank[i], manual_slot[i], t);
-          manual_die.delete(i);
-          manual_bank.delete(i);
-          manual_slot.delete(i);
-          manual_at.delete(i);
-          sent = 1;
-          break;
-        end
-      end
-      if (!sent && !core_link_reset) begin
-        for (int i = 0; i < ack_queue.size(); i++) begin
-          rsf_die_region holder;
-          int key;
-          holder = ack_queue[i];
-          key = set_key(holder.region);
-          // Send an acknowledgement only while no request to the victim's set is in flight, so
-          // that every such request is decided wholly before or after the engine's final write.
-          if (ack_time[i] > t) continue;
-          if (inflight_set.exists(key) && inflight_set[key] > 0) continue;
-          binv_cpl_valid <= 1'b1;
-          binv_cpl_die <= 3'(holder.die);
-          binv_cpl_bank <= 3'(holder.binv_bank);
-          binv_cpl_slot <= 2'(holder.binv_slot);
-          model.observe_ack(holder.die, holder.binv_bank, holder.binv_slot, t);
-          dies.acknowledged(holder);
-          ack_queue.delete(i);
-          ack_time.delete(i);
-          break;
-        end
-      end
-    end
-
     // fabric
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       req_valid[c] <= 1'b0;
@@ -482,10 +452,59 @@ module rsf_tb;
       end
     end
 
+    // back-invalidate acknowledgements, manual ones first
+    binv_cpl_valid <= 1'b0;
+    begin
+      bit sent;
+      sent = 0;
+      for (int i = 0; i < manual_at.size(); i++) begin
+        if (manual_at[i] <= t) begin
+          binv_cpl_valid <= 1'b1;
+          binv_cpl_die <= 3'(manual_die[i]);
+          binv_cpl_bank <= 3'(manual_bank[i]);
+          binv_cpl_slot <= 2'(manual_slot[i]);
+          model.observe_ack(manual_die[i], manual_bank[i], manual_slot[i], t);
+          if (manual_holder[i] != null) dies.acknowledged(manual_holder[i]);
+          manual_holder.delete(i);
+          manual_die.delete(i);
+          manual_bank.delete(i);
+          manual_slot.delete(i);
+          manual_at.delete(i);
+          sent = 1;
+          break;
+        end
+      end
+      if (!sent && !core_link_reset) begin
+        for (int i = 0; i < ack_queue.size(); i++) begin
+          rsf_die_region holder;
+          int key;
+          holder = ack_queue[i];
+          key = set_key(holder.region);
+          // Hold an acknowledgement while a request to the victim's set is in flight, one sent in
+          // this cycle included. A request that waits in its bank may be decided on either side of
+          // the final write, and where it hits another way of the set only the pseudo-LRU state
+          // differs, which the pins show much later or never. The sweeps cover that boundary.
+          if (ack_time[i] > t) continue;
+          if (inflight_set.exists(key) && inflight_set[key] > 0) continue;
+          binv_cpl_valid <= 1'b1;
+          binv_cpl_die <= 3'(holder.die);
+          binv_cpl_bank <= 3'(holder.binv_bank);
+          binv_cpl_slot <= 2'(holder.binv_slot);
+          model.observe_ack(holder.die, holder.binv_bank, holder.binv_slot, t);
+          dies.acknowledged(holder);
+          ack_queue.delete(i);
+          ack_time.delete(i);
+          break;
+        end
+      end
+    end
+
     // memory-controller completions, in order, one a cycle
     mc_cpl_valid <= 1'b0;
-    if (!core_link_reset && !mc_hold && mc_pending.size() > 0 && mc_pending[0].t_out + mc_latency <= t) begin
+    if (!core_link_reset && (!mc_hold || mc_release > 0) && mc_pending.size() > 0 &&
+        mc_pending[0].t_out + mc_latency <= t) begin
       rsf_request request;
+      if (mc_hold) mc_release--;
       request = mc_pending.pop_front();
       mc_cpl_valid <= 1'b1;
       mc_cpl_tag <= {request.route[2:0], request.route[5:3]};
@@ -500,11 +519,11 @@ module rsf_tb;
       if (out_extra[k] > 0) begin
         out_credit[k] <= 1'b1;
         out_extra[k]--;
-        if (out_slice_credit[k] < 15) out_slice_credit[k]++;
+        credit_in_cycle[k] = 1;
       end else if (!out_hold[k] && out_owed[k] > 0 && !rng.chance(out_gap_percent[k])) begin
         out_credit[k] <= 1'b1;
         out_owed[k]--;
-        if (out_slice_credit[k] < 15) out_slice_credit[k]++;
+        credit_in_cycle[k] = 1;
       end
     end
   endfunction
@@ -560,6 +579,7 @@ module rsf_tb;
     end
     for (int k = 0; k < 4; k++) begin
       out_slice_credit[k] = 0;
+      credit_in_cycle[k] = 0;
       out_owed[k] = out_depth[k];
       out_extra[k] = 0;
     end
@@ -572,6 +592,7 @@ module rsf_tb;
     manual_bank.delete();
     manual_slot.delete();
     manual_at.delete();
+    manual_holder.delete();
     inflight_set.delete();
     sent_unobserved = 0;
     foreach (workers[i]) workers[i].outstanding = 0;
@@ -749,7 +770,7 @@ module rsf_tb;
     repeat (cycles) @(posedge clk);
   endtask
 
-  task automatic wait_seen(rsf_request request, int limit = 3000);
+  task automatic run_wait_seen(rsf_request request, int limit);
     int waited;
     waited = 0;
     while ((request.t_in < 0 || !request.observed) && waited < limit) begin
@@ -780,7 +801,7 @@ module rsf_tb;
     return 1;
   endfunction
 
-  task automatic wait_idle(int limit = 20000, bit need_engines = 1);
+  task automatic run_wait_idle(int limit, bit need_engines);
     int waited;
     waited = 0;
     while (!bench_idle(need_engines) && waited < limit) begin
@@ -788,10 +809,68 @@ module rsf_tb;
       waited++;
     end
     if (!bench_idle(need_engines)) begin
+      foreach (dies.invalidating[i])
+        $display("bench: die %0d invalidating %010h, %0d requests outstanding, lines %016h %016h, acknowledgement queued %0d",
+                 dies.invalidating[i].die, dies.invalidating[i].region, dies.invalidating[i].outstanding,
+                 dies.invalidating[i].shared_lines, dies.invalidating[i].modified_lines, dies.invalidating[i].ack_queued);
       bench_fail($sformatf("slice did not drain in %0d cycles: %0d requests unseen, %0d undecided, %0d mc completions, %0d die events, %0d dies invalidating, engine busy %0d, %0d back-invalidates unmatched",
                            limit, sent_unobserved, model.unprocessed(), mc_pending.size(), event_count,
                            dies.invalidating.size(), model.any_engine_busy(), model.binvs_unmatched()));
     end
+  endtask
+
+  // Waits run in one process and tests call them through it, so that the simulator's code for
+  // each wait exists once instead of once for every call.
+  rsf_call calls [$];
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      while (calls.size() > 0) begin
+        rsf_call call;
+        call = calls.pop_front();
+        case (call.kind)
+          0: run_wait_idle(call.limit, call.need_engines);
+          1: run_expect_out(call.request, call.dest, call.detail, call.what);
+          default: run_wait_seen(call.request, call.limit);
+        endcase
+        call.done = 1;
+      end
+    end
+  end
+
+  task automatic serve(rsf_call call);
+    calls.push_back(call);
+    while (!call.done) @(posedge clk);
+  endtask
+
+  task automatic wait_idle(int limit = 20000, bit need_engines = 1);
+    rsf_call call;
+    call = new();
+    call.kind = 0;
+    call.limit = limit;
+    call.need_engines = need_engines;
+    serve(call);
+  endtask
+
+  task automatic expect_out(rsf_request request, int dest, int detail = -1, string what = "");
+    rsf_call call;
+    call = new();
+    call.kind = 1;
+    call.request = request;
+    call.dest = dest;
+    call.detail = detail;
+    call.what = what;
+    serve(call);
+  endtask
+
+  task automatic wait_seen(rsf_request request, int limit = 3000);
+    rsf_call call;
+    call = new();
+    call.kind = 2;
+    call.request = request;
+    call.limit = limit;
+    serve(call);
   endtask
 
   // Resets
@@ -905,8 +984,8 @@ module rsf_tb;
     return queue_request(channel_of(line[45:6]), opcode, die, line, at, -1);
   endfunction
 
-  task automatic expect_out(rsf_request request, int dest, int detail = -1, string what = "");
-    wait_seen(request);
+  task automatic run_expect_out(rsf_request request, int dest, int detail, string what);
+    run_wait_seen(request, 3000);
     if (!request.observed) return;
     if (request.dest != dest) begin
       bench_fail($sformatf("%s: %s went to %s, expected %s", what, request.describe(), dest_name(request.dest),
@@ -1080,16 +1159,19 @@ module rsf_tb;
     rng = new(seed);
     dies = new();
     model = new(MAX_BANKS);
+    void'($value$plusargs("verbose=%d", model.verbose));
     bench_errors = 0;
     serial_next = 0;
     sent_total = 0;
     sent_unobserved = 0;
     event_count = 0;
     mc_hold = 0;
+    mc_release = 0;
     mc_latency = 40;
     home_latency_min = 20;
     home_latency_max = 60;
     auto_ack = 1;
+    silent_flush = 0;
     ack_delay_min = 1;
     ack_delay_max = 12;
     traffic_on = 0;
@@ -1141,18 +1223,21 @@ module rsf_tb;
       "reset_both": run_reset_both();
       "ecc": run_ecc();
       "random": run_random();
+      "cases": run_cases();
       default: bench_fail($sformatf("no run named %s", run_name));
     endcase
     wait_idle();
+    expect_counters("end of run");
     finish_run();
   end
 
-  // Fill one set with eight regions held by the given dies
-  task automatic fill_set(int bank, int set_index, int first_die, int second_die, ref logic [39:0] regions [$]);
+  // Fill one set with eight regions; the pseudo-LRU victim is then the first of them
+  task automatic fill_set(int bank, int set_index, int first_die, int second_die, ref logic [39:0] regions [$],
+                          input logic [3:0] opcode = OP_READ_SHARED);
     regions.delete();
     for (int w = 0; w < NUM_WAYS; w++) begin
       regions.push_back(new_region(bank, set_index));
-      step(OP_READ_SHARED, first_die, line_in(regions[w], 0), DEST_MC, -1, "fill the set");
+      step(opcode, first_die, line_in(regions[w], 0), DEST_MC, -1, "fill the set");
       if (second_die >= 0)
         step(OP_READ_SHARED, second_die, line_in(regions[w], 1), DEST_OFW, first_die, "second die");
     end
@@ -1162,6 +1247,95 @@ module rsf_tb;
   function automatic void release_acks();
     auto_ack = 1;
     foreach (dies.invalidating[i]) check_ack(dies.invalidating[i], cycle);
+  endfunction
+
+  function automatic void ack_at(int die, int bank, int slot, longint at, rsf_die_region holder);
+    manual_die.push_back(die);
+    manual_bank.push_back(bank);
+    manual_slot.push_back(slot);
+    manual_at.push_back(at);
+    manual_holder.push_back(holder);
+  endfunction
+
+  // Cycle of the back-invalidate that bank sends to die and that is still unacknowledged
+  task automatic wait_binv(int bank, int die, output longint sent, input int limit = 2000);
+    int waited;
+    sent = -1;
+    waited = 0;
+    while (sent < 0 && waited < limit) begin
+      foreach (model.banks[bank].binvs[i])
+        if (model.banks[bank].binvs[i].die == die && model.banks[bank].binvs[i].t_ack < 0)
+          sent = model.banks[bank].binvs[i].t_sent;
+      if (sent < 0) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    if (sent < 0) bench_fail($sformatf("no back-invalidate from bank %0d to die %0d", bank, die));
+  endtask
+
+  task automatic release_completions(int count);
+    int start;
+    start = mc_pending.size();
+    mc_release = count;
+    while (mc_release > 0 && mc_pending.size() > 0) @(posedge clk);
+    mc_release = 0;
+  endtask
+
+  // Take the tracker of bank: eight direct reads whose completions are held
+  task automatic fill_tracker(int bank, int die);
+    mc_hold = 1;
+    for (int i = 0; i < TRACKER_SLOTS; i++) begin
+      rsf_request request;
+      request = request_now(OP_READ_SHARED, die, line_in(new_region(bank, 100 + 4 * i), 0));
+      expect_out(request, DEST_MC, -1, "tracker fill");
+    end
+  endtask
+
+  task automatic expect_counters(string what);
+    logic [31:0] corrected;
+    logic [31:0] uncorrected;
+    wait_idle(4000, 0);
+    axi_read(REG_ECC_CORRECTED, corrected);
+    axi_read(REG_ECC_UNCORRECTED, uncorrected);
+    $display("%s: ECC_CORRECTED %0d, ECC_UNCORRECTED %0d", what, corrected, uncorrected);
+    if (corrected < model.corrected_min || corrected > model.corrected_max)
+      bench_fail($sformatf("%s: ECC_CORRECTED %0d, expected %0d to %0d", what, corrected, model.corrected_min,
+                           model.corrected_max));
+    if (uncorrected < model.uncorrected_min || uncorrected > model.uncorrected_max)
+      bench_fail($sformatf("%s: ECC_UNCORRECTED %0d, expected %0d to %0d", what, uncorrected,
+                           model.uncorrected_min, model.uncorrected_max));
+  endtask
+
+  task automatic inject(int bank, int target, int bit_index, bit two_bits);
+    axi_write(REG_ECC_INJECT, 32'(1) | (32'(two_bits) << 1) | (32'(bank) << 2) | (32'(target) << 5) |
+                              (32'(bit_index) << 9));
+  endtask
+
+  // The engine is busy for certain while acknowledgements are held; its end is polled for.
+  task automatic expect_evicting(bit busy, string what);
+    logic [31:0] value;
+    int reads;
+    reads = 0;
+    do begin
+      axi_read(REG_STATUS, value);
+      reads++;
+    end while (!busy && value[1] && reads < 20);
+    if (value[1:0] !== {busy, 1'b1})
+      bench_fail($sformatf("%s: STATUS reads %08h, expected EVICTING %0d and CLEAR_DONE 1", what, value, busy));
+  endtask
+
+  task automatic clear_counters();
+    axi_write(REG_ECC_CORRECTED, 32'h0);
+    axi_write(REG_ECC_UNCORRECTED, 32'h0);
+  endtask
+
+  function automatic rsf_request last_request(int die, logic [45:0] line);
+    rsf_request found;
+    found = null;
+    foreach (model.by_serial[serial])
+      if (model.by_serial[serial].die == die && model.by_serial[serial].line == line) found = model.by_serial[serial];
+    return found;
   endfunction
 
   // A miss to a full set goes direct within the bound and starts an eviction
@@ -1179,49 +1353,624 @@ module rsf_tb;
     $display("dir_full_set_miss_latency: latency %0d cycles", request.t_out - request.t_in);
     wait_idle();
     if (model.lookup(incoming, found) < 0) bench_fail("the pending allocation was not installed");
+    if (model.lookup(regions[0], found) >= 0) bench_fail("the victim is still tracked");
     step(OP_READ_SHARED, 2, line_in(incoming, 1), DEST_MC, -1, "hit on the installed region");
     end_test();
   endtask
 
-  // Back-invalidates go to each die of the victim, lowest first, with bank and slot 0
-  task automatic dir_binv_tag();
+  // Write-back through home with the tracker full leaves the region tracked
+  task automatic tracker_full_writeback(string name, int bank, bit release_all);
+    logic [39:0] region;
+    rsf_request request;
+    start_test(name);
+    region = new_region(bank, 60);
+    step(OP_READ_UNIQUE, 0, line_in(region, 0), DEST_MC, -1, "unique read allocates");
+    fill_tracker(bank, 0);
+    request = request_now(OP_WRITE_BACK, 0, line_in(region, 0));
+    expect_out(request, DEST_HA, 0, "write-back with the tracker full");
+    if (release_all) begin
+      mc_hold = 0;
+      wait_idle(4000, 0);
+    end else begin
+      release_completions(1);
+      tick(4);
+    end
+    request = request_now(OP_READ_SHARED, 1, line_in(region, 0));
+    expect_out(request, DEST_OFW, 0, "read of the written-back line by another die");
+    mc_hold = 0;
+    wait_idle();
+    end_test();
+  endtask
+
+  // A die rereads its line only after its write-back through home completed, and goes direct
+  task automatic reread_after_writeback(string name, int bank);
+    logic [39:0] region;
+    rsf_request write_back;
+    rsf_request reread;
+    int waited;
+    start_test(name);
+    region = new_region(bank, 61);
+    step(OP_READ_UNIQUE, 1, line_in(region, 0), DEST_MC, -1, "unique read allocates");
+    fill_tracker(bank, 1);
+    write_back = request_now(OP_WRITE_BACK, 1, line_in(region, 0));
+    expect_out(write_back, DEST_HA, 0, "write-back with the tracker full");
+    mc_hold = 0;
+    waited = 0;
+    while (!dies.line_free(1, line_in(region, 0)) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    reread = request_now(OP_READ_SHARED, 1, line_in(region, 0));
+    expect_out(reread, DEST_MC, -1, "reread after the write-back completed");
+    if (write_back.t_done < 0 || reread.t_in <= write_back.t_done)
+      bench_fail($sformatf("%s: reread sent at %0d before home completed the write-back (%0d)", name, reread.t_in,
+                           write_back.t_done));
+    $display("%s: write-back completed by home at %0d, reread at %0d went to %s", name, write_back.t_done,
+             reread.t_in, dest_name(reread.dest));
+    wait_idle();
+    end_test();
+  endtask
+
+  // The victim's last line released while it is under eviction; binv_ credits are held so that
+  // the engine is still waiting when the drop is decided
+  task automatic release_during_eviction(string name, int bank, int set_index);
+    logic [39:0] regions [$];
+    logic [39:0] pending_region;
+    logic [39:0] late_region;
+    rsf_request start;
+    rsf_request drop;
+    rsf_request late;
+    longint sent;
+    entry_t found;
+    start_test(name);
+    silent_flush = 1;
+    fill_set(bank, set_index, 1, -1, regions);
+    auto_ack = 0;
+    out_hold[OUT_BINV] = 1;
+    pending_region = new_region(bank, set_index);
+    start = request_now(OP_READ_SHARED, 0, line_in(pending_region, 0));
+    wait_sent(start);
+    drop = request_now(OP_CLEAN_DROP, 1, line_in(regions[0], 0), start.t_in + 2);
+    expect_out(start, DEST_MC, -1, "miss starts an eviction");
+    expect_out(drop, DEST_HA, 0, "drop of the victim's last line");
+    wait_idle(4000, 0);
+    if (model.lookup(regions[0], found) < 0) bench_fail($sformatf("%s: the victim lost its way to its count", name));
+    late_region = new_region(bank, set_index);
+    late = request_now(OP_READ_SHARED, 0, line_in(late_region, 0));
+    expect_out(late, DEST_HA, 1, "miss to the full set while the engine is busy");
+    out_hold[OUT_BINV] = 0;
+    wait_binv(bank, 1, sent);
+    tick(20);
+    release_acks();
+    wait_idle();
+    silent_flush = 0;
+    step(OP_READ_SHARED, 1, line_in(pending_region, 1), DEST_OFW, 0, "read of the installed region");
+    step(OP_READ_SHARED, 2, line_in(late_region, 1), DEST_MC, -1, "miss to the full set, engine idle");
+    wait_idle();
+    end_test();
+  endtask
+
+  // A second miss to a full set in the next start slot goes to home, with the acknowledgement delayed
+  task automatic second_miss_busy_engine(string name, int bank, int delay);
+    logic [39:0] regions [$];
+    logic [39:0] pending_region;
+    logic [39:0] second_region;
+    rsf_request first;
+    rsf_request second;
+    longint sent;
+    entry_t found;
+    start_test($sformatf("%s_%0d", name, delay));
+    silent_flush = 1;
+    fill_set(bank, 140 + delay, 1, -1, regions);
+    auto_ack = 0;
+    pending_region = new_region(bank, 140 + delay);
+    second_region = new_region(bank, 140 + delay);
+    first = request_now(OP_READ_SHARED, 1, line_in(pending_region, 0));
+    wait_sent(first);
+    second = request_now(OP_READ_SHARED, 0, line_in(second_region, 0), first.t_in + 2);
+    expect_out(first, DEST_MC, -1, "miss starts an eviction");
+    expect_out(second, DEST_HA, 1, "second miss with the engine busy");
+    wait_binv(bank, 1, sent);
+    ack_at(1, bank, 0, sent + 1 + delay, dies.get(1, regions[0]));
+    wait_idle();
+    silent_flush = 0;
+    auto_ack = 1;
+    if (model.lookup(second_region, found) >= 0) bench_fail("the second miss was allocated");
+    step(OP_READ_SHARED, 0, line_in(pending_region, 1), DEST_OFW, 1, "read of the installed region");
+    end_test();
+  endtask
+
+  // The last acknowledgement swept over a lookup of the pending region or of the victim. With
+  // requests ahead, reads of another set of the bank reach the pins in the cycles just before the
+  // lookup, so that the lookup waits for them in the bank. A lookup that waits may then be decided
+  // on either side of a final write whose acknowledgement came in its own cycle or later, and the
+  // model follows the side that the pins show. Every other lookup has exactly one outcome.
+  task automatic ack_sweep(string name, int bank, bit lookup_victim, int first_offset, int last_offset,
+                           int ahead_count = 0, bit own_test = 1);
+    logic [39:0] ahead_region;
+    ahead_region = new_region(bank, 248 + (lookup_victim ? 1 : 0));
+    if (own_test) start_test(name);
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      logic [39:0] regions [$];
+      logic [39:0] pending_region;
+      rsf_request lookup;
+      longint sent;
+      longint at;
+      int set_index;
+      entry_t found;
+      string side;
+      set_index = 160 + 4 * (offset - first_offset) + (lookup_victim ? 1 : 0);
+      silent_flush = 1;
+      fill_set(bank, set_index, 1, -1, regions);
+      auto_ack = 0;
+      pending_region = new_region(bank, set_index);
+      step(OP_READ_SHARED, 1, line_in(pending_region, 0), DEST_MC, -1, "miss starts an eviction");
+      wait_binv(bank, 1, sent);
+      tick(4);
+      at = cycle + 6;
+      for (int k = ahead_count; k > 0; k--) begin
+        rsf_request ahead;
+        ahead = request_now(OP_READ_SHARED, 5, line_in(ahead_region, 4 * (offset - first_offset) + k), at - k);
+      end
+      lookup = request_now(OP_READ_SHARED, 0, line_in(lookup_victim ? regions[0] : pending_region, 2), at);
+      ack_at(1, bank, 0, at + offset, dies.get(1, regions[0]));
+      wait_seen(lookup);
+      model.settle(cycle);
+      side = "after";
+      if (lookup.final_side == 0) side = "before";
+      $display("%s: acknowledgement at lookup offset %0d, lookup at %0d went to %s route %02h after %0d cycles, %s the final write",
+               name, offset, lookup.t_in, dest_name(lookup.dest), lookup.route, lookup.t_out - lookup.t_in, side);
+      if (offset < 0 && lookup.final_side == 0)
+        bench_fail($sformatf("%s: lookup at offset %0d was decided before the final write", name, offset));
+      if (offset >= 0 && ahead_count == 0 && lookup.final_side == 1)
+        bench_fail($sformatf("%s: lookup at offset %0d met no request and was not decided before the final write",
+                             name, offset));
+      silent_flush = 0;
+      release_acks();
+      wait_idle();
+      if (model.lookup(pending_region, found) < 0) bench_fail($sformatf("%s: pending region lost", name));
+      if (!lookup_victim && found.presence != 8'h03)
+        bench_fail($sformatf("%s: pending region presence %02h, expected 03", name, found.presence));
+      step(OP_READ_SHARED, 3, line_in(pending_region, 3), lookup_victim ? DEST_OFW : DEST_HA,
+           lookup_victim ? 1 : 0, "third die reads the installed region");
+      wait_idle();
+    end
+    if (own_test) end_test();
+  endtask
+
+  // A clean drop of the victim completes through home before the acknowledgement
+  task automatic late_drop(string name, int bank, int set_index);
+    logic [39:0] regions [$];
+    logic [39:0] pending_region;
+    rsf_request drop;
+    rsf_request start;
+    longint acked;
+    start_test(name);
+    fill_set(bank, set_index, 1, -1, regions);
+    pending_region = new_region(bank, set_index);
+    start = request_now(OP_READ_SHARED, 0, line_in(pending_region, 0));
+    drop = request_now(OP_CLEAN_DROP, 1, line_in(regions[0], 0));
+    expect_out(start, DEST_MC, -1, "miss starts an eviction");
+    expect_out(drop, DEST_HA, 0, "drop of the victim's line");
+    wait_idle();
+    acked = -1;
+    foreach (model.banks[bank].binvs[i])
+      if (model.banks[bank].binvs[i].die == 1 && model.banks[bank].binvs[i].region == regions[0])
+        acked = model.banks[bank].binvs[i].t_ack;
+    if (drop.t_done < 0 || acked <= drop.t_done)
+      bench_fail($sformatf("%s: acknowledgement at %0d, drop completed at %0d", name, acked, drop.t_done));
+    step(OP_CLEAN_DROP, 0, line_in(pending_region, 0), DEST_HA, 0, "drop frees the installed region");
+    step(OP_READ_SHARED, 0, line_in(regions[0], 0), DEST_MC, -1, "old victim allocated again");
+    step(OP_READ_SHARED, 1, line_in(regions[0], 0), DEST_OFW, 0, "old victim still tracked");
+    end_test();
+  endtask
+
+  // A die that keeps reading the victim gets no back-invalidate and does not hold the eviction
+  task automatic victim_reread(string name, int bank, int set_index);
     logic [39:0] regions [$];
     int binv_before;
-    start_test("dir_binv_tag");
-    fill_set(5, 77, 6, 2, regions);
+    longint sent;
+    start_test(name);
+    silent_flush = 1;
+    fill_set(bank, set_index, 1, 2, regions);
+    auto_ack = 0;
     binv_before = out_flits[OUT_BINV];
-    step(OP_READ_UNIQUE, 4, line_in(new_region(5, 77), 0), DEST_MC, -1, "miss to a full set");
+    step(OP_READ_SHARED, 0, line_in(new_region(bank, set_index), 0), DEST_MC, -1, "miss starts an eviction");
+    wait_binv(bank, 2, sent);
+    for (int i = 0; i < 6; i++) begin
+      rsf_request request;
+      request = request_now(OP_READ_SHARED, 3, line_in(regions[0], 10 + i));
+      expect_out(request, DEST_HA, 1, "read of the victim by another die");
+      tick(rng.range(2, 12));
+    end
+    expect_evicting(1, "eviction waits for acknowledgements");
+    release_acks();
     wait_idle();
+    silent_flush = 0;
     if (out_flits[OUT_BINV] - binv_before != 2)
-      bench_fail($sformatf("%0d back-invalidates for a victim held by two dies", out_flits[OUT_BINV] - binv_before));
+      bench_fail($sformatf("%s: %0d back-invalidates, expected 2", name, out_flits[OUT_BINV] - binv_before));
+    expect_evicting(0, "eviction ended after one round");
+    end_test();
+  endtask
+
+  // Acknowledgements count only in the bank and slot that they name
+  task automatic dir_binv_tag();
+    logic [39:0] first_set [$];
+    logic [39:0] second_set [$];
+    longint sent;
+    int first_bank;
+    int second_bank;
+    start_test("dir_binv_tag");
+    first_bank = 5;
+    second_bank = 2;
+    silent_flush = 1;
+    fill_set(first_bank, 77, 3, 6, first_set);
+    fill_set(second_bank, 78, 3, -1, second_set);
+    auto_ack = 0;
+    step(OP_READ_UNIQUE, 4, line_in(new_region(first_bank, 77), 0), DEST_MC, -1, "eviction in the first bank");
+    step(OP_READ_UNIQUE, 4, line_in(new_region(second_bank, 78), 0), DEST_MC, -1, "eviction in the second bank");
+    wait_binv(first_bank, 3, sent);
+    wait_binv(first_bank, 6, sent);
+    wait_binv(second_bank, 3, sent);
+    ack_at(3, second_bank, 1, cycle + 2, null);
+    ack_at(5, second_bank, 0, cycle + 3, null);
+    ack_at(3, (second_bank + 1) % num_banks, 0, cycle + 4, null);
+    ack_at(3, first_bank, 0, cycle + 5, dies.get(3, first_set[0]));
+    ack_at(6, first_bank, 0, cycle + 6, dies.get(6, first_set[0]));
+    tick(30);
+    step(OP_READ_SHARED, 7, line_in(second_set[0], 9), DEST_HA, 1, "victim of the second bank still evicting");
+    step(OP_READ_SHARED, 7, line_in(first_set[0], 9), DEST_MC, -1, "first bank's victim gone, new eviction");
+    ack_at(3, second_bank, 0, cycle + 2, dies.get(3, second_set[0]));
+    silent_flush = 0;
+    release_acks();
+    wait_idle();
     end_test();
   endtask
 
   // A unique miss to a full set while the engine is busy goes to home, no-allocate, and is retried
-  task automatic dir_unique_no_allocate();
+  task automatic unique_no_allocate(string name, int bank, int set_index);
     logic [39:0] first_set [$];
     logic [39:0] second_set [$];
     rsf_request request;
-    start_test("dir_unique_no_allocate");
-    fill_set(6, 12, 3, -1, first_set);
-    fill_set(6, 13, 5, -1, second_set);
+    rsf_request again;
+    start_test(name);
+    fill_set(bank, set_index, 3, -1, first_set);
+    fill_set(bank, set_index + 1, 5, -1, second_set);
     auto_ack = 0;
-    step(OP_READ_SHARED, 0, line_in(new_region(6, 12), 0), DEST_MC, -1, "miss starts an eviction");
-    tick(20);
-    if (!model.engine_busy(6)) bench_fail("the eviction did not start");
-    request = request_now(OP_READ_UNIQUE, 7, line_in(new_region(6, 13), 0));
+    step(OP_READ_SHARED, 0, line_in(new_region(bank, set_index), 0), DEST_MC, -1, "miss starts an eviction");
+    request = request_now(OP_READ_UNIQUE, 7, line_in(new_region(bank, set_index + 1), 0));
     expect_out(request, DEST_HA, 1, "unique miss with the engine busy");
-    tick(100);
+    tick(150);
     release_acks();
     wait_idle();
+    again = last_request(7, request.line);
+    if (again == request) bench_fail($sformatf("%s: the no-allocate unique read was not retried", name));
+    else if (again.dest != int'(DEST_MC)) bench_fail($sformatf("%s: the retry went to %s", name, dest_name(again.dest)));
+    end_test();
+  endtask
+
+  // Two requests to one region two cycles apart see each other through the bypass
+  task automatic same_set_bypass(string name, int bank);
+    logic [39:0] region;
+    rsf_request first;
+    rsf_request second;
+    entry_t found;
+    start_test(name);
+    for (int gap = 0; gap <= 4; gap++) begin
+      region = new_region(bank, 200 + 4 * gap);
+      first = request_now(OP_READ_SHARED, 1, line_in(region, 0));
+      wait_sent(first);
+      second = request_now(OP_READ_SHARED, 0, line_in(region, 1), first.t_in + gap);
+      expect_out(first, DEST_MC, -1, "first read allocates");
+      expect_out(second, DEST_OFW, 1, "second read sees the first");
+      wait_idle();
+      if (model.lookup(region, found) < 0 || found.count != 2 || found.presence != 8'h03 || model.ways_used(region) != 1)
+        bench_fail($sformatf("%s: region not tracked once with two dies", name));
+    end
+    end_test();
+  endtask
+
+  // A die acknowledges only once its read of the victim has completed. The victim is allocated
+  // and read first and the other seven ways after it, so that it stays the pseudo-LRU victim.
+  task automatic ack_after_reads(string name, int bank, int set_index);
+    logic [39:0] regions [$];
+    rsf_request read;
+    rsf_request start;
+    start_test(name);
+    mc_hold = 1;
+    for (int w = 0; w < NUM_WAYS; w++) begin
+      rsf_request request;
+      regions.push_back(new_region(bank, set_index));
+      request = request_now(OP_READ_SHARED, 1, line_in(regions[w], 0));
+      wait_seen(request);
+      if (w == 0) begin
+        read = request_now(OP_READ_SHARED, 1, line_in(regions[0], 1));
+        expect_out(read, DEST_MC, -1, "read of the future victim");
+      end
+    end
+    start = request_now(OP_READ_SHARED, 0, line_in(new_region(bank, set_index), 0));
+    wait_seen(start);
+    tick(60);
+    mc_hold = 0;
+    wait_idle();
+    step(OP_READ_SHARED, 0, line_in(regions[0], 1), DEST_MC, -1, "old victim misses");
+    wait_idle();
+    end_test();
+  endtask
+
+  // A die acknowledges only once its write-back of the victim has completed
+  task automatic ack_after_writeback(string name, int bank, int set_index);
+    logic [39:0] regions [$];
+    rsf_request write_back;
+    rsf_request start;
+    start_test(name);
+    fill_set(bank, set_index, 0, -1, regions, OP_READ_UNIQUE);
+    auto_ack = 0;
+    start = request_now(OP_READ_SHARED, 1, line_in(new_region(bank, set_index), 0));
+    write_back = request_now(OP_WRITE_BACK, 0, line_in(regions[0], 0));
+    expect_out(start, DEST_MC, -1, "miss starts an eviction");
+    expect_out(write_back, DEST_HA, 0, "write-back of the victim");
+    release_acks();
+    wait_idle();
+    foreach (model.banks[bank].binvs[i])
+      if (model.banks[bank].binvs[i].region == regions[0] && model.banks[bank].binvs[i].t_ack <= write_back.t_done)
+        bench_fail($sformatf("%s: acknowledged before home completed the write-back", name));
+    step(OP_READ_SHARED, 1, line_in(regions[0], 0), DEST_MC, -1, "old victim misses");
+    wait_idle();
+    end_test();
+  endtask
+
+  // A miss to a full set does not wait; the victim's holder rereads and acknowledges after its fill
+  task automatic miss_no_wait(string name, int bank, int set_index);
+    logic [39:0] regions [$];
+    logic [39:0] pending_region;
+    rsf_request start;
+    rsf_request reread;
+    longint sent;
+    start_test(name);
+    silent_flush = 1;
+    fill_set(bank, set_index, 1, -1, regions);
+    auto_ack = 0;
+    pending_region = new_region(bank, set_index);
+    start = request_now(OP_READ_SHARED, 0, line_in(pending_region, 0));
+    expect_out(start, DEST_MC, -1, "miss to a full set");
+    expect_latency(start, 7, "miss to a full set");
+    wait_binv(bank, 1, sent);
+    reread = request_now(OP_READ_SHARED, 1, line_in(regions[0], 0));
+    expect_out(reread, DEST_HA, 1, "reread of the victim by its holder");
+    silent_flush = 0;
+    release_acks();
+    wait_idle();
+    step(OP_READ_SHARED, 1, line_in(pending_region, 1), DEST_OFW, 0, "read of the installed region");
+    end_test();
+  endtask
+
+  // A region's count stops at 127, so releasing every line no longer frees it
+  task automatic dir_count_saturation();
+    logic [39:0] region;
+    rsf_request last;
+    entry_t found;
+    start_test("dir_count_saturation");
+    region = new_region(3, 140);
+
+    // count 128 reads by two dies
+    for (int i = 0; i < 128; i++) last = request_now(OP_READ_SHARED, i / 64, line_in(region, i % 64));
+    wait_seen(last);
+    wait_idle();
+    if (model.lookup(region, found) < 0 || found.count != COUNT_SATURATED)
+      bench_fail("dir_count_saturation: the region is not tracked at a count of 127");
+
+    // release all 128 lines
+    for (int i = 0; i < 128; i++) last = request_now(OP_CLEAN_DROP, i / 64, line_in(region, i % 64));
+    wait_seen(last);
+    wait_idle();
+    step(OP_READ_SHARED, 2, line_in(region, 0), DEST_HA, 0, "saturated region still tracked after every release");
+    end_test();
+  endtask
+
+  // A forwarded read from every way of every bank
+  task automatic forward_every_way();
+    logic [39:0] regions [$];
+    start_test("dir_forward_every_way");
+    for (int b = 0; b < num_banks; b++) fill_set(b, 240, b, (b + 3) % NUM_DIES, regions);
     end_test();
   endtask
 
   task automatic run_directed();
     test_table();
     dir_full_set_miss_latency();
+    tracker_full_writeback("dir_tracker_full_writeback", 1, 0);
+    reread_after_writeback("dir_reread_after_writeback", 2);
+    late_drop("dir_late_drop", 4, 30);
+    unique_no_allocate("dir_unique_no_allocate", 6, 12);
     dir_binv_tag();
-    dir_unique_no_allocate();
+    forward_every_way();
+    dir_count_saturation();
+  endtask
+
+  // An eviction waits while its victim has a direct request in the tracker, in every slot of every bank
+  task automatic victim_drain();
+    start_test("dir_victim_drain");
+    silent_flush = 1;
+    for (int b = 0; b < num_banks; b++) begin
+      logic [39:0] busy_region;
+      int line_next;
+      busy_region = new_region(b, 8);
+      line_next = 0;
+      for (int slot = 0; slot < TRACKER_SLOTS; slot++) begin
+        logic [39:0] regions [$];
+        rsf_request victim_read;
+        rsf_request start;
+        int binv_before;
+
+        // take the slots below the victim's with reads of another set
+        mc_hold = 1;
+        for (int k = 0; k < slot; k++) begin
+          rsf_request other;
+          other = request_now(OP_READ_SHARED, 2, line_in(busy_region, line_next));
+          line_next++;
+          expect_out(other, DEST_MC, -1, "slot taken ahead of the victim");
+        end
+
+        // allocate the victim first, then the other seven ways, then miss
+        regions.push_back(new_region(b, slot));
+        victim_read = request_now(OP_READ_SHARED, 1, line_in(regions[0], 0));
+        expect_out(victim_read, DEST_MC, -1, "victim allocated with its read held");
+        if (victim_read.observed && victim_read.slot != slot)
+          bench_fail($sformatf("dir_victim_drain: victim read took slot %0d, expected %0d", victim_read.slot, slot));
+        for (int w = 1; w < NUM_WAYS; w++) begin
+          regions.push_back(new_region(b, slot));
+          void'(request_now(OP_READ_SHARED, 1, line_in(regions[w], 0)));
+        end
+        start = request_now(OP_READ_SHARED, 0, line_in(new_region(b, slot), 0));
+        wait_seen(start);
+        binv_before = out_flits[OUT_BINV];
+        tick(60);
+        if (out_flits[OUT_BINV] != binv_before)
+          bench_fail($sformatf("dir_victim_drain: bank %0d sent a back-invalidate while its victim held slot %0d",
+                               b, slot));
+        mc_hold = 0;
+        wait_idle();
+        if (model.lookup(regions[0], model_entry) >= 0)
+          bench_fail($sformatf("dir_victim_drain: bank %0d still tracks its victim", b));
+      end
+      $display("dir_victim_drain: bank %0d drained its victim from each slot", b);
+    end
+    silent_flush = 0;
+    end_test();
+  endtask
+
+  // A clean drop of the pending allocation's only line leaves the victim's way free
+  task automatic pending_drop();
+    start_test("dir_pending_drop");
+    for (int b = 0; b < num_banks; b++) begin
+      logic [39:0] regions [$];
+      logic [39:0] pending_region;
+      silent_flush = 1;
+      fill_set(b, 31, 1, -1, regions);
+      auto_ack = 0;
+      pending_region = new_region(b, 31);
+      step(OP_READ_SHARED, 0, line_in(pending_region, 0), DEST_MC, -1, "miss starts an eviction");
+      step(OP_CLEAN_DROP, 0, line_in(pending_region, 0), DEST_HA, 0, "drop of the pending allocation's line");
+      release_acks();
+      wait_idle();
+      silent_flush = 0;
+      if (model.lookup(pending_region, model_entry) >= 0)
+        bench_fail($sformatf("dir_pending_drop: bank %0d installed a pending allocation whose count fell to zero", b));
+      step(OP_READ_SHARED, 2, line_in(pending_region, 1), DEST_MC, -1, "the victim's way was left free");
+      step(OP_READ_SHARED, 3, line_in(new_region(b, 31), 0), DEST_MC, -1, "set full again, a new eviction");
+      release_acks();
+      wait_idle();
+    end
+    end_test();
+  endtask
+
+  // The pseudo-LRU victim moved by rereads, two ways in every bank
+  task automatic victim_each_way();
+    start_test("dir_victim_each_way");
+    for (int b = 0; b < num_banks; b++) begin
+      for (int round = 0; round < 2; round++) begin
+        logic [39:0] regions [$];
+        int touches;
+        int way;
+        set_t set_now;
+        silent_flush = 1;
+        fill_set(b, 36 + round, 1, -1, regions);
+
+        // each reread of the current victim moves the victim on to another way
+        touches = (b + 3 * round) % NUM_WAYS;
+        for (int i = 0; i < touches; i++) begin
+          set_now = model.banks[b].get_set(36 + round);
+          way = lru_victim(set_now.lru);
+          step(OP_READ_SHARED, 1, line_in({set_now.entry[way].tag, 8'(36 + round)}, 1 + i), DEST_MC, -1,
+               "reread of the victim");
+        end
+        set_now = model.banks[b].get_set(36 + round);
+        way = lru_victim(set_now.lru);
+        step(OP_READ_SHARED, 0, line_in(new_region(b, 36 + round), 0), DEST_MC, -1, "miss starts an eviction");
+        wait_idle();
+        silent_flush = 0;
+        $display("dir_victim_each_way: bank %0d evicted way %0d after %0d rereads", b, way, touches);
+      end
+    end
+    end_test();
+  endtask
+
+  // The pending count stops at 127 while the eviction waits, and the installed region keeps it
+  task automatic dir_pending_saturation();
+    logic [39:0] regions [$];
+    logic [39:0] pending_region;
+    longint sent;
+    rsf_request last;
+    start_test("dir_pending_saturation");
+    silent_flush = 1;
+    fill_set(1, 60, 1, -1, regions);
+    auto_ack = 0;
+    pending_region = new_region(1, 60);
+    step(OP_READ_SHARED, 2, line_in(pending_region, 0), DEST_MC, -1, "miss starts an eviction");
+    wait_binv(1, 1, sent);
+
+    // count 127 more reads of the pending region, then release one line
+    for (int i = 1; i < 128; i++) last = request_now(OP_READ_SHARED, 2 + i / 64, line_in(pending_region, i % 64));
+    wait_seen(last);
+    wait_idle(20000, 0);
+    step(OP_CLEAN_DROP, 2, line_in(pending_region, 0), DEST_HA, 0, "release while the pending count is saturated");
+    expect_evicting(1, "eviction held over the pending reads");
+    release_acks();
+    wait_idle();
+    silent_flush = 0;
+
+    // release the rest and read from a third die
+    for (int i = 1; i < 128; i++) last = request_now(OP_CLEAN_DROP, 2 + i / 64, line_in(pending_region, i % 64));
+    wait_seen(last);
+    wait_idle();
+    step(OP_READ_SHARED, 4, line_in(pending_region, 0), DEST_HA, 0, "installed region still tracked after every release");
+    end_test();
+  endtask
+
+  // The acknowledgement next to a lookup with two reads queued ahead of it, in every bank
+  task automatic ack_queued_every_bank();
+    start_test("dir_ack_queued_every_bank");
+    for (int b = 0; b < num_banks; b++) ack_sweep("dir_ack_queued_every_bank", b, b % 2, -1, 1, 2, 0);
+    end_test();
+  endtask
+
+  task automatic run_eviction();
+    release_during_eviction("dir_release_during_eviction", 0, 90);
+    second_miss_busy_engine("dir_second_miss_busy_engine", 3, 0);
+    second_miss_busy_engine("dir_second_miss_busy_engine", 3, 3);
+    second_miss_busy_engine("dir_second_miss_busy_engine", 3, 25);
+    ack_sweep("dir_ack_sweep", 7, 0, -3, 10);
+    ack_sweep("dir_ack_sweep_victim", 6, 1, -3, 10);
+    ack_sweep("dir_ack_sweep_queued_two", 5, 0, -2, 3, 2);
+    ack_sweep("dir_ack_sweep_victim_queued_two", 0, 1, -2, 3, 2);
+    ack_sweep("dir_ack_sweep_queued", 2, 0, -2, 3, 3);
+    ack_sweep("dir_ack_sweep_victim_queued", 4, 1, -2, 3, 3);
+    victim_reread("dir_victim_reread", 1, 44);
+    victim_drain();
+    pending_drop();
+    victim_each_way();
+    ack_queued_every_bank();
+    dir_pending_saturation();
+  endtask
+
+  // Counterexamples of the protocol models, one test each
+  task automatic run_cases();
+    ack_after_reads("model_binv_ack_after_reads", 0, 10);
+    ack_after_writeback("model_binv_ack_after_writeback", 1, 11);
+    late_drop("model_clean_drop_completion", 2, 12);
+    ack_sweep("model_final_write_race", 3, 0, -4, 8);
+    ack_sweep("model_final_write_race_victim", 3, 1, -4, 8);
+    miss_no_wait("model_miss_full_set_no_wait", 4, 13);
+    unique_no_allocate("model_no_allocate_unique_retry", 5, 14);
+    reread_after_writeback("model_no_request_during_writeback", 6);
+    same_set_bypass("model_same_set_bypass", 7);
+    second_miss_busy_engine("model_second_miss_during_eviction", 0, 0);
+    second_miss_busy_engine("model_second_miss_during_eviction", 0, 2);
+    second_miss_busy_engine("model_second_miss_during_eviction", 0, 10);
+    second_miss_busy_engine("model_second_miss_during_eviction", 0, 50);
+    release_during_eviction("model_victim_release_during_eviction", 1, 15);
+    tracker_full_writeback("model_writeback_home_count", 2, 1);
   endtask
 
   // Traffic sources
@@ -1381,7 +2130,6 @@ module rsf_tb;
     test_mixed_traffic();
     test_four_streams();
   endtask
-  task automatic run_eviction(); endtask
   // Light mixed traffic in every bank
   function automatic void add_light_workers();
     for (int b = 0; b < num_banks; b++) begin
@@ -1452,11 +2200,6 @@ module rsf_tb;
     end_test();
   endtask
 
-  task automatic run_credits();
-    test_credit_hold(OUT_HA);
-    test_credit_hold(OUT_MC);
-    test_credit_hold(OUT_OFW);
-  endtask
   // Core reset in mid-traffic, then a read in the first cycle that credits return
   task automatic core_reset_in_traffic(string name, bit with_axi);
     rsf_request first;
@@ -1512,20 +2255,475 @@ module rsf_tb;
     end_test();
   endtask
 
+
+
+
+  // ECC: every target corrected once, and the counters
+  task automatic ecc_each_target();
+    logic [31:0] value;
+    start_test("ecc_each_target");
+    for (int target = 0; target <= NUM_WAYS; target++) begin
+      logic [39:0] region;
+      int bit_index;
+      region = new_region(4, 20 + target);
+      step(OP_READ_SHARED, 0, line_in(region, 0), DEST_MC, -1, "allocate");
+      bit_index = target < NUM_WAYS ? rng.below(ENTRY_CODE_W) : rng.below(REPL_CODE_W);
+      inject(4, target, bit_index, 0);
+      step(OP_READ_SHARED, 0, line_in(region, 1), DEST_MC, -1, "write with the flip");
+      axi_read(REG_ECC_INJECT, value);
+      if (value[0] !== 1'b0 || value[14:1] !== inject_shadow[14:1])
+        bench_fail($sformatf("ECC_INJECT reads %08h after its write, expected %08h", value, inject_shadow & 32'h7FFE));
+      step(OP_READ_SHARED, 0, line_in(region, 2), DEST_MC, -1, "read corrects the flip");
+      step(OP_READ_SHARED, 0, line_in(region, 3), DEST_MC, -1, "scrubbed");
+      $display("ecc_each_target: target %0d bit %0d", target, bit_index);
+    end
+    expect_counters("ecc_each_target");
+    axi_write(REG_ECC_CORRECTED, 32'h0);
+    expect_counters("after the write that clears");
+    end_test();
+  endtask
+
+  // Two-bit error in way 3, release to way 2, read of way 3's region expected on ha_
+  task automatic dir_poison_release();
+    logic [39:0] regions [4];
+    start_test("dir_poison_release");
+    clear_counters();
+    for (int w = 0; w < 4; w++) begin
+      regions[w] = new_region(5, 33);
+      step(OP_READ_SHARED, w, line_in(regions[w], 0), DEST_MC, -1, "allocate a way");
+    end
+    inject(5, 3, 20, 1);
+    step(OP_READ_SHARED, 0, line_in(regions[0], 1), DEST_MC, -1, "write with two flips in way 3");
+    step(OP_CLEAN_DROP, 2, line_in(regions[2], 0), DEST_HA, 0, "release to way 2 finds the error");
+    step(OP_READ_SHARED, 5, line_in(regions[3], 1), DEST_HA, 0, "read of way 3's region by another die");
+    step(OP_READ_SHARED, 0, line_in(regions[0], 2), DEST_HA, 0, "every request to a poisoned set");
+    step(OP_READ_SHARED, 6, line_in(new_region(5, 33), 0), DEST_HA, 0, "miss to a poisoned set");
+    expect_counters("dir_poison_release");
+    end_test();
+  endtask
+
+  // A flip in the replacement word while an eviction waits for its acknowledgement
+  task automatic dir_repl_flip_pending();
+    start_test("dir_repl_flip_pending");
+    clear_counters();
+    for (int two_bits = 0; two_bits <= 1; two_bits++) begin
+      logic [39:0] regions [$];
+      logic [39:0] other [$];
+      logic [39:0] pending_region;
+      longint sent;
+      silent_flush = 1;
+      fill_set(6, 50 + two_bits, 1, -1, regions);
+      fill_set(6, 60 + two_bits, 2, -1, other);
+      auto_ack = 0;
+      pending_region = new_region(6, 50 + two_bits);
+      step(OP_READ_SHARED, 2, line_in(pending_region, 0), DEST_MC, -1, "miss starts an eviction");
+      wait_binv(6, 1, sent);
+      inject(6, NUM_WAYS, 8, two_bits);
+      step(OP_READ_SHARED, 3, line_in(regions[5], 2), two_bits ? DEST_OFW : DEST_OFW, 1, "write with the flip");
+      expect_evicting(1, "eviction pending over the flip");
+      release_acks();
+      wait_idle();
+      silent_flush = 0;
+      expect_evicting(0, "eviction ended");
+      expect_counters(two_bits ? "final write over two flips" : "final write over one flip");
+      if (!two_bits) begin
+        step(OP_READ_SHARED, 2, line_in(pending_region, 1), DEST_MC, -1, "installed in the right way");
+        step(OP_READ_SHARED, 4, line_in(regions[0], 1), DEST_MC, -1, "old victim misses");
+      end else begin
+        step(OP_READ_SHARED, 2, line_in(pending_region, 1), DEST_HA, 0, "poisoned set");
+        step(OP_READ_SHARED, 4, line_in(new_region(6, 60 + two_bits), 0), DEST_MC, -1,
+             "the engine is free for another set");
+      end
+      release_acks();
+      wait_idle();
+      expect_counters(two_bits ? "two flips in the replacement word" : "one flip in the replacement word");
+    end
+    end_test();
+  endtask
+
+  // A bad entry is counted by every later operation on its set, a bad replacement word only by
+  // the first one, which writes it back with the poison flag
+  task automatic dir_ecc_count_rule();
+    logic [39:0] entry_region;
+    logic [39:0] word_region;
+    start_test("dir_ecc_count_rule");
+    clear_counters();
+
+    entry_region = new_region(3, 40);
+    step(OP_READ_SHARED, 0, line_in(entry_region, 0), DEST_MC, -1, "allocate");
+    inject(3, 0, 30, 1);
+    step(OP_READ_SHARED, 0, line_in(entry_region, 1), DEST_MC, -1, "write with two flips in way 0");
+    for (int i = 0; i < 3; i++)
+      step(OP_READ_SHARED, 0, line_in(entry_region, 2 + i), DEST_HA, 0, "operation on a set with a bad entry");
+    expect_register(REG_ECC_UNCORRECTED, 32'hFFFF, 3, "three operations on a set with a bad entry");
+
+    word_region = new_region(3, 41);
+    step(OP_READ_SHARED, 0, line_in(word_region, 0), DEST_MC, -1, "allocate");
+    inject(3, NUM_WAYS, 5, 1);
+    step(OP_READ_SHARED, 0, line_in(word_region, 1), DEST_MC, -1, "write with two flips in the replacement word");
+    for (int i = 0; i < 3; i++)
+      step(OP_READ_SHARED, 0, line_in(word_region, 2 + i), DEST_HA, 0, "operation on a set with a bad replacement word");
+    expect_register(REG_ECC_UNCORRECTED, 32'hFFFF, 4, "three more operations, one on a bad replacement word");
+    expect_register(REG_ECC_CORRECTED, 32'hFFFF, 0, "no single flips");
+    expect_counters("dir_ecc_count_rule");
+    end_test();
+  endtask
+
+  // Correctable errors in two banks on consecutive cycles, and in one cycle
+  task automatic dir_ecc_two_banks();
+    logic [39:0] first;
+    logic [39:0] second;
+    rsf_request a;
+    rsf_request b;
+    longint at;
+    start_test("dir_ecc_two_banks");
+    clear_counters();
+    for (int round = 0; round < 2; round++) begin
+      first = new_region(2, 80 + 8 * round);
+      second = new_region(5, 81 + 8 * round);
+      step(OP_READ_SHARED, 0, line_in(first, 0), DEST_MC, -1, "allocate");
+      step(OP_READ_SHARED, 1, line_in(second, 0), DEST_MC, -1, "allocate");
+      inject(2, 0, 7, 0);
+      step(OP_READ_SHARED, 0, line_in(first, 1), DEST_MC, -1, "flip in bank 2");
+      inject(5, 0, 40, 0);
+      step(OP_READ_SHARED, 1, line_in(second, 1), DEST_MC, -1, "flip in bank 5");
+      at = cycle + 6;
+      a = request_now(OP_READ_SHARED, 0, line_in(first, 2), at);
+      b = request_now(OP_READ_SHARED, 1, line_in(second, 2), at + 1 - round);
+      wait_seen(a);
+      wait_seen(b);
+      expect_register(REG_ECC_CORRECTED, 32'hFFFF, 2 * (round + 1), round == 0 ? "errors in two banks on consecutive cycles" : "errors in two banks in one cycle");
+    end
+    expect_counters("dir_ecc_two_banks");
+    end_test();
+  endtask
+
+  // Register map: unmapped addresses, strobes, identification
+  task automatic test_registers();
+    logic [31:0] value;
+    start_test("registers");
+    axi_write(12'h018, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+    axi_read(12'h018, value, RESP_SLVERR);
+    if (value !== 0) bench_fail($sformatf("unmapped address reads %08h", value));
+    axi_read(12'hFFC, value, RESP_SLVERR);
+    axi_write(REG_CTRL, 32'h0, 4'h0);
+    expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'h7, "CTRL after a write with no strobe");
+    axi_write(REG_CTRL, 32'h0, 4'hE);
+    expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'h7, "CTRL after a write without byte 0");
+    axi_write(REG_ECC_INJECT, 32'h0000_7FFE, 4'h1);
+    expect_register(REG_ECC_INJECT, 32'h7FFF, 32'h00FE, "ECC_INJECT written in byte 0 only");
+    axi_write(REG_ECC_INJECT, 32'h0000_7F00, 4'h2);
+    expect_register(REG_ECC_INJECT, 32'h7FFF, 32'h7FFE, "ECC_INJECT written in byte 1 only");
+    axi_write(REG_ECC_INJECT, 32'h0);
+    expect_register(REG_STATUS, 32'h3, 32'h1, "STATUS idle");
+    axi_write(REG_ID, 32'h0);
+    expect_register(REG_ID, 32'hFFFF_0F00, 32'h5253_0000, "ID");
+    end_test();
+  endtask
+
+  // One flip in every target of every bank is corrected, two flips poison the set
+  task automatic ecc_every_bank();
+    start_test("ecc_every_bank");
+    clear_counters();
+    for (int b = 0; b < num_banks; b++) begin
+      for (int target = 0; target <= NUM_WAYS; target++) begin
+        logic [39:0] region;
+        int width;
+        width = target < NUM_WAYS ? ENTRY_CODE_W : REPL_CODE_W;
+
+        region = new_region(b, 100 + target);
+        step(OP_READ_SHARED, 0, line_in(region, 0), DEST_MC, -1, "allocate");
+        inject(b, target, rng.below(width), 0);
+        step(OP_READ_SHARED, 0, line_in(region, 1), DEST_MC, -1, "write with one flip");
+        step(OP_READ_SHARED, 0, line_in(region, 2), DEST_MC, -1, "read corrects the flip");
+
+        region = new_region(b, 120 + target);
+        step(OP_READ_SHARED, 1, line_in(region, 0), DEST_MC, -1, "allocate");
+        inject(b, target, rng.below(width - 1), 1);
+        step(OP_READ_SHARED, 1, line_in(region, 1), DEST_MC, -1, "write with two flips");
+        step(OP_READ_SHARED, 1, line_in(region, 2), DEST_HA, 0, "read of the poisoned set");
+      end
+      expect_counters($sformatf("ecc_every_bank: bank %0d", b));
+    end
+    end_test();
+  endtask
+
+  task automatic run_ecc();
+    test_registers();
+    ecc_each_target();
+    dir_poison_release();
+    dir_repl_flip_pending();
+    dir_ecc_count_rule();
+    dir_ecc_two_banks();
+    ecc_every_bank();
+  endtask
+
+  int overflow_start;
+
+  // The partner returns more credits than 15; the slice must ignore them
+  task automatic test_credit_overflow();
+    start_test("credit_overflow");
+    write_ctrl(3'b001);
+    out_hold[OUT_HA] = 1;
+    tick(20);
+    overflow_start = out_flits[OUT_HA];
+    out_extra[OUT_HA] = 8;
+    tick(20);
+    add_light_workers();
+    traffic_backlog = 3;
+    traffic_on = 1;
+    tick(300);
+    $display("credit_overflow: %0d ha flits sent while credits were held, %0d credits owed", out_flits[OUT_HA] - overflow_start,
+             out_owed[OUT_HA]);
+    out_hold[OUT_HA] = 0;
+    stop_traffic();
+    write_ctrl(3'b111);
+    end_test();
+  endtask
+
+  // Random partner buffer depths and credit gaps after a core reset
+  task automatic test_credit_depths();
+    start_test("credit_depths");
+    for (int k = 0; k < 4; k++) begin
+      out_depth[k] = rng.range(1, 15);
+      out_gap_percent[k] = rng.range(0, 40);
+      $display("credit_depths: %s buffer %0d, gaps %0d%%", k == OUT_BINV ? "binv" : dest_name(k), out_depth[k],
+               out_gap_percent[k]);
+    end
+    core_reset(8);
+    bring_up();
+    add_light_workers();
+    traffic_backlog = 3;
+    traffic_on = 1;
+    tick(800);
+    stop_traffic();
+    for (int k = 0; k < 4; k++) out_gap_percent[k] = 0;
+    end_test();
+  endtask
+
+  // Back-invalidates wait for binv_ credits
+  task automatic test_credit_hold_binv();
+    logic [39:0] regions [$];
+    int earlier;
+    start_test("credit_hold_binv");
+    fill_set(7, 70, 1, 2, regions);
+    out_hold[OUT_BINV] = 1;
+    earlier = out_flits[OUT_BINV];
+    step(OP_READ_SHARED, 0, line_in(new_region(7, 70), 0), DEST_MC, -1, "miss starts an eviction");
+    tick(200);
+    $display("credit_hold_binv: %0d back-invalidates sent while binv_credit was held", out_flits[OUT_BINV] - earlier);
+    out_hold[OUT_BINV] = 0;
+    wait_idle();
+    if (out_flits[OUT_BINV] - earlier != 2) bench_fail("the eviction did not send its two back-invalidates");
+    end_test();
+  endtask
+
+  // With its credits held, the partner sees exactly as many flits as it returned credits
+  task automatic test_credit_exact(int k, string suffix = "");
+    string name;
+    logic [39:0] owned [$];
+    int credits;
+    int flits_before;
+    int wanted;
+    name = $sformatf("credit_exact_%s%s", k == OUT_BINV ? "binv" : dest_name(k), suffix);
+    start_test(name);
+    wait_idle();
+    credits = out_slice_credit[k];
+    wanted = credits + 2;
+
+    // victims that every die holds, one a bank, for eight back-invalidates an eviction
+    if (k == OUT_BINV) begin
+      for (int b = 0; b * NUM_DIES < wanted; b++) begin
+        logic [39:0] regions [$];
+        regions.push_back(new_region(b, 200));
+        for (int d = 0; d < NUM_DIES; d++)
+          step(OP_READ_SHARED, d, line_in(regions[0], d), d == 0 ? DEST_MC : d == 1 ? DEST_OFW : DEST_HA, -1,
+               "every die reads the future victim");
+        for (int w = 1; w < NUM_WAYS; w++) begin
+          regions.push_back(new_region(b, 200));
+          step(OP_READ_SHARED, 0, line_in(regions[w], 0), DEST_MC, -1, "fill the set");
+        end
+        owned.push_back(new_region(b, 200));
+      end
+    end
+
+    // regions that one die holds alone, for forwarded reads
+    if (k == OUT_OFW) begin
+      for (int i = 0; i < wanted; i++) begin
+        owned.push_back(new_region(i % num_banks, 176 + i / num_banks));
+        step(OP_READ_SHARED, 1, line_in(owned[i], 0), DEST_MC, -1, "allocate for a forward");
+      end
+      credits = out_slice_credit[k];
+      wanted = credits + 2;
+    end
+
+    out_hold[k] = 1;
+    flits_before = out_flits[k];
+    for (int i = 0; i < wanted; i++) begin
+      if (k == OUT_BINV) begin
+        if (i < owned.size()) void'(request_now(OP_READ_SHARED, 0, line_in(owned[i], 0)));
+      end else if (k == OUT_OFW) void'(request_now(OP_READ_SHARED, 2, line_in(owned[i], 1)));
+      else if (k == OUT_MC) void'(request_now(OP_READ_SHARED, 3, line_in(new_region(i % num_banks, 184 + i / num_banks), 0)));
+      else void'(request_now(4'h6, 3, line_in(new_region(i % num_banks, 192), i)));
+    end
+    tick(300);
+    $display("%s: %0d flits with %0d credits held by the slice", name, out_flits[k] - flits_before, credits);
+    if (out_flits[k] - flits_before != credits)
+      bench_fail($sformatf("%s: %0d flits sent on %0d credits", name, out_flits[k] - flits_before, credits));
+    out_hold[k] = 0;
+    wait_idle();
+    end_test();
+  endtask
+
+  task automatic run_credits();
+    test_credit_hold(OUT_HA);
+    test_credit_hold(OUT_MC);
+    test_credit_hold(OUT_OFW);
+    test_credit_exact(OUT_OFW);
+    test_credit_hold_binv();
+    test_credit_overflow();
+    test_credit_depths();
+    test_credit_exact(OUT_MC, "_after_depths");
+    test_credit_exact(OUT_OFW, "_after_depths");
+    test_credit_exact(OUT_HA, "_after_depths");
+    test_credit_exact(OUT_BINV, "_after_depths");
+  endtask
+
+  // Resets asserted in each cycle of a register write, then an access in the first cycle after
+  task automatic reset_sweep(string name, bit core, bit axi);
+    start_test(name);
+    for (int offset = 0; offset < 8; offset++) begin
+      rsf_axi_op op;
+      rsf_axi_op first;
+      logic [31:0] earlier;
+      logic [31:0] pattern;
+      logic [31:0] value;
+      longint fall;
+      axi_read(REG_ECC_INJECT, earlier);
+      pattern = 32'((offset + 3) * 32'h0A6) & 32'h7FFE;
+      op = new();
+      op.write = 1;
+      op.addr = REG_ECC_INJECT;
+      op.data = pattern;
+      op.address_delay = offset % 2;
+      op.data_delay = (offset / 2) % 2;
+      op.response_delay = offset % 3;
+      axi_queue.push_back(op);
+      repeat (offset) @(posedge aclk);
+      fall = cycle + 1;
+      fork
+        if (core) core_reset(8);
+        if (axi) axi_reset(4);
+      join
+      first = new();
+      first.write = 0;
+      first.addr = REG_ID;
+      axi_run(first, 600);
+      if (first.done && first.rdata[31:16] !== 16'h5253)
+        bench_fail($sformatf("%s: first read after the reset returned %08h", name, first.rdata));
+      if (core) bring_up();
+      axi_read(REG_ECC_INJECT, value);
+      value &= 32'h7FFF;
+      begin
+        bit ok;
+        string state;
+        state = op.done ? $sformatf("written, response at %0d", op.t_response) : (op.abandoned ? "abandoned" : "pending");
+        if (core) begin
+          if (op.done && op.t_response < fall) ok = (value == 0);
+          else if (op.done && op.t_address_taken > rst_rise + 2 && op.t_data_taken > rst_rise + 2) ok = (value == pattern);
+          else ok = (value == 0 || value == pattern);
+        end else begin
+          if (op.done) ok = (value == pattern);
+          else ok = (value == earlier || value == pattern);
+        end
+        $display("%s: reset %0d aclk cycles into the write, transfer %s, ECC_INJECT %04h (written %04h, before %04h)",
+                 name, offset, state, value, pattern, earlier);
+        if (!ok) bench_fail($sformatf("%s: ECC_INJECT %04h after the reset is not allowed", name, value));
+      end
+      inject_shadow = value;
+    end
+    end_test();
+  endtask
+
   task automatic run_reset_core();
     core_reset_in_traffic("reset_core_in_traffic", 0);
+    reset_sweep("reset_core_in_transfer", 1, 0);
   endtask
 
   task automatic run_reset_axi();
     axi_reset_in_traffic();
+    reset_sweep("reset_axi_in_transfer", 0, 1);
   endtask
 
   task automatic run_reset_both();
     core_reset_in_traffic("reset_both_in_traffic", 1);
+    reset_sweep("reset_both_in_transfer", 1, 1);
   endtask
-  task automatic run_ecc(); endtask
-  task automatic run_random(); endtask
 
-//TESTS
+  // True while a clean drop is queued or in the slice
+  function automatic bit drop_in_flight();
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      foreach (fabric_queue[c][i]) if (fabric_queue[c][i].opcode == OP_CLEAN_DROP) return 1;
+    for (int b = 0; b < num_banks; b++)
+      foreach (model.banks[b].order[i])
+        if (model.banks[b].order[i].opcode == OP_CLEAN_DROP && !model.banks[b].order[i].observed &&
+            !model.banks[b].order[i].dropped) return 1;
+    return 0;
+  endfunction
+
+  // Random traffic with evictions, credit gaps, held completions and register changes
+  task automatic run_random();
+    start_test("random");
+    silent_flush = 1;
+    for (int k = 0; k < 4; k++) out_gap_percent[k] = rng.range(0, 30);
+    for (int b = 0; b < num_banks; b++) begin
+      // one set a bank that can fill, so that evictions keep to one channel's order
+      for (int r = 0; r < 10; r++) begin
+        int w;
+        w = add_worker(b, 4 * b + 128 + (b % NUM_CHANNELS), 1, rng.below(NUM_DIES), 4, 1);
+        workers[w].region = new_region(b, 4 * b + 128 + (b % NUM_CHANNELS));
+      end
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        int w;
+        w = add_worker(b, c + 4 * rng.range(0, 3), rng.range(1, 3), rng.below(NUM_DIES), rng.range(1, 64), rng.range(1, 3));
+        workers[w].other_percent = 5;
+      end
+    end
+    traffic_backlog = 3;
+    traffic_on = 1;
+    for (int round = 0; round < 12; round++) begin
+      tick(rng.range(200, 500));
+      case (rng.below(4))
+        0: begin
+          mc_hold = 1;
+          tick(rng.range(20, 120));
+          mc_hold = 0;
+        end
+        1: write_ctrl({2'(rng.below(4)), ctrl_shadow[0]});
+        2: begin
+          drops_paused = 1;
+          while (drop_in_flight()) @(posedge clk);
+          write_ctrl({ctrl_shadow[2:1], ~ctrl_shadow[0]});
+          drops_paused = 0;
+        end
+        default: begin
+          int k;
+          k = rng.below(4);
+          out_hold[k] = 1;
+          tick(rng.range(50, 200));
+          out_hold[k] = 0;
+        end
+      endcase
+    end
+    drops_paused = 1;
+    while (drop_in_flight()) @(posedge clk);
+    write_ctrl(3'b111);
+    drops_paused = 0;
+    stop_traffic();
+    for (int k = 0; k < 4; k++) out_gap_percent[k] = 0;
+    silent_flush = 0;
+    end_test();
+  endtask
+
 
 endmodule
