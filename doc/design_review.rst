@@ -40,7 +40,7 @@ reading of the fixed plan. No requirement was eased.
      - A die acknowledges only when its own requests to the region have
        completed. No bank waits for an eviction, so this wait cannot
        deadlock.
-     - rsf_messages
+     - rsf_messages, model_binv_ack_after_writeback
    * - 4
      - A miss to a full set waited for the whole eviction and left the
        ``mc_`` pins long after cycle 8. A second such miss stalled the bank,
@@ -176,17 +176,18 @@ reading of the fixed plan. No requirement was eased.
 Coverage so far
 ---------------
 
-Not every test that the table names is in the testbench yet. The committed
-testbench holds the runs workload (with four_streams), latency, directed
-(with the decision table, dir_full_set_miss_latency, dir_binv_tag and
-dir_unique_no_allocate), enables and credits, and all of them pass. The
-other named tests, the runs reset_core, reset_axi, reset_both and ecc, and
-the directed tests written from the protocol models' counterexamples are
-still to be written. Findings 1 to 3, 6, 7, 15, 16 and 18 are therefore
-shown so far by the protocol models alone, finding 10 by the floorplan
-check, and findings 8, 9 and 13 by no run yet. The four_streams test checks that
-four single-region streams are not held to the rate of a same-set stall
-(1.0 requests a cycle) and reach 95% of what their busiest output allows
-(1.52 requests a cycle). It does not reach 2.0, because a stream of
-requests to one region sends most of them to one destination. The IR-drop
-sign-off has not been run.
+Every test that the table names is in the testbench, and all twelve runs
+pass in the sign-off command's bench check: workload (with four_streams),
+latency, directed, eviction, enables, credits, reset_core, reset_axi,
+reset_both, ecc, random and cases. The cases run holds one test for each
+counterexample of the protocol models (model_*). The four_streams test
+checks that four single-region streams are not held to the rate of a
+same-set stall (1.0 requests a cycle) and reach 95% of what their busiest
+output allows (1.52 requests a cycle). It does not reach 2.0, because a
+stream of requests to one region sends most of them to one destination.
+
+Finding 7's sweeps check the acknowledgement exactly wherever the interface
+gives one outcome. Where a lookup waits behind other requests to its bank,
+the interface allows either side of the final write, and the sweeps accept
+either. The random run keeps acknowledgements out of that window, so only
+the directed sweeps cover it.

@@ -524,8 +524,23 @@ the SRAM footprints. The outline is fixed at RTL freeze so that the base
 revision lands at 54%, and the final revision then lands at 58%. Only this
 reading of utilization makes the two figures agree with the cell estimates,
 since 54% times 86,000 / 80,000 is 58%. The outline never grows after it is
-fixed. The standard-cell area, and with it the frozen outline, are set by
-the trial synthesis.
+fixed.
+
+The outline was frozen at RTL freeze from the base revision's scan-inserted
+standard-cell area of 16,724.8 um\ :sup:`2` and the 47,752.3 um\ :sup:`2` of
+the 40 SRAMs, on the 0.054 um site and 0.27 um row grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Value
+   * - Core
+     - 256.176 um x 307.530 um (78,781.8 um\ :sup:`2`), height over width 1.2005
+   * - Die
+     - 258.336 um x 309.690 um (80,004.1 um\ :sup:`2`), 1.08 um on each side of the core
+   * - Base utilization at freeze
+     - 53.90%
 
 SRAM placement
 ~~~~~~~~~~~~~~
