@@ -13,6 +13,9 @@ export REVISION THREADS PLATFORM_DIR RTL_FILES
 export BUILD_DIR := $(BUILD)
 export TMPDIR := /tmp
 
+# Scan flush and reset check of the routed netlist
+SCAN_NETLIST := $(BUILD)/final/$(DESIGN).v
+
 include tools/tools.mk
 -include model/model.mk
 include tools/xcheck.mk
@@ -21,7 +24,7 @@ SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 LOGS := $(BUILD)/logs
 
-.PHONY: power-sources all synth floorplan pdn scan stitch place groute cts route finish gds clocks clocks-bad utilization utilization-bad route-gate route-gate-bad images gate check-floorplan check-floorplan-bad early equivalence function test clean
+.PHONY: test-function test-flow power-sources all synth floorplan pdn scan stitch place groute cts route finish gds clocks clocks-bad utilization utilization-bad route-gate route-gate-bad images gate check-floorplan check-floorplan-bad early equivalence function test clean
 
 all: place groute images gate check-floorplan
 
@@ -173,7 +176,7 @@ early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out build/signoff-early
 
 # Equivalence of the last netlist with the RTL
-EQUIV_NETLIST ?= $(BUILD)/place/$(DESIGN).v
+EQUIV_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 equivalence: $(EQUIV_NETLIST)
 	@mkdir -p $(LOGS)
 	@STAGES_DIR=$(BUILD)/synth/stages $(EQUIV_RUN) $(EQUIV_NETLIST) $(BUILD)/equivalence > $(LOGS)/equivalence.log 2>&1; \
@@ -185,13 +188,21 @@ gate: $(BUILD)/place/$(DESIGN).odb $(BUILD)/groute/$(DESIGN).guide scripts/flow_
 	  status=$$?; grep "^gate:" $(LOGS)/gate.log; exit $$status
 
 # Sign-off of the sources: lock, design description and testbench
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 function:
-	signoff run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) --out build/signoff-function
+	signoff run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) -j 4 --out build/signoff-function
 
-# Continuous integration
-test: tools-check function xcheck xcheck-bad place groute gate check-floorplan check-floorplan-bad early equivalence xcheck-netlist scan-flush scan-flush-bad \
-  cts route route-gate route-gate-bad clocks clocks-bad finish utilization utilization-bad
+# Continuous integration: the sign-off command's function checks beside the flow at full size
+test:
+	$(MAKE) -j 2 --output-sync=target test-function test-flow
+
+test-function: tools-check function
+
+# The flow's checks run one after the other, beside the function checks
+.NOTPARALLEL: test-flow
+test-flow: tools-check xcheck xcheck-bad place groute gate check-floorplan check-floorplan-bad early \
+  cts route route-gate route-gate-bad clocks clocks-bad finish utilization utilization-bad \
+  equivalence xcheck-stitched scan-flush scan-flush-bad
 
 clean:
 	rm -rf $(BUILD)

@@ -29,6 +29,13 @@ if {[catch {global_route {*}$groute_options} message]} {
   error "route: global route failed: $message"
 }
 
+# Repair slew and capacitance on global-route parasitics, the scan enable tree included
+# The placement estimates left 68 pins over the 320 ps slew limit at SS on the routed design, most of them on the scan enable tree.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
 # Repair setup and hold at both corners on global-route parasitics
 estimate_parasitics -global_routing
 read_mode_constraints $func_sdc

@@ -1,6 +1,9 @@
 # Gardiner-RSF sign-off configuration, both revisions
 include = ["signoff/gardiner_rsf.limits.toml", "signoff/gardiner_rsf.power.toml"]
 name = "gardiner_rsf-$revision"
+
+# Tool time-outs scaled for about 130,000 cells and 40 SRAMs
+patience = 3
 design = "design.json"
 
 # aclk is clk divided by two outside the slice, with rising edges on every second clk edge
@@ -45,5 +48,15 @@ reason = "asynchronous reset pins, each synchronized by two flops into its own c
 # Reserved register bits
 [[allow]]
 what = "unread_input"
-names = ["axi_wdata[31:15]", "axi_wstrb[3:2]"]
+names = ["axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
+  "axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "no register has bits above 14 or in the upper two byte lanes, so those write bits are ignored"
+
+# Route field of the request flits
+[[allow]]
+what = "unread_input"
+names = ["req0_flit[65]", "req0_flit[66]", "req0_flit[67]", "req0_flit[68]", "req0_flit[69]", "req0_flit[70]", "req0_flit[71]", "req0_flit[72]",
+  "req1_flit[65]", "req1_flit[66]", "req1_flit[67]", "req1_flit[68]", "req1_flit[69]", "req1_flit[70]", "req1_flit[71]", "req1_flit[72]",
+  "req2_flit[65]", "req2_flit[66]", "req2_flit[67]", "req2_flit[68]", "req2_flit[69]", "req2_flit[70]", "req2_flit[71]", "req2_flit[72]",
+  "req3_flit[65]", "req3_flit[66]", "req3_flit[67]", "req3_flit[68]", "req3_flit[69]", "req3_flit[70]", "req3_flit[71]", "req3_flit[72]"]
+reason = "the slice writes the route field of every flit that it sends, so the field that arrives is never read"
