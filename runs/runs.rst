@@ -41,3 +41,33 @@ typical-only timing are estimates.
      - not routed
      - 15,441 synthesized, 18,157 placed
      - `Trial placement <2026-12-23-trial-placement.rst>`_
+   * - Congestion, threshold mix and grid
+     - 81850ba
+     - placement, trial global route
+     - +67.3 (placement), -17.2 (global route)
+     - -89.9 (global route)
+     - not judged
+     - 22
+     - not routed
+     - 15,130 synthesized, 17,734 placed
+     - `Congestion and Vt <2026-12-23-congestion-and-vt.rst>`_
+   * - First routed base, first pass
+     - 4250ef0 with the SRAM rows parted
+     - detailed route, GDS
+     - +36.2 (extracted)
+     - 0
+     - FF -2.0, TNS -3.6
+     - 59 (route stage)
+     - 0
+     - 134,318 cells
+     - `First routed base <2026-12-23-first-routed.rst>`_
+   * - First routed base, second pass
+     - 9f59d9f
+     - detailed route, GDS
+     - +8.7 (extracted)
+     - 0
+     - FF +5.9, SS +14.3
+     - 57 (route stage)
+     - 0
+     - 18,736 (122,107 cells)
+     - `First routed base <2026-12-23-first-routed.rst>`_

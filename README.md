@@ -9,60 +9,59 @@ the home agent. Each of its eight banks tracks 2,048 regions in four
 `gardiner_rsf` in ASAP7 at 1.1 GHz. This is the base revision; the final
 revision, with a victim buffer, comes later on the same outline.
 
-<img src="runs/images/base-trial-placement.png" width="240" alt="Trial placement of the base revision">
+<img src="runs/images/base-first-routed.png" width="240" alt="Routed base revision">
 
 ## Targets and results
 
-Measured on the base revision at eight banks. Placement figures are from
-the trial placement (commit 00ea259, `runs/2026-12-23-trial-placement.rst`),
-bench figures from the testbench's workload and latency runs in the sign-off
-command's bench check (commit cdbd95f). Slack rests
-on the SRAMs' typical-only timing and is an estimate.
+Measured on the routed base revision at eight banks (flow of commit
+9f59d9f, `runs/2026-12-23-first-routed.rst`); bench figures from the
+sign-off command's bench check on the testbench of commit e3cffc4. Slack
+rests on the SRAMs' typical-only timing and is an estimate.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS 0.63 V 100 C, setup | 0.909 ns, slack >= 0 | +50 ps at placement, +4 ps on global-route parasitics | trial placement |
-| Hold at FF | slack >= 0 | not yet timed (no clock tree) | |
-| Sustained throughput | 2.0 requests a cycle | 2.00 (on the bar; mix mc 42%, ofw 8%, ha 50%) | bench run workload |
-| Ingress to memory controller, no contention | at most 8 cycles | 7 cycles (four at once to four banks: 7, 8, 9, 10) | bench run latency |
-| SLVT share of cells | at most 32% | 12.6% placed, 12.2% synthesized | trial placement |
-| Utilization (cells over core less SRAMs) | 54% base | 53.95% scan-inserted at the floorplan, 57.5% placed | trial placement |
-| Outline | about 1:1.2, frozen at RTL freeze | 257.094 x 308.610 um core (trial) | trial placement |
-| Cells | about 80,000 | 103,425 synthesized, 118,733 placed | first synthesis |
-| Static IR drop | 3% per rail | not yet run | |
-| Global-route overflow | 0 before detailed routing | 587 tracks (pending) | trial placement |
+| Core clock at SS 0.63 V 100 C, setup | 0.909 ns, slack >= 0 | +8.7 ps, extracted | first routed base |
+| Hold at FF (and SS) | slack >= 0 | +5.9 ps (+14.3 ps), extracted | first routed base |
+| Sustained throughput | 2.0 requests a cycle | 2.00 | bench run workload |
+| Ingress to memory controller, no contention | at most 8 cycles | 7 cycles | bench run latency |
+| SLVT share of cells | at most 32% | 21.8% routed, 13.1% synthesized | first routed base |
+| Utilization (cells over core less SRAMs) | 54% base | 53.90% scan-inserted at the floorplan, 60.38% routed | first routed base |
+| Outline | about 1:1.2, frozen at RTL freeze | core 256.176 x 307.530 um, die 258.336 x 309.690 um (80,004 um2) | frozen |
+| Cells | about 80,000 | 100,753 synthesized, 122,107 routed | first routed base |
+| Static IR drop | 3% per rail | VDD 1.77%, VSS 2.06% (first pass, fed at a 40 um M8 pitch) | first routed base |
+| Router violations | 0 | 0 | first routed base |
+| Global-route overflow | 0 before detailed routing | 57 tracks (pending) | first routed base |
+| Port-register skew | within 30 ps of the mean | +20.0 ps SS, -16.3 ps FF | first routed base |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | bench of e3cffc4 |
+| Coverage | 90% lines and branches | 99.68% lines, 99.59% branches | bench of e3cffc4 |
+
+## RTL freeze
+
+The RTL is frozen at commit bdecf2b. The outline was computed from the base
+revision's scan-inserted standard-cell area (16,724.8 um2) by the
+specification's rule, 54% of the core less the SRAMs at a height of 1.2
+times the width, on the row and site grid: core 256.176 x 307.530 um, die
+258.336 x 309.690 um (1.08 um margin), die area 80,004.1 um2. From here on
+an RTL change needs a reason from a report, a review finding or a failing
+test.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table (`doc/`), both
-protocol models (`make model`), the RTL at full size, constraints for the
-`func` and `shift` modes, and the flow through timing-driven placement with
-scan, a trial global route, the floorplan and scan check, the equivalence
-proof of the placed netlist, the reset check and the scan flush.
+protocol models (`make model`), the RTL at full size, the testbench with
+twelve runs that all pass, every review finding and protocol-model
+counterexample as a test, constraints for the `func` and `shift` modes, and
+the flow from synthesis through clock trees, detailed routing and the GDS
+merge, with the floorplan and scan check, the clock report, the
+utilization and threshold check, the routed gate, the equivalence proof of
+the routed netlist, the reset check and the scan flush.
 
-Open: clock trees, detailed routing, GDS and the full sign-off run, which
-has not been made, so the design is **not signed off**. The trial global
-route overflows, the mutant score is 18 of 30 against a bar of 26, and the
-ECC run, the reset runs, most eviction directed tests and the protocol
-models' counterexamples are not yet in the testbench (see the review table in
-`doc/design_review.rst`). The items that are known to miss stand in
-`signoff/pending`.
-
-Misses seen in testbench work that has not landed yet, each still to be
-settled as a fault of the RTL or of the test:
-
-- With `ha_` credits held and the partner's buffer of 15 full, the bench
-  returned 8 more credits; the slice then sent three flits on `ha_` beyond
-  the 15 that the partner had room for (first at cycle 5041), while the
-  interface says that a credit taking the count past 15 is ignored.
-- A back-invalidate acknowledgement at `binv_cpl_` in the same cycle as a
-  read of the pending region at `reqN_` is not seen by that read, while the
-  interface says that a completion in cycle t is seen by every request from
-  cycle t on. Offsets of -3 to -1 and 1 to 10 cycles agree with the
-  interface.
-- With an uncorrectable flip in a replacement word while an eviction waits,
-  `STATUS.EVICTING` stayed 1 after every acknowledgement, and
-  `ECC_UNCORRECTED` counted one more operation than the reference model.
+Open: the design is **not signed off**. The global route is not free of
+overflow, although the detailed router closes the design with no
+violation; it stands in `signoff/pending`. The whole sign-off run's result
+is in the record of the first routed base. The hand-off views beyond the
+GDS and the netlist (LEF abstract, Liberty, SPEF and SDC) have no make
+target yet, and the final revision with its victim buffer is not started.
 
 ## Using it
 
@@ -70,14 +69,21 @@ The test command, which CI runs on every landing:
 
     make test
 
-It runs the sign-off command's lock, design and bench checks, the reset
-check, synthesis and the flow through placement at full size, the gate on
-the placed design (unconstrained endpoints, macros, supplies, slack,
-overflow, each miss allowed only when `signoff/pending` lists it), the
-floorplan and scan check and its bad input, the sign-off command's early
-run on the placed DEF, the equivalence proof and the scan flush. Other
-targets: `make synth`, `make place`, `make groute`, `make images`,
-`make model` (protocol models, outside CI).
+It runs two streams side by side. One is the sign-off command's lock,
+design, bench, mutants and coverage checks. The other is the reset check,
+then the flow at full size from synthesis through placement, clock trees,
+detailed routing and fillers, with a gate after placement and another on
+the routed design in both modes (unconstrained endpoints, macros,
+supplies, slack at SS and FF, overflow, router violations, unrouted nets,
+each miss allowed only when `signoff/pending` lists it), the floorplan and
+scan check, the clock report, the utilization and threshold check, the
+sign-off command's early run on the placed DEF, the equivalence proof of
+the routed netlist, and the reset check and scan flush of the routed
+netlist. Each own check is also run once on a bad input that it must
+reject. Other targets: `make gds` (the GDS merge), `make images`,
+`make power-sources` (the sign-off feed points), `make model` (protocol
+models, outside CI). The whole sign-off run, `signoff run
+signoff/gardiner_rsf.toml`, is made outside CI.
 
 Needed tools: the sign-off command `signoff`, which is the project's
 sign-off (only SIGNOFF PASS signs the design off), OpenROAD, Verilator,
