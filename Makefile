@@ -215,3 +215,28 @@ signoff/$(DESIGN).power.toml: $(BUILD)/pdn/$(DESIGN).odb
 	@echo "power-sources: $$(grep -o '\"M7\"' $@ | wc -l) feed points into $@"
 
 power-sources: signoff/$(DESIGN).power.toml
+
+# Hand-off views of the final database: abstract, parasitics and constraints, and a timing model for each corner
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow fast
+
+.PHONY: views handoff
+views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/final/$(DESIGN).odb flow/views.tcl $(CORNER_SCRIPTS) constraints/gardiner_rsf_func.sdc constraints/gardiner_rsf_ports.sdc
+	@mkdir -p $(LOGS)
+	@echo "views: abstract, parasitics and constraints, log in $(LOGS)/views.log"
+	@VIEW_CORNER= $(PNR_RUN) flow/views.tcl > $(LOGS)/views.log 2>&1 \
+	  || { tail -20 $(LOGS)/views.log; rm -f $@; exit 1; }
+	@grep "^views:" $(LOGS)/views.log
+
+$(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc: $(VIEWS)/$(DESIGN).lef ;
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl $(CORNER_SCRIPTS) constraints/gardiner_rsf_func.sdc constraints/gardiner_rsf_ports.sdc
+	@mkdir -p $(LOGS)
+	@echo "views: $* timing model, log in $(LOGS)/views_$*.log"
+	@VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
+	  || { tail -20 $(LOGS)/views_$*.log; rm -f $@; exit 1; }
+	@grep "^views:" $(LOGS)/views_$*.log
+
+handoff: gds views
