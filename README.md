@@ -59,9 +59,10 @@ the routed netlist, the reset check and the scan flush.
 Open: the design is **not signed off**. The global route is not free of
 overflow, although the detailed router closes the design with no
 violation; it stands in `signoff/pending`. The whole sign-off run's result
-is in the record of the first routed base. The hand-off views beyond the
-GDS and the netlist (LEF abstract, Liberty, SPEF and SDC) have no make
-target yet, and the final revision with its victim buffer is not started.
+is in the record of the first routed base. The reserved M7 bands are
+blocked over the core only, so 16 wires cross their ends in the die margin
+(`signoff/pending`). The final revision with its victim buffer is not
+started.
 
 ## Using it
 
@@ -80,7 +81,9 @@ scan check, the clock report, the utilization and threshold check, the
 sign-off command's early run on the placed DEF, the equivalence proof of
 the routed netlist, and the reset check and scan flush of the routed
 netlist. Each own check is also run once on a bad input that it must
-reject. Other targets: `make gds` (the GDS merge), `make images`,
+reject. Other targets: `make gds` (the GDS merge), `make handoff` (the GDS and the
+hand-off views: abstract LEF, SPEF, SDC and a timing model for each
+corner), `make images`,
 `make power-sources` (the sign-off feed points), `make model` (protocol
 models, outside CI). The whole sign-off run, `signoff run
 signoff/gardiner_rsf.toml`, is made outside CI.
