@@ -64,6 +64,26 @@ blocked over the core only, so 16 wires cross their ends in the die margin
 (`signoff/pending`). The final revision with its victim buffer is not
 started.
 
+## Known weaknesses
+
+- Two mutants survive. One drops an owner-forward credit that arrives one
+  cycle before a flit while the count is 10 (`rsf_egress_channel.sv`), a
+  timing that the bench's traffic never produces; the test that would catch
+  it (credits held at 10, one credit swept over the cycles before an
+  isolated forwarded flit, flits counted exactly) is not written. The other
+  is a constant of the replacement-word decoder's table of unused
+  syndromes, which no test reaches from the ports.
+- The interface lets a lookup that waits behind other requests to its bank
+  be decided on either side of the eviction engine's final write. The
+  directed sweeps accept either side there, and the random run keeps
+  acknowledgements out of that window.
+- No reset lands in each cycle of an ingress or egress transfer; the reset
+  sweeps walk the AXI transfers, which are the transfers between clocks.
+- The ECC counters' saturation at 0xFFFF is not reached by any run.
+- The IR figures of the early grid work are own estimates at an assumed
+  activity; the sign-off figures rest on the workload's activity and on the
+  SRAMs' typical-only power.
+
 ## Using it
 
 The test command, which CI runs on every landing:
