@@ -111,12 +111,53 @@ The clock report (``make clocks``) on the second pass::
     clocks: slow 40 SRAMs clocked early by 50.6 to 92.2 ps, mean 66.9 ps
     clocks: fast 40 SRAMs clocked early by 29.0 to 60.5 ps, mean 43.4 ps
 
+Whole sign-off run
+------------------
+
+A whole ``signoff run signoff/gardiner_rsf.toml -j 4`` on the second pass
+(commit 9f59d9f) reported these checks before the session ended::
+
+    PASS  lock         2 of 2 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+            note: unread inputs that are listed: 51
+    PASS  design       14 of 14 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  crossings    3 of 3 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins
+    PASS  rtl          7 of 7 items passed
+            note: not a full proof: 4281 of 70987 compare points rest on 20000 random cycles
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+            note: paths that touch fakeram7_256x32, fakeram_256x128 are estimates
+    PASS  corners      11 of 11 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  power        4 of 4 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  bench        16 of 16 items passed
+
+Static IR drop in that run: VDD 1.77% (12.4 mV), VSS 2.06% (14.4 mV), fed
+at the 96 points of each net where the parent's M8 straps cross the M7
+straps. The checks clocks, routing, drc, gatesim, mutants and goals had not
+reported when the session ended, so the run gave no verdict, and the design
+is not signed off. The gate-level runs take about two minutes each at this
+size (12 runs from four starts on two netlists, with a build of about 20
+minutes for each netlist); the first 20 runs on the final netlist all
+passed. The same testbench passes mutants (28 of 30, control 20 of 20) in
+CI's function checks.
+
 Open
 ----
 
 The global route still overflows by single tracks (``signoff/pending``),
 although the detailed router closes the design. The slew, structure and
-port-hold fixes are judged by the whole sign-off run on the second pass.
+port-hold fixes passed in the whole run on the second pass. Its DRC,
+routing, clocks and gate-level checks are still to be read.
 Slack rests on the SRAMs' typical-only views and is an estimate. Utilization
 at the end is 6.5 points over the scan-inserted figure, from the clock
 trees, hold buffers and repair.

@@ -28,7 +28,7 @@ rests on the SRAMs' typical-only timing and is an estimate.
 | Utilization (cells over core less SRAMs) | 54% base | 53.90% scan-inserted at the floorplan, 60.38% routed | first routed base |
 | Outline | about 1:1.2, frozen at RTL freeze | core 256.176 x 307.530 um, die 258.336 x 309.690 um (80,004 um2) | frozen |
 | Cells | about 80,000 | 100,753 synthesized, 122,107 routed | first routed base |
-| Static IR drop | 3% per rail | VDD 1.77%, VSS 2.06% (first pass, fed at a 40 um M8 pitch) | first routed base |
+| Static IR drop | 3% per rail | VDD 1.77%, VSS 2.06% (sign-off, fed at a 40 um M8 pitch) | first routed base |
 | Router violations | 0 | 0 | first routed base |
 | Global-route overflow | 0 before detailed routing | 57 tracks (pending) | first routed base |
 | Port-register skew | within 30 ps of the mean | +20.0 ps SS, -16.3 ps FF | first routed base |
@@ -58,8 +58,12 @@ the routed netlist, the reset check and the scan flush.
 
 Open: the design is **not signed off**. The global route is not free of
 overflow, although the detailed router closes the design with no
-violation; it stands in `signoff/pending`. The whole sign-off run's result
-is in the record of the first routed base. The reserved M7 bands are
+violation; it stands in `signoff/pending`. A whole sign-off run on the
+routed base passed every check that reported before the session ended
+(timing in both modes at SS, TT and FF, electrical, IR drop, power, LVS,
+equivalence, crossings, structure, grid, bench and coverage), but its DRC,
+routing, clock, gate-level and mutant checks had not reported, so it gave no
+verdict (record of the first routed base). The reserved M7 bands are
 blocked over the core only, so 16 wires cross their ends in the die margin
 (`signoff/pending`). The final revision with its victim buffer is not
 started.
