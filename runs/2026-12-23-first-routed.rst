@@ -140,24 +140,23 @@ A whole ``signoff run signoff/gardiner_rsf.toml -j 4`` on the second pass
     PASS  coverage     3 of 3 items passed
     PASS  ir           2 of 2 items passed
     PASS  bench        16 of 16 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  gatesim      24 of 24 items passed
 
 Static IR drop in that run: VDD 1.77% (12.4 mV), VSS 2.06% (14.4 mV), fed
 at the 96 points of each net where the parent's M8 straps cross the M7
-straps. The checks clocks, routing, drc, gatesim, mutants and goals had not
-reported when the session ended, so the run gave no verdict, and the design
-is not signed off. The gate-level runs take about two minutes each at this
-size (12 runs from four starts on two netlists, with a build of about 20
-minutes for each netlist); the first 20 runs on the final netlist all
-passed. The same testbench passes mutants (28 of 30, control 20 of 20) in
-CI's function checks.
+straps. The checks clocks, drc, mutants and goals had not reported when the
+session ended, so the run gave no verdict, and the design is not signed
+off. The same testbench passes mutants (28 of 30, control 20 of 20) in CI's
+function checks.
 
 Open
 ----
 
 The global route still overflows by single tracks (``signoff/pending``),
 although the detailed router closes the design. The slew, structure and
-port-hold fixes passed in the whole run on the second pass. Its DRC,
-routing, clocks and gate-level checks are still to be read.
+port-hold fixes passed in the whole run on the second pass. Its DRC and
+clock checks are still to be read.
 Slack rests on the SRAMs' typical-only views and is an estimate. Utilization
 at the end is 6.5 points over the scan-inserted figure, from the clock
 trees, hold buffers and repair.

@@ -61,9 +61,9 @@ overflow, although the detailed router closes the design with no
 violation; it stands in `signoff/pending`. A whole sign-off run on the
 routed base passed every check that reported before the session ended
 (timing in both modes at SS, TT and FF, electrical, IR drop, power, LVS,
-equivalence, crossings, structure, grid, bench and coverage), but its DRC,
-routing, clock, gate-level and mutant checks had not reported, so it gave no
-verdict (record of the first routed base). The reserved M7 bands are
+equivalence, crossings, structure, grid, routing, bench, gate-level
+simulation and coverage), but its DRC, clock and mutant checks had not
+reported, so it gave no verdict (record of the first routed base). The reserved M7 bands are
 blocked over the core only, so 16 wires cross their ends in the die margin
 (`signoff/pending`). The final revision with its victim buffer is not
 started.
