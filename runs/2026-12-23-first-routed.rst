@@ -147,7 +147,10 @@ Static IR drop in that run: VDD 1.77% (12.4 mV), VSS 2.06% (14.4 mV), fed
 at the 96 points of each net where the parent's M8 straps cross the M7
 straps. The checks clocks, drc, mutants and goals had not reported when the
 session ended, so the run gave no verdict, and the design is not signed
-off. The same testbench passes mutants (28 of 30, control 20 of 20) in CI's
+off. The DRC deck had finished 76 of its 162 windows; their markers fall
+mostly in the classes V5.M6.AUX.2, V4.M5.AUX.2, V2.M3.AUX.2, M4.S.5,
+V6.M7.AUX.2, LIG.S.4-5 and M5.S.5. Whether a class goes beyond a stock
+block's is for the check to judge, and it had not. The same testbench passes mutants (28 of 30, control 20 of 20) in CI's
 function checks.
 
 Open
