@@ -412,8 +412,8 @@ buffer of its own, fed from an ungated ``clk`` tree net that arrives about
 100 ps before the mean register. The write paths give up that time, which
 their short register-to-pin wiring can spare, and the read paths through the
 SEC-DED decoder gain it. The SRAM clocks are never taken behind a clock gate,
-because the chip enables alone decide when an SRAM works. The lead of each
-SRAM is measured on the routed design by the project's clock report.
+because the chip enables alone decide when an SRAM works. How early each
+SRAM is clocked is measured on the routed design by the clock report.
 
 Resets
 ------

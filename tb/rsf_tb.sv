@@ -971,7 +971,7 @@ module rsf_tb;
     $finish;
   endfunction
 
-  // Helpers for directed tests
+  // Shared steps of the directed tests
   function automatic logic [39:0] new_region(int bank, int set_index);
     return make_region(bank, set_index, num_banks, rng);
   endfunction
