@@ -24,7 +24,7 @@ SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 LOGS := $(BUILD)/logs
 
-.PHONY: test-function test-flow power-sources all synth floorplan pdn scan stitch place groute cts route finish gds clocks clocks-bad utilization utilization-bad route-gate route-gate-bad images gate check-floorplan check-floorplan-bad early equivalence function test clean
+.PHONY: test-function test-flow power-sources all synth floorplan pdn scan stitch place groute cts route finish gds clocks clocks-bad utilization utilization-bad band-check band-check-bad route-gate route-gate-bad images gate check-floorplan check-floorplan-bad early equivalence function test clean
 
 all: place groute images gate check-floorplan
 
@@ -131,6 +131,17 @@ utilization-bad: $(BUILD)/final/$(DESIGN).odb scripts/utilization.tcl
 	  if grep -q "^utilization: FAIL" $(LOGS)/utilization_bad.log; then echo "utilization-bad: rejected as it must be"; \
 	  else echo "utilization-bad: the SLVT-heavy design was not rejected"; exit 1; fi
 
+# Reserved M7 bands of the final DEF: blocked from die edge to die edge, with no signal metal inside
+band-check: $(BUILD)/final/$(DESIGN).def scripts/band_check.py
+	@python3 scripts/band_check.py $< > $(LOGS)/band_check.log 2>&1; \
+	  status=$$?; grep "^band-check:" $(LOGS)/band_check.log; exit $$status
+
+# The same check on a small DEF with a short band and a wire inside it, which it must reject
+band-check-bad: scripts/band_check.py tests/cases/band_bad.def
+	@mkdir -p $(LOGS); python3 scripts/band_check.py tests/cases/band_bad.def > $(LOGS)/band_check_bad.log 2>&1; \
+	  if grep -q "^band-check: FAIL" $(LOGS)/band_check_bad.log; then echo "band-check-bad: rejected as it must be"; \
+	  else echo "band-check-bad: the bad DEF was not rejected"; exit 1; fi
+
 # Gate on the routed design in both modes: router violations, unrouted nets, slack at SS and FF
 route-gate: $(BUILD)/route/$(DESIGN).odb scripts/route_gate.tcl
 	@status=0; for mode in func shift; do \
@@ -201,7 +212,7 @@ test-function: tools-check function
 # The flow's checks run one after the other, beside the function checks
 .NOTPARALLEL: test-flow
 test-flow: tools-check xcheck xcheck-bad place groute gate check-floorplan check-floorplan-bad early \
-  cts route route-gate route-gate-bad clocks clocks-bad finish utilization utilization-bad \
+  cts route route-gate route-gate-bad clocks clocks-bad finish utilization utilization-bad band-check band-check-bad \
   equivalence xcheck-stitched scan-flush scan-flush-bad
 
 clean:
@@ -240,3 +251,10 @@ $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl $(CORNER_S
 	@grep "^views:" $(LOGS)/views_$*.log
 
 handoff: gds views
+
+# The whole sign-off of the base revision: the layout to the GDS and the views, the own checks of
+# the routed design, then every check of the sign-off command. It runs outside CI and takes hours.
+SIGNOFF_JOBS ?= 10
+.PHONY: signoff
+signoff: handoff route-gate clocks utilization band-check equivalence xcheck-stitched scan-flush
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)-$(REVISION)

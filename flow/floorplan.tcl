@@ -205,7 +205,8 @@ if {$::env(REVISION) eq "base"} {
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $halo_x -halo_width_y $halo_y
 
-# Reserve a third of the M7 tracks over the core in vertical bands for the parent's buses
+# Reserve a third of the M7 tracks over the core in vertical bands for the parent's buses,
+# from die edge to die edge so that a bus can run the whole height of the slice
 set m7 [[$db getTech] findLayer M7]
 set m7_pitch 0.064
 set m7_offset 0.016
@@ -219,8 +220,8 @@ for {set band 0} {$band < $m7_bands} {incr band} {
   set first [expr {int(round(($center - $m7_offset) / $m7_pitch)) - $band_tracks / 2}]
   set x1 [expr {$m7_offset + ($first - 0.5) * $m7_pitch}]
   set x2 [expr {$x1 + $band_width}]
-  odb::dbObstruction_create $block $m7 [expr {round($x1 * $dbu)}] [expr {round($margin * $dbu)}] \
-    [expr {round($x2 * $dbu)}] [expr {round(($margin + $core_height) * $dbu)}]
+  odb::dbObstruction_create $block $m7 [expr {round($x1 * $dbu)}] 0 \
+    [expr {round($x2 * $dbu)}] [expr {round($die_height * $dbu)}]
   lappend m7_reserved [list $x1 $x2]
 }
 puts [format "floorplan: %d M7 bands of %.3f um reserve %.1f%% of the core width" $m7_bands $band_width [expr {100.0 * $m7_bands * $band_width / $core_width}]]

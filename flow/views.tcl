@@ -148,7 +148,7 @@ if {$corner ne ""} {
     }
   }
   puts "views: [llength $bands] reserved M7 bands, $m7_shapes M7 shapes in the abstract, $band_hits of them inside a band, $margin_hits beside a band's end outside the core"
-  if {[llength $bands] == 0 || $band_hits > 0} {
+  if {[llength $bands] == 0 || $band_hits > 0 || $margin_hits > 0} {
     error "views: the abstract does not keep the reserved M7 bands free"
   }
 

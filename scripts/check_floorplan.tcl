@@ -210,13 +210,14 @@ judge "pin sides, layers and groups" [expr {[llength $pin_misses] == 0}] "$pin_c
 judge "signal routing layers" [expr {$signal_layers eq "M2-M7"}] "signal nets on $signal_layers"
 set reserved 0.0
 set short_bands 0
+set die_box [$block getDieArea]
 set m7_bands {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if {[[$box getTechLayer] getName] ne "M7"} continue
   set reserved [expr {$reserved + [um [$box getDX]]}]
   lappend m7_bands [list [$box xMin] [$box xMax]]
-  if {[$box yMin] > [$core yMin] || [$box yMax] < [$core yMax]} {
+  if {[$box yMin] > [$die_box yMin] || [$box yMax] < [$die_box yMax]} {
     incr short_bands
   }
 }
