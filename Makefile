@@ -24,7 +24,7 @@ SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 LOGS := $(BUILD)/logs
 
-.PHONY: test-function test-flow power-sources all synth floorplan pdn scan stitch place groute cts route finish gds clocks clocks-bad utilization utilization-bad band-check band-check-bad route-gate route-gate-bad images gate check-floorplan check-floorplan-bad early equivalence function test clean
+.PHONY: test-function test-flow power-sources all synth floorplan pdn scan stitch place groute cts route eco finish gds clocks clocks-bad utilization utilization-bad band-check band-check-bad route-gate route-gate-bad images gate check-floorplan check-floorplan-bad early equivalence function test clean
 
 all: place groute images gate check-floorplan
 
@@ -89,8 +89,13 @@ route: $(BUILD)/route/$(DESIGN).odb
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/route.tcl $(CORNER_SCRIPTS)
 	$(call run_stage,route)
 
+# Hold ECO on the routed database, for the ends that the extracted parasitics leave under the margin
+eco: $(BUILD)/eco/$(DESIGN).odb
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/eco.tcl $(CORNER_SCRIPTS)
+	$(call run_stage,eco)
+
 finish: $(BUILD)/final/$(DESIGN).odb
-$(BUILD)/final/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/finish.tcl $(CORNER_SCRIPTS)
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/eco/$(DESIGN).odb flow/finish.tcl $(CORNER_SCRIPTS)
 	$(call run_stage,finish)
 
 $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb ;
@@ -110,8 +115,8 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def scripts/merge_gds.py
 	@grep "^merge:" $(LOGS)/gds.log
 
 # Clock arrivals at the registers, the port registers and the SRAMs of the routed design
-clocks: $(BUILD)/route/$(DESIGN).odb scripts/clock_report.tcl
-	@CLOCK_STAGE=route $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clocks.log 2>&1; \
+clocks: $(BUILD)/eco/$(DESIGN).odb scripts/clock_report.tcl
+	@CLOCK_STAGE=eco $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clocks.log 2>&1; \
 	  status=$$?; grep "^clocks:" $(LOGS)/clocks.log; exit $$status
 
 # The same report on the placed design, which has no tree and must be refused
@@ -143,9 +148,9 @@ band-check-bad: scripts/band_check.py tests/cases/band_bad.def
 	  else echo "band-check-bad: the bad DEF was not rejected"; exit 1; fi
 
 # Gate on the routed design in both modes: router violations, unrouted nets, slack at SS and FF
-route-gate: $(BUILD)/route/$(DESIGN).odb scripts/route_gate.tcl
+route-gate: $(BUILD)/eco/$(DESIGN).odb scripts/route_gate.tcl
 	@status=0; for mode in func shift; do \
-	  GATE_STAGE=route GATE_MODE=$$mode $(PNR_RUN) scripts/route_gate.tcl > $(LOGS)/route_gate_$$mode.log 2>&1 || status=1; \
+	  GATE_STAGE=eco GATE_MODE=$$mode $(PNR_RUN) scripts/route_gate.tcl > $(LOGS)/route_gate_$$mode.log 2>&1 || status=1; \
 	  grep "^route-gate:" $(LOGS)/route_gate_$$mode.log; \
 	done; exit $$status
 
@@ -212,7 +217,7 @@ test-function: tools-check function
 # The flow's checks run one after the other, beside the function checks
 .NOTPARALLEL: test-flow
 test-flow: tools-check xcheck xcheck-bad place groute gate check-floorplan check-floorplan-bad early \
-  cts route route-gate route-gate-bad clocks clocks-bad finish utilization utilization-bad band-check band-check-bad \
+  cts route eco route-gate route-gate-bad clocks clocks-bad finish utilization utilization-bad band-check band-check-bad \
   equivalence xcheck-stitched scan-flush scan-flush-bad
 
 clean:

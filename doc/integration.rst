@@ -113,11 +113,37 @@ Routing and the M7 reservation
 
 The slice routes on M2 to M7 and leaves one third of the M7 tracks over the
 core to your die-to-die buses. The reserved tracks lie in six vertical
-bands, each 14 um wide, at a pitch of 42 um across the 252 um width (about
-1,310 of the 3,940 M7 tracks). The slice puts no wire and no strap in the
-bands, and its abstract leaves them free. Their exact positions are fixed
-with the outline at RTL freeze. Route your buses over the slice only inside
+bands, each 14.208 um (222 tracks) wide, about 42.7 um apart across the
+256.176 um core (1,332 of the 4,002 M7 tracks). Each band runs the whole
+height of the die, margin included, so that a bus can cross the slice from
+edge to edge. The slice puts no wire and no strap in the bands, and its
+abstract leaves them free. Route your buses over the slice only inside
 these bands, and on M8 and above.
+
+.. list-table:: Reserved M7 bands, die coordinates in um
+   :header-rows: 1
+
+   * - Band
+     - Left edge
+     - Right edge
+   * - 0
+     - 15.280
+     - 29.488
+   * - 1
+     - 57.968
+     - 72.176
+   * - 2
+     - 100.656
+     - 114.864
+   * - 3
+     - 143.408
+     - 157.616
+   * - 4
+     - 186.096
+     - 200.304
+   * - 5
+     - 228.784
+     - 242.992
 
 Power feed
 ----------

@@ -586,7 +586,8 @@ AXI4-Lite, clocks, resets and scan on the south edge. West and east pins are
 on M4 and M6, grouped by channel in front of the middle tier and the bands,
 because M4 is blocked in front of an SRAM. South pins are on M5. Signals
 route on M2 to M7, and vertical routing blockages on M7 take one third of
-its tracks over the core for the parent's die-to-die buses. The pins by side
+its tracks over the core for the parent's die-to-die buses. The blockages
+run from the south to the north die edge. The pins by side
 and layer, and the M7 bands, are listed in "Gardiner-RSF integration notes".
 
 Power grid

@@ -29,7 +29,7 @@ puts "cts: [llength $srams] SRAM clock pins held off the tree"
 # SLVT buffers cut the insertion delay at SS from about 400 to 330 ps, and with it the 5% derate on the branches that the scan chains cross. In trials against the largest LVT buffers, the ends that missed hold at FF before repair fell from 2,800 to 1,700.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set max_skew 25
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL -max_skew $max_skew -max_sink_slew 50
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL {*}[clock_tree_limit_options $max_skew 50]
 
 # Find the ungated nets of a clock tree, with the buffers that drive them
 proc ungated_tree_nets {port} {

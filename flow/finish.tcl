@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 source flow/corners.tcl
-read_stage_corners route
+read_stage_corners eco
 set report_dir $build_dir/final
 file mkdir $report_dir
 

@@ -83,7 +83,7 @@ if {[file exists $report_dir/drc.rpt]} {
   close $handle
 }
 puts "route: $violations router violations"
-set wiring_faults [check_wiring]
+set wiring_faults [count_wiring_faults]
 puts "route: $wiring_faults wiring faults"
 set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
 puts "route: $antenna_violations antenna violations"
@@ -96,7 +96,8 @@ puts $summary "wiring_faults $wiring_faults"
 puts $summary "antenna_violations $antenna_violations"
 
 # Time the routed design at both corners on extracted parasitics
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics {*}$timing_extraction_options -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $report_dir/$design.spef
 read_mode_constraints $func_sdc
 report_corner_slacks route "extracted"
 dict for {corner values} [corner_slacks] {

@@ -28,6 +28,24 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL*
 set tap_cell TAPCELL_ASAP7_75t_L
 set site asap7sc7p5t
 
+# Options of timing extraction, which the router's stage settings may add to
+set timing_extraction_options {}
+
+# Count the wiring faults of the routed design, as the router's stage settings define it
+proc count_wiring_faults {} {
+  error "the router's stage settings define no wiring check"
+}
+
+# Options that bound the clock trees' skew and sink slew, where the router's stage settings give them
+proc clock_tree_limit_options {max_skew max_sink_slew} {
+  return {}
+}
+
+# Check the routed design against the router's rules, as the router's stage settings define it
+proc check_routed_design {report} {
+  error "the router's stage settings define no check of the routed design"
+}
+
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7

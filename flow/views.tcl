@@ -79,7 +79,7 @@ if {$corner ne ""} {
   }
 
   # Time the extracted design on the undriven constraints
-  extract_parasitics -for_timing -ext_model_file $rules
+  extract_parasitics {*}$timing_extraction_options -ext_model_file $rules
   read_mode_constraints [write_undriven_sdc $view_dir/constraints_$corner]
   puts [format "views: %s setup WNS %.1f, hold WNS %.1f ps" $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 

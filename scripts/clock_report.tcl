@@ -26,7 +26,7 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 if {$stage in {route final}} {
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics {*}$timing_extraction_options -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

@@ -36,7 +36,7 @@ proc gate {name ok detail {key ""}} {
 # Count the router's violations, as the router checks them afresh
 set drc_report $build_dir/$stage/gate_drc.rpt
 file delete $drc_report
-detailed_route -check_only -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
+check_routed_design $drc_report
 if {![file exists $drc_report]} {
   gate "router violations" 0 "the router wrote no report"
 } else {
@@ -63,7 +63,7 @@ gate "routed nets" [expr {$unrouted == 0}] [expr {$unrouted ? "$unrouted unroute
 
 # Time the mode at both corners on extracted parasitics
 if {$unrouted == 0} {
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics {*}$timing_extraction_options -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }
