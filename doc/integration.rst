@@ -148,9 +148,11 @@ these bands, and on M8 and above.
 Power feed
 ----------
 
-The slice's supply pins are its M7 straps. They stand in VDD and VSS pairs
-of 1.088 um straps, two pairs in each gap between the reserved bands, so
-that a pair stands about every 21 um across the width. Your M8 straps must
+The slice's supply pins are its M7 straps. They stand in groups of four
+0.544 um straps (VDD, VDD, VSS, VSS), two groups in each gap between the
+reserved bands, so that each rail has 1.088 um of M7 about every 21 um
+across the width. Each rail is split in two because M7 may be at most
+0.64 um wide. Your M8 straps must
 cross them at a pitch of 40 um or less, with a via stack at every crossing.
 The slice's IR analysis takes the crossings of a 40 um pitch as its only
 sources, in eight rows from 20 um above the core's south edge. Its 3% limit

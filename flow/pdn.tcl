@@ -18,13 +18,20 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Put two M7 pairs in each gap between the reserved bands; these straps are the block's supply pins
-# Each strap carries the current of a 21 um column for 20 um to the nearest M8 crossing, hence the width.
-set m7_width 1.088
-set m7_spacing 0.5
+# Put two M7 groups in each gap between the reserved bands; these straps are the block's supply pins
+# Each rail carries the current of a 21 um column for 20 um to the nearest M8 crossing, which needs about 1.1 um of M7.
+# M7 is at most 0.64 um wide, so each rail is two 0.544 um straps side by side, VDD VDD VSS VSS, from two stripe sets.
+set m7_width 0.544
+set m7_twin_gap 0.2
+set m7_rail_gap 0.5
+set m7_spacing [expr {$m7_width + $m7_twin_gap + $m7_rail_gap}]
+set m7_group [expr {4 * $m7_width + 2 * $m7_twin_gap + $m7_rail_gap}]
 set m7_pitch [expr {$plan_band_pitch / 2}]
-set m7_offset [expr {$plan_band_pitch / 4 - $m7_width - $m7_spacing / 2}]
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset -starts_with POWER
+set m7_offset [expr {$plan_band_pitch / 4 - $m7_group / 2}]
+foreach twin {0 1} {
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+    -offset [expr {$m7_offset + $twin * ($m7_width + $m7_twin_gap)}] -starts_with POWER
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

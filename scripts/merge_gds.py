@@ -48,11 +48,16 @@ if undrawn:
     print(f"merge: {len(undrawn)} cells have no layout: {sorted(undrawn)[:20]}")
     sys.exit(1)
 
-# Draw the SRAMs from their LEF abstracts, pins and outline, as the platform gives no layout for them
+# Draw the SRAMs as their LEF outlines alone, as the platform gives no layout for them
+# Their pins stay out: the sign-off DRC draws a black box's pins itself and judges them as the abstract's own,
+# while pins drawn here put the M4 supply pins 24 nm beside the signal pins, which breaks the M4 spacing rule.
 abstracts = pya.Layout()
 abstract_options = technology.load_layout_options
 abstract_config = abstract_options.lefdef_config
 abstract_config.macro_resolution_mode = 1
+for part in ("lef_pins", "pins", "labels", "lef_labels", "obstructions", "blockages", "via_geometry"):
+    setattr(abstract_config, f"produce_{part}", False)
+abstract_config.produce_cell_outlines = True
 abstract_options.lefdef_config = abstract_config
 for path in lef_files[1:]:
     abstracts.read(path, abstract_options)
@@ -62,7 +67,7 @@ for cell in empty:
         print(f"merge: no LEF abstract of {cell.name}")
         sys.exit(1)
     cell.copy_tree(source)
-    print(f"merge: {cell.name} drawn from its LEF abstract, {source.bbox().width() * layout.dbu:.3f} x {source.bbox().height() * layout.dbu:.3f} um")
+    print(f"merge: {cell.name} drawn as its LEF outline, {source.bbox().width() * layout.dbu:.3f} x {source.bbox().height() * layout.dbu:.3f} um")
 
 layout.write(gds)
 print(f"merge: wrote {gds} with {len(list(top.each_inst()))} instances in {top_name}")
