@@ -146,6 +146,7 @@ module rsf_tb;
   string failed_tests [$];
   longint max_cycles;
   int serial_next;
+  int forward_regions;
 
   // fabric side of the request channels
   rsf_request fabric_queue [NUM_CHANNELS][$];
@@ -166,6 +167,7 @@ module rsf_tb;
   bit out_hold [4];
   int out_gap_percent [4];
   int out_extra [4];
+  longint out_credit_at [4];
   int out_flits [4];
   bit credit_in_cycle [4];
   longint credit_start;
@@ -516,7 +518,10 @@ module rsf_tb;
     for (int k = 0; k < 4; k++) begin
       out_credit[k] <= 1'b0;
       if (core_link_reset || t < credit_start) continue;
-      if (out_extra[k] > 0) begin
+      if (out_credit_at[k] == t) begin
+        out_credit[k] <= 1'b1;
+        credit_in_cycle[k] = 1;
+      end else if (out_extra[k] > 0) begin
         out_credit[k] <= 1'b1;
         out_extra[k]--;
         credit_in_cycle[k] = 1;
@@ -582,6 +587,7 @@ module rsf_tb;
       credit_in_cycle[k] = 0;
       out_owed[k] = out_depth[k];
       out_extra[k] = 0;
+      out_credit_at[k] = -1;
     end
     mc_pending.delete();
     for (int i = 0; i < RING; i++) ring[i].delete();
@@ -1132,6 +1138,7 @@ module rsf_tb;
       out_hold[k] = 0;
       out_gap_percent[k] = 0;
       out_extra[k] = 0;
+      out_credit_at[k] = -1;
       out_flits[k] = 0;
     end
     mc_cpl_valid = 1'b0;
@@ -1162,6 +1169,7 @@ module rsf_tb;
     void'($value$plusargs("verbose=%d", model.verbose));
     bench_errors = 0;
     serial_next = 0;
+    forward_regions = 0;
     sent_total = 0;
     sent_unobserved = 0;
     event_count = 0;
@@ -2575,6 +2583,95 @@ module rsf_tb;
     end_test();
   endtask
 
+  // Allocate regions that die 1 holds alone, so that a read by die 2 is forwarded
+  task automatic own_regions(int count, ref logic [39:0] owned [$]);
+    owned.delete();
+    for (int i = 0; i < count; i++) begin
+      logic [39:0] region;
+      region = new_region(forward_regions % num_banks, 208 + (forward_regions / num_banks) % 48);
+      forward_regions++;
+      void'(request_now(OP_READ_SHARED, 1, line_in(region, 0)));
+      owned.push_back(region);
+    end
+    wait_idle(4000, 0);
+  endtask
+
+  // Forward one read more than the slice holds ofw_ credits for, and expect exactly that many flits
+  task automatic drain_ofw(string what);
+    logic [39:0] owned [$];
+    rsf_request forwards [$];
+    int credits;
+    int flits_before;
+    int sent;
+    credits = out_slice_credit[OUT_OFW];
+    own_regions(credits + 1, owned);
+    flits_before = out_flits[OUT_OFW];
+    foreach (owned[i]) forwards.push_back(request_now(OP_READ_SHARED, 2, line_in(owned[i], 1)));
+    foreach (forwards[i]) wait_sent(forwards[i]);
+    tick(60);
+    sent = out_flits[OUT_OFW] - flits_before;
+    if (sent != credits) bench_fail($sformatf("%s: %0d ofw flits sent on %0d credits", what, sent, credits));
+
+    // let the reads that still wait go out, one credit each
+    if (sent <= credits) out_extra[OUT_OFW] = credits + 1 - sent;
+    wait_idle(4000, 0);
+  endtask
+
+  // Return one ofw_ credit in the cycle before, with or after an isolated forwarded flit, from each
+  // count of 9 to 15. The flit's cycle is predicted from the latency of a first isolated forward.
+  task automatic test_credit_edges();
+    logic [39:0] owned [$];
+    rsf_request forward;
+    longint at;
+    int latency;
+    start_test("credit_edges_ofw");
+    wait_idle();
+    out_hold[OUT_OFW] = 1;
+    drain_ofw("credit_edges_ofw: drain");
+
+    // time one isolated forward
+    own_regions(1, owned);
+    out_extra[OUT_OFW] = 1;
+    tick(8);
+    forward = request_now(OP_READ_SHARED, 2, line_in(owned[0], 1), cycle + 4);
+    wait_seen(forward);
+    latency = int'(forward.t_out - forward.t_in);
+    $display("credit_edges_ofw: isolated forward at the ofw pins %0d cycles after the req pins", latency);
+    wait_idle(4000, 0);
+
+    // sweep the count and the credit's cycle
+    for (int level = 9; level <= 15; level++) begin
+      for (int offset = -1; offset <= 1; offset++) begin
+        string when;
+        string what;
+        when = offset < 0 ? "before" : "after";
+        if (offset == 0) when = "with";
+        what = $sformatf("credit_edges_ofw: %0d credits, credit %s the flit", level, when);
+        own_regions(1, owned);
+        out_extra[OUT_OFW] = level;
+        tick(level + 8);
+
+        at = cycle + 4;
+        forward = request_now(OP_READ_SHARED, 2, line_in(owned[0], 1), at);
+        out_credit_at[OUT_OFW] = at + latency + offset;
+        wait_seen(forward);
+        tick(4);
+        out_credit_at[OUT_OFW] = -1;
+        if (forward.t_out != at + latency)
+          bench_fail($sformatf("%s: forward took %0d cycles instead of %0d, so the credit missed its cycle", what,
+                               forward.t_out - forward.t_in, latency));
+        $display("%s: flit at cycle %0d, %0d credits left", what, forward.t_out, out_slice_credit[OUT_OFW]);
+        drain_ofw(what);
+      end
+    end
+
+    // restore what the partner owes
+    out_owed[OUT_OFW] = out_depth[OUT_OFW] - out_slice_credit[OUT_OFW];
+    out_hold[OUT_OFW] = 0;
+    wait_idle();
+    end_test();
+  endtask
+
   task automatic run_credits();
     test_credit_hold(OUT_HA);
     test_credit_hold(OUT_MC);
@@ -2587,6 +2684,7 @@ module rsf_tb;
     test_credit_exact(OUT_OFW, "_after_depths");
     test_credit_exact(OUT_HA, "_after_depths");
     test_credit_exact(OUT_BINV, "_after_depths");
+    test_credit_edges();
   endtask
 
   // Resets asserted in each cycle of a register write, then an access in the first cycle after
