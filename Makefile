@@ -259,7 +259,7 @@ handoff: gds views
 
 # The whole sign-off of the base revision: the layout to the GDS and the views, the own checks of
 # the routed design, then every check of the sign-off command. It runs outside CI and takes hours.
-SIGNOFF_JOBS ?= 10
+SIGNOFF_JOBS ?= 12
 .PHONY: signoff
 signoff: handoff route-gate clocks utilization band-check equivalence xcheck-stitched scan-flush
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)-$(REVISION)
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(DESIGN)-$(REVISION)
