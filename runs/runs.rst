@@ -6,7 +6,10 @@ figures at SS 0.63 V 100 C in the functional mode, with OCV and uncertainty,
 on the parasitics of the stage reached (ideal clocks before the clock tree).
 Hold is judged from the clock tree on. Overflow is that of a trial global
 route. Area is the standard-cell area. Figures that rest on the SRAMs'
-typical-only timing are estimates.
+typical-only timing are estimates. ``signoff.csv`` beside this file is
+written by ``signoff run --record`` (``make signoff``) and holds the figures
+of the last whole sign-off run, which the next whole run compares with its
+own.
 
 .. list-table::
    :header-rows: 1
@@ -71,3 +74,23 @@ typical-only timing are estimates.
      - 0
      - 18,736 (122,107 cells)
      - `First routed base <2026-12-23-first-routed.rst>`_
+   * - Routed base, bands to the die edge, hold ECO
+     - 203122d
+     - detailed route, ECO, GDS, whole sign-off run
+     - +6.4 (extracted)
+     - 0
+     - FF +7.7, SS +23.8
+     - 39 (route stage)
+     - 1,282 markers in 3 rules beyond a stock block's
+     - 18,942 (125,887 cells)
+     - `Routed base with the hold ECO <2026-12-23-routed-eco.rst>`_
+   * - Routed base, split M7 rails, SRAM outlines in the GDS
+     - 68978e6
+     - detailed route, ECO, GDS, whole sign-off run (SIGNOFF PASS)
+     - +13.4 (extracted), +19.1 (sign-off)
+     - 0
+     - FF +7.4, SS +22.0
+     - 60 (route stage)
+     - 0 beyond a stock block's
+     - 18,559 (121,541 cells)
+     - `Routed base with the hold ECO <2026-12-23-routed-eco.rst>`_

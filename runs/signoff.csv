@@ -1,0 +1,16 @@
+name,figure,value
+gardiner_rsf-base,bench_direct_latency_cycles,7
+gardiner_rsf-base,bench_requests_per_cycle,2
+gardiner_rsf-base,cell_area_um2,18558.5
+gardiner_rsf-base,core_area_um2,78781.8
+gardiner_rsf-base,die_area_um2,80004.1
+gardiner_rsf-base,excepted_endpoints,8
+gardiner_rsf-base,exceptions,6
+gardiner_rsf-base,hold_slack_ns,0.006212
+gardiner_rsf-base,max_delays_ns,0.909
+gardiner_rsf-base,period_ns,0.909
+gardiner_rsf-base,power_mw,239.237
+gardiner_rsf-base,setup_slack_ns,0.019058
+gardiner_rsf-base,synth_cells,100753
+gardiner_rsf-base,timed_endpoints,97350
+gardiner_rsf-base,wire_length_um,1.80355e+06
