@@ -160,11 +160,11 @@ on each rail is the slice's own share, from those points down, so the drop
 of your grid down to the crossings must fit in the rest of the die's
 budget. A wider M8 pitch needs a new IR analysis of the slice.
 
-At that pitch the estimated static drop is 2.3% on each rail at the typical
-corner. The estimate counts every SRAM at its Liberty power plus the power
-in the table below, and the standard cells at an activity of 0.2 on a
-placed design with its clock tree, so it must be repeated with the
-workload's activity on the routed design.
+At that pitch the static drop of the routed base is 1.62% (11.3 mV) on the
+worse rail, from the sign-off run at the typical corner with the workload's
+activity. It counts every SRAM at its Liberty power plus the power in the
+table below, and rests on the SRAMs' typical-only views, so it is an
+estimate.
 
 .. list-table::
    :header-rows: 1
