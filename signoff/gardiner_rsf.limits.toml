@@ -75,3 +75,8 @@ min = 2.0
 [[goal]]
 figure = "bench_max_direct_latency_cycles"
 max = 8
+
+# Outline frozen at RTL freeze: die 258.336 x 309.690 um, core 256.176 x 307.530 um; it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 80004.1
