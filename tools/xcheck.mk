@@ -1,9 +1,9 @@
 # Simulator commands of the reset X check and the scan flush test
 
-VSCRIPTS := build/vscripts
+VSCRIPTS := $(BUILD)/vscripts
 SIM_RUN = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) --seed 1
 
-# RTL in the order of design.json, or packages first
+# RTL in the order of the revision's design description, or packages first
 XCHECK_RTL := $(if $(RTL_FILES),$(RTL_FILES),rtl/rsf_pkg.sv rtl/rsf_secded_pkg.sv \
   $(filter-out rtl/rsf_pkg.sv rtl/rsf_secded_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 SRAM_MODELS := tests/models/fakeram_256x128.v tests/models/fakeram7_256x32.v
