@@ -3,15 +3,21 @@
 SHELL := /bin/bash
 DESIGN := gardiner_rsf
 REVISION ?= base
-BUILD := build/$(REVISION)
+BUILD ?= build/$(REVISION)
 THREADS := 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-RTL_FILES := $(shell jq -r '.files[]' design.json 2>/dev/null)
+RTL_FILES := $(shell jq -r '.files[]' design-$(REVISION).json 2>/dev/null)
 
 export REVISION THREADS PLATFORM_DIR RTL_FILES
 export BUILD_DIR := $(BUILD)
 export TMPDIR := /tmp
+
+# The final revision takes the base's pin placement, frozen with its outline and SRAM placement
+FROZEN_PINS_FILE := flow/frozen_pins.tcl
+ifneq ($(REVISION),base)
+export FROZEN_PINS := $(FROZEN_PINS_FILE)
+endif
 
 # Scan flush and reset check of the routed netlist
 SCAN_NETLIST := $(BUILD)/final/$(DESIGN).v
@@ -31,7 +37,7 @@ all: place groute images gate check-floorplan
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(wildcard design.json) $(RTL_FILES) tools/synth.tcl constraints/gardiner_rsf_func.sdc constraints/gardiner_rsf_ports.sdc
+$(SYNTH_NETLIST): $(wildcard design-$(REVISION).json) $(RTL_FILES) tools/synth.tcl constraints/gardiner_rsf_func.sdc constraints/gardiner_rsf_ports.sdc
 	@mkdir -p $(BUILD)/synth $(LOGS)
 	@echo "synth: $(words $(RTL_FILES)) RTL files into $@"
 	@SYNTH_DIR=$(BUILD)/synth SYNTH_SDC=constraints/gardiner_rsf_func.sdc $(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 \
@@ -50,7 +56,7 @@ endef
 STAGE_SCRIPTS := flow/settings.tcl
 
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
-$(BUILD)/floorplan/$(DESIGN).odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(STAGE_SCRIPTS)
+$(BUILD)/floorplan/$(DESIGN).odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(STAGE_SCRIPTS) $(if $(FROZEN_PINS),$(FROZEN_PINS))
 	$(call run_stage,floorplan)
 
 pdn: $(BUILD)/pdn/$(DESIGN).odb
@@ -189,7 +195,7 @@ check-floorplan-bad: $(BUILD)/place/$(DESIGN).odb
 
 # Constraint checks of sign-off on the placed layout
 early: $(BUILD)/place/$(DESIGN).odb
-	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out build/signoff-early
+	signoff run signoff/$(DESIGN).toml -D revision=$(REVISION) --early $(PLACED_DEF) --out build/signoff-early-$(REVISION)
 
 # Equivalence of the last netlist with the RTL
 EQUIV_NETLIST ?= $(BUILD)/final/$(DESIGN).v
@@ -205,12 +211,24 @@ gate: $(BUILD)/place/$(DESIGN).odb $(BUILD)/groute/$(DESIGN).guide scripts/flow_
 
 # Sign-off of the sources: lock, design description and testbench
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+FUNCTION_JOBS ?= 3
 function:
-	signoff run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) -j 4 --out build/signoff-function
+	signoff run signoff/$(DESIGN).toml -D revision=$(REVISION) --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) \
+	  --out build/signoff-function-$(REVISION)
 
-# Continuous integration: the sign-off command's function checks beside the flow at full size
+# Continuous integration: both revisions' function checks beside their flows at full size, then the
+# comparison of the two revisions' outlines, pins and SRAM placement
+REVISIONS := base final
+.PHONY: $(foreach revision,$(REVISIONS),test-function-$(revision) test-flow-$(revision))
 test:
-	$(MAKE) -j 2 --output-sync=target test-function test-flow
+	$(MAKE) -j 4 --output-sync=target $(foreach revision,$(REVISIONS),test-function-$(revision) test-flow-$(revision))
+	$(MAKE) def-compare def-compare-bad
+
+test-function-%:
+	$(MAKE) --no-print-directory REVISION=$* test-function
+
+test-flow-%:
+	$(MAKE) --no-print-directory REVISION=$* test-flow
 
 test-function: tools-check function
 
@@ -222,6 +240,30 @@ test-flow: tools-check xcheck xcheck-bad place groute gate check-floorplan check
 
 clean:
 	rm -rf $(BUILD)
+
+# Pin placement of the base revision, frozen for the final one
+.PHONY: frozen-pins def-compare def-compare-bad
+frozen-pins: build/base/floorplan/$(DESIGN).odb
+	@{ echo "# Generated from the base revision's floorplan stage by 'make frozen-pins': the frozen pin placement."; \
+	  echo "# Do not edit by hand."; \
+	  grep '^place_pin ' build/base/floorplan/pins.tcl; } > $(FROZEN_PINS_FILE)
+	@echo "frozen-pins: $$(grep -c '^place_pin ' $(FROZEN_PINS_FILE)) pins into $(FROZEN_PINS_FILE)"
+
+# Outline, pins and SRAM placement of the final revision against the base
+def-compare: build/base/final/$(DESIGN).def build/final/final/$(DESIGN).def scripts/compare_def.py
+	@mkdir -p $(LOGS)
+	@python3 scripts/compare_def.py build/base/final/$(DESIGN).def build/final/final/$(DESIGN).def > $(LOGS)/def_compare.log 2>&1; \
+	  status=$$?; grep "^def-compare:" $(LOGS)/def_compare.log | tail -12; exit $$status
+
+# The same comparison against a moved pin and a mirrored SRAM, which it must reject
+def-compare-bad: scripts/compare_def.py
+	@mkdir -p $(LOGS)
+	@for case in moved_pin moved_sram; do \
+	  python3 scripts/compare_def.py tests/cases/frozen_base.def tests/cases/frozen_$$case.def > $(LOGS)/def_compare_$$case.log 2>&1; \
+	  if [ $$? -ne 0 ] && grep -q "^def-compare: FAIL" $(LOGS)/def_compare_$$case.log; then \
+	    echo "def-compare-bad: $$case rejected as it must be"; \
+	  else echo "def-compare-bad: $$case was not rejected"; exit 1; fi; \
+	done
 
 # Feed points of the power grid for sign-off, written by the power-grid stage and committed
 signoff/$(DESIGN).power.toml: $(BUILD)/pdn/$(DESIGN).odb

@@ -4,7 +4,7 @@ name = "gardiner_rsf-$revision"
 
 # Tool time-outs scaled for about 130,000 cells and 40 SRAMs
 patience = 3
-design = "design.json"
+design = "design-$revision.json"
 
 # aclk is clk divided by two outside the slice, with rising edges on every second clk edge
 related_clocks = [["aclk", "clk"]]
