@@ -281,14 +281,14 @@ VIEW_CORNERS := slow fast
 .PHONY: views handoff
 views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/final/$(DESIGN).odb flow/views.tcl $(CORNER_SCRIPTS) constraints/gardiner_rsf_func.sdc constraints/gardiner_rsf_ports.sdc
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/final/$(DESIGN).odb flow/views.tcl $(CORNER_SCRIPTS) constraints/gardiner_rsf_func.sdc constraints/gardiner_rsf_shift.sdc constraints/gardiner_rsf_ports.sdc
 	@mkdir -p $(LOGS)
 	@echo "views: abstract, parasitics and constraints, log in $(LOGS)/views.log"
 	@VIEW_CORNER= $(PNR_RUN) flow/views.tcl > $(LOGS)/views.log 2>&1 \
 	  || { tail -20 $(LOGS)/views.log; rm -f $@; exit 1; }
 	@grep "^views:" $(LOGS)/views.log
 
-$(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc: $(VIEWS)/$(DESIGN).lef ;
+$(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN).v: $(VIEWS)/$(DESIGN).lef ;
 
 $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl $(CORNER_SCRIPTS) constraints/gardiner_rsf_func.sdc constraints/gardiner_rsf_ports.sdc
 	@mkdir -p $(LOGS)
@@ -297,7 +297,36 @@ $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl $(CORNER_S
 	  || { tail -20 $(LOGS)/views_$*.log; rm -f $@; exit 1; }
 	@grep "^views:" $(LOGS)/views_$*.log
 
-handoff: gds views
+# Each hand-off view read alone in a new session; any warning or error after the platform's own views fails it
+VIEW_CHECKS := lef:$(DESIGN).lef lib:$(DESIGN)_slow.lib lib:$(DESIGN)_fast.lib netlist:$(DESIGN).v \
+  spef:$(DESIGN).spef sdc:$(DESIGN)_func.sdc sdc:$(DESIGN)_shift.sdc
+VIEW_CHECK_RUN = openroad -threads $(THREADS) -no_splash -exit scripts/check_views.tcl
+
+define view_check
+	VIEW_KIND=$(1) VIEW_FILE=$(2) $(VIEW_CHECK_RUN) > $(3) 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "^views-check: $(1) read" $(3) && \
+	    ! sed -n '/^views-check: platform views read/,$$p' $(3) | grep -Eq "WARNING|ERROR|FAIL"; then \
+	    echo "views-check: $(notdir $(2)) PASS"; true; \
+	  else echo "views-check: $(notdir $(2)) FAIL, log in $(3)"; \
+	    sed -n '/^views-check: platform views read/,$$p' $(3) | grep -E "WARNING|ERROR|FAIL" | head -5; false; fi
+endef
+
+.PHONY: views-check views-check-bad
+views-check: views
+	@status=0; for check in $(VIEW_CHECKS); do \
+	  kind=$${check%%:*}; file=$${check#*:}; \
+	  { $(call view_check,$$kind,$(VIEWS)/$$file,$(LOGS)/views_check_$$file.log); } || status=1; \
+	done; exit $$status
+
+# The functional constraints with a line on a port that the slice does not have, which must be refused
+views-check-bad: views tests/cases/views_bad_port.sdc
+	@mkdir -p $(VIEWS)/bad
+	@cat $(VIEWS)/$(DESIGN)_func.sdc tests/cases/views_bad_port.sdc > $(VIEWS)/bad/$(DESIGN)_func.sdc
+	@if { $(call view_check,sdc,$(VIEWS)/bad/$(DESIGN)_func.sdc,$(LOGS)/views_check_bad.log); } > /dev/null; then \
+	  echo "views-check-bad: the bad constraints were not refused"; exit 1; \
+	else echo "views-check-bad: refused as it must be"; fi
+
+handoff: gds views views-check views-check-bad
 
 # The whole sign-off of the base revision: the layout to the GDS and the views, the own checks of
 # the routed design, then every check of the sign-off command. It runs outside CI and takes hours.

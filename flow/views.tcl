@@ -165,9 +165,21 @@ if {$corner ne ""} {
   }
   puts "views: $spef_file has $nets nets of $signal_nets routed signal nets, [file size $spef_file] bytes"
 
-  # Write the functional constraints as read on the extracted design
-  read_mode_constraints $func_sdc
-  set sdc_file $view_dir/$design.sdc
-  write_sdc $sdc_file
-  puts "views: $sdc_file, [file size $sdc_file] bytes"
+  # Write each mode's constraints as read on the extracted design
+  # They are written flat, with the clock arrivals resolved, so they read without the constraints' own procedures.
+  foreach {mode sdc} [list func $func_sdc shift constraints/gardiner_rsf_shift.sdc] {
+    read_mode_constraints $sdc
+    set sdc_file $view_dir/${design}_$mode.sdc
+    write_sdc $sdc_file
+    puts "views: $sdc_file, [file size $sdc_file] bytes"
+  }
+
+  # Write the gate-level netlist of the final database, without taps and fillers, which carry no signal
+  set physical_cells [list $tap_cell]
+  foreach flavor {L R SL} {
+    lappend physical_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+  }
+  set netlist_file $view_dir/$design.v
+  write_verilog -remove_cells $physical_cells $netlist_file
+  puts "views: $netlist_file, [file size $netlist_file] bytes"
 }
