@@ -30,7 +30,7 @@ SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 LOGS := $(BUILD)/logs
 
-.PHONY: test-function test-flow power-sources all synth floorplan pdn scan stitch place groute cts route eco finish gds clocks clocks-bad utilization utilization-bad band-check band-check-bad route-gate route-gate-bad images gate check-floorplan check-floorplan-bad early equivalence function test clean
+.PHONY: test-function test-flow power-sources picture all synth floorplan pdn scan stitch place groute cts route eco finish gds clocks clocks-bad utilization utilization-bad band-check band-check-bad route-gate route-gate-bad images gate check-floorplan check-floorplan-bad early equivalence function test clean
 
 all: place groute images gate check-floorplan
 
@@ -178,6 +178,15 @@ $(BUILD)/images/placed.png: $(BUILD)/place/$(DESIGN).odb flow/image.tcl
 	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.25 \
 	  openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $(LOGS)/images.log 2>&1 \
 	  || { tail -20 $(LOGS)/images.log; exit 1; }
+
+# Picture of the routed layout without its wiring: cells, SRAM outlines, reserved M7 bands and pins
+picture: $(BUILD)/images/routed.png
+$(BUILD)/images/routed.png: $(BUILD)/final/$(DESIGN).def flow/image.tcl
+	@mkdir -p $(LOGS) $(BUILD)/images
+	@echo "picture: routed layout without wiring into $@"
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.25 IMAGE_WIRING=off \
+	  openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $(LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/picture.log; exit 1; }
 
 # Floorplan and scan plan of the placed design
 CHECK_RUN = openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl

@@ -8,7 +8,37 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(IMAGE_DEF)
 file mkdir [file dirname $::env(IMAGE_FILE)]
 
-# Draw the cells and macros without the power grid
-save_image -resolution $::env(IMAGE_RESOLUTION) \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(IMAGE_FILE)
+# Leave the fillers and taps out of the picture, so the placed cells show between them
+set physical 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(FILLER|TAPCELL)} [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+    incr physical
+  }
+}
+puts "image: $physical fillers and taps left out"
+
+# Leave the power grid out, and take the signal wiring out where asked
+# The wires are destroyed in this session rather than hidden, because the renderer then skips the cells.
+set options [list {Nets/Power false} {Nets/Ground false}]
+if {[info exists ::env(IMAGE_WIRING)] && $::env(IMAGE_WIRING) eq "off"} {
+  set wired 0
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr wired
+    }
+    foreach special [$net getSWires] {
+      odb::dbSWire_destroy $special
+    }
+  }
+  puts "image: wiring of $wired nets left out"
+}
+
+# Draw the cells, SRAM outlines, reserved M7 bands and pins
+set arguments {}
+foreach option $options {
+  lappend arguments -display_option $option
+}
+save_image -resolution $::env(IMAGE_RESOLUTION) {*}$arguments $::env(IMAGE_FILE)
