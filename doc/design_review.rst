@@ -3,8 +3,13 @@ Gardiner-RSF design review
 
 The plan was reviewed by reading, against the requirements, for faults that
 could be shown with a concrete failing case. The fixes are in the plan and
-in "Gardiner-RSF specification". Findings 15 to 19 come from a second
-reading of the fixed plan. No requirement was eased.
+in "Gardiner-RSF specification". No requirement was eased.
+
+Base revision
+-------------
+
+Findings 15 to 19 of this table come from a second reading of the fixed
+plan.
 
 .. list-table::
    :header-rows: 1
@@ -173,8 +178,8 @@ reading of the fixed plan. No requirement was eased.
        carry die, bank and slot.
      - dir_binv_tag
 
-Coverage so far
----------------
+Coverage of the base revision
+-----------------------------
 
 Every test that the table names is in the testbench, and all twelve runs
 pass in the sign-off command's bench check: workload (with four_streams),
@@ -191,3 +196,251 @@ gives one outcome. Where a lookup waits behind other requests to its bank,
 the interface allows either side of the final write, and the sweeps accept
 either. The random run keeps acknowledgements out of that window, so only
 the directed sweeps cover it.
+
+Final revision
+--------------
+
+The plan's section on the final revision, the victim buffer, was reviewed
+once more in the same way, against the requirements and the base's
+specification, interface and protocol models. Its findings are numbered 15
+to 22 after the plan's first fourteen, apart from the base's second reading
+above, and the tests and model variants that cover them carry those
+numbers. Findings 15 to 17 are serious and 18 and 19 moderate. Findings 20
+to 22 are rules that the plan had left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - Set 0x40 of bank 2 is full, and its victim V, held by dies 1 and 2,
+       enters slot 0 while die 1 holds line L1 modified. Die rule 1 makes die
+       1 write L1 back before it acknowledges, so the write-back always hits
+       slot 0. If it restored V, V would evict W into slot 1, W's own
+       write-backs would restore W and evict the next region, and one miss
+       would back-invalidate four live regions and fill every slot.
+     - serious
+     - Only reads restore. A write-back or clean drop that hits the buffer
+       goes to home and changes nothing.
+     - rsf_messages_final-FINDING_15, rsf_pipeline_final-FINDING_15,
+       final_writeback_no_restore
+   * - 16
+     - V, held by die 1, enters slot 0 while die 1 reads it every 20 cycles
+       and each read stays 40 cycles in the tracker. Each read restores V
+       and goes direct, so the tracker always holds a read of V and slot 0
+       never drains or launches. Two such regions in one set evict each
+       other until every slot is taken, and no eviction is sure to end.
+     - serious
+     - A restore before the launch cancels the eviction and frees the slot,
+       and wins over a launch in the same cycle. After the launch the
+       restored entry leaves the buffer compare.
+     - rsf_messages_final-FINDING_16, rsf_pipeline_final-FINDING_16,
+       final_restore_launch_cycle
+   * - 17
+     - A drain check of the base's kind for each slot adds 24 comparators of
+       40 bits to a bank. With the buffer itself that is about 2,260
+       um\ :sup:`2` against the 1,272 um\ :sup:`2` that 58% of the frozen
+       core leaves, about 61% utilization and 118,000 synthesized cells,
+       more than the 110,000 that sign-off fits in one level.
+     - serious
+     - One set of eight comparators a bank matches the entering victim
+       against the tracker, and a 4 by 8 bit matrix, cleared by
+       ``mc_cpl_``, then keeps each slot's drain. No later decision
+       allocates a direct request to a waiting slot's region, so the rows
+       are set only at entry.
+     - rsf_pipeline_final-FINDING_17, final_drain_sweep (the single-cycle
+       sweep on a buffered region), cell count and area of the final's
+       synthesis against the base's, ``make utilization REVISION=final``
+   * - 18
+     - V, held by dies 1 and 4, is in slot 0. Die 4 acknowledges at cycle
+       300, and die 2's read at cycle 400 restores V with dies 1, 2 and 4 and
+       goes to home. After die 1 has acknowledged too, every read of V by
+       die 2 still goes to home, although no other die holds a line.
+     - moderate
+     - A restore gives the dies that have not acknowledged, plus the
+       requester, as presence. Die rule 1 keeps this exact.
+     - rsf_messages_final-FINDING_18, rsf_pipeline_final-FINDING_18,
+       final_restore_presence
+   * - 19
+     - Die 1's acknowledgement and die 3's read of V are at the pins in cycle
+       500 with the bank otherwise idle. The interface has the read decided
+       first, as a restore, but a slot freed at its last acknowledgement is
+       gone before the read's decision, and the read misses.
+     - moderate
+     - The slot stays until a free operation through the bank pipeline,
+       with the base's rule for the final operation's place in the queue,
+       so the interface's order holds. The interface says what before and
+       after mean for a buffered region, and where either is allowed.
+     - final_ack_sweep (the acknowledgement swept over each cycle around a
+       read of a buffered region), rsf_pipeline_final
+   * - 20
+     - A read that hits the buffer for a full set while all four slots are
+       busy had no rule. Waiting for a slot would bring back finding 4's
+       deadlock through die rule 1.
+     - open rule
+     - Home, no-allocate, no change. The read never waits.
+     - rsf_pipeline_final-FINDING_20, final_all_slots_busy
+   * - 21
+     - A restored slot left in the buffer compare lets a second read
+       restore a second copy of the region into the set.
+     - open rule
+     - The restored entry leaves the compare at the restore.
+     - rsf_pipeline_final-FINDING_21, final_second_restore
+   * - 22
+     - A region restored after the launch and evicted again has
+       back-invalidates open from two slots, which the base's message model
+       treats as unexpected.
+     - open rule
+     - Allowed. The slot number on ``binv_`` and ``binv_cpl_`` tells them
+       apart.
+     - rsf_messages_final-FINDING_22, final_two_open_binv
+
+The directed tests are in the testbench's cases run on the final revision,
+and the model runs are made by ``make model``. At this revision of the
+document none of them has been run on the final revision, and its RTL is not
+yet synthesized.
+
+Second review of the final revision
+-----------------------------------
+
+The final revision was read a second time from the requirements, the
+specification and the interface alone. The findings are numbered 23 to 30
+after the first reading's. Finding 23 is serious, 24 and 25 moderate and 26
+to 30 minor. Findings 23 and 24 are rules of the die side and hold for the
+base as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - Slot 2 of bank 1 has sent die 5 a back-invalidate for V when
+       ``rst_n`` is applied. After the reset a miss moves W, held by die 5,
+       into slot 2 of bank 1. Die 5 now acknowledges V, the acknowledgement
+       carries bank 1, slot 2 and die 5, and it clears die 5 in W's slot
+       while die 5 still holds lines of W. The link reset cannot drop it,
+       because the die makes it.
+     - serious
+     - Die rule 6: a die discards every back-invalidate that it received
+       before the end of a link reset and never acknowledges it. This holds
+       in the base too, whose slot is always 0. The specification's claim
+       that late acknowledgements match no slot is corrected.
+     - reset_core on the final revision with back-invalidates outstanding
+       at ``rst_n``, final_reset_stray_ack (an acknowledgement after the
+       reset that matches no busy slot changes nothing)
+   * - 24
+     - All four slots of a bank are busy, and die 2 holds lines of all four
+       victims. Each read by die 2 of a victim is a buffer hit with every
+       slot busy, so home retries it. Die 2 sends each retry again before
+       it acknowledges, which die rule 1 forbids while a request is
+       outstanding, and no slot is ever collected. The base's victim row
+       allows the same.
+     - moderate
+     - Die rule 1 is extended. From a back-invalidate until its
+       acknowledgement, a die sends no request for the region other than
+       the write-backs and clean drops that empty its lines, retries
+       included.
+     - A rule of the die side, kept by the testbench's die models. No
+       behaviour of the slice changes.
+   * - 25
+     - A free operation is armed as an otherwise idle bank receives a direct
+       request. The operation starts first, and the request is at the
+       ``mc_`` pins in cycle 9. The interface called the request isolated
+       and gave no start time for the operation.
+     - moderate
+     - The free operation, like the base's final write, starts in the
+       bank's next free start cycle once the requests ahead of it have
+       started, and needs no output-queue room. A request arriving after
+       the arming waits up to two cycles. The bound of 8 cycles is for a
+       request that meets no other request or operation at its bank.
+     - latency (isolated requests only), final_ack_sweep (records the
+       latencies beside a free operation)
+   * - 26
+     - ``ECC_INJECT`` is armed for a set of bank 3 while a slot of bank 3 is
+       collected. The free operation starts before the request and flips
+       the bit in the victim's set instead.
+     - minor
+     - The register description makes arming safe only while
+       ``STATUS.EVICTING`` is 0. The base's final write takes an injection
+       in the same way. No change to the RTL.
+     - ecc (arms with ``EVICTING`` at 0)
+   * - 27
+     - Every slot register was behind the slot's clock gate and loaded at
+       entry, but ``unacked``, ``to_send`` and the state bits change on
+       acknowledgements, sends, launch, cancel and free, and need the
+       synchronous reset.
+     - minor
+     - Only region, owner, state and count are gated and loaded at entry.
+       The control bits, ``unacked``, ``to_send`` and the matrix rows are
+       ungated registers with the synchronous reset.
+     - reset_core on the final revision with slots busy
+   * - 28
+     - A restore after every acknowledgement writes the count plus one, and
+       a count of 127 stays, so the region may never be freed by its count.
+     - minor
+     - None. Such a restore is rare, because the slot is about to be freed.
+       A count that is too high is safe and only delays the region's
+       release until its next eviction, and one rule for the count keeps
+       the restore simple.
+     - None needed, because only performance is affected
+   * - 29
+     - The area budget left out the 4:1 select onto ``binv_``, the 4:1
+       select of the 52 restore bits, the matrix set and clear, the
+       acknowledgement decode, the capture of owner, state and count, the
+       clock gates and the snapshot. They take about 42 um\ :sup:`2` a
+       bank, which leaves about 12 of the 80 um\ :sup:`2` for the changed
+       decisions.
+     - minor
+     - The budget lists these items. The synthesis of the final revision,
+       counted against the base's, decides.
+     - Cell count and area of the final revision's first synthesis run
+       against the base's
+   * - 30
+     - Text kept from the base said that the bypass and the egress
+       reservation are the bank's only bypass and stall, that a miss to a
+       full set moves the victim, and that a slot keeps its entry until
+       every die has acknowledged. The free operation holds later requests,
+       a write-back miss moves nothing, and a slot stays until its free
+       operation.
+     - minor
+     - The wording is corrected for the final revision. The free
+       operation's place in the queue and the cancel over a launch are
+       listed beside the stall and the bypass. The interface's row for a
+       full set with every slot busy now names reads only.
+     - Reading only
+
+The same reading raised seven questions, which the specification and the
+interface now settle:
+
+* An idle bank starts a request as soon as it arrives, so the phase of the
+  starts is not fixed, and a start never follows another in the next cycle.
+* A free operation checks its set like any operation. A new uncorrectable
+  error in the set or its replacement word poisons the set and counts once
+  in ``ECC_UNCORRECTED``.
+* A free operation needs no output-queue room and no input-queue place. A
+  second one can be armed only after the first has started, and slots
+  collected in between wait for it.
+* The interface's row for the last acknowledgement and a read applies to a
+  slot not restored. A restored slot is out of the buffer compare, so its
+  last acknowledgement changes nothing that a read sees.
+* The rows for the last acknowledgement and for the restore's presence hold
+  together. A read decided before the slot is freed restores, and its
+  presence may already lack the acknowledging die.
+* A ``binv_`` flit at the pins in the cycle in which ``rst_n`` takes effect
+  is discarded by its die under die rule 6.
+* A register write is certain to have taken effect only once its
+  ``axi_bvalid`` has risen, so a write that ``aresetn`` abandons may or may
+  not have changed ``CTRL``. Software writes ``CTRL`` again after the reset.
+
+None of the tests named in this table has been run on the final revision
+yet, and its RTL is not yet synthesized.

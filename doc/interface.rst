@@ -9,6 +9,13 @@ everything that can be seen at those pins, so that you can verify the slice
 from it. The top module is ``gardiner_rsf`` and its one sizing parameter is
 ``NUM_BANKS`` (4 to 8, default 8).
 
+The slice comes in two revisions with the same pins. In the base revision a
+read that misses in a full set starts the bank's single eviction engine. In
+the final revision it moves the victim into a victim buffer of four slots,
+from which a later read can restore it. Everything on this page holds for
+both revisions, except where a row or paragraph is marked as the base's or
+the final's.
+
 Clocks and resets
 -----------------
 
@@ -42,7 +49,8 @@ together with the other.
 A core reset (``rst_n``) does the following:
 
 * every request, decision, queued output flit, credit count, tracker slot and
-  eviction is dropped;
+  eviction is dropped, and in the final revision every victim buffer slot is
+  emptied;
 * ``CTRL.FILTER_VALID`` is cleared and the enables return to 1;
 * the ECC counters and ``ECC_INJECT`` are cleared;
 * once ``rst_n`` is high again, every bank clears its SRAMs, which takes 256
@@ -51,14 +59,20 @@ A core reset (``rst_n``) does the following:
 
 ``rst_n`` must be applied together with the link reset of the partner on
 every channel. The partners reset their credit counts and drop every
-completion that they owe the slice. An output channel's partner may return
-its first credit from the eighth ``clk`` cycle after ``rst_n`` rises.
-Completions and credits that reach the slice while its core logic is in
-reset are ignored.
+completion that they owe the slice, and the compute dies discard the
+back-invalidates that they received before the link reset ended (die rule
+6). An output
+channel's partner may return its first credit from the eighth ``clk`` cycle
+after ``rst_n`` rises. Completions and credits that reach the slice while
+its core logic is in reset are ignored.
 
 An AXI4-Lite reset (``aresetn``) resets the AXI4-Lite port only. A transfer
 in progress is abandoned, and the registers keep their values because they
-live in the core domain. Requests keep flowing.
+live in the core domain. Requests keep flowing. A register write is certain
+to have taken effect only once its ``axi_bvalid`` has risen, so a write that
+the reset abandons may or may not have changed its register. Software
+therefore writes ``CTRL`` again after an AXI4-Lite reset that may have cut a
+write short.
 
 While the core logic is in reset, the AXI4-Lite port accepts no transfer
 (``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low). While the
@@ -242,7 +256,7 @@ The back-invalidate flit has its own layout.
    * - 67:65
      - bank
    * - 69:68
-     - victim slot (always 0 in the base revision)
+     - victim slot (always 0 in the base revision, 0 to 3 in the final)
    * - 127:70
      - zero
 
@@ -284,13 +298,19 @@ Completions
 
 Completions have no flow control, and each input takes one a cycle. The
 slice always accepts them. A completion that matches nothing in flight is
-ignored. A ``mc_cpl_`` completion that is high at the pins in cycle ``t``
-is seen by every request that reaches the ``reqN_`` pins from cycle ``t``
-on. A ``binv_cpl_`` acknowledgement that is high in cycle ``t`` is seen by
-every request from cycle ``t+1`` on. A request at the pins in cycle ``t``
-or earlier that meets no other request at its bank is decided before it.
-One that waits behind other requests to its bank may be decided on either
-side of it, and both outcomes keep the filter exact.
+ignored. An acknowledgement matches by bank, slot and die. It counts only
+for the outstanding back-invalidate that that bank sent to that die from
+that slot, and in the base revision only slot 0 has any. A ``mc_cpl_``
+completion that is high at the pins in cycle ``t`` is seen by every request
+that reaches the ``reqN_`` pins from cycle ``t`` on. A ``binv_cpl_``
+acknowledgement that is high in cycle ``t`` is seen by every request from
+cycle ``t+1`` on. A request at the pins in cycle ``t`` or earlier that meets
+no other request at its bank is decided before it. One that waits behind
+other requests to its bank may be decided on either side of it, and both
+outcomes keep the filter exact. In the final revision a free operation at
+the bank counts as another request here, and what "before" and "after" mean
+for a region in the victim buffer is given in Decisions, Where requests meet
+in the final revision.
 
 Rules of the die side
 ~~~~~~~~~~~~~~~~~~~~~
@@ -301,7 +321,10 @@ The slice is exact only if the compute dies keep these rules.
    region and every request that it has sent for the region (reads, write
    backs and clean drops) has completed. A fill that arrives for the region
    before then is used once and not cached; a unique fill is written back
-   before the acknowledgement.
+   before the acknowledgement. From the back-invalidate until its
+   acknowledgement, the die sends no request for the region other than the
+   write-backs and clean drops that empty its lines, and a read that home
+   has retried waits for the acknowledgement too.
 2. A die sends no request for a line while its earlier write-back of that
    line has not completed. A write-back through home completes when home has
    written memory.
@@ -311,20 +334,30 @@ The slice is exact only if the compute dies keep these rules.
 4. Clean drops go on to home, which completes them to the die.
 5. A die that gets a forwarded read for a line that it doesn't hold passes
    the read on to home.
+6. A die discards every back-invalidate that it received before the end of
+   a link reset of ``binv_`` and never acknowledges it. This includes a flit
+   at the ``binv_`` pins in the cycle in which ``rst_n`` takes effect in the
+   slice. Every acknowledgement that reaches the slice after a core reset
+   therefore belongs to a back-invalidate sent after it, in both revisions.
 
 Decisions
 ---------
 
 Each bank holds 256 sets of 8 ways. An entry holds a region's tag, the
 presence of the eight dies, an owner die, a state, and a count of the lines
-that the dies hold. A region is tracked while one way of its set holds it.
-Each bank has an in-flight tracker of 8 slots and one eviction engine.
+that the dies hold. A region is tracked while one way of its set holds it,
+and in the final revision also while it is in the victim buffer. Each bank
+has an in-flight tracker of 8 slots, and one eviction engine (base) or a
+victim buffer of 4 slots (final).
 
 A request is a hit when a tracked entry of its set has its tag. The presence
-of that entry is P and the requester is r. A direct request is one sent to
-``mc_``. It needs ``CTRL.DIRECT_EN``, ``CTRL.FILTER_VALID`` and a free
-tracker slot, and goes to home otherwise. A forwarded request needs
-``CTRL.FORWARD_EN`` and ``CTRL.FILTER_VALID``, and goes to home otherwise.
+of that entry is P and the requester is r. In the final revision a region is
+in the victim buffer when a busy slot of its bank holds it and has not been
+restored. Such a request is a buffer hit, never a hit in the set, because a
+region is never in both. A direct request is one sent to ``mc_``. It needs
+``CTRL.DIRECT_EN``, ``CTRL.FILTER_VALID`` and a free tracker slot, and goes
+to home otherwise. A forwarded request needs ``CTRL.FORWARD_EN`` and
+``CTRL.FILTER_VALID``, and goes to home otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -333,15 +366,28 @@ tracker slot, and goes to home otherwise. A forwarded request needs
      - Read (shared or unique)
      - Write-back
      - Clean drop
-   * - Region is the victim of the bank's eviction
+   * - Base: region is the victim of the bank's eviction
      - home, no-allocate, no change
      - home, no change
      - home, no change
-   * - Region is the pending allocation
+   * - Base: region is the pending allocation
      - home; the requester is added to the pending presence and its count
        rises by one
      - home, no change
      - home; the pending count falls by one
+   * - Final: buffer hit, free way in the set
+     - restore into the lowest free way
+     - home, no change
+     - home, no change
+   * - Final: buffer hit, set full, a slot free
+     - the set's pseudo-LRU victim moves to the lowest free slot, and the
+       region is restored into its way
+     - home, no change
+     - home, no change
+   * - Final: buffer hit, set full, every slot busy
+     - home, no-allocate, no change
+     - home, no change
+     - home, no change
    * - Hit, P holds no die but r
      - direct; r added, count up
      - direct: count down; home: no change
@@ -359,34 +405,62 @@ tracker slot, and goes to home otherwise. A forwarded request needs
        and count 1
      - direct, no change
      - home, no change
-   * - Miss, set full, eviction engine idle
+   * - Base: miss, set full, eviction engine idle
      - direct; an eviction of the set's pseudo-LRU victim starts, and the
        region becomes its pending allocation with presence r and count 1
      - direct, no change
      - home, no change
-   * - Miss, set full, eviction engine busy
+   * - Base: miss, set full, eviction engine busy
+     - home, no-allocate, no change
+     - direct, no change
+     - home, no change
+   * - Final: miss, set full, a slot free
+     - direct; the set's pseudo-LRU victim moves to the lowest free slot, and
+       its way gets the region with presence r, owner r and count 1
+     - direct, no change
+     - home, no change
+   * - Final: miss, set full, every slot busy
      - home, no-allocate, no change
      - direct, no change
      - home, no change
 
 A read of a region that goes to home, or of a forwarded one, still adds the
 requester and counts one line. A read that goes to home only because the
-tracker is full or an enable is clear still allocates, or starts an
-eviction, exactly as the table says for the direct case. A count never goes below zero, and a count of
-127 is saturated and is never changed again. A tracked region whose count
-reaches zero is freed. ``READ_UNIQUE`` sets the state to unique; a region
-allocated by ``READ_SHARED`` starts shared. The owner is the die that
-allocated the region.
+tracker is full or an enable is clear still allocates, restores or starts an
+eviction, exactly as the table says for the direct case. A count never goes
+below zero, and a count of 127 is saturated and is never changed again. A
+tracked region whose count reaches zero is freed. ``READ_UNIQUE`` sets the
+state to unique; a region allocated by ``READ_SHARED`` starts shared. The
+owner is the die that allocated the region.
+
+In the final revision a restore writes the slot's entry into the way with
+its tag, owner and state (unique after ``READ_UNIQUE``), its count plus one,
+and the presence P' = U | r. U holds the dies that have not yet acknowledged
+the slot's back-invalidates, which before the launch is the victim's whole
+presence and once every die has acknowledged is empty. The read then goes
+where the hit rows send a read with presence P'. The count rises by one even
+when every die has acknowledged, so it can be too high. That is safe, and it
+only delays the region's release until its next eviction. A restore before
+the slot's launch cancels the eviction, so the slot sends no back-invalidate
+and is free from the next decision. A restore after the launch leaves the
+slot running to its end, but the region is no longer in the victim buffer,
+so later requests to it are hits in the set. The slot that a victim moves
+into is the lowest one that was free before the decision.
 
 A set whose entries or replacement word had an uncorrectable error is
 poisoned. Every request to a poisoned set goes to home without the
 no-allocate bit and changes nothing, until the SRAM clear after the next
-core reset. An eviction whose set is poisoned before its final write still
-sends and collects its back-invalidates, then installs nothing.
+core reset. In the base, an eviction whose set is poisoned before its final
+write still sends and collects its back-invalidates, then installs nothing.
+In the final revision, no eviction starts in a poisoned set and no region is
+restored into one, and a slot whose set is poisoned while it is busy runs to
+its end.
 
 While ``CTRL.FILTER_VALID`` is clear, every request goes to home. Reads still
-allocate, add presence, count and start evictions as in the table, while
-write-backs and clean drops change nothing.
+allocate, add presence, count, start evictions and, in the final revision,
+restore, as in the table, while write-backs and clean drops change nothing.
+Evictions already running, and busy slots, go on unchanged when
+``CTRL.FILTER_VALID`` or an enable changes.
 
 Replacement
 ~~~~~~~~~~~
@@ -394,12 +468,13 @@ Replacement
 Each set has a tree pseudo-LRU of 7 bits: bit 0 is the root, bits 1 and 2
 cover ways 0 to 3 and 4 to 7, and bits 3 to 6 cover the pairs 0-1, 2-3, 4-5
 and 6-7. A bit of 0 points to the lower half of its subtree. The victim is
-found by following the bits from the root. Every read that hits or
-allocates a way, and the eviction engine's final write, set each bit on the
-way's path to point away from it.
+found by following the bits from the root. Every read that hits, allocates
+or restores a way, and the base's final write, set each bit on the way's
+path to point away from it. The final revision's free operation changes no
+bit.
 
-Eviction
-~~~~~~~~
+Eviction (base revision)
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The engine marks the set pending. It waits until no tracker slot holds a
 direct request to the victim region, then sends one back-invalidate to each
@@ -407,6 +482,113 @@ die of the victim's presence, lowest die first. When every die has
 acknowledged, the engine writes the pending allocation into the victim's way
 (or leaves the way free if the pending count has fallen to zero) and becomes
 idle. A request is never held for an eviction.
+
+Victim buffer (final revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A victim takes its slot with U set to its presence. The slot waits until no
+tracker slot holds a direct request to the victim region, and then launches.
+Only direct requests decided before the victim entered can hold it, because
+no request to a region in the buffer goes direct. At the launch the slot
+sends one back-invalidate to each die of U, with its slot number in bits
+69:68. A bank sends at most one back-invalidate a cycle, from its lowest
+slot that has one to send, and lowest die first within the slot, as
+``binv_`` credits allow. The order between banks is free. Each
+acknowledgement takes its die out of U.
+
+Once the slot has sent all its back-invalidates and U is empty, it waits for
+a free operation. The bank runs a free operation through its pipeline like a
+request. It is armed when such a slot is waiting and no free operation is
+armed. It starts after the requests already queued at the bank and ahead of
+every later request, with the timing given in Order and timing, and at its
+decision it frees every slot that had all its acknowledgements when the
+operation was armed. A second free operation can be armed only once the
+first has started, and a slot whose last acknowledgement comes after the
+first was armed waits for the second.
+
+The free operation reads and writes back the set of the lowest slot that it
+frees. Like any other operation, it scrubs a single-bit error, takes an
+armed ``ECC_INJECT`` and is counted by the ECC counters. A new
+uncorrectable error in the set or its replacement word poisons the set and
+counts once in ``ECC_UNCORRECTED``. Otherwise the operation changes nothing
+in the set, and it frees its slots in either case.
+
+A region restored after the launch can be chosen as a victim again while its
+first slot is still busy. It then has back-invalidates open from two slots,
+which are acknowledged and freed separately. No request ever waits for a
+slot to become free, and ``STATUS.EVICTING`` is 1 while any slot of any bank
+is busy.
+
+Where requests meet in the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank decides its requests and free operations one at a time, and each
+sees the state that the one before it left. This settles every meeting of
+two requests on one set, region or slot at one bank, for example a read
+right behind the miss that evicted its region, two reads of one buffered
+region, or a restore and a miss in one set. The table gives the outcome
+where a request meets something outside that order. An isolated request
+meets no other request at its bank, and no free operation other than the one
+that the acknowledgement in question leads to. ``t`` is the cycle in which
+the completion or acknowledgement is at its pins. Where the order is free,
+both outcomes keep the filter exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - A read of a victim region and the launch of its slot
+     - A read that restores the region in or before the launch cycle
+       cancels, and the slot sends nothing. A later read restores after the
+       launch, and every back-invalidate of the slot is sent. With the bank
+       otherwise idle and no direct request to the region in the tracker at
+       the entry, a read at the pins one or two cycles after the miss that
+       evicted the region cancels, and one three or more cycles after it
+       finds the slot launched. Otherwise the slot launches after the
+       ``mc_cpl_`` of the last of those direct requests, and an isolated
+       read at the pins in cycle ``t-2`` or earlier cancels, while one from
+       ``t-1`` on finds the slot launched.
+   * - A direct request to a region and the region's entry into a slot
+     - Every direct request to the victim region decided before the entry
+       has its ``mc_cpl_`` at the pins before the slot's first
+       back-invalidate is at the ``binv_`` pins.
+   * - The last acknowledgement of a slot not restored, and a read of its
+       region
+     - Isolated reads at the pins in cycle ``t`` or earlier are decided
+       before it and restore. Isolated reads from ``t+1`` on find the slot
+       free and are decided as misses. The order is free for a read that
+       waits behind others. The last acknowledgement of a restored slot
+       changes nothing that a read sees, because that slot is out of the
+       buffer compare.
+   * - The last acknowledgement and a write-back or clean drop of the region
+     - Decided before it, a write-back goes to home with no change. Decided
+       after it, the write-back is a miss (direct if the tracker and
+       enables allow). A clean drop goes to home with no change on either
+       side. Before and after are as for a read.
+   * - The last acknowledgement and a miss that needs a slot
+     - The slot is free for a miss decided after the acknowledgement, in
+       the sense of the two rows above, and not for one decided before.
+   * - Any acknowledgement and a restore's presence
+     - A read at the pins from cycle ``t+1`` on restores without the
+       acknowledging die in P'. An isolated read at the pins in cycle
+       ``t-4`` or earlier restores with it. For reads at ``t-3`` to ``t``,
+       and reads that wait behind others, the order is free. This row and
+       the row of the last acknowledgement hold together. A read decided
+       before the slot is freed restores, and its P' may already lack the
+       die whose acknowledgement was the last.
+   * - An acknowledgement that matches no outstanding back-invalidate
+     - Ignored. This includes one for a free or cancelled slot, one for a
+       die already acknowledged, and one with another bank's number.
+   * - A read that hits the buffer or misses, in a full set with every slot
+       busy
+     - Home, no-allocate, no change, even if the same decision could cancel
+       a slot. A slot freed by a cancel or a free operation is free from
+       the next decision.
+   * - A ``mc_cpl_`` completion and a request that needs a tracker slot, or
+       a slot's drain
+     - A completion is seen by every request from cycle ``t`` on, as in the
+       base, and by the drain check from cycle ``t+2`` on.
 
 Order and timing
 ----------------
@@ -417,12 +599,20 @@ Order and timing
   it in either order, and each is decided on the state that the other left.
 * Each bank sends its requests to each destination in decision order. The
   order between banks, and between one bank's destinations, is free.
-* A request sent to ``mc_``, met by no other request at its bank and no
-  other flit on ``mc_``, is at the ``mc_`` pins 7 cycles after it was at its
-  ``reqN_`` pins. The bound is 8 cycles.
-* A bank starts one request every second cycle. The slice sustains
-  ``NUM_BANKS``/4 requests a cycle while no destination takes more than half
-  of them.
+* A request sent to ``mc_``, met by no other request or operation at its
+  bank and no other flit on ``mc_``, is at the ``mc_`` pins 7 cycles after it
+  was at its ``reqN_`` pins. The bound is 8 cycles.
+* A bank starts at most one request or operation every second cycle. An idle
+  bank starts a request as soon as it reaches the bank, so the phase of the
+  starts is not fixed, but a start never follows another in the next
+  cycle. The slice sustains ``NUM_BANKS``/4 requests a cycle while no
+  destination takes more than half of them.
+* The base's final write and the final revision's free operation start in
+  the bank's first free start cycle once they are armed and every request
+  queued ahead of them has started. They need no room in the output queue
+  and no place in the input queue. A request that reaches the bank after
+  the arming can wait up to two cycles behind the operation, so a direct
+  request can then be at the ``mc_`` pins in cycle 9.
 * A bank starts a request only while its output queue has room for all that
   it has in flight, so a destination without credits stops the banks that
   feed it, and the stall reaches the fabric through the request credits.
@@ -483,7 +673,8 @@ it, whatever its data and strobes.
      - 1 ``EVICTING``
      - RO
      - 0
-     - Some bank's eviction engine is busy.
+     - Base: some bank's eviction engine is busy. Final: some slot of some
+       bank is busy.
    * - 0x008
      - ``ECC_CORRECTED``
      - 15:0
@@ -532,17 +723,21 @@ it, whatever its data and strobes.
        check), 0 to 17 for the replacement word.
    * - 0x014
      - ``ID``
-     - 7:0 ``NUM_BANKS``, 11:8 revision (0 base, 1 final), 31:16 0x5253
+     - 7:0 ``NUM_BANKS``, 11:8 zero in both revisions, 31:16 0x5253
      - RO
      - constant
      - Identifies the slice.
 
-Every operation of a bank (a request or the eviction engine's final write)
-reads its set and writes it back. An armed injection applies to the next
-such write in its bank, so you arm it and then send a request to the set
-that you want to corrupt. A ``TARGET`` of 9 to 15, or a ``BIT`` beyond the
-codeword, flips nothing but still clears ``ARM``. A double flip at the
-codeword's last bit flips that bit alone.
+Every operation of a bank (a request, the base's final write or the final's
+free operation) reads its set and writes it back. An armed injection applies
+to the next such write in its bank. To corrupt a chosen set, you arm
+``ECC_INJECT`` while ``STATUS.EVICTING`` is 0 and then send a request to
+that set. With no eviction running, no final write (base) or free operation
+(final) can take the injection ahead of the request. While ``EVICTING`` is
+1, one of them can take it and flip the bit in the victim's set instead. A
+``TARGET`` of 9 to 15, or a ``BIT`` beyond the codeword, flips nothing but
+still clears ``ARM``. A double flip at the codeword's last bit flips that
+bit alone.
 
 The ECC counters count operations, not bits. An entry with an uncorrectable
 error is written back as it was read, so every later operation on its set

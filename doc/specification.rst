@@ -21,7 +21,8 @@ channel's credit buffer and is steered by the hash of its region to one of
 ``NUM_BANKS`` banks. The bank reads the set, decides, writes the set back
 and passes the request to the egress crossbar, which sends it on the
 memory-controller, owner-forward or home-agent channel. The eviction engine
-of each bank sends its back-invalidates on the fourth output channel.
+of each bank, or its victim buffer in the final revision, sends its
+back-invalidates on the fourth output channel.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +44,8 @@ of each bank sends its back-invalidates on the fourth output channel.
    * - Bank
      - ``NUM_BANKS`` (4 to 8, planned 8)
      - Input queue of 2, lookup pipeline, tracker of 8 slots, eviction
-       engine, four ``fakeram_256x128`` and one ``fakeram7_256x32``
+       engine (victim buffer of 4 slots in the final revision), four
+       ``fakeram_256x128`` and one ``fakeram7_256x32``
      - 6,700 each
    * - Egress
      - 4
@@ -66,12 +68,15 @@ range.
 Bank pipeline
 -------------
 
-A bank starts one request every second cycle. Its SRAMs are single-ported,
-so each request reads its set in an odd cycle of the bank and writes it
-back three cycles later, in the even cycle that the next request leaves
-free. The table counts cycles from the one in which you see the flit at the
-``reqN_`` pins. Each row names the register that is loaded at the start of
-the cycle and the work done in the cycle before.
+A bank starts at most one request every second cycle. Its SRAMs are
+single-ported, so each request reads its set in its start cycle and writes
+it back three cycles later, in a cycle in which no request starts. A start
+never follows another in the next cycle, but the phase is not fixed,
+because an idle bank starts a request as soon as it reaches the bank. The
+table counts cycles from the one in which you see the flit at the
+``reqN_`` pins, for a request that finds its bank idle. Each row names the
+register that is loaded at the start of the cycle and the work done in the
+cycle before.
 
 .. list-table::
    :header-rows: 1
@@ -112,8 +117,11 @@ timing closure may need on the longest wires. The memory-controller channel
 carries one flit a cycle, so direct requests that leave several banks in
 one cycle go out one after another, and no design could meet the bound for
 all of them. The bound is read as the latency of a request that meets no
-other request at its bank and no other flit on ``mc_``. The testbench
-measures it on such requests and also reports the latencies under load.
+other request or operation at its bank and no other flit on ``mc_``. The
+testbench measures it on such requests and also reports the latencies under
+load. An operation (the base's final write or the final revision's free
+operation) can hold a later request for up to two cycles, as described
+under Stall and bypass.
 
 Entries and replacement words
 -----------------------------
@@ -249,6 +257,15 @@ filter doesn't track. For the same reason a unique fill that arrives for a
 region after its back-invalidate is written back before the die
 acknowledges.
 
+Between a back-invalidate and its acknowledgement, a die sends no request
+for the region other than the write-backs and clean drops that empty its
+lines, and a retried read waits for the acknowledgement. A read of the
+victim during its eviction goes to home no-allocate, and a ``READ_UNIQUE``
+is retried. A die that sent the retry again before it acknowledged would
+always have a request outstanding, which forbids the acknowledgement, and
+the eviction would never end. In the final revision four such regions would
+hold all four slots. The rule is the same in both revisions.
+
 Back-invalidates carry the bank and the victim slot, and each
 acknowledgement carries the die, the bank and the slot. Several banks can
 evict regions held by the same die, and each acknowledgement must reach the
@@ -284,8 +301,8 @@ budget and is one of its longest paths.
 Eviction engine
 ---------------
 
-Each bank has one eviction engine. It is started by a miss to a full set
-while it is idle, and it then works through these steps:
+Each bank has one eviction engine. It is started by a read that misses in a
+full set while it is idle, and it then works through these steps:
 
 1. Mark the set pending with the pseudo-LRU victim way, and take the miss as
    the pending allocation (region, presence of the requester, owner,
@@ -318,11 +335,295 @@ the engine still sends and collects its back-invalidates, and its final
 write clears only the pending flag. Every request to a poisoned set goes to
 home, so the pending allocation need not be written.
 
+Victim buffer (final revision)
+------------------------------
+
+In the final revision each bank has a victim buffer of four slots (0 to 3)
+in place of the eviction engine. A read that misses in a full set moves the
+pseudo-LRU victim's entry out of its way into a free slot, and the new
+region takes the way in the same decision. A write-back that misses moves
+nothing. The bank therefore has no pending allocation, and up to four
+evictions run in it at once. A slot keeps its entry until the free
+operation that follows its last acknowledgement, and a read that hits the
+slot restores the entry into the set instead of going to home. The
+pending flag and victim way of the replacement word are never set in this
+revision and are written as zero. The pseudo-LRU and poison bits are used as
+in the base. The findings cited below are those of the final revision's
+two reviews in "Gardiner-RSF design review".
+
+Slots
+~~~~~
+
+.. list-table:: Slot fields
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Description
+   * - region
+     - 40
+     - Tag and set of the victim.
+   * - owner, state, count
+     - 3, 2, 7
+     - Taken from the victim's entry.
+   * - ``unacked``
+     - 8
+     - Dies whose back-invalidate has not been acknowledged. Loaded with the
+       victim's presence at entry, and used as the slot's presence.
+   * - ``to_send``
+     - 8
+     - Dies still to be sent a back-invalidate. Loaded from ``unacked`` at
+       launch.
+   * - ``busy``, ``launched``, ``restored``, ``collected``
+     - 4
+     - Slot state, as below.
+
+.. list-table:: Slot states
+   :header-rows: 1
+
+   * - State
+     - Bits
+     - Meaning
+   * - free
+     - ``busy`` clear
+     - The slot can take a victim.
+   * - waiting
+     - ``busy``, ``launched`` clear
+     - Direct requests to the region are draining. No back-invalidate has
+       been sent.
+   * - sending
+     - ``launched``, ``collected`` clear
+     - Back-invalidates are going out, or acknowledgements are outstanding.
+   * - collected
+     - ``collected``
+     - Every die has acknowledged, and the slot waits for a free operation.
+
+``restored`` can be set in the sending and collected states. It takes the
+slot out of the buffer compare and changes nothing else.
+
+Only the entry fields (region, owner, state and count) are clock-gated, one
+``rsf_clock_gate`` for each slot, and they are loaded when a victim enters.
+They need no reset, because a slot with ``busy`` clear is never read. The
+control bits, ``unacked``, ``to_send`` and the rows of the drain matrix
+change on acknowledgements, sends, launch, cancel and free, so they are
+ungated registers with the synchronous reset.
+
+Entry and restore
+~~~~~~~~~~~~~~~~~
+
+Every lookup compares its region with each busy slot whose ``restored`` bit
+is clear. The compare is registered in the corrected stage, because the
+lookup's region is known from its start, and the decision stage sees a 4-bit
+hit vector. The slot bits that the compare reads change only at decisions,
+which are at least two cycles apart, so the registered hit is exact at the
+decision. A region is in at most one way of its set or in one slot of that
+compare, never both, so a lookup is a set hit, a buffer hit or a miss. The
+decisions for each case are listed in "Gardiner-RSF interface", Decisions.
+
+A victim enters the buffer when a read misses in a full set, or hits the
+buffer for a full set, and a slot is free. It takes the lowest slot that was
+free before the decision. A slot that the same decision cancels becomes free
+for the next decision. With all four slots busy, the read goes to home
+marked no-allocate and changes nothing. It never waits for a slot, because a
+wait would bring back the deadlock of the base's finding 4 through die rule
+1 (finding 20).
+
+Only reads restore. A write-back or clean drop that hits the buffer goes to
+home and changes nothing (finding 15). By die rule 1, a die that holds a
+modified line of the victim writes it back before it acknowledges, so that
+write-back always hits the slot. If it restored the victim, the restore
+would evict another region of the set into a second slot, whose own
+write-backs would restore it in turn, and one miss could back-invalidate
+four live regions.
+
+A restore writes the slot's tag, owner and state into a way of the set
+(state unique after ``READ_UNIQUE``), with the count plus one and the
+presence ``unacked`` plus the requester. A count of 127 stays 127. The read
+then goes where a hit with that presence goes, and the restored way is
+touched in the pseudo-LRU. The presence leaves out every die that has
+acknowledged (finding 18). Such a die holds no line of the region and has no
+request for it in flight (die rule 1), so it need not be tracked. Had the
+restore kept the victim's whole presence, every later read of the region by
+the restorer would go to home until the next eviction, although no other die
+held a line. The count rises by one even in a collected slot, where no die
+holds a line any more. Such a restore is rare, because the slot is about to
+be freed, and a count that is too high is safe and only delays the region's
+release until its next eviction. One rule for the count keeps the restore
+simple (finding 28).
+
+A restore before the slot's launch cancels the eviction, and the slot is
+free after that decision. When the restore and the launch fall in the same
+cycle, the cancel wins and the launch is suppressed, so the slot never sends
+a back-invalidate. Without the cancel, a victim that its holder keeps
+reading goes direct on every restore, the tracker always holds one of those
+reads, and the slot never drains. Two such regions in one set would hold all
+four slots for ever (finding 16). A restore after the launch sets
+``restored``. The slot goes on sending and collecting and is freed by its
+free operation as usual, but it leaves the compare at once, so a second read
+of the region hits the set and cannot restore a second copy (finding 21).
+
+The pseudo-LRU victim of a later miss can be a region that was restored
+after launch and whose old slot is still busy. The region then enters a
+second slot and has back-invalidates open from two slots at once (finding
+22). The slot number in the ``binv_`` flit and in ``binv_cpl_`` tells them
+apart, and each slot counts only acknowledgements with its own number.
+
+Drain check and launch
+~~~~~~~~~~~~~~~~~~~~~~
+
+The drain check keeps the base's single set of eight 40-bit comparators a
+bank (finding 17). A victim enters its slot at the decision, with the
+decision register (cycle 5 of the bank pipeline table). In that cycle the
+comparators match the slot's region against the valid tracker slots. The
+result, less any tracker slot that an ``mc_cpl_`` completion releases in the
+same cycle, is loaded into the slot's row of a 4 by 8 bit matrix, one bit
+for each tracker slot, at the end of the cycle. Every ``mc_cpl_``
+completion clears its tracker slot's column in all four rows. A waiting slot
+launches in the first later cycle in which its row is all zero.
+
+Rows are set only by the entry compare, and this still keeps the
+single-cycle rule for buffer hits. A direct request is allocated in the
+tracker at its decision and is in the tracker from the next cycle on. The
+victim's entry decision is a request for another region, so every direct
+request to the victim was decided earlier and is in the tracker when the
+entry compare runs. After the entry, no decision allocates a direct request
+to the region while its slot is waiting: a read that hits the buffer
+restores it, which cancels the wait, and every other request that hits the
+buffer goes to home. Once the slot has launched, a read of the restored
+region can go direct again, but draining no longer matters for that slot.
+Each slot's drain test is then an OR of eight bits. The pipeline model
+checks as an invariant that no slot launches while a tracker slot holds a
+direct request to its region.
+
+At launch ``to_send`` is loaded from ``unacked``. A bank sends at most one
+back-invalidate a cycle, from its lowest slot with a die to send, lowest die
+first within the slot, as ``binv_`` credits allow. The flit is the base's,
+with the slot number in bits 69:68. An acknowledgement with the bank, slot
+and die of an outstanding back-invalidate clears that die in ``unacked``.
+Any other acknowledgement is ignored. A launched slot that has sent every
+back-invalidate and whose ``unacked`` is empty becomes collected.
+
+Free operation and the acknowledgement order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A collected slot is freed by a free operation, which enters the bank
+pipeline as the base's final operation does and follows the base's ``ahead``
+rule. The operation is armed when a collected slot is waiting and no free
+operation is armed, and it takes a snapshot of the collected slots then.
+Requests already queued at the bank when the operation is armed start first.
+Once they have started, the operation starts in the bank's next free start
+cycle, ahead of every later request. It needs no room in the output queue,
+because it sends nothing, and no place in the input queue. At its decision
+it frees every slot in its snapshot. A second operation can be armed only
+once the first has started, and slots collected in between wait for it.
+
+The operation reads and writes back the set of the lowest slot that it
+frees. It checks the set like any operation. A single-bit error is
+scrubbed, and a new uncorrectable error in the set or its replacement word
+poisons the set and counts once in ``ECC_UNCORRECTED``. Apart from that the
+set is written back as it was read, and the slots are freed in either
+case.
+
+A slot freed at its last acknowledgement would break the acknowledgement
+order of "Gardiner-RSF interface", Completions (finding 19). An
+acknowledgement and a read of the region at the pins in the same cycle, with
+the bank otherwise idle, must see the read decided first and restore the
+region. Freed at once, the slot would be gone before the read's decision,
+and the read would miss. With the free operation the base's order holds
+unchanged. For a read of a buffered region, decided before the
+acknowledgement means a buffer hit and a restore, and decided after it means
+a miss. Both are exact, because every die of a collected slot has
+acknowledged and holds no line of the region. A restore of a collected slot
+is allowed and gives the requester alone as presence.
+
+Every acknowledgement, the last or not, also takes its die out of
+``unacked``, and a restore takes the mask as it stands at its decision. The
+restored presence then holds the die or not, depending on where the
+acknowledgement falls. Both are exact, and the interface gives the window in
+which either can happen.
+
+Errors, enables and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An entry with an uncorrectable error never enters the buffer. The error
+poisons its set, and the request that found it goes to home and changes
+nothing, so no eviction starts. Nor does an entry leave the buffer into a
+poisoned set, because a read that hits the buffer for a poisoned set goes to
+home and restores nothing. Slots whose set is poisoned while they are busy
+run to their end and are freed as usual. A correctable error in the victim
+is corrected in the corrected register, so the slot takes the corrected
+entry. The slot registers have no check bits, like every other register.
+
+While ``CTRL.FILTER_VALID`` is clear every request goes to home, but reads
+still allocate, restore and start evictions as they do while it is set. A
+cleared ``DIRECT_EN`` or ``FORWARD_EN`` only changes destinations, restores
+included. Busy slots run to their end unchanged when the enables or
+``FILTER_VALID`` change.
+
+``STATUS.EVICTING`` is 1 while any slot of any bank is busy.
+
+A core reset (``rst_n``) empties every slot, the matrix and the free
+operation's state, synchronously like the rest of the bank. Back-invalidates
+not yet sent are dropped with the rest of the traffic. The acknowledgements
+still owed to the old slots are made by the dies, not by the link partner,
+so the link reset alone does not drop them. A late one could carry the bank
+and slot of a new victim that its die holds, and would clear that die in the
+new slot while the die still held lines of the region. Die rule 6 prevents
+this, as described under Core reset alone (finding 23). An acknowledgement
+that matches no busy slot after the reset is ignored. An AXI4-Lite reset
+(``aresetn``) alone does not touch the slots.
+
+Area
+~~~~
+
+The final revision must fit the frozen outline at 58%. The core less the
+SRAMs is 78,781.8 - 47,752.3 = 31,029.5 um\ :sup:`2`, and 58% of it is
+17,997 um\ :sup:`2` of scan-inserted cells. That is 1,272 um\ :sup:`2`
+(7.6%) over the base's 16,724.8 um\ :sup:`2` (53.90%), or about 160
+um\ :sup:`2` a bank for the whole change. The base's synthesized and
+scan-inserted areas give about 0.4 um\ :sup:`2` for a scan-inserted flop.
+
+.. list-table:: Area of the change in one bank
+   :header-rows: 1
+
+   * - Item
+     - um\ :sup:`2` (estimate)
+   * - Four slots of 72 bits and the 4 by 8 bit matrix, about 320 flops
+     - 130
+   * - Base eviction engine removed, about 120 flops
+     - -50
+   * - Buffer compare, four 40-bit comparators
+     - 26
+   * - 4:1 select of the slot onto ``binv_``, 4:1 select of the 52 restore
+       bits, matrix set and clear, acknowledgement decode, capture of owner,
+       state and count, four clock gates, the free operation's snapshot
+     - 42
+   * - Changed decision logic
+     - 12
+   * - Total
+     - 160
+
+The changed decisions get only about 12 um\ :sup:`2`, so the estimate cannot
+show that the change fits. The cell count and area of the final revision's
+first synthesis against the base's decide (finding 29). The design keeps the
+entry fields in clock-gated registers, uses ``unacked`` as the slot's
+presence, and has no comparator beyond the buffer compare and the shared
+drain check. Four drain checks built the base's way would have needed 24
+more 40-bit comparators a bank, about 1,230 um\ :sup:`2` in all (finding
+17). Synthesized cells must also stay under about 110,000, the size that
+sign-off fits in one level, against the base's 100,753.
+
 Stall and bypass
 ----------------
 
 The same-set bypass and the egress reservation are the only bypass and the
-only stall in the bank.
+only stall of a request in the bank. Beside them, two orderings hold a
+request back without stalling the bank. The base's final write and the
+final revision's free operation take the bank's next free start cycle once
+the requests queued ahead of them have started, so a request that arrives
+after the operation is armed can wait up to two cycles behind it. In the
+final revision a cancel by a restore wins over the slot's launch in the same
+cycle and suppresses it.
 
 A request started two cycles after another one to the same set reads the set
 before the other's write-back. It takes the entries and the replacement word
@@ -357,8 +658,9 @@ counter are captured on the same ``aclk`` edge from one ``clk`` register
 state, so a read is never torn and needs no synchronizer.
 
 An armed ``ECC_INJECT`` flips its bit (or two adjacent bits) in the encoded
-write data of the next SRAM write of its bank. You arm it, then send a
-request to the set that you want to corrupt. ``TARGET`` selects the half
+write data of the next SRAM write of its bank, which can be a request, the
+base's final write or a free operation. How you aim it at one set is given
+in "Gardiner-RSF interface", Registers. ``TARGET`` selects the half
 word of SRAM ``way / 2``, or the replacement word. ``ARM`` clears in the
 cycle of that write. Injected errors are stored like real ones, so the next
 read of the set corrects or detects them.
@@ -455,7 +757,10 @@ be lost at each end of the pulse in its synchronizer, and one cycle resets
 every ``aclk`` register, so 3 cycles are needed and 4 give a margin of 1.
 The ``aclk`` registers hold no handshake that waits on the core, because a
 register access is a timed transfer that completes in fixed time. An
-abandoned transfer therefore leaves nothing behind in the ``clk`` domain.
+abandoned transfer therefore leaves no handshake behind in the ``clk``
+domain. The core side writes a register half an ``aclk`` cycle before
+``axi_bvalid`` rises, so an abandoned write may or may not have changed
+it.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -470,7 +775,12 @@ clearing.
 ``rst_n`` must be applied together with the link reset of the partner on
 every channel. The partners reset their credit counts and drop every
 completion that they owe the slice, so no credit or stale completion from
-before the reset reaches the cleared state.
+before the reset reaches the cleared state. Acknowledgements of
+back-invalidates are made by the dies, so each die also discards every
+back-invalidate that it received before the link reset ended and never
+acknowledges it (die rule 6). Otherwise a late acknowledgement could clear
+its die in an eviction started after the reset with the same bank and slot,
+which in the base is always slot 0.
 
 The reset also clears ``CTRL.FILTER_VALID``. The dies may still hold lines
 that the cleared filter doesn't know about, so every request goes to home
@@ -737,21 +1047,52 @@ queue and acknowledgements on an unqueued path. ``rsf_pipeline`` models one
 bank cycle by cycle with its tables, tracker, eviction engine, same-set
 bypass and egress reservation, and no other stall or bypass. Both check
 ownership, data, order and deadlock at the smallest size at which requests
-collide. Neither model has been run at this revision of the specification.
+collide. Both were run with ``make model`` at commit ``e57f044``, and their
+results, with the variants that take each fix out, are in "Protocol models",
+Results. The final revision's models, ``rsf_messages_final`` and
+``rsf_pipeline_final``, hold the victim buffer and are described in the same
+document.
 
 Revisions
 ---------
 
-The final revision adds a four-entry victim buffer to each bank. An eviction
-then moves the victim entry out of its way at once, so the new region takes
-the way without a pending allocation, and up to four evictions run in a
-bank. The buffer keeps each entry until its back-invalidates are
-acknowledged, and a lookup that hits the buffer restores the entry instead
-of going to home. The single-cycle tracker rule covers these hits too.
+The slice is delivered in two revisions, ``base`` and ``final``, on one
+outline, pin placement and SRAM placement. The base is signed off and
+frozen, so its RTL files and its behaviour never change, and the final
+revision must keep its outline, pins and SRAM placement exactly. Everything
+else may be rebuilt for the final.
 
-The final revision keeps the base outline, pins and SRAM placement exactly,
-and everything else may be rebuilt. Its RTL is selected by the revision, so
-the base stays buildable. The victim slot field of ``binv_`` and
-``binv_cpl_`` already exists and is always 0 in the base revision. In the
-final revision a slot is used again only after all of its acknowledgements
-have returned, even if its entry was restored before that.
+Each revision has its own design description. ``design-base.json`` lists the
+base's files, and ``design-final.json`` the same list with four files
+replaced by the final's own versions in ``rtl/final/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Base
+     - Final
+   * - ``rsf_bank``
+     - ``rtl/rsf_bank.sv``
+     - ``rtl/final/rsf_bank.sv``
+   * - ``rsf_bank_decision``
+     - ``rtl/rsf_bank_decision.sv``
+     - ``rtl/final/rsf_bank_decision.sv``
+   * - ``rsf_tracker``
+     - ``rtl/rsf_tracker.sv``
+     - ``rtl/final/rsf_tracker.sv``
+   * - ``rsf_evict_engine`` (base), ``rsf_victim_buffer`` (final)
+     - ``rtl/rsf_evict_engine.sv``
+     - ``rtl/final/rsf_victim_buffer.sv``
+
+The top, ``rtl/gardiner_rsf.sv``, and every other unit are shared. You
+select the revision with ``make REVISION=final`` (the default is ``base``),
+and the sign-off configuration takes it as its ``revision`` variable. The
+testbench files are shared too. ``design-final.json`` passes the testbench
+the define ``RSF_REVISION_FINAL`` (value 1), and without it the testbench
+checks the base.
+
+The victim slot field of ``binv_`` and ``binv_cpl_`` exists in both
+revisions and is always 0 in the base. In the final revision a slot is used
+again only after its free operation, which follows its last
+acknowledgement, even if its entry was restored before that.
