@@ -27,6 +27,45 @@ MODEL_EXPECT_rsf_pipeline-NO_BYPASS := every die that holds a line is in its reg
 # A second miss can meet a full set during an eviction only with a fourth region.
 MODEL_SIZE_rsf_pipeline-FINDING_6 := -e 's/^  REGION_COUNT : 3;/  REGION_COUNT : 4;/'
 
+# Final revision, pipeline model
+MODEL_PIPELINE_FINAL_FIXES := FINDING_15 FINDING_16 FINDING_17 FINDING_18 FINDING_20 FINDING_21
+MODEL_RUNS += rsf_pipeline_final-NO_FIX_REMOVED rsf_pipeline_final_progress-NO_FIX_REMOVED \
+              $(addprefix rsf_pipeline_final-,$(MODEL_PIPELINE_FINAL_FIXES))
+
+MODEL_EXPECT_rsf_pipeline_final-NO_FIX_REMOVED := No error found
+MODEL_EXPECT_rsf_pipeline_final_progress-NO_FIX_REMOVED := No error found
+MODEL_EXPECT_rsf_pipeline_final-FINDING_15 := a release moves a region into the buffer
+MODEL_EXPECT_rsf_pipeline_final-FINDING_16 := a slot launches while the tracker holds a direct request to its region
+MODEL_EXPECT_rsf_pipeline_final-FINDING_17 := a slot launches while the tracker holds a direct request to its region
+MODEL_EXPECT_rsf_pipeline_final-FINDING_18 := a die that restores a region alone goes direct
+MODEL_EXPECT_rsf_pipeline_final-FINDING_20 := deadlock
+MODEL_EXPECT_rsf_pipeline_final-FINDING_21 := a region is in at most one way or live slot
+
+# The liveness proof needs a smaller model: a saturated count of 1 and no
+# request ahead of the free operation.
+MODEL_SIZE_rsf_pipeline_final_progress := -e 's/^  PROVE_PROGRESS : 0;/  PROVE_PROGRESS : 1;/' \
+  -e 's/^  COUNT_MAX : 2;/  COUNT_MAX : 1;/' -e 's/^  AHEAD_MAX : 1;/  AHEAD_MAX : 0;/'
+
+# Final revision, message model
+MODEL_MESSAGE_FINAL_FIXES := FINDING_15 FINDING_16 FINDING_18 FINDING_22 DRAIN
+MODEL_MESSAGE_FINAL_SAFETY := FINDING_15_SAFETY FINDING_18_SAFETY DRAIN_SAFETY
+MODEL_RUNS += rsf_messages_final-NO_FIX_REMOVED $(addprefix rsf_messages_final-,$(MODEL_MESSAGE_FINAL_FIXES)) \
+              $(addprefix rsf_messages_final-,$(MODEL_MESSAGE_FINAL_SAFETY))
+
+MODEL_EXPECT_rsf_messages_final-NO_FIX_REMOVED := No error found
+MODEL_EXPECT_rsf_messages_final-FINDING_15 := eviction started by a write-back or clean drop
+MODEL_EXPECT_rsf_messages_final-FINDING_16 := direct request to a region whose slot is waiting
+MODEL_EXPECT_rsf_messages_final-FINDING_18 := restored presence holds a die that has acknowledged
+MODEL_EXPECT_rsf_messages_final-FINDING_22 := every die that holds a line is in its region's presence
+MODEL_EXPECT_rsf_messages_final-DRAIN := slot launches while a direct request to its region is in flight
+MODEL_EXPECT_rsf_messages_final-FINDING_15_SAFETY := No error found
+MODEL_EXPECT_rsf_messages_final-FINDING_18_SAFETY := No error found
+MODEL_EXPECT_rsf_messages_final-DRAIN_SAFETY := No error found
+
+# The old presence kept in each slot doubles the states, so this run counts
+# to a saturated 1 and frees no region by its count.
+MODEL_SIZE_rsf_messages_final-FINDING_18_SAFETY := -e 's/^  COUNT_MAX : 2;/  COUNT_MAX : 1;/'
+
 .PHONY: model model-tools
 .SECONDARY:
 
@@ -54,6 +93,22 @@ $(MODEL_OUT)/rsf_messages-%.m: model/rsf_messages.m
 $(MODEL_OUT)/rsf_pipeline-%.m: model/rsf_pipeline.m
 	@mkdir -p $(@D)
 	sed -e 's/^  REMOVED : NO_FIX_REMOVED;/  REMOVED : $*;/' $(MODEL_SIZE_rsf_pipeline-$*) $< > $@
+
+$(MODEL_OUT)/rsf_pipeline_final-%.m: model/rsf_pipeline_final.m
+	@mkdir -p $(@D)
+	sed -e 's/^  REMOVED : NO_FIX_REMOVED;/  REMOVED : $*;/' $(MODEL_SIZE_rsf_pipeline_final-$*) $< > $@
+
+$(MODEL_OUT)/rsf_pipeline_final_progress-%.m: model/rsf_pipeline_final.m
+	@mkdir -p $(@D)
+	sed -e 's/^  REMOVED : NO_FIX_REMOVED;/  REMOVED : $*;/' $(MODEL_SIZE_rsf_pipeline_final_progress) $< > $@
+
+$(MODEL_OUT)/rsf_messages_final-%.m: model/rsf_messages_final.m
+	@mkdir -p $(@D)
+	sed -e 's/^  REMOVED : NO_FIX_REMOVED;/  REMOVED : $*;/' $(MODEL_SIZE_rsf_messages_final-$*) $< > $@
+
+# A variant with only its safety checks finds no error, so it takes every thread.
+$(MODEL_OUT)/rsf_messages_final-%_SAFETY.c: $(MODEL_OUT)/rsf_messages_final-%_SAFETY.m
+	rumur --quiet --threads $(MODEL_THREADS) --deadlock-detection stuttering --output $@ $<
 
 # Check a variant on one thread, so that it always reports the same counterexample.
 $(MODEL_OUT)/%.c: $(MODEL_OUT)/%.m
