@@ -160,8 +160,9 @@ rumur``) and a C compiler, and stops with a message if either is missing.
 It generates each checker into ``build/model/``, compiles it with ``cc -O2
 -mcx16``, and runs it with a limit of 300 seconds. The two models with every
 fix in place run on 4 threads. A variant with a fix taken out runs on one,
-so that it always reports the same counterexample. The whole
-run takes about six minutes, most of it in the C compiler. Run it without
+so that it always reports the same counterexample. The base
+models take about six minutes, most of it in the C compiler, and the final
+revision's add about four minutes for each of its runs without an error. Run it without
 ``-j``, because a checker can already use 4 threads. It is not part of CI.
 
 Every run writes ``build/model/NAME.log``, and a counterexample is printed
@@ -184,6 +185,10 @@ variant by hand:
 
 Results
 -------
+
+The base models are unchanged since commit 5481cc9. ``make model`` was run
+again on the models of commit a01752e, and the base runs gave the states,
+rules and verdicts below once more.
 
 .. list-table::
    :header-rows: 1
@@ -281,6 +286,314 @@ as a directed test in ``tests/cases/model_*.txt``, which gives the requests
 and acknowledgements at the slice's pins and the outcome that you must see
 with the fix in place.
 
+Final revision
+--------------
+
+The final revision's victim buffer is checked by two models of its own,
+``rsf_messages_final.m`` and ``rsf_pipeline_final.m``, which ``make model``
+runs after the base's. The base models stay as they are. The figures below
+are from ``make model`` on the models of commit a01752e.
+
+Final message model
+~~~~~~~~~~~~~~~~~~~
+
+``rsf_messages_final.m`` keeps the dies, ingress FIFOs, home agent, memory
+controller and owner forwards of the base message model, and replaces the
+eviction engine with a victim buffer of two slots. A read that misses a full
+set, or restores an entry into a full set, moves the set's pseudo-LRU victim
+into the lowest slot that was free before the decision, and the victim's
+presence becomes the slot's unacknowledged mask. A slot launches once no
+tracker slot holds a direct request to its region, and it then sends one
+back-invalidate, tagged with its slot number, to each die of the mask. An
+acknowledgement clears its die in the slot that its tag names. A launched
+slot whose mask is empty is freed by a step of its own, so a read can still
+restore it before that.
+
+A read that matches a slot in the compare restores the entry with the
+unacknowledged dies plus the requester as presence, and is routed by the
+hit rules on that presence. The restore cancels an eviction that has not
+launched, and otherwise takes the slot out of the compare. A write-back or
+clean drop that matches a slot goes to home and changes nothing. A buffer
+hit to a full set with both slots busy goes to home no-allocate. A die keeps
+one back-invalidate state for each slot tag, so a region can have two open
+back-invalidates from two slots. A back-invalidate whose tag is still open at
+its die, or an acknowledgement that its slot does not expect, is an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Value
+   * - Dies
+     - 2
+   * - Regions, lines per region
+     - 2, 1
+   * - Banks, sets, ways
+     - 1, 1, 1
+   * - Victim slots
+     - 2
+   * - Tracker slots
+     - 1
+   * - Ingress FIFO per die
+     - 2
+   * - Lines with a request outstanding, per die
+     - 1
+   * - Saturated count
+     - 2 (1 for ``FINDING_18_SAFETY``)
+
+The first full model passed 23 million states in 400 seconds without
+finishing, so it was cut down as follows:
+
+* A back-invalidate reaches its die when the slot launches, and a shared
+  copy is dropped then. Acknowledgements keep their own path.
+* The memory controller frees the tracker slot as it serves the request.
+* A restored entry takes the saturated count, so it is never freed by its
+  count. The count rules are checked by the base message model.
+* Rumur's liveness proof was slower than the exploration. Progress is
+  checked instead by the stuttering deadlock check and an invariant: a
+  launched slot waits only for dies that hold its back-invalidate or have
+  an acknowledgement on the way.
+
+As in the base model, these are left out: owner and state, poison and ECC,
+``CTRL.FILTER_VALID`` and the enables, resets, the order and rate of
+back-invalidates, and the matrix, the free operation's snapshot and the
+cycle timing, which the pipeline model holds. The model checks ownership
+(counting the slots' unacknowledged masks), the data invariants and checks
+of the base model, a region in at most one way or compare slot, and that no
+direct request is allocated to a region whose slot is waiting. The
+``_SAFETY`` runs take a fix out with its own check turned off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Fix taken out
+     - States
+     - Rules fired
+     - Seconds
+     - Verdict
+   * - ``rsf_messages_final``
+     - none
+     - 11,763,850
+     - 61,259,032
+     - 202
+     - no error
+   * - ``FINDING_15``
+     - only reads restore
+     - 397
+     - 681
+     - 0
+     - eviction started by a clean drop
+   * - ``FINDING_16``
+     - a restore before launch cancels
+     - 1,432
+     - 2,830
+     - 0
+     - direct request to a waiting slot's region
+   * - ``FINDING_18``
+     - restored presence is the unacknowledged dies plus the requester
+     - 2,896
+     - 6,010
+     - 0
+     - restored presence holds an acknowledged die
+   * - ``FINDING_22``
+     - a slot tag on ``binv_`` and ``binv_cpl_``
+     - 197,322
+     - 601,852
+     - 8
+     - a die holds a line outside the presence
+   * - ``DRAIN``
+     - launch after the direct requests drain
+     - 52
+     - 76
+     - 0
+     - launch with a direct request in flight
+   * - ``FINDING_15_SAFETY``
+     - as ``FINDING_15``, rule check off
+     - 11,884,945
+     - 61,859,053
+     - 207
+     - no error
+   * - ``FINDING_18_SAFETY``
+     - as ``FINDING_18``, rule check off
+     - 13,391,101
+     - 66,644,849
+     - 216
+     - no error, a loss of performance only
+   * - ``DRAIN_SAFETY``
+     - as ``DRAIN``, rule check off
+     - 11,817,632
+     - 61,527,705
+     - 191
+     - no error
+
+Die rule 1 already holds an acknowledgement until the die's own direct
+requests have completed. The drain check is therefore needed only for the
+order that the specification states, in which every direct request to the
+victim completes at memory before any back-invalidate. Each counterexample
+is a directed test in ``tests/cases/model_final_*.txt``.
+
+Final pipeline model
+~~~~~~~~~~~~~~~~~~~~
+
+``rsf_pipeline_final.m`` follows one bank of the final revision cycle by
+cycle. It keeps the set, pipeline, same-set bypass, output queue, tracker and
+die side of the base pipeline model, and replaces the eviction engine by the
+victim buffer. The buffer compare is registered in the corrected stage, and
+the model checks at every decision that the registered hit equals the slots'
+state at that point. A victim enters the lowest free slot at the decision.
+The entry compare writes the slot's matrix row in the next cycle, and the
+slot launches from the cycle after that once its row is zero. A restore
+decided in the launch cycle cancels the slot instead. Each ``mc_cpl_``
+clears its column in every row. An acknowledgement clears its die in the
+slot's unacked mask, and a launched slot with an empty mask is collected. A
+free operation is armed when a slot is collected, takes the collected slots
+as its snapshot, enters the pipeline at a start slot and frees them at its
+decision. One request may start ahead of an armed free operation, which
+stands for a request that was queued when it was armed. Reads restore as the
+decision table gives, with a cancel before the launch and the ``restored``
+flag after it. A buffer hit to a full set with no free slot goes to home
+without allocating, and a release that hits the buffer goes to home and
+changes nothing.
+
+Two slots are enough for a region that is restored after its launch and
+chosen as the victim again while its first slot is still busy. A die then
+has back-invalidates of one region open from both slots, and acknowledges
+each one separately.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Value
+   * - Dies, regions
+     - 2, 3
+   * - Banks, sets, ways
+     - 1, 1, 2, with a one-bit pseudo-LRU
+   * - Tracker slots, victim slots
+     - 1, 2 (a 2 by 1 matrix)
+   * - Output queue, requests outstanding per die
+     - 2, 1
+   * - Saturated count
+     - 2 (1 in the liveness run)
+   * - Requests ahead of an armed free operation
+     - up to 1 (none in the liveness run)
+
+The model makes the four cuts of the base pipeline model, and these as well:
+
+* Every back-invalidate of a slot goes out in its launch cycle, and a die
+  drops a clean line as it acknowledges.
+* A second free operation is armed only after the first has been decided.
+  The interface allows this as soon as the first has started.
+* Poison, ECC, ``CTRL.FILTER_VALID``, the enables, resets, owner and state
+  are left out.
+* The liveness proof did not finish within five minutes at the full size, so
+  that run checks safety and deadlock only. A second run proves that every
+  eviction ends, with a saturated count of 1 and no request ahead of the free
+  operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - Every die that holds a line is in its region's presence or in the
+       unacked mask of a busy slot of that region.
+     - invariant
+   * - A region is in at most one way or one slot that is not restored.
+     - invariant
+   * - No slot launches while a tracker slot holds a direct request to its
+       region.
+     - check at every launch
+   * - No direct request to the region of a launched slot that is not
+       restored.
+     - invariant
+   * - A collected slot has every acknowledgement, and the free operation
+       frees only collected slots.
+     - invariant, check at the decision
+   * - Only a read moves a region into the buffer.
+     - check at every entry
+   * - A die that restores a region alone goes direct when the tracker has
+       room.
+     - check at every restore
+   * - The registered buffer hit equals the slots at the decision.
+     - check at every decision
+   * - Every eviction ends.
+     - deadlock check (stuttering), liveness in the cut-down run
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Fix taken out
+     - States
+     - Rules fired
+     - Seconds
+     - Verdict
+   * - ``rsf_pipeline_final``
+     - none
+     - 21,863,564
+     - 85,452,678
+     - 264
+     - no error
+   * - ``rsf_pipeline_final_progress``
+     - none (cut down)
+     - 4,704,633
+     - 19,389,186
+     - 204
+     - no error, liveness proved
+   * - ``rsf_pipeline_final-FINDING_15``
+     - only reads restore
+     - 1,245
+     - 2,071
+     - 0
+     - a release moves a region into the buffer
+   * - ``rsf_pipeline_final-FINDING_16``
+     - a restore before the launch cancels the slot
+     - 13,867
+     - 25,064
+     - 0
+     - a slot launches while the tracker holds a direct request
+   * - ``rsf_pipeline_final-FINDING_17``
+     - the entry compare writes the matrix row
+     - 766,616
+     - 1,903,552
+     - 22
+     - a slot launches while the tracker holds a direct request
+   * - ``rsf_pipeline_final-FINDING_18``
+     - the restored presence is the unacked dies and the requester
+     - 2,636
+     - 4,326
+     - 0
+     - a die that restores a region alone goes to home
+   * - ``rsf_pipeline_final-FINDING_20``
+     - a buffer hit with every slot busy goes to home
+     - 29,585
+     - 55,612
+     - 0
+     - deadlock
+   * - ``rsf_pipeline_final-FINDING_21``
+     - a restored slot leaves the compare
+     - 37,363
+     - 70,261
+     - 1
+     - a region in two ways
+
+Without the cancel, a restore leaves its slot waiting with a row that was
+already written as zero at entry, so the slot launches while the restorer's
+direct read is in the tracker. Without the rule of finding 18 nothing becomes
+unsafe, because the old presence is a superset, so the rule is checked as a
+performance property. A buffer hit that waits holds the pipeline, and a slot
+is freed only by a free operation through that pipeline, so the bank stops.
+
+Note that "a free slot" in the decision table means a slot that is free
+before the decision. A read that hits a waiting slot in a full set, with
+every other slot busy, goes to home without allocating and leaves that slot
+to launch. A release that hits the buffer leaves the slot's count as it is,
+so a restored count can be higher than the lines held, which only keeps the
+region tracked longer. Each counterexample is written as a directed test in
+``tests/cases/model_final_*.txt``.
+
 Modelling decisions
 -------------------
 
@@ -310,9 +623,9 @@ small. Each was needed for the models to run.
 * A count of 2 stands for the saturated count of 127.
 * The owner and state fields of an entry do not change any decision and are
   left out. So are poison and ECC, ``CTRL.FILTER_VALID`` and the enables
-  (all held at 1), resets, several banks and sets, the order of
-  back-invalidates between dies, and the victim buffer of the final
-  revision.
+  (all held at 1), resets, several banks and sets, and the order of
+  back-invalidates between dies. The final revision's victim buffer has
+  models of its own.
 * Idle fields are undefined in both models, and dies and regions are
   scalarsets, so that symmetric states are counted once.
 

@@ -1047,11 +1047,12 @@ queue and acknowledgements on an unqueued path. ``rsf_pipeline`` models one
 bank cycle by cycle with its tables, tracker, eviction engine, same-set
 bypass and egress reservation, and no other stall or bypass. Both check
 ownership, data, order and deadlock at the smallest size at which requests
-collide. Both were run with ``make model`` at commit ``e57f044``, and their
+collide. Both were run with ``make model`` on the models of commit
+``a01752e``, in which they are unchanged since ``5481cc9``, and their
 results, with the variants that take each fix out, are in "Protocol models",
 Results. The final revision's models, ``rsf_messages_final`` and
-``rsf_pipeline_final``, hold the victim buffer and are described in the same
-document.
+``rsf_pipeline_final``, hold the victim buffer. They were run in the same
+``make model`` and are described in "Protocol models", Final revision.
 
 Revisions
 ---------
