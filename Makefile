@@ -252,11 +252,8 @@ clean:
 
 # Pin placement of the base revision, frozen for the final one
 .PHONY: frozen-pins def-compare def-compare-bad
-frozen-pins: build/base/floorplan/$(DESIGN).odb
-	@{ echo "# Generated from the base revision's floorplan stage by 'make frozen-pins': the frozen pin placement."; \
-	  echo "# Do not edit by hand."; \
-	  grep '^place_pin ' build/base/floorplan/pins.tcl; } > $(FROZEN_PINS_FILE)
-	@echo "frozen-pins: $$(grep -c '^place_pin ' $(FROZEN_PINS_FILE)) pins into $(FROZEN_PINS_FILE)"
+frozen-pins: build/base/floorplan/$(DESIGN).odb scripts/frozen_pins.py
+	@python3 scripts/frozen_pins.py build/base/floorplan/$(DESIGN).def $(FROZEN_PINS_FILE)
 
 # Outline, pins and SRAM placement of the final revision against the base
 def-compare: build/base/final/$(DESIGN).def build/final/final/$(DESIGN).def scripts/compare_def.py

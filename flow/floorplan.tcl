@@ -272,7 +272,26 @@ for {set chain 0} {$chain < 15} {incr chain} {
 # Take the pins of the frozen revision where given, else place them and write their places
 file mkdir $build_dir/floorplan
 if {[info exists ::env(FROZEN_PINS)] && $::env(FROZEN_PINS) ne ""} {
+  # Make each pin with the frozen revision's layer and box, in database units, so that nothing rounds
+  proc frozen_pin {name layer_name x1 y1 x2 y2} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: frozen pin $name is no port of this netlist"
+    }
+    foreach old [$bterm getBPins] {
+      odb::dbBPin_destroy $old
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [[$::db getTech] findLayer $layer_name] $x1 $y1 $x2 $y2
+    $pin setPlacementStatus FIRM
+    incr ::frozen_count
+  }
+  set frozen_count 0
   source $::env(FROZEN_PINS)
+  if {$frozen_count != [llength [$block getBTerms]]} {
+    error "floorplan: $frozen_count frozen pins for [llength [$block getBTerms]] ports"
+  }
+  puts "floorplan: $frozen_count pins taken from $::env(FROZEN_PINS)"
 } else {
   place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks \
     -write_pin_placement $build_dir/floorplan/pins.tcl

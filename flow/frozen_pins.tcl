@@ -1,1201 +1,1201 @@
-# Generated from the base revision's floorplan stage by 'make frozen-pins': the frozen pin placement.
-# Do not edit by hand.
-place_pin -pin_name aclk -layer M5 -location {131.148 0.042} -force_to_die_boundary
-place_pin -pin_name aresetn -layer M5 -location {131.052 0.042} -force_to_die_boundary
-place_pin -pin_name axi_araddr[0] -layer M5 -location {140.268 0.042} -force_to_die_boundary
-place_pin -pin_name axi_araddr[10] -layer M5 -location {140.46 0.042} -force_to_die_boundary
-place_pin -pin_name axi_araddr[11] -layer M5 -location {140.556 0.042} -force_to_die_boundary
-place_pin -pin_name axi_araddr[1] -layer M5 -location {140.652 0.042} -force_to_die_boundary
-place_pin -pin_name axi_araddr[2] -layer M5 -location {140.748 0.042} -force_to_die_boundary
-place_pin -pin_name axi_araddr[3] -layer M5 -location {140.844 0.042} -force_to_die_boundary
-place_pin -pin_name axi_araddr[4] -layer M5 -location {140.94 0.042} -force_to_die_boundary
-place_pin -pin_name axi_araddr[5] -layer M5 -location {137.58 0.042} -force_to_die_boundary
-place_pin -pin_name axi_araddr[6] -layer M5 -location {136.044 0.042} -force_to_die_boundary
-place_pin -pin_name axi_araddr[7] -layer M5 -location {136.14 0.042} -force_to_die_boundary
-place_pin -pin_name axi_araddr[8] -layer M5 -location {136.236 0.042} -force_to_die_boundary
-place_pin -pin_name axi_araddr[9] -layer M5 -location {136.524 0.042} -force_to_die_boundary
-place_pin -pin_name axi_arready -layer M5 -location {145.068 0.042} -force_to_die_boundary
-place_pin -pin_name axi_arvalid -layer M5 -location {141.036 0.042} -force_to_die_boundary
-place_pin -pin_name axi_awaddr[0] -layer M5 -location {141.132 0.042} -force_to_die_boundary
-place_pin -pin_name axi_awaddr[10] -layer M5 -location {139.212 0.042} -force_to_die_boundary
-place_pin -pin_name axi_awaddr[11] -layer M5 -location {140.364 0.042} -force_to_die_boundary
-place_pin -pin_name axi_awaddr[1] -layer M5 -location {140.172 0.042} -force_to_die_boundary
-place_pin -pin_name axi_awaddr[2] -layer M5 -location {140.076 0.042} -force_to_die_boundary
-place_pin -pin_name axi_awaddr[3] -layer M5 -location {139.98 0.042} -force_to_die_boundary
-place_pin -pin_name axi_awaddr[4] -layer M5 -location {139.884 0.042} -force_to_die_boundary
-place_pin -pin_name axi_awaddr[5] -layer M5 -location {139.788 0.042} -force_to_die_boundary
-place_pin -pin_name axi_awaddr[6] -layer M5 -location {139.116 0.042} -force_to_die_boundary
-place_pin -pin_name axi_awaddr[7] -layer M5 -location {139.596 0.042} -force_to_die_boundary
-place_pin -pin_name axi_awaddr[8] -layer M5 -location {139.692 0.042} -force_to_die_boundary
-place_pin -pin_name axi_awaddr[9] -layer M5 -location {139.5 0.042} -force_to_die_boundary
-place_pin -pin_name axi_awready -layer M5 -location {144.876 0.042} -force_to_die_boundary
-place_pin -pin_name axi_awvalid -layer M5 -location {139.404 0.042} -force_to_die_boundary
-place_pin -pin_name axi_bready -layer M5 -location {139.308 0.042} -force_to_die_boundary
-place_pin -pin_name axi_bresp[0] -layer M5 -location {148.14 0.042} -force_to_die_boundary
-place_pin -pin_name axi_bresp[1] -layer M5 -location {148.044 0.042} -force_to_die_boundary
-place_pin -pin_name axi_bvalid -layer M5 -location {147.948 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[0] -layer M5 -location {147.852 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[10] -layer M5 -location {147.756 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[11] -layer M5 -location {147.66 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[12] -layer M5 -location {147.564 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[13] -layer M5 -location {147.468 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[14] -layer M5 -location {147.372 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[15] -layer M5 -location {147.276 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[16] -layer M5 -location {146.028 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[17] -layer M5 -location {145.932 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[18] -layer M5 -location {143.532 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[19] -layer M5 -location {143.628 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[1] -layer M5 -location {147.18 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[20] -layer M5 -location {146.124 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[21] -layer M5 -location {143.82 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[22] -layer M5 -location {146.604 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[23] -layer M5 -location {144.108 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[24] -layer M5 -location {143.916 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[25] -layer M5 -location {146.796 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[26] -layer M5 -location {145.164 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[27] -layer M5 -location {144.972 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[28] -layer M5 -location {147.084 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[29] -layer M5 -location {144.78 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[2] -layer M5 -location {146.988 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[30] -layer M5 -location {146.892 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[31] -layer M5 -location {146.7 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[3] -layer M5 -location {146.508 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[4] -layer M5 -location {146.412 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[5] -layer M5 -location {146.316 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[6] -layer M5 -location {146.22 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[7] -layer M5 -location {145.836 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[8] -layer M5 -location {145.74 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rdata[9] -layer M5 -location {145.644 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rready -layer M5 -location {139.02 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rresp[0] -layer M5 -location {145.548 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rresp[1] -layer M5 -location {145.452 0.042} -force_to_die_boundary
-place_pin -pin_name axi_rvalid -layer M5 -location {145.356 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[0] -layer M5 -location {138.924 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[10] -layer M5 -location {138.828 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[11] -layer M5 -location {138.732 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[12] -layer M5 -location {138.636 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[13] -layer M5 -location {138.54 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[14] -layer M5 -location {138.444 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[15] -layer M5 -location {132.204 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[16] -layer M5 -location {132.3 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[17] -layer M5 -location {132.396 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[18] -layer M5 -location {132.492 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[19] -layer M5 -location {132.588 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[1] -layer M5 -location {138.348 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[20] -layer M5 -location {132.684 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[21] -layer M5 -location {132.78 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[22] -layer M5 -location {132.876 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[23] -layer M5 -location {132.972 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[24] -layer M5 -location {133.068 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[25] -layer M5 -location {133.164 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[26] -layer M5 -location {133.26 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[27] -layer M5 -location {133.356 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[28] -layer M5 -location {133.452 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[29] -layer M5 -location {133.548 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[2] -layer M5 -location {138.252 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[30] -layer M5 -location {133.644 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[31] -layer M5 -location {133.74 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[3] -layer M5 -location {138.156 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[4] -layer M5 -location {138.06 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[5] -layer M5 -location {137.964 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[6] -layer M5 -location {137.868 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[7] -layer M5 -location {137.772 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[8] -layer M5 -location {137.676 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wdata[9] -layer M5 -location {137.484 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wready -layer M5 -location {145.26 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wstrb[0] -layer M5 -location {137.388 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wstrb[1] -layer M5 -location {137.292 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wstrb[2] -layer M5 -location {133.836 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wstrb[3] -layer M5 -location {133.932 0.042} -force_to_die_boundary
-place_pin -pin_name axi_wvalid -layer M5 -location {137.196 0.042} -force_to_die_boundary
-place_pin -pin_name clk -layer M5 -location {130.956 0.042} -force_to_die_boundary
-place_pin -pin_name rst_n -layer M5 -location {130.668 0.042} -force_to_die_boundary
-place_pin -pin_name scan_en -layer M5 -location {127.116 0.042} -force_to_die_boundary
-place_pin -pin_name scan_in[0] -layer M5 -location {8.652 0.042} -force_to_die_boundary
-place_pin -pin_name scan_in[10] -layer M5 -location {179.436 0.042} -force_to_die_boundary
-place_pin -pin_name scan_in[11] -layer M5 -location {196.62 0.042} -force_to_die_boundary
-place_pin -pin_name scan_in[12] -layer M5 -location {213.612 0.042} -force_to_die_boundary
-place_pin -pin_name scan_in[13] -layer M5 -location {230.7 0.042} -force_to_die_boundary
-place_pin -pin_name scan_in[14] -layer M5 -location {247.884 0.042} -force_to_die_boundary
-place_pin -pin_name scan_in[15] -layer M5 -location {149.196 0.042} -force_to_die_boundary
-place_pin -pin_name scan_in[1] -layer M5 -location {25.836 0.042} -force_to_die_boundary
-place_pin -pin_name scan_in[2] -layer M5 -location {42.924 0.042} -force_to_die_boundary
-place_pin -pin_name scan_in[3] -layer M5 -location {60.012 0.042} -force_to_die_boundary
-place_pin -pin_name scan_in[4] -layer M5 -location {77.004 0.042} -force_to_die_boundary
-place_pin -pin_name scan_in[5] -layer M5 -location {94.092 0.042} -force_to_die_boundary
-place_pin -pin_name scan_in[6] -layer M5 -location {111.276 0.042} -force_to_die_boundary
-place_pin -pin_name scan_in[7] -layer M5 -location {120.204 0.042} -force_to_die_boundary
-place_pin -pin_name scan_in[8] -layer M5 -location {154.188 0.042} -force_to_die_boundary
-place_pin -pin_name scan_in[9] -layer M5 -location {162.348 0.042} -force_to_die_boundary
-place_pin -pin_name scan_out[0] -layer M5 -location {8.94 0.042} -force_to_die_boundary
-place_pin -pin_name scan_out[10] -layer M5 -location {181.26 0.042} -force_to_die_boundary
-place_pin -pin_name scan_out[11] -layer M5 -location {196.524 0.042} -force_to_die_boundary
-place_pin -pin_name scan_out[12] -layer M5 -location {215.532 0.042} -force_to_die_boundary
-place_pin -pin_name scan_out[13] -layer M5 -location {232.62 0.042} -force_to_die_boundary
-place_pin -pin_name scan_out[14] -layer M5 -location {247.788 0.042} -force_to_die_boundary
-place_pin -pin_name scan_out[15] -layer M5 -location {151.116 0.042} -force_to_die_boundary
-place_pin -pin_name scan_out[1] -layer M5 -location {25.74 0.042} -force_to_die_boundary
-place_pin -pin_name scan_out[2] -layer M5 -location {42.828 0.042} -force_to_die_boundary
-place_pin -pin_name scan_out[3] -layer M5 -location {59.916 0.042} -force_to_die_boundary
-place_pin -pin_name scan_out[4] -layer M5 -location {78.252 0.042} -force_to_die_boundary
-place_pin -pin_name scan_out[5] -layer M5 -location {94.188 0.042} -force_to_die_boundary
-place_pin -pin_name scan_out[6] -layer M5 -location {111.18 0.042} -force_to_die_boundary
-place_pin -pin_name scan_out[7] -layer M5 -location {122.124 0.042} -force_to_die_boundary
-place_pin -pin_name scan_out[8] -layer M5 -location {156.108 0.042} -force_to_die_boundary
-place_pin -pin_name scan_out[9] -layer M5 -location {164.268 0.042} -force_to_die_boundary
-place_pin -pin_name ha_credit -layer M6 -location {258.301 196.752} -force_to_die_boundary
-place_pin -pin_name ha_flit[0] -layer M6 -location {258.301 212.368} -force_to_die_boundary
-place_pin -pin_name ha_flit[100] -layer M4 -location {258.294 191.34} -force_to_die_boundary
-place_pin -pin_name ha_flit[101] -layer M4 -location {258.294 197.484} -force_to_die_boundary
-place_pin -pin_name ha_flit[102] -layer M6 -location {258.301 204.816} -force_to_die_boundary
-place_pin -pin_name ha_flit[103] -layer M6 -location {258.301 192.4} -force_to_die_boundary
-place_pin -pin_name ha_flit[104] -layer M4 -location {258.294 192.396} -force_to_die_boundary
-place_pin -pin_name ha_flit[105] -layer M6 -location {258.301 193.04} -force_to_die_boundary
-place_pin -pin_name ha_flit[106] -layer M4 -location {258.294 192.588} -force_to_die_boundary
-place_pin -pin_name ha_flit[107] -layer M4 -location {258.294 192.876} -force_to_die_boundary
-place_pin -pin_name ha_flit[108] -layer M4 -location {258.294 193.164} -force_to_die_boundary
-place_pin -pin_name ha_flit[109] -layer M4 -location {258.294 197.388} -force_to_die_boundary
-place_pin -pin_name ha_flit[10] -layer M6 -location {258.301 193.168} -force_to_die_boundary
-place_pin -pin_name ha_flit[110] -layer M6 -location {258.301 193.424} -force_to_die_boundary
-place_pin -pin_name ha_flit[111] -layer M4 -location {258.294 193.356} -force_to_die_boundary
-place_pin -pin_name ha_flit[112] -layer M6 -location {258.301 197.648} -force_to_die_boundary
-place_pin -pin_name ha_flit[113] -layer M4 -location {258.294 193.644} -force_to_die_boundary
-place_pin -pin_name ha_flit[114] -layer M4 -location {258.294 206.028} -force_to_die_boundary
-place_pin -pin_name ha_flit[115] -layer M6 -location {258.301 193.936} -force_to_die_boundary
-place_pin -pin_name ha_flit[116] -layer M4 -location {258.294 193.26} -force_to_die_boundary
-place_pin -pin_name ha_flit[117] -layer M6 -location {258.301 200.08} -force_to_die_boundary
-place_pin -pin_name ha_flit[118] -layer M6 -location {258.301 194.192} -force_to_die_boundary
-place_pin -pin_name ha_flit[119] -layer M6 -location {258.301 193.808} -force_to_die_boundary
-place_pin -pin_name ha_flit[11] -layer M4 -location {258.294 193.452} -force_to_die_boundary
-place_pin -pin_name ha_flit[120] -layer M4 -location {258.294 212.364} -force_to_die_boundary
-place_pin -pin_name ha_flit[121] -layer M4 -location {258.294 211.116} -force_to_die_boundary
-place_pin -pin_name ha_flit[122] -layer M6 -location {258.301 197.008} -force_to_die_boundary
-place_pin -pin_name ha_flit[123] -layer M6 -location {258.301 197.136} -force_to_die_boundary
-place_pin -pin_name ha_flit[124] -layer M4 -location {258.294 193.548} -force_to_die_boundary
-place_pin -pin_name ha_flit[125] -layer M4 -location {258.294 194.316} -force_to_die_boundary
-place_pin -pin_name ha_flit[126] -layer M6 -location {258.301 211.6} -force_to_die_boundary
-place_pin -pin_name ha_flit[127] -layer M4 -location {258.294 204.3} -force_to_die_boundary
-place_pin -pin_name ha_flit[12] -layer M4 -location {258.294 191.244} -force_to_die_boundary
-place_pin -pin_name ha_flit[13] -layer M4 -location {258.294 195.852} -force_to_die_boundary
-place_pin -pin_name ha_flit[14] -layer M4 -location {258.294 194.7} -force_to_die_boundary
-place_pin -pin_name ha_flit[15] -layer M6 -location {258.301 203.92} -force_to_die_boundary
-place_pin -pin_name ha_flit[16] -layer M4 -location {258.294 194.604} -force_to_die_boundary
-place_pin -pin_name ha_flit[17] -layer M4 -location {258.294 198.06} -force_to_die_boundary
-place_pin -pin_name ha_flit[18] -layer M6 -location {258.301 204.304} -force_to_die_boundary
-place_pin -pin_name ha_flit[19] -layer M6 -location {258.301 194.064} -force_to_die_boundary
-place_pin -pin_name ha_flit[1] -layer M6 -location {258.301 204.56} -force_to_die_boundary
-place_pin -pin_name ha_flit[20] -layer M6 -location {258.301 198.16} -force_to_die_boundary
-place_pin -pin_name ha_flit[21] -layer M4 -location {258.294 194.124} -force_to_die_boundary
-place_pin -pin_name ha_flit[22] -layer M4 -location {258.294 203.916} -force_to_die_boundary
-place_pin -pin_name ha_flit[23] -layer M4 -location {258.294 204.876} -force_to_die_boundary
-place_pin -pin_name ha_flit[24] -layer M6 -location {258.301 194.832} -force_to_die_boundary
-place_pin -pin_name ha_flit[25] -layer M4 -location {258.294 198.252} -force_to_die_boundary
-place_pin -pin_name ha_flit[26] -layer M6 -location {258.301 194.32} -force_to_die_boundary
-place_pin -pin_name ha_flit[27] -layer M6 -location {258.301 191.248} -force_to_die_boundary
-place_pin -pin_name ha_flit[28] -layer M4 -location {258.294 199.404} -force_to_die_boundary
-place_pin -pin_name ha_flit[29] -layer M4 -location {258.294 205.356} -force_to_die_boundary
-place_pin -pin_name ha_flit[2] -layer M6 -location {258.301 191.376} -force_to_die_boundary
-place_pin -pin_name ha_flit[30] -layer M4 -location {258.294 191.436} -force_to_die_boundary
-place_pin -pin_name ha_flit[31] -layer M4 -location {258.294 195.468} -force_to_die_boundary
-place_pin -pin_name ha_flit[32] -layer M4 -location {258.294 197.676} -force_to_die_boundary
-place_pin -pin_name ha_flit[33] -layer M6 -location {258.301 191.504} -force_to_die_boundary
-place_pin -pin_name ha_flit[34] -layer M6 -location {258.301 212.112} -force_to_die_boundary
-place_pin -pin_name ha_flit[35] -layer M4 -location {258.294 191.532} -force_to_die_boundary
-place_pin -pin_name ha_flit[36] -layer M4 -location {258.294 212.268} -force_to_die_boundary
-place_pin -pin_name ha_flit[37] -layer M6 -location {258.301 211.984} -force_to_die_boundary
-place_pin -pin_name ha_flit[38] -layer M4 -location {258.294 191.628} -force_to_die_boundary
-place_pin -pin_name ha_flit[39] -layer M6 -location {258.301 212.24} -force_to_die_boundary
-place_pin -pin_name ha_flit[3] -layer M6 -location {258.301 204.688} -force_to_die_boundary
-place_pin -pin_name ha_flit[40] -layer M4 -location {258.294 195.66} -force_to_die_boundary
-place_pin -pin_name ha_flit[41] -layer M4 -location {258.294 212.172} -force_to_die_boundary
-place_pin -pin_name ha_flit[42] -layer M4 -location {258.294 211.5} -force_to_die_boundary
-place_pin -pin_name ha_flit[43] -layer M6 -location {258.301 192.144} -force_to_die_boundary
-place_pin -pin_name ha_flit[44] -layer M6 -location {258.301 203.024} -force_to_die_boundary
-place_pin -pin_name ha_flit[45] -layer M6 -location {258.301 191.632} -force_to_die_boundary
-place_pin -pin_name ha_flit[46] -layer M6 -location {258.301 194.704} -force_to_die_boundary
-place_pin -pin_name ha_flit[47] -layer M4 -location {258.294 191.724} -force_to_die_boundary
-place_pin -pin_name ha_flit[48] -layer M6 -location {258.301 204.944} -force_to_die_boundary
-place_pin -pin_name ha_flit[49] -layer M4 -location {258.294 197.196} -force_to_die_boundary
-place_pin -pin_name ha_flit[4] -layer M4 -location {258.294 212.076} -force_to_die_boundary
-place_pin -pin_name ha_flit[50] -layer M4 -location {258.294 211.98} -force_to_die_boundary
-place_pin -pin_name ha_flit[51] -layer M6 -location {258.301 191.76} -force_to_die_boundary
-place_pin -pin_name ha_flit[52] -layer M4 -location {258.294 211.884} -force_to_die_boundary
-place_pin -pin_name ha_flit[53] -layer M4 -location {258.294 191.82} -force_to_die_boundary
-place_pin -pin_name ha_flit[54] -layer M6 -location {258.301 191.888} -force_to_die_boundary
-place_pin -pin_name ha_flit[55] -layer M6 -location {258.301 211.856} -force_to_die_boundary
-place_pin -pin_name ha_flit[56] -layer M4 -location {258.294 211.788} -force_to_die_boundary
-place_pin -pin_name ha_flit[57] -layer M4 -location {258.294 191.916} -force_to_die_boundary
-place_pin -pin_name ha_flit[58] -layer M4 -location {258.294 192.012} -force_to_die_boundary
-place_pin -pin_name ha_flit[59] -layer M6 -location {258.301 211.728} -force_to_die_boundary
-place_pin -pin_name ha_flit[5] -layer M4 -location {258.294 208.62} -force_to_die_boundary
-place_pin -pin_name ha_flit[60] -layer M6 -location {258.301 192.016} -force_to_die_boundary
-place_pin -pin_name ha_flit[61] -layer M4 -location {258.294 211.692} -force_to_die_boundary
-place_pin -pin_name ha_flit[62] -layer M4 -location {258.294 192.108} -force_to_die_boundary
-place_pin -pin_name ha_flit[63] -layer M4 -location {258.294 194.988} -force_to_die_boundary
-place_pin -pin_name ha_flit[64] -layer M4 -location {258.294 211.596} -force_to_die_boundary
-place_pin -pin_name ha_flit[65] -layer M4 -location {258.294 199.884} -force_to_die_boundary
-place_pin -pin_name ha_flit[66] -layer M6 -location {258.301 192.656} -force_to_die_boundary
-place_pin -pin_name ha_flit[67] -layer M4 -location {258.294 192.204} -force_to_die_boundary
-place_pin -pin_name ha_flit[68] -layer M6 -location {258.301 199.824} -force_to_die_boundary
-place_pin -pin_name ha_flit[69] -layer M6 -location {258.301 193.552} -force_to_die_boundary
-place_pin -pin_name ha_flit[6] -layer M4 -location {258.294 210.636} -force_to_die_boundary
-place_pin -pin_name ha_flit[70] -layer M6 -location {258.301 194.96} -force_to_die_boundary
-place_pin -pin_name ha_flit[71] -layer M6 -location {258.301 211.472} -force_to_die_boundary
-place_pin -pin_name ha_flit[72] -layer M4 -location {258.294 211.404} -force_to_die_boundary
-place_pin -pin_name ha_flit[73] -layer M6 -location {258.301 195.216} -force_to_die_boundary
-place_pin -pin_name ha_flit[74] -layer M4 -location {258.294 197.964} -force_to_die_boundary
-place_pin -pin_name ha_flit[75] -layer M4 -location {258.294 195.276} -force_to_die_boundary
-place_pin -pin_name ha_flit[76] -layer M4 -location {258.294 198.156} -force_to_die_boundary
-place_pin -pin_name ha_flit[77] -layer M4 -location {258.294 194.412} -force_to_die_boundary
-place_pin -pin_name ha_flit[78] -layer M6 -location {258.301 211.344} -force_to_die_boundary
-place_pin -pin_name ha_flit[79] -layer M4 -location {258.294 197.292} -force_to_die_boundary
-place_pin -pin_name ha_flit[7] -layer M6 -location {258.301 192.272} -force_to_die_boundary
-place_pin -pin_name ha_flit[80] -layer M4 -location {258.294 194.892} -force_to_die_boundary
-place_pin -pin_name ha_flit[81] -layer M4 -location {258.294 195.084} -force_to_die_boundary
-place_pin -pin_name ha_flit[82] -layer M4 -location {258.294 205.452} -force_to_die_boundary
-place_pin -pin_name ha_flit[83] -layer M6 -location {258.301 198.672} -force_to_die_boundary
-place_pin -pin_name ha_flit[84] -layer M4 -location {258.294 206.508} -force_to_die_boundary
-place_pin -pin_name ha_flit[85] -layer M4 -location {258.294 198.348} -force_to_die_boundary
-place_pin -pin_name ha_flit[86] -layer M4 -location {258.294 195.18} -force_to_die_boundary
-place_pin -pin_name ha_flit[87] -layer M4 -location {258.294 194.028} -force_to_die_boundary
-place_pin -pin_name ha_flit[88] -layer M4 -location {258.294 206.412} -force_to_die_boundary
-place_pin -pin_name ha_flit[89] -layer M6 -location {258.301 206.48} -force_to_die_boundary
-place_pin -pin_name ha_flit[8] -layer M6 -location {258.301 196.88} -force_to_die_boundary
-place_pin -pin_name ha_flit[90] -layer M4 -location {258.294 197.1} -force_to_die_boundary
-place_pin -pin_name ha_flit[91] -layer M4 -location {258.294 194.22} -force_to_die_boundary
-place_pin -pin_name ha_flit[92] -layer M6 -location {258.301 209.936} -force_to_die_boundary
-place_pin -pin_name ha_flit[93] -layer M4 -location {258.294 211.308} -force_to_die_boundary
-place_pin -pin_name ha_flit[94] -layer M4 -location {258.294 197.58} -force_to_die_boundary
-place_pin -pin_name ha_flit[95] -layer M4 -location {258.294 199.212} -force_to_die_boundary
-place_pin -pin_name ha_flit[96] -layer M6 -location {258.301 197.264} -force_to_die_boundary
-place_pin -pin_name ha_flit[97] -layer M6 -location {258.301 205.968} -force_to_die_boundary
-place_pin -pin_name ha_flit[98] -layer M6 -location {258.301 206.864} -force_to_die_boundary
-place_pin -pin_name ha_flit[99] -layer M6 -location {258.301 211.216} -force_to_die_boundary
-place_pin -pin_name ha_flit[9] -layer M6 -location {258.301 195.088} -force_to_die_boundary
-place_pin -pin_name ha_valid -layer M4 -location {258.294 192.3} -force_to_die_boundary
-place_pin -pin_name mc_cpl_tag[0] -layer M6 -location {258.301 100.368} -force_to_die_boundary
-place_pin -pin_name mc_cpl_tag[1] -layer M6 -location {258.301 100.496} -force_to_die_boundary
-place_pin -pin_name mc_cpl_tag[2] -layer M4 -location {258.294 100.428} -force_to_die_boundary
-place_pin -pin_name mc_cpl_tag[3] -layer M6 -location {258.301 111.248} -force_to_die_boundary
-place_pin -pin_name mc_cpl_tag[4] -layer M6 -location {258.301 110.864} -force_to_die_boundary
-place_pin -pin_name mc_cpl_tag[5] -layer M6 -location {258.301 110.096} -force_to_die_boundary
-place_pin -pin_name mc_cpl_valid -layer M4 -location {258.294 109.644} -force_to_die_boundary
-place_pin -pin_name mc_credit -layer M6 -location {258.301 105.872} -force_to_die_boundary
-place_pin -pin_name mc_flit[0] -layer M4 -location {258.294 108.78} -force_to_die_boundary
-place_pin -pin_name mc_flit[100] -layer M4 -location {258.294 101.388} -force_to_die_boundary
-place_pin -pin_name mc_flit[101] -layer M4 -location {258.294 114.348} -force_to_die_boundary
-place_pin -pin_name mc_flit[102] -layer M6 -location {258.301 115.216} -force_to_die_boundary
-place_pin -pin_name mc_flit[103] -layer M4 -location {258.294 101.772} -force_to_die_boundary
-place_pin -pin_name mc_flit[104] -layer M4 -location {258.294 101.676} -force_to_die_boundary
-place_pin -pin_name mc_flit[105] -layer M4 -location {258.294 101.58} -force_to_die_boundary
-place_pin -pin_name mc_flit[106] -layer M6 -location {258.301 102.672} -force_to_die_boundary
-place_pin -pin_name mc_flit[107] -layer M6 -location {258.301 101.136} -force_to_die_boundary
-place_pin -pin_name mc_flit[108] -layer M6 -location {258.301 101.648} -force_to_die_boundary
-place_pin -pin_name mc_flit[109] -layer M4 -location {258.294 113.964} -force_to_die_boundary
-place_pin -pin_name mc_flit[10] -layer M6 -location {258.301 114.32} -force_to_die_boundary
-place_pin -pin_name mc_flit[110] -layer M4 -location {258.294 106.668} -force_to_die_boundary
-place_pin -pin_name mc_flit[111] -layer M6 -location {258.301 101.264} -force_to_die_boundary
-place_pin -pin_name mc_flit[112] -layer M4 -location {258.294 114.252} -force_to_die_boundary
-place_pin -pin_name mc_flit[113] -layer M6 -location {258.301 109.072} -force_to_die_boundary
-place_pin -pin_name mc_flit[114] -layer M4 -location {258.294 115.212} -force_to_die_boundary
-place_pin -pin_name mc_flit[115] -layer M4 -location {258.294 101.484} -force_to_die_boundary
-place_pin -pin_name mc_flit[116] -layer M4 -location {258.294 103.596} -force_to_die_boundary
-place_pin -pin_name mc_flit[117] -layer M6 -location {258.301 103.952} -force_to_die_boundary
-place_pin -pin_name mc_flit[118] -layer M4 -location {258.294 101.292} -force_to_die_boundary
-place_pin -pin_name mc_flit[119] -layer M4 -location {258.294 101.196} -force_to_die_boundary
-place_pin -pin_name mc_flit[11] -layer M4 -location {258.294 109.932} -force_to_die_boundary
-place_pin -pin_name mc_flit[120] -layer M6 -location {258.301 107.792} -force_to_die_boundary
-place_pin -pin_name mc_flit[121] -layer M4 -location {258.294 106.188} -force_to_die_boundary
-place_pin -pin_name mc_flit[122] -layer M6 -location {258.301 114.192} -force_to_die_boundary
-place_pin -pin_name mc_flit[123] -layer M6 -location {258.301 108.432} -force_to_die_boundary
-place_pin -pin_name mc_flit[124] -layer M4 -location {258.294 115.116} -force_to_die_boundary
-place_pin -pin_name mc_flit[125] -layer M6 -location {258.301 113.936} -force_to_die_boundary
-place_pin -pin_name mc_flit[126] -layer M4 -location {258.294 109.548} -force_to_die_boundary
-place_pin -pin_name mc_flit[127] -layer M6 -location {258.301 115.088} -force_to_die_boundary
-place_pin -pin_name mc_flit[12] -layer M4 -location {258.294 103.98} -force_to_die_boundary
-place_pin -pin_name mc_flit[13] -layer M4 -location {258.294 114.732} -force_to_die_boundary
-place_pin -pin_name mc_flit[14] -layer M6 -location {258.301 112.272} -force_to_die_boundary
-place_pin -pin_name mc_flit[15] -layer M4 -location {258.294 115.02} -force_to_die_boundary
-place_pin -pin_name mc_flit[16] -layer M6 -location {258.301 113.68} -force_to_die_boundary
-place_pin -pin_name mc_flit[17] -layer M4 -location {258.294 110.796} -force_to_die_boundary
-place_pin -pin_name mc_flit[18] -layer M6 -location {258.301 114.96} -force_to_die_boundary
-place_pin -pin_name mc_flit[19] -layer M4 -location {258.294 102.156} -force_to_die_boundary
-place_pin -pin_name mc_flit[1] -layer M6 -location {258.301 109.712} -force_to_die_boundary
-place_pin -pin_name mc_flit[20] -layer M4 -location {258.294 111.756} -force_to_die_boundary
-place_pin -pin_name mc_flit[21] -layer M6 -location {258.301 110.608} -force_to_die_boundary
-place_pin -pin_name mc_flit[22] -layer M4 -location {258.294 114.924} -force_to_die_boundary
-place_pin -pin_name mc_flit[23] -layer M6 -location {258.301 114.832} -force_to_die_boundary
-place_pin -pin_name mc_flit[24] -layer M4 -location {258.294 103.116} -force_to_die_boundary
-place_pin -pin_name mc_flit[25] -layer M4 -location {258.294 108.492} -force_to_die_boundary
-place_pin -pin_name mc_flit[26] -layer M4 -location {258.294 109.164} -force_to_die_boundary
-place_pin -pin_name mc_flit[27] -layer M4 -location {258.294 107.244} -force_to_die_boundary
-place_pin -pin_name mc_flit[28] -layer M4 -location {258.294 108.972} -force_to_die_boundary
-place_pin -pin_name mc_flit[29] -layer M6 -location {258.301 108.944} -force_to_die_boundary
-place_pin -pin_name mc_flit[2] -layer M4 -location {258.294 110.604} -force_to_die_boundary
-place_pin -pin_name mc_flit[30] -layer M6 -location {258.301 112.4} -force_to_die_boundary
-place_pin -pin_name mc_flit[31] -layer M6 -location {258.301 108.56} -force_to_die_boundary
-place_pin -pin_name mc_flit[32] -layer M6 -location {258.301 111.504} -force_to_die_boundary
-place_pin -pin_name mc_flit[33] -layer M6 -location {258.301 107.536} -force_to_die_boundary
-place_pin -pin_name mc_flit[34] -layer M6 -location {258.301 112.912} -force_to_die_boundary
-place_pin -pin_name mc_flit[35] -layer M4 -location {258.294 106.092} -force_to_die_boundary
-place_pin -pin_name mc_flit[36] -layer M4 -location {258.294 111.276} -force_to_die_boundary
-place_pin -pin_name mc_flit[37] -layer M6 -location {258.301 109.2} -force_to_die_boundary
-place_pin -pin_name mc_flit[38] -layer M6 -location {258.301 102.16} -force_to_die_boundary
-place_pin -pin_name mc_flit[39] -layer M6 -location {258.301 111.888} -force_to_die_boundary
-place_pin -pin_name mc_flit[3] -layer M4 -location {258.294 108.876} -force_to_die_boundary
-place_pin -pin_name mc_flit[40] -layer M4 -location {258.294 105.9} -force_to_die_boundary
-place_pin -pin_name mc_flit[41] -layer M4 -location {258.294 111.468} -force_to_die_boundary
-place_pin -pin_name mc_flit[42] -layer M6 -location {258.301 112.016} -force_to_die_boundary
-place_pin -pin_name mc_flit[43] -layer M4 -location {258.294 107.052} -force_to_die_boundary
-place_pin -pin_name mc_flit[44] -layer M4 -location {258.294 108.204} -force_to_die_boundary
-place_pin -pin_name mc_flit[45] -layer M4 -location {258.294 110.892} -force_to_die_boundary
-place_pin -pin_name mc_flit[46] -layer M6 -location {258.301 105.616} -force_to_die_boundary
-place_pin -pin_name mc_flit[47] -layer M6 -location {258.301 104.976} -force_to_die_boundary
-place_pin -pin_name mc_flit[48] -layer M6 -location {258.301 109.584} -force_to_die_boundary
-place_pin -pin_name mc_flit[49] -layer M6 -location {258.301 106.64} -force_to_die_boundary
-place_pin -pin_name mc_flit[4] -layer M4 -location {258.294 110.22} -force_to_die_boundary
-place_pin -pin_name mc_flit[50] -layer M6 -location {258.301 112.656} -force_to_die_boundary
-place_pin -pin_name mc_flit[51] -layer M6 -location {258.301 101.776} -force_to_die_boundary
-place_pin -pin_name mc_flit[52] -layer M4 -location {258.294 114.828} -force_to_die_boundary
-place_pin -pin_name mc_flit[53] -layer M6 -location {258.301 104.848} -force_to_die_boundary
-place_pin -pin_name mc_flit[54] -layer M6 -location {258.301 102.8} -force_to_die_boundary
-place_pin -pin_name mc_flit[55] -layer M4 -location {258.294 112.428} -force_to_die_boundary
-place_pin -pin_name mc_flit[56] -layer M4 -location {258.294 111.948} -force_to_die_boundary
-place_pin -pin_name mc_flit[57] -layer M4 -location {258.294 103.788} -force_to_die_boundary
-place_pin -pin_name mc_flit[58] -layer M4 -location {258.294 102.636} -force_to_die_boundary
-place_pin -pin_name mc_flit[59] -layer M4 -location {258.294 112.14} -force_to_die_boundary
-place_pin -pin_name mc_flit[5] -layer M4 -location {258.294 111.372} -force_to_die_boundary
-place_pin -pin_name mc_flit[60] -layer M4 -location {258.294 104.268} -force_to_die_boundary
-place_pin -pin_name mc_flit[61] -layer M4 -location {258.294 112.716} -force_to_die_boundary
-place_pin -pin_name mc_flit[62] -layer M4 -location {258.294 104.94} -force_to_die_boundary
-place_pin -pin_name mc_flit[63] -layer M4 -location {258.294 103.5} -force_to_die_boundary
-place_pin -pin_name mc_flit[64] -layer M4 -location {258.294 110.124} -force_to_die_boundary
-place_pin -pin_name mc_flit[65] -layer M6 -location {258.301 110.224} -force_to_die_boundary
-place_pin -pin_name mc_flit[66] -layer M4 -location {258.294 112.044} -force_to_die_boundary
-place_pin -pin_name mc_flit[67] -layer M4 -location {258.294 112.524} -force_to_die_boundary
-place_pin -pin_name mc_flit[68] -layer M4 -location {258.294 110.028} -force_to_die_boundary
-place_pin -pin_name mc_flit[69] -layer M4 -location {258.294 112.908} -force_to_die_boundary
-place_pin -pin_name mc_flit[6] -layer M4 -location {258.294 113.1} -force_to_die_boundary
-place_pin -pin_name mc_flit[70] -layer M4 -location {258.294 113.004} -force_to_die_boundary
-place_pin -pin_name mc_flit[71] -layer M4 -location {258.294 105.708} -force_to_die_boundary
-place_pin -pin_name mc_flit[72] -layer M4 -location {258.294 102.732} -force_to_die_boundary
-place_pin -pin_name mc_flit[73] -layer M4 -location {258.294 102.924} -force_to_die_boundary
-place_pin -pin_name mc_flit[74] -layer M6 -location {258.301 114.704} -force_to_die_boundary
-place_pin -pin_name mc_flit[75] -layer M4 -location {258.294 113.868} -force_to_die_boundary
-place_pin -pin_name mc_flit[76] -layer M4 -location {258.294 105.804} -force_to_die_boundary
-place_pin -pin_name mc_flit[77] -layer M4 -location {258.294 102.828} -force_to_die_boundary
-place_pin -pin_name mc_flit[78] -layer M6 -location {258.301 107.024} -force_to_die_boundary
-place_pin -pin_name mc_flit[79] -layer M4 -location {258.294 114.636} -force_to_die_boundary
-place_pin -pin_name mc_flit[7] -layer M4 -location {258.294 111.084} -force_to_die_boundary
-place_pin -pin_name mc_flit[80] -layer M6 -location {258.301 114.576} -force_to_die_boundary
-place_pin -pin_name mc_flit[81] -layer M4 -location {258.294 107.724} -force_to_die_boundary
-place_pin -pin_name mc_flit[82] -layer M4 -location {258.294 114.54} -force_to_die_boundary
-place_pin -pin_name mc_flit[83] -layer M6 -location {258.301 114.448} -force_to_die_boundary
-place_pin -pin_name mc_flit[84] -layer M4 -location {258.294 114.444} -force_to_die_boundary
-place_pin -pin_name mc_flit[85] -layer M6 -location {258.301 108.816} -force_to_die_boundary
-place_pin -pin_name mc_flit[86] -layer M4 -location {258.294 114.156} -force_to_die_boundary
-place_pin -pin_name mc_flit[87] -layer M6 -location {258.301 114.064} -force_to_die_boundary
-place_pin -pin_name mc_flit[88] -layer M4 -location {258.294 114.06} -force_to_die_boundary
-place_pin -pin_name mc_flit[89] -layer M6 -location {258.301 113.808} -force_to_die_boundary
-place_pin -pin_name mc_flit[8] -layer M4 -location {258.294 113.388} -force_to_die_boundary
-place_pin -pin_name mc_flit[90] -layer M4 -location {258.294 113.772} -force_to_die_boundary
-place_pin -pin_name mc_flit[91] -layer M4 -location {258.294 113.676} -force_to_die_boundary
-place_pin -pin_name mc_flit[92] -layer M4 -location {258.294 113.58} -force_to_die_boundary
-place_pin -pin_name mc_flit[93] -layer M4 -location {258.294 107.34} -force_to_die_boundary
-place_pin -pin_name mc_flit[94] -layer M6 -location {258.301 113.552} -force_to_die_boundary
-place_pin -pin_name mc_flit[95] -layer M4 -location {258.294 113.484} -force_to_die_boundary
-place_pin -pin_name mc_flit[96] -layer M6 -location {258.301 113.424} -force_to_die_boundary
-place_pin -pin_name mc_flit[97] -layer M6 -location {258.301 113.296} -force_to_die_boundary
-place_pin -pin_name mc_flit[98] -layer M4 -location {258.294 113.292} -force_to_die_boundary
-place_pin -pin_name mc_flit[99] -layer M4 -location {258.294 113.196} -force_to_die_boundary
-place_pin -pin_name mc_flit[9] -layer M6 -location {258.301 113.168} -force_to_die_boundary
-place_pin -pin_name mc_valid -layer M4 -location {258.294 104.844} -force_to_die_boundary
-place_pin -pin_name binv_cpl_bank[0] -layer M6 -location {0.034 206.736} -force_to_die_boundary
-place_pin -pin_name binv_cpl_bank[1] -layer M4 -location {0.042 206.796} -force_to_die_boundary
-place_pin -pin_name binv_cpl_bank[2] -layer M4 -location {0.042 206.22} -force_to_die_boundary
-place_pin -pin_name binv_cpl_die[0] -layer M4 -location {0.042 205.74} -force_to_die_boundary
-place_pin -pin_name binv_cpl_die[1] -layer M4 -location {0.042 205.932} -force_to_die_boundary
-place_pin -pin_name binv_cpl_die[2] -layer M6 -location {0.034 205.968} -force_to_die_boundary
-place_pin -pin_name binv_cpl_slot[0] -layer M6 -location {0.034 207.12} -force_to_die_boundary
-place_pin -pin_name binv_cpl_slot[1] -layer M4 -location {0.042 207.084} -force_to_die_boundary
-place_pin -pin_name binv_cpl_valid -layer M6 -location {0.034 205.584} -force_to_die_boundary
-place_pin -pin_name binv_credit -layer M6 -location {0.034 212.368} -force_to_die_boundary
-place_pin -pin_name binv_flit[0] -layer M4 -location {0.042 212.364} -force_to_die_boundary
-place_pin -pin_name binv_flit[100] -layer M4 -location {0.042 212.268} -force_to_die_boundary
-place_pin -pin_name binv_flit[101] -layer M6 -location {0.034 212.24} -force_to_die_boundary
-place_pin -pin_name binv_flit[102] -layer M4 -location {0.042 212.172} -force_to_die_boundary
-place_pin -pin_name binv_flit[103] -layer M6 -location {0.034 212.112} -force_to_die_boundary
-place_pin -pin_name binv_flit[104] -layer M4 -location {0.042 212.076} -force_to_die_boundary
-place_pin -pin_name binv_flit[105] -layer M6 -location {0.034 211.984} -force_to_die_boundary
-place_pin -pin_name binv_flit[106] -layer M4 -location {0.042 211.98} -force_to_die_boundary
-place_pin -pin_name binv_flit[107] -layer M4 -location {0.042 211.884} -force_to_die_boundary
-place_pin -pin_name binv_flit[108] -layer M6 -location {0.034 211.856} -force_to_die_boundary
-place_pin -pin_name binv_flit[109] -layer M4 -location {0.042 211.788} -force_to_die_boundary
-place_pin -pin_name binv_flit[10] -layer M6 -location {0.034 211.728} -force_to_die_boundary
-place_pin -pin_name binv_flit[110] -layer M4 -location {0.042 211.692} -force_to_die_boundary
-place_pin -pin_name binv_flit[111] -layer M6 -location {0.034 211.6} -force_to_die_boundary
-place_pin -pin_name binv_flit[112] -layer M4 -location {0.042 211.596} -force_to_die_boundary
-place_pin -pin_name binv_flit[113] -layer M4 -location {0.042 211.5} -force_to_die_boundary
-place_pin -pin_name binv_flit[114] -layer M6 -location {0.034 211.472} -force_to_die_boundary
-place_pin -pin_name binv_flit[115] -layer M4 -location {0.042 211.404} -force_to_die_boundary
-place_pin -pin_name binv_flit[116] -layer M6 -location {0.034 211.344} -force_to_die_boundary
-place_pin -pin_name binv_flit[117] -layer M4 -location {0.042 211.308} -force_to_die_boundary
-place_pin -pin_name binv_flit[118] -layer M6 -location {0.034 211.216} -force_to_die_boundary
-place_pin -pin_name binv_flit[119] -layer M4 -location {0.042 211.212} -force_to_die_boundary
-place_pin -pin_name binv_flit[11] -layer M4 -location {0.042 211.116} -force_to_die_boundary
-place_pin -pin_name binv_flit[120] -layer M6 -location {0.034 211.088} -force_to_die_boundary
-place_pin -pin_name binv_flit[121] -layer M4 -location {0.042 211.02} -force_to_die_boundary
-place_pin -pin_name binv_flit[122] -layer M6 -location {0.034 210.96} -force_to_die_boundary
-place_pin -pin_name binv_flit[123] -layer M4 -location {0.042 210.924} -force_to_die_boundary
-place_pin -pin_name binv_flit[124] -layer M6 -location {0.034 210.832} -force_to_die_boundary
-place_pin -pin_name binv_flit[125] -layer M4 -location {0.042 210.828} -force_to_die_boundary
-place_pin -pin_name binv_flit[126] -layer M4 -location {0.042 210.732} -force_to_die_boundary
-place_pin -pin_name binv_flit[127] -layer M6 -location {0.034 210.704} -force_to_die_boundary
-place_pin -pin_name binv_flit[12] -layer M4 -location {0.042 210.636} -force_to_die_boundary
-place_pin -pin_name binv_flit[13] -layer M6 -location {0.034 210.576} -force_to_die_boundary
-place_pin -pin_name binv_flit[14] -layer M4 -location {0.042 210.54} -force_to_die_boundary
-place_pin -pin_name binv_flit[15] -layer M6 -location {0.034 210.448} -force_to_die_boundary
-place_pin -pin_name binv_flit[16] -layer M4 -location {0.042 210.444} -force_to_die_boundary
-place_pin -pin_name binv_flit[17] -layer M4 -location {0.042 210.348} -force_to_die_boundary
-place_pin -pin_name binv_flit[18] -layer M6 -location {0.034 210.32} -force_to_die_boundary
-place_pin -pin_name binv_flit[19] -layer M4 -location {0.042 210.252} -force_to_die_boundary
-place_pin -pin_name binv_flit[1] -layer M6 -location {0.034 210.192} -force_to_die_boundary
-place_pin -pin_name binv_flit[20] -layer M4 -location {0.042 210.156} -force_to_die_boundary
-place_pin -pin_name binv_flit[21] -layer M6 -location {0.034 210.064} -force_to_die_boundary
-place_pin -pin_name binv_flit[22] -layer M4 -location {0.042 210.06} -force_to_die_boundary
-place_pin -pin_name binv_flit[23] -layer M4 -location {0.042 209.964} -force_to_die_boundary
-place_pin -pin_name binv_flit[24] -layer M6 -location {0.034 209.936} -force_to_die_boundary
-place_pin -pin_name binv_flit[25] -layer M4 -location {0.042 199.404} -force_to_die_boundary
-place_pin -pin_name binv_flit[26] -layer M6 -location {0.034 199.184} -force_to_die_boundary
-place_pin -pin_name binv_flit[27] -layer M4 -location {0.042 199.884} -force_to_die_boundary
-place_pin -pin_name binv_flit[28] -layer M4 -location {0.042 199.116} -force_to_die_boundary
-place_pin -pin_name binv_flit[29] -layer M4 -location {0.042 199.596} -force_to_die_boundary
-place_pin -pin_name binv_flit[2] -layer M4 -location {0.042 209.868} -force_to_die_boundary
-place_pin -pin_name binv_flit[30] -layer M6 -location {0.034 199.44} -force_to_die_boundary
-place_pin -pin_name binv_flit[31] -layer M4 -location {0.042 199.5} -force_to_die_boundary
-place_pin -pin_name binv_flit[32] -layer M6 -location {0.034 199.568} -force_to_die_boundary
-place_pin -pin_name binv_flit[33] -layer M4 -location {0.042 206.508} -force_to_die_boundary
-place_pin -pin_name binv_flit[34] -layer M6 -location {0.034 200.208} -force_to_die_boundary
-place_pin -pin_name binv_flit[35] -layer M4 -location {0.042 204.972} -force_to_die_boundary
-place_pin -pin_name binv_flit[36] -layer M4 -location {0.042 200.364} -force_to_die_boundary
-place_pin -pin_name binv_flit[37] -layer M6 -location {0.034 200.464} -force_to_die_boundary
-place_pin -pin_name binv_flit[38] -layer M6 -location {0.034 206.992} -force_to_die_boundary
-place_pin -pin_name binv_flit[39] -layer M4 -location {0.042 205.836} -force_to_die_boundary
-place_pin -pin_name binv_flit[3] -layer M6 -location {0.034 205.712} -force_to_die_boundary
-place_pin -pin_name binv_flit[40] -layer M6 -location {0.034 201.104} -force_to_die_boundary
-place_pin -pin_name binv_flit[41] -layer M4 -location {0.042 204.492} -force_to_die_boundary
-place_pin -pin_name binv_flit[42] -layer M6 -location {0.034 199.312} -force_to_die_boundary
-place_pin -pin_name binv_flit[43] -layer M4 -location {0.042 202.092} -force_to_die_boundary
-place_pin -pin_name binv_flit[44] -layer M4 -location {0.042 205.068} -force_to_die_boundary
-place_pin -pin_name binv_flit[45] -layer M4 -location {0.042 199.212} -force_to_die_boundary
-place_pin -pin_name binv_flit[46] -layer M4 -location {0.042 206.604} -force_to_die_boundary
-place_pin -pin_name binv_flit[47] -layer M6 -location {0.034 204.432} -force_to_die_boundary
-place_pin -pin_name binv_flit[48] -layer M4 -location {0.042 207.66} -force_to_die_boundary
-place_pin -pin_name binv_flit[49] -layer M6 -location {0.034 205.456} -force_to_die_boundary
-place_pin -pin_name binv_flit[4] -layer M4 -location {0.042 204.876} -force_to_die_boundary
-place_pin -pin_name binv_flit[50] -layer M6 -location {0.034 209.808} -force_to_die_boundary
-place_pin -pin_name binv_flit[51] -layer M6 -location {0.034 206.48} -force_to_die_boundary
-place_pin -pin_name binv_flit[52] -layer M4 -location {0.042 201.228} -force_to_die_boundary
-place_pin -pin_name binv_flit[53] -layer M4 -location {0.042 205.26} -force_to_die_boundary
-place_pin -pin_name binv_flit[54] -layer M4 -location {0.042 204.204} -force_to_die_boundary
-place_pin -pin_name binv_flit[55] -layer M6 -location {0.034 206.608} -force_to_die_boundary
-place_pin -pin_name binv_flit[56] -layer M6 -location {0.034 205.84} -force_to_die_boundary
-place_pin -pin_name binv_flit[57] -layer M4 -location {0.042 201.132} -force_to_die_boundary
-place_pin -pin_name binv_flit[58] -layer M6 -location {0.034 201.616} -force_to_die_boundary
-place_pin -pin_name binv_flit[59] -layer M4 -location {0.042 200.172} -force_to_die_boundary
-place_pin -pin_name binv_flit[5] -layer M6 -location {0.034 204.816} -force_to_die_boundary
-place_pin -pin_name binv_flit[60] -layer M4 -location {0.042 200.46} -force_to_die_boundary
-place_pin -pin_name binv_flit[61] -layer M6 -location {0.034 202.128} -force_to_die_boundary
-place_pin -pin_name binv_flit[62] -layer M6 -location {0.034 205.072} -force_to_die_boundary
-place_pin -pin_name binv_flit[63] -layer M4 -location {0.042 209.388} -force_to_die_boundary
-place_pin -pin_name binv_flit[64] -layer M4 -location {0.042 199.308} -force_to_die_boundary
-place_pin -pin_name binv_flit[65] -layer M6 -location {0.034 203.152} -force_to_die_boundary
-place_pin -pin_name binv_flit[66] -layer M4 -location {0.042 202.86} -force_to_die_boundary
-place_pin -pin_name binv_flit[67] -layer M6 -location {0.034 204.944} -force_to_die_boundary
-place_pin -pin_name binv_flit[68] -layer M4 -location {0.042 209.772} -force_to_die_boundary
-place_pin -pin_name binv_flit[69] -layer M6 -location {0.034 209.68} -force_to_die_boundary
-place_pin -pin_name binv_flit[6] -layer M6 -location {0.034 205.328} -force_to_die_boundary
-place_pin -pin_name binv_flit[70] -layer M4 -location {0.042 209.676} -force_to_die_boundary
-place_pin -pin_name binv_flit[71] -layer M4 -location {0.042 209.58} -force_to_die_boundary
-place_pin -pin_name binv_flit[72] -layer M6 -location {0.034 209.552} -force_to_die_boundary
-place_pin -pin_name binv_flit[73] -layer M4 -location {0.042 209.484} -force_to_die_boundary
-place_pin -pin_name binv_flit[74] -layer M6 -location {0.034 209.424} -force_to_die_boundary
-place_pin -pin_name binv_flit[75] -layer M6 -location {0.034 209.296} -force_to_die_boundary
-place_pin -pin_name binv_flit[76] -layer M4 -location {0.042 209.292} -force_to_die_boundary
-place_pin -pin_name binv_flit[77] -layer M4 -location {0.042 209.196} -force_to_die_boundary
-place_pin -pin_name binv_flit[78] -layer M6 -location {0.034 209.168} -force_to_die_boundary
-place_pin -pin_name binv_flit[79] -layer M4 -location {0.042 209.1} -force_to_die_boundary
-place_pin -pin_name binv_flit[7] -layer M6 -location {0.034 209.04} -force_to_die_boundary
-place_pin -pin_name binv_flit[80] -layer M4 -location {0.042 209.004} -force_to_die_boundary
-place_pin -pin_name binv_flit[81] -layer M6 -location {0.034 208.912} -force_to_die_boundary
-place_pin -pin_name binv_flit[82] -layer M4 -location {0.042 208.908} -force_to_die_boundary
-place_pin -pin_name binv_flit[83] -layer M4 -location {0.042 208.812} -force_to_die_boundary
-place_pin -pin_name binv_flit[84] -layer M6 -location {0.034 208.784} -force_to_die_boundary
-place_pin -pin_name binv_flit[85] -layer M4 -location {0.042 208.716} -force_to_die_boundary
-place_pin -pin_name binv_flit[86] -layer M6 -location {0.034 208.656} -force_to_die_boundary
-place_pin -pin_name binv_flit[87] -layer M4 -location {0.042 208.62} -force_to_die_boundary
-place_pin -pin_name binv_flit[88] -layer M6 -location {0.034 208.528} -force_to_die_boundary
-place_pin -pin_name binv_flit[89] -layer M4 -location {0.042 208.524} -force_to_die_boundary
-place_pin -pin_name binv_flit[8] -layer M4 -location {0.042 208.428} -force_to_die_boundary
-place_pin -pin_name binv_flit[90] -layer M6 -location {0.034 208.4} -force_to_die_boundary
-place_pin -pin_name binv_flit[91] -layer M4 -location {0.042 208.332} -force_to_die_boundary
-place_pin -pin_name binv_flit[92] -layer M6 -location {0.034 208.272} -force_to_die_boundary
-place_pin -pin_name binv_flit[93] -layer M4 -location {0.042 208.236} -force_to_die_boundary
-place_pin -pin_name binv_flit[94] -layer M6 -location {0.034 208.144} -force_to_die_boundary
-place_pin -pin_name binv_flit[95] -layer M4 -location {0.042 208.14} -force_to_die_boundary
-place_pin -pin_name binv_flit[96] -layer M4 -location {0.042 208.044} -force_to_die_boundary
-place_pin -pin_name binv_flit[97] -layer M6 -location {0.034 208.016} -force_to_die_boundary
-place_pin -pin_name binv_flit[98] -layer M4 -location {0.042 207.948} -force_to_die_boundary
-place_pin -pin_name binv_flit[99] -layer M6 -location {0.034 207.888} -force_to_die_boundary
-place_pin -pin_name binv_flit[9] -layer M4 -location {0.042 207.852} -force_to_die_boundary
-place_pin -pin_name binv_valid -layer M6 -location {0.034 207.76} -force_to_die_boundary
-place_pin -pin_name ofw_credit -layer M6 -location {0.034 115.216} -force_to_die_boundary
-place_pin -pin_name ofw_flit[0] -layer M6 -location {0.034 110.736} -force_to_die_boundary
-place_pin -pin_name ofw_flit[100] -layer M4 -location {0.042 94.092} -force_to_die_boundary
-place_pin -pin_name ofw_flit[101] -layer M4 -location {0.042 111.18} -force_to_die_boundary
-place_pin -pin_name ofw_flit[102] -layer M4 -location {0.042 114.924} -force_to_die_boundary
-place_pin -pin_name ofw_flit[103] -layer M6 -location {0.034 94.096} -force_to_die_boundary
-place_pin -pin_name ofw_flit[104] -layer M4 -location {0.042 94.188} -force_to_die_boundary
-place_pin -pin_name ofw_flit[105] -layer M6 -location {0.034 94.224} -force_to_die_boundary
-place_pin -pin_name ofw_flit[106] -layer M4 -location {0.042 94.284} -force_to_die_boundary
-place_pin -pin_name ofw_flit[107] -layer M6 -location {0.034 94.352} -force_to_die_boundary
-place_pin -pin_name ofw_flit[108] -layer M4 -location {0.042 94.38} -force_to_die_boundary
-place_pin -pin_name ofw_flit[109] -layer M4 -location {0.042 113.1} -force_to_die_boundary
-place_pin -pin_name ofw_flit[10] -layer M6 -location {0.034 110.864} -force_to_die_boundary
-place_pin -pin_name ofw_flit[110] -layer M4 -location {0.042 110.892} -force_to_die_boundary
-place_pin -pin_name ofw_flit[111] -layer M4 -location {0.042 94.476} -force_to_die_boundary
-place_pin -pin_name ofw_flit[112] -layer M4 -location {0.042 112.812} -force_to_die_boundary
-place_pin -pin_name ofw_flit[113] -layer M4 -location {0.042 100.428} -force_to_die_boundary
-place_pin -pin_name ofw_flit[114] -layer M4 -location {0.042 110.796} -force_to_die_boundary
-place_pin -pin_name ofw_flit[115] -layer M6 -location {0.034 95.504} -force_to_die_boundary
-place_pin -pin_name ofw_flit[116] -layer M6 -location {0.034 94.48} -force_to_die_boundary
-place_pin -pin_name ofw_flit[117] -layer M4 -location {0.042 101.292} -force_to_die_boundary
-place_pin -pin_name ofw_flit[118] -layer M4 -location {0.042 94.572} -force_to_die_boundary
-place_pin -pin_name ofw_flit[119] -layer M4 -location {0.042 94.86} -force_to_die_boundary
-place_pin -pin_name ofw_flit[11] -layer M6 -location {0.034 99.6} -force_to_die_boundary
-place_pin -pin_name ofw_flit[120] -layer M6 -location {0.034 111.12} -force_to_die_boundary
-place_pin -pin_name ofw_flit[121] -layer M4 -location {0.042 113.964} -force_to_die_boundary
-place_pin -pin_name ofw_flit[122] -layer M6 -location {0.034 110.992} -force_to_die_boundary
-place_pin -pin_name ofw_flit[123] -layer M4 -location {0.042 108.204} -force_to_die_boundary
-place_pin -pin_name ofw_flit[124] -layer M4 -location {0.042 111.084} -force_to_die_boundary
-place_pin -pin_name ofw_flit[125] -layer M4 -location {0.042 110.988} -force_to_die_boundary
-place_pin -pin_name ofw_flit[126] -layer M4 -location {0.042 113.196} -force_to_die_boundary
-place_pin -pin_name ofw_flit[127] -layer M4 -location {0.042 115.212} -force_to_die_boundary
-place_pin -pin_name ofw_flit[12] -layer M6 -location {0.034 102.544} -force_to_die_boundary
-place_pin -pin_name ofw_flit[13] -layer M6 -location {0.034 113.04} -force_to_die_boundary
-place_pin -pin_name ofw_flit[14] -layer M6 -location {0.034 94.608} -force_to_die_boundary
-place_pin -pin_name ofw_flit[15] -layer M6 -location {0.034 113.68} -force_to_die_boundary
-place_pin -pin_name ofw_flit[16] -layer M4 -location {0.042 110.124} -force_to_die_boundary
-place_pin -pin_name ofw_flit[17] -layer M6 -location {0.034 110.096} -force_to_die_boundary
-place_pin -pin_name ofw_flit[18] -layer M6 -location {0.034 113.168} -force_to_die_boundary
-place_pin -pin_name ofw_flit[19] -layer M4 -location {0.042 94.668} -force_to_die_boundary
-place_pin -pin_name ofw_flit[1] -layer M4 -location {0.042 113.58} -force_to_die_boundary
-place_pin -pin_name ofw_flit[20] -layer M6 -location {0.034 114.576} -force_to_die_boundary
-place_pin -pin_name ofw_flit[21] -layer M4 -location {0.042 115.116} -force_to_die_boundary
-place_pin -pin_name ofw_flit[22] -layer M4 -location {0.042 114.636} -force_to_die_boundary
-place_pin -pin_name ofw_flit[23] -layer M6 -location {0.034 114.32} -force_to_die_boundary
-place_pin -pin_name ofw_flit[24] -layer M6 -location {0.034 96.656} -force_to_die_boundary
-place_pin -pin_name ofw_flit[25] -layer M6 -location {0.034 110.224} -force_to_die_boundary
-place_pin -pin_name ofw_flit[26] -layer M4 -location {0.042 110.508} -force_to_die_boundary
-place_pin -pin_name ofw_flit[27] -layer M4 -location {0.042 110.412} -force_to_die_boundary
-place_pin -pin_name ofw_flit[28] -layer M6 -location {0.034 115.088} -force_to_die_boundary
-place_pin -pin_name ofw_flit[29] -layer M4 -location {0.042 115.02} -force_to_die_boundary
-place_pin -pin_name ofw_flit[2] -layer M4 -location {0.042 110.7} -force_to_die_boundary
-place_pin -pin_name ofw_flit[30] -layer M6 -location {0.034 109.456} -force_to_die_boundary
-place_pin -pin_name ofw_flit[31] -layer M6 -location {0.034 114.96} -force_to_die_boundary
-place_pin -pin_name ofw_flit[32] -layer M6 -location {0.034 114.832} -force_to_die_boundary
-place_pin -pin_name ofw_flit[33] -layer M6 -location {0.034 109.072} -force_to_die_boundary
-place_pin -pin_name ofw_flit[34] -layer M4 -location {0.042 114.54} -force_to_die_boundary
-place_pin -pin_name ofw_flit[35] -layer M6 -location {0.034 107.792} -force_to_die_boundary
-place_pin -pin_name ofw_flit[36] -layer M4 -location {0.042 114.828} -force_to_die_boundary
-place_pin -pin_name ofw_flit[37] -layer M6 -location {0.034 113.552} -force_to_die_boundary
-place_pin -pin_name ofw_flit[38] -layer M6 -location {0.034 99.856} -force_to_die_boundary
-place_pin -pin_name ofw_flit[39] -layer M4 -location {0.042 114.732} -force_to_die_boundary
-place_pin -pin_name ofw_flit[3] -layer M6 -location {0.034 114.704} -force_to_die_boundary
-place_pin -pin_name ofw_flit[40] -layer M4 -location {0.042 107.052} -force_to_die_boundary
-place_pin -pin_name ofw_flit[41] -layer M6 -location {0.034 114.448} -force_to_die_boundary
-place_pin -pin_name ofw_flit[42] -layer M4 -location {0.042 114.444} -force_to_die_boundary
-place_pin -pin_name ofw_flit[43] -layer M4 -location {0.042 109.644} -force_to_die_boundary
-place_pin -pin_name ofw_flit[44] -layer M4 -location {0.042 114.348} -force_to_die_boundary
-place_pin -pin_name ofw_flit[45] -layer M4 -location {0.042 114.252} -force_to_die_boundary
-place_pin -pin_name ofw_flit[46] -layer M6 -location {0.034 108.56} -force_to_die_boundary
-place_pin -pin_name ofw_flit[47] -layer M4 -location {0.042 105.516} -force_to_die_boundary
-place_pin -pin_name ofw_flit[48] -layer M6 -location {0.034 114.192} -force_to_die_boundary
-place_pin -pin_name ofw_flit[49] -layer M4 -location {0.042 108.78} -force_to_die_boundary
-place_pin -pin_name ofw_flit[4] -layer M4 -location {0.042 114.156} -force_to_die_boundary
-place_pin -pin_name ofw_flit[50] -layer M6 -location {0.034 114.064} -force_to_die_boundary
-place_pin -pin_name ofw_flit[51] -layer M4 -location {0.042 99.852} -force_to_die_boundary
-place_pin -pin_name ofw_flit[52] -layer M4 -location {0.042 114.06} -force_to_die_boundary
-place_pin -pin_name ofw_flit[53] -layer M6 -location {0.034 105.488} -force_to_die_boundary
-place_pin -pin_name ofw_flit[54] -layer M4 -location {0.042 100.62} -force_to_die_boundary
-place_pin -pin_name ofw_flit[55] -layer M6 -location {0.034 113.936} -force_to_die_boundary
-place_pin -pin_name ofw_flit[56] -layer M4 -location {0.042 113.868} -force_to_die_boundary
-place_pin -pin_name ofw_flit[57] -layer M6 -location {0.034 103.568} -force_to_die_boundary
-place_pin -pin_name ofw_flit[58] -layer M4 -location {0.042 99.372} -force_to_die_boundary
-place_pin -pin_name ofw_flit[59] -layer M6 -location {0.034 113.808} -force_to_die_boundary
-place_pin -pin_name ofw_flit[5] -layer M4 -location {0.042 113.772} -force_to_die_boundary
-place_pin -pin_name ofw_flit[60] -layer M4 -location {0.042 105.612} -force_to_die_boundary
-place_pin -pin_name ofw_flit[61] -layer M4 -location {0.042 113.676} -force_to_die_boundary
-place_pin -pin_name ofw_flit[62] -layer M4 -location {0.042 103.5} -force_to_die_boundary
-place_pin -pin_name ofw_flit[63] -layer M6 -location {0.034 100.112} -force_to_die_boundary
-place_pin -pin_name ofw_flit[64] -layer M4 -location {0.042 113.484} -force_to_die_boundary
-place_pin -pin_name ofw_flit[65] -layer M6 -location {0.034 110.608} -force_to_die_boundary
-place_pin -pin_name ofw_flit[66] -layer M4 -location {0.042 110.604} -force_to_die_boundary
-place_pin -pin_name ofw_flit[67] -layer M6 -location {0.034 113.424} -force_to_die_boundary
-place_pin -pin_name ofw_flit[68] -layer M4 -location {0.042 113.388} -force_to_die_boundary
-place_pin -pin_name ofw_flit[69] -layer M6 -location {0.034 113.296} -force_to_die_boundary
-place_pin -pin_name ofw_flit[6] -layer M4 -location {0.042 113.292} -force_to_die_boundary
-place_pin -pin_name ofw_flit[70] -layer M4 -location {0.042 113.004} -force_to_die_boundary
-place_pin -pin_name ofw_flit[71] -layer M6 -location {0.034 94.736} -force_to_die_boundary
-place_pin -pin_name ofw_flit[72] -layer M4 -location {0.042 94.764} -force_to_die_boundary
-place_pin -pin_name ofw_flit[73] -layer M6 -location {0.034 96.016} -force_to_die_boundary
-place_pin -pin_name ofw_flit[74] -layer M6 -location {0.034 112.912} -force_to_die_boundary
-place_pin -pin_name ofw_flit[75] -layer M4 -location {0.042 112.908} -force_to_die_boundary
-place_pin -pin_name ofw_flit[76] -layer M6 -location {0.034 104.464} -force_to_die_boundary
-place_pin -pin_name ofw_flit[77] -layer M4 -location {0.042 97.548} -force_to_die_boundary
-place_pin -pin_name ofw_flit[78] -layer M6 -location {0.034 112.784} -force_to_die_boundary
-place_pin -pin_name ofw_flit[79] -layer M4 -location {0.042 112.716} -force_to_die_boundary
-place_pin -pin_name ofw_flit[7] -layer M6 -location {0.034 112.656} -force_to_die_boundary
-place_pin -pin_name ofw_flit[80] -layer M6 -location {0.034 110.48} -force_to_die_boundary
-place_pin -pin_name ofw_flit[81] -layer M6 -location {0.034 110.352} -force_to_die_boundary
-place_pin -pin_name ofw_flit[82] -layer M4 -location {0.042 110.316} -force_to_die_boundary
-place_pin -pin_name ofw_flit[83] -layer M4 -location {0.042 110.22} -force_to_die_boundary
-place_pin -pin_name ofw_flit[84] -layer M4 -location {0.042 110.028} -force_to_die_boundary
-place_pin -pin_name ofw_flit[85] -layer M6 -location {0.034 109.968} -force_to_die_boundary
-place_pin -pin_name ofw_flit[86] -layer M4 -location {0.042 109.932} -force_to_die_boundary
-place_pin -pin_name ofw_flit[87] -layer M6 -location {0.034 109.84} -force_to_die_boundary
-place_pin -pin_name ofw_flit[88] -layer M4 -location {0.042 109.836} -force_to_die_boundary
-place_pin -pin_name ofw_flit[89] -layer M4 -location {0.042 109.74} -force_to_die_boundary
-place_pin -pin_name ofw_flit[8] -layer M6 -location {0.034 109.712} -force_to_die_boundary
-place_pin -pin_name ofw_flit[90] -layer M6 -location {0.034 109.584} -force_to_die_boundary
-place_pin -pin_name ofw_flit[91] -layer M4 -location {0.042 109.548} -force_to_die_boundary
-place_pin -pin_name ofw_flit[92] -layer M4 -location {0.042 109.452} -force_to_die_boundary
-place_pin -pin_name ofw_flit[93] -layer M4 -location {0.042 109.356} -force_to_die_boundary
-place_pin -pin_name ofw_flit[94] -layer M6 -location {0.034 109.328} -force_to_die_boundary
-place_pin -pin_name ofw_flit[95] -layer M4 -location {0.042 109.26} -force_to_die_boundary
-place_pin -pin_name ofw_flit[96] -layer M6 -location {0.034 109.2} -force_to_die_boundary
-place_pin -pin_name ofw_flit[97] -layer M4 -location {0.042 109.164} -force_to_die_boundary
-place_pin -pin_name ofw_flit[98] -layer M4 -location {0.042 109.068} -force_to_die_boundary
-place_pin -pin_name ofw_flit[99] -layer M4 -location {0.042 108.972} -force_to_die_boundary
-place_pin -pin_name ofw_flit[9] -layer M6 -location {0.034 108.944} -force_to_die_boundary
-place_pin -pin_name ofw_valid -layer M4 -location {0.042 108.876} -force_to_die_boundary
-place_pin -pin_name req0_credit -layer M6 -location {0.034 132.24} -force_to_die_boundary
-place_pin -pin_name req0_flit[0] -layer M4 -location {0.042 130.092} -force_to_die_boundary
-place_pin -pin_name req0_flit[100] -layer M6 -location {0.034 111.248} -force_to_die_boundary
-place_pin -pin_name req0_flit[101] -layer M4 -location {0.042 132.204} -force_to_die_boundary
-place_pin -pin_name req0_flit[102] -layer M6 -location {0.034 132.112} -force_to_die_boundary
-place_pin -pin_name req0_flit[103] -layer M4 -location {0.042 111.276} -force_to_die_boundary
-place_pin -pin_name req0_flit[104] -layer M4 -location {0.042 111.468} -force_to_die_boundary
-place_pin -pin_name req0_flit[105] -layer M6 -location {0.034 111.376} -force_to_die_boundary
-place_pin -pin_name req0_flit[106] -layer M4 -location {0.042 111.372} -force_to_die_boundary
-place_pin -pin_name req0_flit[107] -layer M6 -location {0.034 111.504} -force_to_die_boundary
-place_pin -pin_name req0_flit[108] -layer M4 -location {0.042 111.564} -force_to_die_boundary
-place_pin -pin_name req0_flit[109] -layer M4 -location {0.042 132.108} -force_to_die_boundary
-place_pin -pin_name req0_flit[10] -layer M4 -location {0.042 132.012} -force_to_die_boundary
-place_pin -pin_name req0_flit[110] -layer M6 -location {0.034 118.16} -force_to_die_boundary
-place_pin -pin_name req0_flit[111] -layer M6 -location {0.034 111.632} -force_to_die_boundary
-place_pin -pin_name req0_flit[112] -layer M6 -location {0.034 131.984} -force_to_die_boundary
-place_pin -pin_name req0_flit[113] -layer M4 -location {0.042 111.66} -force_to_die_boundary
-place_pin -pin_name req0_flit[114] -layer M4 -location {0.042 131.916} -force_to_die_boundary
-place_pin -pin_name req0_flit[115] -layer M4 -location {0.042 111.756} -force_to_die_boundary
-place_pin -pin_name req0_flit[116] -layer M6 -location {0.034 111.76} -force_to_die_boundary
-place_pin -pin_name req0_flit[117] -layer M4 -location {0.042 111.852} -force_to_die_boundary
-place_pin -pin_name req0_flit[118] -layer M6 -location {0.034 111.888} -force_to_die_boundary
-place_pin -pin_name req0_flit[119] -layer M4 -location {0.042 111.948} -force_to_die_boundary
-place_pin -pin_name req0_flit[11] -layer M6 -location {0.034 112.016} -force_to_die_boundary
-place_pin -pin_name req0_flit[120] -layer M6 -location {0.034 131.856} -force_to_die_boundary
-place_pin -pin_name req0_flit[121] -layer M4 -location {0.042 131.82} -force_to_die_boundary
-place_pin -pin_name req0_flit[122] -layer M6 -location {0.034 131.728} -force_to_die_boundary
-place_pin -pin_name req0_flit[123] -layer M4 -location {0.042 112.044} -force_to_die_boundary
-place_pin -pin_name req0_flit[124] -layer M6 -location {0.034 122.64} -force_to_die_boundary
-place_pin -pin_name req0_flit[125] -layer M4 -location {0.042 120.3} -force_to_die_boundary
-place_pin -pin_name req0_flit[126] -layer M4 -location {0.042 131.724} -force_to_die_boundary
-place_pin -pin_name req0_flit[127] -layer M4 -location {0.042 131.628} -force_to_die_boundary
-place_pin -pin_name req0_flit[12] -layer M4 -location {0.042 112.14} -force_to_die_boundary
-place_pin -pin_name req0_flit[13] -layer M6 -location {0.034 131.6} -force_to_die_boundary
-place_pin -pin_name req0_flit[14] -layer M6 -location {0.034 112.144} -force_to_die_boundary
-place_pin -pin_name req0_flit[15] -layer M4 -location {0.042 131.532} -force_to_die_boundary
-place_pin -pin_name req0_flit[16] -layer M4 -location {0.042 112.236} -force_to_die_boundary
-place_pin -pin_name req0_flit[17] -layer M6 -location {0.034 112.272} -force_to_die_boundary
-place_pin -pin_name req0_flit[18] -layer M6 -location {0.034 131.472} -force_to_die_boundary
-place_pin -pin_name req0_flit[19] -layer M4 -location {0.042 112.332} -force_to_die_boundary
-place_pin -pin_name req0_flit[1] -layer M4 -location {0.042 131.436} -force_to_die_boundary
-place_pin -pin_name req0_flit[20] -layer M4 -location {0.042 128.844} -force_to_die_boundary
-place_pin -pin_name req0_flit[21] -layer M6 -location {0.034 131.344} -force_to_die_boundary
-place_pin -pin_name req0_flit[22] -layer M4 -location {0.042 131.34} -force_to_die_boundary
-place_pin -pin_name req0_flit[23] -layer M4 -location {0.042 131.244} -force_to_die_boundary
-place_pin -pin_name req0_flit[24] -layer M6 -location {0.034 112.4} -force_to_die_boundary
-place_pin -pin_name req0_flit[25] -layer M4 -location {0.042 116.076} -force_to_die_boundary
-place_pin -pin_name req0_flit[26] -layer M4 -location {0.042 125.58} -force_to_die_boundary
-place_pin -pin_name req0_flit[27] -layer M4 -location {0.042 115.308} -force_to_die_boundary
-place_pin -pin_name req0_flit[28] -layer M6 -location {0.034 131.216} -force_to_die_boundary
-place_pin -pin_name req0_flit[29] -layer M4 -location {0.042 131.148} -force_to_die_boundary
-place_pin -pin_name req0_flit[2] -layer M4 -location {0.042 128.94} -force_to_die_boundary
-place_pin -pin_name req0_flit[30] -layer M6 -location {0.034 115.344} -force_to_die_boundary
-place_pin -pin_name req0_flit[31] -layer M6 -location {0.034 131.088} -force_to_die_boundary
-place_pin -pin_name req0_flit[32] -layer M4 -location {0.042 131.052} -force_to_die_boundary
-place_pin -pin_name req0_flit[33] -layer M6 -location {0.034 116.112} -force_to_die_boundary
-place_pin -pin_name req0_flit[34] -layer M6 -location {0.034 128.656} -force_to_die_boundary
-place_pin -pin_name req0_flit[35] -layer M4 -location {0.042 115.404} -force_to_die_boundary
-place_pin -pin_name req0_flit[36] -layer M6 -location {0.034 130.96} -force_to_die_boundary
-place_pin -pin_name req0_flit[37] -layer M4 -location {0.042 130.956} -force_to_die_boundary
-place_pin -pin_name req0_flit[38] -layer M4 -location {0.042 112.428} -force_to_die_boundary
-place_pin -pin_name req0_flit[39] -layer M4 -location {0.042 129.996} -force_to_die_boundary
-place_pin -pin_name req0_flit[3] -layer M4 -location {0.042 130.86} -force_to_die_boundary
-place_pin -pin_name req0_flit[40] -layer M6 -location {0.034 115.472} -force_to_die_boundary
-place_pin -pin_name req0_flit[41] -layer M4 -location {0.042 122.22} -force_to_die_boundary
-place_pin -pin_name req0_flit[42] -layer M4 -location {0.042 128.556} -force_to_die_boundary
-place_pin -pin_name req0_flit[43] -layer M4 -location {0.042 115.5} -force_to_die_boundary
-place_pin -pin_name req0_flit[44] -layer M6 -location {0.034 130.832} -force_to_die_boundary
-place_pin -pin_name req0_flit[45] -layer M4 -location {0.042 112.524} -force_to_die_boundary
-place_pin -pin_name req0_flit[46] -layer M6 -location {0.034 112.528} -force_to_die_boundary
-place_pin -pin_name req0_flit[47] -layer M4 -location {0.042 112.62} -force_to_die_boundary
-place_pin -pin_name req0_flit[48] -layer M4 -location {0.042 130.764} -force_to_die_boundary
-place_pin -pin_name req0_flit[49] -layer M4 -location {0.042 116.172} -force_to_die_boundary
-place_pin -pin_name req0_flit[4] -layer M6 -location {0.034 130.704} -force_to_die_boundary
-place_pin -pin_name req0_flit[50] -layer M4 -location {0.042 128.652} -force_to_die_boundary
-place_pin -pin_name req0_flit[51] -layer M4 -location {0.042 116.268} -force_to_die_boundary
-place_pin -pin_name req0_flit[52] -layer M4 -location {0.042 130.668} -force_to_die_boundary
-place_pin -pin_name req0_flit[53] -layer M4 -location {0.042 115.596} -force_to_die_boundary
-place_pin -pin_name req0_flit[54] -layer M6 -location {0.034 115.6} -force_to_die_boundary
-place_pin -pin_name req0_flit[55] -layer M6 -location {0.034 130.576} -force_to_die_boundary
-place_pin -pin_name req0_flit[56] -layer M4 -location {0.042 130.572} -force_to_die_boundary
-place_pin -pin_name req0_flit[57] -layer M6 -location {0.034 116.24} -force_to_die_boundary
-place_pin -pin_name req0_flit[58] -layer M4 -location {0.042 124.044} -force_to_die_boundary
-place_pin -pin_name req0_flit[59] -layer M6 -location {0.034 117.008} -force_to_die_boundary
-place_pin -pin_name req0_flit[5] -layer M4 -location {0.042 130.476} -force_to_die_boundary
-place_pin -pin_name req0_flit[60] -layer M4 -location {0.042 115.692} -force_to_die_boundary
-place_pin -pin_name req0_flit[61] -layer M6 -location {0.034 130.448} -force_to_die_boundary
-place_pin -pin_name req0_flit[62] -layer M6 -location {0.034 115.728} -force_to_die_boundary
-place_pin -pin_name req0_flit[63] -layer M4 -location {0.042 115.788} -force_to_die_boundary
-place_pin -pin_name req0_flit[64] -layer M4 -location {0.042 130.38} -force_to_die_boundary
-place_pin -pin_name req0_flit[65] -layer M4 -location {0.042 116.844} -force_to_die_boundary
-place_pin -pin_name req0_flit[66] -layer M6 -location {0.034 116.752} -force_to_die_boundary
-place_pin -pin_name req0_flit[67] -layer M4 -location {0.042 116.748} -force_to_die_boundary
-place_pin -pin_name req0_flit[68] -layer M4 -location {0.042 116.652} -force_to_die_boundary
-place_pin -pin_name req0_flit[69] -layer M6 -location {0.034 116.624} -force_to_die_boundary
-place_pin -pin_name req0_flit[6] -layer M6 -location {0.034 130.32} -force_to_die_boundary
-place_pin -pin_name req0_flit[70] -layer M6 -location {0.034 116.496} -force_to_die_boundary
-place_pin -pin_name req0_flit[71] -layer M4 -location {0.042 116.46} -force_to_die_boundary
-place_pin -pin_name req0_flit[72] -layer M6 -location {0.034 116.368} -force_to_die_boundary
-place_pin -pin_name req0_flit[73] -layer M6 -location {0.034 115.856} -force_to_die_boundary
-place_pin -pin_name req0_flit[74] -layer M4 -location {0.042 130.284} -force_to_die_boundary
-place_pin -pin_name req0_flit[75] -layer M4 -location {0.042 115.884} -force_to_die_boundary
-place_pin -pin_name req0_flit[76] -layer M4 -location {0.042 115.98} -force_to_die_boundary
-place_pin -pin_name req0_flit[77] -layer M6 -location {0.034 115.984} -force_to_die_boundary
-place_pin -pin_name req0_flit[78] -layer M6 -location {0.034 130.192} -force_to_die_boundary
-place_pin -pin_name req0_flit[79] -layer M4 -location {0.042 130.188} -force_to_die_boundary
-place_pin -pin_name req0_flit[7] -layer M6 -location {0.034 129.68} -force_to_die_boundary
-place_pin -pin_name req0_flit[80] -layer M6 -location {0.034 130.064} -force_to_die_boundary
-place_pin -pin_name req0_flit[81] -layer M6 -location {0.034 129.936} -force_to_die_boundary
-place_pin -pin_name req0_flit[82] -layer M4 -location {0.042 129.9} -force_to_die_boundary
-place_pin -pin_name req0_flit[83] -layer M6 -location {0.034 129.808} -force_to_die_boundary
-place_pin -pin_name req0_flit[84] -layer M4 -location {0.042 129.804} -force_to_die_boundary
-place_pin -pin_name req0_flit[85] -layer M4 -location {0.042 116.556} -force_to_die_boundary
-place_pin -pin_name req0_flit[86] -layer M4 -location {0.042 129.708} -force_to_die_boundary
-place_pin -pin_name req0_flit[87] -layer M4 -location {0.042 129.612} -force_to_die_boundary
-place_pin -pin_name req0_flit[88] -layer M6 -location {0.034 129.552} -force_to_die_boundary
-place_pin -pin_name req0_flit[89] -layer M4 -location {0.042 129.516} -force_to_die_boundary
-place_pin -pin_name req0_flit[8] -layer M6 -location {0.034 129.424} -force_to_die_boundary
-place_pin -pin_name req0_flit[90] -layer M4 -location {0.042 129.42} -force_to_die_boundary
-place_pin -pin_name req0_flit[91] -layer M4 -location {0.042 116.364} -force_to_die_boundary
-place_pin -pin_name req0_flit[92] -layer M4 -location {0.042 129.324} -force_to_die_boundary
-place_pin -pin_name req0_flit[93] -layer M6 -location {0.034 129.296} -force_to_die_boundary
-place_pin -pin_name req0_flit[94] -layer M4 -location {0.042 128.748} -force_to_die_boundary
-place_pin -pin_name req0_flit[95] -layer M6 -location {0.034 128.784} -force_to_die_boundary
-place_pin -pin_name req0_flit[96] -layer M6 -location {0.034 128.912} -force_to_die_boundary
-place_pin -pin_name req0_flit[97] -layer M4 -location {0.042 129.036} -force_to_die_boundary
-place_pin -pin_name req0_flit[98] -layer M6 -location {0.034 129.04} -force_to_die_boundary
-place_pin -pin_name req0_flit[99] -layer M4 -location {0.042 129.132} -force_to_die_boundary
-place_pin -pin_name req0_flit[9] -layer M6 -location {0.034 129.168} -force_to_die_boundary
-place_pin -pin_name req0_valid -layer M4 -location {0.042 129.228} -force_to_die_boundary
-place_pin -pin_name req1_credit -layer M6 -location {0.034 139.92} -force_to_die_boundary
-place_pin -pin_name req1_flit[0] -layer M6 -location {0.034 153.232} -force_to_die_boundary
-place_pin -pin_name req1_flit[100] -layer M4 -location {0.042 132.3} -force_to_die_boundary
-place_pin -pin_name req1_flit[101] -layer M4 -location {0.042 153.228} -force_to_die_boundary
-place_pin -pin_name req1_flit[102] -layer M4 -location {0.042 153.132} -force_to_die_boundary
-place_pin -pin_name req1_flit[103] -layer M6 -location {0.034 132.368} -force_to_die_boundary
-place_pin -pin_name req1_flit[104] -layer M4 -location {0.042 132.396} -force_to_die_boundary
-place_pin -pin_name req1_flit[105] -layer M4 -location {0.042 132.492} -force_to_die_boundary
-place_pin -pin_name req1_flit[106] -layer M6 -location {0.034 132.496} -force_to_die_boundary
-place_pin -pin_name req1_flit[107] -layer M4 -location {0.042 132.588} -force_to_die_boundary
-place_pin -pin_name req1_flit[108] -layer M6 -location {0.034 132.624} -force_to_die_boundary
-place_pin -pin_name req1_flit[109] -layer M6 -location {0.034 153.104} -force_to_die_boundary
-place_pin -pin_name req1_flit[10] -layer M4 -location {0.042 153.036} -force_to_die_boundary
-place_pin -pin_name req1_flit[110] -layer M4 -location {0.042 132.684} -force_to_die_boundary
-place_pin -pin_name req1_flit[111] -layer M6 -location {0.034 132.752} -force_to_die_boundary
-place_pin -pin_name req1_flit[112] -layer M6 -location {0.034 152.976} -force_to_die_boundary
-place_pin -pin_name req1_flit[113] -layer M4 -location {0.042 132.78} -force_to_die_boundary
-place_pin -pin_name req1_flit[114] -layer M4 -location {0.042 152.94} -force_to_die_boundary
-place_pin -pin_name req1_flit[115] -layer M4 -location {0.042 132.876} -force_to_die_boundary
-place_pin -pin_name req1_flit[116] -layer M6 -location {0.034 132.88} -force_to_die_boundary
-place_pin -pin_name req1_flit[117] -layer M4 -location {0.042 132.972} -force_to_die_boundary
-place_pin -pin_name req1_flit[118] -layer M6 -location {0.034 133.008} -force_to_die_boundary
-place_pin -pin_name req1_flit[119] -layer M4 -location {0.042 133.068} -force_to_die_boundary
-place_pin -pin_name req1_flit[11] -layer M6 -location {0.034 133.136} -force_to_die_boundary
-place_pin -pin_name req1_flit[120] -layer M6 -location {0.034 152.848} -force_to_die_boundary
-place_pin -pin_name req1_flit[121] -layer M4 -location {0.042 152.844} -force_to_die_boundary
-place_pin -pin_name req1_flit[122] -layer M4 -location {0.042 152.748} -force_to_die_boundary
-place_pin -pin_name req1_flit[123] -layer M4 -location {0.042 133.164} -force_to_die_boundary
-place_pin -pin_name req1_flit[124] -layer M4 -location {0.042 133.26} -force_to_die_boundary
-place_pin -pin_name req1_flit[125] -layer M6 -location {0.034 133.264} -force_to_die_boundary
-place_pin -pin_name req1_flit[126] -layer M6 -location {0.034 152.72} -force_to_die_boundary
-place_pin -pin_name req1_flit[127] -layer M4 -location {0.042 152.652} -force_to_die_boundary
-place_pin -pin_name req1_flit[12] -layer M4 -location {0.042 133.356} -force_to_die_boundary
-place_pin -pin_name req1_flit[13] -layer M6 -location {0.034 152.592} -force_to_die_boundary
-place_pin -pin_name req1_flit[14] -layer M6 -location {0.034 133.392} -force_to_die_boundary
-place_pin -pin_name req1_flit[15] -layer M4 -location {0.042 152.556} -force_to_die_boundary
-place_pin -pin_name req1_flit[16] -layer M4 -location {0.042 133.452} -force_to_die_boundary
-place_pin -pin_name req1_flit[17] -layer M6 -location {0.034 133.52} -force_to_die_boundary
-place_pin -pin_name req1_flit[18] -layer M6 -location {0.034 152.464} -force_to_die_boundary
-place_pin -pin_name req1_flit[19] -layer M4 -location {0.042 133.548} -force_to_die_boundary
-place_pin -pin_name req1_flit[1] -layer M4 -location {0.042 152.46} -force_to_die_boundary
-place_pin -pin_name req1_flit[20] -layer M6 -location {0.034 152.08} -force_to_die_boundary
-place_pin -pin_name req1_flit[21] -layer M4 -location {0.042 141.612} -force_to_die_boundary
-place_pin -pin_name req1_flit[22] -layer M4 -location {0.042 152.364} -force_to_die_boundary
-place_pin -pin_name req1_flit[23] -layer M6 -location {0.034 152.336} -force_to_die_boundary
-place_pin -pin_name req1_flit[24] -layer M4 -location {0.042 133.644} -force_to_die_boundary
-place_pin -pin_name req1_flit[25] -layer M4 -location {0.042 134.796} -force_to_die_boundary
-place_pin -pin_name req1_flit[26] -layer M6 -location {0.034 143.248} -force_to_die_boundary
-place_pin -pin_name req1_flit[27] -layer M4 -location {0.042 134.508} -force_to_die_boundary
-place_pin -pin_name req1_flit[28] -layer M4 -location {0.042 152.268} -force_to_die_boundary
-place_pin -pin_name req1_flit[29] -layer M6 -location {0.034 152.208} -force_to_die_boundary
-place_pin -pin_name req1_flit[2] -layer M6 -location {0.034 138.768} -force_to_die_boundary
-place_pin -pin_name req1_flit[30] -layer M6 -location {0.034 133.648} -force_to_die_boundary
-place_pin -pin_name req1_flit[31] -layer M4 -location {0.042 152.172} -force_to_die_boundary
-place_pin -pin_name req1_flit[32] -layer M4 -location {0.042 152.076} -force_to_die_boundary
-place_pin -pin_name req1_flit[33] -layer M4 -location {0.042 134.7} -force_to_die_boundary
-place_pin -pin_name req1_flit[34] -layer M6 -location {0.034 150.544} -force_to_die_boundary
-place_pin -pin_name req1_flit[35] -layer M6 -location {0.034 134.544} -force_to_die_boundary
-place_pin -pin_name req1_flit[36] -layer M4 -location {0.042 151.98} -force_to_die_boundary
-place_pin -pin_name req1_flit[37] -layer M6 -location {0.034 151.952} -force_to_die_boundary
-place_pin -pin_name req1_flit[38] -layer M4 -location {0.042 133.74} -force_to_die_boundary
-place_pin -pin_name req1_flit[39] -layer M4 -location {0.042 151.884} -force_to_die_boundary
-place_pin -pin_name req1_flit[3] -layer M6 -location {0.034 151.824} -force_to_die_boundary
-place_pin -pin_name req1_flit[40] -layer M6 -location {0.034 133.776} -force_to_die_boundary
-place_pin -pin_name req1_flit[41] -layer M4 -location {0.042 139.788} -force_to_die_boundary
-place_pin -pin_name req1_flit[42] -layer M4 -location {0.042 150.444} -force_to_die_boundary
-place_pin -pin_name req1_flit[43] -layer M4 -location {0.042 134.604} -force_to_die_boundary
-place_pin -pin_name req1_flit[44] -layer M4 -location {0.042 151.788} -force_to_die_boundary
-place_pin -pin_name req1_flit[45] -layer M6 -location {0.034 139.536} -force_to_die_boundary
-place_pin -pin_name req1_flit[46] -layer M4 -location {0.042 133.836} -force_to_die_boundary
-place_pin -pin_name req1_flit[47] -layer M6 -location {0.034 133.904} -force_to_die_boundary
-place_pin -pin_name req1_flit[48] -layer M6 -location {0.034 151.696} -force_to_die_boundary
-place_pin -pin_name req1_flit[49] -layer M4 -location {0.042 136.428} -force_to_die_boundary
-place_pin -pin_name req1_flit[4] -layer M4 -location {0.042 151.692} -force_to_die_boundary
-place_pin -pin_name req1_flit[50] -layer M4 -location {0.042 149.964} -force_to_die_boundary
-place_pin -pin_name req1_flit[51] -layer M6 -location {0.034 134.8} -force_to_die_boundary
-place_pin -pin_name req1_flit[52] -layer M4 -location {0.042 151.596} -force_to_die_boundary
-place_pin -pin_name req1_flit[53] -layer M4 -location {0.042 133.932} -force_to_die_boundary
-place_pin -pin_name req1_flit[54] -layer M4 -location {0.042 134.028} -force_to_die_boundary
-place_pin -pin_name req1_flit[55] -layer M6 -location {0.034 151.568} -force_to_die_boundary
-place_pin -pin_name req1_flit[56] -layer M4 -location {0.042 151.5} -force_to_die_boundary
-place_pin -pin_name req1_flit[57] -layer M4 -location {0.042 134.892} -force_to_die_boundary
-place_pin -pin_name req1_flit[58] -layer M4 -location {0.042 140.748} -force_to_die_boundary
-place_pin -pin_name req1_flit[59] -layer M4 -location {0.042 146.796} -force_to_die_boundary
-place_pin -pin_name req1_flit[5] -layer M6 -location {0.034 151.44} -force_to_die_boundary
-place_pin -pin_name req1_flit[60] -layer M6 -location {0.034 134.032} -force_to_die_boundary
-place_pin -pin_name req1_flit[61] -layer M4 -location {0.042 151.404} -force_to_die_boundary
-place_pin -pin_name req1_flit[62] -layer M4 -location {0.042 134.124} -force_to_die_boundary
-place_pin -pin_name req1_flit[63] -layer M6 -location {0.034 134.16} -force_to_die_boundary
-place_pin -pin_name req1_flit[64] -layer M6 -location {0.034 151.312} -force_to_die_boundary
-place_pin -pin_name req1_flit[65] -layer M6 -location {0.034 148.624} -force_to_die_boundary
-place_pin -pin_name req1_flit[66] -layer M4 -location {0.042 148.62} -force_to_die_boundary
-place_pin -pin_name req1_flit[67] -layer M4 -location {0.042 145.356} -force_to_die_boundary
-place_pin -pin_name req1_flit[68] -layer M6 -location {0.034 145.296} -force_to_die_boundary
-place_pin -pin_name req1_flit[69] -layer M4 -location {0.042 145.26} -force_to_die_boundary
-place_pin -pin_name req1_flit[6] -layer M4 -location {0.042 151.308} -force_to_die_boundary
-place_pin -pin_name req1_flit[70] -layer M6 -location {0.034 145.168} -force_to_die_boundary
-place_pin -pin_name req1_flit[71] -layer M4 -location {0.042 145.164} -force_to_die_boundary
-place_pin -pin_name req1_flit[72] -layer M4 -location {0.042 145.068} -force_to_die_boundary
-place_pin -pin_name req1_flit[73] -layer M4 -location {0.042 134.22} -force_to_die_boundary
-place_pin -pin_name req1_flit[74] -layer M4 -location {0.042 151.212} -force_to_die_boundary
-place_pin -pin_name req1_flit[75] -layer M6 -location {0.034 134.288} -force_to_die_boundary
-place_pin -pin_name req1_flit[76] -layer M4 -location {0.042 134.316} -force_to_die_boundary
-place_pin -pin_name req1_flit[77] -layer M4 -location {0.042 134.412} -force_to_die_boundary
-place_pin -pin_name req1_flit[78] -layer M6 -location {0.034 151.184} -force_to_die_boundary
-place_pin -pin_name req1_flit[79] -layer M4 -location {0.042 151.116} -force_to_die_boundary
-place_pin -pin_name req1_flit[7] -layer M4 -location {0.042 140.46} -force_to_die_boundary
-place_pin -pin_name req1_flit[80] -layer M6 -location {0.034 151.056} -force_to_die_boundary
-place_pin -pin_name req1_flit[81] -layer M4 -location {0.042 150.06} -force_to_die_boundary
-place_pin -pin_name req1_flit[82] -layer M4 -location {0.042 151.02} -force_to_die_boundary
-place_pin -pin_name req1_flit[83] -layer M6 -location {0.034 150.928} -force_to_die_boundary
-place_pin -pin_name req1_flit[84] -layer M4 -location {0.042 150.924} -force_to_die_boundary
-place_pin -pin_name req1_flit[85] -layer M6 -location {0.034 134.416} -force_to_die_boundary
-place_pin -pin_name req1_flit[86] -layer M4 -location {0.042 135.084} -force_to_die_boundary
-place_pin -pin_name req1_flit[87] -layer M6 -location {0.034 139.664} -force_to_die_boundary
-place_pin -pin_name req1_flit[88] -layer M4 -location {0.042 150.828} -force_to_die_boundary
-place_pin -pin_name req1_flit[89] -layer M6 -location {0.034 150.8} -force_to_die_boundary
-place_pin -pin_name req1_flit[8] -layer M4 -location {0.042 150.732} -force_to_die_boundary
-place_pin -pin_name req1_flit[90] -layer M6 -location {0.034 150.672} -force_to_die_boundary
-place_pin -pin_name req1_flit[91] -layer M6 -location {0.034 134.672} -force_to_die_boundary
-place_pin -pin_name req1_flit[92] -layer M4 -location {0.042 150.636} -force_to_die_boundary
-place_pin -pin_name req1_flit[93] -layer M4 -location {0.042 150.54} -force_to_die_boundary
-place_pin -pin_name req1_flit[94] -layer M6 -location {0.034 150.416} -force_to_die_boundary
-place_pin -pin_name req1_flit[95] -layer M4 -location {0.042 150.348} -force_to_die_boundary
-place_pin -pin_name req1_flit[96] -layer M6 -location {0.034 150.032} -force_to_die_boundary
-place_pin -pin_name req1_flit[97] -layer M4 -location {0.042 150.156} -force_to_die_boundary
-place_pin -pin_name req1_flit[98] -layer M6 -location {0.034 150.16} -force_to_die_boundary
-place_pin -pin_name req1_flit[99] -layer M4 -location {0.042 150.252} -force_to_die_boundary
-place_pin -pin_name req1_flit[9] -layer M6 -location {0.034 150.288} -force_to_die_boundary
-place_pin -pin_name req1_valid -layer M6 -location {0.034 141.328} -force_to_die_boundary
-place_pin -pin_name req2_credit -layer M6 -location {0.034 156.432} -force_to_die_boundary
-place_pin -pin_name req2_flit[0] -layer M6 -location {0.034 174.224} -force_to_die_boundary
-place_pin -pin_name req2_flit[100] -layer M4 -location {0.042 153.324} -force_to_die_boundary
-place_pin -pin_name req2_flit[101] -layer M4 -location {0.042 174.156} -force_to_die_boundary
-place_pin -pin_name req2_flit[102] -layer M6 -location {0.034 174.096} -force_to_die_boundary
-place_pin -pin_name req2_flit[103] -layer M6 -location {0.034 153.36} -force_to_die_boundary
-place_pin -pin_name req2_flit[104] -layer M4 -location {0.042 153.42} -force_to_die_boundary
-place_pin -pin_name req2_flit[105] -layer M6 -location {0.034 153.488} -force_to_die_boundary
-place_pin -pin_name req2_flit[106] -layer M4 -location {0.042 153.516} -force_to_die_boundary
-place_pin -pin_name req2_flit[107] -layer M4 -location {0.042 153.612} -force_to_die_boundary
-place_pin -pin_name req2_flit[108] -layer M6 -location {0.034 153.616} -force_to_die_boundary
-place_pin -pin_name req2_flit[109] -layer M4 -location {0.042 174.06} -force_to_die_boundary
-place_pin -pin_name req2_flit[10] -layer M6 -location {0.034 173.968} -force_to_die_boundary
-place_pin -pin_name req2_flit[110] -layer M4 -location {0.042 153.708} -force_to_die_boundary
-place_pin -pin_name req2_flit[111] -layer M6 -location {0.034 153.744} -force_to_die_boundary
-place_pin -pin_name req2_flit[112] -layer M4 -location {0.042 173.964} -force_to_die_boundary
-place_pin -pin_name req2_flit[113] -layer M4 -location {0.042 153.804} -force_to_die_boundary
-place_pin -pin_name req2_flit[114] -layer M4 -location {0.042 173.868} -force_to_die_boundary
-place_pin -pin_name req2_flit[115] -layer M6 -location {0.034 153.872} -force_to_die_boundary
-place_pin -pin_name req2_flit[116] -layer M4 -location {0.042 153.9} -force_to_die_boundary
-place_pin -pin_name req2_flit[117] -layer M4 -location {0.042 153.996} -force_to_die_boundary
-place_pin -pin_name req2_flit[118] -layer M6 -location {0.034 154} -force_to_die_boundary
-place_pin -pin_name req2_flit[119] -layer M4 -location {0.042 154.092} -force_to_die_boundary
-place_pin -pin_name req2_flit[11] -layer M6 -location {0.034 154.128} -force_to_die_boundary
-place_pin -pin_name req2_flit[120] -layer M6 -location {0.034 173.84} -force_to_die_boundary
-place_pin -pin_name req2_flit[121] -layer M4 -location {0.042 173.772} -force_to_die_boundary
-place_pin -pin_name req2_flit[122] -layer M6 -location {0.034 173.712} -force_to_die_boundary
-place_pin -pin_name req2_flit[123] -layer M4 -location {0.042 154.188} -force_to_die_boundary
-place_pin -pin_name req2_flit[124] -layer M6 -location {0.034 154.256} -force_to_die_boundary
-place_pin -pin_name req2_flit[125] -layer M4 -location {0.042 154.284} -force_to_die_boundary
-place_pin -pin_name req2_flit[126] -layer M4 -location {0.042 173.676} -force_to_die_boundary
-place_pin -pin_name req2_flit[127] -layer M6 -location {0.034 173.584} -force_to_die_boundary
-place_pin -pin_name req2_flit[12] -layer M4 -location {0.042 154.38} -force_to_die_boundary
-place_pin -pin_name req2_flit[13] -layer M4 -location {0.042 173.58} -force_to_die_boundary
-place_pin -pin_name req2_flit[14] -layer M6 -location {0.034 154.384} -force_to_die_boundary
-place_pin -pin_name req2_flit[15] -layer M4 -location {0.042 173.484} -force_to_die_boundary
-place_pin -pin_name req2_flit[16] -layer M4 -location {0.042 154.476} -force_to_die_boundary
-place_pin -pin_name req2_flit[17] -layer M6 -location {0.034 154.512} -force_to_die_boundary
-place_pin -pin_name req2_flit[18] -layer M6 -location {0.034 173.456} -force_to_die_boundary
-place_pin -pin_name req2_flit[19] -layer M4 -location {0.042 154.572} -force_to_die_boundary
-place_pin -pin_name req2_flit[1] -layer M4 -location {0.042 173.388} -force_to_die_boundary
-place_pin -pin_name req2_flit[20] -layer M4 -location {0.042 169.74} -force_to_die_boundary
-place_pin -pin_name req2_flit[21] -layer M6 -location {0.034 154.64} -force_to_die_boundary
-place_pin -pin_name req2_flit[22] -layer M6 -location {0.034 173.328} -force_to_die_boundary
-place_pin -pin_name req2_flit[23] -layer M4 -location {0.042 173.292} -force_to_die_boundary
-place_pin -pin_name req2_flit[24] -layer M4 -location {0.042 154.668} -force_to_die_boundary
-place_pin -pin_name req2_flit[25] -layer M4 -location {0.042 155.244} -force_to_die_boundary
-place_pin -pin_name req2_flit[26] -layer M6 -location {0.034 156.304} -force_to_die_boundary
-place_pin -pin_name req2_flit[27] -layer M4 -location {0.042 154.956} -force_to_die_boundary
-place_pin -pin_name req2_flit[28] -layer M6 -location {0.034 173.2} -force_to_die_boundary
-place_pin -pin_name req2_flit[29] -layer M4 -location {0.042 173.196} -force_to_die_boundary
-place_pin -pin_name req2_flit[2] -layer M4 -location {0.042 154.764} -force_to_die_boundary
-place_pin -pin_name req2_flit[30] -layer M6 -location {0.034 154.768} -force_to_die_boundary
-place_pin -pin_name req2_flit[31] -layer M4 -location {0.042 173.1} -force_to_die_boundary
-place_pin -pin_name req2_flit[32] -layer M4 -location {0.042 172.332} -force_to_die_boundary
-place_pin -pin_name req2_flit[33] -layer M6 -location {0.034 155.28} -force_to_die_boundary
-place_pin -pin_name req2_flit[34] -layer M4 -location {0.042 161.772} -force_to_die_boundary
-place_pin -pin_name req2_flit[35] -layer M6 -location {0.034 155.024} -force_to_die_boundary
-place_pin -pin_name req2_flit[36] -layer M6 -location {0.034 173.072} -force_to_die_boundary
-place_pin -pin_name req2_flit[37] -layer M4 -location {0.042 173.004} -force_to_die_boundary
-place_pin -pin_name req2_flit[38] -layer M4 -location {0.042 154.86} -force_to_die_boundary
-place_pin -pin_name req2_flit[39] -layer M6 -location {0.034 172.944} -force_to_die_boundary
-place_pin -pin_name req2_flit[3] -layer M4 -location {0.042 172.908} -force_to_die_boundary
-place_pin -pin_name req2_flit[40] -layer M6 -location {0.034 154.896} -force_to_die_boundary
-place_pin -pin_name req2_flit[41] -layer M4 -location {0.042 160.908} -force_to_die_boundary
-place_pin -pin_name req2_flit[42] -layer M4 -location {0.042 158.7} -force_to_die_boundary
-place_pin -pin_name req2_flit[43] -layer M4 -location {0.042 155.052} -force_to_die_boundary
-place_pin -pin_name req2_flit[44] -layer M6 -location {0.034 170.768} -force_to_die_boundary
-place_pin -pin_name req2_flit[45] -layer M6 -location {0.034 158.48} -force_to_die_boundary
-place_pin -pin_name req2_flit[46] -layer M4 -location {0.042 155.148} -force_to_die_boundary
-place_pin -pin_name req2_flit[47] -layer M6 -location {0.034 155.152} -force_to_die_boundary
-place_pin -pin_name req2_flit[48] -layer M6 -location {0.034 172.816} -force_to_die_boundary
-place_pin -pin_name req2_flit[49] -layer M4 -location {0.042 155.34} -force_to_die_boundary
-place_pin -pin_name req2_flit[4] -layer M4 -location {0.042 172.812} -force_to_die_boundary
-place_pin -pin_name req2_flit[50] -layer M4 -location {0.042 160.428} -force_to_die_boundary
-place_pin -pin_name req2_flit[51] -layer M6 -location {0.034 155.408} -force_to_die_boundary
-place_pin -pin_name req2_flit[52] -layer M4 -location {0.042 172.716} -force_to_die_boundary
-place_pin -pin_name req2_flit[53] -layer M4 -location {0.042 155.436} -force_to_die_boundary
-place_pin -pin_name req2_flit[54] -layer M4 -location {0.042 155.532} -force_to_die_boundary
-place_pin -pin_name req2_flit[55] -layer M6 -location {0.034 172.688} -force_to_die_boundary
-place_pin -pin_name req2_flit[56] -layer M4 -location {0.042 172.62} -force_to_die_boundary
-place_pin -pin_name req2_flit[57] -layer M6 -location {0.034 155.536} -force_to_die_boundary
-place_pin -pin_name req2_flit[58] -layer M4 -location {0.042 156.3} -force_to_die_boundary
-place_pin -pin_name req2_flit[59] -layer M4 -location {0.042 164.364} -force_to_die_boundary
-place_pin -pin_name req2_flit[5] -layer M6 -location {0.034 172.56} -force_to_die_boundary
-place_pin -pin_name req2_flit[60] -layer M4 -location {0.042 155.628} -force_to_die_boundary
-place_pin -pin_name req2_flit[61] -layer M4 -location {0.042 172.524} -force_to_die_boundary
-place_pin -pin_name req2_flit[62] -layer M6 -location {0.034 155.664} -force_to_die_boundary
-place_pin -pin_name req2_flit[63] -layer M4 -location {0.042 155.724} -force_to_die_boundary
-place_pin -pin_name req2_flit[64] -layer M6 -location {0.034 172.432} -force_to_die_boundary
-place_pin -pin_name req2_flit[65] -layer M4 -location {0.042 171.372} -force_to_die_boundary
-place_pin -pin_name req2_flit[66] -layer M6 -location {0.034 171.28} -force_to_die_boundary
-place_pin -pin_name req2_flit[67] -layer M4 -location {0.042 171.276} -force_to_die_boundary
-place_pin -pin_name req2_flit[68] -layer M4 -location {0.042 171.18} -force_to_die_boundary
-place_pin -pin_name req2_flit[69] -layer M6 -location {0.034 171.152} -force_to_die_boundary
-place_pin -pin_name req2_flit[6] -layer M4 -location {0.042 172.428} -force_to_die_boundary
-place_pin -pin_name req2_flit[70] -layer M4 -location {0.042 171.084} -force_to_die_boundary
-place_pin -pin_name req2_flit[71] -layer M6 -location {0.034 171.024} -force_to_die_boundary
-place_pin -pin_name req2_flit[72] -layer M4 -location {0.042 170.988} -force_to_die_boundary
-place_pin -pin_name req2_flit[73] -layer M6 -location {0.034 155.792} -force_to_die_boundary
-place_pin -pin_name req2_flit[74] -layer M6 -location {0.034 172.304} -force_to_die_boundary
-place_pin -pin_name req2_flit[75] -layer M4 -location {0.042 155.82} -force_to_die_boundary
-place_pin -pin_name req2_flit[76] -layer M4 -location {0.042 155.916} -force_to_die_boundary
-place_pin -pin_name req2_flit[77] -layer M6 -location {0.034 155.92} -force_to_die_boundary
-place_pin -pin_name req2_flit[78] -layer M4 -location {0.042 172.236} -force_to_die_boundary
-place_pin -pin_name req2_flit[79] -layer M6 -location {0.034 172.176} -force_to_die_boundary
-place_pin -pin_name req2_flit[7] -layer M4 -location {0.042 156.012} -force_to_die_boundary
-place_pin -pin_name req2_flit[80] -layer M6 -location {0.034 161.424} -force_to_die_boundary
-place_pin -pin_name req2_flit[81] -layer M4 -location {0.042 156.492} -force_to_die_boundary
-place_pin -pin_name req2_flit[82] -layer M4 -location {0.042 172.14} -force_to_die_boundary
-place_pin -pin_name req2_flit[83] -layer M6 -location {0.034 172.048} -force_to_die_boundary
-place_pin -pin_name req2_flit[84] -layer M4 -location {0.042 172.044} -force_to_die_boundary
-place_pin -pin_name req2_flit[85] -layer M6 -location {0.034 156.048} -force_to_die_boundary
-place_pin -pin_name req2_flit[86] -layer M4 -location {0.042 156.108} -force_to_die_boundary
-place_pin -pin_name req2_flit[87] -layer M6 -location {0.034 156.176} -force_to_die_boundary
-place_pin -pin_name req2_flit[88] -layer M4 -location {0.042 171.948} -force_to_die_boundary
-place_pin -pin_name req2_flit[89] -layer M6 -location {0.034 171.92} -force_to_die_boundary
-place_pin -pin_name req2_flit[8] -layer M4 -location {0.042 158.412} -force_to_die_boundary
-place_pin -pin_name req2_flit[90] -layer M4 -location {0.042 171.852} -force_to_die_boundary
-place_pin -pin_name req2_flit[91] -layer M4 -location {0.042 156.204} -force_to_die_boundary
-place_pin -pin_name req2_flit[92] -layer M6 -location {0.034 171.792} -force_to_die_boundary
-place_pin -pin_name req2_flit[93] -layer M4 -location {0.042 171.756} -force_to_die_boundary
-place_pin -pin_name req2_flit[94] -layer M6 -location {0.034 171.664} -force_to_die_boundary
-place_pin -pin_name req2_flit[95] -layer M4 -location {0.042 171.66} -force_to_die_boundary
-place_pin -pin_name req2_flit[96] -layer M4 -location {0.042 171.564} -force_to_die_boundary
-place_pin -pin_name req2_flit[97] -layer M6 -location {0.034 171.536} -force_to_die_boundary
-place_pin -pin_name req2_flit[98] -layer M4 -location {0.042 171.468} -force_to_die_boundary
-place_pin -pin_name req2_flit[99] -layer M6 -location {0.034 171.408} -force_to_die_boundary
-place_pin -pin_name req2_flit[9] -layer M6 -location {0.034 165.52} -force_to_die_boundary
-place_pin -pin_name req2_valid -layer M6 -location {0.034 156.56} -force_to_die_boundary
-place_pin -pin_name req3_credit -layer M4 -location {0.042 174.252} -force_to_die_boundary
-place_pin -pin_name req3_flit[0] -layer M6 -location {0.034 195.216} -force_to_die_boundary
-place_pin -pin_name req3_flit[100] -layer M4 -location {0.042 174.348} -force_to_die_boundary
-place_pin -pin_name req3_flit[101] -layer M4 -location {0.042 195.18} -force_to_die_boundary
-place_pin -pin_name req3_flit[102] -layer M6 -location {0.034 195.088} -force_to_die_boundary
-place_pin -pin_name req3_flit[103] -layer M6 -location {0.034 174.352} -force_to_die_boundary
-place_pin -pin_name req3_flit[104] -layer M4 -location {0.042 174.444} -force_to_die_boundary
-place_pin -pin_name req3_flit[105] -layer M6 -location {0.034 174.48} -force_to_die_boundary
-place_pin -pin_name req3_flit[106] -layer M4 -location {0.042 174.54} -force_to_die_boundary
-place_pin -pin_name req3_flit[107] -layer M6 -location {0.034 174.608} -force_to_die_boundary
-place_pin -pin_name req3_flit[108] -layer M4 -location {0.042 174.636} -force_to_die_boundary
-place_pin -pin_name req3_flit[109] -layer M4 -location {0.042 195.084} -force_to_die_boundary
-place_pin -pin_name req3_flit[10] -layer M4 -location {0.042 194.124} -force_to_die_boundary
-place_pin -pin_name req3_flit[110] -layer M4 -location {0.042 174.732} -force_to_die_boundary
-place_pin -pin_name req3_flit[111] -layer M6 -location {0.034 174.736} -force_to_die_boundary
-place_pin -pin_name req3_flit[112] -layer M4 -location {0.042 194.988} -force_to_die_boundary
-place_pin -pin_name req3_flit[113] -layer M4 -location {0.042 174.828} -force_to_die_boundary
-place_pin -pin_name req3_flit[114] -layer M6 -location {0.034 194.96} -force_to_die_boundary
-place_pin -pin_name req3_flit[115] -layer M6 -location {0.034 174.864} -force_to_die_boundary
-place_pin -pin_name req3_flit[116] -layer M4 -location {0.042 174.924} -force_to_die_boundary
-place_pin -pin_name req3_flit[117] -layer M4 -location {0.042 175.98} -force_to_die_boundary
-place_pin -pin_name req3_flit[118] -layer M6 -location {0.034 174.992} -force_to_die_boundary
-place_pin -pin_name req3_flit[119] -layer M4 -location {0.042 175.02} -force_to_die_boundary
-place_pin -pin_name req3_flit[11] -layer M4 -location {0.042 175.116} -force_to_die_boundary
-place_pin -pin_name req3_flit[120] -layer M4 -location {0.042 194.892} -force_to_die_boundary
-place_pin -pin_name req3_flit[121] -layer M6 -location {0.034 194.832} -force_to_die_boundary
-place_pin -pin_name req3_flit[122] -layer M4 -location {0.042 194.796} -force_to_die_boundary
-place_pin -pin_name req3_flit[123] -layer M6 -location {0.034 175.12} -force_to_die_boundary
-place_pin -pin_name req3_flit[124] -layer M4 -location {0.042 176.46} -force_to_die_boundary
-place_pin -pin_name req3_flit[125] -layer M4 -location {0.042 178.476} -force_to_die_boundary
-place_pin -pin_name req3_flit[126] -layer M6 -location {0.034 194.704} -force_to_die_boundary
-place_pin -pin_name req3_flit[127] -layer M4 -location {0.042 194.7} -force_to_die_boundary
-place_pin -pin_name req3_flit[12] -layer M4 -location {0.042 175.212} -force_to_die_boundary
-place_pin -pin_name req3_flit[13] -layer M4 -location {0.042 179.628} -force_to_die_boundary
-place_pin -pin_name req3_flit[14] -layer M6 -location {0.034 175.248} -force_to_die_boundary
-place_pin -pin_name req3_flit[15] -layer M4 -location {0.042 194.604} -force_to_die_boundary
-place_pin -pin_name req3_flit[16] -layer M4 -location {0.042 175.308} -force_to_die_boundary
-place_pin -pin_name req3_flit[17] -layer M6 -location {0.034 175.376} -force_to_die_boundary
-place_pin -pin_name req3_flit[18] -layer M6 -location {0.034 194.576} -force_to_die_boundary
-place_pin -pin_name req3_flit[19] -layer M4 -location {0.042 175.404} -force_to_die_boundary
-place_pin -pin_name req3_flit[1] -layer M4 -location {0.042 194.508} -force_to_die_boundary
-place_pin -pin_name req3_flit[20] -layer M4 -location {0.042 178.668} -force_to_die_boundary
-place_pin -pin_name req3_flit[21] -layer M4 -location {0.042 175.5} -force_to_die_boundary
-place_pin -pin_name req3_flit[22] -layer M6 -location {0.034 194.448} -force_to_die_boundary
-place_pin -pin_name req3_flit[23] -layer M4 -location {0.042 194.412} -force_to_die_boundary
-place_pin -pin_name req3_flit[24] -layer M6 -location {0.034 175.504} -force_to_die_boundary
-place_pin -pin_name req3_flit[25] -layer M6 -location {0.034 176.784} -force_to_die_boundary
-place_pin -pin_name req3_flit[26] -layer M4 -location {0.042 182.7} -force_to_die_boundary
-place_pin -pin_name req3_flit[27] -layer M6 -location {0.034 177.04} -force_to_die_boundary
-place_pin -pin_name req3_flit[28] -layer M6 -location {0.034 189.712} -force_to_die_boundary
-place_pin -pin_name req3_flit[29] -layer M4 -location {0.042 193.068} -force_to_die_boundary
-place_pin -pin_name req3_flit[2] -layer M6 -location {0.034 177.296} -force_to_die_boundary
-place_pin -pin_name req3_flit[30] -layer M4 -location {0.042 175.596} -force_to_die_boundary
-place_pin -pin_name req3_flit[31] -layer M6 -location {0.034 191.76} -force_to_die_boundary
-place_pin -pin_name req3_flit[32] -layer M6 -location {0.034 194.32} -force_to_die_boundary
-place_pin -pin_name req3_flit[33] -layer M4 -location {0.042 176.748} -force_to_die_boundary
-place_pin -pin_name req3_flit[34] -layer M6 -location {0.034 187.152} -force_to_die_boundary
-place_pin -pin_name req3_flit[35] -layer M4 -location {0.042 177.036} -force_to_die_boundary
-place_pin -pin_name req3_flit[36] -layer M4 -location {0.042 194.316} -force_to_die_boundary
-place_pin -pin_name req3_flit[37] -layer M4 -location {0.042 194.22} -force_to_die_boundary
-place_pin -pin_name req3_flit[38] -layer M6 -location {0.034 175.632} -force_to_die_boundary
-place_pin -pin_name req3_flit[39] -layer M4 -location {0.042 191.34} -force_to_die_boundary
-place_pin -pin_name req3_flit[3] -layer M6 -location {0.034 194.192} -force_to_die_boundary
-place_pin -pin_name req3_flit[40] -layer M4 -location {0.042 175.692} -force_to_die_boundary
-place_pin -pin_name req3_flit[41] -layer M4 -location {0.042 179.724} -force_to_die_boundary
-place_pin -pin_name req3_flit[42] -layer M4 -location {0.042 183.372} -force_to_die_boundary
-place_pin -pin_name req3_flit[43] -layer M4 -location {0.042 177.708} -force_to_die_boundary
-place_pin -pin_name req3_flit[44] -layer M4 -location {0.042 187.788} -force_to_die_boundary
-place_pin -pin_name req3_flit[45] -layer M6 -location {0.034 194.064} -force_to_die_boundary
-place_pin -pin_name req3_flit[46] -layer M6 -location {0.034 175.76} -force_to_die_boundary
-place_pin -pin_name req3_flit[47] -layer M4 -location {0.042 175.788} -force_to_die_boundary
-place_pin -pin_name req3_flit[48] -layer M6 -location {0.034 191.504} -force_to_die_boundary
-place_pin -pin_name req3_flit[49] -layer M4 -location {0.042 175.884} -force_to_die_boundary
-place_pin -pin_name req3_flit[4] -layer M4 -location {0.042 194.028} -force_to_die_boundary
-place_pin -pin_name req3_flit[50] -layer M6 -location {0.034 179.344} -force_to_die_boundary
-place_pin -pin_name req3_flit[51] -layer M4 -location {0.042 178.86} -force_to_die_boundary
-place_pin -pin_name req3_flit[52] -layer M6 -location {0.034 193.936} -force_to_die_boundary
-place_pin -pin_name req3_flit[53] -layer M6 -location {0.034 175.888} -force_to_die_boundary
-place_pin -pin_name req3_flit[54] -layer M6 -location {0.034 176.016} -force_to_die_boundary
-place_pin -pin_name req3_flit[55] -layer M4 -location {0.042 193.932} -force_to_die_boundary
-place_pin -pin_name req3_flit[56] -layer M4 -location {0.042 193.836} -force_to_die_boundary
-place_pin -pin_name req3_flit[57] -layer M4 -location {0.042 176.076} -force_to_die_boundary
-place_pin -pin_name req3_flit[58] -layer M4 -location {0.042 176.844} -force_to_die_boundary
-place_pin -pin_name req3_flit[59] -layer M6 -location {0.034 179.6} -force_to_die_boundary
-place_pin -pin_name req3_flit[5] -layer M6 -location {0.034 193.808} -force_to_die_boundary
-place_pin -pin_name req3_flit[60] -layer M6 -location {0.034 176.144} -force_to_die_boundary
-place_pin -pin_name req3_flit[61] -layer M4 -location {0.042 193.74} -force_to_die_boundary
-place_pin -pin_name req3_flit[62] -layer M4 -location {0.042 176.172} -force_to_die_boundary
-place_pin -pin_name req3_flit[63] -layer M6 -location {0.034 176.912} -force_to_die_boundary
-place_pin -pin_name req3_flit[64] -layer M6 -location {0.034 193.68} -force_to_die_boundary
-place_pin -pin_name req3_flit[65] -layer M6 -location {0.034 192.272} -force_to_die_boundary
-place_pin -pin_name req3_flit[66] -layer M4 -location {0.042 192.204} -force_to_die_boundary
-place_pin -pin_name req3_flit[67] -layer M6 -location {0.034 192.144} -force_to_die_boundary
-place_pin -pin_name req3_flit[68] -layer M4 -location {0.042 192.108} -force_to_die_boundary
-place_pin -pin_name req3_flit[69] -layer M6 -location {0.034 192.016} -force_to_die_boundary
-place_pin -pin_name req3_flit[6] -layer M4 -location {0.042 193.644} -force_to_die_boundary
-place_pin -pin_name req3_flit[70] -layer M4 -location {0.042 192.012} -force_to_die_boundary
-place_pin -pin_name req3_flit[71] -layer M4 -location {0.042 191.916} -force_to_die_boundary
-place_pin -pin_name req3_flit[72] -layer M6 -location {0.034 191.888} -force_to_die_boundary
-place_pin -pin_name req3_flit[73] -layer M4 -location {0.042 176.268} -force_to_die_boundary
-place_pin -pin_name req3_flit[74] -layer M6 -location {0.034 193.552} -force_to_die_boundary
-place_pin -pin_name req3_flit[75] -layer M6 -location {0.034 177.552} -force_to_die_boundary
-place_pin -pin_name req3_flit[76] -layer M6 -location {0.034 176.272} -force_to_die_boundary
-place_pin -pin_name req3_flit[77] -layer M4 -location {0.042 176.364} -force_to_die_boundary
-place_pin -pin_name req3_flit[78] -layer M4 -location {0.042 193.548} -force_to_die_boundary
-place_pin -pin_name req3_flit[79] -layer M4 -location {0.042 193.452} -force_to_die_boundary
-place_pin -pin_name req3_flit[7] -layer M4 -location {0.042 176.94} -force_to_die_boundary
-place_pin -pin_name req3_flit[80] -layer M4 -location {0.042 177.996} -force_to_die_boundary
-place_pin -pin_name req3_flit[81] -layer M6 -location {0.034 180.112} -force_to_die_boundary
-place_pin -pin_name req3_flit[82] -layer M6 -location {0.034 193.424} -force_to_die_boundary
-place_pin -pin_name req3_flit[83] -layer M4 -location {0.042 193.356} -force_to_die_boundary
-place_pin -pin_name req3_flit[84] -layer M6 -location {0.034 193.296} -force_to_die_boundary
-place_pin -pin_name req3_flit[85] -layer M6 -location {0.034 176.4} -force_to_die_boundary
-place_pin -pin_name req3_flit[86] -layer M6 -location {0.034 176.528} -force_to_die_boundary
-place_pin -pin_name req3_flit[87] -layer M4 -location {0.042 176.556} -force_to_die_boundary
-place_pin -pin_name req3_flit[88] -layer M4 -location {0.042 193.26} -force_to_die_boundary
-place_pin -pin_name req3_flit[89] -layer M6 -location {0.034 193.168} -force_to_die_boundary
-place_pin -pin_name req3_flit[8] -layer M6 -location {0.034 179.728} -force_to_die_boundary
-place_pin -pin_name req3_flit[90] -layer M4 -location {0.042 193.164} -force_to_die_boundary
-place_pin -pin_name req3_flit[91] -layer M4 -location {0.042 176.652} -force_to_die_boundary
-place_pin -pin_name req3_flit[92] -layer M6 -location {0.034 193.04} -force_to_die_boundary
-place_pin -pin_name req3_flit[93] -layer M4 -location {0.042 192.972} -force_to_die_boundary
-place_pin -pin_name req3_flit[94] -layer M6 -location {0.034 192.912} -force_to_die_boundary
-place_pin -pin_name req3_flit[95] -layer M4 -location {0.042 192.876} -force_to_die_boundary
-place_pin -pin_name req3_flit[96] -layer M6 -location {0.034 192.784} -force_to_die_boundary
-place_pin -pin_name req3_flit[97] -layer M4 -location {0.042 192.78} -force_to_die_boundary
-place_pin -pin_name req3_flit[98] -layer M4 -location {0.042 192.684} -force_to_die_boundary
-place_pin -pin_name req3_flit[99] -layer M6 -location {0.034 192.656} -force_to_die_boundary
-place_pin -pin_name req3_flit[9] -layer M4 -location {0.042 178.092} -force_to_die_boundary
-place_pin -pin_name req3_valid -layer M6 -location {0.034 176.656} -force_to_die_boundary
+# Generated from the base revision's floorplan DEF by 'make frozen-pins' (scripts/frozen_pins.py):
+# the frozen pin placement, each pin's layer and box in database units. Do not edit by hand.
+frozen_pin {aclk} M5 131136 0 131160 84
+frozen_pin {aresetn} M5 131040 0 131064 84
+frozen_pin {axi_araddr[0]} M5 140256 0 140280 84
+frozen_pin {axi_araddr[10]} M5 140448 0 140472 84
+frozen_pin {axi_araddr[11]} M5 140544 0 140568 84
+frozen_pin {axi_araddr[1]} M5 140640 0 140664 84
+frozen_pin {axi_araddr[2]} M5 140736 0 140760 84
+frozen_pin {axi_araddr[3]} M5 140832 0 140856 84
+frozen_pin {axi_araddr[4]} M5 140928 0 140952 84
+frozen_pin {axi_araddr[5]} M5 137568 0 137592 84
+frozen_pin {axi_araddr[6]} M5 136032 0 136056 84
+frozen_pin {axi_araddr[7]} M5 136128 0 136152 84
+frozen_pin {axi_araddr[8]} M5 136224 0 136248 84
+frozen_pin {axi_araddr[9]} M5 136512 0 136536 84
+frozen_pin {axi_arready} M5 145056 0 145080 84
+frozen_pin {axi_arvalid} M5 141024 0 141048 84
+frozen_pin {axi_awaddr[0]} M5 141120 0 141144 84
+frozen_pin {axi_awaddr[10]} M5 139200 0 139224 84
+frozen_pin {axi_awaddr[11]} M5 140352 0 140376 84
+frozen_pin {axi_awaddr[1]} M5 140160 0 140184 84
+frozen_pin {axi_awaddr[2]} M5 140064 0 140088 84
+frozen_pin {axi_awaddr[3]} M5 139968 0 139992 84
+frozen_pin {axi_awaddr[4]} M5 139872 0 139896 84
+frozen_pin {axi_awaddr[5]} M5 139776 0 139800 84
+frozen_pin {axi_awaddr[6]} M5 139104 0 139128 84
+frozen_pin {axi_awaddr[7]} M5 139584 0 139608 84
+frozen_pin {axi_awaddr[8]} M5 139680 0 139704 84
+frozen_pin {axi_awaddr[9]} M5 139488 0 139512 84
+frozen_pin {axi_awready} M5 144864 0 144888 84
+frozen_pin {axi_awvalid} M5 139392 0 139416 84
+frozen_pin {axi_bready} M5 139296 0 139320 84
+frozen_pin {axi_bresp[0]} M5 148128 0 148152 84
+frozen_pin {axi_bresp[1]} M5 148032 0 148056 84
+frozen_pin {axi_bvalid} M5 147936 0 147960 84
+frozen_pin {axi_rdata[0]} M5 147840 0 147864 84
+frozen_pin {axi_rdata[10]} M5 147744 0 147768 84
+frozen_pin {axi_rdata[11]} M5 147648 0 147672 84
+frozen_pin {axi_rdata[12]} M5 147552 0 147576 84
+frozen_pin {axi_rdata[13]} M5 147456 0 147480 84
+frozen_pin {axi_rdata[14]} M5 147360 0 147384 84
+frozen_pin {axi_rdata[15]} M5 147264 0 147288 84
+frozen_pin {axi_rdata[16]} M5 146016 0 146040 84
+frozen_pin {axi_rdata[17]} M5 145920 0 145944 84
+frozen_pin {axi_rdata[18]} M5 143520 0 143544 84
+frozen_pin {axi_rdata[19]} M5 143616 0 143640 84
+frozen_pin {axi_rdata[1]} M5 147168 0 147192 84
+frozen_pin {axi_rdata[20]} M5 146112 0 146136 84
+frozen_pin {axi_rdata[21]} M5 143808 0 143832 84
+frozen_pin {axi_rdata[22]} M5 146592 0 146616 84
+frozen_pin {axi_rdata[23]} M5 144096 0 144120 84
+frozen_pin {axi_rdata[24]} M5 143904 0 143928 84
+frozen_pin {axi_rdata[25]} M5 146784 0 146808 84
+frozen_pin {axi_rdata[26]} M5 145152 0 145176 84
+frozen_pin {axi_rdata[27]} M5 144960 0 144984 84
+frozen_pin {axi_rdata[28]} M5 147072 0 147096 84
+frozen_pin {axi_rdata[29]} M5 144768 0 144792 84
+frozen_pin {axi_rdata[2]} M5 146976 0 147000 84
+frozen_pin {axi_rdata[30]} M5 146880 0 146904 84
+frozen_pin {axi_rdata[31]} M5 146688 0 146712 84
+frozen_pin {axi_rdata[3]} M5 146496 0 146520 84
+frozen_pin {axi_rdata[4]} M5 146400 0 146424 84
+frozen_pin {axi_rdata[5]} M5 146304 0 146328 84
+frozen_pin {axi_rdata[6]} M5 146208 0 146232 84
+frozen_pin {axi_rdata[7]} M5 145824 0 145848 84
+frozen_pin {axi_rdata[8]} M5 145728 0 145752 84
+frozen_pin {axi_rdata[9]} M5 145632 0 145656 84
+frozen_pin {axi_rready} M5 139008 0 139032 84
+frozen_pin {axi_rresp[0]} M5 145536 0 145560 84
+frozen_pin {axi_rresp[1]} M5 145440 0 145464 84
+frozen_pin {axi_rvalid} M5 145344 0 145368 84
+frozen_pin {axi_wdata[0]} M5 138912 0 138936 84
+frozen_pin {axi_wdata[10]} M5 138816 0 138840 84
+frozen_pin {axi_wdata[11]} M5 138720 0 138744 84
+frozen_pin {axi_wdata[12]} M5 138624 0 138648 84
+frozen_pin {axi_wdata[13]} M5 138528 0 138552 84
+frozen_pin {axi_wdata[14]} M5 138432 0 138456 84
+frozen_pin {axi_wdata[15]} M5 132192 0 132216 84
+frozen_pin {axi_wdata[16]} M5 132288 0 132312 84
+frozen_pin {axi_wdata[17]} M5 132384 0 132408 84
+frozen_pin {axi_wdata[18]} M5 132480 0 132504 84
+frozen_pin {axi_wdata[19]} M5 132576 0 132600 84
+frozen_pin {axi_wdata[1]} M5 138336 0 138360 84
+frozen_pin {axi_wdata[20]} M5 132672 0 132696 84
+frozen_pin {axi_wdata[21]} M5 132768 0 132792 84
+frozen_pin {axi_wdata[22]} M5 132864 0 132888 84
+frozen_pin {axi_wdata[23]} M5 132960 0 132984 84
+frozen_pin {axi_wdata[24]} M5 133056 0 133080 84
+frozen_pin {axi_wdata[25]} M5 133152 0 133176 84
+frozen_pin {axi_wdata[26]} M5 133248 0 133272 84
+frozen_pin {axi_wdata[27]} M5 133344 0 133368 84
+frozen_pin {axi_wdata[28]} M5 133440 0 133464 84
+frozen_pin {axi_wdata[29]} M5 133536 0 133560 84
+frozen_pin {axi_wdata[2]} M5 138240 0 138264 84
+frozen_pin {axi_wdata[30]} M5 133632 0 133656 84
+frozen_pin {axi_wdata[31]} M5 133728 0 133752 84
+frozen_pin {axi_wdata[3]} M5 138144 0 138168 84
+frozen_pin {axi_wdata[4]} M5 138048 0 138072 84
+frozen_pin {axi_wdata[5]} M5 137952 0 137976 84
+frozen_pin {axi_wdata[6]} M5 137856 0 137880 84
+frozen_pin {axi_wdata[7]} M5 137760 0 137784 84
+frozen_pin {axi_wdata[8]} M5 137664 0 137688 84
+frozen_pin {axi_wdata[9]} M5 137472 0 137496 84
+frozen_pin {axi_wready} M5 145248 0 145272 84
+frozen_pin {axi_wstrb[0]} M5 137376 0 137400 84
+frozen_pin {axi_wstrb[1]} M5 137280 0 137304 84
+frozen_pin {axi_wstrb[2]} M5 133824 0 133848 84
+frozen_pin {axi_wstrb[3]} M5 133920 0 133944 84
+frozen_pin {axi_wvalid} M5 137184 0 137208 84
+frozen_pin {binv_cpl_bank[0]} M6 0 206720 69 206752
+frozen_pin {binv_cpl_bank[1]} M4 0 206784 84 206808
+frozen_pin {binv_cpl_bank[2]} M4 0 206208 84 206232
+frozen_pin {binv_cpl_die[0]} M4 0 205728 84 205752
+frozen_pin {binv_cpl_die[1]} M4 0 205920 84 205944
+frozen_pin {binv_cpl_die[2]} M6 0 205952 69 205984
+frozen_pin {binv_cpl_slot[0]} M6 0 207104 69 207136
+frozen_pin {binv_cpl_slot[1]} M4 0 207072 84 207096
+frozen_pin {binv_cpl_valid} M6 0 205568 69 205600
+frozen_pin {binv_credit} M6 0 212352 69 212384
+frozen_pin {binv_flit[0]} M4 0 212352 84 212376
+frozen_pin {binv_flit[100]} M4 0 212256 84 212280
+frozen_pin {binv_flit[101]} M6 0 212224 69 212256
+frozen_pin {binv_flit[102]} M4 0 212160 84 212184
+frozen_pin {binv_flit[103]} M6 0 212096 69 212128
+frozen_pin {binv_flit[104]} M4 0 212064 84 212088
+frozen_pin {binv_flit[105]} M6 0 211968 69 212000
+frozen_pin {binv_flit[106]} M4 0 211968 84 211992
+frozen_pin {binv_flit[107]} M4 0 211872 84 211896
+frozen_pin {binv_flit[108]} M6 0 211840 69 211872
+frozen_pin {binv_flit[109]} M4 0 211776 84 211800
+frozen_pin {binv_flit[10]} M6 0 211712 69 211744
+frozen_pin {binv_flit[110]} M4 0 211680 84 211704
+frozen_pin {binv_flit[111]} M6 0 211584 69 211616
+frozen_pin {binv_flit[112]} M4 0 211584 84 211608
+frozen_pin {binv_flit[113]} M4 0 211488 84 211512
+frozen_pin {binv_flit[114]} M6 0 211456 69 211488
+frozen_pin {binv_flit[115]} M4 0 211392 84 211416
+frozen_pin {binv_flit[116]} M6 0 211328 69 211360
+frozen_pin {binv_flit[117]} M4 0 211296 84 211320
+frozen_pin {binv_flit[118]} M6 0 211200 69 211232
+frozen_pin {binv_flit[119]} M4 0 211200 84 211224
+frozen_pin {binv_flit[11]} M4 0 211104 84 211128
+frozen_pin {binv_flit[120]} M6 0 211072 69 211104
+frozen_pin {binv_flit[121]} M4 0 211008 84 211032
+frozen_pin {binv_flit[122]} M6 0 210944 69 210976
+frozen_pin {binv_flit[123]} M4 0 210912 84 210936
+frozen_pin {binv_flit[124]} M6 0 210816 69 210848
+frozen_pin {binv_flit[125]} M4 0 210816 84 210840
+frozen_pin {binv_flit[126]} M4 0 210720 84 210744
+frozen_pin {binv_flit[127]} M6 0 210688 69 210720
+frozen_pin {binv_flit[12]} M4 0 210624 84 210648
+frozen_pin {binv_flit[13]} M6 0 210560 69 210592
+frozen_pin {binv_flit[14]} M4 0 210528 84 210552
+frozen_pin {binv_flit[15]} M6 0 210432 69 210464
+frozen_pin {binv_flit[16]} M4 0 210432 84 210456
+frozen_pin {binv_flit[17]} M4 0 210336 84 210360
+frozen_pin {binv_flit[18]} M6 0 210304 69 210336
+frozen_pin {binv_flit[19]} M4 0 210240 84 210264
+frozen_pin {binv_flit[1]} M6 0 210176 69 210208
+frozen_pin {binv_flit[20]} M4 0 210144 84 210168
+frozen_pin {binv_flit[21]} M6 0 210048 69 210080
+frozen_pin {binv_flit[22]} M4 0 210048 84 210072
+frozen_pin {binv_flit[23]} M4 0 209952 84 209976
+frozen_pin {binv_flit[24]} M6 0 209920 69 209952
+frozen_pin {binv_flit[25]} M4 0 199392 84 199416
+frozen_pin {binv_flit[26]} M6 0 199168 69 199200
+frozen_pin {binv_flit[27]} M4 0 199872 84 199896
+frozen_pin {binv_flit[28]} M4 0 199104 84 199128
+frozen_pin {binv_flit[29]} M4 0 199584 84 199608
+frozen_pin {binv_flit[2]} M4 0 209856 84 209880
+frozen_pin {binv_flit[30]} M6 0 199424 69 199456
+frozen_pin {binv_flit[31]} M4 0 199488 84 199512
+frozen_pin {binv_flit[32]} M6 0 199552 69 199584
+frozen_pin {binv_flit[33]} M4 0 206496 84 206520
+frozen_pin {binv_flit[34]} M6 0 200192 69 200224
+frozen_pin {binv_flit[35]} M4 0 204960 84 204984
+frozen_pin {binv_flit[36]} M4 0 200352 84 200376
+frozen_pin {binv_flit[37]} M6 0 200448 69 200480
+frozen_pin {binv_flit[38]} M6 0 206976 69 207008
+frozen_pin {binv_flit[39]} M4 0 205824 84 205848
+frozen_pin {binv_flit[3]} M6 0 205696 69 205728
+frozen_pin {binv_flit[40]} M6 0 201088 69 201120
+frozen_pin {binv_flit[41]} M4 0 204480 84 204504
+frozen_pin {binv_flit[42]} M6 0 199296 69 199328
+frozen_pin {binv_flit[43]} M4 0 202080 84 202104
+frozen_pin {binv_flit[44]} M4 0 205056 84 205080
+frozen_pin {binv_flit[45]} M4 0 199200 84 199224
+frozen_pin {binv_flit[46]} M4 0 206592 84 206616
+frozen_pin {binv_flit[47]} M6 0 204416 69 204448
+frozen_pin {binv_flit[48]} M4 0 207648 84 207672
+frozen_pin {binv_flit[49]} M6 0 205440 69 205472
+frozen_pin {binv_flit[4]} M4 0 204864 84 204888
+frozen_pin {binv_flit[50]} M6 0 209792 69 209824
+frozen_pin {binv_flit[51]} M6 0 206464 69 206496
+frozen_pin {binv_flit[52]} M4 0 201216 84 201240
+frozen_pin {binv_flit[53]} M4 0 205248 84 205272
+frozen_pin {binv_flit[54]} M4 0 204192 84 204216
+frozen_pin {binv_flit[55]} M6 0 206592 69 206624
+frozen_pin {binv_flit[56]} M6 0 205824 69 205856
+frozen_pin {binv_flit[57]} M4 0 201120 84 201144
+frozen_pin {binv_flit[58]} M6 0 201600 69 201632
+frozen_pin {binv_flit[59]} M4 0 200160 84 200184
+frozen_pin {binv_flit[5]} M6 0 204800 69 204832
+frozen_pin {binv_flit[60]} M4 0 200448 84 200472
+frozen_pin {binv_flit[61]} M6 0 202112 69 202144
+frozen_pin {binv_flit[62]} M6 0 205056 69 205088
+frozen_pin {binv_flit[63]} M4 0 209376 84 209400
+frozen_pin {binv_flit[64]} M4 0 199296 84 199320
+frozen_pin {binv_flit[65]} M6 0 203136 69 203168
+frozen_pin {binv_flit[66]} M4 0 202848 84 202872
+frozen_pin {binv_flit[67]} M6 0 204928 69 204960
+frozen_pin {binv_flit[68]} M4 0 209760 84 209784
+frozen_pin {binv_flit[69]} M6 0 209664 69 209696
+frozen_pin {binv_flit[6]} M6 0 205312 69 205344
+frozen_pin {binv_flit[70]} M4 0 209664 84 209688
+frozen_pin {binv_flit[71]} M4 0 209568 84 209592
+frozen_pin {binv_flit[72]} M6 0 209536 69 209568
+frozen_pin {binv_flit[73]} M4 0 209472 84 209496
+frozen_pin {binv_flit[74]} M6 0 209408 69 209440
+frozen_pin {binv_flit[75]} M6 0 209280 69 209312
+frozen_pin {binv_flit[76]} M4 0 209280 84 209304
+frozen_pin {binv_flit[77]} M4 0 209184 84 209208
+frozen_pin {binv_flit[78]} M6 0 209152 69 209184
+frozen_pin {binv_flit[79]} M4 0 209088 84 209112
+frozen_pin {binv_flit[7]} M6 0 209024 69 209056
+frozen_pin {binv_flit[80]} M4 0 208992 84 209016
+frozen_pin {binv_flit[81]} M6 0 208896 69 208928
+frozen_pin {binv_flit[82]} M4 0 208896 84 208920
+frozen_pin {binv_flit[83]} M4 0 208800 84 208824
+frozen_pin {binv_flit[84]} M6 0 208768 69 208800
+frozen_pin {binv_flit[85]} M4 0 208704 84 208728
+frozen_pin {binv_flit[86]} M6 0 208640 69 208672
+frozen_pin {binv_flit[87]} M4 0 208608 84 208632
+frozen_pin {binv_flit[88]} M6 0 208512 69 208544
+frozen_pin {binv_flit[89]} M4 0 208512 84 208536
+frozen_pin {binv_flit[8]} M4 0 208416 84 208440
+frozen_pin {binv_flit[90]} M6 0 208384 69 208416
+frozen_pin {binv_flit[91]} M4 0 208320 84 208344
+frozen_pin {binv_flit[92]} M6 0 208256 69 208288
+frozen_pin {binv_flit[93]} M4 0 208224 84 208248
+frozen_pin {binv_flit[94]} M6 0 208128 69 208160
+frozen_pin {binv_flit[95]} M4 0 208128 84 208152
+frozen_pin {binv_flit[96]} M4 0 208032 84 208056
+frozen_pin {binv_flit[97]} M6 0 208000 69 208032
+frozen_pin {binv_flit[98]} M4 0 207936 84 207960
+frozen_pin {binv_flit[99]} M6 0 207872 69 207904
+frozen_pin {binv_flit[9]} M4 0 207840 84 207864
+frozen_pin {binv_valid} M6 0 207744 69 207776
+frozen_pin {clk} M5 130944 0 130968 84
+frozen_pin {ha_credit} M6 258267 196736 258336 196768
+frozen_pin {ha_flit[0]} M6 258267 212352 258336 212384
+frozen_pin {ha_flit[100]} M4 258252 191328 258336 191352
+frozen_pin {ha_flit[101]} M4 258252 197472 258336 197496
+frozen_pin {ha_flit[102]} M6 258267 204800 258336 204832
+frozen_pin {ha_flit[103]} M6 258267 192384 258336 192416
+frozen_pin {ha_flit[104]} M4 258252 192384 258336 192408
+frozen_pin {ha_flit[105]} M6 258267 193024 258336 193056
+frozen_pin {ha_flit[106]} M4 258252 192576 258336 192600
+frozen_pin {ha_flit[107]} M4 258252 192864 258336 192888
+frozen_pin {ha_flit[108]} M4 258252 193152 258336 193176
+frozen_pin {ha_flit[109]} M4 258252 197376 258336 197400
+frozen_pin {ha_flit[10]} M6 258267 193152 258336 193184
+frozen_pin {ha_flit[110]} M6 258267 193408 258336 193440
+frozen_pin {ha_flit[111]} M4 258252 193344 258336 193368
+frozen_pin {ha_flit[112]} M6 258267 197632 258336 197664
+frozen_pin {ha_flit[113]} M4 258252 193632 258336 193656
+frozen_pin {ha_flit[114]} M4 258252 206016 258336 206040
+frozen_pin {ha_flit[115]} M6 258267 193920 258336 193952
+frozen_pin {ha_flit[116]} M4 258252 193248 258336 193272
+frozen_pin {ha_flit[117]} M6 258267 200064 258336 200096
+frozen_pin {ha_flit[118]} M6 258267 194176 258336 194208
+frozen_pin {ha_flit[119]} M6 258267 193792 258336 193824
+frozen_pin {ha_flit[11]} M4 258252 193440 258336 193464
+frozen_pin {ha_flit[120]} M4 258252 212352 258336 212376
+frozen_pin {ha_flit[121]} M4 258252 211104 258336 211128
+frozen_pin {ha_flit[122]} M6 258267 196992 258336 197024
+frozen_pin {ha_flit[123]} M6 258267 197120 258336 197152
+frozen_pin {ha_flit[124]} M4 258252 193536 258336 193560
+frozen_pin {ha_flit[125]} M4 258252 194304 258336 194328
+frozen_pin {ha_flit[126]} M6 258267 211584 258336 211616
+frozen_pin {ha_flit[127]} M4 258252 204288 258336 204312
+frozen_pin {ha_flit[12]} M4 258252 191232 258336 191256
+frozen_pin {ha_flit[13]} M4 258252 195840 258336 195864
+frozen_pin {ha_flit[14]} M4 258252 194688 258336 194712
+frozen_pin {ha_flit[15]} M6 258267 203904 258336 203936
+frozen_pin {ha_flit[16]} M4 258252 194592 258336 194616
+frozen_pin {ha_flit[17]} M4 258252 198048 258336 198072
+frozen_pin {ha_flit[18]} M6 258267 204288 258336 204320
+frozen_pin {ha_flit[19]} M6 258267 194048 258336 194080
+frozen_pin {ha_flit[1]} M6 258267 204544 258336 204576
+frozen_pin {ha_flit[20]} M6 258267 198144 258336 198176
+frozen_pin {ha_flit[21]} M4 258252 194112 258336 194136
+frozen_pin {ha_flit[22]} M4 258252 203904 258336 203928
+frozen_pin {ha_flit[23]} M4 258252 204864 258336 204888
+frozen_pin {ha_flit[24]} M6 258267 194816 258336 194848
+frozen_pin {ha_flit[25]} M4 258252 198240 258336 198264
+frozen_pin {ha_flit[26]} M6 258267 194304 258336 194336
+frozen_pin {ha_flit[27]} M6 258267 191232 258336 191264
+frozen_pin {ha_flit[28]} M4 258252 199392 258336 199416
+frozen_pin {ha_flit[29]} M4 258252 205344 258336 205368
+frozen_pin {ha_flit[2]} M6 258267 191360 258336 191392
+frozen_pin {ha_flit[30]} M4 258252 191424 258336 191448
+frozen_pin {ha_flit[31]} M4 258252 195456 258336 195480
+frozen_pin {ha_flit[32]} M4 258252 197664 258336 197688
+frozen_pin {ha_flit[33]} M6 258267 191488 258336 191520
+frozen_pin {ha_flit[34]} M6 258267 212096 258336 212128
+frozen_pin {ha_flit[35]} M4 258252 191520 258336 191544
+frozen_pin {ha_flit[36]} M4 258252 212256 258336 212280
+frozen_pin {ha_flit[37]} M6 258267 211968 258336 212000
+frozen_pin {ha_flit[38]} M4 258252 191616 258336 191640
+frozen_pin {ha_flit[39]} M6 258267 212224 258336 212256
+frozen_pin {ha_flit[3]} M6 258267 204672 258336 204704
+frozen_pin {ha_flit[40]} M4 258252 195648 258336 195672
+frozen_pin {ha_flit[41]} M4 258252 212160 258336 212184
+frozen_pin {ha_flit[42]} M4 258252 211488 258336 211512
+frozen_pin {ha_flit[43]} M6 258267 192128 258336 192160
+frozen_pin {ha_flit[44]} M6 258267 203008 258336 203040
+frozen_pin {ha_flit[45]} M6 258267 191616 258336 191648
+frozen_pin {ha_flit[46]} M6 258267 194688 258336 194720
+frozen_pin {ha_flit[47]} M4 258252 191712 258336 191736
+frozen_pin {ha_flit[48]} M6 258267 204928 258336 204960
+frozen_pin {ha_flit[49]} M4 258252 197184 258336 197208
+frozen_pin {ha_flit[4]} M4 258252 212064 258336 212088
+frozen_pin {ha_flit[50]} M4 258252 211968 258336 211992
+frozen_pin {ha_flit[51]} M6 258267 191744 258336 191776
+frozen_pin {ha_flit[52]} M4 258252 211872 258336 211896
+frozen_pin {ha_flit[53]} M4 258252 191808 258336 191832
+frozen_pin {ha_flit[54]} M6 258267 191872 258336 191904
+frozen_pin {ha_flit[55]} M6 258267 211840 258336 211872
+frozen_pin {ha_flit[56]} M4 258252 211776 258336 211800
+frozen_pin {ha_flit[57]} M4 258252 191904 258336 191928
+frozen_pin {ha_flit[58]} M4 258252 192000 258336 192024
+frozen_pin {ha_flit[59]} M6 258267 211712 258336 211744
+frozen_pin {ha_flit[5]} M4 258252 208608 258336 208632
+frozen_pin {ha_flit[60]} M6 258267 192000 258336 192032
+frozen_pin {ha_flit[61]} M4 258252 211680 258336 211704
+frozen_pin {ha_flit[62]} M4 258252 192096 258336 192120
+frozen_pin {ha_flit[63]} M4 258252 194976 258336 195000
+frozen_pin {ha_flit[64]} M4 258252 211584 258336 211608
+frozen_pin {ha_flit[65]} M4 258252 199872 258336 199896
+frozen_pin {ha_flit[66]} M6 258267 192640 258336 192672
+frozen_pin {ha_flit[67]} M4 258252 192192 258336 192216
+frozen_pin {ha_flit[68]} M6 258267 199808 258336 199840
+frozen_pin {ha_flit[69]} M6 258267 193536 258336 193568
+frozen_pin {ha_flit[6]} M4 258252 210624 258336 210648
+frozen_pin {ha_flit[70]} M6 258267 194944 258336 194976
+frozen_pin {ha_flit[71]} M6 258267 211456 258336 211488
+frozen_pin {ha_flit[72]} M4 258252 211392 258336 211416
+frozen_pin {ha_flit[73]} M6 258267 195200 258336 195232
+frozen_pin {ha_flit[74]} M4 258252 197952 258336 197976
+frozen_pin {ha_flit[75]} M4 258252 195264 258336 195288
+frozen_pin {ha_flit[76]} M4 258252 198144 258336 198168
+frozen_pin {ha_flit[77]} M4 258252 194400 258336 194424
+frozen_pin {ha_flit[78]} M6 258267 211328 258336 211360
+frozen_pin {ha_flit[79]} M4 258252 197280 258336 197304
+frozen_pin {ha_flit[7]} M6 258267 192256 258336 192288
+frozen_pin {ha_flit[80]} M4 258252 194880 258336 194904
+frozen_pin {ha_flit[81]} M4 258252 195072 258336 195096
+frozen_pin {ha_flit[82]} M4 258252 205440 258336 205464
+frozen_pin {ha_flit[83]} M6 258267 198656 258336 198688
+frozen_pin {ha_flit[84]} M4 258252 206496 258336 206520
+frozen_pin {ha_flit[85]} M4 258252 198336 258336 198360
+frozen_pin {ha_flit[86]} M4 258252 195168 258336 195192
+frozen_pin {ha_flit[87]} M4 258252 194016 258336 194040
+frozen_pin {ha_flit[88]} M4 258252 206400 258336 206424
+frozen_pin {ha_flit[89]} M6 258267 206464 258336 206496
+frozen_pin {ha_flit[8]} M6 258267 196864 258336 196896
+frozen_pin {ha_flit[90]} M4 258252 197088 258336 197112
+frozen_pin {ha_flit[91]} M4 258252 194208 258336 194232
+frozen_pin {ha_flit[92]} M6 258267 209920 258336 209952
+frozen_pin {ha_flit[93]} M4 258252 211296 258336 211320
+frozen_pin {ha_flit[94]} M4 258252 197568 258336 197592
+frozen_pin {ha_flit[95]} M4 258252 199200 258336 199224
+frozen_pin {ha_flit[96]} M6 258267 197248 258336 197280
+frozen_pin {ha_flit[97]} M6 258267 205952 258336 205984
+frozen_pin {ha_flit[98]} M6 258267 206848 258336 206880
+frozen_pin {ha_flit[99]} M6 258267 211200 258336 211232
+frozen_pin {ha_flit[9]} M6 258267 195072 258336 195104
+frozen_pin {ha_valid} M4 258252 192288 258336 192312
+frozen_pin {mc_cpl_tag[0]} M6 258267 100352 258336 100384
+frozen_pin {mc_cpl_tag[1]} M6 258267 100480 258336 100512
+frozen_pin {mc_cpl_tag[2]} M4 258252 100416 258336 100440
+frozen_pin {mc_cpl_tag[3]} M6 258267 111232 258336 111264
+frozen_pin {mc_cpl_tag[4]} M6 258267 110848 258336 110880
+frozen_pin {mc_cpl_tag[5]} M6 258267 110080 258336 110112
+frozen_pin {mc_cpl_valid} M4 258252 109632 258336 109656
+frozen_pin {mc_credit} M6 258267 105856 258336 105888
+frozen_pin {mc_flit[0]} M4 258252 108768 258336 108792
+frozen_pin {mc_flit[100]} M4 258252 101376 258336 101400
+frozen_pin {mc_flit[101]} M4 258252 114336 258336 114360
+frozen_pin {mc_flit[102]} M6 258267 115200 258336 115232
+frozen_pin {mc_flit[103]} M4 258252 101760 258336 101784
+frozen_pin {mc_flit[104]} M4 258252 101664 258336 101688
+frozen_pin {mc_flit[105]} M4 258252 101568 258336 101592
+frozen_pin {mc_flit[106]} M6 258267 102656 258336 102688
+frozen_pin {mc_flit[107]} M6 258267 101120 258336 101152
+frozen_pin {mc_flit[108]} M6 258267 101632 258336 101664
+frozen_pin {mc_flit[109]} M4 258252 113952 258336 113976
+frozen_pin {mc_flit[10]} M6 258267 114304 258336 114336
+frozen_pin {mc_flit[110]} M4 258252 106656 258336 106680
+frozen_pin {mc_flit[111]} M6 258267 101248 258336 101280
+frozen_pin {mc_flit[112]} M4 258252 114240 258336 114264
+frozen_pin {mc_flit[113]} M6 258267 109056 258336 109088
+frozen_pin {mc_flit[114]} M4 258252 115200 258336 115224
+frozen_pin {mc_flit[115]} M4 258252 101472 258336 101496
+frozen_pin {mc_flit[116]} M4 258252 103584 258336 103608
+frozen_pin {mc_flit[117]} M6 258267 103936 258336 103968
+frozen_pin {mc_flit[118]} M4 258252 101280 258336 101304
+frozen_pin {mc_flit[119]} M4 258252 101184 258336 101208
+frozen_pin {mc_flit[11]} M4 258252 109920 258336 109944
+frozen_pin {mc_flit[120]} M6 258267 107776 258336 107808
+frozen_pin {mc_flit[121]} M4 258252 106176 258336 106200
+frozen_pin {mc_flit[122]} M6 258267 114176 258336 114208
+frozen_pin {mc_flit[123]} M6 258267 108416 258336 108448
+frozen_pin {mc_flit[124]} M4 258252 115104 258336 115128
+frozen_pin {mc_flit[125]} M6 258267 113920 258336 113952
+frozen_pin {mc_flit[126]} M4 258252 109536 258336 109560
+frozen_pin {mc_flit[127]} M6 258267 115072 258336 115104
+frozen_pin {mc_flit[12]} M4 258252 103968 258336 103992
+frozen_pin {mc_flit[13]} M4 258252 114720 258336 114744
+frozen_pin {mc_flit[14]} M6 258267 112256 258336 112288
+frozen_pin {mc_flit[15]} M4 258252 115008 258336 115032
+frozen_pin {mc_flit[16]} M6 258267 113664 258336 113696
+frozen_pin {mc_flit[17]} M4 258252 110784 258336 110808
+frozen_pin {mc_flit[18]} M6 258267 114944 258336 114976
+frozen_pin {mc_flit[19]} M4 258252 102144 258336 102168
+frozen_pin {mc_flit[1]} M6 258267 109696 258336 109728
+frozen_pin {mc_flit[20]} M4 258252 111744 258336 111768
+frozen_pin {mc_flit[21]} M6 258267 110592 258336 110624
+frozen_pin {mc_flit[22]} M4 258252 114912 258336 114936
+frozen_pin {mc_flit[23]} M6 258267 114816 258336 114848
+frozen_pin {mc_flit[24]} M4 258252 103104 258336 103128
+frozen_pin {mc_flit[25]} M4 258252 108480 258336 108504
+frozen_pin {mc_flit[26]} M4 258252 109152 258336 109176
+frozen_pin {mc_flit[27]} M4 258252 107232 258336 107256
+frozen_pin {mc_flit[28]} M4 258252 108960 258336 108984
+frozen_pin {mc_flit[29]} M6 258267 108928 258336 108960
+frozen_pin {mc_flit[2]} M4 258252 110592 258336 110616
+frozen_pin {mc_flit[30]} M6 258267 112384 258336 112416
+frozen_pin {mc_flit[31]} M6 258267 108544 258336 108576
+frozen_pin {mc_flit[32]} M6 258267 111488 258336 111520
+frozen_pin {mc_flit[33]} M6 258267 107520 258336 107552
+frozen_pin {mc_flit[34]} M6 258267 112896 258336 112928
+frozen_pin {mc_flit[35]} M4 258252 106080 258336 106104
+frozen_pin {mc_flit[36]} M4 258252 111264 258336 111288
+frozen_pin {mc_flit[37]} M6 258267 109184 258336 109216
+frozen_pin {mc_flit[38]} M6 258267 102144 258336 102176
+frozen_pin {mc_flit[39]} M6 258267 111872 258336 111904
+frozen_pin {mc_flit[3]} M4 258252 108864 258336 108888
+frozen_pin {mc_flit[40]} M4 258252 105888 258336 105912
+frozen_pin {mc_flit[41]} M4 258252 111456 258336 111480
+frozen_pin {mc_flit[42]} M6 258267 112000 258336 112032
+frozen_pin {mc_flit[43]} M4 258252 107040 258336 107064
+frozen_pin {mc_flit[44]} M4 258252 108192 258336 108216
+frozen_pin {mc_flit[45]} M4 258252 110880 258336 110904
+frozen_pin {mc_flit[46]} M6 258267 105600 258336 105632
+frozen_pin {mc_flit[47]} M6 258267 104960 258336 104992
+frozen_pin {mc_flit[48]} M6 258267 109568 258336 109600
+frozen_pin {mc_flit[49]} M6 258267 106624 258336 106656
+frozen_pin {mc_flit[4]} M4 258252 110208 258336 110232
+frozen_pin {mc_flit[50]} M6 258267 112640 258336 112672
+frozen_pin {mc_flit[51]} M6 258267 101760 258336 101792
+frozen_pin {mc_flit[52]} M4 258252 114816 258336 114840
+frozen_pin {mc_flit[53]} M6 258267 104832 258336 104864
+frozen_pin {mc_flit[54]} M6 258267 102784 258336 102816
+frozen_pin {mc_flit[55]} M4 258252 112416 258336 112440
+frozen_pin {mc_flit[56]} M4 258252 111936 258336 111960
+frozen_pin {mc_flit[57]} M4 258252 103776 258336 103800
+frozen_pin {mc_flit[58]} M4 258252 102624 258336 102648
+frozen_pin {mc_flit[59]} M4 258252 112128 258336 112152
+frozen_pin {mc_flit[5]} M4 258252 111360 258336 111384
+frozen_pin {mc_flit[60]} M4 258252 104256 258336 104280
+frozen_pin {mc_flit[61]} M4 258252 112704 258336 112728
+frozen_pin {mc_flit[62]} M4 258252 104928 258336 104952
+frozen_pin {mc_flit[63]} M4 258252 103488 258336 103512
+frozen_pin {mc_flit[64]} M4 258252 110112 258336 110136
+frozen_pin {mc_flit[65]} M6 258267 110208 258336 110240
+frozen_pin {mc_flit[66]} M4 258252 112032 258336 112056
+frozen_pin {mc_flit[67]} M4 258252 112512 258336 112536
+frozen_pin {mc_flit[68]} M4 258252 110016 258336 110040
+frozen_pin {mc_flit[69]} M4 258252 112896 258336 112920
+frozen_pin {mc_flit[6]} M4 258252 113088 258336 113112
+frozen_pin {mc_flit[70]} M4 258252 112992 258336 113016
+frozen_pin {mc_flit[71]} M4 258252 105696 258336 105720
+frozen_pin {mc_flit[72]} M4 258252 102720 258336 102744
+frozen_pin {mc_flit[73]} M4 258252 102912 258336 102936
+frozen_pin {mc_flit[74]} M6 258267 114688 258336 114720
+frozen_pin {mc_flit[75]} M4 258252 113856 258336 113880
+frozen_pin {mc_flit[76]} M4 258252 105792 258336 105816
+frozen_pin {mc_flit[77]} M4 258252 102816 258336 102840
+frozen_pin {mc_flit[78]} M6 258267 107008 258336 107040
+frozen_pin {mc_flit[79]} M4 258252 114624 258336 114648
+frozen_pin {mc_flit[7]} M4 258252 111072 258336 111096
+frozen_pin {mc_flit[80]} M6 258267 114560 258336 114592
+frozen_pin {mc_flit[81]} M4 258252 107712 258336 107736
+frozen_pin {mc_flit[82]} M4 258252 114528 258336 114552
+frozen_pin {mc_flit[83]} M6 258267 114432 258336 114464
+frozen_pin {mc_flit[84]} M4 258252 114432 258336 114456
+frozen_pin {mc_flit[85]} M6 258267 108800 258336 108832
+frozen_pin {mc_flit[86]} M4 258252 114144 258336 114168
+frozen_pin {mc_flit[87]} M6 258267 114048 258336 114080
+frozen_pin {mc_flit[88]} M4 258252 114048 258336 114072
+frozen_pin {mc_flit[89]} M6 258267 113792 258336 113824
+frozen_pin {mc_flit[8]} M4 258252 113376 258336 113400
+frozen_pin {mc_flit[90]} M4 258252 113760 258336 113784
+frozen_pin {mc_flit[91]} M4 258252 113664 258336 113688
+frozen_pin {mc_flit[92]} M4 258252 113568 258336 113592
+frozen_pin {mc_flit[93]} M4 258252 107328 258336 107352
+frozen_pin {mc_flit[94]} M6 258267 113536 258336 113568
+frozen_pin {mc_flit[95]} M4 258252 113472 258336 113496
+frozen_pin {mc_flit[96]} M6 258267 113408 258336 113440
+frozen_pin {mc_flit[97]} M6 258267 113280 258336 113312
+frozen_pin {mc_flit[98]} M4 258252 113280 258336 113304
+frozen_pin {mc_flit[99]} M4 258252 113184 258336 113208
+frozen_pin {mc_flit[9]} M6 258267 113152 258336 113184
+frozen_pin {mc_valid} M4 258252 104832 258336 104856
+frozen_pin {ofw_credit} M6 0 115200 69 115232
+frozen_pin {ofw_flit[0]} M6 0 110720 69 110752
+frozen_pin {ofw_flit[100]} M4 0 94080 84 94104
+frozen_pin {ofw_flit[101]} M4 0 111168 84 111192
+frozen_pin {ofw_flit[102]} M4 0 114912 84 114936
+frozen_pin {ofw_flit[103]} M6 0 94080 69 94112
+frozen_pin {ofw_flit[104]} M4 0 94176 84 94200
+frozen_pin {ofw_flit[105]} M6 0 94208 69 94240
+frozen_pin {ofw_flit[106]} M4 0 94272 84 94296
+frozen_pin {ofw_flit[107]} M6 0 94336 69 94368
+frozen_pin {ofw_flit[108]} M4 0 94368 84 94392
+frozen_pin {ofw_flit[109]} M4 0 113088 84 113112
+frozen_pin {ofw_flit[10]} M6 0 110848 69 110880
+frozen_pin {ofw_flit[110]} M4 0 110880 84 110904
+frozen_pin {ofw_flit[111]} M4 0 94464 84 94488
+frozen_pin {ofw_flit[112]} M4 0 112800 84 112824
+frozen_pin {ofw_flit[113]} M4 0 100416 84 100440
+frozen_pin {ofw_flit[114]} M4 0 110784 84 110808
+frozen_pin {ofw_flit[115]} M6 0 95488 69 95520
+frozen_pin {ofw_flit[116]} M6 0 94464 69 94496
+frozen_pin {ofw_flit[117]} M4 0 101280 84 101304
+frozen_pin {ofw_flit[118]} M4 0 94560 84 94584
+frozen_pin {ofw_flit[119]} M4 0 94848 84 94872
+frozen_pin {ofw_flit[11]} M6 0 99584 69 99616
+frozen_pin {ofw_flit[120]} M6 0 111104 69 111136
+frozen_pin {ofw_flit[121]} M4 0 113952 84 113976
+frozen_pin {ofw_flit[122]} M6 0 110976 69 111008
+frozen_pin {ofw_flit[123]} M4 0 108192 84 108216
+frozen_pin {ofw_flit[124]} M4 0 111072 84 111096
+frozen_pin {ofw_flit[125]} M4 0 110976 84 111000
+frozen_pin {ofw_flit[126]} M4 0 113184 84 113208
+frozen_pin {ofw_flit[127]} M4 0 115200 84 115224
+frozen_pin {ofw_flit[12]} M6 0 102528 69 102560
+frozen_pin {ofw_flit[13]} M6 0 113024 69 113056
+frozen_pin {ofw_flit[14]} M6 0 94592 69 94624
+frozen_pin {ofw_flit[15]} M6 0 113664 69 113696
+frozen_pin {ofw_flit[16]} M4 0 110112 84 110136
+frozen_pin {ofw_flit[17]} M6 0 110080 69 110112
+frozen_pin {ofw_flit[18]} M6 0 113152 69 113184
+frozen_pin {ofw_flit[19]} M4 0 94656 84 94680
+frozen_pin {ofw_flit[1]} M4 0 113568 84 113592
+frozen_pin {ofw_flit[20]} M6 0 114560 69 114592
+frozen_pin {ofw_flit[21]} M4 0 115104 84 115128
+frozen_pin {ofw_flit[22]} M4 0 114624 84 114648
+frozen_pin {ofw_flit[23]} M6 0 114304 69 114336
+frozen_pin {ofw_flit[24]} M6 0 96640 69 96672
+frozen_pin {ofw_flit[25]} M6 0 110208 69 110240
+frozen_pin {ofw_flit[26]} M4 0 110496 84 110520
+frozen_pin {ofw_flit[27]} M4 0 110400 84 110424
+frozen_pin {ofw_flit[28]} M6 0 115072 69 115104
+frozen_pin {ofw_flit[29]} M4 0 115008 84 115032
+frozen_pin {ofw_flit[2]} M4 0 110688 84 110712
+frozen_pin {ofw_flit[30]} M6 0 109440 69 109472
+frozen_pin {ofw_flit[31]} M6 0 114944 69 114976
+frozen_pin {ofw_flit[32]} M6 0 114816 69 114848
+frozen_pin {ofw_flit[33]} M6 0 109056 69 109088
+frozen_pin {ofw_flit[34]} M4 0 114528 84 114552
+frozen_pin {ofw_flit[35]} M6 0 107776 69 107808
+frozen_pin {ofw_flit[36]} M4 0 114816 84 114840
+frozen_pin {ofw_flit[37]} M6 0 113536 69 113568
+frozen_pin {ofw_flit[38]} M6 0 99840 69 99872
+frozen_pin {ofw_flit[39]} M4 0 114720 84 114744
+frozen_pin {ofw_flit[3]} M6 0 114688 69 114720
+frozen_pin {ofw_flit[40]} M4 0 107040 84 107064
+frozen_pin {ofw_flit[41]} M6 0 114432 69 114464
+frozen_pin {ofw_flit[42]} M4 0 114432 84 114456
+frozen_pin {ofw_flit[43]} M4 0 109632 84 109656
+frozen_pin {ofw_flit[44]} M4 0 114336 84 114360
+frozen_pin {ofw_flit[45]} M4 0 114240 84 114264
+frozen_pin {ofw_flit[46]} M6 0 108544 69 108576
+frozen_pin {ofw_flit[47]} M4 0 105504 84 105528
+frozen_pin {ofw_flit[48]} M6 0 114176 69 114208
+frozen_pin {ofw_flit[49]} M4 0 108768 84 108792
+frozen_pin {ofw_flit[4]} M4 0 114144 84 114168
+frozen_pin {ofw_flit[50]} M6 0 114048 69 114080
+frozen_pin {ofw_flit[51]} M4 0 99840 84 99864
+frozen_pin {ofw_flit[52]} M4 0 114048 84 114072
+frozen_pin {ofw_flit[53]} M6 0 105472 69 105504
+frozen_pin {ofw_flit[54]} M4 0 100608 84 100632
+frozen_pin {ofw_flit[55]} M6 0 113920 69 113952
+frozen_pin {ofw_flit[56]} M4 0 113856 84 113880
+frozen_pin {ofw_flit[57]} M6 0 103552 69 103584
+frozen_pin {ofw_flit[58]} M4 0 99360 84 99384
+frozen_pin {ofw_flit[59]} M6 0 113792 69 113824
+frozen_pin {ofw_flit[5]} M4 0 113760 84 113784
+frozen_pin {ofw_flit[60]} M4 0 105600 84 105624
+frozen_pin {ofw_flit[61]} M4 0 113664 84 113688
+frozen_pin {ofw_flit[62]} M4 0 103488 84 103512
+frozen_pin {ofw_flit[63]} M6 0 100096 69 100128
+frozen_pin {ofw_flit[64]} M4 0 113472 84 113496
+frozen_pin {ofw_flit[65]} M6 0 110592 69 110624
+frozen_pin {ofw_flit[66]} M4 0 110592 84 110616
+frozen_pin {ofw_flit[67]} M6 0 113408 69 113440
+frozen_pin {ofw_flit[68]} M4 0 113376 84 113400
+frozen_pin {ofw_flit[69]} M6 0 113280 69 113312
+frozen_pin {ofw_flit[6]} M4 0 113280 84 113304
+frozen_pin {ofw_flit[70]} M4 0 112992 84 113016
+frozen_pin {ofw_flit[71]} M6 0 94720 69 94752
+frozen_pin {ofw_flit[72]} M4 0 94752 84 94776
+frozen_pin {ofw_flit[73]} M6 0 96000 69 96032
+frozen_pin {ofw_flit[74]} M6 0 112896 69 112928
+frozen_pin {ofw_flit[75]} M4 0 112896 84 112920
+frozen_pin {ofw_flit[76]} M6 0 104448 69 104480
+frozen_pin {ofw_flit[77]} M4 0 97536 84 97560
+frozen_pin {ofw_flit[78]} M6 0 112768 69 112800
+frozen_pin {ofw_flit[79]} M4 0 112704 84 112728
+frozen_pin {ofw_flit[7]} M6 0 112640 69 112672
+frozen_pin {ofw_flit[80]} M6 0 110464 69 110496
+frozen_pin {ofw_flit[81]} M6 0 110336 69 110368
+frozen_pin {ofw_flit[82]} M4 0 110304 84 110328
+frozen_pin {ofw_flit[83]} M4 0 110208 84 110232
+frozen_pin {ofw_flit[84]} M4 0 110016 84 110040
+frozen_pin {ofw_flit[85]} M6 0 109952 69 109984
+frozen_pin {ofw_flit[86]} M4 0 109920 84 109944
+frozen_pin {ofw_flit[87]} M6 0 109824 69 109856
+frozen_pin {ofw_flit[88]} M4 0 109824 84 109848
+frozen_pin {ofw_flit[89]} M4 0 109728 84 109752
+frozen_pin {ofw_flit[8]} M6 0 109696 69 109728
+frozen_pin {ofw_flit[90]} M6 0 109568 69 109600
+frozen_pin {ofw_flit[91]} M4 0 109536 84 109560
+frozen_pin {ofw_flit[92]} M4 0 109440 84 109464
+frozen_pin {ofw_flit[93]} M4 0 109344 84 109368
+frozen_pin {ofw_flit[94]} M6 0 109312 69 109344
+frozen_pin {ofw_flit[95]} M4 0 109248 84 109272
+frozen_pin {ofw_flit[96]} M6 0 109184 69 109216
+frozen_pin {ofw_flit[97]} M4 0 109152 84 109176
+frozen_pin {ofw_flit[98]} M4 0 109056 84 109080
+frozen_pin {ofw_flit[99]} M4 0 108960 84 108984
+frozen_pin {ofw_flit[9]} M6 0 108928 69 108960
+frozen_pin {ofw_valid} M4 0 108864 84 108888
+frozen_pin {req0_credit} M6 0 132224 69 132256
+frozen_pin {req0_flit[0]} M4 0 130080 84 130104
+frozen_pin {req0_flit[100]} M6 0 111232 69 111264
+frozen_pin {req0_flit[101]} M4 0 132192 84 132216
+frozen_pin {req0_flit[102]} M6 0 132096 69 132128
+frozen_pin {req0_flit[103]} M4 0 111264 84 111288
+frozen_pin {req0_flit[104]} M4 0 111456 84 111480
+frozen_pin {req0_flit[105]} M6 0 111360 69 111392
+frozen_pin {req0_flit[106]} M4 0 111360 84 111384
+frozen_pin {req0_flit[107]} M6 0 111488 69 111520
+frozen_pin {req0_flit[108]} M4 0 111552 84 111576
+frozen_pin {req0_flit[109]} M4 0 132096 84 132120
+frozen_pin {req0_flit[10]} M4 0 132000 84 132024
+frozen_pin {req0_flit[110]} M6 0 118144 69 118176
+frozen_pin {req0_flit[111]} M6 0 111616 69 111648
+frozen_pin {req0_flit[112]} M6 0 131968 69 132000
+frozen_pin {req0_flit[113]} M4 0 111648 84 111672
+frozen_pin {req0_flit[114]} M4 0 131904 84 131928
+frozen_pin {req0_flit[115]} M4 0 111744 84 111768
+frozen_pin {req0_flit[116]} M6 0 111744 69 111776
+frozen_pin {req0_flit[117]} M4 0 111840 84 111864
+frozen_pin {req0_flit[118]} M6 0 111872 69 111904
+frozen_pin {req0_flit[119]} M4 0 111936 84 111960
+frozen_pin {req0_flit[11]} M6 0 112000 69 112032
+frozen_pin {req0_flit[120]} M6 0 131840 69 131872
+frozen_pin {req0_flit[121]} M4 0 131808 84 131832
+frozen_pin {req0_flit[122]} M6 0 131712 69 131744
+frozen_pin {req0_flit[123]} M4 0 112032 84 112056
+frozen_pin {req0_flit[124]} M6 0 122624 69 122656
+frozen_pin {req0_flit[125]} M4 0 120288 84 120312
+frozen_pin {req0_flit[126]} M4 0 131712 84 131736
+frozen_pin {req0_flit[127]} M4 0 131616 84 131640
+frozen_pin {req0_flit[12]} M4 0 112128 84 112152
+frozen_pin {req0_flit[13]} M6 0 131584 69 131616
+frozen_pin {req0_flit[14]} M6 0 112128 69 112160
+frozen_pin {req0_flit[15]} M4 0 131520 84 131544
+frozen_pin {req0_flit[16]} M4 0 112224 84 112248
+frozen_pin {req0_flit[17]} M6 0 112256 69 112288
+frozen_pin {req0_flit[18]} M6 0 131456 69 131488
+frozen_pin {req0_flit[19]} M4 0 112320 84 112344
+frozen_pin {req0_flit[1]} M4 0 131424 84 131448
+frozen_pin {req0_flit[20]} M4 0 128832 84 128856
+frozen_pin {req0_flit[21]} M6 0 131328 69 131360
+frozen_pin {req0_flit[22]} M4 0 131328 84 131352
+frozen_pin {req0_flit[23]} M4 0 131232 84 131256
+frozen_pin {req0_flit[24]} M6 0 112384 69 112416
+frozen_pin {req0_flit[25]} M4 0 116064 84 116088
+frozen_pin {req0_flit[26]} M4 0 125568 84 125592
+frozen_pin {req0_flit[27]} M4 0 115296 84 115320
+frozen_pin {req0_flit[28]} M6 0 131200 69 131232
+frozen_pin {req0_flit[29]} M4 0 131136 84 131160
+frozen_pin {req0_flit[2]} M4 0 128928 84 128952
+frozen_pin {req0_flit[30]} M6 0 115328 69 115360
+frozen_pin {req0_flit[31]} M6 0 131072 69 131104
+frozen_pin {req0_flit[32]} M4 0 131040 84 131064
+frozen_pin {req0_flit[33]} M6 0 116096 69 116128
+frozen_pin {req0_flit[34]} M6 0 128640 69 128672
+frozen_pin {req0_flit[35]} M4 0 115392 84 115416
+frozen_pin {req0_flit[36]} M6 0 130944 69 130976
+frozen_pin {req0_flit[37]} M4 0 130944 84 130968
+frozen_pin {req0_flit[38]} M4 0 112416 84 112440
+frozen_pin {req0_flit[39]} M4 0 129984 84 130008
+frozen_pin {req0_flit[3]} M4 0 130848 84 130872
+frozen_pin {req0_flit[40]} M6 0 115456 69 115488
+frozen_pin {req0_flit[41]} M4 0 122208 84 122232
+frozen_pin {req0_flit[42]} M4 0 128544 84 128568
+frozen_pin {req0_flit[43]} M4 0 115488 84 115512
+frozen_pin {req0_flit[44]} M6 0 130816 69 130848
+frozen_pin {req0_flit[45]} M4 0 112512 84 112536
+frozen_pin {req0_flit[46]} M6 0 112512 69 112544
+frozen_pin {req0_flit[47]} M4 0 112608 84 112632
+frozen_pin {req0_flit[48]} M4 0 130752 84 130776
+frozen_pin {req0_flit[49]} M4 0 116160 84 116184
+frozen_pin {req0_flit[4]} M6 0 130688 69 130720
+frozen_pin {req0_flit[50]} M4 0 128640 84 128664
+frozen_pin {req0_flit[51]} M4 0 116256 84 116280
+frozen_pin {req0_flit[52]} M4 0 130656 84 130680
+frozen_pin {req0_flit[53]} M4 0 115584 84 115608
+frozen_pin {req0_flit[54]} M6 0 115584 69 115616
+frozen_pin {req0_flit[55]} M6 0 130560 69 130592
+frozen_pin {req0_flit[56]} M4 0 130560 84 130584
+frozen_pin {req0_flit[57]} M6 0 116224 69 116256
+frozen_pin {req0_flit[58]} M4 0 124032 84 124056
+frozen_pin {req0_flit[59]} M6 0 116992 69 117024
+frozen_pin {req0_flit[5]} M4 0 130464 84 130488
+frozen_pin {req0_flit[60]} M4 0 115680 84 115704
+frozen_pin {req0_flit[61]} M6 0 130432 69 130464
+frozen_pin {req0_flit[62]} M6 0 115712 69 115744
+frozen_pin {req0_flit[63]} M4 0 115776 84 115800
+frozen_pin {req0_flit[64]} M4 0 130368 84 130392
+frozen_pin {req0_flit[65]} M4 0 116832 84 116856
+frozen_pin {req0_flit[66]} M6 0 116736 69 116768
+frozen_pin {req0_flit[67]} M4 0 116736 84 116760
+frozen_pin {req0_flit[68]} M4 0 116640 84 116664
+frozen_pin {req0_flit[69]} M6 0 116608 69 116640
+frozen_pin {req0_flit[6]} M6 0 130304 69 130336
+frozen_pin {req0_flit[70]} M6 0 116480 69 116512
+frozen_pin {req0_flit[71]} M4 0 116448 84 116472
+frozen_pin {req0_flit[72]} M6 0 116352 69 116384
+frozen_pin {req0_flit[73]} M6 0 115840 69 115872
+frozen_pin {req0_flit[74]} M4 0 130272 84 130296
+frozen_pin {req0_flit[75]} M4 0 115872 84 115896
+frozen_pin {req0_flit[76]} M4 0 115968 84 115992
+frozen_pin {req0_flit[77]} M6 0 115968 69 116000
+frozen_pin {req0_flit[78]} M6 0 130176 69 130208
+frozen_pin {req0_flit[79]} M4 0 130176 84 130200
+frozen_pin {req0_flit[7]} M6 0 129664 69 129696
+frozen_pin {req0_flit[80]} M6 0 130048 69 130080
+frozen_pin {req0_flit[81]} M6 0 129920 69 129952
+frozen_pin {req0_flit[82]} M4 0 129888 84 129912
+frozen_pin {req0_flit[83]} M6 0 129792 69 129824
+frozen_pin {req0_flit[84]} M4 0 129792 84 129816
+frozen_pin {req0_flit[85]} M4 0 116544 84 116568
+frozen_pin {req0_flit[86]} M4 0 129696 84 129720
+frozen_pin {req0_flit[87]} M4 0 129600 84 129624
+frozen_pin {req0_flit[88]} M6 0 129536 69 129568
+frozen_pin {req0_flit[89]} M4 0 129504 84 129528
+frozen_pin {req0_flit[8]} M6 0 129408 69 129440
+frozen_pin {req0_flit[90]} M4 0 129408 84 129432
+frozen_pin {req0_flit[91]} M4 0 116352 84 116376
+frozen_pin {req0_flit[92]} M4 0 129312 84 129336
+frozen_pin {req0_flit[93]} M6 0 129280 69 129312
+frozen_pin {req0_flit[94]} M4 0 128736 84 128760
+frozen_pin {req0_flit[95]} M6 0 128768 69 128800
+frozen_pin {req0_flit[96]} M6 0 128896 69 128928
+frozen_pin {req0_flit[97]} M4 0 129024 84 129048
+frozen_pin {req0_flit[98]} M6 0 129024 69 129056
+frozen_pin {req0_flit[99]} M4 0 129120 84 129144
+frozen_pin {req0_flit[9]} M6 0 129152 69 129184
+frozen_pin {req0_valid} M4 0 129216 84 129240
+frozen_pin {req1_credit} M6 0 139904 69 139936
+frozen_pin {req1_flit[0]} M6 0 153216 69 153248
+frozen_pin {req1_flit[100]} M4 0 132288 84 132312
+frozen_pin {req1_flit[101]} M4 0 153216 84 153240
+frozen_pin {req1_flit[102]} M4 0 153120 84 153144
+frozen_pin {req1_flit[103]} M6 0 132352 69 132384
+frozen_pin {req1_flit[104]} M4 0 132384 84 132408
+frozen_pin {req1_flit[105]} M4 0 132480 84 132504
+frozen_pin {req1_flit[106]} M6 0 132480 69 132512
+frozen_pin {req1_flit[107]} M4 0 132576 84 132600
+frozen_pin {req1_flit[108]} M6 0 132608 69 132640
+frozen_pin {req1_flit[109]} M6 0 153088 69 153120
+frozen_pin {req1_flit[10]} M4 0 153024 84 153048
+frozen_pin {req1_flit[110]} M4 0 132672 84 132696
+frozen_pin {req1_flit[111]} M6 0 132736 69 132768
+frozen_pin {req1_flit[112]} M6 0 152960 69 152992
+frozen_pin {req1_flit[113]} M4 0 132768 84 132792
+frozen_pin {req1_flit[114]} M4 0 152928 84 152952
+frozen_pin {req1_flit[115]} M4 0 132864 84 132888
+frozen_pin {req1_flit[116]} M6 0 132864 69 132896
+frozen_pin {req1_flit[117]} M4 0 132960 84 132984
+frozen_pin {req1_flit[118]} M6 0 132992 69 133024
+frozen_pin {req1_flit[119]} M4 0 133056 84 133080
+frozen_pin {req1_flit[11]} M6 0 133120 69 133152
+frozen_pin {req1_flit[120]} M6 0 152832 69 152864
+frozen_pin {req1_flit[121]} M4 0 152832 84 152856
+frozen_pin {req1_flit[122]} M4 0 152736 84 152760
+frozen_pin {req1_flit[123]} M4 0 133152 84 133176
+frozen_pin {req1_flit[124]} M4 0 133248 84 133272
+frozen_pin {req1_flit[125]} M6 0 133248 69 133280
+frozen_pin {req1_flit[126]} M6 0 152704 69 152736
+frozen_pin {req1_flit[127]} M4 0 152640 84 152664
+frozen_pin {req1_flit[12]} M4 0 133344 84 133368
+frozen_pin {req1_flit[13]} M6 0 152576 69 152608
+frozen_pin {req1_flit[14]} M6 0 133376 69 133408
+frozen_pin {req1_flit[15]} M4 0 152544 84 152568
+frozen_pin {req1_flit[16]} M4 0 133440 84 133464
+frozen_pin {req1_flit[17]} M6 0 133504 69 133536
+frozen_pin {req1_flit[18]} M6 0 152448 69 152480
+frozen_pin {req1_flit[19]} M4 0 133536 84 133560
+frozen_pin {req1_flit[1]} M4 0 152448 84 152472
+frozen_pin {req1_flit[20]} M6 0 152064 69 152096
+frozen_pin {req1_flit[21]} M4 0 141600 84 141624
+frozen_pin {req1_flit[22]} M4 0 152352 84 152376
+frozen_pin {req1_flit[23]} M6 0 152320 69 152352
+frozen_pin {req1_flit[24]} M4 0 133632 84 133656
+frozen_pin {req1_flit[25]} M4 0 134784 84 134808
+frozen_pin {req1_flit[26]} M6 0 143232 69 143264
+frozen_pin {req1_flit[27]} M4 0 134496 84 134520
+frozen_pin {req1_flit[28]} M4 0 152256 84 152280
+frozen_pin {req1_flit[29]} M6 0 152192 69 152224
+frozen_pin {req1_flit[2]} M6 0 138752 69 138784
+frozen_pin {req1_flit[30]} M6 0 133632 69 133664
+frozen_pin {req1_flit[31]} M4 0 152160 84 152184
+frozen_pin {req1_flit[32]} M4 0 152064 84 152088
+frozen_pin {req1_flit[33]} M4 0 134688 84 134712
+frozen_pin {req1_flit[34]} M6 0 150528 69 150560
+frozen_pin {req1_flit[35]} M6 0 134528 69 134560
+frozen_pin {req1_flit[36]} M4 0 151968 84 151992
+frozen_pin {req1_flit[37]} M6 0 151936 69 151968
+frozen_pin {req1_flit[38]} M4 0 133728 84 133752
+frozen_pin {req1_flit[39]} M4 0 151872 84 151896
+frozen_pin {req1_flit[3]} M6 0 151808 69 151840
+frozen_pin {req1_flit[40]} M6 0 133760 69 133792
+frozen_pin {req1_flit[41]} M4 0 139776 84 139800
+frozen_pin {req1_flit[42]} M4 0 150432 84 150456
+frozen_pin {req1_flit[43]} M4 0 134592 84 134616
+frozen_pin {req1_flit[44]} M4 0 151776 84 151800
+frozen_pin {req1_flit[45]} M6 0 139520 69 139552
+frozen_pin {req1_flit[46]} M4 0 133824 84 133848
+frozen_pin {req1_flit[47]} M6 0 133888 69 133920
+frozen_pin {req1_flit[48]} M6 0 151680 69 151712
+frozen_pin {req1_flit[49]} M4 0 136416 84 136440
+frozen_pin {req1_flit[4]} M4 0 151680 84 151704
+frozen_pin {req1_flit[50]} M4 0 149952 84 149976
+frozen_pin {req1_flit[51]} M6 0 134784 69 134816
+frozen_pin {req1_flit[52]} M4 0 151584 84 151608
+frozen_pin {req1_flit[53]} M4 0 133920 84 133944
+frozen_pin {req1_flit[54]} M4 0 134016 84 134040
+frozen_pin {req1_flit[55]} M6 0 151552 69 151584
+frozen_pin {req1_flit[56]} M4 0 151488 84 151512
+frozen_pin {req1_flit[57]} M4 0 134880 84 134904
+frozen_pin {req1_flit[58]} M4 0 140736 84 140760
+frozen_pin {req1_flit[59]} M4 0 146784 84 146808
+frozen_pin {req1_flit[5]} M6 0 151424 69 151456
+frozen_pin {req1_flit[60]} M6 0 134016 69 134048
+frozen_pin {req1_flit[61]} M4 0 151392 84 151416
+frozen_pin {req1_flit[62]} M4 0 134112 84 134136
+frozen_pin {req1_flit[63]} M6 0 134144 69 134176
+frozen_pin {req1_flit[64]} M6 0 151296 69 151328
+frozen_pin {req1_flit[65]} M6 0 148608 69 148640
+frozen_pin {req1_flit[66]} M4 0 148608 84 148632
+frozen_pin {req1_flit[67]} M4 0 145344 84 145368
+frozen_pin {req1_flit[68]} M6 0 145280 69 145312
+frozen_pin {req1_flit[69]} M4 0 145248 84 145272
+frozen_pin {req1_flit[6]} M4 0 151296 84 151320
+frozen_pin {req1_flit[70]} M6 0 145152 69 145184
+frozen_pin {req1_flit[71]} M4 0 145152 84 145176
+frozen_pin {req1_flit[72]} M4 0 145056 84 145080
+frozen_pin {req1_flit[73]} M4 0 134208 84 134232
+frozen_pin {req1_flit[74]} M4 0 151200 84 151224
+frozen_pin {req1_flit[75]} M6 0 134272 69 134304
+frozen_pin {req1_flit[76]} M4 0 134304 84 134328
+frozen_pin {req1_flit[77]} M4 0 134400 84 134424
+frozen_pin {req1_flit[78]} M6 0 151168 69 151200
+frozen_pin {req1_flit[79]} M4 0 151104 84 151128
+frozen_pin {req1_flit[7]} M4 0 140448 84 140472
+frozen_pin {req1_flit[80]} M6 0 151040 69 151072
+frozen_pin {req1_flit[81]} M4 0 150048 84 150072
+frozen_pin {req1_flit[82]} M4 0 151008 84 151032
+frozen_pin {req1_flit[83]} M6 0 150912 69 150944
+frozen_pin {req1_flit[84]} M4 0 150912 84 150936
+frozen_pin {req1_flit[85]} M6 0 134400 69 134432
+frozen_pin {req1_flit[86]} M4 0 135072 84 135096
+frozen_pin {req1_flit[87]} M6 0 139648 69 139680
+frozen_pin {req1_flit[88]} M4 0 150816 84 150840
+frozen_pin {req1_flit[89]} M6 0 150784 69 150816
+frozen_pin {req1_flit[8]} M4 0 150720 84 150744
+frozen_pin {req1_flit[90]} M6 0 150656 69 150688
+frozen_pin {req1_flit[91]} M6 0 134656 69 134688
+frozen_pin {req1_flit[92]} M4 0 150624 84 150648
+frozen_pin {req1_flit[93]} M4 0 150528 84 150552
+frozen_pin {req1_flit[94]} M6 0 150400 69 150432
+frozen_pin {req1_flit[95]} M4 0 150336 84 150360
+frozen_pin {req1_flit[96]} M6 0 150016 69 150048
+frozen_pin {req1_flit[97]} M4 0 150144 84 150168
+frozen_pin {req1_flit[98]} M6 0 150144 69 150176
+frozen_pin {req1_flit[99]} M4 0 150240 84 150264
+frozen_pin {req1_flit[9]} M6 0 150272 69 150304
+frozen_pin {req1_valid} M6 0 141312 69 141344
+frozen_pin {req2_credit} M6 0 156416 69 156448
+frozen_pin {req2_flit[0]} M6 0 174208 69 174240
+frozen_pin {req2_flit[100]} M4 0 153312 84 153336
+frozen_pin {req2_flit[101]} M4 0 174144 84 174168
+frozen_pin {req2_flit[102]} M6 0 174080 69 174112
+frozen_pin {req2_flit[103]} M6 0 153344 69 153376
+frozen_pin {req2_flit[104]} M4 0 153408 84 153432
+frozen_pin {req2_flit[105]} M6 0 153472 69 153504
+frozen_pin {req2_flit[106]} M4 0 153504 84 153528
+frozen_pin {req2_flit[107]} M4 0 153600 84 153624
+frozen_pin {req2_flit[108]} M6 0 153600 69 153632
+frozen_pin {req2_flit[109]} M4 0 174048 84 174072
+frozen_pin {req2_flit[10]} M6 0 173952 69 173984
+frozen_pin {req2_flit[110]} M4 0 153696 84 153720
+frozen_pin {req2_flit[111]} M6 0 153728 69 153760
+frozen_pin {req2_flit[112]} M4 0 173952 84 173976
+frozen_pin {req2_flit[113]} M4 0 153792 84 153816
+frozen_pin {req2_flit[114]} M4 0 173856 84 173880
+frozen_pin {req2_flit[115]} M6 0 153856 69 153888
+frozen_pin {req2_flit[116]} M4 0 153888 84 153912
+frozen_pin {req2_flit[117]} M4 0 153984 84 154008
+frozen_pin {req2_flit[118]} M6 0 153984 69 154016
+frozen_pin {req2_flit[119]} M4 0 154080 84 154104
+frozen_pin {req2_flit[11]} M6 0 154112 69 154144
+frozen_pin {req2_flit[120]} M6 0 173824 69 173856
+frozen_pin {req2_flit[121]} M4 0 173760 84 173784
+frozen_pin {req2_flit[122]} M6 0 173696 69 173728
+frozen_pin {req2_flit[123]} M4 0 154176 84 154200
+frozen_pin {req2_flit[124]} M6 0 154240 69 154272
+frozen_pin {req2_flit[125]} M4 0 154272 84 154296
+frozen_pin {req2_flit[126]} M4 0 173664 84 173688
+frozen_pin {req2_flit[127]} M6 0 173568 69 173600
+frozen_pin {req2_flit[12]} M4 0 154368 84 154392
+frozen_pin {req2_flit[13]} M4 0 173568 84 173592
+frozen_pin {req2_flit[14]} M6 0 154368 69 154400
+frozen_pin {req2_flit[15]} M4 0 173472 84 173496
+frozen_pin {req2_flit[16]} M4 0 154464 84 154488
+frozen_pin {req2_flit[17]} M6 0 154496 69 154528
+frozen_pin {req2_flit[18]} M6 0 173440 69 173472
+frozen_pin {req2_flit[19]} M4 0 154560 84 154584
+frozen_pin {req2_flit[1]} M4 0 173376 84 173400
+frozen_pin {req2_flit[20]} M4 0 169728 84 169752
+frozen_pin {req2_flit[21]} M6 0 154624 69 154656
+frozen_pin {req2_flit[22]} M6 0 173312 69 173344
+frozen_pin {req2_flit[23]} M4 0 173280 84 173304
+frozen_pin {req2_flit[24]} M4 0 154656 84 154680
+frozen_pin {req2_flit[25]} M4 0 155232 84 155256
+frozen_pin {req2_flit[26]} M6 0 156288 69 156320
+frozen_pin {req2_flit[27]} M4 0 154944 84 154968
+frozen_pin {req2_flit[28]} M6 0 173184 69 173216
+frozen_pin {req2_flit[29]} M4 0 173184 84 173208
+frozen_pin {req2_flit[2]} M4 0 154752 84 154776
+frozen_pin {req2_flit[30]} M6 0 154752 69 154784
+frozen_pin {req2_flit[31]} M4 0 173088 84 173112
+frozen_pin {req2_flit[32]} M4 0 172320 84 172344
+frozen_pin {req2_flit[33]} M6 0 155264 69 155296
+frozen_pin {req2_flit[34]} M4 0 161760 84 161784
+frozen_pin {req2_flit[35]} M6 0 155008 69 155040
+frozen_pin {req2_flit[36]} M6 0 173056 69 173088
+frozen_pin {req2_flit[37]} M4 0 172992 84 173016
+frozen_pin {req2_flit[38]} M4 0 154848 84 154872
+frozen_pin {req2_flit[39]} M6 0 172928 69 172960
+frozen_pin {req2_flit[3]} M4 0 172896 84 172920
+frozen_pin {req2_flit[40]} M6 0 154880 69 154912
+frozen_pin {req2_flit[41]} M4 0 160896 84 160920
+frozen_pin {req2_flit[42]} M4 0 158688 84 158712
+frozen_pin {req2_flit[43]} M4 0 155040 84 155064
+frozen_pin {req2_flit[44]} M6 0 170752 69 170784
+frozen_pin {req2_flit[45]} M6 0 158464 69 158496
+frozen_pin {req2_flit[46]} M4 0 155136 84 155160
+frozen_pin {req2_flit[47]} M6 0 155136 69 155168
+frozen_pin {req2_flit[48]} M6 0 172800 69 172832
+frozen_pin {req2_flit[49]} M4 0 155328 84 155352
+frozen_pin {req2_flit[4]} M4 0 172800 84 172824
+frozen_pin {req2_flit[50]} M4 0 160416 84 160440
+frozen_pin {req2_flit[51]} M6 0 155392 69 155424
+frozen_pin {req2_flit[52]} M4 0 172704 84 172728
+frozen_pin {req2_flit[53]} M4 0 155424 84 155448
+frozen_pin {req2_flit[54]} M4 0 155520 84 155544
+frozen_pin {req2_flit[55]} M6 0 172672 69 172704
+frozen_pin {req2_flit[56]} M4 0 172608 84 172632
+frozen_pin {req2_flit[57]} M6 0 155520 69 155552
+frozen_pin {req2_flit[58]} M4 0 156288 84 156312
+frozen_pin {req2_flit[59]} M4 0 164352 84 164376
+frozen_pin {req2_flit[5]} M6 0 172544 69 172576
+frozen_pin {req2_flit[60]} M4 0 155616 84 155640
+frozen_pin {req2_flit[61]} M4 0 172512 84 172536
+frozen_pin {req2_flit[62]} M6 0 155648 69 155680
+frozen_pin {req2_flit[63]} M4 0 155712 84 155736
+frozen_pin {req2_flit[64]} M6 0 172416 69 172448
+frozen_pin {req2_flit[65]} M4 0 171360 84 171384
+frozen_pin {req2_flit[66]} M6 0 171264 69 171296
+frozen_pin {req2_flit[67]} M4 0 171264 84 171288
+frozen_pin {req2_flit[68]} M4 0 171168 84 171192
+frozen_pin {req2_flit[69]} M6 0 171136 69 171168
+frozen_pin {req2_flit[6]} M4 0 172416 84 172440
+frozen_pin {req2_flit[70]} M4 0 171072 84 171096
+frozen_pin {req2_flit[71]} M6 0 171008 69 171040
+frozen_pin {req2_flit[72]} M4 0 170976 84 171000
+frozen_pin {req2_flit[73]} M6 0 155776 69 155808
+frozen_pin {req2_flit[74]} M6 0 172288 69 172320
+frozen_pin {req2_flit[75]} M4 0 155808 84 155832
+frozen_pin {req2_flit[76]} M4 0 155904 84 155928
+frozen_pin {req2_flit[77]} M6 0 155904 69 155936
+frozen_pin {req2_flit[78]} M4 0 172224 84 172248
+frozen_pin {req2_flit[79]} M6 0 172160 69 172192
+frozen_pin {req2_flit[7]} M4 0 156000 84 156024
+frozen_pin {req2_flit[80]} M6 0 161408 69 161440
+frozen_pin {req2_flit[81]} M4 0 156480 84 156504
+frozen_pin {req2_flit[82]} M4 0 172128 84 172152
+frozen_pin {req2_flit[83]} M6 0 172032 69 172064
+frozen_pin {req2_flit[84]} M4 0 172032 84 172056
+frozen_pin {req2_flit[85]} M6 0 156032 69 156064
+frozen_pin {req2_flit[86]} M4 0 156096 84 156120
+frozen_pin {req2_flit[87]} M6 0 156160 69 156192
+frozen_pin {req2_flit[88]} M4 0 171936 84 171960
+frozen_pin {req2_flit[89]} M6 0 171904 69 171936
+frozen_pin {req2_flit[8]} M4 0 158400 84 158424
+frozen_pin {req2_flit[90]} M4 0 171840 84 171864
+frozen_pin {req2_flit[91]} M4 0 156192 84 156216
+frozen_pin {req2_flit[92]} M6 0 171776 69 171808
+frozen_pin {req2_flit[93]} M4 0 171744 84 171768
+frozen_pin {req2_flit[94]} M6 0 171648 69 171680
+frozen_pin {req2_flit[95]} M4 0 171648 84 171672
+frozen_pin {req2_flit[96]} M4 0 171552 84 171576
+frozen_pin {req2_flit[97]} M6 0 171520 69 171552
+frozen_pin {req2_flit[98]} M4 0 171456 84 171480
+frozen_pin {req2_flit[99]} M6 0 171392 69 171424
+frozen_pin {req2_flit[9]} M6 0 165504 69 165536
+frozen_pin {req2_valid} M6 0 156544 69 156576
+frozen_pin {req3_credit} M4 0 174240 84 174264
+frozen_pin {req3_flit[0]} M6 0 195200 69 195232
+frozen_pin {req3_flit[100]} M4 0 174336 84 174360
+frozen_pin {req3_flit[101]} M4 0 195168 84 195192
+frozen_pin {req3_flit[102]} M6 0 195072 69 195104
+frozen_pin {req3_flit[103]} M6 0 174336 69 174368
+frozen_pin {req3_flit[104]} M4 0 174432 84 174456
+frozen_pin {req3_flit[105]} M6 0 174464 69 174496
+frozen_pin {req3_flit[106]} M4 0 174528 84 174552
+frozen_pin {req3_flit[107]} M6 0 174592 69 174624
+frozen_pin {req3_flit[108]} M4 0 174624 84 174648
+frozen_pin {req3_flit[109]} M4 0 195072 84 195096
+frozen_pin {req3_flit[10]} M4 0 194112 84 194136
+frozen_pin {req3_flit[110]} M4 0 174720 84 174744
+frozen_pin {req3_flit[111]} M6 0 174720 69 174752
+frozen_pin {req3_flit[112]} M4 0 194976 84 195000
+frozen_pin {req3_flit[113]} M4 0 174816 84 174840
+frozen_pin {req3_flit[114]} M6 0 194944 69 194976
+frozen_pin {req3_flit[115]} M6 0 174848 69 174880
+frozen_pin {req3_flit[116]} M4 0 174912 84 174936
+frozen_pin {req3_flit[117]} M4 0 175968 84 175992
+frozen_pin {req3_flit[118]} M6 0 174976 69 175008
+frozen_pin {req3_flit[119]} M4 0 175008 84 175032
+frozen_pin {req3_flit[11]} M4 0 175104 84 175128
+frozen_pin {req3_flit[120]} M4 0 194880 84 194904
+frozen_pin {req3_flit[121]} M6 0 194816 69 194848
+frozen_pin {req3_flit[122]} M4 0 194784 84 194808
+frozen_pin {req3_flit[123]} M6 0 175104 69 175136
+frozen_pin {req3_flit[124]} M4 0 176448 84 176472
+frozen_pin {req3_flit[125]} M4 0 178464 84 178488
+frozen_pin {req3_flit[126]} M6 0 194688 69 194720
+frozen_pin {req3_flit[127]} M4 0 194688 84 194712
+frozen_pin {req3_flit[12]} M4 0 175200 84 175224
+frozen_pin {req3_flit[13]} M4 0 179616 84 179640
+frozen_pin {req3_flit[14]} M6 0 175232 69 175264
+frozen_pin {req3_flit[15]} M4 0 194592 84 194616
+frozen_pin {req3_flit[16]} M4 0 175296 84 175320
+frozen_pin {req3_flit[17]} M6 0 175360 69 175392
+frozen_pin {req3_flit[18]} M6 0 194560 69 194592
+frozen_pin {req3_flit[19]} M4 0 175392 84 175416
+frozen_pin {req3_flit[1]} M4 0 194496 84 194520
+frozen_pin {req3_flit[20]} M4 0 178656 84 178680
+frozen_pin {req3_flit[21]} M4 0 175488 84 175512
+frozen_pin {req3_flit[22]} M6 0 194432 69 194464
+frozen_pin {req3_flit[23]} M4 0 194400 84 194424
+frozen_pin {req3_flit[24]} M6 0 175488 69 175520
+frozen_pin {req3_flit[25]} M6 0 176768 69 176800
+frozen_pin {req3_flit[26]} M4 0 182688 84 182712
+frozen_pin {req3_flit[27]} M6 0 177024 69 177056
+frozen_pin {req3_flit[28]} M6 0 189696 69 189728
+frozen_pin {req3_flit[29]} M4 0 193056 84 193080
+frozen_pin {req3_flit[2]} M6 0 177280 69 177312
+frozen_pin {req3_flit[30]} M4 0 175584 84 175608
+frozen_pin {req3_flit[31]} M6 0 191744 69 191776
+frozen_pin {req3_flit[32]} M6 0 194304 69 194336
+frozen_pin {req3_flit[33]} M4 0 176736 84 176760
+frozen_pin {req3_flit[34]} M6 0 187136 69 187168
+frozen_pin {req3_flit[35]} M4 0 177024 84 177048
+frozen_pin {req3_flit[36]} M4 0 194304 84 194328
+frozen_pin {req3_flit[37]} M4 0 194208 84 194232
+frozen_pin {req3_flit[38]} M6 0 175616 69 175648
+frozen_pin {req3_flit[39]} M4 0 191328 84 191352
+frozen_pin {req3_flit[3]} M6 0 194176 69 194208
+frozen_pin {req3_flit[40]} M4 0 175680 84 175704
+frozen_pin {req3_flit[41]} M4 0 179712 84 179736
+frozen_pin {req3_flit[42]} M4 0 183360 84 183384
+frozen_pin {req3_flit[43]} M4 0 177696 84 177720
+frozen_pin {req3_flit[44]} M4 0 187776 84 187800
+frozen_pin {req3_flit[45]} M6 0 194048 69 194080
+frozen_pin {req3_flit[46]} M6 0 175744 69 175776
+frozen_pin {req3_flit[47]} M4 0 175776 84 175800
+frozen_pin {req3_flit[48]} M6 0 191488 69 191520
+frozen_pin {req3_flit[49]} M4 0 175872 84 175896
+frozen_pin {req3_flit[4]} M4 0 194016 84 194040
+frozen_pin {req3_flit[50]} M6 0 179328 69 179360
+frozen_pin {req3_flit[51]} M4 0 178848 84 178872
+frozen_pin {req3_flit[52]} M6 0 193920 69 193952
+frozen_pin {req3_flit[53]} M6 0 175872 69 175904
+frozen_pin {req3_flit[54]} M6 0 176000 69 176032
+frozen_pin {req3_flit[55]} M4 0 193920 84 193944
+frozen_pin {req3_flit[56]} M4 0 193824 84 193848
+frozen_pin {req3_flit[57]} M4 0 176064 84 176088
+frozen_pin {req3_flit[58]} M4 0 176832 84 176856
+frozen_pin {req3_flit[59]} M6 0 179584 69 179616
+frozen_pin {req3_flit[5]} M6 0 193792 69 193824
+frozen_pin {req3_flit[60]} M6 0 176128 69 176160
+frozen_pin {req3_flit[61]} M4 0 193728 84 193752
+frozen_pin {req3_flit[62]} M4 0 176160 84 176184
+frozen_pin {req3_flit[63]} M6 0 176896 69 176928
+frozen_pin {req3_flit[64]} M6 0 193664 69 193696
+frozen_pin {req3_flit[65]} M6 0 192256 69 192288
+frozen_pin {req3_flit[66]} M4 0 192192 84 192216
+frozen_pin {req3_flit[67]} M6 0 192128 69 192160
+frozen_pin {req3_flit[68]} M4 0 192096 84 192120
+frozen_pin {req3_flit[69]} M6 0 192000 69 192032
+frozen_pin {req3_flit[6]} M4 0 193632 84 193656
+frozen_pin {req3_flit[70]} M4 0 192000 84 192024
+frozen_pin {req3_flit[71]} M4 0 191904 84 191928
+frozen_pin {req3_flit[72]} M6 0 191872 69 191904
+frozen_pin {req3_flit[73]} M4 0 176256 84 176280
+frozen_pin {req3_flit[74]} M6 0 193536 69 193568
+frozen_pin {req3_flit[75]} M6 0 177536 69 177568
+frozen_pin {req3_flit[76]} M6 0 176256 69 176288
+frozen_pin {req3_flit[77]} M4 0 176352 84 176376
+frozen_pin {req3_flit[78]} M4 0 193536 84 193560
+frozen_pin {req3_flit[79]} M4 0 193440 84 193464
+frozen_pin {req3_flit[7]} M4 0 176928 84 176952
+frozen_pin {req3_flit[80]} M4 0 177984 84 178008
+frozen_pin {req3_flit[81]} M6 0 180096 69 180128
+frozen_pin {req3_flit[82]} M6 0 193408 69 193440
+frozen_pin {req3_flit[83]} M4 0 193344 84 193368
+frozen_pin {req3_flit[84]} M6 0 193280 69 193312
+frozen_pin {req3_flit[85]} M6 0 176384 69 176416
+frozen_pin {req3_flit[86]} M6 0 176512 69 176544
+frozen_pin {req3_flit[87]} M4 0 176544 84 176568
+frozen_pin {req3_flit[88]} M4 0 193248 84 193272
+frozen_pin {req3_flit[89]} M6 0 193152 69 193184
+frozen_pin {req3_flit[8]} M6 0 179712 69 179744
+frozen_pin {req3_flit[90]} M4 0 193152 84 193176
+frozen_pin {req3_flit[91]} M4 0 176640 84 176664
+frozen_pin {req3_flit[92]} M6 0 193024 69 193056
+frozen_pin {req3_flit[93]} M4 0 192960 84 192984
+frozen_pin {req3_flit[94]} M6 0 192896 69 192928
+frozen_pin {req3_flit[95]} M4 0 192864 84 192888
+frozen_pin {req3_flit[96]} M6 0 192768 69 192800
+frozen_pin {req3_flit[97]} M4 0 192768 84 192792
+frozen_pin {req3_flit[98]} M4 0 192672 84 192696
+frozen_pin {req3_flit[99]} M6 0 192640 69 192672
+frozen_pin {req3_flit[9]} M4 0 178080 84 178104
+frozen_pin {req3_valid} M6 0 176640 69 176672
+frozen_pin {rst_n} M5 130656 0 130680 84
+frozen_pin {scan_en} M5 127104 0 127128 84
+frozen_pin {scan_in[0]} M5 8640 0 8664 84
+frozen_pin {scan_in[10]} M5 179424 0 179448 84
+frozen_pin {scan_in[11]} M5 196608 0 196632 84
+frozen_pin {scan_in[12]} M5 213600 0 213624 84
+frozen_pin {scan_in[13]} M5 230688 0 230712 84
+frozen_pin {scan_in[14]} M5 247872 0 247896 84
+frozen_pin {scan_in[15]} M5 149184 0 149208 84
+frozen_pin {scan_in[1]} M5 25824 0 25848 84
+frozen_pin {scan_in[2]} M5 42912 0 42936 84
+frozen_pin {scan_in[3]} M5 60000 0 60024 84
+frozen_pin {scan_in[4]} M5 76992 0 77016 84
+frozen_pin {scan_in[5]} M5 94080 0 94104 84
+frozen_pin {scan_in[6]} M5 111264 0 111288 84
+frozen_pin {scan_in[7]} M5 120192 0 120216 84
+frozen_pin {scan_in[8]} M5 154176 0 154200 84
+frozen_pin {scan_in[9]} M5 162336 0 162360 84
+frozen_pin {scan_out[0]} M5 8928 0 8952 84
+frozen_pin {scan_out[10]} M5 181248 0 181272 84
+frozen_pin {scan_out[11]} M5 196512 0 196536 84
+frozen_pin {scan_out[12]} M5 215520 0 215544 84
+frozen_pin {scan_out[13]} M5 232608 0 232632 84
+frozen_pin {scan_out[14]} M5 247776 0 247800 84
+frozen_pin {scan_out[15]} M5 151104 0 151128 84
+frozen_pin {scan_out[1]} M5 25728 0 25752 84
+frozen_pin {scan_out[2]} M5 42816 0 42840 84
+frozen_pin {scan_out[3]} M5 59904 0 59928 84
+frozen_pin {scan_out[4]} M5 78240 0 78264 84
+frozen_pin {scan_out[5]} M5 94176 0 94200 84
+frozen_pin {scan_out[6]} M5 111168 0 111192 84
+frozen_pin {scan_out[7]} M5 122112 0 122136 84
+frozen_pin {scan_out[8]} M5 156096 0 156120 84
+frozen_pin {scan_out[9]} M5 164256 0 164280 84

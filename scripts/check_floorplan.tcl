@@ -80,7 +80,15 @@ if {[info exists ::env(SCAN_DEF)] && [file exists $::env(SCAN_DEF)]} {
   }
   close $scan_file
   set utilization [expr {100.0 * $scan_area / $free_area}]
-  judge "utilization" [expr {abs($utilization - $target) <= 1.0}] [format "scan-inserted cells %.1f um2 over %.1f um2 is %.2f%%, target %.0f%%" $scan_area $free_area $utilization $target]
+  # The outline was set by the base's 54%, so the base is held near it and the final only under its 58%
+  if {$::env(REVISION) eq "final"} {
+    set within [expr {$utilization <= $target}]
+    set bound "at most"
+  } else {
+    set within [expr {abs($utilization - $target) <= 1.0}]
+    set bound "target"
+  }
+  judge "utilization" $within [format "scan-inserted cells %.1f um2 over %.1f um2 is %.2f%%, %s %.0f%%" $scan_area $free_area $utilization $bound $target]
 } else {
   judge "utilization" 0 "no scan-inserted layout to measure"
 }

@@ -75,7 +75,8 @@ def parse_pin(statement):
     ports = []
     for port in re.split(r"\+ PORT", rest):
         shapes = re.findall(r"\+ LAYER (\S+)(?: \+ \S+ \S+)* \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
-        places = re.findall(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", port)
+        # The placement status is not compared: the frozen pins are FIXED in the other revision
+        places = re.findall(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", port)
         if shapes or places:
             ports.append((tuple(shapes), tuple(places)))
     if not ports:
