@@ -50,9 +50,11 @@ package rsf_agents_pkg;
     logic [63:0] busy_lines;
     int outstanding;
     bit invalidating;
-    bit ack_queued;
-    int binv_bank;
-    int binv_slot;
+
+    // Open back-invalidates, one for each bank and victim slot that sent one
+    int open_bank [$];
+    int open_slot [$];
+    bit open_queued [$];
 
     function new(int die_index, logic [39:0] region_number);
       die = die_index;
@@ -62,7 +64,6 @@ package rsf_agents_pkg;
       busy_lines = '0;
       outstanding = 0;
       invalidating = 0;
-      ack_queued = 0;
     endfunction
 
     function bit holds_nothing();
@@ -72,6 +73,23 @@ package rsf_agents_pkg;
     // Rule 1 of the die side: no line held and every request completed
     function bit may_acknowledge();
       return invalidating && holds_nothing() && outstanding == 0;
+    endfunction
+
+    function bit all_queued();
+      foreach (open_queued[i]) if (!open_queued[i]) return 0;
+      return 1;
+    endfunction
+
+    function int open_index(int bank, int slot);
+      foreach (open_bank[i]) if (open_bank[i] == bank && open_slot[i] == slot) return i;
+      return -1;
+    endfunction
+
+    function void close_all();
+      open_bank.delete();
+      open_slot.delete();
+      open_queued.delete();
+      invalidating = 0;
     endfunction
   endclass
 
@@ -248,24 +266,32 @@ package rsf_agents_pkg;
       return write_back;
     endfunction
 
+    // A region may be back-invalidated from two victim slots at once, but never twice from one
     function void on_binv(int die, logic [39:0] region, int bank, int slot);
       rsf_die_region holder;
       holder = get(die, region);
-      if (holder.invalidating) begin
+      if (holder.open_index(bank, slot) >= 0) begin
         violations++;
-        $display("ERROR dies: die %0d got a second back-invalidate of %010h before acknowledging the first",
-                 die, region);
+        $display("ERROR dies: die %0d got a second back-invalidate of %010h from bank %0d slot %0d before acknowledging the first",
+                 die, region, bank, slot);
+        return;
       end
+      if (!holder.invalidating) invalidating.push_back(holder);
       holder.invalidating = 1;
-      holder.ack_queued = 0;
-      holder.binv_bank = bank;
-      holder.binv_slot = slot;
-      invalidating.push_back(holder);
+      holder.open_bank.push_back(bank);
+      holder.open_slot.push_back(slot);
+      holder.open_queued.push_back(0);
     endfunction
 
-    function void acknowledged(rsf_die_region holder);
+    function void acknowledged(rsf_die_region holder, int bank, int slot);
+      int index;
+      index = holder.open_index(bank, slot);
+      if (index < 0) return;
+      holder.open_bank.delete(index);
+      holder.open_slot.delete(index);
+      holder.open_queued.delete(index);
+      if (holder.open_bank.size() > 0) return;
       holder.invalidating = 0;
-      holder.ack_queued = 0;
       foreach (invalidating[i]) begin
         if (invalidating[i] == holder) begin
           invalidating.delete(i);
@@ -279,8 +305,7 @@ package rsf_agents_pkg;
       foreach (regions[key]) begin
         regions[key].busy_lines = '0;
         regions[key].outstanding = 0;
-        regions[key].invalidating = 0;
-        regions[key].ack_queued = 0;
+        regions[key].close_all();
       end
       invalidating.delete();
     endfunction

@@ -9,12 +9,25 @@ package rsf_ref_model_pkg;
 
   localparam logic [2:0] CTRL_RESET = 3'b110;
 
+  // Victim slots of a bank; the base revision's eviction engine is slot 0
+  localparam int VICTIM_SLOTS = 4;
+  localparam int DRAIN_LIMIT = 16;
+
+  // Alternative bank states kept at once, and the binv_ credit cycles that a launched slot may
+  // stay silent before the state that assumed the launch is dropped
+  localparam int MAX_WORLDS = 64;
+  localparam int LAUNCH_PATIENCE = 200;
+
+  // Acknowledgements of other slots this many cycles before a request may still have an
+  // operation in flight when the request reaches its bank
+  localparam int OPERATION_WINDOW = 24;
+
   // error state of one codeword
   localparam int CODE_CLEAN = 0;
   localparam int CODE_SINGLE = 1;
   localparam int CODE_DOUBLE = 2;
 
-  // decision table rows, for messages
+  // decision table rows, for messages and counts
   localparam int ROW_OTHER = 0;
   localparam int ROW_POISON = 1;
   localparam int ROW_VICTIM = 2;
@@ -25,6 +38,15 @@ package rsf_ref_model_pkg;
   localparam int ROW_MISS_FREE = 7;
   localparam int ROW_MISS_EVICT = 8;
   localparam int ROW_MISS_BUSY = 9;
+  localparam int ROW_RESTORE = 10;
+  localparam int ROW_RESTORE_EVICT = 11;
+  localparam int ROW_RESTORE_BUSY = 12;
+  localparam int ROW_BUFFER_RELEASE = 13;
+  localparam int ROWS = 14;
+
+  // back-invalidate and acknowledgement events at the pins
+  localparam int EVENT_BINV = 0;
+  localparam int EVENT_ACK = 1;
 
   typedef struct packed {
     logic        valid;
@@ -45,26 +67,44 @@ package rsf_ref_model_pkg;
     int         repl_code;
   } set_t;
 
+  // One victim slot, or the base revision's engine with its pending allocation
   typedef struct {
     bit          busy;
     int          set_index;
     int          way;
-    logic [39:0] victim_region;
-    logic [7:0]  victim_presence;
+    logic [39:0] region;
+    entry_t      victim;
+    logic [7:0]  presence;
+    logic [7:0]  sent;
+    logic [7:0]  acked;
+    longint      sent_time [NUM_DIES];
+    longint      ack_time [NUM_DIES];
+    longint      t_first_binv;
+    longint      t_last_ack;
+    bit          launched;
+    bit          launch_assumed;
+    longint      launch_mark;
+    bit          restored;
+    longint      t_start_in;
+    longint      t_start_out;
+    int          start_serial;
+    int          drain [DRAIN_LIMIT];
     logic [39:0] pending_region;
     entry_t      pending;
-  } engine_t;
+  } slot_t;
 
   typedef struct {
     int     dest;
     bit     no_allocate;
     logic [2:0] forward_die;
-    bit     starts_eviction;
     bit     corrected;
     bit     uncorrected;
     int     row;
+    int     entered;
+    int     restored_slot;
+    bit     cancelled;
     set_t   set_after;
-    engine_t engine_after;
+    slot_t  slots_after [VICTIM_SLOTS];
   } outcome_t;
 
   function automatic string dest_name(int dest);
@@ -87,8 +127,12 @@ package rsf_ref_model_pkg;
       ROW_HIT_ONE: return "hit, one other die";
       ROW_HIT_MANY: return "hit, other presence";
       ROW_MISS_FREE: return "miss, free way";
-      ROW_MISS_EVICT: return "miss, full set, engine idle";
-      ROW_MISS_BUSY: return "miss, full set, engine busy";
+      ROW_MISS_EVICT: return "miss, full set, eviction starts";
+      ROW_MISS_BUSY: return "miss, full set, no eviction possible";
+      ROW_RESTORE: return "buffer hit, restore into a free way";
+      ROW_RESTORE_EVICT: return "buffer hit, restore over the pseudo-LRU victim";
+      ROW_RESTORE_BUSY: return "buffer hit, full set, every slot busy";
+      ROW_BUFFER_RELEASE: return "buffer hit by a write-back or clean drop";
       default: return "?";
     endcase
   endfunction
@@ -159,6 +203,35 @@ package rsf_ref_model_pkg;
     return s;
   endfunction
 
+  function automatic slot_t empty_slot();
+    slot_t k;
+    k.busy = 0;
+    k.set_index = 0;
+    k.way = 0;
+    k.region = '0;
+    k.victim = '0;
+    k.presence = '0;
+    k.sent = '0;
+    k.acked = '0;
+    for (int d = 0; d < NUM_DIES; d++) begin
+      k.sent_time[d] = -1;
+      k.ack_time[d] = -1;
+    end
+    k.t_first_binv = -1;
+    k.t_last_ack = -1;
+    k.launched = 0;
+    k.launch_assumed = 0;
+    k.launch_mark = 0;
+    k.restored = 0;
+    k.t_start_in = -1;
+    k.t_start_out = -1;
+    k.start_serial = -1;
+    for (int i = 0; i < DRAIN_LIMIT; i++) k.drain[i] = -1;
+    k.pending_region = '0;
+    k.pending = '0;
+    return k;
+  endfunction
+
   function automatic bit same_set(set_t a, set_t b);
     for (int w = 0; w < NUM_WAYS; w++) begin
       if (a.entry[w] != b.entry[w]) return 0;
@@ -168,12 +241,20 @@ package rsf_ref_model_pkg;
            a.repl_code == b.repl_code && (!a.pending || a.victim_way == b.victim_way);
   endfunction
 
-  function automatic bit same_engine(engine_t a, engine_t b);
+  function automatic bit same_slot(slot_t a, slot_t b);
     if (a.busy != b.busy) return 0;
     if (!a.busy) return 1;
-    return a.set_index == b.set_index && a.way == b.way &&
-           a.victim_region == b.victim_region && a.victim_presence == b.victim_presence &&
-           a.pending_region == b.pending_region && a.pending == b.pending;
+    if (a.set_index != b.set_index || a.way != b.way || a.region != b.region || a.victim != b.victim ||
+        a.presence != b.presence || a.sent != b.sent || a.acked != b.acked || a.launched != b.launched ||
+        a.launch_assumed != b.launch_assumed || a.restored != b.restored ||
+        a.pending_region != b.pending_region || a.pending != b.pending || a.start_serial != b.start_serial)
+      return 0;
+    return 1;
+  endfunction
+
+  // Every die of the slot has been sent its back-invalidate and has acknowledged it
+  function automatic bit collected(slot_t k);
+    return k.busy && k.presence != 0 && k.sent == k.presence && k.acked == k.presence;
   endfunction
 
   // Read a set with SEC-DED: count, scrub, poison
@@ -199,143 +280,8 @@ package rsf_ref_model_pkg;
     if (uncorrected) s.poison = 1;
   endfunction
 
-  // The decision table of one request against its set and the engine
-  function automatic outcome_t decide(set_t s, engine_t e, int set_index, logic [39:0] region,
-                                      logic [3:0] opcode, logic [2:0] die, logic [2:0] ctrl,
-                                      bit slot_free);
-    outcome_t o;
-    bit corrected;
-    bit uncorrected;
-    bit filter_valid;
-    bit direct_ok;
-    bit forward_ok;
-    bit read;
-    int hit_way;
-    int free_way;
-    logic [31:0] tag;
-    logic [7:0] self_bit;
-    logic [7:0] others;
-    entry_t found;
-
-    filter_valid = ctrl[0];
-    direct_ok = ctrl[0] && ctrl[1] && slot_free;
-    forward_ok = ctrl[0] && ctrl[2];
-    read = is_read(opcode);
-    tag = region[39:8];
-    self_bit = 8'd1 << die;
-
-    o.dest = int'(DEST_HA);
-    o.no_allocate = 0;
-    o.forward_die = '0;
-    o.starts_eviction = 0;
-    o.row = ROW_OTHER;
-
-    ecc_read(s, corrected, uncorrected);
-    o.corrected = corrected;
-    o.uncorrected = uncorrected;
-
-    if (!is_coherent(opcode)) begin
-      o.row = ROW_OTHER;
-    end else if (s.poison) begin
-      o.row = ROW_POISON;
-    end else if (e.busy && e.set_index == set_index && e.victim_region == region) begin
-      o.row = ROW_VICTIM;
-      o.no_allocate = read;
-    end else if (e.busy && e.set_index == set_index && e.pending_region == region) begin
-      o.row = ROW_PENDING;
-      if (read) begin
-        e.pending.presence |= self_bit;
-        e.pending.count = count_up(e.pending.count);
-        if (opcode == OP_READ_UNIQUE) e.pending.state = STATE_UNIQUE;
-      end else if (opcode == OP_CLEAN_DROP && filter_valid) begin
-        e.pending.count = count_down(e.pending.count);
-      end
-    end else begin
-      hit_way = -1;
-      free_way = -1;
-      for (int w = NUM_WAYS - 1; w >= 0; w--) begin
-        if (s.entry[w].valid && s.entry[w].tag == tag) hit_way = w;
-        if (!s.entry[w].valid) free_way = w;
-      end
-
-      if (hit_way >= 0) begin
-        found = s.entry[hit_way];
-        others = found.presence & ~self_bit;
-        if (others == 0) o.row = ROW_HIT_SELF;
-        else if (popcount8(found.presence) == 1) o.row = ROW_HIT_ONE;
-        else o.row = ROW_HIT_MANY;
-
-        if (read) begin
-          if (o.row == ROW_HIT_SELF && direct_ok) begin
-            o.dest = int'(DEST_MC);
-          end else if (o.row == ROW_HIT_ONE && forward_ok) begin
-            o.dest = int'(DEST_OFW);
-            for (int d = 0; d < NUM_DIES; d++) if (found.presence[d]) o.forward_die = d[2:0];
-          end
-          found.presence |= self_bit;
-          found.count = count_up(found.count);
-          if (opcode == OP_READ_UNIQUE) found.state = STATE_UNIQUE;
-          s.lru = lru_touch(s.lru, hit_way);
-        end else if (opcode == OP_WRITE_BACK) begin
-          if (o.row == ROW_HIT_SELF && direct_ok) begin
-            o.dest = int'(DEST_MC);
-            found.count = count_down(found.count);
-          end
-        end else if (filter_valid) begin
-          found.count = count_down(found.count);
-        end
-
-        if (found.count == 0) found = '0;
-        s.entry[hit_way] = found;
-      end else if (read) begin
-        if (free_way >= 0) begin
-          o.row = ROW_MISS_FREE;
-          s.entry[free_way].valid = 1;
-          s.entry[free_way].tag = tag;
-          s.entry[free_way].presence = self_bit;
-          s.entry[free_way].owner = die;
-          s.entry[free_way].state = (opcode == OP_READ_UNIQUE) ? STATE_UNIQUE : STATE_SHARED;
-          s.entry[free_way].count = 7'd1;
-          s.lru = lru_touch(s.lru, free_way);
-          if (direct_ok) o.dest = int'(DEST_MC);
-        end else if (!e.busy) begin
-          o.row = ROW_MISS_EVICT;
-          o.starts_eviction = 1;
-          e.busy = 1;
-          e.set_index = set_index;
-          e.way = lru_victim(s.lru);
-          e.victim_region = {s.entry[e.way].tag, set_index[7:0]};
-          e.victim_presence = s.entry[e.way].presence;
-          e.pending_region = region;
-          e.pending.valid = 1;
-          e.pending.tag = tag;
-          e.pending.presence = self_bit;
-          e.pending.owner = die;
-          e.pending.state = (opcode == OP_READ_UNIQUE) ? STATE_UNIQUE : STATE_SHARED;
-          e.pending.count = 7'd1;
-          s.pending = 1;
-          s.victim_way = e.way;
-          if (direct_ok) o.dest = int'(DEST_MC);
-        end else begin
-          o.row = ROW_MISS_BUSY;
-          o.no_allocate = 1;
-        end
-      end else if (opcode == OP_WRITE_BACK) begin
-        o.row = ROW_MISS_FREE;
-        if (direct_ok) o.dest = int'(DEST_MC);
-      end else begin
-        o.row = ROW_MISS_FREE;
-      end
-    end
-
-    o.set_after = s;
-    o.engine_after = e;
-    return o;
-  endfunction
-
-  // The eviction engine's final write
-  function automatic void final_write(inout set_t s, inout engine_t e, output bit corrected,
-                                      output bit uncorrected);
+  // The base revision's final write: install the pending allocation in the victim's way
+  function automatic void final_write(inout set_t s, inout slot_t e, output bit corrected, output bit uncorrected);
     ecc_read(s, corrected, uncorrected);
     if (!s.poison) begin
       if (e.pending.count != 0) s.entry[e.way] = e.pending;
@@ -343,7 +289,25 @@ package rsf_ref_model_pkg;
       s.lru = lru_touch(s.lru, e.way);
     end
     s.pending = 0;
-    e.busy = 0;
+    e = empty_slot();
+  endfunction
+
+  // Row of a hit from the presence that the decision sees. A restored presence always holds the
+  // requester, so a restore with any other die left is never "one die other than r" and goes home.
+  function automatic int hit_row(logic [7:0] presence, logic [7:0] self_bit, bit restoring, output logic [2:0] other);
+    logic [7:0] others;
+    others = presence & ~self_bit;
+    other = '0;
+    for (int d = 0; d < NUM_DIES; d++) if (others[d]) other = d[2:0];
+    if (others == 0) return ROW_HIT_SELF;
+    if (popcount8(presence) == 1) return ROW_HIT_ONE;
+    return ROW_HIT_MANY;
+  endfunction
+
+  function automatic int hit_dest(int row, bit direct_ok, bit forward_ok);
+    if (row == ROW_HIT_SELF && direct_ok) return int'(DEST_MC);
+    if (row == ROW_HIT_ONE && forward_ok) return int'(DEST_OFW);
+    return int'(DEST_HA);
   endfunction
 
   // One request as the bench sent and saw it
@@ -372,6 +336,8 @@ package rsf_ref_model_pkg;
     longint not_before;
     longint t_done;
     int final_side;
+    bit either_side;
+    bit behind_channel;
 
     function new();
       serial = 0;
@@ -390,6 +356,8 @@ package rsf_ref_model_pkg;
       not_before = 0;
       t_done = -1;
       final_side = -1;
+      either_side = 0;
+      behind_channel = 0;
     endfunction
 
     function string describe();
@@ -402,68 +370,43 @@ package rsf_ref_model_pkg;
   class rsf_back_invalidate;
     int die;
     logic [39:0] region;
+    int slot;
     longint t_sent;
     longint t_ack;
-    bit checked;
 
     function new();
       t_ack = -1;
-      checked = 0;
     endfunction
   endclass
 
-  class rsf_eviction;
-    int start_serial;
-    int set_index;
-    int way;
-    logic [39:0] victim_region;
-    logic [7:0] presence;
-    int first_binv;
-    int binv_count;
-    longint t_start;
-    longint t_end;
-    bit done;
-    rsf_request victim_direct [$];
+  class rsf_pin_event;
+    int kind;
+    int die;
+    int slot;
+    logic [39:0] region;
+    longint t;
+  endclass
+
+  // One state of a bank that the pins so far allow
+  class rsf_world;
+    set_t sets [int];
+    slot_t slots [VICTIM_SLOTS];
+    int event_next;
+    string last_error;
 
     function new();
-      t_end = -1;
-      done = 0;
-    endfunction
-  endclass
-
-  class rsf_bank_model;
-    int index;
-    set_t sets [int];
-    engine_t engine;
-    rsf_request order [$];
-    rsf_request directs [$];
-    rsf_request slot_holder [TRACKER_SLOTS];
-    rsf_back_invalidate binvs [$];
-    rsf_eviction evictions [$];
-    int binv_claimed;
-    longint last_out [NUM_CHANNELS][3];
-    rsf_request sensitive [$];
-    rsf_request last_decided;
-
-    function new(int bank_index);
-      index = bank_index;
-      clear();
+      for (int k = 0; k < VICTIM_SLOTS; k++) slots[k] = empty_slot();
+      event_next = 0;
+      last_error = "";
     endfunction
 
-    function void clear();
-      sets.delete();
-      engine = '{default: 0};
-      engine.busy = 0;
-      order.delete();
-      directs.delete();
-      for (int i = 0; i < TRACKER_SLOTS; i++) slot_holder[i] = null;
-      binvs.delete();
-      evictions.delete();
-      binv_claimed = 0;
-      for (int c = 0; c < NUM_CHANNELS; c++)
-        for (int d = 0; d < 3; d++) last_out[c][d] = -1;
-      sensitive.delete();
-      last_decided = null;
+    function rsf_world copy();
+      rsf_world other;
+      other = new();
+      other.sets = sets;
+      other.slots = slots;
+      other.event_next = event_next;
+      return other;
     endfunction
 
     function set_t get_set(int set_index);
@@ -471,9 +414,58 @@ package rsf_ref_model_pkg;
       return empty_set();
     endfunction
 
-    function rsf_eviction current_eviction();
-      if (!engine.busy || evictions.size() == 0) return null;
-      return evictions[evictions.size() - 1];
+    function bit any_busy();
+      for (int k = 0; k < VICTIM_SLOTS; k++) if (slots[k].busy) return 1;
+      return 0;
+    endfunction
+
+    function bit same_as(rsf_world other);
+      for (int k = 0; k < VICTIM_SLOTS; k++) if (!same_slot(slots[k], other.slots[k])) return 0;
+      if (event_next != other.event_next) return 0;
+      foreach (sets[i]) if (!same_set(sets[i], other.get_set(i))) return 0;
+      foreach (other.sets[i]) if (!sets.exists(i) && !same_set(empty_set(), other.sets[i])) return 0;
+      return 1;
+    endfunction
+  endclass
+
+  class rsf_bank_model;
+    int index;
+    rsf_world worlds [$];
+    rsf_request order [$];
+    rsf_request directs [$];
+    rsf_request slot_holder [TRACKER_SLOTS];
+    rsf_back_invalidate binvs [$];
+    rsf_pin_event events [$];
+    longint last_out [NUM_CHANNELS][3];
+    rsf_request sensitive [$];
+    rsf_request last_decided;
+    rsf_request recent [$];
+
+    function new(int bank_index);
+      index = bank_index;
+      clear();
+    endfunction
+
+    function void clear();
+      rsf_world start;
+      worlds.delete();
+      start = new();
+      worlds.push_back(start);
+      order.delete();
+      directs.delete();
+      for (int i = 0; i < TRACKER_SLOTS; i++) slot_holder[i] = null;
+      binvs.delete();
+      events.delete();
+      for (int c = 0; c < NUM_CHANNELS; c++)
+        for (int d = 0; d < 3; d++) last_out[c][d] = -1;
+      sensitive.delete();
+      last_decided = null;
+      recent.delete();
+    endfunction
+
+    // The first state that the pins allow, for queries
+    function set_t get_set(int set_index);
+      return worlds[0].get_set(set_index);
     endfunction
   endclass
 
@@ -484,18 +476,27 @@ package rsf_ref_model_pkg;
   endclass
 
   class rsf_ref_model;
+    bit final_revision;
     int num_banks;
     rsf_bank_model banks [MAX_BANKS];
     rsf_request by_serial [int];
+    rsf_request channel_recent [NUM_CHANNELS][$];
     rsf_ctrl_version ctrl_versions [$];
     int errors;
     int verbose;
     int checked_count;
     int unchecked_count;
     int dest_count [4];
-    int row_count [10];
+    int row_count [ROWS];
     int alternatives_used;
     int either_side_count;
+    int window_hits;
+    int cancels;
+    int restores;
+    int most_worlds;
+    int worlds_dropped;
+    longint binv_credit_cycles;
+    longint now;
 
     // ECC_INJECT as written, and the counters as ranges
     bit inject_armed;
@@ -510,7 +511,8 @@ package rsf_ref_model_pkg;
     int uncorrected_max;
     int injections_done;
 
-    function new(int banks_in_slice);
+    function new(int banks_in_slice, bit final_rev);
+      final_revision = final_rev;
       num_banks = banks_in_slice;
       for (int b = 0; b < MAX_BANKS; b++) banks[b] = new(b);
       errors = 0;
@@ -519,8 +521,15 @@ package rsf_ref_model_pkg;
       unchecked_count = 0;
       alternatives_used = 0;
       either_side_count = 0;
+      window_hits = 0;
+      cancels = 0;
+      restores = 0;
+      most_worlds = 1;
+      worlds_dropped = 0;
+      binv_credit_cycles = 0;
+      now = 0;
       for (int i = 0; i < 4; i++) dest_count[i] = 0;
-      for (int i = 0; i < 10; i++) row_count[i] = 0;
+      for (int i = 0; i < ROWS; i++) row_count[i] = 0;
       reset_state(0);
     endfunction
 
@@ -529,9 +538,14 @@ package rsf_ref_model_pkg;
       $display("ERROR model: %s", message);
     endfunction
 
+    function int slot_count();
+      return final_revision ? VICTIM_SLOTS : 1;
+    endfunction
+
     function void reset_state(longint t);
       rsf_ctrl_version version;
       for (int b = 0; b < MAX_BANKS; b++) banks[b].clear();
+      for (int c = 0; c < NUM_CHANNELS; c++) channel_recent[c].delete();
       ctrl_versions.delete();
       version = new();
       version.value = CTRL_RESET;
@@ -555,6 +569,15 @@ package rsf_ref_model_pkg;
       request.bank = bank_of(request.region, num_banks);
       by_serial[request.serial] = request;
       banks[request.bank].order.push_back(request);
+      begin
+        rsf_request ahead [$];
+        foreach (channel_recent[request.channel][i])
+          if (!channel_recent[request.channel][i].observed && !channel_recent[request.channel][i].dropped)
+            ahead.push_back(channel_recent[request.channel][i]);
+        request.behind_channel = ahead.size() > 0;
+        ahead.push_back(request);
+        channel_recent[request.channel] = ahead;
+      end
     endfunction
 
     // A flit seen on mc_, ofw_ or ha_
@@ -623,101 +646,203 @@ package rsf_ref_model_pkg;
       request.t_cpl = t;
     endfunction
 
+    // The bench reports each cycle whether the slice holds a binv_ credit
+    function void tick(longint t, bit binv_credit);
+      now = t;
+      if (binv_credit) binv_credit_cycles++;
+      for (int b = 0; b < num_banks; b++) drop_silent_launches(banks[b]);
+    endfunction
+
     // Back-invalidates and their acknowledgements
     function void observe_binv(logic [127:0] flit, longint t);
       rsf_back_invalidate binv;
+      rsf_pin_event item;
       int bank_index;
       bank_index = int'(flit[67:65]);
       if (flit[3:0] != OP_BACK_INVALIDATE || flit[18:7] != 0 || flit[24:19] != 0 ||
-          flit[127:70] != 0 || flit[69:68] != 2'd0 || bank_index >= num_banks) begin
+          flit[127:70] != 0 || (!final_revision && flit[69:68] != 2'd0) || bank_index >= num_banks) begin
         fail($sformatf("malformed back-invalidate %032h at cycle %0d", flit, t));
         return;
       end
       binv = new();
       binv.die = int'(flit[6:4]);
       binv.region = flit[64:25];
+      binv.slot = int'(flit[69:68]);
       binv.t_sent = t;
       if (bank_of(binv.region, num_banks) != bank_index) begin
         fail($sformatf("back-invalidate %032h names bank %0d, but its region is in bank %0d", flit,
                        bank_index, bank_of(binv.region, num_banks)));
+        return;
       end
       banks[bank_index].binvs.push_back(binv);
       dest_count[DEST_BINV]++;
-      match_binvs(banks[bank_index]);
+      item = new();
+      item.kind = EVENT_BINV;
+      item.die = binv.die;
+      item.slot = binv.slot;
+      item.region = binv.region;
+      item.t = t;
+      banks[bank_index].events.push_back(item);
+      if (verbose > 0)
+        $display("model: bank %0d back-invalidate to die %0d for %010h from slot %0d at cycle %0d", bank_index,
+                 binv.die, binv.region, binv.slot, t);
+      advance(banks[bank_index]);
     endfunction
 
     function void observe_ack(int die, int bank_index, int slot, longint t);
-      if (slot != 0 || bank_index >= num_banks) return;
-      foreach (banks[bank_index].binvs[i]) begin
+      rsf_pin_event item;
+      rsf_bank_model bank;
+      if (bank_index >= num_banks || (!final_revision && slot != 0)) return;
+      bank = banks[bank_index];
+      foreach (bank.binvs[i]) begin
         rsf_back_invalidate binv;
-        binv = banks[bank_index].binvs[i];
-        if (binv.die == die && binv.t_ack < 0 && binv.t_sent < t) begin
+        binv = bank.binvs[i];
+        if (binv.die == die && binv.slot == slot && binv.t_ack < 0 && binv.t_sent < t) begin
           binv.t_ack = t;
           if (verbose > 0)
-            $display("model: bank %0d acknowledgement from die %0d for %010h at cycle %0d", bank_index, die,
-                     binv.region, t);
-          process_bank(banks[bank_index]);
+            $display("model: bank %0d acknowledgement from die %0d for %010h slot %0d at cycle %0d", bank_index,
+                     die, binv.region, slot, t);
+          item = new();
+          item.kind = EVENT_ACK;
+          item.die = die;
+          item.slot = slot;
+          item.region = binv.region;
+          item.t = t;
+          bank.events.push_back(item);
+          advance(bank);
+          process_bank(bank);
           return;
         end
       end
     endfunction
 
-    // True when some back-invalidate of bank to die still waits for its acknowledgement
-    function bit binv_outstanding(int bank_index, int die);
-      foreach (banks[bank_index].binvs[i])
-        if (banks[bank_index].binvs[i].die == die && banks[bank_index].binvs[i].t_ack < 0) return 1;
+    // Apply the pin events that each state can take in order. A state that cannot take an event
+    // waits while a request that could explain it is undecided, and is dropped otherwise.
+    function void advance(rsf_bank_model bank);
+      rsf_world kept [$];
+      string reason;
+      longint oldest;
+      oldest = -1;
+      foreach (bank.order[i]) if (!bank.order[i].dropped) begin
+        oldest = bank.order[i].t_in;
+        break;
+      end
+      foreach (bank.worlds[w]) begin
+        int verdict;
+        verdict = 0;
+        while (bank.worlds[w].event_next < bank.events.size()) begin
+          rsf_pin_event item;
+          item = bank.events[bank.worlds[w].event_next];
+          verdict = apply_event(bank, bank.worlds[w], item);
+          if (verdict != 0) break;
+          bank.worlds[w].event_next++;
+        end
+        if (verdict == 1) begin
+          rsf_pin_event item;
+          item = bank.events[bank.worlds[w].event_next];
+          if (oldest < 0 || oldest >= item.t) begin
+            verdict = 2;
+            bank.worlds[w].last_error = $sformatf("no decision explains the back-invalidate to die %0d for %010h from slot %0d at cycle %0d",
+                                                  item.die, item.region, item.slot, item.t);
+          end
+        end
+        if (verdict == 2) reason = bank.worlds[w].last_error;
+        else kept.push_back(bank.worlds[w]);
+      end
+      if (kept.size() == 0) begin
+        fail($sformatf("bank %0d: %s", bank.index, reason));
+        // Carry on past the event, so that one fault is reported once.
+        foreach (bank.worlds[w]) bank.worlds[w].event_next++;
+        advance(bank);
+        return;
+      end
+      worlds_dropped += bank.worlds.size() - kept.size();
+      bank.worlds = kept;
+    endfunction
+
+    // 0 applied or ignored, 1 must wait for a decision, 2 impossible in this state
+    function int apply_event(rsf_bank_model bank, rsf_world world, rsf_pin_event item);
+      slot_t k;
+      int d;
+      d = item.die;
+      k = world.slots[item.slot];
+      if (item.kind == EVENT_ACK) begin
+        if (k.busy && k.sent[d] && !k.acked[d] && k.sent_time[d] < item.t) begin
+          world.slots[item.slot].acked[d] = 1;
+          world.slots[item.slot].ack_time[d] = item.t;
+          if (world.slots[item.slot].acked == k.presence) world.slots[item.slot].t_last_ack = item.t;
+        end
+        return 0;
+      end
+
+      if (!k.busy) return 1;
+      if (k.region != item.region || !k.presence[d] || k.sent[d]) begin
+        // The slot may still be freed or cancelled and then take the region of this one.
+        if (collected(k) || !k.launched) return 1;
+        world.last_error = $sformatf("back-invalidate to die %0d for %010h from slot %0d at cycle %0d, but the slot evicts %010h with presence %02h, sent %02h",
+                                     d, item.region, item.slot, item.t, k.region, k.presence, k.sent);
+        return 2;
+      end
+      if (((k.presence & ~k.sent) & ((8'd1 << d) - 8'd1)) != 0) begin
+        world.last_error = $sformatf("back-invalidate to die %0d for %010h at cycle %0d ahead of a lower die of presence %02h",
+                                     d, item.region, item.t, k.presence);
+        return 2;
+      end
+      for (int lower = 0; lower < item.slot; lower++) begin
+        slot_t other;
+        other = world.slots[lower];
+        if (other.busy && other.t_first_binv >= 0 && other.t_first_binv < item.t &&
+            (other.presence & ~other.sent) != 0) begin
+          world.last_error = $sformatf("back-invalidate from slot %0d at cycle %0d while lower slot %0d still had dies %02h to send",
+                                       item.slot, item.t, lower, other.presence & ~other.sent);
+          return 2;
+        end
+      end
+      if (item.t <= k.t_start_in) begin
+        world.last_error = $sformatf("back-invalidate for %010h at cycle %0d before its eviction started at %0d",
+                                     item.region, item.t, k.t_start_in);
+        return 2;
+      end
+      for (int i = 0; i < DRAIN_LIMIT; i++) begin
+        rsf_request direct;
+        if (k.drain[i] < 0) continue;
+        direct = by_serial[k.drain[i]];
+        if (direct.t_cpl < 0 || direct.t_cpl >= item.t) begin
+          world.last_error = $sformatf("back-invalidate for %010h at cycle %0d while %s was in the tracker",
+                                       item.region, item.t, direct.describe());
+          return 2;
+        end
+      end
+      world.slots[item.slot].sent[d] = 1;
+      world.slots[item.slot].sent_time[d] = item.t;
+      world.slots[item.slot].launched = 1;
+      world.slots[item.slot].launch_assumed = 0;
+      if (k.t_first_binv < 0) world.slots[item.slot].t_first_binv = item.t;
       return 0;
     endfunction
 
-    function void match_binvs(rsf_bank_model bank);
-      foreach (bank.evictions[e]) begin
-        rsf_eviction eviction;
-        int die_order [$];
-        eviction = bank.evictions[e];
-        for (int d = 0; d < NUM_DIES; d++) if (eviction.presence[d]) die_order.push_back(d);
-        for (int k = 0; k < eviction.binv_count; k++) begin
-          int index;
-          rsf_back_invalidate binv;
-          index = eviction.first_binv + k;
-          if (index >= bank.binvs.size()) break;
-          binv = bank.binvs[index];
-          if (binv.checked) continue;
-          binv.checked = 1;
-          if (binv.die != die_order[k] || binv.region != eviction.victim_region) begin
-            fail($sformatf("bank %0d back-invalidate %0d of the eviction of region %010h went to die %0d for region %010h, expected die %0d",
-                           bank.index, k, eviction.victim_region, binv.die, binv.region, die_order[k]));
-          end
-          if (binv.t_sent <= eviction.t_start) begin
-            fail($sformatf("bank %0d sent a back-invalidate at cycle %0d before the eviction started at %0d",
-                           bank.index, binv.t_sent, eviction.t_start));
-          end
-          foreach (eviction.victim_direct[i]) begin
-            rsf_request direct;
-            direct = eviction.victim_direct[i];
-            if (direct.t_cpl < 0 || direct.t_cpl >= binv.t_sent) begin
-              fail($sformatf("bank %0d sent a back-invalidate for %010h at cycle %0d while %s was in the tracker",
-                             bank.index, eviction.victim_region, binv.t_sent, direct.describe()));
-            end
-          end
-        end
+    // A state that assumed a launch that no back-invalidate shows is dropped after a while
+    function void drop_silent_launches(rsf_bank_model bank);
+      rsf_world kept [$];
+      if (!final_revision) return;
+      foreach (bank.worlds[w]) begin
+        bit silent;
+        silent = 0;
+        for (int k = 0; k < VICTIM_SLOTS; k++)
+          if (bank.worlds[w].slots[k].busy && bank.worlds[w].slots[k].launch_assumed &&
+              binv_credit_cycles - bank.worlds[w].slots[k].launch_mark > LAUNCH_PATIENCE) silent = 1;
+        if (!silent) kept.push_back(bank.worlds[w]);
       end
-    endfunction
-
-    // Cycle of the last acknowledgement of the running eviction, or -1
-    function longint last_ack(rsf_bank_model bank);
-      rsf_eviction eviction;
-      longint latest;
-      eviction = bank.current_eviction();
-      if (eviction == null) return -1;
-      if (bank.binvs.size() < eviction.first_binv + eviction.binv_count) return -1;
-      latest = eviction.t_start;
-      for (int k = 0; k < eviction.binv_count; k++) begin
-        rsf_back_invalidate binv;
-        binv = bank.binvs[eviction.first_binv + k];
-        if (binv.t_ack < 0) return -1;
-        if (binv.t_ack > latest) latest = binv.t_ack;
+      if (kept.size() == bank.worlds.size()) return;
+      if (kept.size() == 0) begin
+        fail($sformatf("bank %0d: a restore after the launch of its slot was decided, but no back-invalidate of the slot followed",
+                       bank.index));
+        foreach (bank.worlds[w])
+          for (int k = 0; k < VICTIM_SLOTS; k++) bank.worlds[w].slots[k].launch_assumed = 0;
+        return;
       end
-      return latest;
+      worlds_dropped += bank.worlds.size() - kept.size();
+      bank.worlds = kept;
     endfunction
 
     // Register writes as seen at the pins
@@ -769,29 +894,27 @@ package rsf_ref_model_pkg;
       end
     endfunction
 
-    function void count_errors(bit corrected, bit uncorrected);
-      if (corrected) begin
-        if (corrected_min < 16'hFFFF) corrected_min++;
-        if (corrected_max < 16'hFFFF) corrected_max++;
-      end
-      if (uncorrected) begin
-        if (uncorrected_min < 16'hFFFF) uncorrected_min++;
-        if (uncorrected_max < 16'hFFFF) uncorrected_max++;
-      end
+    function void count_range(int corrected_low, int corrected_high, int uncorrected_low, int uncorrected_high);
+      corrected_min = (corrected_min + corrected_low > 16'hFFFF) ? 16'hFFFF : corrected_min + corrected_low;
+      corrected_max = (corrected_max + corrected_high > 16'hFFFF) ? 16'hFFFF : corrected_max + corrected_high;
+      uncorrected_min = (uncorrected_min + uncorrected_low > 16'hFFFF) ? 16'hFFFF : uncorrected_min + uncorrected_low;
+      uncorrected_max = (uncorrected_max + uncorrected_high > 16'hFFFF) ? 16'hFFFF : uncorrected_max + uncorrected_high;
     endfunction
 
-    // Apply an armed injection to the write of the bank's next operation
-    function void apply_injection(rsf_bank_model bank, int set_index, longint t_op_in, longint t_op_out);
-      set_t s;
-      if (!inject_armed || inject_bank != bank.index) return;
+    // Whether an armed injection lands on an operation of bank that ran between t_op_in and t_op_out
+    function bit injection_due(rsf_bank_model bank, longint t_op_in, longint t_op_out);
+      if (!inject_armed || inject_bank != bank.index) return 0;
       if (t_op_in < inject_t_effective) begin
         if (t_op_out > inject_t_start) begin
           fail($sformatf("bank %0d operation in flight while ECC_INJECT was written; the injected write is not determined",
                          bank.index));
         end
-        return;
+        return 0;
       end
-      s = bank.get_set(set_index);
+      return 1;
+    endfunction
+
+    function void inject_into(ref set_t s);
       if (inject_target < NUM_WAYS) begin
         if (inject_double || s.entry_code[inject_target] != CODE_CLEAN) s.entry_code[inject_target] = CODE_DOUBLE;
         else s.entry_code[inject_target] = CODE_SINGLE;
@@ -799,12 +922,6 @@ package rsf_ref_model_pkg;
         if (inject_double || s.repl_code != CODE_CLEAN) s.repl_code = CODE_DOUBLE;
         else s.repl_code = CODE_SINGLE;
       end
-      bank.sets[set_index] = s;
-      inject_armed = 0;
-      injections_done++;
-      if (verbose > 0)
-        $display("model: injection into bank %0d set %0d target %0d double %0d", bank.index, set_index,
-                 inject_target, inject_double);
     endfunction
 
     // Tracker slots that may be free or taken at the decision of request
@@ -858,161 +975,518 @@ package rsf_ref_model_pkg;
       return $sformatf("ha no-allocate %0d (%s)", o.no_allocate, row_name(o.row));
     endfunction
 
-    // Decide the requests of a bank in arrival order, once all that can precede them are seen
-    function void process_bank(rsf_bank_model bank);
-      forever begin
-        rsf_request head;
-        bit ready;
-        if (bank.order.size() == 0) return;
-        head = bank.order[0];
-        if (head.dropped) begin
-          void'(bank.order.pop_front());
-          continue;
-        end
-        if (!head.observed) return;
-        ready = 1;
-        foreach (bank.order[i]) begin
-          if (bank.order[i].t_in >= head.t_out) break;
-          if (!bank.order[i].observed && !bank.order[i].dropped) begin
-            ready = 0;
-            break;
-          end
-        end
-        if (!ready) return;
-        evaluate(bank, head);
-        void'(bank.order.pop_front());
-        prune_directs(bank);
-      end
-    endfunction
-
-    function void prune_directs(rsf_bank_model bank);
-      longint oldest;
-      if (bank.order.size() == 0) return;
-      oldest = bank.order[0].t_in;
-      while (bank.directs.size() > 0 && bank.directs[0].t_cpl >= 0 && bank.directs[0].t_cpl <= oldest &&
-             bank.directs[0].processed)
-        void'(bank.directs.pop_front());
-    endfunction
-
-    function void finish_eviction(rsf_bank_model bank, longint t_in, longint t_out);
-      set_t s;
+    // The base revision's decision table against the set and the engine
+    function void decide_base(set_t s, slot_t slots [VICTIM_SLOTS], rsf_request request, logic [2:0] ctrl,
+                              bit slot_free, ref outcome_t results [$]);
+      outcome_t o;
+      slot_t e;
       bit corrected;
       bit uncorrected;
-      rsf_eviction eviction;
-      eviction = bank.current_eviction();
-      eviction.t_end = last_ack(bank);
-      s = bank.get_set(bank.engine.set_index);
-      final_write(s, bank.engine, corrected, uncorrected);
-      bank.sets[eviction.set_index] = s;
-      count_errors(corrected, uncorrected);
-      apply_injection(bank, eviction.set_index, t_in, t_out);
-      eviction.done = 1;
-      if (verbose > 0)
-        $display("model: bank %0d eviction of %010h finished after the acknowledgement at cycle %0d",
-                 bank.index, eviction.victim_region, eviction.t_end);
-    endfunction
+      bit filter_valid;
+      bit direct_ok;
+      bit forward_ok;
+      bit read;
+      int hit_way;
+      int free_way;
+      logic [31:0] tag;
+      logic [7:0] self_bit;
+      logic [2:0] other;
+      entry_t found;
 
-    // Apply the engine's final write once every request that precedes it has been decided. An
-    // acknowledgement in cycle t orders the final write after every request at the pins up to t.
-    function void settle_engine(rsf_bank_model bank, longint now);
-      longint acked;
-      acked = last_ack(bank);
-      if (bank.engine.busy && acked >= 0 && now > acked) begin
-        foreach (bank.order[i]) if (!bank.order[i].dropped && bank.order[i].t_in <= acked) return;
-        finish_eviction(bank, acked + 1, acked + 1);
-      end
-    endfunction
+      filter_valid = ctrl[0];
+      direct_ok = ctrl[0] && ctrl[1] && slot_free;
+      forward_ok = ctrl[0] && ctrl[2];
+      read = is_read(request.opcode);
+      tag = request.region[39:8];
+      self_bit = 8'd1 << request.die;
+      e = slots[0];
 
-    function void evaluate(rsf_bank_model bank, rsf_request request);
-      longint acked;
-      bit finish_due;
-      bit finish_options [$];
-      bit other_options [$];
-      logic [2:0] ctrl_list [$];
-      bit slot_list [$];
-      outcome_t fits [$];
-      bit match_finish [$];
-      set_t match_victim [$];
-      set_t settled_set [$];
-      set_t settled_victim [$];
-      engine_t settled_engine [$];
-      outcome_t nominal;
-      bit have_nominal;
-      int choice;
-      int victim_index;
+      o.dest = int'(DEST_HA);
+      o.no_allocate = 0;
+      o.forward_die = '0;
+      o.row = ROW_OTHER;
+      o.entered = -1;
+      o.restored_slot = -1;
+      o.cancelled = 0;
 
-      // Engine's final write before or after this request. A request at the pins after the cycle
-      // of the last acknowledgement is decided after it. One at the pins by then is decided before
-      // it, unless it met an undecided request of its bank and left after the acknowledgement, in
-      // which case either side is allowed and the pins show which one the slice took.
-      acked = last_ack(bank);
-      finish_due = 0;
-      if (bank.engine.busy && acked >= 0) begin
-        finish_due = 1;
-        if (request.t_in > acked) begin
-          finish_options.push_back(1);
-          other_options.push_back(0);
-        end else if (request.t_out > acked && met_undecided(bank, request)) begin
-          finish_options.push_back(0);
-          finish_options.push_back(1);
-          either_side_count++;
-        end else begin
-          finish_options.push_back(0);
-          other_options.push_back(1);
+      ecc_read(s, corrected, uncorrected);
+      o.corrected = corrected;
+      o.uncorrected = uncorrected;
+
+      if (!is_coherent(request.opcode)) begin
+        o.row = ROW_OTHER;
+      end else if (s.poison) begin
+        o.row = ROW_POISON;
+      end else if (e.busy && e.set_index == request.set_index && e.region == request.region) begin
+        o.row = ROW_VICTIM;
+        o.no_allocate = read;
+      end else if (e.busy && e.set_index == request.set_index && e.pending_region == request.region) begin
+        o.row = ROW_PENDING;
+        if (read) begin
+          e.pending.presence |= self_bit;
+          e.pending.count = count_up(e.pending.count);
+          if (request.opcode == OP_READ_UNIQUE) e.pending.state = STATE_UNIQUE;
+        end else if (request.opcode == OP_CLEAN_DROP && filter_valid) begin
+          e.pending.count = count_down(e.pending.count);
         end
       end else begin
-        finish_options.push_back(0);
+        hit_way = -1;
+        free_way = -1;
+        for (int w = NUM_WAYS - 1; w >= 0; w--) begin
+          if (s.entry[w].valid && s.entry[w].tag == tag) hit_way = w;
+          if (!s.entry[w].valid) free_way = w;
+        end
+
+        if (hit_way >= 0) begin
+          found = s.entry[hit_way];
+          o.row = hit_row(found.presence, self_bit, 0, other);
+          if (read) begin
+            o.dest = hit_dest(o.row, direct_ok, forward_ok);
+            if (o.dest == int'(DEST_OFW)) o.forward_die = other;
+            found.presence |= self_bit;
+            found.count = count_up(found.count);
+            if (request.opcode == OP_READ_UNIQUE) found.state = STATE_UNIQUE;
+            s.lru = lru_touch(s.lru, hit_way);
+          end else if (request.opcode == OP_WRITE_BACK) begin
+            if (o.row == ROW_HIT_SELF && direct_ok) begin
+              o.dest = int'(DEST_MC);
+              found.count = count_down(found.count);
+            end
+          end else if (filter_valid) begin
+            found.count = count_down(found.count);
+          end
+
+          if (found.count == 0) found = '0;
+          s.entry[hit_way] = found;
+        end else if (read) begin
+          if (free_way >= 0) begin
+            o.row = ROW_MISS_FREE;
+            s.entry[free_way].valid = 1;
+            s.entry[free_way].tag = tag;
+            s.entry[free_way].presence = self_bit;
+            s.entry[free_way].owner = request.die;
+            s.entry[free_way].state = (request.opcode == OP_READ_UNIQUE) ? STATE_UNIQUE : STATE_SHARED;
+            s.entry[free_way].count = 7'd1;
+            s.lru = lru_touch(s.lru, free_way);
+            if (direct_ok) o.dest = int'(DEST_MC);
+          end else if (!e.busy) begin
+            o.row = ROW_MISS_EVICT;
+            o.entered = 0;
+            e = empty_slot();
+            e.busy = 1;
+            e.set_index = request.set_index;
+            e.way = lru_victim(s.lru);
+            e.region = {s.entry[e.way].tag, 8'(request.set_index)};
+            e.victim = s.entry[e.way];
+            e.presence = s.entry[e.way].presence;
+            e.pending_region = request.region;
+            e.pending.valid = 1;
+            e.pending.tag = tag;
+            e.pending.presence = self_bit;
+            e.pending.owner = request.die;
+            e.pending.state = (request.opcode == OP_READ_UNIQUE) ? STATE_UNIQUE : STATE_SHARED;
+            e.pending.count = 7'd1;
+            s.pending = 1;
+            s.victim_way = e.way;
+            if (direct_ok) o.dest = int'(DEST_MC);
+          end else begin
+            o.row = ROW_MISS_BUSY;
+            o.no_allocate = 1;
+          end
+        end else if (request.opcode == OP_WRITE_BACK) begin
+          o.row = ROW_MISS_FREE;
+          if (direct_ok) o.dest = int'(DEST_MC);
+        end else begin
+          o.row = ROW_MISS_FREE;
+        end
       end
-      victim_index = bank.engine.set_index;
+
+      o.set_after = s;
+      o.slots_after = slots;
+      o.slots_after[0] = e;
+      results.push_back(o);
+    endfunction
+
+    // The final revision's decision table against the set and the victim buffer. A restore gives
+    // one outcome for each way in which the pins leave its presence and its slot's launch open.
+    function void decide_final(set_t s, slot_t slots [VICTIM_SLOTS], rsf_request request, logic [2:0] ctrl,
+                               bit slot_free, ref outcome_t results [$]);
+      outcome_t o;
+      bit corrected;
+      bit uncorrected;
+      bit filter_valid;
+      bit direct_ok;
+      bit forward_ok;
+      bit read;
+      int hit_way;
+      int free_way;
+      int buffer_slot;
+      int free_slot;
+      logic [31:0] tag;
+      logic [7:0] self_bit;
+      logic [2:0] other;
+      entry_t found;
+
+      filter_valid = ctrl[0];
+      direct_ok = ctrl[0] && ctrl[1] && slot_free;
+      forward_ok = ctrl[0] && ctrl[2];
+      read = is_read(request.opcode);
+      tag = request.region[39:8];
+      self_bit = 8'd1 << request.die;
+
+      o.dest = int'(DEST_HA);
+      o.no_allocate = 0;
+      o.forward_die = '0;
+      o.row = ROW_OTHER;
+      o.entered = -1;
+      o.restored_slot = -1;
+      o.cancelled = 0;
+
+      ecc_read(s, corrected, uncorrected);
+      o.corrected = corrected;
+      o.uncorrected = uncorrected;
+      o.slots_after = slots;
+
+      hit_way = -1;
+      free_way = -1;
+      for (int w = NUM_WAYS - 1; w >= 0; w--) begin
+        if (s.entry[w].valid && s.entry[w].tag == tag) hit_way = w;
+        if (!s.entry[w].valid) free_way = w;
+      end
+      buffer_slot = -1;
+      free_slot = -1;
+      for (int k = VICTIM_SLOTS - 1; k >= 0; k--) begin
+        if (slots[k].busy && !slots[k].restored && slots[k].region == request.region) buffer_slot = k;
+        if (!slots[k].busy) free_slot = k;
+      end
+
+      if (!is_coherent(request.opcode)) begin
+        o.row = ROW_OTHER;
+      end else if (s.poison) begin
+        o.row = ROW_POISON;
+      end else if (buffer_slot >= 0) begin
+        if (!read) begin
+          o.row = ROW_BUFFER_RELEASE;
+        end else if (free_way < 0 && free_slot < 0) begin
+          o.row = ROW_RESTORE_BUSY;
+          o.no_allocate = 1;
+        end else begin
+          restore(s, slots, request, direct_ok, forward_ok, buffer_slot, free_way, free_slot, o, results);
+          return;
+        end
+      end else if (hit_way >= 0) begin
+        found = s.entry[hit_way];
+        o.row = hit_row(found.presence, self_bit, 0, other);
+        if (read) begin
+          o.dest = hit_dest(o.row, direct_ok, forward_ok);
+          if (o.dest == int'(DEST_OFW)) o.forward_die = other;
+          found.presence |= self_bit;
+          found.count = count_up(found.count);
+          if (request.opcode == OP_READ_UNIQUE) found.state = STATE_UNIQUE;
+          s.lru = lru_touch(s.lru, hit_way);
+        end else if (request.opcode == OP_WRITE_BACK) begin
+          if (o.row == ROW_HIT_SELF && direct_ok) begin
+            o.dest = int'(DEST_MC);
+            found.count = count_down(found.count);
+          end
+        end else if (filter_valid) begin
+          found.count = count_down(found.count);
+        end
+        if (found.count == 0) found = '0;
+        s.entry[hit_way] = found;
+      end else if (read) begin
+        int way;
+        way = free_way;
+        if (free_way >= 0) begin
+          o.row = ROW_MISS_FREE;
+        end else if (free_slot >= 0) begin
+          o.row = ROW_MISS_EVICT;
+          way = lru_victim(s.lru);
+          enter_slot(o, s, request.set_index, way, free_slot);
+        end else begin
+          o.row = ROW_MISS_BUSY;
+          o.no_allocate = 1;
+        end
+        if (way >= 0) begin
+          s.entry[way].valid = 1;
+          s.entry[way].tag = tag;
+          s.entry[way].presence = self_bit;
+          s.entry[way].owner = request.die;
+          s.entry[way].state = (request.opcode == OP_READ_UNIQUE) ? STATE_UNIQUE : STATE_SHARED;
+          s.entry[way].count = 7'd1;
+          s.lru = lru_touch(s.lru, way);
+          if (direct_ok) o.dest = int'(DEST_MC);
+        end
+      end else if (request.opcode == OP_WRITE_BACK) begin
+        o.row = ROW_MISS_FREE;
+        if (direct_ok) o.dest = int'(DEST_MC);
+      end else begin
+        o.row = ROW_MISS_FREE;
+      end
+
+      o.set_after = s;
+      results.push_back(o);
+    endfunction
+
+    // The pseudo-LRU victim of a full set moves into a free slot
+    function void enter_slot(ref outcome_t o, ref set_t s, int set_index, int way, int free_slot);
+      slot_t k;
+      k = empty_slot();
+      k.busy = 1;
+      k.set_index = set_index;
+      k.way = way;
+      k.region = {s.entry[way].tag, 8'(set_index)};
+      k.victim = s.entry[way];
+      k.presence = s.entry[way].presence;
+      o.slots_after[free_slot] = k;
+      o.entered = free_slot;
+    endfunction
+
+    function void restore(set_t s, slot_t slots [VICTIM_SLOTS], rsf_request request, bit direct_ok, bit forward_ok,
+                          int buffer_slot, int free_way, int free_slot, outcome_t start, ref outcome_t results [$]);
+      slot_t k;
+      logic [7:0] surely_acked;
+      logic [7:0] maybe_acked;
+      logic [7:0] self_bit;
+      logic [2:0] other;
+      int maybe_list [$];
+      bit launch_options [$];
+      bit drained;
+
+      k = slots[buffer_slot];
+      self_bit = 8'd1 << request.die;
+
+      // Dies whose acknowledgement the decision saw for certain, and those that it may have seen
+      surely_acked = '0;
+      maybe_acked = '0;
+      for (int d = 0; d < NUM_DIES; d++) begin
+        if (!k.acked[d]) continue;
+        if (k.ack_time[d] < request.t_in) surely_acked[d] = 1;
+        else if (k.ack_time[d] < request.t_out) begin
+          maybe_acked[d] = 1;
+          maybe_list.push_back(d);
+        end
+      end
+
+      // A slot that no back-invalidate shows launched may be cancelled, or may have launched
+      // before this decision once its direct requests had completed.
+      drained = 1;
+      for (int i = 0; i < DRAIN_LIMIT; i++) begin
+        rsf_request direct;
+        if (k.drain[i] < 0) continue;
+        direct = by_serial[k.drain[i]];
+        if (direct.t_cpl < 0 || direct.t_cpl >= request.t_out) drained = 0;
+      end
+      if (k.launched) launch_options.push_back(1);
+      else begin
+        launch_options.push_back(0);
+        if (drained) launch_options.push_back(1);
+      end
+
+      for (int subset = 0; subset < (1 << maybe_list.size()); subset++) begin
+        logic [7:0] unacked;
+        unacked = k.presence & ~surely_acked;
+        foreach (maybe_list[i]) if (subset[i]) unacked[maybe_list[i]] = 0;
+        foreach (launch_options[l]) begin
+          outcome_t o;
+          set_t t;
+          entry_t entry;
+          int way;
+          o = start;
+          t = s;
+          way = free_way;
+          o.row = ROW_RESTORE;
+          if (free_way < 0) begin
+            way = lru_victim(t.lru);
+            o.row = ROW_RESTORE_EVICT;
+            enter_slot(o, t, request.set_index, way, free_slot);
+          end
+          entry = k.victim;
+          entry.valid = 1;
+          entry.presence = unacked | self_bit;
+          entry.count = count_up(k.victim.count);
+          if (request.opcode == OP_READ_UNIQUE) entry.state = STATE_UNIQUE;
+          t.entry[way] = entry;
+          t.lru = lru_touch(t.lru, way);
+          o.dest = hit_dest(hit_row(entry.presence, self_bit, 1, other), direct_ok, forward_ok);
+          if (o.dest == int'(DEST_OFW)) o.forward_die = other;
+          o.row = (free_way < 0) ? ROW_RESTORE_EVICT : ROW_RESTORE;
+          o.restored_slot = buffer_slot;
+          if (!launch_options[l]) begin
+            o.cancelled = 1;
+            o.slots_after[buffer_slot] = empty_slot();
+          end else begin
+            o.slots_after[buffer_slot].restored = 1;
+            if (!k.launched) begin
+              o.slots_after[buffer_slot].launched = 1;
+              o.slots_after[buffer_slot].launch_assumed = 1;
+              o.slots_after[buffer_slot].launch_mark = binv_credit_cycles;
+            end
+          end
+          o.set_after = t;
+          results.push_back(o);
+        end
+      end
+    endfunction
+
+    function void decide(set_t s, slot_t slots [VICTIM_SLOTS], rsf_request request, logic [2:0] ctrl, bit slot_free,
+                         ref outcome_t results [$]);
+      if (final_revision) decide_final(s, slots, request, ctrl, slot_free, results);
+      else decide_base(s, slots, request, ctrl, slot_free, results);
+    endfunction
+
+    // The operation that ends a slot: the engine's final write, or the free operation
+    function void end_slot(rsf_world world, int k, output bit corrected, output bit uncorrected);
+      set_t s;
+      int set_index;
+      set_index = world.slots[k].set_index;
+      s = world.get_set(set_index);
+      if (final_revision) begin
+        ecc_read(s, corrected, uncorrected);
+        world.slots[k] = empty_slot();
+      end else begin
+        final_write(s, world.slots[k], corrected, uncorrected);
+      end
+      world.sets[set_index] = s;
+    endfunction
+
+    // True when request reached its bank while another request of the bank was still undecided,
+    // or may have waited behind an earlier request of its channel. Only the pins are seen, so a
+    // request counts as undecided until it left the slice.
+    function bit met_undecided(rsf_bank_model bank, rsf_request request);
+      foreach (bank.recent[i])
+        if (bank.recent[i] != request && !bank.recent[i].dropped && bank.recent[i].t_out > request.t_in) return 1;
+      if (request.behind_channel) return 1;
+      foreach (bank.order[i]) begin
+        if (bank.order[i].t_in > request.t_in) break;
+        if (bank.order[i] != request && !bank.order[i].dropped && bank.order[i].t_in == request.t_in) return 1;
+      end
+      return 0;
+    endfunction
+
+    // True when another slot's free operation may have been in flight as request reached its bank
+    function bit met_operation(rsf_bank_model bank, rsf_request request, int slot);
+      if (!final_revision) return 0;
+      foreach (bank.binvs[i])
+        if (bank.binvs[i].slot != slot && bank.binvs[i].t_ack >= 0 && bank.binvs[i].t_ack < request.t_in &&
+            bank.binvs[i].t_ack >= request.t_in - OPERATION_WINDOW)
+          return 1;
+      return 0;
+    endfunction
+
+    // Decide a request against every state that the pins allow, and keep the states that give
+    // what the pins show. A slot whose last acknowledgement came at cycle t is ended before every
+    // request at the pins after t, and after every request at the pins by t, except where the
+    // request met an undecided request or operation at its bank: then both orders are allowed.
+    function void evaluate(rsf_bank_model bank, rsf_request request);
+      logic [2:0] ctrl_list [$];
+      bit slot_list [$];
+      rsf_world fit_world [$];
+      outcome_t fit_outcome [$];
+      int fit_mask [$];
+      int fit_corrected [$];
+      int fit_uncorrected [$];
+      int fit_end_set [$];
+      outcome_t nominal;
+      bit have_nominal;
+      bit either;
+      bit window;
+      bit any_collected;
+      int side;
+      rsf_world next [$];
 
       check_order_between_channels(bank, request);
-
       ctrl_options(request, ctrl_list);
       if (request.dest == int'(DEST_MC)) slot_list.push_back(1);
       else slot_options(bank, request, slot_list);
 
       have_nominal = 0;
-      foreach (finish_options[f]) begin
-        foreach (ctrl_list[c]) begin
-          foreach (slot_list[k]) begin
-            set_t s;
-            set_t victim_set;
-            set_t later_set;
-            set_t later_victim;
-            engine_t e;
-            engine_t later_engine;
-            outcome_t o;
-            bit corrected;
-            bit uncorrected;
-            e = bank.engine;
-            s = bank.get_set(request.set_index);
-            victim_set = bank.get_set(victim_index);
-            if (finish_options[f]) begin
-              final_write(victim_set, e, corrected, uncorrected);
-              if (victim_index == request.set_index) s = victim_set;
+      either = 0;
+      window = 0;
+      any_collected = 0;
+      foreach (bank.worlds[w]) begin
+        rsf_world world;
+        int must;
+        int free_list [$];
+        world = bank.worlds[w];
+        must = 0;
+        if (verbose > 2)
+          for (int k = 0; k < slot_count(); k++)
+            if (world.slots[k].busy)
+              $display("model: state %0d slot %0d %010h presence %02h sent %02h acked %02h last %0d, met %0d, for %s", w, k,
+                       world.slots[k].region, world.slots[k].presence, world.slots[k].sent, world.slots[k].acked,
+                       world.slots[k].t_last_ack, met_undecided(bank, request), request.describe());
+        for (int k = 0; k < slot_count(); k++) begin
+          longint acked;
+          if (!collected(world.slots[k])) continue;
+          any_collected = 1;
+          acked = world.slots[k].t_last_ack;
+          if (request.t_in > acked && !met_operation(bank, request, k)) must |= 1 << k;
+          else if (request.t_in > acked || (request.t_out > acked && met_undecided(bank, request))) begin
+            free_list.push_back(k);
+            either = 1;
+            if (world.slots[k].region == request.region ||
+                (!final_revision && world.slots[k].pending_region == request.region))
+              window = 1;
+          end
+        end
+
+        if (verbose > 2 && (must != 0 || free_list.size() > 0))
+          $display("model: %s meets the end of slots %02h for certain and %0d others maybe in state %0d",
+                   request.describe(), must, free_list.size(), w);
+        for (int subset = 0; subset < (1 << free_list.size()); subset++) begin
+          rsf_world start;
+          int mask;
+          int corrected_ops;
+          int uncorrected_ops;
+          int end_set;
+          mask = must;
+          foreach (free_list[i]) if (subset[i]) mask |= 1 << free_list[i];
+          start = world;
+          corrected_ops = 0;
+          uncorrected_ops = 0;
+          end_set = -1;
+          if (mask != 0) begin
+            start = world.copy();
+            for (int k = 0; k < slot_count(); k++) begin
+              bit corrected;
+              bit uncorrected;
+              if (!mask[k]) continue;
+              if (end_set < 0) end_set = start.slots[k].set_index;
+              end_slot(start, k, corrected, uncorrected);
+              corrected_ops += corrected;
+              uncorrected_ops += uncorrected;
             end
-            o = decide(s, e, request.set_index, request.region, request.opcode, request.die,
-                       ctrl_list[c], slot_list[k]);
-            if (!have_nominal) begin
-              nominal = o;
-              have_nominal = 1;
-            end
-            if (outcome_matches(o, request)) begin
-              // the state once the final write has happened, for comparison
-              later_set = o.set_after;
-              later_victim = victim_set;
-              later_engine = o.engine_after;
-              if (finish_due && !finish_options[f]) begin
-                if (victim_index == request.set_index) final_write(later_set, later_engine, corrected, uncorrected);
-                else final_write(later_victim, later_engine, corrected, uncorrected);
+          end
+          foreach (ctrl_list[c]) begin
+            foreach (slot_list[f]) begin
+              outcome_t results [$];
+              decide(start.get_set(request.set_index), start.slots, request, ctrl_list[c], slot_list[f], results);
+              foreach (results[r]) begin
+                bit duplicate;
+                if (!have_nominal) begin
+                  nominal = results[r];
+                  have_nominal = 1;
+                end
+                if (!outcome_matches(results[r], request)) continue;
+                duplicate = 0;
+                foreach (fit_world[i])
+                  if (fit_world[i] == start && same_set(fit_outcome[i].set_after, results[r].set_after) &&
+                      fit_outcome[i].entered == results[r].entered &&
+                      fit_outcome[i].corrected == results[r].corrected &&
+                      fit_outcome[i].uncorrected == results[r].uncorrected) begin
+                    duplicate = 1;
+                    for (int k = 0; k < VICTIM_SLOTS; k++)
+                      if (!same_slot(fit_outcome[i].slots_after[k], results[r].slots_after[k])) duplicate = 0;
+                  end
+                if (duplicate) continue;
+                fit_world.push_back(start);
+                fit_outcome.push_back(results[r]);
+                fit_mask.push_back(mask);
+                fit_corrected.push_back(corrected_ops + results[r].corrected);
+                fit_uncorrected.push_back(uncorrected_ops + results[r].uncorrected);
+                fit_end_set.push_back(end_set);
               end
-              if (victim_index == request.set_index) later_victim = later_set;
-              fits.push_back(o);
-              match_finish.push_back(finish_options[f]);
-              match_victim.push_back(victim_set);
-              settled_set.push_back(later_set);
-              settled_victim.push_back(later_victim);
-              settled_engine.push_back(later_engine);
             end
           end
         end
@@ -1020,49 +1494,113 @@ package rsf_ref_model_pkg;
 
       request.processed = 1;
       bank.last_decided = request;
-      if (fits.size() == 0) begin
+      bank.recent.push_back(request);
+      if (bank.recent.size() > 24) void'(bank.recent.pop_front());
+      if (either) begin
+        either_side_count++;
+        request.either_side = 1;
+      end
+      if (window) window_hits++;
+
+      if (fit_world.size() == 0) begin
         fail($sformatf("%s went to %s, the decision table gives %s", request.describe(),
                        dest_name(request.dest), outcome_text(nominal, bank)));
         // Carry on from an outcome that the pins show, so that one fault is reported once.
-        resync(bank, request, finish_options, other_options, ctrl_list, fits, match_finish);
-        if (fits.size() == 0) begin
-          fits.push_back(nominal);
-          match_finish.push_back(finish_options[0]);
+        resync(bank, request, fit_world, fit_outcome, fit_mask);
+        if (fit_world.size() == 0) begin
+          fit_world.push_back(bank.worlds[0]);
+          fit_outcome.push_back(nominal);
+          fit_mask.push_back(0);
         end
-      end else begin
-        for (int i = 1; i < fits.size(); i++) begin
-          if (!same_set(settled_set[0], settled_set[i]) || !same_set(settled_victim[0], settled_victim[i]) ||
-              !same_engine(settled_engine[0], settled_engine[i]) ||
-              fits[0].corrected != fits[i].corrected || fits[0].uncorrected != fits[i].uncorrected) begin
-            fail($sformatf("%s: the pins allow outcomes with different filter states; the test must fix the order",
-                           request.describe()));
-            break;
-          end
+        fit_corrected.delete();
+        fit_uncorrected.delete();
+        fit_end_set.delete();
+        foreach (fit_world[i]) begin
+          fit_corrected.push_back(fit_outcome[i].corrected);
+          fit_uncorrected.push_back(fit_outcome[i].uncorrected);
+          fit_end_set.push_back(-1);
         end
-        if (fits.size() > 1) alternatives_used++;
+      end else if (fit_world.size() > 1) begin
+        alternatives_used++;
       end
 
-      // Defer the final write where the pins allow it, so that later requests can still place it.
-      choice = 0;
-      for (int i = fits.size() - 1; i >= 0; i--) if (!match_finish[i]) choice = i;
-
-      // commit
-      if (match_finish[choice]) begin
-        finish_eviction(bank, request.t_in, request.t_out);
-        if (victim_index == request.set_index) bank.sets[request.set_index] = fits[choice].set_after;
+      // The states that remain
+      foreach (fit_world[i]) begin
+        rsf_world world;
+        bit duplicate;
+        world = (fit_world.size() == 1) ? fit_world[i] : fit_world[i].copy();
+        world.sets[request.set_index] = fit_outcome[i].set_after;
+        world.slots = fit_outcome[i].slots_after;
+        if (fit_outcome[i].entered >= 0) begin
+          world.slots[fit_outcome[i].entered].t_start_in = request.t_in;
+          world.slots[fit_outcome[i].entered].t_start_out = request.t_out;
+          world.slots[fit_outcome[i].entered].start_serial = request.serial;
+          fill_drain(bank, request, world.slots[fit_outcome[i].entered]);
+        end
+        if (injection_due(bank, request.t_in, request.t_out)) begin
+          set_t s;
+          int target_set;
+          target_set = (fit_end_set[i] >= 0) ? fit_end_set[i] : request.set_index;
+          s = world.get_set(target_set);
+          inject_into(s);
+          world.sets[target_set] = s;
+        end
+        duplicate = 0;
+        foreach (next[j]) if (next[j].same_as(world)) duplicate = 1;
+        if (!duplicate) next.push_back(world);
       end
-      bank.sets[request.set_index] = fits[choice].set_after;
-      bank.engine = fits[choice].engine_after;
-      count_errors(fits[choice].corrected, fits[choice].uncorrected);
-      apply_injection(bank, request.set_index, request.t_in, request.t_out);
-      request.row = fits[choice].row;
-      if (finish_due) request.final_side = match_finish[choice];
+      if (injection_due(bank, request.t_in, request.t_out)) begin
+        inject_armed = 0;
+        injections_done++;
+        if (verbose > 0)
+          $display("model: injection into bank %0d for %s target %0d double %0d", bank.index, request.describe(),
+                   inject_target, inject_double);
+      end
+      if (next.size() > MAX_WORLDS) begin
+        fail($sformatf("bank %0d: %0d states fit the pins after %s; the bench keeps %0d", bank.index,
+                       next.size(), request.describe(), MAX_WORLDS));
+        while (next.size() > MAX_WORLDS) void'(next.pop_back());
+      end
+      bank.worlds = next;
+      if (next.size() > most_worlds) most_worlds = next.size();
+
+      // counts, from the outcomes that fit
+      begin
+        int corrected_low;
+        int corrected_high;
+        int uncorrected_low;
+        int uncorrected_high;
+        corrected_low = 2;
+        corrected_high = 0;
+        uncorrected_low = 2;
+        uncorrected_high = 0;
+        foreach (fit_corrected[i]) begin
+          if (fit_corrected[i] < corrected_low) corrected_low = fit_corrected[i];
+          if (fit_corrected[i] > corrected_high) corrected_high = fit_corrected[i];
+          if (fit_uncorrected[i] < uncorrected_low) uncorrected_low = fit_uncorrected[i];
+          if (fit_uncorrected[i] > uncorrected_high) uncorrected_high = fit_uncorrected[i];
+        end
+        count_range(corrected_low, corrected_high, uncorrected_low, uncorrected_high);
+      end
+
+      request.row = fit_outcome[0].row;
+      side = -1;
+      if (any_collected) side = (fit_mask[0] != 0) ? 1 : 0;
+      request.final_side = side;
       checked_count++;
       if (request.dest >= 0 && request.dest < 3) dest_count[request.dest]++;
       if (request.row >= 0) row_count[request.row]++;
+      if (fit_outcome[0].restored_slot >= 0) begin
+        restores++;
+        if (fit_outcome[0].cancelled) cancels++;
+      end
+      if (fit_outcome[0].entered >= 0 && verbose > 0)
+        $display("model: bank %0d %010h enters slot %0d for %s", bank.index,
+                 fit_outcome[0].slots_after[fit_outcome[0].entered].region, fit_outcome[0].entered,
+                 request.describe());
 
-      if (fits[choice].starts_eviction) start_eviction(bank, request);
-      if (fits[choice].row == ROW_MISS_EVICT || fits[choice].row == ROW_MISS_BUSY) begin
+      if (fit_outcome[0].row == ROW_MISS_EVICT || fit_outcome[0].row == ROW_MISS_BUSY ||
+          fit_outcome[0].row == ROW_RESTORE_EVICT || fit_outcome[0].row == ROW_RESTORE_BUSY) begin
         bank.sensitive.push_back(request);
         if (bank.sensitive.size() > 16) void'(bank.sensitive.pop_front());
       end
@@ -1075,51 +1613,59 @@ package rsf_ref_model_pkg;
         bank.last_out[request.channel][request.dest] = request.t_out;
       end
 
-      if (verbose > 1) $display("model: %s as %s", request.describe(), row_name(request.row));
+      advance(bank);
+      if (verbose > 1) $display("model: %s as %s, %0d states", request.describe(), row_name(request.row),
+                                bank.worlds.size());
     endfunction
 
-    // True when request reached its bank while another request of the bank was still undecided.
-    // Only the pins are seen, so a request counts as undecided until it left the slice.
-    function bit met_undecided(rsf_bank_model bank, rsf_request request);
-      if (bank.last_decided != null && bank.last_decided != request && !bank.last_decided.dropped &&
-          bank.last_decided.t_out > request.t_in)
-        return 1;
-      foreach (bank.order[i]) begin
-        if (bank.order[i].t_in > request.t_in) break;
-        if (bank.order[i] != request && !bank.order[i].dropped && bank.order[i].t_in == request.t_in) return 1;
+    // Direct requests to the victim that the tracker may still hold when the victim enters its slot
+    function void fill_drain(rsf_bank_model bank, rsf_request request, ref slot_t k);
+      int count;
+      count = 0;
+      foreach (bank.directs[i]) begin
+        rsf_request direct;
+        direct = bank.directs[i];
+        if (direct == request || !direct.processed || direct.region != k.region) continue;
+        if (direct.t_cpl >= 0 && direct.t_cpl < request.t_in) continue;
+        if (count < DRAIN_LIMIT) k.drain[count] = direct.serial;
+        count++;
       end
-      return 0;
+      if (count > DRAIN_LIMIT) fail($sformatf("bank %0d: more direct requests to %010h than the tracker holds",
+                                              bank.index, k.region));
     endfunction
 
     // Outcomes outside what the specification allows, tried only to follow the slice after a failure
-    function void resync(rsf_bank_model bank, rsf_request request, ref bit finish_options [$],
-                         ref bit other_options [$], ref logic [2:0] ctrl_list [$], ref outcome_t fits [$],
-                         ref bit match_finish [$]);
-      bit all_finish [$];
-      all_finish = finish_options;
-      foreach (other_options[i]) all_finish.push_back(other_options[i]);
-      foreach (all_finish[f]) begin
-        foreach (ctrl_versions[c]) begin
-          for (int slot_free = 1; slot_free >= 0; slot_free--) begin
-            set_t s;
-            set_t victim_set;
-            engine_t e;
-            outcome_t o;
-            bit corrected;
-            bit uncorrected;
-            e = bank.engine;
-            s = bank.get_set(request.set_index);
-            if (all_finish[f] && e.busy) begin
-              victim_set = bank.get_set(e.set_index);
-              final_write(victim_set, e, corrected, uncorrected);
-              if (bank.engine.set_index == request.set_index) s = victim_set;
+    function void resync(rsf_bank_model bank, rsf_request request, ref rsf_world fit_world [$],
+                         ref outcome_t fit_outcome [$], ref int fit_mask [$]);
+      foreach (bank.worlds[w]) begin
+        for (int mask = 0; mask < (1 << slot_count()); mask++) begin
+          rsf_world start;
+          bit usable;
+          usable = 1;
+          for (int k = 0; k < slot_count(); k++) if (mask[k] && !collected(bank.worlds[w].slots[k])) usable = 0;
+          if (!usable) continue;
+          start = bank.worlds[w];
+          if (mask != 0) begin
+            start = start.copy();
+            for (int k = 0; k < slot_count(); k++) begin
+              bit corrected;
+              bit uncorrected;
+              if (mask[k]) end_slot(start, k, corrected, uncorrected);
             end
-            o = decide(s, e, request.set_index, request.region, request.opcode, request.die,
-                       ctrl_versions[c].value, slot_free[0]);
-            if (outcome_matches(o, request)) begin
-              fits.push_back(o);
-              match_finish.push_back(all_finish[f] && bank.engine.busy);
-              return;
+          end
+          foreach (ctrl_versions[c]) begin
+            for (int slot_free = 1; slot_free >= 0; slot_free--) begin
+              outcome_t results [$];
+              decide(start.get_set(request.set_index), start.slots, request, ctrl_versions[c].value, slot_free[0],
+                     results);
+              foreach (results[r]) begin
+                if (outcome_matches(results[r], request)) begin
+                  fit_world.push_back(start);
+                  fit_outcome.push_back(results[r]);
+                  fit_mask.push_back(mask);
+                  return;
+                end
+              end
             end
           end
         end
@@ -1145,7 +1691,7 @@ package rsf_ref_model_pkg;
           other = bank.sensitive[i];
           if (other.channel != request.channel && other.t_out > request.t_in &&
               request.t_out > other.t_in && bank_set_full(bank, request)) begin
-            fail($sformatf("%s and %s both need the eviction engine from two channels at once",
+            fail($sformatf("%s and %s both need an eviction from two channels at once",
                            request.describe(), other.describe()));
           end
         end
@@ -1162,29 +1708,85 @@ package rsf_ref_model_pkg;
       return 1;
     endfunction
 
-    function void start_eviction(rsf_bank_model bank, rsf_request request);
-      rsf_eviction eviction;
-      eviction = new();
-      eviction.start_serial = request.serial;
-      eviction.set_index = bank.engine.set_index;
-      eviction.way = bank.engine.way;
-      eviction.victim_region = bank.engine.victim_region;
-      eviction.presence = bank.engine.victim_presence;
-      eviction.first_binv = bank.binv_claimed;
-      eviction.binv_count = popcount8(eviction.presence);
-      eviction.t_start = request.t_in;
-      bank.binv_claimed += eviction.binv_count;
-      foreach (bank.directs[i]) begin
-        if (bank.directs[i].region == eviction.victim_region && bank.directs[i].processed)
-          eviction.victim_direct.push_back(bank.directs[i]);
+    // Decide the requests of a bank in arrival order, once all that can precede them are seen
+    function void process_bank(rsf_bank_model bank);
+      forever begin
+        rsf_request head;
+        bit ready;
+        if (bank.order.size() == 0) return;
+        head = bank.order[0];
+        if (head.dropped) begin
+          void'(bank.order.pop_front());
+          continue;
+        end
+        if (!head.observed) return;
+        ready = 1;
+        foreach (bank.order[i]) begin
+          if (bank.order[i].t_in >= head.t_out) break;
+          if (!bank.order[i].observed && !bank.order[i].dropped) begin
+            ready = 0;
+            break;
+          end
+        end
+        if (!ready) return;
+        advance(bank);
+        evaluate(bank, head);
+        void'(bank.order.pop_front());
+        prune_directs(bank);
       end
-      bank.evictions.push_back(eviction);
-      if (eviction.binv_count == 0) fail($sformatf("bank %0d victim %010h has no presence", bank.index,
-                                                   eviction.victim_region));
-      if (verbose > 0)
-        $display("model: bank %0d eviction of %010h (way %0d, presence %02h) for %s", bank.index,
-                 eviction.victim_region, eviction.way, eviction.presence, request.describe());
-      match_binvs(bank);
+    endfunction
+
+    function void prune_directs(rsf_bank_model bank);
+      longint oldest;
+      if (bank.order.size() == 0) return;
+      oldest = bank.order[0].t_in;
+      while (bank.directs.size() > 0 && bank.directs[0].t_cpl >= 0 && bank.directs[0].t_cpl <= oldest &&
+             bank.directs[0].processed)
+        void'(bank.directs.pop_front());
+    endfunction
+
+    // End the slots whose last acknowledgement came before now once no request is left to
+    // decide, then merge the states that have become equal.
+    function void settle_bank(rsf_bank_model bank, longint t);
+      rsf_world kept [$];
+      int first_set;
+      longint first_ack;
+      foreach (bank.order[i]) if (!bank.order[i].dropped) return;
+      advance(bank);
+      first_set = -1;
+      first_ack = -1;
+      foreach (bank.worlds[w]) begin
+        for (int k = 0; k < slot_count(); k++) begin
+          if (collected(bank.worlds[w].slots[k]) && bank.worlds[w].slots[k].t_last_ack < t) begin
+            bit corrected;
+            bit uncorrected;
+            if (w == 0 && first_set < 0) begin
+              first_set = bank.worlds[w].slots[k].set_index;
+              first_ack = bank.worlds[w].slots[k].t_last_ack;
+            end
+            end_slot(bank.worlds[w], k, corrected, uncorrected);
+            if (w == 0) count_range(corrected, corrected, uncorrected, uncorrected);
+          end
+        end
+      end
+      if (first_set >= 0 && injection_due(bank, first_ack + 1, first_ack + 1)) begin
+        foreach (bank.worlds[w]) begin
+          set_t s;
+          s = bank.worlds[w].get_set(first_set);
+          inject_into(s);
+          bank.worlds[w].sets[first_set] = s;
+        end
+        inject_armed = 0;
+        injections_done++;
+      end
+      foreach (bank.worlds[w]) begin
+        bit duplicate;
+        duplicate = 0;
+        foreach (kept[j]) if (kept[j].same_as(bank.worlds[w])) duplicate = 1;
+        if (!duplicate) kept.push_back(bank.worlds[w]);
+      end
+      bank.worlds = kept;
+      advance(bank);
     endfunction
 
     // Core reset at the pins
@@ -1200,10 +1802,11 @@ package rsf_ref_model_pkg;
     endfunction
 
     // Queries for the tests
-    function void settle(longint now);
+    function void settle(longint t);
+      now = t;
       for (int b = 0; b < num_banks; b++) begin
         process_bank(banks[b]);
-        settle_engine(banks[b], now);
+        settle_bank(banks[b], t);
       end
     endfunction
 
@@ -1216,32 +1819,59 @@ package rsf_ref_model_pkg;
     endfunction
 
     function bit engine_busy(int bank_index);
-      return banks[bank_index].engine.busy;
-    endfunction
-
-    function bit any_engine_busy();
-      for (int b = 0; b < num_banks; b++) if (banks[b].engine.busy) return 1;
+      foreach (banks[bank_index].worlds[w]) if (banks[bank_index].worlds[w].any_busy()) return 1;
       return 0;
     endfunction
 
+    function bit any_engine_busy();
+      for (int b = 0; b < num_banks; b++) if (engine_busy(b)) return 1;
+      return 0;
+    endfunction
+
+    function int busy_slots(int bank_index);
+      int total;
+      total = 0;
+      for (int k = 0; k < VICTIM_SLOTS; k++) total += banks[bank_index].worlds[0].slots[k].busy;
+      return total;
+    endfunction
+
+    function int states(int bank_index);
+      return banks[bank_index].worlds.size();
+    endfunction
+
+    // Pin events that no state has been able to take yet
     function int binvs_unmatched();
       int total;
       total = 0;
       for (int b = 0; b < num_banks; b++) begin
-        if (banks[b].binvs.size() > banks[b].binv_claimed)
-          total += banks[b].binvs.size() - banks[b].binv_claimed;
+        int fewest;
+        fewest = banks[b].events.size();
+        foreach (banks[b].worlds[w])
+          if (banks[b].events.size() - banks[b].worlds[w].event_next < fewest)
+            fewest = banks[b].events.size() - banks[b].worlds[w].event_next;
+        total += fewest;
       end
       return total;
     endfunction
 
-    function int binvs_expected_missing();
-      int total;
-      total = 0;
-      for (int b = 0; b < num_banks; b++) begin
-        if (banks[b].binv_claimed > banks[b].binvs.size())
-          total += banks[b].binv_claimed - banks[b].binvs.size();
-      end
-      return total;
+    // Slot of the victim buffer that holds region in the compare, or -1
+    function int buffered(logic [39:0] region);
+      rsf_bank_model bank;
+      bank = banks[bank_of(region, num_banks)];
+      for (int k = 0; k < slot_count(); k++)
+        if (bank.worlds[0].slots[k].busy && !bank.worlds[0].slots[k].restored &&
+            bank.worlds[0].slots[k].region == region)
+          return k;
+      return -1;
+    endfunction
+
+    function slot_t slot_state(int bank_index, int k);
+      return banks[bank_index].worlds[0].slots[k];
+    endfunction
+
+    function logic [39:0] pending_region(int bank_index);
+      if (final_revision || !banks[bank_index].worlds[0].slots[0].busy) return '0;
+      return banks[bank_index].worlds[0].slots[0].pending_region;
     endfunction
 
     function int lookup(logic [39:0] region, output entry_t found);
@@ -1275,9 +1905,11 @@ package rsf_ref_model_pkg;
     endfunction
 
     function void summary();
-      $display("model: %0d requests checked (mc %0d, ofw %0d, ha %0d), %0d back-invalidates, %0d with alternatives, %0d free to meet the final write on either side, %0d left unchecked by resets",
+      $display("model: %0d requests checked (mc %0d, ofw %0d, ha %0d), %0d back-invalidates, %0d with alternatives, %0d free to meet a slot's end on either side, %0d left unchecked by resets",
                checked_count, dest_count[DEST_MC], dest_count[DEST_OFW], dest_count[DEST_HA],
                dest_count[DEST_BINV], alternatives_used, either_side_count, unchecked_count);
+      $display("model: at most %0d bank states at once, %0d dropped by later pins, %0d restores, %0d of them cancels",
+               most_worlds, worlds_dropped, restores, cancels);
     endfunction
   endclass
 

@@ -12,6 +12,12 @@ module rsf_tb;
   localparam int OUT_BINV = 3;
   localparam int RING = 512;
 
+`ifdef RSF_REVISION_FINAL
+  localparam bit FINAL_REVISION = 1;
+`else
+  localparam bit FINAL_REVISION = 0;
+`endif
+
   // Clocks: aclk is clk divided by two, rising with every second clk edge
   logic clk;
   logic aclk;
@@ -185,9 +191,15 @@ module rsf_tb;
   // back-invalidate acknowledgements
   rsf_die_region ack_queue [$];
   longint ack_time [$];
+  int ack_bank [$];
+  int ack_slot [$];
+  rsf_request ack_partner [$];
+  int ack_offset [$];
+  bit ack_window_bias;
   bit auto_ack;
   bit silent_flush;
   rsf_die_region manual_holder [$];
+  int window_partners;
   int ack_delay_min;
   int ack_delay_max;
   int manual_die [$];
@@ -285,12 +297,54 @@ module rsf_tb;
     return core_link_reset || (rst_rise >= 0 && t <= rst_rise + 2);
   endfunction
 
-  // Rule 1 of the die side, then the acknowledgement after a short delay
+  // Rule 1 of the die side, then one acknowledgement for each open back-invalidate after a short delay
   function automatic void check_ack(rsf_die_region holder, longint now);
-    if (!auto_ack || holder.ack_queued || !holder.may_acknowledge()) return;
-    holder.ack_queued = 1;
-    ack_queue.push_back(holder);
-    ack_time.push_back(now + rng.range(ack_delay_min, ack_delay_max));
+    if (!auto_ack || holder.all_queued() || !holder.may_acknowledge()) return;
+    foreach (holder.open_bank[i]) begin
+      if (holder.open_queued[i]) continue;
+      holder.open_queued[i] = 1;
+      ack_queue.push_back(holder);
+      ack_time.push_back(now + rng.range(ack_delay_min, ack_delay_max));
+      ack_bank.push_back(holder.open_bank[i]);
+      ack_slot.push_back(holder.open_slot[i]);
+      ack_partner.push_back(ack_window_bias && rng.chance(60) ? window_partner(holder, holder.open_bank[i]) : null);
+      ack_offset.push_back(rng.range(0, 3));
+    end
+  endfunction
+
+  // A request to the region under eviction that another request to its bank holds up, so that an
+  // acknowledgement sent just after it falls where the interface leaves the order free
+  function automatic rsf_request window_partner(rsf_die_region holder, int bank);
+    logic [39:0] region;
+    logic [39:0] filler_region;
+    logic [45:0] line;
+    rsf_request filler;
+    rsf_request partner;
+    rsf_die_region reader;
+    int die;
+    int state;
+    logic [3:0] opcode;
+    region = holder.region;
+    if (!FINAL_REVISION && model.pending_region(bank) != 0 && rng.chance(30)) region = model.pending_region(bank);
+    die = rng.below(NUM_DIES);
+    reader = dies.get(die, region);
+    line = {region, 6'(rng.below(4))};
+    if (die == holder.die || reader.invalidating || !dies.line_free(die, line)) return null;
+    state = dies.line_state(die, line);
+    if (state == 2) opcode = OP_WRITE_BACK;
+    else if (state == 1) opcode = OP_CLEAN_DROP;
+    else opcode = rng.chance(30) ? OP_READ_UNIQUE : OP_READ_SHARED;
+
+    // the filler takes the bank one cycle ahead, from another channel and set
+    filler_region = new_region(bank, int'(region[7:0] ^ 8'h01));
+    filler = queue_request(channel_of(filler_region), 4'h6, rng.below(NUM_DIES), {filler_region, 6'd0}, cycle + 2, -1);
+    void'(fabric_queue[filler.channel].pop_back());
+    fabric_queue[filler.channel].push_front(filler);
+    partner = queue_request(channel_of(region), opcode, die, line, cycle + 3, -1);
+    void'(fabric_queue[partner.channel].pop_back());
+    fabric_queue[partner.channel].push_front(partner);
+    window_partners++;
+    return partner;
   endfunction
 
   // A die's answer to a back-invalidate: write back, drop, then acknowledge
@@ -466,7 +520,7 @@ module rsf_tb;
           binv_cpl_bank <= 3'(manual_bank[i]);
           binv_cpl_slot <= 2'(manual_slot[i]);
           model.observe_ack(manual_die[i], manual_bank[i], manual_slot[i], t);
-          if (manual_holder[i] != null) dies.acknowledged(manual_holder[i]);
+          if (manual_holder[i] != null) dies.acknowledged(manual_holder[i], manual_bank[i], manual_slot[i]);
           manual_holder.delete(i);
           manual_die.delete(i);
           manual_bank.delete(i);
@@ -479,23 +533,27 @@ module rsf_tb;
       if (!sent && !core_link_reset) begin
         for (int i = 0; i < ack_queue.size(); i++) begin
           rsf_die_region holder;
-          int key;
+          rsf_request partner;
           holder = ack_queue[i];
-          key = set_key(holder.region);
-          // Hold an acknowledgement while a request to the victim's set is in flight, one sent in
-          // this cycle included. A request that waits in its bank may be decided on either side of
-          // the final write, and where it hits another way of the set only the pseudo-LRU state
-          // differs, which the pins show much later or never. The sweeps cover that boundary.
+          partner = ack_partner[i];
           if (ack_time[i] > t) continue;
-          if (inflight_set.exists(key) && inflight_set[key] > 0) continue;
+          // Wait for the partner request, then acknowledge a few cycles after it reached the pins.
+          if (partner != null) begin
+            if (!partner.dropped && t < ack_time[i] + 400 && (partner.t_in < 0 || t < partner.t_in + ack_offset[i]))
+              continue;
+          end
           binv_cpl_valid <= 1'b1;
           binv_cpl_die <= 3'(holder.die);
-          binv_cpl_bank <= 3'(holder.binv_bank);
-          binv_cpl_slot <= 2'(holder.binv_slot);
-          model.observe_ack(holder.die, holder.binv_bank, holder.binv_slot, t);
-          dies.acknowledged(holder);
+          binv_cpl_bank <= 3'(ack_bank[i]);
+          binv_cpl_slot <= 2'(ack_slot[i]);
+          model.observe_ack(holder.die, ack_bank[i], ack_slot[i], t);
+          dies.acknowledged(holder, ack_bank[i], ack_slot[i]);
           ack_queue.delete(i);
           ack_time.delete(i);
+          ack_bank.delete(i);
+          ack_slot.delete(i);
+          ack_partner.delete(i);
+          ack_offset.delete(i);
           break;
         end
       end
@@ -558,6 +616,7 @@ module rsf_tb;
     now = cycle;
     if (bench_live) begin
       sample_pins(now);
+      model.tick(now, out_slice_credit[OUT_BINV] > 0);
       if (model_reset_due && now >= rst_fall + 3) begin
         model_reset_due = 0;
         model.core_reset(now);
@@ -594,6 +653,10 @@ module rsf_tb;
     event_count = 0;
     ack_queue.delete();
     ack_time.delete();
+    ack_bank.delete();
+    ack_slot.delete();
+    ack_partner.delete();
+    ack_offset.delete();
     manual_die.delete();
     manual_bank.delete();
     manual_slot.delete();
@@ -816,9 +879,10 @@ module rsf_tb;
     end
     if (!bench_idle(need_engines)) begin
       foreach (dies.invalidating[i])
-        $display("bench: die %0d invalidating %010h, %0d requests outstanding, lines %016h %016h, acknowledgement queued %0d",
+        $display("bench: die %0d invalidating %010h, %0d requests outstanding, lines %016h %016h, %0d open, all acknowledgements queued %0d",
                  dies.invalidating[i].die, dies.invalidating[i].region, dies.invalidating[i].outstanding,
-                 dies.invalidating[i].shared_lines, dies.invalidating[i].modified_lines, dies.invalidating[i].ack_queued);
+                 dies.invalidating[i].shared_lines, dies.invalidating[i].modified_lines,
+                 dies.invalidating[i].open_bank.size(), dies.invalidating[i].all_queued());
       bench_fail($sformatf("slice did not drain in %0d cycles: %0d requests unseen, %0d undecided, %0d mc completions, %0d die events, %0d dies invalidating, engine busy %0d, %0d back-invalidates unmatched",
                            limit, sent_unobserved, model.unprocessed(), mc_pending.size(), event_count,
                            dies.invalidating.size(), model.any_engine_busy(), model.binvs_unmatched()));
@@ -1165,7 +1229,7 @@ module rsf_tb;
     void'($value$plusargs("cycles=%d", requested_cycles));
     rng = new(seed);
     dies = new();
-    model = new(MAX_BANKS);
+    model = new(MAX_BANKS, FINAL_REVISION);
     void'($value$plusargs("verbose=%d", model.verbose));
     bench_errors = 0;
     serial_next = 0;
@@ -1179,6 +1243,8 @@ module rsf_tb;
     home_latency_min = 20;
     home_latency_max = 60;
     auto_ack = 1;
+    ack_window_bias = 0;
+    window_partners = 0;
     silent_flush = 0;
     ack_delay_min = 1;
     ack_delay_max = 12;
@@ -1194,7 +1260,8 @@ module rsf_tb;
     test_name = "reset";
 
     // Both resets at their minimum length from whatever state the design starts in
-    $display("bench: run %s, seed %0d, clk period %0.3f ns", run_name, seed, period_ns);
+    $display("bench: run %s, seed %0d, clk period %0.3f ns, %s revision", run_name, seed, period_ns,
+             FINAL_REVISION ? "final" : "base");
     rst_fall = 0;
     rst_rise = -1;
     link_reset(0);
@@ -1209,8 +1276,9 @@ module rsf_tb;
     model.core_reset(cycle);
 
     axi_read(REG_ID, value);
-    if (value[31:16] !== 16'h5253 || value[11:8] !== 4'd0 || value[7:0] < 4 || value[7:0] > 8) begin
-      bench_fail($sformatf("ID reads %08h, expected 0x5253 in 31:16, revision 0 and 4 to 8 banks", value));
+    if (value[31:16] !== 16'h5253 || value[11:8] !== 4'h0 || value[7:0] < 4 || value[7:0] > 8) begin
+      bench_fail($sformatf("ID reads %08h, expected 0x5253 in 31:16, 0 in 11:8 and 4 to 8 banks (revision %0d)", value,
+                           FINAL_REVISION));
     end else begin
       num_banks = int'(value[7:0]);
     end
@@ -2769,16 +2837,21 @@ module rsf_tb;
     return 0;
   endfunction
 
-  // Random traffic with evictions, credit gaps, held completions and register changes
+  // Random traffic with evictions, credit gaps, held completions and register changes. Some
+  // acknowledgements are sent just after a request to the region under eviction that waits
+  // behind another request at its bank, where either order is allowed.
   task automatic run_random();
+    int hits_before;
     start_test("random");
     silent_flush = 1;
+    ack_window_bias = 1;
+    hits_before = model.window_hits;
     for (int k = 0; k < 4; k++) out_gap_percent[k] = rng.range(0, 30);
     for (int b = 0; b < num_banks; b++) begin
       // one set a bank that can fill, so that evictions keep to one channel's order
       for (int r = 0; r < 10; r++) begin
         int w;
-        w = add_worker(b, 4 * b + 128 + (b % NUM_CHANNELS), 1, rng.below(NUM_DIES), 4, 1);
+        w = add_worker(b, 4 * b + 128 + (b % NUM_CHANNELS), rng.range(1, 3), rng.below(NUM_DIES), 4, 1);
         workers[w].region = new_region(b, 4 * b + 128 + (b % NUM_CHANNELS));
       end
       for (int c = 0; c < NUM_CHANNELS; c++) begin
@@ -2820,6 +2893,11 @@ module rsf_tb;
     stop_traffic();
     for (int k = 0; k < 4; k++) out_gap_percent[k] = 0;
     silent_flush = 0;
+    ack_window_bias = 0;
+    $display("random: %0d acknowledgements sent behind a request to their region, %0d requests to a region under eviction decided where either order was allowed",
+             window_partners, model.window_hits - hits_before);
+    $display("FIGURE ack_window_hits %0d", model.window_hits - hits_before);
+    if (model.window_hits == hits_before) bench_fail("random: no request met an acknowledgement where the order is free");
     end_test();
   endtask
 
