@@ -279,8 +279,9 @@ proc clock_port {net} {
   }
   return ""
 }
+# The scan enable's repair tree can be over 20 buffers deep, so the search goes as deep as the clock's
 proc driving_port {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
