@@ -233,11 +233,12 @@ test:
 	$(MAKE) -j 4 --output-sync=target $(foreach revision,$(REVISIONS),test-function-$(revision) test-flow-$(revision))
 	$(MAKE) def-compare def-compare-bad
 
-test-function-%:
-	$(MAKE) --no-print-directory REVISION=$* test-function
+# Explicit rules, because make searches no pattern rule for a phony target
+$(foreach revision,$(REVISIONS),test-function-$(revision)):
+	$(MAKE) --no-print-directory REVISION=$(subst test-function-,,$@) test-function
 
-test-flow-%:
-	$(MAKE) --no-print-directory REVISION=$* test-flow
+$(foreach revision,$(REVISIONS),test-flow-$(revision)):
+	$(MAKE) --no-print-directory REVISION=$(subst test-flow-,,$@) test-flow
 
 test-function: tools-check function
 
