@@ -335,9 +335,9 @@ views-check-bad: views tests/cases/views_bad_port.sdc
 
 handoff: gds views views-check views-check-bad
 
-# The whole sign-off of the base revision: the layout to the GDS and the views, the own checks of
+# The whole sign-off of one revision: the layout to the GDS and the views, the own checks of
 # the routed design, then every check of the sign-off command. It runs outside CI and takes hours.
 SIGNOFF_JOBS ?= 12
 .PHONY: signoff
 signoff: handoff route-gate clocks utilization band-check equivalence xcheck-stitched scan-flush
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(DESIGN)-$(REVISION)
+	signoff run signoff/$(DESIGN).toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) --record --out build/signoff/$(DESIGN)-$(REVISION)
