@@ -194,8 +194,10 @@ stream of requests to one region sends most of them to one destination.
 Finding 7's sweeps check the acknowledgement exactly wherever the interface
 gives one outcome. Where a lookup waits behind other requests to its bank,
 the interface allows either side of the final write, and the sweeps accept
-either. The random run keeps acknowledgements out of that window, so only
-the directed sweeps cover it.
+either. The random run sends acknowledgements behind requests to their
+region and accepts either side wherever the interface leaves the order
+free, keeping each bank state that fits what the pins show. On the base its
+run at commit 5f3a31b reached that window 300 times.
 
 Final revision
 --------------

@@ -3,12 +3,23 @@ Gardiner-RSF integration notes
 
 Gardiner-RSF is the snoop filter slice for one pair of DDR5 channels, and
 the I/O die carries four of them. Each is one hard macro, ``gardiner_rsf``,
-about 252 um by 302 um in ASAP7, with its fabric channels on the west edge,
-its memory-controller and home-agent channels on the east edge, and its
-register, clock, reset and scan pins on the south edge. These notes give
-what you need to place and connect it. Port behaviour is specified in
-"Gardiner-RSF interface", and the internal design in "Gardiner-RSF
-specification".
+with a die of 258.336 um by 309.690 um in ASAP7. Its fabric channels are on
+the west edge, its memory-controller and home-agent channels on the east
+edge, and its register, clock, reset and scan pins on the south edge. These
+notes give what you need to place, connect and feed it. Port behaviour is
+specified in "Gardiner-RSF interface", and the internal design in
+"Gardiner-RSF specification".
+
+The slice comes in two revisions, ``base`` and ``final``. They have the same
+outline, pins, SRAM placement, supply straps and feed points, and differ in
+the bank logic only. In the base a read that misses in a full set starts the
+bank's single eviction engine, and in the final it moves the victim into a
+victim buffer of four slots. Everything in these notes holds for both
+revisions unless a revision is named. The final revision takes every pin
+with the base's layer and box in database units, and ``make def-compare``
+checks that the two revisions' routed layouts have the same die, pins and
+SRAM placement. The parent's floorplan, routing and power grid therefore
+serve both revisions.
 
 Pins
 ----
@@ -36,12 +47,13 @@ Pins
      - 143
 
 West and east pins are grouped by channel in front of the middle SRAM tier
-and the logic bands, because M4 is blocked in front of an SRAM. The
-request channels sit in front of the middle tier, beside the ingress
-buffers, and the other channels in front of the bands that hold their port
-registers. At a pin on every second M4 and M6 track the 789 west pins take
-about 45 um of edge. The pin positions freeze with the base revision, and
-the final revision keeps them exactly.
+and the logic bands, because M4 is blocked in front of an SRAM. The request
+channels sit in front of the middle tier, beside the ingress buffers, and
+the other channels in front of the bands that hold their port registers. At
+a pin on every second M4 and M6 track the 789 west pins take about 45 um of
+edge. ``make picture`` draws the routed layout without its wiring (placed
+cells, SRAM outlines, reserved M7 bands and pins) into
+``build/REVISION/images/routed.png``, which shows where each group sits.
 
 Port budgets
 ------------
@@ -76,37 +88,90 @@ Clocks
 ------
 
 ``clk`` is the core clock, 0.909 ns in the functional mode. ``aclk`` is
-``clk`` divided by two outside the slice, 1.818 ns, and you deliver it with
-its rising edges aligned with every second rising edge of ``clk`` at the
-pins. The slice times every path between the two clocks as a synchronous
-path and has no synchronizer between them. Its constraints take both clocks
-as aligned at the pins, so any skew between them there comes off the
-crossing paths. Keep that skew within the hold uncertainty of 8 ps, or give
-your figure to the block owner so that the crossings are timed again. In
-scan shift both clocks run at 100 MHz.
+``clk`` divided by two outside the slice, 1.818 ns. You deliver it with its
+rising edges on every second rising edge of ``clk``, aligned at the pins.
+The slice times every path between the two clocks as a synchronous path and
+has no synchronizer between them. Its constraints take both clocks as
+aligned at the pins, and it balances its two clock trees against each other
+from there, so any skew between them at the pins comes off the crossing
+paths. Keep that skew within the hold uncertainty of 8 ps, or give your
+figure to the block owner so that the crossings are timed again. In scan
+shift both clocks run at 100 MHz.
 
 Resets and links
 ----------------
 
-``rst_n`` must be low for at least 8 ``clk`` cycles and ``aresetn`` for at
-least 4 ``aclk`` cycles, and either can be applied alone or with the other.
-Apply ``rst_n`` together with the link reset of the partner on every
-channel. Each partner then resets its credit count and drops every
-completion that it owes the slice. An output partner may return its first
-credit from the eighth ``clk`` cycle after ``rst_n`` rises, and the slice
-returns the request credits only after its SRAM clear, from about 260
-cycles after ``rst_n`` rises.
+Both resets are active low and asynchronous at the pin, and each is
+synchronized inside the slice in its own clock domain.
 
-The compute dies must keep the rules given in "Gardiner-RSF interface",
-Rules of the die side. The slice also assumes that a die that receives a
-forwarded read for a line that it doesn't hold passes it to home. Presence
-is tracked per 4 KB region, so this case is common.
+.. list-table::
+   :header-rows: 1
 
-After a core reset, software must follow the sequence in "Gardiner-RSF
-specification", Core reset alone. You must therefore give software a way to
-make every compute die write back and drop the lines of this slice's memory
-and to learn when those requests have completed. Until software sets
-``CTRL.FILTER_VALID``, every request goes to home.
+   * - Reset
+     - Minimum low time
+     - Resets
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - The core logic, then the SRAMs are cleared
+   * - ``aresetn``
+     - 4 ``aclk`` cycles
+     - The AXI4-Lite port only
+
+The two minimums are equal in time, so one pulse can drive both pins. Either
+reset can also be applied alone. Apply ``rst_n`` together with the link
+reset of the partner on every channel. Each partner then resets its credit
+count and drops every completion that it owes the slice. An output partner
+may return its first credit from the eighth ``clk`` cycle after ``rst_n``
+rises. The slice returns the request credits only after its SRAM clear, from
+about 260 cycles after ``rst_n`` rises.
+
+An AXI4-Lite reset leaves the registers and the request traffic alone. A
+write that it cuts short may or may not have changed its register, so
+software writes ``CTRL`` again after such a reset.
+
+Rules of the die side
+---------------------
+
+The slice is exact only if the compute dies keep six rules. They are given
+here in short form, and the exact text is in "Gardiner-RSF interface",
+Rules of the die side.
+
+1. A die acknowledges a back-invalidate only once it holds no line of the
+   region and all its requests for the region have completed. Until then it
+   sends nothing for the region but the write-backs and clean drops that
+   empty it, and a fill that arrives is used once and not cached.
+2. A die sends no request for a line while its write-back of that line has
+   not completed.
+3. A fill for a no-allocate home request is used once and not cached. Home
+   retries a no-allocate ``READ_UNIQUE``, and the die sends it again later.
+4. Clean drops go on to home, which completes them to the die.
+5. A die passes a forwarded read for a line that it doesn't hold on to home.
+   Presence is tracked per 4 KB region, so this case is common.
+6. A die discards every back-invalidate that it received before the end of
+   a link reset of ``binv_`` and never acknowledges it.
+
+Rules 3 and 4 also bind the home agent. A die acknowledges on ``binv_cpl_``
+with the bank and victim slot of the back-invalidate (flit bits 67:65 and
+69:68). The dies must return the slot exactly as they received it, because
+it is 0 to 3 in the final revision, although always 0 in the base.
+
+Software after a core reset
+---------------------------
+
+A core reset clears the filter and ``CTRL.FILTER_VALID``, while the dies may
+still hold lines of this slice's memory. Until software sets
+``CTRL.FILTER_VALID`` again, every request goes to home. Software takes the
+slice back into use in this order:
+
+1. Poll ``STATUS`` until ``CLEAR_DONE`` is 1.
+2. Make every compute die write back and drop every line of this slice's
+   memory, and wait until those write-backs and drops have completed.
+3. Write ``CTRL`` with ``FILTER_VALID`` set and ``DIRECT_EN`` and
+   ``FORWARD_EN`` as wanted.
+
+You must therefore give software a way to make every die write back and
+drop those lines and to learn when the requests have completed. The full
+sequence is in "Gardiner-RSF specification", Core reset alone.
 
 Routing and the M7 reservation
 ------------------------------
@@ -152,25 +217,52 @@ The slice's supply pins are its M7 straps. They stand in groups of four
 0.544 um straps (VDD, VDD, VSS, VSS), two groups in each gap between the
 reserved bands, so that each rail has 1.088 um of M7 about every 21 um
 across the width. Each rail is split in two because M7 may be at most
-0.64 um wide. Your M8 straps must
-cross them at a pitch of 40 um or less, with a via stack at every crossing.
-The slice's IR analysis takes the crossings of a 40 um pitch as its only
-sources, in eight rows from 20 um above the core's south edge. Its 3% limit
-on each rail is the slice's own share, from those points down, so the drop
-of your grid down to the crossings must fit in the rest of the die's
-budget. A wider M8 pitch needs a new IR analysis of the slice.
+0.64 um wide.
 
-At that pitch the static drop of the routed base is 1.62% (11.3 mV) on the
-worse rail, from the sign-off run at the typical corner with the workload's
-activity. It counts every SRAM at its Liberty power plus the power in the
-table below, and rests on the SRAMs' typical-only views, so it is an
-estimate.
+Your M8 straps must cross them at a pitch of 40 um or less, with a via stack
+at every crossing. The slice's IR analysis assumes that pitch and takes its
+crossings as the only sources, in eight rows from 20 um above the core's
+south edge, 192 points on each net. The slice's limit of 3% on each rail is
+its own share, from the crossings down. The drop of your grid down to the
+crossings must therefore fit in the rest of the die's budget. A wider M8
+pitch needs a new IR analysis of the slice.
+
+Estimates
+---------
+
+The SRAMs' timing and power views are typical only, so every figure that
+rests on them is an estimate. That covers the slack at every corner, the IR
+drop and the power. Slack is the worst of SS, TT and FF in both modes, and
+IR drop and power are taken at TT on the activity of the testbench's
+workload run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, whole sign-off run on the flow of commit 68978e6
+     - Final, whole sign-off run on commit 5f3a31b
+   * - Setup slack (SS)
+     - +19.1 ps
+     - +10.4 ps
+   * - Hold slack (FF)
+     - +6.2 ps
+     - +2.7 ps
+   * - Static IR drop, worse rail
+     - 1.62% (11.3 mV)
+     - 1.61% (11.3 mV)
+   * - Power
+     - 239 mW, 211 mW of it in the SRAMs
+     - 241 mW, 211 mW of it in the SRAMs
+
+Sign-off counts every SRAM at its Liberty power plus the power in the table
+below.
 
 .. list-table::
    :header-rows: 1
 
    * - SRAM
-     - Count at eight banks
+     - Count
      - Power each at full activity
      - Total
    * - ``fakeram_256x128``
@@ -186,8 +278,13 @@ estimate.
      -
      - 86.4 mW
 
-At four banks the SRAMs take half of that. The standard-cell power is set by
-the activity of the testbench's workload run.
+Three of the specification's limits are held by the sign-off configuration
+as follows. The cell limit of 160,000 is a ceiling at
+twice the first estimate of 80,000 cells, not a target. The throughput goal
+of 2.0 requests a cycle is the specification's ``NUM_BANKS``/4 at the eight
+banks that the design keeps. The SRAM powers of 2.5 and 0.8 mW are added to
+each SRAM's Liberty power rather than standing for it, so the IR figure is
+pessimistic.
 
 Scan
 ----
@@ -196,3 +293,44 @@ The slice has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``.
 Chains 0 to 14 hold the ``clk`` registers and chain 15 the ``aclk``
 registers. Hold ``scan_en`` low in the functional mode. While it is high,
 the SRAMs are disabled and the clock gates are open.
+
+Hand-off views
+--------------
+
+``make handoff REVISION=base`` and ``make handoff REVISION=final`` build
+each revision's views from its routed database into ``build/base/`` and
+``build/final/``. The revision defaults to ``base``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File under ``build/REVISION/``
+     - Contents
+   * - Layout
+     - ``final/gardiner_rsf.gds``
+     - GDS of the routed slice, with each SRAM drawn as its outline alone
+   * - Abstract
+     - ``views/gardiner_rsf.lef``
+     - Signal pins, VDD and VSS, with the reserved M7 bands left free
+   * - Timing models
+     - ``views/gardiner_rsf_slow.lib``, ``views/gardiner_rsf_fast.lib``
+     - Liberty at the slow and fast corners, each written in a session of
+       its own
+   * - Netlist
+     - ``views/gardiner_rsf.v``
+     - Gate-level netlist without taps and fillers
+   * - Parasitics
+     - ``views/gardiner_rsf.spef``
+     - SPEF of the routed slice
+   * - Constraints
+     - ``views/gardiner_rsf_func.sdc``, ``views/gardiner_rsf_shift.sdc``
+     - SDC of the functional and the shift mode, flat with the clock
+       arrivals resolved
+
+The constraints read without the project's own constraint procedures. The
+timing models are written without the input drivers of the port budgets, so
+their arcs start at the pins, because you time the slice behind your own
+drivers. ``make views-check`` reads each view alone in a new session and
+fails on any warning or error that the view raises, and ``make handoff``
+runs it after the views.

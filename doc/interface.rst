@@ -438,7 +438,9 @@ its tag, owner and state (unique after ``READ_UNIQUE``), its count plus one,
 and the presence P' = U | r. U holds the dies that have not yet acknowledged
 the slot's back-invalidates, which before the launch is the victim's whole
 presence and once every die has acknowledged is empty. The read then goes
-where the hit rows send a read with presence P'. The count rises by one even
+where the hit rows send a read with presence P'. Because P' always holds r,
+a restore is never forwarded: it goes direct when no other die is left in
+P', and to home otherwise. The count rises by one even
 when every die has acknowledged, so it can be too high. That is safe, and it
 only delays the region's release until its next eviction. A restore before
 the slot's launch cancels the eviction, so the slot sends no back-invalidate

@@ -370,13 +370,16 @@ Slots
      - 8
      - Dies whose back-invalidate has not been acknowledged. Loaded with the
        victim's presence at entry, and used as the slot's presence.
-   * - ``to_send``
-     - 8
-     - Dies still to be sent a back-invalidate. Loaded from ``unacked`` at
-       launch.
-   * - ``busy``, ``launched``, ``restored``, ``collected``
+   * - next die
      - 4
-     - Slot state, as below.
+     - The lowest die that may still be sent a back-invalidate, 0 at
+       launch and 8 once every die of ``unacked`` has been sent one. The
+       dies of ``unacked`` from it upwards are the dies still to send.
+   * - ``busy``, ``launched``, ``restored``
+     - 3
+     - Slot state, as below. A slot is ``collected`` when it has launched,
+       has no die left to send and its ``unacked`` is empty; that state is
+       decoded from the others and not stored.
 
 .. list-table:: Slot states
    :header-rows: 1
@@ -404,7 +407,7 @@ slot out of the buffer compare and changes nothing else.
 Only the entry fields (region, owner, state and count) are clock-gated, one
 ``rsf_clock_gate`` for each slot, and they are loaded when a victim enters.
 They need no reset, because a slot with ``busy`` clear is never read. The
-control bits, ``unacked``, ``to_send`` and the rows of the drain matrix
+control bits, ``unacked``, the next die and the rows of the drain matrix
 change on acknowledgements, sends, launch, cancel and free, so they are
 ungated registers with the synchronous reset.
 
@@ -495,7 +498,7 @@ Each slot's drain test is then an OR of eight bits. The pipeline model
 checks as an invariant that no slot launches while a tracker slot holds a
 direct request to its region.
 
-At launch ``to_send`` is loaded from ``unacked``. A bank sends at most one
+At launch the next die is set to 0. A bank sends at most one
 back-invalidate a cycle, from its lowest slot with a die to send, lowest die
 first within the slot, as ``binv_`` credits allow. The flit is the base's,
 with the slot number in bits 69:68. An acknowledgement with the bank, slot
