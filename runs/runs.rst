@@ -94,3 +94,23 @@ own.
      - 0 beyond a stock block's
      - 18,559 (121,541 cells)
      - `Routed base with the hold ECO <2026-12-23-routed-eco.rst>`_
+   * - Routed base, DRC on two more window draws
+     - flow of 68978e6 (identical DEF at 5f3a31b)
+     - sign-off DRC check alone, seeds 2 and 3
+     - 
+     - 
+     - 
+     - 
+     - 0 beyond a stock block's in each draw
+     - 
+     - `DRC on other windows <2026-12-24-drc-seeds.rst>`_
+   * - First build of the final revision
+     - 5f3a31b (RTL of ba4f286)
+     - detailed route, ECO (no change), GDS, whole sign-off run
+     - +5.7 (extracted), +10.4 (sign-off)
+     - 0
+     - FF +4.0, SS +7.0
+     - 23 (route stage)
+     - 0 beyond a stock block's
+     - 20,134 (131,744 cells)
+     - `First build of the final revision <2026-12-24-final-first.rst>`_

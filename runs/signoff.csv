@@ -14,3 +14,18 @@ gardiner_rsf-base,setup_slack_ns,0.019058
 gardiner_rsf-base,synth_cells,100753
 gardiner_rsf-base,timed_endpoints,97350
 gardiner_rsf-base,wire_length_um,1.80355e+06
+gardiner_rsf-final,bench_direct_latency_cycles,7
+gardiner_rsf-final,bench_requests_per_cycle,2
+gardiner_rsf-final,cell_area_um2,20134.1
+gardiner_rsf-final,core_area_um2,78781.8
+gardiner_rsf-final,die_area_um2,80004.1
+gardiner_rsf-final,excepted_endpoints,8
+gardiner_rsf-final,exceptions,6
+gardiner_rsf-final,hold_slack_ns,0.002735
+gardiner_rsf-final,max_delays_ns,0.909
+gardiner_rsf-final,period_ns,0.909
+gardiner_rsf-final,power_mw,241.263
+gardiner_rsf-final,setup_slack_ns,0.010362
+gardiner_rsf-final,synth_cells,107750
+gardiner_rsf-final,timed_endpoints,103422
+gardiner_rsf-final,wire_length_um,1.8926e+06
