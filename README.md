@@ -6,85 +6,112 @@ dies to the memory behind its two DDR5 channels and sends each one straight
 to the memory controller, to the one die that holds its 4 KB region, or to
 the home agent. Each of its eight banks tracks 2,048 regions in four
 256x128 SRAMs and one 256x32 SRAM, 40 SRAMs in all. It is built flat as
-`gardiner_rsf` in ASAP7 at 1.1 GHz. This is the base revision; the final
-revision, with a victim buffer, comes later on the same outline.
+`gardiner_rsf` in ASAP7 at 1.1 GHz, in two revisions on one outline, pin
+placement and SRAM placement: `base`, and `final`, which adds a victim
+buffer of four slots to each bank.
 
-<img src="runs/images/base-routed-eco.png" width="240" alt="Routed base revision">
+<img src="runs/images/base-routed-layout.png" width="200" alt="Routed base revision"> <img src="runs/images/final-routed-layout.png" width="200" alt="Routed final revision">
+
+The pictures show the routed base (left) and final (right) without their
+wiring: placed cells, SRAM outlines, the reserved M7 bands and the pins.
 
 ## Targets and results
 
-Measured on the routed base revision at eight banks (flow of commit
-68978e6, `runs/2026-12-23-routed-eco.rst`), and by the whole sign-off run
-on it. Slack rests on the SRAMs' typical-only timing, and IR drop on their
-typical-only power, so both are estimates.
+Base: the whole sign-off run on the routed base (flow of commit 68978e6;
+the flow of this commit rebuilds an identical DEF and netlist), record
+`runs/2026-12-23-routed-eco.rst`. Final: the whole sign-off run on the
+routed final of commit 5f3a31b, record `runs/2026-12-24-final-first.rst`.
+Slack rests on the SRAMs' typical-only timing, and IR drop and power on
+their typical-only power, so those figures are estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Base | Final |
 | --- | --- | --- | --- |
-| Core clock at SS 0.63 V 100 C, setup | 0.909 ns, slack >= 0 | +19.1 ps (sign-off), +13.4 ps (flow) | routed base with ECO |
-| Hold at FF (and SS) | slack >= 0 | +6.2 ps (+21.6 ps) sign-off, +7.4 ps (+22.0 ps) flow | routed base with ECO |
-| Sustained throughput | 2.0 requests a cycle | 2.00 | sign-off bench check |
-| Ingress to memory controller, no contention | at most 8 cycles | 7 cycles | sign-off bench check |
-| SLVT share of cells | at most 32% | 22.4% routed, 13.1% synthesized | routed base with ECO |
-| Utilization (cells over core less SRAMs) | 54% base | 53.90% scan-inserted at the floorplan, 59.81% routed | routed base with ECO |
-| Outline | about 1:1.2, frozen at RTL freeze | core 256.176 x 307.530 um, die 258.336 x 309.690 um (80,004 um2) | frozen |
-| Cells | about 80,000 | 100,753 synthesized, 121,541 routed | routed base with ECO |
-| Static IR drop | 3% per rail | 1.62% (sign-off, fed at 192 points a net on a 40 um M8 pitch) | routed base with ECO |
-| DRC | no class beyond a stock block's | none (162 of 806 windows, as the check samples) | routed base with ECO |
-| Router violations | 0 | 0 | routed base with ECO |
-| Global-route overflow | 0 before detailed routing | 60 tracks over the adjusted capacity, none over the track capacity (pending) | routed base with ECO |
-| Port-register skew | within 30 ps of the mean | +8.3 ps SS, -10.6 ps FF | routed base with ECO |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | bench of e7e9775 |
-| Coverage | 90% lines and branches | 99.68% lines, 99.59% branches | bench of e7e9775 |
+| Core clock at SS 0.63 V 100 C, setup | 0.909 ns, slack >= 0 | +19.1 ps | +10.4 ps |
+| Hold at FF (and SS) | slack >= 0 | +6.2 ps (+21.6 ps) | +2.7 ps (+5.3 ps) |
+| Sustained throughput | 2.0 requests a cycle | 2.00 | 2.00 |
+| Ingress to memory controller, no contention | at most 8 cycles | 7 cycles | 7 cycles |
+| SLVT share of cells | at most 32% | 22.4% | 19.4% |
+| Utilization (cells over core less SRAMs, scan-inserted) | 54% base, 58% final | 53.90% | 57.78% |
+| Outline | about 1:1.2, frozen at RTL freeze, at most 80,004.1 um2 | die 258.336 x 309.690 um (80,004.1 um2) | identical (DEF comparison) |
+| Pins and SRAM placement | final equal to base | frozen | identical: 1,201 pins, 40 SRAMs |
+| Cells | about 80,000 base, 86,000 final | 100,753 synthesized, 121,541 routed | 107,750 synthesized, 131,744 routed |
+| Static IR drop | 3% per rail | 1.62% | 1.61% (11.3 mV) |
+| Power at TT, workload activity | none | 239 mW (211 mW SRAM) | 241 mW (211 mW SRAM) |
+| DRC | no class beyond a stock block's | none (three window draws) | none (162 of 806 windows) |
+| LVS, equivalence | clean | pass | pass |
+| Router violations | 0 | 0 | 0 |
+| Global-route overflow | 0 before detailed routing | 60 (route stage), pending | 23 (route stage), pending |
+| Port-register skew | within 30 ps of the mean | +8.3 / -10.6 ps | +13.0 / -14.1 ps |
+| Bench runs | all pass | 12 of 12 | 8 of 12 (pending) |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | not measured (pending) |
+| Coverage | 90% lines and branches | 99.68%, 99.59% | not measured (pending) |
 
-## RTL freeze
+The cell limit of 160,000 in the sign-off configuration is a ceiling at
+twice the first estimate, not a target. The throughput goal of 2.0 requests
+a cycle is the specification's `NUM_BANKS`/4 at the eight banks that the
+design keeps. The SRAM powers of 2.5 and 0.8 mW are added by sign-off to
+each SRAM's Liberty power rather than standing for it, so the IR figures
+are pessimistic.
 
-The RTL is frozen at commit bdecf2b. The outline was computed from the base
-revision's scan-inserted standard-cell area (16,724.8 um2) by the
-specification's rule, 54% of the core less the SRAMs at a height of 1.2
-times the width, on the row and site grid: core 256.176 x 307.530 um, die
-258.336 x 309.690 um (1.08 um margin), die area 80,004.1 um2. From here on
-an RTL change needs a reason from a report, a review finding or a failing
-test.
+## Revisions and RTL freeze
+
+The base RTL is frozen at commit bdecf2b and is unchanged since. The
+outline was computed from the base's scan-inserted cell area (16,724.8
+um2) by the specification's rule: core 256.176 x 307.530 um, die 258.336 x
+309.690 um. The final revision's bank, decision, tracker and victim buffer
+live in `rtl/final/` (commit ba4f286) and are selected by
+`design-final.json`; every other file is shared. `make REVISION=final`
+builds the final. Its floorplan takes the base's pins from
+`flow/frozen_pins.tcl`, and `make def-compare` compares the two revisions'
+die area, pins and SRAM placement.
 
 ## What is closed and what is open
 
-The base revision is **signed off**: the whole sign-off run on the routed
-base (flow of commit 68978e6) gave SIGNOFF PASS, with 28 checks passed and
-none open (record of the routed base with the hold ECO).
+The base revision is **signed off**: its whole sign-off run gave SIGNOFF
+PASS. The final revision is **not signed off**. Its whole sign-off run
+gave SIGNOFF FAIL, with 24 checks passed and bench, coverage, mutants and gatesim failed (the run was made before those four were listed as pending): timing in both modes at every corner, IR drop, power,
+DRC, LVS, equivalence, clocks, routing and the grid pass, and the misses
+stand in `signoff/pending` under `gardiner_rsf-final`. They are all in the
+function checks: four of the final's twelve bench runs still hold base-only
+expectations, so the mutant and coverage checks, which need every run to
+pass, were not measured, and the gate-level runs fail in the same four.
+Release 1.0 has not been made.
 
-Closed: the specification, interface and review table (`doc/`), both
-protocol models (`make model`), the RTL at full size, the testbench with
-twelve runs that all pass, every review finding and protocol-model
-counterexample as a test, constraints for the `func` and `shift` modes, and
-the flow from synthesis through clock trees, detailed routing, the hold ECO
-and the GDS merge, with the floorplan and scan check, the clock report, the
-utilization and threshold check, the M7 band check, the routed gate, the
-equivalence proof of the routed netlist, the reset check and the scan flush.
+Closed: the specification, interface and review tables of both revisions,
+with a second review of the final (`doc/`); the protocol models of both
+revisions (`make model`); the final's RTL within the 58% budget; both
+revisions' flows from synthesis to the GDS and the hand-off views; the
+final on the frozen outline, pins and SRAM placement; the DRC check of the
+base on two more window draws.
 
-Open: the global route is not free of overflow against its adjusted
-capacity (60 gcell edges one track over it, none over its track capacity),
-although the detailed router closes the design with no violation. It stands
-in `signoff/pending` as an item of the project's own gate, with the tries
-that missed. The final revision with its victim buffer is not started.
+Open:
+
+- The final's testbench: the base-only directed tests (a miss with the
+  engine busy, a re-read of the victim, a release during an eviction) must
+  follow the final's decision table, the random run's reference model must
+  keep more bank states, and the directed tests of the final's review
+  findings are not written yet.
+- Global-route overflow against the adjusted capacity (60 tracks in the
+  base's route stage, 23 in the final's, none over the track capacity); the
+  detailed router closes both with no violation.
+- The DRC check of the final on two more window draws, the final's
+  hand-off views, one `make signoff` for both revisions, and the release.
 
 ## Known weaknesses
 
-- One mutant survives: a constant of the replacement-word decoder's table
-  of unused syndromes. Each unused syndrome needs three or more flipped
-  bits, while every write of the replacement word is a fresh codeword with
-  at most the one or two flips of `ECC_INJECT`, and a word found
-  uncorrectable is written back re-encoded with poison. No test from the
-  ports or registers reaches it, and the bench writes no SRAM by backdoor.
-- The interface lets a lookup that waits behind other requests to its bank
-  be decided on either side of the eviction engine's final write. The
-  directed sweeps accept either side there, and the random run keeps
-  acknowledgements out of that window.
+- One base mutant survives: a constant of the replacement-word decoder's
+  table of unused syndromes, which needs three or more flipped bits that no
+  write through the ports or `ECC_INJECT` can store.
+- The final's workload run sees no eviction, so it reports 0 restores; the
+  buffer is exercised by the directed, cases and random runs only.
+- The victim buffers' registers are placed by the placer's wire length,
+  not held beside their bank's tracker: in banks 0, 1 and 5 they lie 60 to
+  90 um from it. Timing closes with them there.
+- The final's pipeline model takes 264 s of its 300 s limit on a loaded
+  machine.
 - No reset lands in each cycle of an ingress or egress transfer; the reset
   sweeps walk the AXI transfers, which are the transfers between clocks.
 - The ECC counters' saturation at 0xFFFF is not reached by any run.
-- The IR figures of the early grid work are own estimates at an assumed
-  activity; the sign-off figures rest on the workload's activity and on the
-  SRAMs' typical-only power.
 
 ## Using it
 
@@ -92,47 +119,41 @@ The test command, which CI runs on every landing:
 
     make test
 
-It runs two streams side by side. One is the sign-off command's lock,
-design, bench, mutants and coverage checks. The other is the reset check,
-then the flow at full size from synthesis through placement, clock trees,
-detailed routing, the hold ECO on the routed database and fillers, with a
-gate after placement and another on the routed design in both modes
-(unconstrained endpoints, macros, supplies, slack at SS and FF, overflow,
-router violations, unrouted nets, each miss allowed only when
-`signoff/pending` lists it), the floorplan and scan check, the clock
-report, the utilization and threshold check, the check of the reserved M7
-bands in the final DEF, the sign-off command's early run on the placed DEF,
-the equivalence proof of the routed netlist, and the reset check and scan
-flush of the routed netlist. Each own check is also run once on a bad input
-that it must reject.
+It runs four streams side by side: for each revision, the sign-off
+command's lock, design, bench, mutants and coverage checks, and the flow at
+full size from synthesis through placement, clock trees, detailed routing,
+the hold ECO and fillers, with its own checks (the gate after placement and
+on the routed design in both modes, the floorplan and scan check, the clock
+report, the utilization and threshold check, the M7 band check, the
+sign-off command's early run, the equivalence proof of the routed netlist,
+and the reset check and scan flush), each also shown rejecting a bad
+input. It then compares the two revisions' DEFs (`make def-compare`).
 
-Other targets: `make gds` (the GDS merge), `make handoff` (the GDS and the
-hand-off views: abstract LEF, SPEF, SDC and a timing model for each
-corner, each corner in a session of its own), `make images`,
-`make power-sources` (the sign-off feed points), `make model` (protocol
-models, outside CI). `make signoff` builds the layout to the GDS and the
-views, runs the own checks of the routed design and then the whole
-sign-off run, `signoff run signoff/gardiner_rsf.toml`; it runs outside CI
-and takes about an hour and a half at twelve cores, most of it in DRC.
-`runs/signoff.csv` holds the figures of the last whole run, written by
-`signoff run --record`.
+Other targets, each for `REVISION=base` (default) or `REVISION=final`:
+`make gds`, `make handoff` (GDS and the hand-off views: abstract LEF,
+Liberty at the slow and fast corners, gate-level netlist, SPEF and an SDC
+for each mode, each read alone by `make views-check`), `make picture`,
+`make power-sources`, `make frozen-pins`, and `make model` (protocol models,
+outside CI). `make signoff` builds a revision to the GDS and the views,
+runs the own checks of the routed design and then the whole sign-off run,
+which takes about an hour at twelve cores.
 
 Needed tools: the sign-off command `signoff`, which is the project's
-sign-off (only SIGNOFF PASS signs the design off), OpenROAD, Verilator,
-`jq`, and the team's synthesis, layout, simulation and equivalence tools.
-Which tool runs each step, their versions and all their commands are in
-`tools/README.rst`.
+sign-off (only SIGNOFF PASS signs a design off), OpenROAD, Verilator,
+KLayout, `jq`, and the team's synthesis, layout, simulation and
+equivalence tools. Which tool runs each step, their versions and all their
+commands are in `tools/README.rst`.
 
 ## Layout of the repository
 
 | Folder | Contents |
 | --- | --- |
-| `rtl/` | SystemVerilog of the slice |
+| `rtl/`, `rtl/final/` | SystemVerilog of the slice; the final revision's own bank files |
 | `tb/`, `tests/` | testbench and reference model; own checks and their cases |
-| `model/` | Murphi protocol models |
+| `model/` | Murphi protocol models of both revisions |
 | `constraints/` | one SDC for each mode |
 | `flow/`, `scripts/` | one layout script a stage; own checks of the flow |
 | `signoff/` | sign-off configuration, locked limits, pending list |
-| `doc/` | specification, interface, review table, integration notes, protocol models |
+| `doc/` | specification, interface, review tables, integration notes, protocol models |
 | `runs/` | run table and records |
 | `tools/` | everything that names the team's tools |
