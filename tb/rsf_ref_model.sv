@@ -84,6 +84,7 @@ package rsf_ref_model_pkg;
     bit          launched;
     bit          launch_assumed;
     longint      launch_mark;
+    longint      t_launch_by;
     bit          restored;
     longint      t_start_in;
     longint      t_start_out;
@@ -222,6 +223,7 @@ package rsf_ref_model_pkg;
     k.launched = 0;
     k.launch_assumed = 0;
     k.launch_mark = 0;
+    k.t_launch_by = -1;
     k.restored = 0;
     k.t_start_in = -1;
     k.t_start_out = -1;
@@ -292,9 +294,8 @@ package rsf_ref_model_pkg;
     e = empty_slot();
   endfunction
 
-  // Row of a hit from the presence that the decision sees. A restored presence always holds the
-  // requester, so a restore with any other die left is never "one die other than r" and goes home.
-  function automatic int hit_row(logic [7:0] presence, logic [7:0] self_bit, bit restoring, output logic [2:0] other);
+  // Row of a hit from the presence that the decision sees
+  function automatic int hit_row(logic [7:0] presence, logic [7:0] self_bit, output logic [2:0] other);
     logic [7:0] others;
     others = presence & ~self_bit;
     other = '0;
@@ -721,12 +722,6 @@ package rsf_ref_model_pkg;
     function void advance(rsf_bank_model bank);
       rsf_world kept [$];
       string reason;
-      longint oldest;
-      oldest = -1;
-      foreach (bank.order[i]) if (!bank.order[i].dropped) begin
-        oldest = bank.order[i].t_in;
-        break;
-      end
       foreach (bank.worlds[w]) begin
         int verdict;
         verdict = 0;
@@ -739,8 +734,15 @@ package rsf_ref_model_pkg;
         end
         if (verdict == 1) begin
           rsf_pin_event item;
+          bit explainable;
           item = bank.events[bank.worlds[w].event_next];
-          if (oldest < 0 || oldest >= item.t) begin
+          // Only a read of the region's set that is still undecided can move the region into a slot.
+          explainable = 0;
+          foreach (bank.order[i])
+            if (!bank.order[i].dropped && bank.order[i].t_in < item.t && is_read(bank.order[i].opcode) &&
+                bank.order[i].set_index == int'(item.region[7:0]))
+              explainable = 1;
+          if (!explainable) begin
             verdict = 2;
             bank.worlds[w].last_error = $sformatf("no decision explains the back-invalidate to die %0d for %010h from slot %0d at cycle %0d",
                                                   item.die, item.region, item.slot, item.t);
@@ -791,7 +793,8 @@ package rsf_ref_model_pkg;
       for (int lower = 0; lower < item.slot; lower++) begin
         slot_t other;
         other = world.slots[lower];
-        if (other.busy && other.t_first_binv >= 0 && other.t_first_binv < item.t &&
+        if (other.busy && ((other.t_first_binv >= 0 && other.t_first_binv < item.t) ||
+                           (other.launch_assumed && other.t_start_out >= 0 && item.t > other.t_launch_by + 4)) &&
             (other.presence & ~other.sent) != 0) begin
           world.last_error = $sformatf("back-invalidate from slot %0d at cycle %0d while lower slot %0d still had dies %02h to send",
                                        item.slot, item.t, lower, other.presence & ~other.sent);
@@ -1039,7 +1042,7 @@ package rsf_ref_model_pkg;
 
         if (hit_way >= 0) begin
           found = s.entry[hit_way];
-          o.row = hit_row(found.presence, self_bit, 0, other);
+          o.row = hit_row(found.presence, self_bit, other);
           if (read) begin
             o.dest = hit_dest(o.row, direct_ok, forward_ok);
             if (o.dest == int'(DEST_OFW)) o.forward_die = other;
@@ -1176,7 +1179,7 @@ package rsf_ref_model_pkg;
         end
       end else if (hit_way >= 0) begin
         found = s.entry[hit_way];
-        o.row = hit_row(found.presence, self_bit, 0, other);
+        o.row = hit_row(found.presence, self_bit, other);
         if (read) begin
           o.dest = hit_dest(o.row, direct_ok, forward_ok);
           if (o.dest == int'(DEST_OFW)) o.forward_die = other;
@@ -1248,38 +1251,53 @@ package rsf_ref_model_pkg;
       logic [7:0] surely_acked;
       logic [7:0] maybe_acked;
       logic [7:0] self_bit;
-      logic [2:0] other;
       int maybe_list [$];
       bit launch_options [$];
       bit drained;
+      bit surely_launched;
+      bit isolated;
+      longint last_completion;
 
       k = slots[buffer_slot];
       self_bit = 8'd1 << request.die;
 
-      // Dies whose acknowledgement the decision saw for certain, and those that it may have seen
+      // Dies whose acknowledgement the decision saw for certain, and those that it may have seen.
+      // An isolated read four or more cycles ahead of the acknowledgement did not see it.
+      isolated = !met_undecided(banks[request.bank], request) && !met_operation(banks[request.bank], request, -1);
       surely_acked = '0;
       maybe_acked = '0;
       for (int d = 0; d < NUM_DIES; d++) begin
         if (!k.acked[d]) continue;
         if (k.ack_time[d] < request.t_in) surely_acked[d] = 1;
-        else if (k.ack_time[d] < request.t_out) begin
+        else if (k.ack_time[d] < request.t_out && !(isolated && k.ack_time[d] >= request.t_in + 4)) begin
           maybe_acked[d] = 1;
           maybe_list.push_back(d);
         end
       end
 
       // A slot that no back-invalidate shows launched may be cancelled, or may have launched
-      // before this decision once its direct requests had completed.
+      // before this decision once its direct requests had completed. Without direct requests to
+      // drain, it launches two cycles after the entry's decision, so a read decided after another
+      // request that followed the entry, or one at the pins when the entry's request was about to
+      // leave, finds it launched. With them, it launches once the last completion is seen, so a
+      // read at the pins from that completion's cycle on finds it launched.
       drained = 1;
+      last_completion = -1;
       for (int i = 0; i < DRAIN_LIMIT; i++) begin
         rsf_request direct;
         if (k.drain[i] < 0) continue;
         direct = by_serial[k.drain[i]];
         if (direct.t_cpl < 0 || direct.t_cpl >= request.t_out) drained = 0;
+        if (direct.t_cpl > last_completion) last_completion = direct.t_cpl;
       end
+      if (k.drain[0] < 0)
+        surely_launched = (banks[request.bank].last_decided != null &&
+                           banks[request.bank].last_decided.serial != k.start_serial) ||
+                          request.t_in >= k.t_start_out - 2;
+      else surely_launched = drained && request.t_in >= last_completion;
       if (k.launched) launch_options.push_back(1);
       else begin
-        launch_options.push_back(0);
+        if (!surely_launched) launch_options.push_back(0);
         if (drained) launch_options.push_back(1);
       end
 
@@ -1308,8 +1326,9 @@ package rsf_ref_model_pkg;
           if (request.opcode == OP_READ_UNIQUE) entry.state = STATE_UNIQUE;
           t.entry[way] = entry;
           t.lru = lru_touch(t.lru, way);
-          o.dest = hit_dest(hit_row(entry.presence, self_bit, 1, other), direct_ok, forward_ok);
-          if (o.dest == int'(DEST_OFW)) o.forward_die = other;
+          // The presence holds the requester, so a restore goes direct or to home and is never
+          // forwarded.
+          o.dest = ((entry.presence & ~self_bit) == 0 && direct_ok) ? int'(DEST_MC) : int'(DEST_HA);
           o.row = (free_way < 0) ? ROW_RESTORE_EVICT : ROW_RESTORE;
           o.restored_slot = buffer_slot;
           if (!launch_options[l]) begin
@@ -1321,6 +1340,7 @@ package rsf_ref_model_pkg;
               o.slots_after[buffer_slot].launched = 1;
               o.slots_after[buffer_slot].launch_assumed = 1;
               o.slots_after[buffer_slot].launch_mark = binv_credit_cycles;
+              o.slots_after[buffer_slot].t_launch_by = request.t_out;
             end
           end
           o.set_after = t;
@@ -1423,11 +1443,15 @@ package rsf_ref_model_pkg;
           acked = world.slots[k].t_last_ack;
           if (request.t_in > acked && !met_operation(bank, request, k)) must |= 1 << k;
           else if (request.t_in > acked || (request.t_out > acked && met_undecided(bank, request))) begin
-            free_list.push_back(k);
             either = 1;
             if (world.slots[k].region == request.region ||
                 (!final_revision && world.slots[k].pending_region == request.region))
               window = 1;
+            // A request that neither touches the slot's set nor needs a slot gives the same
+            // outcome and state on both sides, so the slot is ended later.
+            if (request.set_index == world.slots[k].set_index ||
+                (is_read(request.opcode) && needs_slot(world, request)))
+              free_list.push_back(k);
           end
         end
 
@@ -1616,6 +1640,22 @@ package rsf_ref_model_pkg;
       advance(bank);
       if (verbose > 1) $display("model: %s as %s, %0d states", request.describe(), row_name(request.row),
                                 bank.worlds.size());
+      if (verbose > 3 && bank.worlds.size() > 4) show_states(bank);
+    endfunction
+
+    function void show_states(rsf_bank_model bank);
+      foreach (bank.worlds[w]) begin
+        string text;
+        text = $sformatf("model: bank %0d state %0d events %0d:", bank.index, w, bank.worlds[w].event_next);
+        for (int k = 0; k < slot_count(); k++) begin
+          slot_t x;
+          x = bank.worlds[w].slots[k];
+          if (x.busy)
+            text = {text, $sformatf(" [%0d %010h p%02h s%02h a%02h l%0d%0d r%0d]", k, x.region, x.presence, x.sent, x.acked,
+                                    x.launched, x.launch_assumed, x.restored)};
+        end
+        $display("%s", text);
+      end
     endfunction
 
     // Direct requests to the victim that the tracker may still hold when the victim enters its slot
@@ -1696,6 +1736,17 @@ package rsf_ref_model_pkg;
           end
         end
       end
+    endfunction
+
+    // A read that misses, or hits the victim buffer, in a full set
+    function bit needs_slot(rsf_world world, rsf_request request);
+      set_t s;
+      s = world.get_set(request.set_index);
+      for (int w = 0; w < NUM_WAYS; w++) begin
+        if (!s.entry[w].valid) return 0;
+        if (s.entry[w].tag == request.region[39:8]) return 0;
+      end
+      return 1;
     endfunction
 
     function bit bank_set_full(rsf_bank_model bank, rsf_request request);

@@ -182,6 +182,7 @@ module rsf_tb;
   rsf_request mc_pending [$];
   bit mc_hold;
   int mc_release;
+  longint mc_release_at;
   int mc_latency;
   rsf_event ring [RING][$];
   int event_count;
@@ -561,10 +562,10 @@ module rsf_tb;
 
     // memory-controller completions, in order, one a cycle
     mc_cpl_valid <= 1'b0;
-    if (!core_link_reset && (!mc_hold || mc_release > 0) && mc_pending.size() > 0 &&
+    if (!core_link_reset && (!mc_hold || mc_release > 0 || t == mc_release_at) && mc_pending.size() > 0 &&
         mc_pending[0].t_out + mc_latency <= t) begin
       rsf_request request;
-      if (mc_hold) mc_release--;
+      if (mc_hold && t != mc_release_at) mc_release--;
       request = mc_pending.pop_front();
       mc_cpl_valid <= 1'b1;
       mc_cpl_tag <= {request.route[2:0], request.route[5:3]};
@@ -1239,6 +1240,7 @@ module rsf_tb;
     event_count = 0;
     mc_hold = 0;
     mc_release = 0;
+    mc_release_at = -1;
     mc_latency = 40;
     home_latency_min = 20;
     home_latency_max = 60;
@@ -1510,10 +1512,14 @@ module rsf_tb;
     expect_out(start, DEST_MC, -1, "miss starts an eviction");
     expect_out(drop, DEST_HA, 0, "drop of the victim's last line");
     wait_idle(4000, 0);
-    if (model.lookup(regions[0], found) < 0) bench_fail($sformatf("%s: the victim lost its way to its count", name));
+    if (!FINAL_REVISION && model.lookup(regions[0], found) < 0)
+      bench_fail($sformatf("%s: the victim lost its way to its count", name));
+    if (FINAL_REVISION && (model.buffered(regions[0]) < 0 || model.slot_state(bank, model.buffered(regions[0])).victim.count != 1))
+      bench_fail($sformatf("%s: the drop changed the victim in its slot", name));
     late_region = new_region(bank, set_index);
     late = request_now(OP_READ_SHARED, 0, line_in(late_region, 0));
-    expect_out(late, DEST_HA, 1, "miss to the full set while the engine is busy");
+    if (FINAL_REVISION) expect_out(late, DEST_MC, -1, "miss to the full set with a slot free");
+    else expect_out(late, DEST_HA, 1, "miss to the full set while the engine is busy");
     out_hold[OUT_BINV] = 0;
     wait_binv(bank, 1, sent);
     tick(20);
@@ -1521,7 +1527,8 @@ module rsf_tb;
     wait_idle();
     silent_flush = 0;
     step(OP_READ_SHARED, 1, line_in(pending_region, 1), DEST_OFW, 0, "read of the installed region");
-    step(OP_READ_SHARED, 2, line_in(late_region, 1), DEST_MC, -1, "miss to the full set, engine idle");
+    if (FINAL_REVISION) step(OP_READ_SHARED, 2, line_in(late_region, 1), DEST_OFW, 0, "read of the region allocated with a slot free");
+    else step(OP_READ_SHARED, 2, line_in(late_region, 1), DEST_MC, -1, "miss to the full set, engine idle");
     wait_idle();
     end_test();
   endtask
@@ -1545,13 +1552,19 @@ module rsf_tb;
     wait_sent(first);
     second = request_now(OP_READ_SHARED, 0, line_in(second_region, 0), first.t_in + 2);
     expect_out(first, DEST_MC, -1, "miss starts an eviction");
-    expect_out(second, DEST_HA, 1, "second miss with the engine busy");
+    if (FINAL_REVISION) expect_out(second, DEST_MC, -1, "second miss takes the next slot");
+    else expect_out(second, DEST_HA, 1, "second miss with the engine busy");
     wait_binv(bank, 1, sent);
     ack_at(1, bank, 0, sent + 1 + delay, dies.get(1, regions[0]));
+    if (FINAL_REVISION) begin
+      tick(delay + 4);
+      release_acks();
+    end
     wait_idle();
     silent_flush = 0;
     auto_ack = 1;
-    if (model.lookup(second_region, found) >= 0) bench_fail("the second miss was allocated");
+    if (!FINAL_REVISION && model.lookup(second_region, found) >= 0) bench_fail("the second miss was allocated");
+    if (FINAL_REVISION && model.lookup(second_region, found) < 0) bench_fail("the second miss was not allocated");
     step(OP_READ_SHARED, 0, line_in(pending_region, 1), DEST_OFW, 1, "read of the installed region");
     end_test();
   endtask
@@ -1601,6 +1614,14 @@ module rsf_tb;
       if (offset >= 0 && ahead_count == 0 && lookup.final_side == 1)
         bench_fail($sformatf("%s: lookup at offset %0d met no request and was not decided before the final write",
                              name, offset));
+      if (FINAL_REVISION && lookup_victim) begin
+        bit restored;
+        restored = lookup.row == ROW_RESTORE || lookup.row == ROW_RESTORE_EVICT;
+        $display("%s: the read at offset %0d was %s", name, offset, restored ? "a restore" : "a miss");
+        if (offset < 0 && restored) bench_fail($sformatf("%s: read after the last acknowledgement restored", name));
+        if (offset >= 0 && ahead_count == 0 && !restored)
+          bench_fail($sformatf("%s: isolated read by the last acknowledgement's cycle missed", name));
+      end
       silent_flush = 0;
       release_acks();
       wait_idle();
@@ -1656,15 +1677,17 @@ module rsf_tb;
     for (int i = 0; i < 6; i++) begin
       rsf_request request;
       request = request_now(OP_READ_SHARED, 3, line_in(regions[0], 10 + i));
-      expect_out(request, DEST_HA, 1, "read of the victim by another die");
+      if (FINAL_REVISION) expect_out(request, DEST_HA, 0, i == 0 ? "read of the victim restores it" : "read of the restored region");
+      else expect_out(request, DEST_HA, 1, "read of the victim by another die");
       tick(rng.range(2, 12));
     end
     expect_evicting(1, "eviction waits for acknowledgements");
     release_acks();
     wait_idle();
     silent_flush = 0;
-    if (out_flits[OUT_BINV] - binv_before != 2)
-      bench_fail($sformatf("%s: %0d back-invalidates, expected 2", name, out_flits[OUT_BINV] - binv_before));
+    if (binv_count(bank, regions[0]) != 2 || (!FINAL_REVISION && out_flits[OUT_BINV] - binv_before != 2))
+      bench_fail($sformatf("%s: %0d back-invalidates of the victim and %0d in all, expected 2", name,
+                           binv_count(bank, regions[0]), out_flits[OUT_BINV] - binv_before));
     expect_evicting(0, "eviction ended after one round");
     end_test();
   endtask
@@ -1694,7 +1717,10 @@ module rsf_tb;
     ack_at(3, first_bank, 0, cycle + 5, dies.get(3, first_set[0]));
     ack_at(6, first_bank, 0, cycle + 6, dies.get(6, first_set[0]));
     tick(30);
-    step(OP_READ_SHARED, 7, line_in(second_set[0], 9), DEST_HA, 1, "victim of the second bank still evicting");
+    if (FINAL_REVISION)
+      step(OP_READ_SHARED, 7, line_in(second_set[0], 9), DEST_HA, 0, "victim of the second bank restored from its slot");
+    else
+      step(OP_READ_SHARED, 7, line_in(second_set[0], 9), DEST_HA, 1, "victim of the second bank still evicting");
     step(OP_READ_SHARED, 7, line_in(first_set[0], 9), DEST_MC, -1, "first bank's victim gone, new eviction");
     ack_at(3, second_bank, 0, cycle + 2, dies.get(3, second_set[0]));
     silent_flush = 0;
@@ -1713,9 +1739,10 @@ module rsf_tb;
     fill_set(bank, set_index, 3, -1, first_set);
     fill_set(bank, set_index + 1, 5, -1, second_set);
     auto_ack = 0;
-    step(OP_READ_SHARED, 0, line_in(new_region(bank, set_index), 0), DEST_MC, -1, "miss starts an eviction");
+    for (int k = 0; k < (FINAL_REVISION ? 4 : 1); k++)
+      step(OP_READ_SHARED, 0, line_in(new_region(bank, set_index), 0), DEST_MC, -1, "miss starts an eviction");
     request = request_now(OP_READ_UNIQUE, 7, line_in(new_region(bank, set_index + 1), 0));
-    expect_out(request, DEST_HA, 1, "unique miss with the engine busy");
+    expect_out(request, DEST_HA, 1, "unique miss with the engine busy or every slot busy");
     tick(150);
     release_acks();
     wait_idle();
@@ -2030,8 +2057,630 @@ module rsf_tb;
     dir_pending_saturation();
   endtask
 
+  // Back-invalidates that bank has sent for region, from one slot or from any
+  function automatic int binv_count(int bank, logic [39:0] region, int slot = -1);
+    int total;
+    total = 0;
+    foreach (model.banks[bank].binvs[i])
+      if (model.banks[bank].binvs[i].region == region && (slot < 0 || model.banks[bank].binvs[i].slot == slot))
+        total++;
+    return total;
+  endfunction
+
+  function automatic longint first_binv_time(int bank, logic [39:0] region);
+    foreach (model.banks[bank].binvs[i])
+      if (model.banks[bank].binvs[i].region == region) return model.banks[bank].binvs[i].t_sent;
+    return -1;
+  endfunction
+
+  function automatic logic [39:0] lru_region(int bank, int set_index);
+    set_t s;
+    s = model.banks[bank].get_set(set_index);
+    return {s.entry[lru_victim(s.lru)].tag, 8'(set_index)};
+  endfunction
+
+  function automatic int ways_holding(logic [39:0] region);
+    set_t s;
+    int total;
+    s = model.banks[bank_of(region, num_banks)].get_set(int'(region[7:0]));
+    total = 0;
+    for (int w = 0; w < NUM_WAYS; w++) total += s.entry[w].valid && s.entry[w].tag == region[39:8];
+    return total;
+  endfunction
+
+  // Reread the pseudo-LRU victim of a set from die 2 until region is the victim. The rereads are
+  // forwarded or go to home, so that they work while memory completions are held.
+  task automatic make_victim(int bank, int set_index, logic [39:0] region, int line);
+    for (int i = 0; i < 2 * NUM_WAYS && lru_region(bank, set_index) != region; i++) begin
+      rsf_request touch;
+      touch = request_now(OP_READ_SHARED, 2, line_in(lru_region(bank, set_index), line + i));
+      wait_seen(touch);
+      tick(4);
+    end
+    if (lru_region(bank, set_index) != region)
+      bench_fail($sformatf("%010h did not become the pseudo-LRU victim of set %0d", region, set_index));
+  endtask
+
+  // A full set whose victim die 1 reads once more with the completion held, so that the tracker
+  // holds one direct request to the victim
+  task automatic victim_with_held_read(int bank, int set_index, ref logic [39:0] regions [$], output rsf_request held);
+    fill_set(bank, set_index, 1, -1, regions);
+    mc_hold = 1;
+    held = request_now(OP_READ_SHARED, 1, line_in(regions[0], 1));
+    expect_out(held, DEST_MC, -1, "direct read of the victim, completion held");
+    make_victim(bank, set_index, regions[0], 2);
+  endtask
+
+  // A write-back that a back-invalidate causes hits the buffer, goes to home and restores nothing,
+  // and the victim gets one back-invalidate for each die of its presence. With early set, die 1
+  // writes back before its back-invalidate arrives.
+  task automatic final_writeback_no_restore(string name, int bank, int set_index, bit two_dies, bit early);
+    logic [39:0] regions [$];
+    logic [39:0] incoming;
+    rsf_request miss;
+    rsf_request write_back;
+    entry_t found;
+    int binv_before;
+    int restores_before;
+    start_test(name);
+    silent_flush = 0;
+    for (int w = 0; w < NUM_WAYS; w++) begin
+      regions.push_back(new_region(bank, set_index));
+      step(OP_READ_UNIQUE, 1, line_in(regions[w], 0), DEST_MC, -1, "die 1 takes a line unique");
+      if (two_dies) step(OP_READ_UNIQUE, 2, line_in(regions[w], 1), DEST_OFW, 1, "die 2 takes another line unique");
+    end
+    binv_before = out_flits[OUT_BINV];
+    restores_before = model.restores;
+    incoming = new_region(bank, set_index);
+    miss = request_now(OP_READ_SHARED, 0, line_in(incoming, 0));
+    if (early) begin
+      wait_sent(miss);
+      write_back = request_now(OP_WRITE_BACK, 1, line_in(regions[0], 0), miss.t_in + 1);
+    end
+    expect_out(miss, DEST_MC, -1, "miss moves the victim into a slot");
+    wait_idle();
+    for (int d = 1; d <= 1 + two_dies; d++) begin
+      write_back = last_request(d, line_in(regions[0], d - 1));
+      if (write_back == null || write_back.opcode != OP_WRITE_BACK)
+        bench_fail($sformatf("%s: die %0d did not write its line of the victim back", name, d));
+      else if (write_back.dest != int'(DEST_HA) || write_back.route != 0 || write_back.row != ROW_BUFFER_RELEASE)
+        bench_fail($sformatf("%s: %s did not go to home as a buffer hit", name, write_back.describe()));
+      else
+        $display("%s: die %0d write-back at %0d went to home as a buffer hit", name, d, write_back.t_in);
+    end
+    if (binv_count(bank, regions[0]) != 1 + two_dies || out_flits[OUT_BINV] - binv_before != 1 + two_dies)
+      bench_fail($sformatf("%s: %0d back-invalidates of the victim and %0d in all, expected %0d", name,
+                           binv_count(bank, regions[0]), out_flits[OUT_BINV] - binv_before, 1 + two_dies));
+    if (model.restores != restores_before) bench_fail($sformatf("%s: a write-back restored its region", name));
+    if (model.lookup(regions[0], found) >= 0 || model.buffered(regions[0]) >= 0)
+      bench_fail($sformatf("%s: the victim is still tracked", name));
+    for (int w = 1; w < NUM_WAYS; w++)
+      if (model.lookup(regions[w], found) < 0) bench_fail($sformatf("%s: region %0d of the set was lost", name, w));
+    expect_evicting(0, "every slot freed");
+    silent_flush = 1;
+    end_test();
+  endtask
+
+  // Restores swept over the launch of their slot: right behind the miss with no direct request to
+  // the victim in the tracker, then around the completion of one held direct request
+  task automatic final_restore_launch_cycle(string name, int bank);
+    start_test(name);
+    silent_flush = 1;
+    for (int k = 1; k <= 8; k++) begin
+      logic [39:0] regions [$];
+      rsf_request miss;
+      rsf_request restore;
+      entry_t found;
+      bit cancelled;
+      fill_set(bank, 100 + 4 * k, 1, -1, regions);
+      miss = request_now(OP_READ_SHARED, 0, line_in(new_region(bank, 100 + 4 * k), 0), cycle + 4);
+      restore = request_now(OP_READ_SHARED, 3, line_in(regions[0], 2), cycle + 4 + k);
+      expect_out(miss, DEST_MC, -1, "miss moves the victim into slot 0");
+      expect_out(restore, DEST_HA, 0, "read of the victim restores it with presence {1, 3}");
+      tick(80);
+      cancelled = binv_count(bank, regions[0]) == 0;
+      $display("%s: read %0d cycles after the miss, %s", name, restore.t_in - miss.t_in,
+               cancelled ? "cancelled, no back-invalidate" : "after the launch, back-invalidated");
+      if (k <= 2 && !cancelled)
+        bench_fail($sformatf("%s: a read %0d cycles after the miss did not cancel the eviction", name, k));
+      if (k >= 3 && cancelled)
+        bench_fail($sformatf("%s: a read %0d cycles after the miss found the slot not launched", name, k));
+      wait_idle();
+      if (model.lookup(regions[0], found) < 0 || found.presence != 8'h0A || found.count != 2)
+        bench_fail($sformatf("%s: restored entry presence %02h count %0d, expected 0a and 2", name, found.presence,
+                             found.count));
+    end
+
+    // around the mc_cpl_ of the direct request that holds the slot
+    mc_latency = 1;
+    for (int k = -4; k <= 3; k++) begin
+      logic [39:0] regions [$];
+      rsf_request held;
+      rsf_request miss;
+      rsf_request restore;
+      longint release_cycle;
+      bit cancelled;
+      victim_with_held_read(bank, 140 + 4 * (k + 4), regions, held);
+      miss = request_now(OP_READ_SHARED, 0, line_in(new_region(bank, 140 + 4 * (k + 4)), 0));
+      expect_out(miss, DEST_MC, -1, "miss moves the victim into slot 0");
+      tick(20);
+      if (binv_count(bank, regions[0]) != 0)
+        bench_fail($sformatf("%s: back-invalidate while the direct read was in the tracker", name));
+      release_cycle = cycle + 10;
+      mc_release_at = release_cycle;
+      restore = request_now(OP_READ_SHARED, 3, line_in(regions[0], 3), release_cycle + k);
+      expect_out(restore, DEST_HA, 0, "read of the victim restores it with presence {1, 3}");
+      tick(80);
+      mc_release_at = -1;
+      if (held.t_cpl != release_cycle)
+        bench_fail($sformatf("%s: completion at %0d, planned for %0d", name, held.t_cpl, release_cycle));
+      cancelled = binv_count(bank, regions[0]) == 0;
+      $display("%s: read %0d cycles after the mc_cpl_ of the held read, %s", name, restore.t_in - held.t_cpl,
+               cancelled ? "cancelled, no back-invalidate" : "after the launch, back-invalidated");
+      if (k <= -2 && !cancelled)
+        bench_fail($sformatf("%s: a read %0d cycles after the completion did not cancel the eviction", name, k));
+      if (k >= -1 && cancelled)
+        bench_fail($sformatf("%s: a read %0d cycles after the completion found the slot not launched", name, k));
+      mc_hold = 0;
+      wait_idle();
+    end
+    mc_latency = 40;
+    end_test();
+  endtask
+
+  // A direct write-back of the victim in each cycle around the miss that moves it into a slot.
+  // One decided before the entry holds the launch until its mc_cpl_; one after it hits the buffer.
+  task automatic final_drain_sweep(string name, int bank);
+    start_test(name);
+    silent_flush = 1;
+    for (int k = -6; k <= 6; k++) begin
+      logic [39:0] regions [$];
+      logic [39:0] victim;
+      int set_index;
+      longint at;
+      rsf_request miss;
+      rsf_request write_back;
+      if (k == 0) continue;
+      set_index = 60 + 4 * (k + 6);
+      regions.delete();
+      victim = new_region(bank, set_index);
+      regions.push_back(victim);
+      step(OP_READ_UNIQUE, 1, line_in(victim, 0), DEST_MC, -1, "die 1 takes a line of the victim unique");
+      step(OP_READ_SHARED, 1, line_in(victim, 1), DEST_MC, -1, "and a second line");
+      for (int w = 1; w < NUM_WAYS; w++) begin
+        regions.push_back(new_region(bank, set_index));
+        step(OP_READ_SHARED, 1, line_in(regions[w], 0), DEST_MC, -1, "fill the set");
+      end
+      mc_hold = 1;
+      at = cycle + 6;
+      if (k < 0) write_back = request_now(OP_WRITE_BACK, 1, line_in(victim, 0), at + k);
+      miss = request_now(OP_READ_SHARED, 0, line_in(new_region(bank, set_index), 0), at);
+      if (k > 0) write_back = request_now(OP_WRITE_BACK, 1, line_in(victim, 0), at + k);
+      expect_out(miss, DEST_MC, -1, "miss moves the victim into a slot");
+      expect_out(write_back, k < 0 ? DEST_MC : DEST_HA, 0, k < 0 ? "write-back ahead of the miss is direct" :
+                 "write-back behind the miss hits the buffer");
+      tick(60);
+      $display("%s: write-back %0d cycles from the miss went to %s, %0d back-invalidates while completions were held",
+               name, write_back.t_in - miss.t_in, dest_name(write_back.dest), binv_count(bank, victim));
+      if (k < 0 && binv_count(bank, victim) != 0)
+        bench_fail($sformatf("%s: back-invalidate while the direct write-back %0d cycles ahead was in the tracker",
+                             name, -k));
+      if (k > 0 && binv_count(bank, victim) != 1)
+        bench_fail($sformatf("%s: the slot waited for a request that was not direct", name));
+      mc_hold = 0;
+      wait_idle();
+      if (k < 0 && (first_binv_time(bank, victim) <= write_back.t_cpl))
+        bench_fail($sformatf("%s: back-invalidate at %0d, completion of the write-back at %0d", name,
+                             first_binv_time(bank, victim), write_back.t_cpl));
+    end
+    end_test();
+  endtask
+
+  // A restore leaves out the dies that have acknowledged
+  task automatic final_restore_presence(string name, int bank, int set_index);
+    logic [39:0] regions [$];
+    rsf_request restore;
+    longint sent;
+    entry_t found;
+    int slot;
+    start_test(name);
+    silent_flush = 1;
+
+    // presence {1, 4}, die 4 acknowledges, die 2 restores: forwarded to die 1
+    fill_set(bank, set_index, 1, 4, regions);
+    auto_ack = 0;
+    step(OP_READ_SHARED, 0, line_in(new_region(bank, set_index), 0), DEST_MC, -1, "miss moves the victim into a slot");
+    wait_binv(bank, 1, sent);
+    wait_binv(bank, 4, sent);
+    slot = model.buffered(regions[0]);
+    ack_at(4, bank, slot, cycle + 2, dies.get(4, regions[0]));
+    tick(12);
+    restore = request_now(OP_READ_SHARED, 2, line_in(regions[0], 3));
+    expect_out(restore, DEST_HA, 0, "restore after die 4's acknowledgement");
+    release_acks();
+    wait_idle();
+    if (model.lookup(regions[0], found) < 0 || found.presence != 8'h06)
+      bench_fail($sformatf("%s: restored presence %02h, expected 06", name, found.presence));
+
+    // with one binv_ credit, die 4 is still to be sent its back-invalidate when die 1 has
+    // acknowledged, and its own restore and reread go direct
+    out_depth[OUT_BINV] = 1;
+    core_reset(8);
+    bring_up();
+    fill_set(bank, set_index, 1, 4, regions);
+    auto_ack = 1;
+    out_hold[OUT_BINV] = 1;
+    step(OP_READ_SHARED, 0, line_in(new_region(bank, set_index), 0), DEST_MC, -1, "miss moves the victim into a slot");
+    for (int i = 0; i < 400 && (binv_count(bank, regions[0]) == 0 || model.banks[bank].binvs[0].t_ack < 0); i++)
+      @(posedge clk);
+    tick(8);
+    if (binv_count(bank, regions[0]) != 1 || model.banks[bank].binvs[0].t_ack < 0)
+      bench_fail($sformatf("%s: die 1 did not acknowledge alone", name));
+    restore = request_now(OP_READ_SHARED, 4, line_in(regions[0], 5));
+    expect_out(restore, DEST_MC, -1, "restore by the die that is still to be back-invalidated");
+    wait_idle(4000, 0);
+    step(OP_READ_SHARED, 4, line_in(regions[0], 6), DEST_MC, -1, "the restorer reads again");
+    out_hold[OUT_BINV] = 0;
+    wait_idle();
+    if (model.lookup(regions[0], found) < 0 || found.presence != 8'h10)
+      bench_fail($sformatf("%s: restored presence %02h, expected 10", name, found.presence));
+    out_depth[OUT_BINV] = 15;
+    core_reset(8);
+    bring_up();
+    end_test();
+  endtask
+
+  // The last acknowledgement swept over a read of a buffered region, isolated and queued
+  task automatic final_ack_sweep(string name, int bank, int queued_bank);
+    start_test(name);
+    ack_sweep(name, bank, 1, -4, 8, 0, 0);
+    ack_sweep(name, queued_bank, 1, -2, 3, 2, 0);
+    end_test();
+  endtask
+
+  // Four busy slots: a buffer hit and a miss to the full set go to home no-allocate at once
+  task automatic final_all_slots_busy(string name, int bank, int set_index);
+    logic [39:0] regions [$];
+    logic [39:0] victims [4];
+    rsf_request hit;
+    rsf_request other;
+    start_test(name);
+    silent_flush = 1;
+    fill_set(bank, set_index, 1, -1, regions);
+    auto_ack = 0;
+    for (int k = 0; k < 4; k++) begin
+      victims[k] = lru_region(bank, set_index);
+      step(OP_READ_SHARED, 0, line_in(new_region(bank, set_index), 0), DEST_MC, -1, "miss moves a victim into a slot");
+      if (model.buffered(victims[k]) != k)
+        bench_fail($sformatf("%s: victim %0d took slot %0d", name, k, model.buffered(victims[k])));
+    end
+    tick(30);
+    for (int k = 0; k < 4; k++)
+      if (binv_count(bank, victims[k], k) != 1)
+        bench_fail($sformatf("%s: victim %0d has %0d back-invalidates from slot %0d", name, k,
+                             binv_count(bank, victims[k], k), k));
+    expect_evicting(1, "four slots busy");
+    hit = request_now(OP_READ_SHARED, 2, line_in(victims[0], 5));
+    other = request_now(OP_READ_SHARED, 2, line_in(new_region(bank, set_index + 4), 0));
+    expect_out(hit, DEST_HA, 1, "buffer hit, full set, every slot busy");
+    expect_out(other, DEST_MC, -1, "a read of another set right behind it");
+    if (other.t_out - other.t_in > 9)
+      bench_fail($sformatf("%s: the read behind the buffer hit took %0d cycles", name, other.t_out - other.t_in));
+    step(OP_READ_SHARED, 0, line_in(new_region(bank, set_index), 0), DEST_HA, 1, "miss to the full set, every slot busy");
+    release_acks();
+    wait_idle();
+    expect_evicting(0, "slots freed");
+    step(OP_READ_SHARED, 2, line_in(victims[0], 6), DEST_MC, -1, "the first victim misses once its slot is free");
+    release_acks();
+    wait_idle();
+    end_test();
+  endtask
+
+  // Two reads of a buffered region: the first restores, the second hits the set
+  task automatic final_second_restore(string name, int bank, int set_index);
+    logic [39:0] regions [$];
+    rsf_request first;
+    rsf_request second;
+    longint sent;
+    longint at;
+    entry_t found;
+    int restores_before;
+    start_test(name);
+    silent_flush = 1;
+
+    // after the launch, both reads queued
+    fill_set(bank, set_index, 1, -1, regions);
+    auto_ack = 0;
+    step(OP_READ_SHARED, 0, line_in(new_region(bank, set_index), 0), DEST_MC, -1, "miss moves the victim into a slot");
+    wait_binv(bank, 1, sent);
+    restores_before = model.restores;
+    at = cycle + 4;
+    first = request_now(OP_READ_SHARED, 2, line_in(regions[0], 3), at);
+    second = request_now(OP_READ_SHARED, 3, line_in(regions[0], 4), at + 1);
+    expect_out(first, DEST_HA, 0, "first read restores");
+    expect_out(second, DEST_HA, 0, "second read hits the set");
+    if (model.restores - restores_before != 1 || ways_holding(regions[0]) != 1)
+      bench_fail($sformatf("%s: %0d restores, region in %0d ways", name, model.restores - restores_before,
+                           ways_holding(regions[0])));
+    release_acks();
+    wait_idle();
+    if (model.lookup(regions[0], found) < 0 || found.presence != 8'h0E || found.count != 3)
+      bench_fail($sformatf("%s: entry presence %02h count %0d, expected 0e and 3", name, found.presence, found.count));
+
+    // before the launch, the held direct read keeping the slot waiting
+    victim_with_held_read(bank, set_index + 4, regions, first);
+    first = request_now(OP_READ_SHARED, 0, line_in(new_region(bank, set_index + 4), 0));
+    expect_out(first, DEST_MC, -1, "miss moves the victim into a slot");
+    restores_before = model.restores;
+    at = cycle + 4;
+    first = request_now(OP_READ_SHARED, 3, line_in(regions[0], 3), at);
+    second = request_now(OP_READ_SHARED, 4, line_in(regions[0], 4), at + 1);
+    expect_out(first, DEST_HA, 0, "first read restores before the launch");
+    expect_out(second, DEST_HA, 0, "second read hits the set");
+    mc_hold = 0;
+    release_acks();
+    wait_idle();
+    if (model.restores - restores_before != 1 || ways_holding(regions[0]) != 1 || binv_count(bank, regions[0]) != 0)
+      bench_fail($sformatf("%s: %0d restores, region in %0d ways, %0d back-invalidates", name,
+                           model.restores - restores_before, ways_holding(regions[0]), binv_count(bank, regions[0])));
+    end_test();
+  endtask
+
+  // A region restored after its launch and evicted again has back-invalidates open from two slots,
+  // acknowledged by slot. With reverse set the second slot is acknowledged first.
+  task automatic two_slots_one_region(string name, int bank, int set_index, bit reverse);
+    logic [39:0] regions [$];
+    logic [39:0] victim;
+    logic [39:0] incoming;
+    rsf_request restore;
+    rsf_request again;
+    rsf_request late;
+    longint sent;
+    start_test(name);
+    silent_flush = 1;
+    fill_set(bank, set_index, 1, -1, regions);
+    victim = regions[0];
+    auto_ack = 0;
+    incoming = new_region(bank, set_index);
+    step(OP_READ_SHARED, 0, line_in(incoming, 0), DEST_MC, -1, "miss moves the victim into slot 0");
+    wait_binv(bank, 1, sent);
+    for (int i = 0; i < 100 && !dies.get(1, victim).may_acknowledge(); i++) @(posedge clk);
+    dies.acknowledged(dies.get(1, victim), bank, 0);
+    step(OP_CLEAN_DROP, 0, line_in(incoming, 0), DEST_HA, 0, "drop frees the incoming region's way");
+    restore = request_now(OP_READ_UNIQUE, 1, line_in(victim, 0));
+    expect_out(restore, DEST_MC, -1, "restore into the free way while die 1's acknowledgement is held");
+    wait_idle(4000, 0);
+    make_victim(bank, set_index, victim, 3);
+    again = request_now(OP_READ_SHARED, 0, line_in(incoming, 1));
+    expect_out(again, DEST_MC, -1, "miss moves the restored region into slot 1");
+    if (model.buffered(victim) != 1) bench_fail($sformatf("%s: the region is in slot %0d", name, model.buffered(victim)));
+    for (int i = 0; i < 400 && binv_count(bank, victim, 1) == 0; i++) @(posedge clk);
+    if (binv_count(bank, victim, 1) != 1 || first_binv_time(bank, victim) < 0)
+      bench_fail($sformatf("%s: no back-invalidate from slot 1", name));
+    wait_idle(4000, 0);
+
+    // a stray acknowledgement, then the held one of slot 0 or the one of slot 1
+    ack_at(1, bank, 3, cycle + 2, null);
+    if (!reverse) ack_at(1, bank, 0, cycle + 4, null);
+    else begin
+      for (int i = 0; i < 400 && !dies.get(1, victim).may_acknowledge(); i++) @(posedge clk);
+      ack_at(1, bank, 1, cycle + 4, dies.get(1, victim));
+    end
+    tick(20);
+    expect_evicting(1, "the other slot still waits for die 1");
+    if (!reverse) begin
+      late = request_now(OP_READ_SHARED, 0, line_in(victim, 0));
+      expect_out(late, DEST_HA, 0, "buffer hit on slot 1 restores with die 1 in the presence");
+    end
+    release_acks();
+    if (reverse) ack_at(1, bank, 0, cycle + 2, null);
+    wait_idle();
+    expect_evicting(0, "both slots freed");
+    end_test();
+  endtask
+
+  // Counterexamples of the final revision's protocol models, and its directed tests
+  task automatic model_final_buffer_hit_no_slot();
+    final_all_slots_busy("model_final_buffer_hit_no_slot", 6, 20);
+  endtask
+
+  // Completion of a direct write-back of the victim at given cycles after the entry's decision
+  task automatic drain_release_sweep(string name, int bank, int set_base, bit read_held, int first_offset,
+                                     int last_offset);
+    start_test(name);
+    silent_flush = 1;
+    mc_latency = 1;
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      logic [39:0] regions [$];
+      rsf_request held;
+      rsf_request miss;
+      int set_index;
+      set_index = set_base + 4 * (offset - first_offset);
+      if (read_held) begin
+        victim_with_held_read(bank, set_index, regions, held);
+      end else begin
+        regions.delete();
+        regions.push_back(new_region(bank, set_index));
+        step(OP_READ_UNIQUE, 1, line_in(regions[0], 0), DEST_MC, -1, "die 1 takes line L unique");
+        step(OP_READ_UNIQUE, 1, line_in(regions[0], 1), DEST_MC, -1, "and line M");
+        for (int w = 1; w < NUM_WAYS; w++) begin
+          regions.push_back(new_region(bank, set_index));
+          step(OP_READ_SHARED, 3, line_in(regions[w], 0), DEST_MC, -1, "fill the set");
+        end
+        mc_hold = 1;
+        held = request_now(OP_WRITE_BACK, 1, line_in(regions[0], 0));
+        expect_out(held, DEST_MC, -1, "direct write-back of L, completion held");
+      end
+      miss = request_now(OP_READ_SHARED, 0, line_in(new_region(bank, set_index), 0), cycle + 4);
+      wait_sent(miss);
+      mc_release_at = miss.t_in + 5 + offset;
+      expect_out(miss, DEST_MC, -1, "miss moves the victim into slot 0");
+      tick(offset + 60);
+      mc_release_at = -1;
+      $display("%s: completion %0d cycles after the decision register of the miss, first back-invalidate %0d cycles after the completion",
+               name, held.t_cpl - miss.t_in - 5, first_binv_time(bank, regions[0]) - held.t_cpl);
+      if (held.t_cpl < 0 || binv_count(bank, regions[0], 0) != 1 || first_binv_time(bank, regions[0]) <= held.t_cpl)
+        bench_fail($sformatf("%s: completion at %0d, %0d back-invalidates from slot 0, the first at %0d", name,
+                             held.t_cpl, binv_count(bank, regions[0], 0), first_binv_time(bank, regions[0])));
+      mc_hold = 0;
+      wait_idle();
+      expect_evicting(0, "slot freed");
+    end
+    mc_latency = 40;
+    end_test();
+  endtask
+
+  // A clean drop or write-back that hits the buffer changes nothing
+  task automatic release_no_restore(string name, int bank, int set_index);
+    start_test(name);
+    silent_flush = 1;
+    for (int modified = 0; modified <= 1; modified++) begin
+      logic [39:0] regions [$];
+      rsf_request miss;
+      rsf_request release_request;
+      int binv_before;
+      fill_set(bank, set_index + 4 * modified, 1, -1, regions, modified ? OP_READ_UNIQUE : OP_READ_SHARED);
+      binv_before = out_flits[OUT_BINV];
+      miss = request_now(OP_READ_SHARED, 0, line_in(new_region(bank, set_index + 4 * modified), 0));
+      if (!modified) begin
+        wait_sent(miss);
+        release_request = request_now(OP_CLEAN_DROP, 1, line_in(regions[0], 0), miss.t_in + 1);
+        expect_out(release_request, DEST_HA, 0, "clean drop hitting the buffer");
+      end
+      expect_out(miss, DEST_MC, -1, "miss moves the victim into slot 0");
+      wait_idle();
+      if (modified) begin
+        release_request = last_request(1, line_in(regions[0], 0));
+        if (release_request.opcode != OP_WRITE_BACK || release_request.dest != int'(DEST_HA) ||
+            release_request.route != 0)
+          bench_fail($sformatf("%s: %s, expected a write-back to home", name, release_request.describe()));
+      end
+      if (out_flits[OUT_BINV] - binv_before != 1 || binv_count(bank, regions[0], 0) != 1)
+        bench_fail($sformatf("%s: %0d back-invalidates, expected one for the victim", name,
+                             out_flits[OUT_BINV] - binv_before));
+      expect_evicting(0, "slot freed");
+    end
+    end_test();
+  endtask
+
+  // A restore before the launch cancels: no back-invalidate of the victim ever
+  task automatic restore_cancels(string name, int bank, int set_index);
+    logic [39:0] regions [$];
+    logic [39:0] moved;
+    rsf_request held;
+    rsf_request restore;
+    start_test(name);
+    silent_flush = 1;
+    victim_with_held_read(bank, set_index, regions, held);
+    restore = request_now(OP_READ_SHARED, 0, line_in(new_region(bank, set_index), 0));
+    expect_out(restore, DEST_MC, -1, "miss moves the victim into slot 0");
+    tick(20);
+    if (binv_count(bank, regions[0]) != 0) bench_fail($sformatf("%s: back-invalidate while the read was held", name));
+    moved = lru_region(bank, set_index);
+    restore = request_now(OP_READ_SHARED, 1, line_in(regions[0], 4));
+    expect_out(restore, DEST_MC, -1, "restore with presence {1} goes direct");
+    if (model.buffered(moved) != 1) bench_fail($sformatf("%s: the set's victim is not in slot 1", name));
+    mc_hold = 0;
+    wait_idle();
+    if (binv_count(bank, regions[0]) != 0 || binv_count(bank, moved, 1) == 0)
+      bench_fail($sformatf("%s: %0d back-invalidates of the restored region, %0d of slot 1's", name,
+                           binv_count(bank, regions[0]), binv_count(bank, moved, 1)));
+    end_test();
+  endtask
+
+  // Acknowledgement and restore in one cycle: the restore's presence may or may not hold die 1
+  task automatic restore_presence_case(string name, int bank, int set_index);
+    logic [39:0] regions [$];
+    rsf_request restore;
+    longint sent;
+    longint at;
+    start_test(name);
+    silent_flush = 1;
+    fill_set(bank, set_index, 1, -1, regions);
+    auto_ack = 0;
+    step(OP_READ_SHARED, 1, line_in(new_region(bank, set_index), 0), DEST_MC, -1, "miss moves the victim into slot 0");
+    wait_binv(bank, 1, sent);
+    tick(4);
+    at = cycle + 6;
+    ack_at(1, bank, 0, at, dies.get(1, regions[0]));
+    restore = request_now(OP_READ_SHARED, 0, line_in(regions[0], 0), at);
+    wait_seen(restore);
+    $display("%s: read in the acknowledgement's cycle went to %s route %02h", name, dest_name(restore.dest),
+             restore.route);
+    if (restore.row != ROW_RESTORE_EVICT) bench_fail($sformatf("%s: the read did not restore", name));
+    release_acks();
+    wait_idle();
+    step(OP_READ_SHARED, 0, line_in(regions[0], 1), restore.dest == int'(DEST_MC) ? DEST_MC : DEST_HA, 0,
+         "second read of the restorer");
+    end_test();
+  endtask
+
+  // Second read of a region restored after its launch, into a free way
+  task automatic second_read_after_restore(string name, int bank, int set_index);
+    logic [39:0] regions [$];
+    logic [39:0] incoming;
+    longint sent;
+    entry_t found;
+    int binv_before;
+    start_test(name);
+    silent_flush = 1;
+    fill_set(bank, set_index, 1, -1, regions);
+    auto_ack = 0;
+    incoming = new_region(bank, set_index);
+    step(OP_READ_SHARED, 0, line_in(incoming, 0), DEST_MC, -1, "miss moves the victim into slot 0");
+    wait_binv(bank, 1, sent);
+    step(OP_CLEAN_DROP, 0, line_in(incoming, 0), DEST_HA, 0, "drop frees a way");
+    binv_before = out_flits[OUT_BINV];
+    step(OP_READ_SHARED, 0, line_in(regions[0], 2), DEST_HA, 0, "restore into the free way");
+    ack_at(1, bank, 0, cycle + 2, dies.get(1, regions[0]));
+    tick(6);
+    step(OP_READ_SHARED, 1, line_in(regions[0], 3), DEST_HA, 0, "hit in the set, presence {0, 1}");
+    wait_idle();
+    if (model.lookup(regions[0], found) < 0 || found.presence != 8'h03 || found.count != 3 ||
+        ways_holding(regions[0]) != 1 || out_flits[OUT_BINV] != binv_before)
+      bench_fail($sformatf("%s: presence %02h count %0d in %0d ways, %0d more back-invalidates", name, found.presence,
+                           found.count, ways_holding(regions[0]), out_flits[OUT_BINV] - binv_before));
+    expect_evicting(0, "slot 0 freed");
+    end_test();
+  endtask
+
+  task automatic run_final_cases();
+    final_writeback_no_restore("final_writeback_no_restore", 2, 64, 1, 0);
+    final_restore_launch_cycle("final_restore_launch_cycle", 3);
+    final_drain_sweep("final_drain_sweep", 4);
+    final_restore_presence("final_restore_presence", 5, 30);
+    final_ack_sweep("final_ack_sweep", 6, 7);
+    final_all_slots_busy("final_all_slots_busy", 0, 40);
+    final_second_restore("final_second_restore", 1, 44);
+    two_slots_one_region("final_two_open_binv", 2, 48, 1);
+    model_final_buffer_hit_no_slot();
+    drain_release_sweep("model_final_drain_at_entry", 3, 200, 0, 0, 2);
+    drain_release_sweep("model_final_drain_at_entry_late", 3, 212, 0, 5, 5);
+    drain_release_sweep("model_final_drain_at_entry_later", 3, 216, 0, 20, 20);
+    drain_release_sweep("model_final_drain_before_launch", 4, 200, 1, -2, 2);
+    release_no_restore("model_final_release_no_restore", 5, 80);
+    restore_cancels("model_final_restore_cancels", 6, 84);
+    final_restore_launch_cycle("model_final_restore_in_launch_cycle", 7);
+    restore_presence_case("model_final_restore_presence", 0, 88);
+    second_read_after_restore("model_final_second_read_after_restore", 1, 92);
+    two_slots_one_region("model_final_slot_tag", 2, 96, 0);
+    final_writeback_no_restore("model_final_writeback_hits_buffer", 3, 120, 0, 1);
+    final_writeback_no_restore("model_final_writeback_hits_buffer_after", 4, 124, 0, 0);
+  endtask
+
   // Counterexamples of the protocol models, one test each
   task automatic run_cases();
+    if (FINAL_REVISION) begin
+      run_final_cases();
+      ack_after_reads("model_binv_ack_after_reads", 0, 10);
+      ack_after_writeback("model_binv_ack_after_writeback", 1, 11);
+      late_drop("model_clean_drop_completion", 2, 12);
+      unique_no_allocate("model_no_allocate_unique_retry", 5, 14);
+      reread_after_writeback("model_no_request_during_writeback", 6);
+      same_set_bypass("model_same_set_bypass", 7);
+      tracker_full_writeback("model_writeback_home_count", 2, 1);
+      return;
+    end
     ack_after_reads("model_binv_ack_after_reads", 0, 10);
     ack_after_writeback("model_binv_ack_after_writeback", 1, 11);
     late_drop("model_clean_drop_completion", 2, 12);
@@ -2134,6 +2783,9 @@ module rsf_tb;
         w = add_worker(b, c + 48, 3, b + 3 * c, 64, 1);
       end
     end
+
+    // In the final revision ten regions share one set of each bank, so that victims enter the
+    // buffer and come back from it.
     traffic_backlog = 6;
     traffic_on = 1;
     measure_rate(400, 3000, rate);
@@ -2202,9 +2854,41 @@ module rsf_tb;
     end_test();
   endtask
 
+  // Ten regions share one set of each bank, so that victims keep entering the buffer and coming
+  // back from it, next to light traffic elsewhere
+  task automatic test_victim_buffer_traffic();
+    real rate;
+    int restores_before;
+    int cancels_before;
+    int binv_before;
+    start_test("victim_buffer_traffic");
+    restores_before = model.restores;
+    cancels_before = model.cancels;
+    binv_before = out_flits[OUT_BINV];
+    add_light_workers();
+    for (int b = 0; b < num_banks; b++) begin
+      for (int r = 0; r < 10; r++) begin
+        int w;
+        w = add_worker(b, 56 + b % NUM_CHANNELS, 2, b + r, 8, 1);
+        workers[w].unique_percent = 30;
+        workers[w].drop_percent = 30;
+      end
+    end
+    traffic_backlog = 4;
+    traffic_on = 1;
+    measure_rate(200, 2000, rate);
+    stop_traffic();
+    $display("victim_buffer_traffic: %0.3f requests a cycle, %0d back-invalidates, %0d restores of which %0d cancels",
+             rate, out_flits[OUT_BINV] - binv_before, model.restores - restores_before, model.cancels - cancels_before);
+    $display("FIGURE restores %0d", model.restores - restores_before);
+    if (model.restores == restores_before) bench_fail("victim_buffer_traffic: no region was restored");
+    end_test();
+  endtask
+
   task automatic run_workload();
     test_mixed_traffic();
     test_four_streams();
+    if (FINAL_REVISION) test_victim_buffer_traffic();
   endtask
   // Light mixed traffic in every bank
   function automatic void add_light_workers();
