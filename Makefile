@@ -335,9 +335,22 @@ views-check-bad: views tests/cases/views_bad_port.sdc
 
 handoff: gds views views-check views-check-bad
 
-# The whole sign-off of one revision: the layout to the GDS and the views, the own checks of
-# the routed design, then every check of the sign-off command. It runs outside CI and takes hours.
+# The whole sign-off: each revision's layout to the GDS and the views, the own checks of the routed
+# design and every check of the sign-off command, one revision after the other, then the comparison of
+# the two revisions' DEFs. It runs outside CI and takes hours. RELEASE=1 adds the release bars.
 SIGNOFF_JOBS ?= 12
-.PHONY: signoff
-signoff: handoff route-gate clocks utilization band-check equivalence xcheck-stitched scan-flush
-	signoff run signoff/$(DESIGN).toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) --record --out build/signoff/$(DESIGN)-$(REVISION)
+SIGNOFF_OPTIONS := -j $(SIGNOFF_JOBS) --record $(if $(filter 1,$(RELEASE)),--release)
+.PHONY: signoff signoff-revision $(foreach revision,$(REVISIONS),signoff-$(revision))
+signoff:
+	@status=0; \
+	for revision in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; \
+	done; \
+	$(MAKE) --no-print-directory def-compare def-compare-bad || status=1; \
+	exit $$status
+
+$(foreach revision,$(REVISIONS),signoff-$(revision)):
+	$(MAKE) --no-print-directory REVISION=$(subst signoff-,,$@) signoff-revision
+
+signoff-revision: handoff route-gate clocks utilization band-check equivalence xcheck-stitched scan-flush
+	signoff run signoff/$(DESIGN).toml -D revision=$(REVISION) $(SIGNOFF_OPTIONS) --out build/signoff/$(DESIGN)-$(REVISION)

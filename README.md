@@ -134,9 +134,12 @@ Other targets, each for `REVISION=base` (default) or `REVISION=final`:
 Liberty at the slow and fast corners, gate-level netlist, SPEF and an SDC
 for each mode, each read alone by `make views-check`), `make picture`,
 `make power-sources`, `make frozen-pins`, and `make model` (protocol models,
-outside CI). `make signoff` builds a revision to the GDS and the views,
-runs the own checks of the routed design and then the whole sign-off run,
-which takes about an hour at twelve cores.
+outside CI). `make signoff` builds both revisions, one after the other,
+to the GDS and the views, runs the own checks of each routed design and
+each revision's whole sign-off run, then compares the two DEFs. It takes
+about three hours at twelve cores; `make signoff-final` (or `signoff-base`)
+does one revision, and `RELEASE=1` adds the sign-off command's release
+bars.
 
 Needed tools: the sign-off command `signoff`, which is the project's
 sign-off (only SIGNOFF PASS signs a design off), OpenROAD, Verilator,
