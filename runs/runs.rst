@@ -114,3 +114,33 @@ own.
      - 0 beyond a stock block's
      - 20,134 (131,744 cells)
      - `First build of the final revision <2026-12-24-final-first.rst>`_
+   * - Final, M7 bands over SRAMs (overflow attempt 1)
+     - 71949c9 with the bands moved (not adopted)
+     - detailed route
+     - +14.9 (extracted)
+     - 0
+     - FF +0.1, SS +9.6
+     - 25 (route stage), 43 after hold repair
+     - 0 router violations
+     - 
+     - `Overflow attempts <2026-12-24-overflow-attempts.rst>`_
+   * - Final, channel mouths free of cells (overflow attempt 2)
+     - 71949c9 with 40 soft blockages (not adopted)
+     - detailed route
+     - +10.8 (extracted)
+     - 0
+     - FF -2.6, SS +5.0
+     - 38 (route stage), 69 after hold repair
+     - 0 router violations
+     - 
+     - `Overflow attempts <2026-12-24-overflow-attempts.rst>`_
+   * - Final, mouths free with a smaller reserve there (overflow attempt 3)
+     - 71949c9 with region adjustments (not adopted)
+     - detailed route
+     - +9.7 (extracted)
+     - 0
+     - FF +3.6, SS +11.1
+     - 7,600 (route stage), 8,389 after hold repair
+     - 0 router violations
+     - 
+     - `Overflow attempts <2026-12-24-overflow-attempts.rst>`_
