@@ -144,3 +144,13 @@ own.
      - 0 router violations
      - 
      - `Overflow attempts <2026-12-24-overflow-attempts.rst>`_
+   * - Final, victim buffers fenced in the bands (three runs)
+     - 31faf73 with fences (not adopted)
+     - route stage, global route
+     - -129.8 to -175.6 (global route after repair)
+     - 
+     - 
+     - 1,267 to 25,102
+     - not routed
+     - 
+     - `Victim-buffer placement <2026-12-24-victim-buffer-placement.rst>`_

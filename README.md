@@ -106,7 +106,9 @@ Open:
   buffer is exercised by the directed, cases and random runs only.
 - The victim buffers' registers are placed by the placer's wire length,
   not held beside their bank's tracker: in banks 0, 1 and 5 they lie 60 to
-  90 um from it. Timing closes with them there.
+  90 um from it. Timing closes with them there. Fencing them into the room
+  that the base kept in the bands made the global route overflow by
+  thousands of tracks (`runs/2026-12-24-victim-buffer-placement.rst`).
 - The final's pipeline model takes 264 s of its 300 s limit on a loaded
   machine.
 - No reset lands in each cycle of an ingress or egress transfer; the reset
