@@ -154,3 +154,13 @@ own.
      - not routed
      - 
      - `Victim-buffer placement <2026-12-24-victim-buffer-placement.rst>`_
+   * - Routed final, DRC on two more window draws
+     - flow of 5f3a31b (unchanged at b8559ad)
+     - sign-off DRC check alone, seeds 2 and 3
+     - 
+     - 
+     - 
+     - 
+     - 0 beyond a stock block's in each draw
+     - 
+     - `DRC on other windows <2026-12-24-drc-seeds.rst>`_

@@ -37,7 +37,7 @@ their typical-only power, so those figures are estimates.
 | Cells | about 80,000 base, 86,000 final | 100,753 synthesized, 121,541 routed | 107,750 synthesized, 131,744 routed |
 | Static IR drop | 3% per rail | 1.62% | 1.61% (11.3 mV) |
 | Power at TT, workload activity | none | 239 mW (211 mW SRAM) | 241 mW (211 mW SRAM) |
-| DRC | no class beyond a stock block's | none (three window draws) | none (162 of 806 windows) |
+| DRC | no class beyond a stock block's | none (three window draws) | none (three window draws) |
 | LVS, equivalence | clean | pass | pass |
 | Router violations | 0 | 0 | 0 |
 | Global-route overflow | 0 before detailed routing | 60 (route stage), pending | 23 (route stage), pending |
