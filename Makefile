@@ -337,9 +337,10 @@ handoff: gds views views-check views-check-bad
 
 # The whole sign-off: each revision's layout to the GDS and the views, the own checks of the routed
 # design and every check of the sign-off command, one revision after the other, then the comparison of
-# the two revisions' DEFs. It runs outside CI and takes hours. RELEASE=1 adds the release bars.
+# the two revisions' DEFs. It runs outside CI and takes hours. RELEASE=1 runs with the release bars,
+# which compare the figures with runs/signoff.csv instead of writing it.
 SIGNOFF_JOBS ?= 12
-SIGNOFF_OPTIONS := -j $(SIGNOFF_JOBS) --record $(if $(filter 1,$(RELEASE)),--release)
+SIGNOFF_OPTIONS := -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RELEASE)),--release,--record)
 .PHONY: signoff signoff-revision $(foreach revision,$(REVISIONS),signoff-$(revision))
 signoff:
 	@status=0; \
