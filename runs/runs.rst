@@ -164,3 +164,13 @@ own.
      - 0 beyond a stock block's in each draw
      - 
      - `DRC on other windows <2026-12-24-drc-seeds.rst>`_
+   * - Release run of both revisions, clean checkout
+     - 2385d5b
+     - synthesis to GDS and views, own checks, whole sign-off run of each with the release bars
+     - base +19.1, final +10.4 (sign-off)
+     - 0
+     - FF: base +6.2, final +2.7
+     - 60 and 23 (route stage), pending
+     - 0 beyond a stock block's
+     - base 18,558, final 20,134
+     - `Release run <2026-12-24-release-run.rst>`_
