@@ -21,6 +21,15 @@ checks that the two revisions' routed layouts have the same die, pins and
 SRAM placement. The parent's floorplan, routing and power grid therefore
 serve both revisions.
 
+Status
+------
+
+The base revision is signed off. The final revision is not: its layout,
+timing, IR drop, DRC, LVS and equivalence pass sign-off, and its testbench's
+random run does not yet pass, so its function checks are open. Release 1.0
+has not been made. The README of the repository gives the figures of both
+revisions and the run that made them.
+
 Pins
 ----
 

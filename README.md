@@ -17,12 +17,13 @@ wiring: placed cells, SRAM outlines, the reserved M7 bands and the pins.
 
 ## Targets and results
 
-Base: the whole sign-off run on the routed base (flow of commit 68978e6;
-the flow of this commit rebuilds an identical DEF and netlist), record
-`runs/2026-12-23-routed-eco.rst`. Final: the whole sign-off run on the
-routed final of commit 5f3a31b, record `runs/2026-12-24-final-first.rst`.
-Slack rests on the SRAMs' typical-only timing, and IR drop and power on
-their typical-only power, so those figures are estimates.
+Both columns come from one run of `make signoff RELEASE=1` in a clean
+checkout of commit 2385d5b (record `runs/2026-12-24-release-run.rst`),
+which rebuilt both revisions to the same layouts as the base's sign-off
+(flow of 68978e6, record `runs/2026-12-23-routed-eco.rst`) and the final's
+first build (5f3a31b, record `runs/2026-12-24-final-first.rst`). Slack
+rests on the SRAMs' typical-only timing, and IR drop and power on their
+typical-only power, so those figures are estimates.
 
 | Target | Specification | Base | Final |
 | --- | --- | --- | --- |
@@ -36,13 +37,13 @@ their typical-only power, so those figures are estimates.
 | Pins and SRAM placement | final equal to base | frozen | identical: 1,201 pins, 40 SRAMs |
 | Cells | about 80,000 base, 86,000 final | 100,753 synthesized, 121,541 routed | 107,750 synthesized, 131,744 routed |
 | Static IR drop | 3% per rail | 1.62% | 1.61% (11.3 mV) |
-| Power at TT, workload activity | none | 239 mW (211 mW SRAM) | 241 mW (211 mW SRAM) |
+| Power at TT, workload activity | none | 239 mW (211 mW SRAM) | 242 mW (211 mW SRAM) |
 | DRC | no class beyond a stock block's | none (three window draws) | none (three window draws) |
 | LVS, equivalence | clean | pass | pass |
 | Router violations | 0 | 0 | 0 |
-| Global-route overflow | 0 before detailed routing | 60 (route stage), pending | 23 (route stage), pending |
+| Global-route overflow | 0 before detailed routing | 60 (route stage), pending | 23 (route stage), pending after three attempts |
 | Port-register skew | within 30 ps of the mean | +8.3 / -10.6 ps | +13.0 / -14.1 ps |
-| Bench runs | all pass | 12 of 12 | 8 of 12 (pending) |
+| Bench runs | all pass | 12 of 12 | 11 of 12 (random run, pending) |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | not measured (pending) |
 | Coverage | 90% lines and branches | 99.68%, 99.59% | not measured (pending) |
 
@@ -68,47 +69,52 @@ die area, pins and SRAM placement.
 ## What is closed and what is open
 
 The base revision is **signed off**: its whole sign-off run gave SIGNOFF
-PASS. The final revision is **not signed off**. Its whole sign-off run
-gave SIGNOFF FAIL, with 24 checks passed and bench, coverage, mutants and gatesim failed (the run was made before those four were listed as pending): timing in both modes at every corner, IR drop, power,
-DRC, LVS, equivalence, clocks, routing and the grid pass, and the misses
-stand in `signoff/pending` under `gardiner_rsf-final`. They are all in the
-function checks: four of the final's twelve bench runs still hold base-only
-expectations, so the mutant and coverage checks, which need every run to
-pass, were not measured, and the gate-level runs fail in the same four.
-Release 1.0 has not been made.
+PASS (flow of 68978e6). In the release run it passed 28 checks and failed
+only the record check, on a bench figure that was new and not yet recorded
+(recorded since, commit ca0b182). The final revision is **not signed off**.
+In the release run its layout, timing in both modes at every corner, IR
+drop, power, DRC, LVS, equivalence, clocks, routing and grid checks all
+passed, and it failed bench, coverage, mutants, gatesim and record. The
+first four rest on one testbench run: the random run's reference model
+keeps at most 64 bank states, and the final's free operations let more
+fit the pins. Each miss stands in `signoff/pending`. The DEF comparison of
+the two revisions passes, and both revisions' hand-off views build and
+read alone. **Release 1.0 has not been made**, because the final revision
+is not signed off and its miss is not yet one that three attempts have
+failed at.
 
 Closed: the specification, interface and review tables of both revisions,
 with a second review of the final (`doc/`); the protocol models of both
 revisions (`make model`); the final's RTL within the 58% budget; both
 revisions' flows from synthesis to the GDS and the hand-off views; the
-final on the frozen outline, pins and SRAM placement; the DRC check of the
-base on two more window draws.
+final on the frozen outline, pins and SRAM placement; the final's review
+and model cases in the bench; the DRC check of both revisions on two more
+window draws; one `make signoff` of both revisions from a clean checkout.
 
 Open:
 
-- The final's testbench: the base-only directed tests (a miss with the
-  engine busy, a re-read of the victim, a release during an eviction) must
-  follow the final's decision table, the random run's reference model must
-  keep more bank states, and the directed tests of the final's review
-  findings are not written yet.
+- The final's random bench run (reference model state limit), and with it
+  the final's coverage, mutants and gate-level runs.
 - Global-route overflow against the adjusted capacity (60 tracks in the
-  base's route stage, 23 in the final's, none over the track capacity); the
-  detailed router closes both with no violation.
-- The DRC check of the final on two more window draws, the final's
-  hand-off views, one `make signoff` for both revisions, and the release.
+  base's route stage, 23 in the final's, none over the track capacity),
+  after three attempts at its hot spots
+  (`runs/2026-12-24-overflow-attempts.rst`); the detailed router closes
+  both with no violation.
+- The release.
 
 ## Known weaknesses
 
 - One base mutant survives: a constant of the replacement-word decoder's
   table of unused syndromes, which needs three or more flipped bits that no
   write through the ports or `ECC_INJECT` can store.
-- The final's workload run sees no eviction, so it reports 0 restores; the
-  buffer is exercised by the directed, cases and random runs only.
 - The victim buffers' registers are placed by the placer's wire length,
   not held beside their bank's tracker: in banks 0, 1 and 5 they lie 60 to
   90 um from it. Timing closes with them there. Fencing them into the room
   that the base kept in the bands made the global route overflow by
   thousands of tracks (`runs/2026-12-24-victim-buffer-placement.rst`).
+- The final's hold slack at FF is +2.7 ps, the thinnest margin of either
+  revision, on a path that the flow's last hold repair judged above its
+  margin.
 - The final's pipeline model takes 264 s of its 300 s limit on a loaded
   machine.
 - No reset lands in each cycle of an ingress or egress transfer; the reset
