@@ -18,6 +18,9 @@ package rsf_ref_model_pkg;
   localparam int MAX_WORLDS = 64;
   localparam int LAUNCH_PATIENCE = 200;
 
+  // Values that one entry or slot of a state may hold besides its first
+  localparam int VALUE_LIMIT = 12;
+
   // Acknowledgements of other slots this many cycles before a request may still have an
   // operation in flight when the request reaches its bank
   localparam int OPERATION_WINDOW = 24;
@@ -57,8 +60,13 @@ package rsf_ref_model_pkg;
     logic [6:0]  count;
   } entry_t;
 
+  // A state stands for every choice of one value for each entry. The states that the pins
+  // allow often differ in one entry alone (a restore's count, owner or presence), and are then
+  // kept as one state with more values for that entry.
   typedef struct {
     entry_t     entry [NUM_WAYS];
+    int         values [NUM_WAYS];
+    entry_t     value [NUM_WAYS][VALUE_LIMIT];
     int         entry_code [NUM_WAYS];
     logic [6:0] lru;
     bit         pending;
@@ -74,6 +82,8 @@ package rsf_ref_model_pkg;
     int          way;
     logic [39:0] region;
     entry_t      victim;
+    int          values;
+    entry_t      value [VALUE_LIMIT];
     logic [7:0]  presence;
     logic [7:0]  sent;
     logic [7:0]  acked;
@@ -194,6 +204,8 @@ package rsf_ref_model_pkg;
     set_t s;
     for (int w = 0; w < NUM_WAYS; w++) begin
       s.entry[w] = '0;
+      s.values[w] = 0;
+      for (int i = 0; i < VALUE_LIMIT; i++) s.value[w][i] = '0;
       s.entry_code[w] = CODE_CLEAN;
     end
     s.lru = '0;
@@ -211,6 +223,8 @@ package rsf_ref_model_pkg;
     k.way = 0;
     k.region = '0;
     k.victim = '0;
+    k.values = 0;
+    for (int i = 0; i < VALUE_LIMIT; i++) k.value[i] = '0;
     k.presence = '0;
     k.sent = '0;
     k.acked = '0;
@@ -234,28 +248,86 @@ package rsf_ref_model_pkg;
     return k;
   endfunction
 
-  function automatic bit same_set(set_t a, set_t b);
-    for (int w = 0; w < NUM_WAYS; w++) begin
-      if (a.entry[w] != b.entry[w]) return 0;
-      if (a.entry_code[w] != b.entry_code[w]) return 0;
-    end
-    return a.lru == b.lru && a.pending == b.pending && a.poison == b.poison &&
-           a.repl_code == b.repl_code && (!a.pending || a.victim_way == b.victim_way);
+  function automatic bit holds_value(const ref set_t s, input int way, input entry_t value);
+    if (s.entry[way] == value) return 1;
+    for (int i = 0; i < s.values[way]; i++) if (s.value[way][i] == value) return 1;
+    return 0;
   endfunction
 
-  function automatic bit same_slot(slot_t a, slot_t b);
-    if (a.busy != b.busy) return 0;
-    if (!a.busy) return 1;
-    if (a.set_index != b.set_index || a.way != b.way || a.region != b.region || a.victim != b.victim ||
-        a.presence != b.presence || a.sent != b.sent || a.acked != b.acked || a.launched != b.launched ||
-        a.launch_assumed != b.launch_assumed || a.restored != b.restored ||
-        a.pending_region != b.pending_region || a.pending != b.pending || a.start_serial != b.start_serial)
-      return 0;
+  function automatic bit same_values(const ref set_t a, const ref set_t b, input int way);
+    if (a.values[way] != b.values[way] || !holds_value(b, way, a.entry[way])) return 0;
+    for (int i = 0; i < a.values[way]; i++) if (!holds_value(b, way, a.value[way][i])) return 0;
     return 1;
   endfunction
 
+  // 0 equal, 1 equal but for the values of one entry (returned in way), 2 otherwise
+  function automatic int set_difference(const ref set_t a, const ref set_t b, output int way);
+    int found;
+    found = 0;
+    way = -1;
+    if (a.lru != b.lru || a.pending != b.pending || a.poison != b.poison || a.repl_code != b.repl_code ||
+        (a.pending && a.victim_way != b.victim_way))
+      return 2;
+    for (int w = 0; w < NUM_WAYS; w++) begin
+      if (a.entry_code[w] != b.entry_code[w]) return 2;
+      if (!same_values(a, b, w)) begin
+        found++;
+        way = w;
+        if (found > 1) return 2;
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic bit same_set(const ref set_t a, const ref set_t b);
+    int way;
+    return set_difference(a, b, way) == 0;
+  endfunction
+
+  // Write one value into an entry
+  function automatic void put_entry(ref set_t s, input int way, input entry_t value);
+    s.entry[way] = value;
+    s.values[way] = 0;
+  endfunction
+
+  // A slot that has sent no back-invalidate may hold more than one victim value
+  function automatic bit slot_holds(const ref slot_t k, input entry_t victim);
+    if (k.victim == victim) return 1;
+    for (int i = 0; i < k.values; i++) if (k.value[i] == victim) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit same_victims(const ref slot_t a, const ref slot_t b);
+    if (a.values != b.values || !slot_holds(b, a.victim)) return 0;
+    for (int i = 0; i < a.values; i++) if (!slot_holds(b, a.value[i])) return 0;
+    return 1;
+  endfunction
+
+  // Every field but the victim's value
+  function automatic bit same_slot_control(const ref slot_t a, const ref slot_t b);
+    if (a.busy != b.busy) return 0;
+    if (!a.busy) return 1;
+    return a.set_index == b.set_index && a.way == b.way && a.region == b.region && a.sent == b.sent &&
+           a.acked == b.acked && a.launched == b.launched && a.launch_assumed == b.launch_assumed &&
+           a.restored == b.restored && a.pending_region == b.pending_region && a.pending == b.pending &&
+           a.start_serial == b.start_serial;
+  endfunction
+
+  function automatic bit same_slot(const ref slot_t a, const ref slot_t b);
+    if (!same_slot_control(a, b)) return 0;
+    if (!a.busy) return 1;
+    if (a.values == 0 && b.values == 0) return a.victim == b.victim && a.presence == b.presence;
+    return same_victims(a, b);
+  endfunction
+
+  function automatic void put_victim(ref slot_t k, input entry_t victim);
+    k.victim = victim;
+    k.presence = victim.presence;
+    k.values = 0;
+  endfunction
+
   // Every die of the slot has been sent its back-invalidate and has acknowledged it
-  function automatic bit collected(slot_t k);
+  function automatic bit collected(const ref slot_t k);
     return k.busy && k.presence != 0 && k.sent == k.presence && k.acked == k.presence;
   endfunction
 
@@ -325,6 +397,7 @@ package rsf_ref_model_pkg;
     longint t_in;
     longint t_out;
     longint t_cpl;
+    longint credits_at_cpl;
     bit observed;
     bit dropped;
     bit processed;
@@ -386,11 +459,22 @@ package rsf_ref_model_pkg;
     int slot;
     logic [39:0] region;
     longint t;
+    longint credits;
+  endclass
+
+  // One set of a state. States share their sets and never change one in place, so two states
+  // compare by handle for every set that neither has written since they parted.
+  class rsf_set_value;
+    set_t value;
+
+    function new(set_t s);
+      value = s;
+    endfunction
   endclass
 
   // One state of a bank that the pins so far allow
   class rsf_world;
-    set_t sets [int];
+    rsf_set_value sets [int];
     slot_t slots [VICTIM_SLOTS];
     int event_next;
     string last_error;
@@ -410,8 +494,14 @@ package rsf_ref_model_pkg;
       return other;
     endfunction
 
+    function void put_set(int set_index, set_t s);
+      rsf_set_value box;
+      box = new(s);
+      sets[set_index] = box;
+    endfunction
+
     function set_t get_set(int set_index);
-      if (sets.exists(set_index)) return sets[set_index];
+      if (sets.exists(set_index)) return sets[set_index].value;
       return empty_set();
     endfunction
 
@@ -421,10 +511,123 @@ package rsf_ref_model_pkg;
     endfunction
 
     function bit same_as(rsf_world other);
-      for (int k = 0; k < VICTIM_SLOTS; k++) if (!same_slot(slots[k], other.slots[k])) return 0;
-      if (event_next != other.event_next) return 0;
-      foreach (sets[i]) if (!same_set(sets[i], other.get_set(i))) return 0;
-      foreach (other.sets[i]) if (!sets.exists(i) && !same_set(empty_set(), other.sets[i])) return 0;
+      int set_index;
+      int way;
+      return difference(other, set_index, way) == 0;
+    endfunction
+
+    // 0 equal, 1 equal but for the values of one entry, 2 otherwise
+    function int difference(rsf_world other, output int set_index, output int way);
+      int slot;
+      set_index = -1;
+      way = -1;
+      if (slot_relation(other, slot) != 0) return 2;
+      return set_difference_of(other, set_index, way);
+    endfunction
+
+    // 0 every slot the same, 1 the same but for slots collected here and free in other, 3 the same
+    // but for the victim values of one slot that has sent nothing (returned in slot), 2 otherwise
+    function int slot_relation(rsf_world other, output int slot);
+      int relation;
+      slot = -1;
+      if (event_next != other.event_next) return 2;
+      relation = 0;
+      for (int k = 0; k < VICTIM_SLOTS; k++) begin
+        if (same_slot(slots[k], other.slots[k])) continue;
+        if (relation != 1 && slot < 0 && slots[k].busy && slots[k].sent == 0 &&
+            same_slot_control(slots[k], other.slots[k])) begin
+          relation = 3;
+          slot = k;
+          continue;
+        end
+        if (relation == 3 || !collected(slots[k]) || other.slots[k].busy) return 2;
+        relation = 1;
+      end
+      return relation;
+    endfunction
+
+    // Take the victim values of one slot of other, which equals this state elsewhere
+    function bit absorb_slot(rsf_world other, int k);
+      entry_t added [$];
+      if (!slot_holds(slots[k], other.slots[k].victim)) added.push_back(other.slots[k].victim);
+      for (int i = 0; i < other.slots[k].values; i++)
+        if (!slot_holds(slots[k], other.slots[k].value[i])) added.push_back(other.slots[k].value[i]);
+      if (slots[k].values + added.size() > VALUE_LIMIT) return 0;
+      foreach (added[i]) begin
+        slots[k].value[slots[k].values] = added[i];
+        slots[k].values++;
+      end
+      return 1;
+    endfunction
+
+    // The sets alone, as difference
+    function int set_difference_of(rsf_world other, output int set_index, output int way);
+      int found;
+      set_t blank;
+      bit have_blank;
+      have_blank = 0;
+      set_index = -1;
+      way = -1;
+      found = 0;
+      foreach (sets[i]) begin
+        int d;
+        int w;
+        set_t mine;
+        set_t theirs;
+        if (other.sets.exists(i) && other.sets[i] == sets[i]) continue;
+        if (!other.sets.exists(i) && !have_blank) begin
+          blank = empty_set();
+          have_blank = 1;
+        end
+        mine = sets[i].value;
+        theirs = other.sets.exists(i) ? other.sets[i].value : blank;
+        d = set_difference(mine, theirs, w);
+        if (d == 2) return 2;
+        if (d == 1) begin
+          found++;
+          if (found > 1) return 2;
+          set_index = i;
+          way = w;
+        end
+      end
+      foreach (other.sets[i]) begin
+        int d;
+        int w;
+        set_t theirs;
+        if (sets.exists(i)) continue;
+        if (!have_blank) begin
+          blank = empty_set();
+          have_blank = 1;
+        end
+        theirs = other.sets[i].value;
+        d = set_difference(blank, theirs, w);
+        if (d == 2) return 2;
+        if (d == 1) begin
+          found++;
+          if (found > 1) return 2;
+          set_index = i;
+          way = w;
+        end
+      end
+      return found;
+    endfunction
+
+    // Take the values of one entry of other, which equals this state elsewhere
+    function bit absorb(rsf_world other, int set_index, int way);
+      set_t s;
+      set_t t;
+      entry_t added [$];
+      s = get_set(set_index);
+      t = other.get_set(set_index);
+      if (!holds_value(s, way, t.entry[way])) added.push_back(t.entry[way]);
+      for (int i = 0; i < t.values[way]; i++)
+        if (!holds_value(s, way, t.value[way][i])) added.push_back(t.value[way][i]);
+      if (s.values[way] + added.size() > VALUE_LIMIT) return 0;
+      foreach (added[i]) begin
+        s.value[way][s.values[way]] = added[i];
+        s.values[way]++;
+      end
+      put_set(set_index, s);
       return 1;
     endfunction
   endclass
@@ -645,6 +848,7 @@ package rsf_ref_model_pkg;
 
     function void record_completion(rsf_request request, longint t);
       request.t_cpl = t;
+      request.credits_at_cpl = binv_credit_cycles;
     endfunction
 
     // The bench reports each cycle whether the slice holds a binv_ credit
@@ -683,6 +887,7 @@ package rsf_ref_model_pkg;
       item.slot = binv.slot;
       item.region = binv.region;
       item.t = t;
+      item.credits = binv_credit_cycles;
       banks[bank_index].events.push_back(item);
       if (verbose > 0)
         $display("model: bank %0d back-invalidate to die %0d for %010h from slot %0d at cycle %0d", bank_index,
@@ -721,7 +926,31 @@ package rsf_ref_model_pkg;
     // waits while a request that could explain it is undecided, and is dropped otherwise.
     function void advance(rsf_bank_model bank);
       rsf_world kept [$];
+      rsf_world ready [$];
       string reason;
+      bit expanded;
+
+      // take one victim value in every slot that a waiting back-invalidate names
+      expanded = 0;
+      foreach (bank.worlds[w]) begin
+        rsf_world pool [$];
+        pool.push_back(bank.worlds[w]);
+        for (int k = 0; k < VICTIM_SLOTS; k++) begin
+          bit named;
+          rsf_world more [$];
+          if (bank.worlds[w].slots[k].values == 0) continue;
+          named = 0;
+          for (int e = bank.worlds[w].event_next; e < bank.events.size(); e++)
+            if (bank.events[e].kind == EVENT_BINV && bank.events[e].slot == k) named = 1;
+          if (!named) continue;
+          foreach (pool[i]) expand_slot(pool[i], k, more);
+          pool = more;
+          expanded = 1;
+        end
+        foreach (pool[i]) ready.push_back(pool[i]);
+      end
+      bank.worlds = ready;
+
       foreach (bank.worlds[w]) begin
         int verdict;
         verdict = 0;
@@ -759,6 +988,7 @@ package rsf_ref_model_pkg;
         return;
       end
       worlds_dropped += bank.worlds.size() - kept.size();
+      if (expanded) merge_states(kept);
       bank.worlds = kept;
     endfunction
 
@@ -818,30 +1048,54 @@ package rsf_ref_model_pkg;
       end
       world.slots[item.slot].sent[d] = 1;
       world.slots[item.slot].sent_time[d] = item.t;
+      world.slots[item.slot].launch_mark = item.credits;
       world.slots[item.slot].launched = 1;
       world.slots[item.slot].launch_assumed = 0;
       if (k.t_first_binv < 0) world.slots[item.slot].t_first_binv = item.t;
       return 0;
     endfunction
 
-    // A state that assumed a launch that no back-invalidate shows is dropped after a while
+    // A state whose slot owes back-invalidates that the pins do not show is dropped after a while:
+    // a slot that assumed its launch at a restore, one that has sent some of its dies, and one
+    // whose drain has ended while the bank has nothing left to decide.
     function void drop_silent_launches(rsf_bank_model bank);
       rsf_world kept [$];
+      bit idle;
       if (!final_revision) return;
+      idle = 1;
+      foreach (bank.order[i]) if (!bank.order[i].dropped) idle = 0;
       foreach (bank.worlds[w]) begin
         bit silent;
         silent = 0;
-        for (int k = 0; k < VICTIM_SLOTS; k++)
-          if (bank.worlds[w].slots[k].busy && bank.worlds[w].slots[k].launch_assumed &&
-              binv_credit_cycles - bank.worlds[w].slots[k].launch_mark > LAUNCH_PATIENCE) silent = 1;
+        for (int k = 0; k < VICTIM_SLOTS; k++) begin
+          slot_t x;
+          longint mark;
+          x = bank.worlds[w].slots[k];
+          if (!x.busy || (x.presence & ~x.sent) == 0) continue;
+          mark = -1;
+          if (x.launch_assumed) begin
+            mark = x.launch_mark;
+          end else if (bank.worlds[w].event_next == bank.events.size() && (x.sent != 0 || idle)) begin
+            mark = x.launch_mark;
+            for (int i = 0; i < DRAIN_LIMIT && mark >= 0; i++) begin
+              if (x.drain[i] < 0) continue;
+              if (by_serial[x.drain[i]].t_cpl < 0) mark = -1;
+              else if (by_serial[x.drain[i]].credits_at_cpl > mark) mark = by_serial[x.drain[i]].credits_at_cpl;
+            end
+          end
+          if (mark >= 0 && binv_credit_cycles - mark > LAUNCH_PATIENCE) silent = 1;
+        end
         if (!silent) kept.push_back(bank.worlds[w]);
       end
       if (kept.size() == bank.worlds.size()) return;
       if (kept.size() == 0) begin
-        fail($sformatf("bank %0d: a restore after the launch of its slot was decided, but no back-invalidate of the slot followed",
-                       bank.index));
+        fail($sformatf("bank %0d: a slot owes back-invalidates, but none followed", bank.index));
+        // Report the fault once and stop waiting for these slots.
         foreach (bank.worlds[w])
-          for (int k = 0; k < VICTIM_SLOTS; k++) bank.worlds[w].slots[k].launch_assumed = 0;
+          for (int k = 0; k < VICTIM_SLOTS; k++) begin
+            bank.worlds[w].slots[k].launch_assumed = 0;
+            bank.worlds[w].slots[k].launch_mark = 64'h3FFF_FFFF_FFFF_FFFF;
+          end
         return;
       end
       worlds_dropped += bank.worlds.size() - kept.size();
@@ -1196,7 +1450,7 @@ package rsf_ref_model_pkg;
           found.count = count_down(found.count);
         end
         if (found.count == 0) found = '0;
-        s.entry[hit_way] = found;
+        put_entry(s, hit_way, found);
       end else if (read) begin
         int way;
         way = free_way;
@@ -1211,12 +1465,14 @@ package rsf_ref_model_pkg;
           o.no_allocate = 1;
         end
         if (way >= 0) begin
-          s.entry[way].valid = 1;
-          s.entry[way].tag = tag;
-          s.entry[way].presence = self_bit;
-          s.entry[way].owner = request.die;
-          s.entry[way].state = (request.opcode == OP_READ_UNIQUE) ? STATE_UNIQUE : STATE_SHARED;
-          s.entry[way].count = 7'd1;
+          entry_t allocated;
+          allocated.valid = 1;
+          allocated.tag = tag;
+          allocated.presence = self_bit;
+          allocated.owner = request.die;
+          allocated.state = (request.opcode == OP_READ_UNIQUE) ? STATE_UNIQUE : STATE_SHARED;
+          allocated.count = 7'd1;
+          put_entry(s, way, allocated);
           s.lru = lru_touch(s.lru, way);
           if (direct_ok) o.dest = int'(DEST_MC);
         end
@@ -1239,8 +1495,7 @@ package rsf_ref_model_pkg;
       k.set_index = set_index;
       k.way = way;
       k.region = {s.entry[way].tag, 8'(set_index)};
-      k.victim = s.entry[way];
-      k.presence = s.entry[way].presence;
+      put_victim(k, s.entry[way]);
       o.slots_after[free_slot] = k;
       o.entered = free_slot;
     endfunction
@@ -1324,7 +1579,7 @@ package rsf_ref_model_pkg;
           entry.presence = unacked | self_bit;
           entry.count = count_up(k.victim.count);
           if (request.opcode == OP_READ_UNIQUE) entry.state = STATE_UNIQUE;
-          t.entry[way] = entry;
+          put_entry(t, way, entry);
           t.lru = lru_touch(t.lru, way);
           // The presence holds the requester, so a restore goes direct or to home and is never
           // forwarded.
@@ -1367,7 +1622,7 @@ package rsf_ref_model_pkg;
       end else begin
         final_write(s, world.slots[k], corrected, uncorrected);
       end
-      world.sets[set_index] = s;
+      world.put_set(set_index, s);
     endfunction
 
     // True when request reached its bank while another request of the bank was still undecided,
@@ -1394,6 +1649,207 @@ package rsf_ref_model_pkg;
       return 0;
     endfunction
 
+    // Slots to end ahead of request, one mask for each outcome that the order can change. A slot
+    // collected no later than another is freed by the same free operation or an earlier one, so the
+    // choices are cuts in the order of the last acknowledgements. A free operation matters to the
+    // request only through the buffer compare of its region or the lowest free slot, and of the cuts
+    // that give one outcome the shortest is kept. A later request ends the slots that it leaves.
+    function void end_choices(rsf_bank_model bank, rsf_world world, rsf_request request, int must, int either_list [$],
+                              ref int masks [$]);
+      int order [$];
+      int region_slot;
+      int mask;
+      bit need;
+      bit injecting;
+      longint latest_must;
+      int seen [$];
+      masks.delete();
+
+      // take every order in the base, whose final write changes the set
+      if (!final_revision) begin
+        int chosen [$];
+        foreach (either_list[i])
+          if (request.set_index == world.slots[either_list[i]].set_index ||
+              (is_read(request.opcode) && needs_slot(world, request)))
+            chosen.push_back(either_list[i]);
+        for (int subset = 0; subset < (1 << chosen.size()); subset++) begin
+          mask = must;
+          foreach (chosen[i]) if (subset[i]) mask |= 1 << chosen[i];
+          masks.push_back(mask);
+        end
+        return;
+      end
+
+      // end every slot collected no later than one that is ended for certain
+      latest_must = -1;
+      for (int k = 0; k < VICTIM_SLOTS; k++)
+        if (must[k] && world.slots[k].t_last_ack > latest_must) latest_must = world.slots[k].t_last_ack;
+      foreach (either_list[i]) begin
+        int k;
+        int at;
+        k = either_list[i];
+        if (world.slots[k].t_last_ack <= latest_must) begin
+          must |= 1 << k;
+          continue;
+        end
+        at = order.size();
+        foreach (order[j])
+          if (at == order.size() && world.slots[order[j]].t_last_ack > world.slots[k].t_last_ack) at = j;
+        order.insert(at, k);
+      end
+
+      // find the slot in the compare for this region
+      region_slot = -1;
+      if (is_read(request.opcode) || request.opcode == OP_WRITE_BACK)
+        foreach (order[i])
+          if (!world.slots[order[i]].restored && world.slots[order[i]].region == request.region) region_slot = order[i];
+      need = is_read(request.opcode) && needs_slot(world, request);
+
+      // A free operation ahead of the request may take an armed injection, so every order is kept.
+      injecting = inject_armed && inject_bank == bank.index && request.t_in >= inject_t_effective;
+
+      // cut the order after each cycle of acknowledgements
+      mask = must;
+      for (int cut = 0; cut <= order.size(); cut++) begin
+        int lowest;
+        int feature;
+        bit known;
+        if (cut > 0) mask |= 1 << order[cut - 1];
+        if (cut > 0 && cut < order.size() &&
+            world.slots[order[cut]].t_last_ack == world.slots[order[cut - 1]].t_last_ack)
+          continue;
+        lowest = VICTIM_SLOTS;
+        if (need)
+          for (int k = VICTIM_SLOTS - 1; k >= 0; k--) if (!world.slots[k].busy || mask[k]) lowest = k;
+        feature = injecting ? cut : lowest * 2 + ((region_slot >= 0 && mask[region_slot]) ? 1 : 0);
+        known = 0;
+        foreach (seen[i]) if (seen[i] == feature) known = 1;
+        if (known) continue;
+        seen.push_back(feature);
+        masks.push_back(mask);
+      end
+    endfunction
+
+    // States that hold one victim value in slot k
+    function void expand_slot(rsf_world world, int k, ref rsf_world states [$]);
+      if (world.slots[k].values == 0) begin
+        states.push_back(world);
+        return;
+      end
+      for (int i = 0; i <= world.slots[k].values; i++) begin
+        rsf_world one;
+        slot_t x;
+        one = world.copy();
+        x = one.slots[k];
+        put_victim(x, (i == 0) ? world.slots[k].victim : world.slots[k].value[i - 1]);
+        one.slots[k] = x;
+        states.push_back(one);
+      end
+    endfunction
+
+    // States that hold one value in each entry and slot that the decision of request reads
+    function void expand(rsf_world world, rsf_request request, ref rsf_world states [$]);
+      rsf_world pool [$];
+      pool.push_back(world);
+      for (int k = 0; k < VICTIM_SLOTS; k++) begin
+        rsf_world more [$];
+        if (!world.slots[k].busy || world.slots[k].values == 0 || world.slots[k].restored ||
+            world.slots[k].region != request.region)
+          continue;
+        foreach (pool[i]) expand_slot(pool[i], k, more);
+        pool = more;
+      end
+      foreach (pool[i]) expand_set(pool[i], request, states);
+    endfunction
+
+    // The entries of the request's set that its decision reads: those that may hold its tag, those
+    // that differ in validity or tag, and the pseudo-LRU victim
+    function void expand_set(rsf_world world, rsf_request request, ref rsf_world states [$]);
+      set_t s;
+      int ways [$];
+      int total;
+      if (!is_coherent(request.opcode) || !world.sets.exists(request.set_index)) begin
+        states.push_back(world);
+        return;
+      end
+      s = world.sets[request.set_index].value;
+      for (int w = 0; w < NUM_WAYS; w++) begin
+        bit read;
+        if (s.values[w] == 0) continue;
+        read = (w == lru_victim(s.lru));
+        for (int i = 0; i <= s.values[w]; i++) begin
+          entry_t value;
+          value = (i == 0) ? s.entry[w] : s.value[w][i - 1];
+          if (value.valid != s.entry[w].valid || value.tag != s.entry[w].tag ||
+              (value.valid && value.tag == request.region[39:8]))
+            read = 1;
+        end
+        if (read) ways.push_back(w);
+      end
+      if (ways.size() == 0) begin
+        states.push_back(world);
+        return;
+      end
+
+      // one state for each choice of values
+      total = 1;
+      foreach (ways[i]) total *= s.values[ways[i]] + 1;
+      for (int n = 0; n < total; n++) begin
+        rsf_world one;
+        set_t t;
+        int rest;
+        t = s;
+        rest = n;
+        foreach (ways[i]) begin
+          int pick;
+          pick = rest % (s.values[ways[i]] + 1);
+          rest = rest / (s.values[ways[i]] + 1);
+          put_entry(t, ways[i], (pick == 0) ? s.entry[ways[i]] : s.value[ways[i]][pick - 1]);
+        end
+        one = world.copy();
+        one.put_set(request.set_index, t);
+        states.push_back(one);
+      end
+    endfunction
+
+    // Fold states that differ in the values of one entry or of one silent slot. A state whose slot
+    // is free where another, equal otherwise, holds it collected is dropped, because the collected
+    // slot is still freed ahead of every later request that the free slot would change.
+    function void merge_states(ref rsf_world states [$]);
+      bit merged;
+      if (!final_revision) return;
+      do begin
+        merged = 0;
+        for (int i = 0; i < states.size(); i++) begin
+          for (int j = states.size() - 1; j > i; j--) begin
+            int set_index;
+            int way;
+            int slot;
+            int forward;
+            int backward;
+            forward = states[i].slot_relation(states[j], slot);
+            backward = (forward == 2) ? states[j].slot_relation(states[i], way) : 2;
+            if (forward == 2 && backward != 1) continue;
+            case (states[i].set_difference_of(states[j], set_index, way))
+              0: begin
+                if (forward == 3 && !states[i].absorb_slot(states[j], slot)) continue;
+                if (forward == 2) states[i] = states[j];
+                states.delete(j);
+                merged = 1;
+              end
+              1: begin
+                if (forward == 0 && states[i].absorb(states[j], set_index, way)) begin
+                  states.delete(j);
+                  merged = 1;
+                end
+              end
+              default: ;
+            endcase
+          end
+        end
+      end while (merged);
+    endfunction
+
     // Decide a request against every state that the pins allow, and keep the states that give
     // what the pins show. A slot whose last acknowledgement came at cycle t is ended before every
     // request at the pins after t, and after every request at the pins by t, except where the
@@ -1413,6 +1869,7 @@ package rsf_ref_model_pkg;
       bit window;
       bit any_collected;
       int side;
+      rsf_world candidates [$];
       rsf_world next [$];
 
       check_order_between_channels(bank, request);
@@ -1424,11 +1881,13 @@ package rsf_ref_model_pkg;
       either = 0;
       window = 0;
       any_collected = 0;
-      foreach (bank.worlds[w]) begin
+      foreach (bank.worlds[w]) expand(bank.worlds[w], request, candidates);
+      foreach (candidates[w]) begin
         rsf_world world;
         int must;
         int free_list [$];
-        world = bank.worlds[w];
+        int end_masks [$];
+        world = candidates[w];
         must = 0;
         if (verbose > 2)
           for (int k = 0; k < slot_count(); k++)
@@ -1447,25 +1906,21 @@ package rsf_ref_model_pkg;
             if (world.slots[k].region == request.region ||
                 (!final_revision && world.slots[k].pending_region == request.region))
               window = 1;
-            // A request that neither touches the slot's set nor needs a slot gives the same
-            // outcome and state on both sides, so the slot is ended later.
-            if (request.set_index == world.slots[k].set_index ||
-                (is_read(request.opcode) && needs_slot(world, request)))
-              free_list.push_back(k);
+            free_list.push_back(k);
           end
         end
 
+        end_choices(bank, world, request, must, free_list, end_masks);
         if (verbose > 2 && (must != 0 || free_list.size() > 0))
-          $display("model: %s meets the end of slots %02h for certain and %0d others maybe in state %0d",
-                   request.describe(), must, free_list.size(), w);
-        for (int subset = 0; subset < (1 << free_list.size()); subset++) begin
+          $display("model: %s meets the end of slots %02h for certain and %0d others maybe in state %0d, %0d orders kept",
+                   request.describe(), must, free_list.size(), w, end_masks.size());
+        foreach (end_masks[m]) begin
           rsf_world start;
           int mask;
           int corrected_ops;
           int uncorrected_ops;
           int end_set;
-          mask = must;
-          foreach (free_list[i]) if (subset[i]) mask |= 1 << free_list[i];
+          mask = end_masks[m];
           start = world;
           corrected_ops = 0;
           uncorrected_ops = 0;
@@ -1553,12 +2008,13 @@ package rsf_ref_model_pkg;
         rsf_world world;
         bit duplicate;
         world = (fit_world.size() == 1) ? fit_world[i] : fit_world[i].copy();
-        world.sets[request.set_index] = fit_outcome[i].set_after;
+        world.put_set(request.set_index, fit_outcome[i].set_after);
         world.slots = fit_outcome[i].slots_after;
         if (fit_outcome[i].entered >= 0) begin
           world.slots[fit_outcome[i].entered].t_start_in = request.t_in;
           world.slots[fit_outcome[i].entered].t_start_out = request.t_out;
           world.slots[fit_outcome[i].entered].start_serial = request.serial;
+          world.slots[fit_outcome[i].entered].launch_mark = binv_credit_cycles;
           fill_drain(bank, request, world.slots[fit_outcome[i].entered]);
         end
         if (injection_due(bank, request.t_in, request.t_out)) begin
@@ -1567,12 +2023,13 @@ package rsf_ref_model_pkg;
           target_set = (fit_end_set[i] >= 0) ? fit_end_set[i] : request.set_index;
           s = world.get_set(target_set);
           inject_into(s);
-          world.sets[target_set] = s;
+          world.put_set(target_set, s);
         end
         duplicate = 0;
         foreach (next[j]) if (next[j].same_as(world)) duplicate = 1;
         if (!duplicate) next.push_back(world);
       end
+      merge_states(next);
       if (injection_due(bank, request.t_in, request.t_out)) begin
         inject_armed = 0;
         injections_done++;
@@ -1825,7 +2282,7 @@ package rsf_ref_model_pkg;
           set_t s;
           s = bank.worlds[w].get_set(first_set);
           inject_into(s);
-          bank.worlds[w].sets[first_set] = s;
+          bank.worlds[w].put_set(first_set, s);
         end
         inject_armed = 0;
         injections_done++;
@@ -1836,6 +2293,7 @@ package rsf_ref_model_pkg;
         foreach (kept[j]) if (kept[j].same_as(bank.worlds[w])) duplicate = 1;
         if (!duplicate) kept.push_back(bank.worlds[w]);
       end
+      merge_states(kept);
       bank.worlds = kept;
       advance(bank);
     endfunction

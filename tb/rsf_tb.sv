@@ -3581,6 +3581,7 @@ module rsf_tb;
     $display("random: %0d acknowledgements sent behind a request to their region, %0d requests to a region under eviction decided where either order was allowed",
              window_partners, model.window_hits - hits_before);
     $display("FIGURE ack_window_hits %0d", model.window_hits - hits_before);
+    $display("random: at most %0d bank states at once, of %0d that the model can keep", model.most_worlds, MAX_WORLDS);
     if (model.window_hits == hits_before) bench_fail("random: no request met an acknowledgement where the order is free");
     end_test();
   endtask
