@@ -25,8 +25,10 @@ Status
 ------
 
 The base revision is signed off. The final revision is not: its layout,
-timing, IR drop, DRC, LVS and equivalence pass sign-off, and its testbench's
-random run does not yet pass, so its function checks are open. Release 1.0
+timing, IR drop, DRC, LVS and equivalence pass sign-off, but random
+testbench runs with some seeds show a victim choice that does not follow
+the pseudo-LRU rule, which is still being diagnosed in its RTL. Do not
+integrate the final for silicon until it is signed off. Release 1.0
 has not been made. The README of the repository gives the figures of both
 revisions and the run that made them.
 

@@ -43,9 +43,9 @@ typical-only power, so those figures are estimates.
 | Router violations | 0 | 0 | 0 |
 | Global-route overflow | 0 before detailed routing | 60 (route stage), pending | 23 (route stage), pending after three attempts |
 | Port-register skew | within 30 ps of the mean | +8.3 / -10.6 ps | +13.0 / -14.1 ps |
-| Bench runs | all pass | 12 of 12 | 11 of 12 (random run, pending) |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | not measured (pending) |
-| Coverage | 90% lines and branches | 99.68%, 99.59% | not measured (pending) |
+| Bench runs | all pass | 12 of 12 | 12 of 12 at 79663a2 (11 of 12 in the release run) |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 at 79663a2 |
+| Coverage | 90% lines and branches | 99.68%, 99.59% | 99.70%, 99.58% at 79663a2 |
 
 The cell limit of 160,000 in the sign-off configuration is a ceiling at
 twice the first estimate, not a target. The throughput goal of 2.0 requests
@@ -74,14 +74,17 @@ only the record check, on a bench figure that was new and not yet recorded
 (recorded since, commit ca0b182). The final revision is **not signed off**.
 In the release run its layout, timing in both modes at every corner, IR
 drop, power, DRC, LVS, equivalence, clocks, routing and grid checks all
-passed, and it failed bench, coverage, mutants, gatesim and record. The
-first four rest on one testbench run: the random run's reference model
-keeps at most 64 bank states, and the final's free operations let more
-fit the pins. Each miss stands in `signoff/pending`. The DEF comparison of
-the two revisions passes, and both revisions' hand-off views build and
-read alone. **Release 1.0 has not been made**, because the final revision
-is not signed off and its miss is not yet one that three attempts have
-failed at.
+passed, and it failed bench, coverage, mutants, gatesim and record, all
+behind one testbench run: the random run's reference model kept too few
+bank states. The bench of commit 79663a2 fixes that, and its bench,
+coverage and mutant checks of the final pass (run alone, not yet in a whole
+run). That random run with other seeds, however, fails on the final in 6 of
+10 seeds, where the base passes them: after a free operation the victim that
+the RTL picks follows a replacement word from before three later hits, which
+points to a stale pseudo-LRU word in the final's RTL. It is not yet
+diagnosed in the RTL, and it alone keeps the final from sign-off. The DEF
+comparison of the two revisions passes, and both revisions' hand-off views
+build and read alone. **Release 1.0 has not been made.**
 
 Closed: the specification, interface and review tables of both revisions,
 with a second review of the final (`doc/`); the protocol models of both
@@ -93,8 +96,12 @@ window draws; one `make signoff` of both revisions from a clean checkout.
 
 Open:
 
-- The final's random bench run (reference model state limit), and with it
-  the final's coverage, mutants and gate-level runs.
+- The final's suspected pseudo-LRU fault: `+test=random +seed=6
+  +verilator+seed+6 +verilator+rand+reset+2` fails on the final (bank 1,
+  set 133: the RTL evicts way 2 where the specification's pseudo-LRU gives
+  way 6). The signed-off bench runs seed 5 only, which passes.
+- The final's gate-level runs with the new bench, and a whole sign-off run
+  of the final with it.
 - Global-route overflow against the adjusted capacity (60 tracks in the
   base's route stage, 23 in the final's, none over the track capacity),
   after three attempts at its hot spots
