@@ -174,3 +174,13 @@ own.
      - 0 beyond a stock block's
      - base 18,558, final 20,134
      - `Release run <2026-12-24-release-run.rst>`_
+   * - Final bench, reference model states
+     - 79663a2
+     - bench, coverage and mutant checks of the final, run alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Final revision's function checks <2026-12-24-final-bench.rst>`_
