@@ -15,9 +15,10 @@ gardiner_rsf-base,setup_slack_ns,0.019058
 gardiner_rsf-base,synth_cells,100753
 gardiner_rsf-base,timed_endpoints,97350
 gardiner_rsf-base,wire_length_um,1.80355e+06
+gardiner_rsf-final,bench_ack_window_hits,552
 gardiner_rsf-final,bench_direct_latency_cycles,7
 gardiner_rsf-final,bench_requests_per_cycle,2
-gardiner_rsf-final,bench_restores,147
+gardiner_rsf-final,bench_restores,143
 gardiner_rsf-final,cell_area_um2,20134.1
 gardiner_rsf-final,core_area_um2,78781.8
 gardiner_rsf-final,die_area_um2,80004.1
