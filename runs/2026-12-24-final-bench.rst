@@ -85,5 +85,6 @@ only and has not been traced in the RTL yet. It is reproduced by::
 
 The bench's twelve runs keep seed 5, which passes, so the sign-off bench
 check does not show this fault; the README lists it as open, and the final
-is not signed off. The gate-level runs have not been repeated with the new
-bench, and no whole sign-off run of the final has used it.
+is not signed off. With the new bench the gate-level check alone passes 24
+of 24 runs on the release run's synthesized and final netlists; no whole
+sign-off run of the final has used the new bench yet.

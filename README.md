@@ -100,8 +100,9 @@ Open:
   +verilator+seed+6 +verilator+rand+reset+2` fails on the final (bank 1,
   set 133: the RTL evicts way 2 where the specification's pseudo-LRU gives
   way 6). The signed-off bench runs seed 5 only, which passes.
-- The final's gate-level runs with the new bench, and a whole sign-off run
-  of the final with it.
+- A whole sign-off run of the final with the new bench (its bench,
+  coverage, mutant and gate-level checks pass alone: gatesim 24 of 24 on
+  the release run's netlists).
 - Global-route overflow against the adjusted capacity (60 tracks in the
   base's route stage, 23 in the final's, none over the track capacity),
   after three attempts at its hot spots
