@@ -15,7 +15,7 @@ package rsf_ref_model_pkg;
 
   // Alternative bank states kept at once, and the binv_ credit cycles that a launched slot may
   // stay silent before the state that assumed the launch is dropped
-  localparam int MAX_WORLDS = 64;
+  localparam int MAX_WORLDS = 256;
   localparam int LAUNCH_PATIENCE = 200;
 
   // Values that one entry or slot of a state may hold besides its first
@@ -642,7 +642,6 @@ package rsf_ref_model_pkg;
     rsf_pin_event events [$];
     longint last_out [NUM_CHANNELS][3];
     rsf_request sensitive [$];
-    rsf_request last_decided;
     rsf_request recent [$];
 
     function new(int bank_index);
@@ -663,7 +662,6 @@ package rsf_ref_model_pkg;
       for (int c = 0; c < NUM_CHANNELS; c++)
         for (int d = 0; d < 3; d++) last_out[c][d] = -1;
       sensitive.delete();
-      last_decided = null;
       recent.delete();
     endfunction
 
@@ -1532,10 +1530,11 @@ package rsf_ref_model_pkg;
 
       // A slot that no back-invalidate shows launched may be cancelled, or may have launched
       // before this decision once its direct requests had completed. Without direct requests to
-      // drain, it launches two cycles after the entry's decision, so a read decided after another
-      // request that followed the entry, or one at the pins when the entry's request was about to
-      // leave, finds it launched. With them, it launches once the last completion is seen, so a
-      // read at the pins from that completion's cycle on finds it launched.
+      // drain, it launches two cycles after the entry's decision, so a read that the pins show
+      // decided after another request that surely followed the entry, or one at the pins when
+      // the entry's request was about to leave, finds it launched. With them, it launches once
+      // the last completion is seen, so a read at the pins from that completion's cycle on finds
+      // it launched.
       drained = 1;
       last_completion = -1;
       for (int i = 0; i < DRAIN_LIMIT; i++) begin
@@ -1546,8 +1545,7 @@ package rsf_ref_model_pkg;
         if (direct.t_cpl > last_completion) last_completion = direct.t_cpl;
       end
       if (k.drain[0] < 0)
-        surely_launched = (banks[request.bank].last_decided != null &&
-                           banks[request.bank].last_decided.serial != k.start_serial) ||
+        surely_launched = decided_between(banks[request.bank], k.start_serial, request) ||
                           request.t_in >= k.t_start_out - 2;
       else surely_launched = drained && request.t_in >= last_completion;
       if (k.launched) launch_options.push_back(1);
@@ -1635,6 +1633,30 @@ package rsf_ref_model_pkg;
       foreach (bank.order[i]) begin
         if (bank.order[i].t_in > request.t_in) break;
         if (bank.order[i] != request && !bank.order[i].dropped && bank.order[i].t_in == request.t_in) return 1;
+      end
+      return 0;
+    endfunction
+
+    // True when the pins show that some request of the bank was decided after the request with
+    // serial first and before request. The model takes a bank's requests in the order in which
+    // they reached the pins, but requests from two channels may reach the bank in either order,
+    // so only the order within one channel, or a request that left before the other arrived,
+    // is certain.
+    function bit decided_between(rsf_bank_model bank, int first, rsf_request request);
+      rsf_request entry;
+      if (first < 0 || !by_serial.exists(first)) return 0;
+      entry = by_serial[first];
+      foreach (bank.recent[i]) begin
+        rsf_request other;
+        bit after_entry;
+        bit before_request;
+        other = bank.recent[i];
+        if (other == entry || other == request || other.dropped) continue;
+        after_entry = (other.channel == entry.channel && other.t_in > entry.t_in) ||
+                      (entry.t_out >= 0 && entry.t_out <= other.t_in);
+        before_request = (other.channel == request.channel && other.t_in < request.t_in) ||
+                         (other.t_out >= 0 && other.t_out <= request.t_in);
+        if (after_entry && before_request) return 1;
       end
       return 0;
     endfunction
@@ -1972,7 +1994,6 @@ package rsf_ref_model_pkg;
       end
 
       request.processed = 1;
-      bank.last_decided = request;
       bank.recent.push_back(request);
       if (bank.recent.size() > 24) void'(bank.recent.pop_front());
       if (either) begin
