@@ -77,9 +77,11 @@ and the base in none. On seed 6, bank 1, set 133, the RTL evicted way 2
 where the specification's pseudo-LRU rule, after three later hits to the
 set, gives way 6. Way 2 is the victim of the replacement word that the set
 held before those hits, just after another region had entered slot 1. This
-points to the final's RTL keeping or writing back a stale replacement word
+pointed to the final's RTL keeping or writing back a stale replacement word
 around a free operation or a victim's entry. It was judged from the pins
-only and has not been traced in the RTL yet. It is reproduced by::
+only. (Traced in the RTL later, it is a fault of the reference model, not
+of the RTL: see "Final random run with other seeds: a reference-model
+fault".) It is reproduced by::
 
    +test=random +seed=6 +verilator+seed+6 +verilator+rand+reset+2 +verbose=3
 

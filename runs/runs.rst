@@ -184,3 +184,13 @@ own.
      - 
      - 
      - `Final revision's function checks <2026-12-24-final-bench.rst>`_
+   * - Final random run, seeds 1 to 10, reference-model fix
+     - 540df2d
+     - debug build of the final bench, random run alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Final random run with other seeds <2026-12-24-model-launch-order.rst>`_
