@@ -24,13 +24,14 @@ serve both revisions.
 Status
 ------
 
-The base revision is signed off. The final revision is not: its layout,
-timing, IR drop, DRC, LVS and equivalence pass sign-off, but random
-testbench runs with some seeds show a victim choice that does not follow
-the pseudo-LRU rule, which is still being diagnosed in its RTL. Do not
-integrate the final for silicon until it is signed off. Release 1.0
-has not been made. The README of the repository gives the figures of both
-revisions and the run that made them.
+Release 1.0 is commit 540df2d. Both revisions are signed off: one
+release run rebuilt both from a clean checkout of that commit and gave
+SIGNOFF PASS for each with the release bars, and the two revisions'
+outline, pins and SRAM placement compare identical. One item stays open,
+the global-route overflow against the adjusted capacity before detailed
+routing; the detailed router closes both revisions with no violation. The
+README of the repository gives the figures of both revisions and the run
+that made them.
 
 Pins
 ----
@@ -251,8 +252,8 @@ workload run.
    :header-rows: 1
 
    * - Figure
-     - Base, whole sign-off run on the flow of commit 68978e6
-     - Final, whole sign-off run on commit 5f3a31b
+     - Base, release run of commit 540df2d (release 1.0)
+     - Final, release run of commit 540df2d (release 1.0)
    * - Setup slack (SS)
      - +19.1 ps
      - +10.4 ps

@@ -194,3 +194,13 @@ own.
      - 
      - 
      - `Final random run with other seeds <2026-12-24-model-launch-order.rst>`_
+   * - Release 1.0: release run of both revisions, clean checkout
+     - 540df2d
+     - synthesis to GDS and views, own checks, whole sign-off run of each with the release bars: SIGNOFF PASS for both
+     - base +19.1, final +10.4 (sign-off)
+     - 0
+     - FF: base +6.2, final +2.7
+     - 60 and 23 (route stage), pending
+     - 0 beyond a stock block's
+     - base 18,558, final 20,134
+     - `Release 1.0 <2026-12-24-release-1.0.rst>`_

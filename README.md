@@ -18,11 +18,12 @@ wiring: placed cells, SRAM outlines, the reserved M7 bands and the pins.
 ## Targets and results
 
 Both columns come from one run of `make signoff RELEASE=1` in a clean
-checkout of commit 2385d5b (record `runs/2026-12-24-release-run.rst`),
-which rebuilt both revisions to the same layouts as the base's sign-off
-(flow of 68978e6, record `runs/2026-12-23-routed-eco.rst`) and the final's
-first build (5f3a31b, record `runs/2026-12-24-final-first.rst`). Slack
-rests on the SRAMs' typical-only timing, and IR drop and power on their
+checkout of commit 540df2d, release 1.0 (run record "Release 1.0: release
+run of both revisions"), which rebuilt both revisions to the same layouts
+as the base's sign-off (flow of 68978e6, run record "Routed base with the
+hold ECO") and the final's first build (5f3a31b, run record "First build of
+the final revision"). Slack rests on the SRAMs' typical-only timing, and IR
+drop and power on their
 typical-only power, so those figures are estimates.
 
 | Target | Specification | Base | Final |
@@ -43,9 +44,9 @@ typical-only power, so those figures are estimates.
 | Router violations | 0 | 0 | 0 |
 | Global-route overflow | 0 before detailed routing | 60 (route stage), pending | 23 (route stage), pending after three attempts |
 | Port-register skew | within 30 ps of the mean | +8.3 / -10.6 ps | +13.0 / -14.1 ps |
-| Bench runs | all pass | 12 of 12 | 12 of 12 at 79663a2 (11 of 12 in the release run) |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 at 79663a2 |
-| Coverage | 90% lines and branches | 99.68%, 99.59% | 99.70%, 99.58% at 79663a2 |
+| Bench runs | all pass | 12 of 12 | 12 of 12 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| Coverage | 90% lines and branches | 99.68%, 99.59% | 99.70%, 99.58% |
 
 The cell limit of 160,000 in the sign-off configuration is a ceiling at
 twice the first estimate, not a target. The throughput goal of 2.0 requests
@@ -68,23 +69,21 @@ die area, pins and SRAM placement.
 
 ## What is closed and what is open
 
-The base revision is **signed off**: its whole sign-off run gave SIGNOFF
-PASS (flow of 68978e6). In the release run it passed 28 checks and failed
-only the record check, on a bench figure that was new and not yet recorded
-(recorded since, commit ca0b182). The final revision is **not signed off**.
-In the release run its layout, timing in both modes at every corner, IR
-drop, power, DRC, LVS, equivalence, clocks, routing and grid checks all
-passed, and it failed bench, coverage, mutants, gatesim and record, all
-behind one testbench run: the random run's reference model kept too few
-bank states. The bench of commit 79663a2 fixes that, and its bench,
-coverage and mutant checks of the final pass (run alone, not yet in a whole
-run). That random run with other seeds, however, fails on the final in 6 of
-10 seeds, where the base passes them: after a free operation the victim that
-the RTL picks follows a replacement word from before three later hits, which
-points to a stale pseudo-LRU word in the final's RTL. It is not yet
-diagnosed in the RTL, and it alone keeps the final from sign-off. The DEF
-comparison of the two revisions passes, and both revisions' hand-off views
-build and read alone. **Release 1.0 has not been made.**
+**Release 1.0 is commit 540df2d.** Both revisions are **signed off**: one
+`make signoff RELEASE=1` in a clean checkout of that commit rebuilt both
+from synthesis to the GDS and the hand-off views, passed every own check
+of each routed design, and gave SIGNOFF PASS for the base (29 checks) and
+for the final (29 checks) with the sign-off command's release bars
+(`signoff run --release`), and the DEF comparison of the two revisions
+passed. The figures above come from that run.
+
+The final's earlier misses were all in the testbench: its reference model
+first kept too few bank states for the random run, and then, with other
+random seeds, took requests from two channels in the order of the pins and
+so dropped the cancel of a slot that a restore meets in its launch cycle.
+Traced in the RTL, the final's victims follow the pseudo-LRU rule; the RTL
+did not change (run record "Final random run with other seeds: a
+reference-model fault").
 
 Closed: the specification, interface and review tables of both revisions,
 with a second review of the final (`doc/`); the protocol models of both
@@ -92,34 +91,33 @@ revisions (`make model`); the final's RTL within the 58% budget; both
 revisions' flows from synthesis to the GDS and the hand-off views; the
 final on the frozen outline, pins and SRAM placement; the final's review
 and model cases in the bench; the DRC check of both revisions on two more
-window draws; one `make signoff` of both revisions from a clean checkout.
+window draws; the release run of both revisions from a clean checkout.
 
 Open:
 
-- The final's suspected pseudo-LRU fault: `+test=random +seed=6
-  +verilator+seed+6 +verilator+rand+reset+2` fails on the final (bank 1,
-  set 133: the RTL evicts way 2 where the specification's pseudo-LRU gives
-  way 6). The signed-off bench runs seed 5 only, which passes.
-- A whole sign-off run of the final with the new bench (its bench,
-  coverage, mutant and gate-level checks pass alone: gatesim 24 of 24 on
-  the release run's netlists).
 - Global-route overflow against the adjusted capacity (60 tracks in the
   base's route stage, 23 in the final's, none over the track capacity),
   after three attempts at its hot spots
-  (`runs/2026-12-24-overflow-attempts.rst`); the detailed router closes
-  both with no violation.
-- The release.
+  (run record "Global-route overflow: three attempts at its hot spots");
+  the detailed router closes both with no violation. It is listed in `signoff/pending`.
 
 ## Known weaknesses
 
 - One base mutant survives: a constant of the replacement-word decoder's
   table of unused syndromes, which needs three or more flipped bits that no
   write through the ports or `ECC_INJECT` can store.
+- The bench's random run keeps one seed (5). Seeds 1 to 10 of the final's
+  random run were run by hand at 540df2d and pass
+  (run record "Final random run with other seeds: a reference-model
+  fault"); they are not in CI.
+- The reference model accepts a little more than the specification: each
+  collected slot gets a free operation of its own in the model, where the
+  specification frees every slot collected when the operation was armed.
 - The victim buffers' registers are placed by the placer's wire length,
   not held beside their bank's tracker: in banks 0, 1 and 5 they lie 60 to
   90 um from it. Timing closes with them there. Fencing them into the room
   that the base kept in the bands made the global route overflow by
-  thousands of tracks (`runs/2026-12-24-victim-buffer-placement.rst`).
+  thousands of tracks (run record "Victim-buffer placement").
 - The final's hold slack at FF is +2.7 ps, the thinnest margin of either
   revision, on a path that the flow's last hold repair judged above its
   margin.
