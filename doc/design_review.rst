@@ -446,3 +446,84 @@ interface now settle:
 
 None of the tests named in this table has been run on the final revision
 yet, and its RTL is not yet synthesized.
+
+SRAM clock gates of the final revision
+--------------------------------------
+
+The final revision's SRAM clock gates change the clock structure, so the
+requirements and the section "SRAM clock gates (final revision)" of the
+specification were read once more, alone. The reading worked through an
+SRAM access in the first cycle after its bank was idle, a same-set bypass,
+the write-back three cycles after a read, the SRAM clear after reset, scan
+shift and capture, and a core reset alone in mid-traffic, and recomputed the
+gate's timing from the ASAP7 views. Findings 31 to 35 follow. Finding 31 is
+serious, 32 to 34 moderate and 35 minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 31
+     - The gate was said to arrive where the buffer's output did. The RTL's
+       ICGx2 takes 83 ps at SS into the 25 fF SRAM clock pin, against 37 to
+       52 ps for an SLVT buffer, so the SRAMs' lead falls to about 17 ps and
+       the SRAM inputs miss hold. The first layout showed it: the SRAMs
+       were clocked -45 to 17 ps before the mean register after the clock
+       tree.
+     - serious
+     - The flow gives each SRAM gate the SLVT x5 cell (about 43 ps, 2.2 fF
+       input) and taps it at a tree pin that arrives about 120 ps before
+       the mean register. The x8 cell was tried first, and its 5.9 fF input
+       slowed the leaf nets by up to 300 ps.
+     - Clock report of the routed final; hold at FF in sign-off
+   * - 32
+     - The hold margin at the SRAM inputs was given without a corner, the
+       hold uncertainty or the derate. At FF the lead shrinks to about
+       60 ps while the typical-only view still asks 55 ps, so the scheme
+       is at -1 to -9 ps on paper.
+     - moderate
+     - The specification derives the margin at FF with the 8 ps of
+       uncertainty and the derate, and states that the hold repair after
+       global routing adds delay to every SRAM input that still misses.
+     - Hold at FF in sign-off
+   * - 33
+     - The workload was said to enable the SRAMs in 32% to 48% of the
+       cycles, while 2.0 requests a cycle over eight banks keeps every bank
+       working in at least half of them.
+     - moderate
+     - The specification gives the figure with its window. The mixed traffic
+       at 2.0 requests a cycle keeps each bank working in about half the
+       cycles, and the four single-region streams after it load only the
+       odd banks.
+     - The power check's activity: chip-enable duty of each bank
+   * - 34
+     - The PDK's SRAM model ORs a write into the word, so the clear after
+       reset would leave unknown words after power-on, or stale entries
+       after a reset in mid-traffic.
+     - moderate
+     - The simulations use models that replace the word on a write (the
+       project's own in ``tests/models``, and the sign-off command's
+       corrected model). The specification says so. This holds for both
+       revisions.
+     - Bench ``reset_core``; four-state reset check of the final's netlist
+   * - 35
+     - In the base an idle SRAM's read output goes unknown in simulation on
+       every edge with the chip enable clear, while a gated SRAM keeps its
+       last word, so a late use of read data would show in the base and
+       pass in the final.
+     - minor
+     - The specification states that the bank uses the read data only in
+       the cycle after its read edge, when the corrected registers load
+       behind their gate on ``stage1_valid``.
+     - Reading only; no run of the final can show a late use
+
+The same reading found no fault in the first access after an idle bank, the
+same-set bypass, a start next to a write-back, the clear and its last cycle,
+scan shift and capture, a core reset in mid-traffic, the glitch freedom of
+the gate, and the enable's setup (about 680 ps of budget) and hold (about
+90 ps at FF) at the gate.

@@ -716,9 +716,112 @@ SRAM inputs would need delay cells. Instead, each SRAM clock pin gets a
 buffer of its own, fed from an ungated ``clk`` tree net that arrives about
 100 ps before the mean register. The write paths give up that time, which
 their short register-to-pin wiring can spare, and the read paths through the
-SEC-DED decoder gain it. The SRAM clocks are never taken behind a clock gate,
-because the chip enables alone decide when an SRAM works. How early each
-SRAM is clocked is measured on the routed design by the clock report.
+SEC-DED decoder gain it. In the base the SRAM clocks are never taken behind
+a clock gate, and the chip enables alone decide when an SRAM works. The final
+revision gates them, as described below. How early each SRAM is clocked is
+measured on the routed design by the clock report.
+
+SRAM clock gates (final revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``fakeram`` views charge 1.345 pJ on each clock edge whether the chip
+enable is set or not, and the final revision gates each SRAM clock off in the
+cycles in which its chip enable is clear. In the workload run a bank's SRAMs
+are enabled in 32% to 48% of the cycles. The run's power window holds the
+mixed traffic at 2.0 requests a cycle, in which every bank works in about
+half of the cycles (a start and its write-back for each of its 0.25 requests
+a cycle), and then the four single-region streams, which load only the odd
+banks.
+
+Every SRAM has a clock gate of its own (``gen_entry_sram[k].u_clock_gate``
+and ``u_repl_clock_gate`` in each bank, 40 in all), an ICG cell behind the
+``rsf_clock_gate`` wrapper. The gate takes the place of the SRAM's own clock
+buffer in the early-clock scheme above, and it is placed beside the SRAM's
+clock pin, so the gated net is a few micrometres long. One gate for each
+bank was not chosen, because a bank's replacement SRAM stands in the
+replacement tile, away from its four entry SRAMs, and a shared gated net
+would have to be balanced across tiers.
+
+The gate's enable is the bank's SRAM request, the term that also drives the
+chip enables of the bank's five SRAMs through their wrappers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Asserted in a cycle in which
+     - Registers it is decoded from
+   * - Start
+     - A request or the free operation starts and reads its set
+     - ``clear_done``, ``stage1_valid``, ``stage3_valid``, the input queue's
+       head valid, the output queue's count, the victim buffer's free
+       request and ``ahead``
+   * - Write-back
+     - The write three cycles after a start
+     - ``stage3_valid``
+   * - Clear
+     - The SRAM clear after a core reset writes one set
+     - ``clearing`` and the synchronized core reset
+
+Every one of these registers is clocked by ``clk`` at the mean register
+arrival, so the gate, the chip enables, the addresses and the write data
+change together, once a cycle. An SRAM is clocked in exactly the cycles in
+which its chip enable is set, so it stores and reads the same words as in
+the base. A request that starts in the first cycle after its bank was idle
+decodes its start from registers of the cycle before, so its gate opens for
+that cycle's edge like its chip enable. A request that takes the same-set
+bypass still starts, reads its set and opens the gate, and the read data
+that it does not use is the only work lost. A start never falls in a
+write-back cycle, because ``stage3_valid`` is part of the start term.
+
+The read output of a stopped SRAM keeps its last word, where the SRAM models
+of the simulations drive it unknown on an edge with the chip enable clear.
+The bank uses the read data only in the cycle after its read edge, when the
+corrected registers load behind their own gate, which opens on
+``stage1_valid``. The simulations of both revisions use SRAM models that
+replace the addressed word on a write. The installed model of the PDK ORs
+the new data into the word and is not used.
+
+The RTL's gate cell (ICGx2, LVT) would take 85 ps at SS into the 25 fF SRAM
+clock pin, against 36 ps for the base's buffer. The flow therefore gives
+each SRAM gate the SLVT x5 cell, which takes about 43 ps and has the same
+2.2 fF clock input. A leaf net of the tree spans up to 90 um, and its far
+pins arrive well after its driver, so each gate is tapped at the nearest
+ungated ``clk`` tree pin that itself arrives about 120 ps before the mean
+register at SS, which is 20 ps earlier than the nets of the base's buffers.
+The SRAM clock pins then arrive about as early as the base's, and the clock
+report measures each SRAM's lead on the routed design at SS and FF.
+
+The SRAM inputs are launched from the mean register, so each has a hold
+margin of the lead plus the launching register's clock to output, less the
+55 ps that the view asks, the 8 ps of hold uncertainty and the derate on the
+clock paths. The margin is smallest at FF, where the lead shrinks with the
+buffers and the SRAM's hold does not. The hold repair after global routing
+adds delay to every SRAM input that still misses. The read data arrives
+218 ps after the early edge.
+
+The enable is timed by the gate's own setup check against its clock pin,
+which is the lead and the gate's delay ahead of the mean register. Its
+budget is the period less that time, less the ICG's setup (about 50 ps for
+a rising enable at SS), the setup uncertainty and the derate, about 680 ps
+in all, and the decode of the terms above fits in it. The launching
+registers change the enable while the gate's clock is high and its latch is
+closed, and the hold check at the gate has the whole lead as margin.
+
+The gate's test enable is ``scan_en``. In scan shift every SRAM gate is
+open, and the wrappers hold the chip enables off, so each SRAM is clocked
+but idle. In capture the gate follows its enable, which is decoded from the
+scanned state like the chip enable.
+
+Unlike the register gates, the SRAM gates are not held open during a core
+reset, because the SRAMs have no reset of their own. The first reset edge
+clears ``clear_done`` and the stage valids, and the clear term is held off
+while the reset is asserted, so from the second cycle of the reset every
+SRAM clock is stopped. In the first cycle an operation already in flight may
+still read or write its set, as in the base, and the clear overwrites that
+set afterwards. Once ``rst_n`` is high again the clear term opens every
+gate for the 256 cycles of the SRAM clear, and ``STATUS.CLEAR_DONE`` rises
+after the last of them. An AXI4-Lite reset does not touch the gates.
 
 Resets
 ------
