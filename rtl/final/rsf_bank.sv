@@ -81,6 +81,8 @@ module rsf_bank
   logic                                   sram_request;
   logic                                   sram_write;
   logic [SET_W-1:0]                       sram_address;
+  logic [ENTRY_SRAMS-1:0]                 entry_clk;
+  logic                                   repl_clk;
   logic [ENTRY_SRAMS-1:0][127:0]          entry_read_data;
   logic [ENTRY_SRAMS-1:0][127:0]          entry_write_data;
   logic [ENTRY_SRAMS-1:0][127:0]          entry_check_word;
@@ -282,9 +284,19 @@ module rsf_bank
   );
 
   // Entry SRAMs, ways 2k and 2k+1 in SRAM k
+  // Each SRAM clock is gated by the bank's SRAM request, the term that also
+  // drives the chip enable, so the macro is clocked only in cycles in which it
+  // works. The layout hangs every SRAM gate on an early clk tree net.
   for (genvar k = 0; k < ENTRY_SRAMS; k++) begin : gen_entry_sram
+    rsf_clock_gate u_clock_gate (
+      .clk        (clk),
+      .enable     (sram_request),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk[k])
+    );
+
     rsf_sram_entry u_sram (
-      .clk       (clk),
+      .clk       (entry_clk[k]),
       .scan_en   (scan_en),
       .request   (sram_request),
       .write     (sram_write),
@@ -324,8 +336,15 @@ module rsf_bank
   end
 
   // Replacement SRAM
+  rsf_clock_gate u_repl_clock_gate (
+    .clk        (clk),
+    .enable     (sram_request),
+    .test_enable(scan_en),
+    .gated_clk  (repl_clk)
+  );
+
   rsf_sram_repl u_repl_sram (
-    .clk       (clk),
+    .clk       (repl_clk),
     .scan_en   (scan_en),
     .request   (sram_request),
     .write     (sram_write),
