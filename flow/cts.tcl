@@ -14,16 +14,43 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-# Take the SRAM clock pins off the clock net
-# The SRAMs are hung on the register tree once it is built, so that they are not balanced with the registers.
+# Find the clock gate that drives an SRAM clock pin alone, if there is one
+proc sram_clock_gate {pin} {
+  set net [$pin getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Take the SRAM clocks off the clock net
+# The SRAMs are hung on the register tree once it is built, so that they are not balanced with the registers. An SRAM with a clock gate of its own is held off by the gate's clock pin.
 set srams {}
+set sram_gates [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend srams $inst
+  set gate [sram_clock_gate [$inst findITerm clk]]
+  if {$gate ne ""} {
+    dict set sram_gates [$inst getName] $gate
+    [$gate findITerm CLK] disconnect
+  } else {
     [$inst findITerm clk] disconnect
-    lappend srams $inst
   }
 }
-puts "cts: [llength $srams] SRAM clock pins held off the tree"
+puts "cts: [llength $srams] SRAM clocks held off the tree, [dict size $sram_gates] of them through a gate of their own"
+
+# Size each SRAM's own gate for the clock pin
+# The RTL's gate cell takes 85 ps at SS into the 25 fF SRAM clock pin, against 36 ps for the buffer that the ungated SRAMs get, and cut the SRAMs' lead to about 20 ps. The SLVT x5 gate takes about 43 ps with the same 2.2 fF clock input. The x8 gate is faster, but its 5.9 fF input slowed the leaf nets that it was hung on by up to 300 ps.
+set sram_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+dict for {name gate} $sram_gates {
+  $gate swapMaster $sram_gate_master
+}
 
 # Build the trees of clk and aclk with SLVT buffers, skew bounded
 # SLVT buffers cut the insertion delay at SS from about 400 to 330 ps, and with it the 5% derate on the branches that the scan chains cross. In trials against the largest LVT buffers, the ends that missed hold at FF before repair fell from 2,800 to 1,700.
@@ -71,8 +98,8 @@ while {[mean_clock_arrival aclk slow] < $core_latency - 10 && $delay_cells < 40}
 puts [format "cts: %d buffers delay aclk, mean register arrival %.1f ps against %.1f ps of clk at SS" \
   $delay_cells [mean_clock_arrival aclk slow] $core_latency]
 
-# Hang each SRAM through a buffer of its own on an ungated clk tree net that arrives about 100 ps before the mean register at SS
-# Balanced with the registers, every SRAM input would miss the 55 ps hold of the macro views (50 ps and the 10% derate) and need its own delay cells, about 4,700 pins in all. Clocked early, the SRAM inputs meet hold, the write paths give up that time and the read paths through the SEC-DED decoder gain it. Gated nets are never used, because the SRAM clocks must run whenever the chip enables are asserted.
+# Hang each SRAM through its own gate or buffer on an ungated clk tree net that arrives about 100 ps before the mean register at SS
+# Balanced with the registers, every SRAM input would miss the 55 ps hold of the macro views (50 ps and the 10% derate) and need its own delay cells, about 4,700 pins in all. Clocked early, the SRAM inputs meet hold, the write paths give up that time and the read paths through the SEC-DED decoder gain it. Nets behind the register gates are never used, because an SRAM clock must run in every cycle in which its chip enable is asserted.
 set sram_lead 100.0
 set lead_window 20.0
 set sram_target [expr {$core_latency - $sram_lead}]
@@ -89,7 +116,35 @@ if {![llength $candidates]} {
   error "cts: no clk tree net arrives near the SRAM target"
 }
 
-# Join each SRAM to the candidate net with a pin nearest to its clock pin, through a buffer beside the pin
+# Find the ungated clk tree pins that arrive about 120 ps before the mean register, as taps for the SRAM gates
+# A leaf net spans up to 90 um, and its far pins arrive well after its driver. Tapped at the pin nearest the SRAM, a gate is clocked as late as that pin, so only pins that arrive near the target are taps. The gate is 7 ps slower than the buffer, and a tap pin lies further down its net than a net's driver, so the taps are taken 20 ps earlier than the nets above. At 100 ps the least lead of a gated SRAM was 9 ps, at 120 ps it is 27 ps, against 34 ps for the buffered SRAMs.
+set gate_lead 120.0
+set tap_target [expr {$core_latency - $gate_lead}]
+set taps {}
+if {[dict size $sram_gates]} {
+  foreach entry [ungated_tree_nets clk] {
+    lassign $entry net driver
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set arrival [slow_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      if {abs($arrival - $tap_target) <= $lead_window} {
+        lappend taps $iterm
+      }
+    }
+  }
+  puts "cts: [llength $taps] ungated clk tree pins arrive within $lead_window ps of [format %.1f $tap_target] ps at SS"
+  if {![llength $taps]} {
+    error "cts: no clk tree pin arrives near the SRAM target"
+  }
+}
+
+# Manhattan distance in database units from a point to the centre of a pin
+proc pin_distance {iterm x y} {
+  set box [$iterm getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+}
+
+# Join each SRAM beside its clock pin: a gated SRAM through its gate at the nearest tap, an ungated one through a buffer on the candidate net with the nearest pin
 # An SRAM clock pin loads as much as 50 register clock pins, which would slow the shared net and every register below it.
 set longest 0.0
 foreach sram $srams {
@@ -99,19 +154,32 @@ foreach sram $srams {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 1e30
-  foreach net $candidates {
-    foreach iterm [$net getITerms] {
-      set other [$iterm getBBox]
-      set distance [expr {abs(([$other xMin] + [$other xMax]) / 2 - $x) + abs(([$other yMin] + [$other yMax]) / 2 - $y)}]
+  if {[dict exists $sram_gates [$sram getName]]} {
+    foreach iterm $taps {
+      set distance [pin_distance $iterm $x $y]
       if {$distance < $best_distance} {
-        set best $net
+        set best [$iterm getNet]
         set best_distance $distance
       }
     }
+    set gate [dict get $sram_gates [$sram getName]]
+    [$gate findITerm CLK] connect $best
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  } else {
+    foreach net $candidates {
+      foreach iterm [$net getITerms] {
+        set distance [pin_distance $iterm $x $y]
+        if {$distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+    $pin connect $best
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins [list [$sram getName]/clk] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name sram_clock -net_name sram_clock
   }
-  $pin connect $best
-  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins [list [$sram getName]/clk] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name sram_clock -net_name sram_clock
   set longest [expr {max($longest, double($best_distance) / $dbu)}]
 }
 puts [format "cts: longest SRAM clock branch %.1f um" $longest]

@@ -1,4 +1,4 @@
-# Gardiner-RSF hold ECO on the routed design
+# Gardiner-RSF timing ECO on the routed design
 
 source flow/settings.tcl
 source flow/corners.tcl
@@ -14,13 +14,15 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/route/$design.spef
 }
 read_mode_constraints $func_sdc
+set worst_setup [worst_slack -max -corner slow]
+puts [format "eco: routed setup WNS %.1f ps at SS in the functional mode" $worst_setup]
 free_scan_enable
 set worst_hold [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
 set short_ends [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin]]
 puts [format "eco: routed hold WNS %.1f ps in either mode, %d ends under the %.1f ps margin" $worst_hold $short_ends $hold_margin]
 
-# Leave a design that meets the margin as it is
-if {$short_ends == 0} {
+# Leave a design that meets setup and the hold margin as it is
+if {$short_ends == 0 && $worst_setup >= 0} {
   puts "eco: no change"
   write_stage eco
   set summary [open $report_dir/summary.txt w]
@@ -28,7 +30,9 @@ if {$short_ends == 0} {
   close $summary
   exit
 }
-puts "eco: [write_hold_kinds $report_dir/hold_before_eco.txt] hold ends fail in either mode, by kind in $report_dir/hold_before_eco.txt"
+if {$short_ends > 0} {
+  puts "eco: [write_hold_kinds $report_dir/hold_before_eco.txt] hold ends fail in either mode, by kind in $report_dir/hold_before_eco.txt"
+}
 
 # Note each cell's master and place before the repair
 set before [dict create]
@@ -42,9 +46,20 @@ foreach {layers adjustment} $layer_adjustments {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+
+# Repair setup in the functional mode where the route stage left it short
+# The route stage's hold repair times the crossings from aclk to clk on global-route estimates, and has left up to 500 ps of hold cells on them that the extracted design does not need. Setup is repaired before hold, because the hold repair keeps the setup slack that it finds.
+if {$worst_setup < 0} {
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $hold_margin
+  free_scan_enable
+}
+
+if {$short_ends > 0} {
+  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+}
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize the new and resized cells alone
