@@ -164,7 +164,16 @@ foreach sram $srams {
     }
     set gate [dict get $sram_gates [$sram getName]]
     [$gate findITerm CLK] connect $best
-    $gate setLocation $x $y
+
+    # Place the gate just outside the SRAM's edge nearest its clock pin
+    # The clock pin lies at the channel's mouth, where the SRAM nets turn into the band, and a gate there brought its enable and test enable into the mouth too.
+    set macro_box [$sram getBBox]
+    if {$y > ([$macro_box yMin] + [$macro_box yMax]) / 2} {
+      set gate_y [expr {[$macro_box yMax] + 2 * $dbu}]
+    } else {
+      set gate_y [expr {[$macro_box yMin] - 2 * $dbu}]
+    }
+    $gate setLocation $x $gate_y
     $gate setPlacementStatus PLACED
   } else {
     foreach net $candidates {
