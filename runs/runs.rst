@@ -204,3 +204,13 @@ own.
      - 0 beyond a stock block's
      - base 18,558, final 20,134
      - `Release 1.0 <2026-12-24-release-1.0.rst>`_
+   * - Final: SRAM clock gates, four clock-tree layouts
+     - ae36963 to 6aa0259 and the gate placement after it
+     - clock trees to GDS of the final; partial sign-off run (power, slack, clocks) of one layout
+     - +6.8 (flow, last layout)
+     - 0
+     - FF +7.3 (flow, last layout)
+     - 44 and 78 (route stage), pending
+     - not run
+     - 
+     - `Final revision: SRAM clock gates <2026-12-25-sram-clock-gates.rst>`_
