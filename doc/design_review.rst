@@ -303,9 +303,9 @@ to 22 are rules that the plan had left open.
      - rsf_messages_final-FINDING_22, final_two_open_binv
 
 The directed tests are in the testbench's cases run on the final revision,
-and the model runs are made by ``make model``. At this revision of the
-document none of them has been run on the final revision, and its RTL is not
-yet synthesized.
+and the model runs are made by ``make model``. The final's testbench passes
+every one of its runs in the release runs of the final revision (run record
+"Release 1.0: release run of both revisions").
 
 Second review of the final revision
 -----------------------------------
@@ -444,8 +444,10 @@ interface now settle:
   ``axi_bvalid`` has risen, so a write that ``aresetn`` abandons may or may
   not have changed ``CTRL``. Software writes ``CTRL`` again after the reset.
 
-None of the tests named in this table has been run on the final revision
-yet, and its RTL is not yet synthesized.
+The tests named in this table run in the final's testbench, which passes in
+the release runs. No case of the testbench bears the name
+final_reset_stray_ack of finding 23, so that part of its cover was not
+found by name.
 
 SRAM clock gates of the final revision
 --------------------------------------
