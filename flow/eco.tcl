@@ -16,13 +16,15 @@ foreach corner {slow fast} {
 read_mode_constraints $func_sdc
 set worst_setup [worst_slack -max -corner slow]
 puts [format "eco: routed setup WNS %.1f ps at SS in the functional mode" $worst_setup]
+set slew_misses [sta::max_slew_violation_count]
+puts "eco: $slew_misses pins over their slew limit"
 free_scan_enable
 set worst_hold [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
 set short_ends [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin]]
 puts [format "eco: routed hold WNS %.1f ps in either mode, %d ends under the %.1f ps margin" $worst_hold $short_ends $hold_margin]
 
-# Leave a design that meets setup and the hold margin as it is
-if {$short_ends == 0 && $worst_setup >= 0} {
+# Leave a design that meets setup, the slew limits and the hold margin as it is
+if {$short_ends == 0 && $worst_setup >= 0 && $slew_misses == 0} {
   puts "eco: no change"
   write_stage eco
   set summary [open $report_dir/summary.txt w]
@@ -52,6 +54,14 @@ global_route -start_incremental
 if {$worst_setup < 0} {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $hold_margin
+  free_scan_enable
+}
+
+# Repair slew where the route stage's hold cells drive long wires
+# Its hold repair comes after its slew repair, and a weak LVT hold cell on a long wire reached 327 ps against the 320 ps limit at SS.
+if {$slew_misses > 0} {
+  set_case_analysis 0 [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
   free_scan_enable
 }
 
