@@ -78,7 +78,12 @@ about 450 ps of hold cells that the route stage's hold repair had put on it
 from global-route estimates. On the extracted design the same ends hold by
 105 to 155 ps in both modes, so the cells are not needed. The ECO stage now
 repairs setup first whenever the routed design misses it, and only then
-hold. It leaves a design that meets both as it is, which the base does.
+hold. A partial sign-off run of the last layout then found two pins over
+the 320 ps slew limit at SS (324 ps at an ingress register, driven by a weak
+LVT hold cell of the route stage on a long wire), so the ECO stage also
+repairs slew when the routed design has pins over their limit (167 ps
+after). It leaves a design that meets setup, slew and the hold margin as it
+is, and the base's only change there remains its one hold end.
 
 Global route
 ------------
@@ -101,8 +106,8 @@ Power
 A sign-off run of the power, slack and clock checks alone on the x5 layout
 with the gates on the pins (commit 6aa0259, ``--only power,slack,clocks``)
 gave 36 of 36 slack items passed and the power below, against release
-1.0's final. The release record of the next release gives the same table
-for the layout that is released.
+1.0's final. The record "Release 1.1: release run with the final's SRAM
+clock gates" gives the same table, in more groups, for the released layout.
 
 .. list-table::
    :header-rows: 1

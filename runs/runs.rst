@@ -214,3 +214,13 @@ own.
      - not run
      - 
      - `Final revision: SRAM clock gates <2026-12-25-sram-clock-gates.rst>`_
+   * - Release 1.1: release run of both revisions, clean checkout
+     - f9e659b
+     - synthesis to GDS and views, own checks, whole sign-off run of each with the release bars: SIGNOFF PASS for both; final 166.6 mW at TT
+     - base +19.1, final +20.5 (sign-off)
+     - 0
+     - FF: base +6.2, final +4.5
+     - 60 and 44 (route stage), pending
+     - 0 beyond a stock block's
+     - base 18,558, final 20,381
+     - `Release 1.1 <2026-12-25-release-1.1.rst>`_
