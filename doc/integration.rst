@@ -24,10 +24,12 @@ serve both revisions.
 Status
 ------
 
-Release 1.0 is commit 540df2d. Both revisions are signed off: one
+Release 1.1 is commit f9e659b. Both revisions are signed off: one
 release run rebuilt both from a clean checkout of that commit and gave
 SIGNOFF PASS for each with the release bars, and the two revisions'
-outline, pins and SRAM placement compare identical. One item stays open,
+outline, pins and SRAM placement compare identical. Release 1.1 differs
+from release 1.0 (commit 540df2d) in the final revision alone, whose SRAM
+clocks are gated, and the base's layout is the same. One item stays open,
 the global-route overflow against the adjusted capacity before detailed
 routing; the detailed router closes both revisions with no violation. The
 README of the repository gives the figures of both revisions and the run
@@ -252,20 +254,30 @@ workload run.
    :header-rows: 1
 
    * - Figure
-     - Base, release run of commit 540df2d (release 1.0)
-     - Final, release run of commit 540df2d (release 1.0)
+     - Base, release run of commit f9e659b (release 1.1)
+     - Final, release run of commit f9e659b (release 1.1)
    * - Setup slack (SS)
      - +19.1 ps
-     - +10.4 ps
+     - +20.5 ps
    * - Hold slack (FF)
      - +6.2 ps
-     - +2.7 ps
+     - +4.5 ps
    * - Static IR drop, worse rail
      - 1.62% (11.3 mV)
-     - 1.61% (11.3 mV)
+     - 0.95% (6.7 mV)
    * - Power
-     - 239 mW, 211 mW of it in the SRAMs
-     - 241 mW, 211 mW of it in the SRAMs
+     - 239.2 mW, 211.4 mW of it in the SRAMs
+     - 166.6 mW, 138.9 mW of it in the SRAMs (242.0 mW at release 1.0)
+
+In the final revision each SRAM clock is gated with its bank's SRAM
+request, so the SRAMs' power follows the traffic. The ``fakeram`` Liberty
+puts all of an SRAM's energy on its clock pin with no chip-enable condition,
+so the saving that sign-off computes for the SRAMs is an upper bound for a
+real macro, whose idle-cycle energy is lower but not zero. The drop of the
+SEC-DED decoders' power rests on the SRAM simulation model as well. Only the
+gates' own power and the changes of the clock tree and the registers do not
+rest on the model. Size your supply for the final with the SRAM figures
+below, which sign-off adds at full activity in both revisions.
 
 Sign-off counts every SRAM at its Liberty power plus the power in the table
 below.

@@ -736,8 +736,10 @@ banks.
 Every SRAM has a clock gate of its own (``gen_entry_sram[k].u_clock_gate``
 and ``u_repl_clock_gate`` in each bank, 40 in all), an ICG cell behind the
 ``rsf_clock_gate`` wrapper. The gate takes the place of the SRAM's own clock
-buffer in the early-clock scheme above, and it is placed beside the SRAM's
-clock pin, so the gated net is a few micrometres long. One gate for each
+buffer in the early-clock scheme above. It is placed 2 um outside the
+SRAM's edge next to the clock pin, so the gated net is a few micrometres
+long, and its enable and test enable stay out of the channel's mouth, where
+the SRAM nets turn into the band. One gate for each
 bank was not chosen, because a bank's replacement SRAM stands in the
 replacement tile, away from its four entry SRAMs, and a shared gated net
 would have to be balanced across tiers.
