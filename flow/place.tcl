@@ -6,6 +6,11 @@ source $build_dir/floorplan_plan.tcl
 set report_dir $build_dir/place
 file mkdir $report_dir
 
+# Place the spare clusters of the final revision first, as fixed cells, so that the placer and every repair work around them
+if {$::env(REVISION) ne "base"} {
+  source flow/spares.tcl
+}
+
 # Place for timing from the stitched placement, leaving buffering and sizing to the repairs below
 # Resizing inside the placer added 6% of cell area and some 3,000 buffers that the repairs did not take out again.
 set place_density [expr {min(0.9, $plan_utilization + $density_margin)}]
