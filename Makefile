@@ -19,6 +19,10 @@ ifneq ($(REVISION),base)
 export FROZEN_PINS := $(FROZEN_PINS_FILE)
 endif
 
+# Spare clusters of the final revision: reach from every logic cell outside the SRAM channels, and from those inside, in um
+export SPARE_REACH := 12
+SPARE_CHANNEL_REACH := 60
+
 # Scan flush and reset check of the routed netlist
 SCAN_NETLIST := $(BUILD)/final/$(DESIGN).v
 
@@ -72,7 +76,7 @@ $(BUILD)/stitch/$(DESIGN).odb: $(BUILD)/scan/$(DESIGN).odb flow/stitch.tcl $(STA
 	$(call run_stage,stitch)
 
 place: $(BUILD)/place/$(DESIGN).odb
-$(BUILD)/place/$(DESIGN).odb: $(BUILD)/stitch/$(DESIGN).odb flow/place.tcl $(STAGE_SCRIPTS)
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/stitch/$(DESIGN).odb flow/place.tcl flow/spares.tcl $(STAGE_SCRIPTS)
 	$(call run_stage,place)
 	@cat $(BUILD)/place/summary.txt
 
@@ -202,6 +206,30 @@ check-floorplan-bad: $(BUILD)/place/$(DESIGN).odb
 	  if grep -q "^check: FAIL" $(LOGS)/check_floorplan_bad.log; then echo "check-floorplan-bad: rejected as it must be"; \
 	  else echo "check-floorplan-bad: the bad floorplan was not rejected"; exit 1; fi
 
+# Spread of the final revision's spare clusters over its logic cells, on the final DEF
+SPARE_LEFS := $(foreach lef,$(GDS_LEFS),--lef $(lef))
+SPARE_CHECK = python3 scripts/spare_check.py $(BUILD)/final/$(DESIGN).def $(SPARE_LEFS) --reach $(SPARE_REACH) \
+  --channel-reach $(SPARE_CHANNEL_REACH)
+.PHONY: spare-check spare-check-bad base-layers
+spare-check: $(BUILD)/final/$(DESIGN).def scripts/spare_check.py
+	@mkdir -p $(LOGS)
+	@$(SPARE_CHECK) --report $(BUILD)/final/spare_spread.txt > $(LOGS)/spare_check.log 2>&1; \
+	  status=$$?; grep "^spares:" $(LOGS)/spare_check.log | grep -v "^spares: channel "; exit $$status
+
+# The same check with the clusters of the ingress region taken out, which it must reject
+spare-check-bad: $(BUILD)/final/$(DESIGN).def scripts/spare_check.py tests/cases/spares_bad_region.txt
+	@mkdir -p $(LOGS)
+	@$(SPARE_CHECK) --drop $$(grep -v '^#' tests/cases/spares_bad_region.txt) > $(LOGS)/spare_check_bad.log 2>&1; \
+	  if grep -q "^spares: FAIL" $(LOGS)/spare_check_bad.log; then echo "spare-check-bad: rejected as it must be"; \
+	  else echo "spare-check-bad: the layout without the ingress clusters was not rejected"; exit 1; fi
+
+# Digest of the final database's base layers, written by the finish stage
+base-layers: $(BUILD)/final/$(DESIGN).odb
+	@echo "base-layers: $$(cat $(BUILD)/final/base_layers.sha256) ($(BUILD)/final/base_layers.txt)"
+
+# Checks of the final revision alone
+REVISION_CHECKS := $(if $(filter final,$(REVISION)),spare-check spare-check-bad base-layers)
+
 # Constraint checks of sign-off on the placed layout
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml -D revision=$(REVISION) --early $(PLACED_DEF) --out build/signoff-early-$(REVISION)
@@ -246,7 +274,7 @@ test-function: tools-check function
 .NOTPARALLEL: test-flow
 test-flow: tools-check xcheck xcheck-bad place groute gate check-floorplan check-floorplan-bad early \
   cts route eco route-gate route-gate-bad clocks clocks-bad finish utilization utilization-bad band-check band-check-bad \
-  equivalence xcheck-stitched scan-flush scan-flush-bad
+  equivalence xcheck-stitched scan-flush scan-flush-bad $(REVISION_CHECKS)
 
 clean:
 	rm -rf $(BUILD)
@@ -353,5 +381,5 @@ signoff:
 $(foreach revision,$(REVISIONS),signoff-$(revision)):
 	$(MAKE) --no-print-directory REVISION=$(subst signoff-,,$@) signoff-revision
 
-signoff-revision: handoff route-gate clocks utilization band-check equivalence xcheck-stitched scan-flush
+signoff-revision: handoff route-gate clocks utilization band-check equivalence xcheck-stitched scan-flush $(REVISION_CHECKS)
 	signoff run signoff/$(DESIGN).toml -D revision=$(REVISION) $(SIGNOFF_OPTIONS) --out build/signoff/$(DESIGN)-$(REVISION)

@@ -37,3 +37,20 @@ foreach inst [$block getInsts] {
   }
 }
 puts "finish: [dict get $counts cells] cells, [dict get $counts macros] SRAMs, [dict get $counts taps] taps, [dict get $counts fillers] fillers"
+
+# Write a digest of the base layers: every instance's master, place and orientation, fillers and taps included
+# A change in the metal and via layers alone must leave it as it is, and two builds of one commit must agree on it.
+set die [$block getDieArea]
+set lines [list [format "die %d %d %d %d" [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  lappend lines [format "%s %d %d %s" [[$inst getMaster] getName] $x $y [$inst getOrient]]
+}
+set listing [open $report_dir/base_layers.txt w]
+puts $listing [join [lsort $lines] \n]
+close $listing
+set digest [lindex [exec sha256sum $report_dir/base_layers.txt] 0]
+set handle [open $report_dir/base_layers.sha256 w]
+puts $handle $digest
+close $handle
+puts "finish: base-layer digest $digest over [expr {[llength $lines] - 1}] instances"
