@@ -82,21 +82,18 @@ foreach corner {slow fast} {
   puts $handle $line
 }
 
-# Find the registers on port paths, leaving out clocks, resets and scan
+# Find the port registers: those that a timed path of the functional mode joins to a port
+# The clock ports and the asynchronous resets start no such path. The scan inputs reach no register while scan_en holds the scan multiplexers, so only enabled arcs are followed, and the last register of each chain counts through its scan output.
 set data_inputs {}
 foreach port [all_inputs] {
-  if {![regexp {^(clk|aclk|rst_n|aresetn|scan_)} [get_full_name $port]]} {
+  set name [get_full_name $port]
+  if {$name ni {clk aclk} && $name ni $async_inputs} {
     lappend data_inputs $port
   }
 }
-set data_outputs {}
-foreach port [all_outputs] {
-  if {![regexp {^scan_} [get_full_name $port]]} {
-    lappend data_outputs $port
-  }
-}
+set data_outputs [all_outputs]
 set port_registers [dict create]
-foreach pin [concat [get_fanout -from $data_inputs -endpoints_only] [get_fanin -to $data_outputs -startpoints_only]] {
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -trace_arcs enabled] [get_fanin -to $data_outputs -startpoints_only -trace_arcs enabled]] {
   if {[catch {get_property $pin instance} inst] || $inst eq ""} continue
   dict set port_registers [get_full_name $inst] 1
 }
@@ -105,7 +102,6 @@ if {![dict size $port_registers]} {
 }
 
 # Measure how far the port registers lie from their clock's mean
-# Sign-off allows 5% of the period or 30 ps at every corner; the tighter 30 ps is shown here.
 foreach corner {slow fast} {
   foreach clock {clk aclk} {
     set worst 0.0
@@ -123,7 +119,7 @@ foreach corner {slow fast} {
     if {!$count} {
       fail "no port registers found on $clock"
     }
-    set line [format "clocks: %s %s %d port registers, farthest %+.1f ps from the mean (%s), limit 30 ps" $corner $clock $count $worst $worst_pin]
+    set line [format "clocks: %s %s %d port registers, farthest %+.1f ps from the mean (%s)" $corner $clock $count $worst $worst_pin]
     puts $line
     puts $handle $line
   }
