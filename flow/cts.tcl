@@ -116,9 +116,9 @@ if {![llength $candidates]} {
   error "cts: no clk tree net arrives near the SRAM target"
 }
 
-# Find the ungated clk tree pins that arrive about 120 ps before the mean register, as taps for the SRAM gates
-# A leaf net spans up to 90 um, and its far pins arrive well after its driver. Tapped at the pin nearest the SRAM, a gate is clocked as late as that pin, so only pins that arrive near the target are taps. The gate is 7 ps slower than the buffer, and a tap pin lies further down its net than a net's driver, so the taps are taken 20 ps earlier than the nets above. At 100 ps the least lead of a gated SRAM was 9 ps, at 120 ps it is 27 ps, against 34 ps for the buffered SRAMs.
-set gate_lead 120.0
+# Find the ungated clk tree pins that arrive about 135 ps before the mean register, as taps for the SRAM gates
+# A leaf net spans up to 90 um, and its far pins arrive well after its driver. Tapped at the pin nearest the SRAM, a gate is clocked as late as that pin, so only pins that arrive near the target are taps. The gate is 7 ps slower than the buffer, and a tap pin lies further down its net than a net's driver, so the taps are taken 20 ps earlier than the nets above, and 15 ps more for the gate's own buffer below. With taps at 100 ps the least lead of a gated SRAM was 9 ps, and at 120 ps without the gate's buffer it was 27 ps, against 34 ps for the buffered SRAMs.
+set gate_lead 135.0
 set tap_target [expr {$core_latency - $gate_lead}]
 set taps {}
 if {[dict size $sram_gates]} {
@@ -146,6 +146,9 @@ proc pin_distance {iterm x y} {
 
 # Join each SRAM beside its clock pin: a gated SRAM through its gate at the nearest tap, an ungated one through a buffer on the candidate net with the nearest pin
 # An SRAM clock pin loads as much as 50 register clock pins, which would slow the shared net and every register below it.
+# Each gate is fed through a buffer of its own at its tap, so that the tree net carries one small input and no branch.
+# Hung on the tree nets directly, the gates' clock pins and branches of up to 70 um slowed every register below them: six on one BUFx4 net made those registers 40 ps later than the mean at SS, and the port-register skew grew from 18 to 41 ps. The buffer takes about 15 ps, so the taps are taken 15 ps earlier.
+set gates_on_net [dict create]
 set longest 0.0
 foreach sram $srams {
   set pin [$sram findITerm clk]
@@ -159,9 +162,11 @@ foreach sram $srams {
       set distance [pin_distance $iterm $x $y]
       if {$distance < $best_distance} {
         set best [$iterm getNet]
+        set best_pin $iterm
         set best_distance $distance
       }
     }
+    dict incr gates_on_net [$best getName]
     set gate [dict get $sram_gates [$sram getName]]
     [$gate findITerm CLK] connect $best
 
@@ -175,6 +180,12 @@ foreach sram $srams {
     }
     $gate setLocation $x $gate_y
     $gate setPlacementStatus PLACED
+
+    # Feed the gate from a buffer at its tap
+    set tap_box [$best_pin getBBox]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [list [$gate getName]/CLK] \
+      -location [list [expr {([$tap_box xMin] + [$tap_box xMax]) / 2.0 / $dbu}] [expr {([$tap_box yMin] + [$tap_box yMax]) / 2.0 / $dbu}]] \
+      -buffer_name sram_gate_clock -net_name sram_gate_clock
   } else {
     foreach net $candidates {
       foreach iterm [$net getITerms] {
@@ -191,7 +202,7 @@ foreach sram $srams {
   }
   set longest [expr {max($longest, double($best_distance) / $dbu)}]
 }
-puts [format "cts: longest SRAM clock branch %.1f um" $longest]
+puts [format "cts: longest SRAM clock branch %.1f um, SRAM gates on %d tree nets" $longest [dict size $gates_on_net]]
 estimate_parasitics -placement
 set offsets [lmap sram $srams {expr {$core_latency - [slow_arrival [get_pins [$sram getName]/clk]]}}]
 puts [format "cts: SRAMs clocked %.1f to %.1f ps before the mean register at SS" \
