@@ -192,6 +192,15 @@ $(BUILD)/images/routed.png: $(BUILD)/final/$(DESIGN).def flow/image.tcl
 	  openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $(LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/picture.log; exit 1; }
 
+# Picture of the final revision's spare clusters among the SRAM outlines, the other cells left out
+spare-picture: $(BUILD)/images/spares.png
+$(BUILD)/images/spares.png: $(BUILD)/final/$(DESIGN).def flow/image.tcl
+	@mkdir -p $(LOGS) $(BUILD)/images
+	@echo "spare-picture: spare clusters into $@"
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.25 IMAGE_WIRING=off IMAGE_KEEP='^spare_' \
+	  openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $(LOGS)/spare_picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/spare_picture.log; exit 1; }
+
 # Floorplan and scan plan of the placed design
 CHECK_RUN = openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
 
@@ -210,7 +219,7 @@ check-floorplan-bad: $(BUILD)/place/$(DESIGN).odb
 SPARE_LEFS := $(foreach lef,$(GDS_LEFS),--lef $(lef))
 SPARE_CHECK = python3 scripts/spare_check.py $(BUILD)/final/$(DESIGN).def $(SPARE_LEFS) --reach $(SPARE_REACH) \
   --channel-reach $(SPARE_CHANNEL_REACH)
-.PHONY: spare-check spare-check-bad base-layers
+.PHONY: spare-check spare-check-bad base-layers spare-picture
 spare-check: $(BUILD)/final/$(DESIGN).def scripts/spare_check.py
 	@mkdir -p $(LOGS)
 	@$(SPARE_CHECK) --report $(BUILD)/final/spare_spread.txt > $(LOGS)/spare_check.log 2>&1; \

@@ -18,6 +18,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "image: $physical fillers and taps left out"
 
+# Keep only the cells whose names match, where asked, such as the spare clusters
+if {[info exists ::env(IMAGE_KEEP)] && $::env(IMAGE_KEEP) ne ""} {
+  set dropped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && ![regexp $::env(IMAGE_KEEP) [$inst getName]]} {
+      odb::dbInst_destroy $inst
+      incr dropped
+    }
+  }
+  puts "image: $dropped cells left out, those matching $::env(IMAGE_KEEP) kept"
+}
+
 # Leave the power grid out, and take the signal wiring out where asked
 # The wires are destroyed in this session rather than hidden, because the renderer then skips the cells.
 set options [list {Nets/Power false} {Nets/Ground false}]
