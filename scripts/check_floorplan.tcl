@@ -89,6 +89,22 @@ if {[info exists ::env(SCAN_DEF)] && [file exists $::env(SCAN_DEF)]} {
     set bound "target"
   }
   judge "utilization" $within [format "scan-inserted cells %.1f um2 over %.1f um2 is %.2f%%, %s %.0f%%" $scan_area $free_area $utilization $bound $target]
+
+  # Give the figure with the spare cells too, which the placement stage adds to the final revision
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      lappend spares $inst
+    }
+  }
+  if {[llength $spares]} {
+    set spare_area 0.0
+    foreach inst $spares {
+      set spare_area [expr {$spare_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+    }
+    puts [format "check: with %d spare cells of %.1f um2 the utilization is %.2f%%" [llength $spares] $spare_area \
+      [expr {100.0 * ($scan_area + $spare_area) / $free_area}]]
+  }
 } else {
   judge "utilization" 0 "no scan-inserted layout to measure"
 }
@@ -332,11 +348,20 @@ proc scan_loads {net} {
   }
   return $found
 }
+# The spare flops of the final revision are scan flops out of every chain, held with their scan pins tied low
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
+}
+if {$spare_flops} {
+  puts "check: $spare_flops spare flops left out of the chains"
 }
 set chained 0
 set chain_misses {}
