@@ -135,7 +135,7 @@ foreach channel $channels {
 puts $spare_report "channels [llength $channels], mouths [llength $mouths], regions [llength $regions]"
 
 # Spread points along one row of a region, cut by the mouths that the row crosses
-# A segment end at a mouth gets a point on it, so that the cells in the mouth are reached from its sides; an end at the region's edge gets half a step.
+# A segment end at a mouth gets a point on it, so that the cells in the mouth are reached from its sides, and the cluster is then placed just outside the mouth; an end at the region's edge gets half a step.
 proc row_points {x1 x2 y step_limit} {
   set cuts {}
   foreach mouth $::mouths {
@@ -223,6 +223,9 @@ set first_site [lindex [dict get $rows [lindex [dict keys $rows] 0]] 0 3]
 set row_height [$first_site getHeight]
 set site_width [$first_site getWidth]
 
+# Keep every spare cell out of the mouths, not only the cluster centres
+set mouth_boxes [lmap mouth $mouths {lmap value $mouth {spare_dbu $value}}]
+
 # Find a free span of a row near a wanted left edge, searching outwards one site at a time
 proc free_span {row_y want width} {
   if {![dict exists $::rows $row_y]} {
@@ -239,6 +242,13 @@ proc free_span {row_y want width} {
         set clear 1
         foreach span $taken {
           if {$x_snapped < [lindex $span 1] && $x_snapped + $width > [lindex $span 0]} {
+            set clear 0
+            break
+          }
+        }
+        foreach mouth $::mouth_boxes {
+          lassign $mouth mx1 my1 mx2 my2
+          if {$x_snapped < $mx2 && $x_snapped + $width > $mx1 && $row_y < $my2 && $row_y + $::row_height > $my1} {
             set clear 0
             break
           }

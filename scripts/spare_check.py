@@ -78,6 +78,9 @@ def main():
     parser.add_argument("--reach", type=float, required=True)
     parser.add_argument("--channel-reach", type=float, required=True)
     parser.add_argument("--channel-limit", type=float, default=10.0)
+    parser.add_argument("--mouth-side", type=float, default=1.0)
+    parser.add_argument("--mouth-depth", type=float, default=4.0)
+    parser.add_argument("--halo", nargs=2, type=float, default=[0.54, 1.08], metavar=("X", "Y"))
     parser.add_argument("--drop", nargs=4, type=float, metavar=("X1", "Y1", "X2", "Y2"))
     parser.add_argument("--report")
     arguments = parser.parse_args()
@@ -89,6 +92,7 @@ def main():
 
     srams = []
     spares = {kind: [] for kind in KINDS}
+    spare_boxes = []
     spare_area = {kind: 0.0 for kind in KINDS}
     clusters = set()
     logic = []
@@ -117,6 +121,7 @@ def main():
             if kind not in spares:
                 fail(f"spare {name} is of no kind of the mix")
             spares[kind].append(centre)
+            spare_boxes.append((x0, y0, x0 + width, y0 + height))
             spare_area[kind] += width * height
             clusters.add(int(found.group(1)))
             continue
@@ -150,6 +155,19 @@ def main():
     print(f"spares: {len(srams)} SRAMs, {len(channels)} channels, {len(logic)} logic cells")
     for channel in channels:
         print("spares: channel %.2f %.2f %.2f %.2f" % channel)
+
+    # Check that no spare cell reaches into a channel or its mouth, both measured from the SRAMs' keep-outs
+    inside = 0
+    for box in spare_boxes:
+        for x1, y1, x2, y2 in channels:
+            low_x = x1 + arguments.halo[0] - arguments.mouth_side
+            high_x = x2 - arguments.halo[0] + arguments.mouth_side
+            low_y = y1 - arguments.halo[1] - arguments.mouth_depth
+            high_y = y2 + arguments.halo[1] + arguments.mouth_depth
+            if box[0] < high_x - 1e-6 and box[2] > low_x + 1e-6 and box[1] < high_y - 1e-6 and box[3] > low_y + 1e-6:
+                inside += 1
+                break
+    print(f"spares: {inside} spare cells in the SRAM channels or their mouths")
 
     # Measure each logic cell's distance to the nearest spare of each kind
     points = numpy.array([centre for _, centre in logic])
@@ -201,6 +219,8 @@ def main():
                 name, centre = logic[i]
                 place = "channel" if in_channel[i] else "outside"
                 handle.write(f"{name} {centre[0]:.2f} {centre[1]:.2f} {place} {worst_kind[i]} {worst[i]:.2f}\n")
+    if inside:
+        failures.append(f"{inside} spare cells in the SRAM channels or their mouths")
     if failures:
         fail("; ".join(failures))
     print("spares: PASS")
