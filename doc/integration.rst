@@ -358,3 +358,50 @@ their arcs start at the pins, because you time the slice behind your own
 drivers. ``make views-check`` reads each view alone in a new session and
 fails on any warning or error that the view raises, and ``make handoff``
 runs it after the views.
+
+Metal-only changes (final revision)
+-----------------------------------
+
+The final revision carries 208 clusters of spare cells, so that a
+functional fix found after its base layers are fixed can be made in the
+metal and via layers alone. "Gardiner-RSF specification", section "Spare
+cells (final revision)", gives their mix, reach and names. Each cluster has
+one flip-flop, one NAND, NOR, AOI, OAI, XOR and buffer, two inverters and a
+tie-high and a tie-low cell. Every logic cell outside the SRAM channels has
+a spare of every kind within 12 um, and every cell inside them within
+60 um. ``build/final/place/spares.txt`` lists each cluster with its region
+and centre.
+
+A metal-only change starts from the released final database,
+``build/final/final/gardiner_rsf.odb``, rebuilt from the release tag with
+``make REVISION=final finish``. The finish stage writes the digest of its
+base layers to ``build/final/final/base_layers.sha256`` (every instance's
+master, place and orientation, fillers and taps included), and it must equal
+the digest that the release's run record gives before the change begins.
+
+You make the change as follows:
+
+1. Put the RTL change as a patch in ``eco/`` and synthesize the patched
+   RTL. Its changed cones show which gates and registers the change needs.
+2. Take for each new gate or register a spare of its kind from the nearest
+   cluster, within the reach above. A change through a channel cell needs
+   the path's slack for the longer wire (about 111 ps at SS at 60 um), or
+   the cluster's buffer as a repeater.
+3. In a script on the routed database, disconnect each taken spare's inputs
+   from its cluster's tie net and connect them, and its output, to the nets
+   of the change. For a spare flip-flop, connect its clock pin to the
+   nearest leaf net of the ``clk`` tree, or to the output of the clock gate
+   of the register group that the new bit joins, and its scan pins stay on
+   the tie net.
+4. Remove the wires of every net whose pins changed, route those nets
+   again incrementally and run the detailed router. Fillers, taps and every
+   cell keep their places and masters.
+
+Only the routing layers M2 to M7 and the vias V1 to V6 may change. The
+cells, the M1 inside them and the rails, the fillers and the taps stay. The
+result is judged by the sign-off command with a configuration of its own
+that has the same limits and a ``[frozen]`` table whose start is the released
+database, with ``base_layers``, ``pins`` and ``outline`` kept. Its
+equivalence check then compares the changed layout with the netlist
+synthesized from the patched RTL. The base-layer digest of the changed
+database must still equal the release's.

@@ -709,6 +709,17 @@ Each clock has its own tree of SLVT buffers, built with a skew bound of
 ``clk`` tree, so a chain of buffers at the ``aclk`` pin delays it until the
 mean register arrivals of the two clocks agree within about 20 ps.
 
+Port registers are the registers that a timed path of the functional mode
+joins to a port. They are the registers that a data, completion, credit or
+AXI4-Lite input reaches, and those that reach an output, the last register
+of each scan chain included through its ``scan_out``. The resets'
+synchronizers are not port registers, because their inputs are asynchronous
+and have no input delay. ``scan_en`` and the scan inputs reach no register
+in the functional mode, where ``scan_en`` is held at 0 and keeps every scan
+multiplexer on its data input. The port budgets count from the mean register arrival, so the
+port registers must stay close to it: sign-off allows 5% of the period
+(45.5 ps for ``clk``), and the final revision is built to keep within 25 ps.
+
 The SRAMs are clocked early on purpose. Each ``fakeram`` input needs 50 ps of
 hold (55 ps with the 10% derate on the typical-only view), and its clock to
 output is 218 ps. Clocked with the registers, every one of the about 4,700
@@ -789,10 +800,16 @@ clock pin, against 36 ps for the base's buffer. The flow therefore gives
 each SRAM gate the SLVT x5 cell, which takes about 43 ps and has the same
 2.2 fF clock input. A leaf net of the tree spans up to 90 um, and its far
 pins arrive well after its driver, so each gate is tapped at the nearest
-ungated ``clk`` tree pin that itself arrives about 120 ps before the mean
-register at SS, which is 20 ps earlier than the nets of the base's buffers.
-The SRAM clock pins then arrive about as early as the base's, and the clock
-report measures each SRAM's lead on the routed design at SS and FF.
+ungated ``clk`` tree pin that itself arrives about 135 ps before the mean
+register at SS. Each gate is fed by a BUFx4 of its own placed at that pin,
+so that the tree net carries one small input and no branch. Hung on the tree
+directly, a gate brought its clock pin and a branch of up to 70 um to the
+net and slowed every register below it. Six gates on one BUFx4 net made
+those registers 40 ps later than the mean at SS and set the port-register
+skew at 41 ps in release 1.1. The buffer takes about 15 ps, which the
+earlier taps make up, so the SRAM clock pins arrive about as early as the
+base's. The clock report measures each SRAM's lead on the routed design at
+SS and FF.
 
 The SRAM inputs are launched from the mean register, so each has a hold
 margin of the lead plus the launching register's clock to output, less the
@@ -1017,6 +1034,166 @@ bands. The M7 straps are the supply pins. The parent feeds them where its M8
 straps cross them, and the IR analysis uses only those crossings as sources.
 The static IR-drop limit of 3% on each rail is the slice's own share, from
 those points down.
+
+Spare cells (final revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision is the one that goes forward, so its layout carries
+clusters of spare cells. A functional fix found after its base layers are
+fixed can then be made by changing the metal and via layers alone. The spares
+serve no function at release, and the base revision has none.
+
+The mix in each cluster is chosen for the changes that the control logic is
+most likely to need: a new or changed register bit with its reset value and
+its read-back path, a changed decision term in a bank, and one more register
+stage on a control signal. Every register of the design is a rising-edge
+scan flop with a synchronous reset made by a gate in front of its data
+input, so the flop is of that kind and a NOR or NAND makes its reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a cluster
+     - Typical use
+   * - Flip-flop
+     - ``SDFHx1``
+     - 1
+     - New register bit or pipeline stage
+   * - NAND
+     - ``NAND2x2``
+     - 1
+     - Decision term, synchronous reset to 1
+   * - NOR
+     - ``NOR2x2``
+     - 1
+     - Decision term, synchronous reset to 0
+   * - AOI
+     - ``AOI21x1``
+     - 1
+     - Read-back multiplexer, enable merge
+   * - OAI
+     - ``OAI21x1``
+     - 1
+     - Inverted term of the same kinds
+   * - Inverter
+     - ``INVx2``
+     - 2
+     - Polarity change, with the AOI and OAI
+   * - Buffer
+     - ``BUFx4``
+     - 1
+     - Repeater on a long reconnection
+   * - XOR
+     - ``XOR2x2``
+     - 1
+     - Compare bit, parity or ECC term
+   * - Tie high
+     - ``TIEHIx1``
+     - 1
+     - Constant 1 for a new register's reset value or an enable
+   * - Tie low
+     - ``TIELOx1``
+     - 1
+     - Holds the cluster's inputs, and gives a constant 0
+
+Every spare is LVT, the threshold of most of the design's logic. A threshold
+cannot be changed later without new base layers, and LVT keeps the spares
+out of the SLVT share and its leakage. Each kind has the x2 drive where the
+kit offers one, so that a spare drives its new wire at about 0.5 ps/um at SS.
+The kit has the AOI21 and OAI21 at x1 at most.
+
+Reach of a cluster
+^^^^^^^^^^^^^^^^^^
+
+A change that takes a spare connects the net that it changes to the spare
+and the spare's output back to the loads. Both wires are about as long as
+the distance to the cluster. At SS the design's common x1 LVT driver slows by
+0.89 ps/um of extra wire, the x2 spares by 0.45 to 0.55 ps/um, and the wire
+itself adds 0.0028 ps/um\ :sup:`2` times the square of its length (32 ohm/um
+and 0.173 fF/um). With the 5% derate, a spare 12 um away adds 18.9 ps, within
+the 20.5 ps of setup margin that the final revision has at SS. An AOI or OAI
+adds 23.0 ps at that distance, so a change through one of them needs 2.5 ps
+more slack than the worst path has. Every logic cell outside the SRAM
+channels therefore has a spare of every kind within 12 um (Manhattan, centre
+to centre). That covers the register block, each bank's decision, tracker and
+victim buffer, the ingress and the egress, wherever the placer puts them.
+
+Clusters stay out of the SRAM channels and out of their mouths, where the
+SRAM nets turn into the bands and the global route's overflow lies. The
+SRAMs' keep-outs (0.54 um beside, 1.08 um above and below) bound both: a
+channel is the gap between the keep-outs of two facing SRAMs, and its mouth
+is that gap widened by 1 um on each side, reaching 4 um from the keep-outs
+into the band. No spare cell reaches into either. The channel cells (SRAM interface registers and SEC-DED logic) are
+therefore reached from the clusters beside the mouths, and the deepest of
+them, about 42 um into an 84 um channel, have a spare of every kind within
+60 um. A change there adds about 111 ps at SS, so it must go on a path with
+that much slack, or use the cluster's buffer as a repeater. The read paths
+from the SRAMs into the corrected registers have the least slack and are the
+ones that such a change must avoid.
+
+Layout and count
+^^^^^^^^^^^^^^^^
+
+The placement stage finds the bands, the strips at the ends of the tiers, the
+ingress region, the channels and their mouths from the placed SRAMs and
+their keep-outs, then lays a lattice of cluster centres over every band and
+strip. Each region gets the number of rows, and the spacing along them, that
+keeps every point of it within 10.4 um of a centre (the 12 um reach less
+1.6 um for the cluster's own width), with the fewest clusters. Where a row of
+centres crosses a mouth, the centres beside it stand at the mouth's edges.
+The 11 cells of a cluster stand in two adjacent rows, 2.5 um wide, at fixed
+places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Clusters
+     - 208
+   * - Spare cells
+     - 2,288
+   * - Spare cell area
+     - 282.0 um\ :sup:`2`, 1.57% of the scan-inserted standard-cell area
+   * - Utilization, scan-inserted netlist
+     - 57.84%
+   * - Utilization, scan-inserted netlist and spares
+     - 58.75%
+
+The spares cost 0.91 points of utilization, within the 1 to 2% of cell
+area that blocks of this kind keep.
+
+How the spares are held
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The clusters are placed before the timing-driven placement, as fixed cells
+with the placer, the repairs and the clock tree working around them. Every
+input of a cluster, the flop's clock, scan enable and scan input included,
+is tied low through the cluster's own ``TIELOx1``. The outputs are left open.
+The spares are added after the scan chains are stitched, so they are in no
+chain. Every spare is named ``spare_NNN_KIND`` (``spare_017_nand``, with
+``inv0`` and ``inv1`` for the two inverters) and its tie net
+``spare_NNN_tie``. Cells and tie nets are marked do-not-touch, so that no
+repair, resizing, buffering or removal step of the flow changes them.
+
+The flop's clock pin is held low, so the spare flop never switches and draws
+no clock power. A change that uses it disconnects the clock pin from the tie
+net and wires it to the nearest leaf net of the ``clk`` tree, an ungated leaf
+or the output of the clock gate of the register group that the new bit
+joins. That adds one clock pin and its wire to the leaf, and the clock report
+and sign-off's port-skew item then show the effect.
+
+The sign-off command sees the spares as follows (as its logic and closing
+help describe). Its structure check counts them as cells of the final
+netlist, with constant inputs and no loads, which needs no listed exception.
+Its equivalence check compares the final netlist with the synthesized one
+register by register, and the spare flops drive nothing that it compares.
+Its power check gives them leakage alone, because none of their inputs
+switches. Its placement check sees fixed, legal cells. A later metal-only
+change is judged by the ``frozen`` check with the base layers kept, and by
+equivalence against the changed RTL.
 
 Sizes and margins
 -----------------
