@@ -58,6 +58,13 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 set max_skew 25
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL {*}[clock_tree_limit_options $max_skew 50]
 
+# Keep the spare flops of the final revision, now sinks of the tree, from every later repair
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Find the ungated nets of a clock tree, with the buffers that drive them
 proc ungated_tree_nets {port} {
   set nets {}

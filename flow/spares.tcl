@@ -262,8 +262,9 @@ proc free_span {row_y want width} {
   return ""
 }
 
-# Place one cluster at each point as fixed cells, every input on the cluster's tie-low cell
+# Place one cluster at each point as fixed cells, every input but the flop's clock on the cluster's tie-low cell
 set db [ord::get_db]
+set clock_net [[$spare_block findBTerm clk] getNet]
 set core_y1_dbu [$core yMin]
 set index 0
 set spare_area 0.0
@@ -301,22 +302,28 @@ foreach centre $centres {
     }
   }
 
-  # Tie every input of the cluster low, clock and scan pins of the flop included
+  # Tie every input of the cluster low but the flop's clock, scan pins included, and put the flop's clock on clk
+  # Sign-off wants a clock at every register, so the flop is a sink of the clk tree from the start, and a change that uses it never touches the tree.
   set tie_net [odb::dbNet_create $spare_block ${name}_tie]
   foreach inst $cluster {
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] ne "SIGNAL"} continue
-      if {[$mterm getIoType] eq "INPUT" || ([string match TIELO* [[$inst getMaster] getName]] && [$mterm getIoType] eq "OUTPUT")} {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+      if {[$mterm getName] eq "CLK"} {
+        $iterm connect $clock_net
+      } elseif {[$mterm getIoType] eq "INPUT" || ([string match TIELO* [[$inst getMaster] getName]] && [$mterm getIoType] eq "OUTPUT")} {
         $iterm connect $tie_net
       }
     }
   }
 
   # Keep the cluster from every repair, resizing and removal
+  # The flop is left free until its tree is built, because the tree builder stops on a do-not-touch sink.
   $tie_net setDoNotTouch 1
   foreach inst $cluster {
-    $inst setDoNotTouch 1
+    if {![string match *_flop [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
   }
   puts $spare_report [format "%s %s %.2f %.2f" $name $kind $cx $cy]
   incr index

@@ -40,9 +40,7 @@ set handle [open $check_log]
 set findings {}
 foreach line [split [read $handle] \n] {
   set line [string trim $line]
-  if {$line eq "" || [regexp {^Warning: There are \d+ (input ports missing set_input_delay|unconstrained endpoints|unclocked register/latch pins)\.$} $line]} continue
-  # The spare flops' clock pins are tied low until a change connects them, so check_setup names them as unclocked.
-  if {[regexp {^spare_\d+_flop/CLK$} $line]} continue
+  if {$line eq "" || [regexp {^Warning: There are \d+ (input ports missing set_input_delay|unconstrained endpoints)\.$} $line]} continue
   if {[lsearch -exact $async_inputs $line] >= 0 || [regexp {^u_(core|axi)_reset_sync\.stage\[0\]\S*/D$} $line]} continue
   lappend findings $line
 }

@@ -1,5 +1,5 @@
 # Gardiner-RSF sign-off configuration, both revisions
-include = ["signoff/gardiner_rsf.limits.toml", "signoff/gardiner_rsf.power.toml", "signoff/gardiner_rsf-$revision.toml"]
+include = ["signoff/gardiner_rsf.limits.toml", "signoff/gardiner_rsf.power.toml"]
 name = "gardiner_rsf-$revision"
 
 # Tool time-outs scaled for about 130,000 cells and 40 SRAMs
