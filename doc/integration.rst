@@ -389,10 +389,10 @@ You make the change as follows:
    the cluster's buffer as a repeater.
 3. In a script on the routed database, disconnect each taken spare's inputs
    from its cluster's tie net and connect them, and its output, to the nets
-   of the change. For a spare flip-flop, connect its clock pin to the
-   nearest leaf net of the ``clk`` tree, or to the output of the clock gate
-   of the register group that the new bit joins, and its scan pins stay on
-   the tie net.
+   of the change. A spare flip-flop is already a sink of the ``clk`` tree,
+   so only its data input and output change, unless the new bit joins a
+   gated register group, whose gate output then takes its clock pin. Its
+   scan pins stay on the tie net.
 4. Remove the wires of every net whose pins changed, route those nets
    again incrementally and run the detailed router. Fillers, taps and every
    cell keep their places and masters.

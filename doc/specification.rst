@@ -1170,30 +1170,35 @@ How the spares are held
 
 The clusters are placed before the timing-driven placement, as fixed cells
 with the placer, the repairs and the clock tree working around them. Every
-input of a cluster, the flop's clock, scan enable and scan input included,
-is tied low through the cluster's own ``TIELOx1``. The outputs are left open.
-The spares are added after the scan chains are stitched, so they are in no
-chain. Every spare is named ``spare_NNN_KIND`` (``spare_017_nand``, with
-``inv0`` and ``inv1`` for the two inverters) and its tie net
-``spare_NNN_tie``. Cells and tie nets are marked do-not-touch, so that no
-repair, resizing, buffering or removal step of the flow changes them.
+input of a cluster but the flop's clock, the flop's scan enable and scan
+input included, is tied low through the cluster's own ``TIELOx1``. The
+outputs are left open. The spares are added after the scan chains are
+stitched, so they are in no chain. Every spare is named ``spare_NNN_KIND``
+(``spare_017_nand``, with ``inv0`` and ``inv1`` for the two inverters) and
+its tie net ``spare_NNN_tie``. Cells and tie nets are marked do-not-touch,
+so that no repair, resizing, buffering or removal step of the flow changes
+them. The flops are marked once the clock tree is built, because the tree
+builder stops on a do-not-touch sink.
 
-The flop's clock pin is held low, so the spare flop never switches and draws
-no clock power. A change that uses it disconnects the clock pin from the tie
-net and wires it to the nearest leaf net of the ``clk`` tree, an ungated leaf
-or the output of the clock gate of the register group that the new bit
-joins. That adds one clock pin and its wire to the leaf, and the clock report
-and sign-off's port-skew item then show the effect.
+The flop's clock pin is on ``clk`` from the placement on, so the clock tree
+builds a leaf to it like to any register. Sign-off wants a clock at every
+register clock pin. A
+change that uses the flop therefore connects its data input and its output
+and leaves the tree as it is. Its data input is held low, so the flop never
+changes state, and it draws only the power of its clocked pin (about
+0.29 mW for the 208 by the power check on the workload). A flop that must join a gated
+register group moves its clock pin from its leaf to that group's gate
+output, which adds one sink there.
 
 The sign-off command sees the spares as follows (as its logic and closing
 help describe). Its structure check counts them as cells of the final
-netlist, with constant inputs and no loads, which needs no listed exception.
-Its equivalence check compares the final netlist with the synthesized one
-register by register, and the spare flops drive nothing that it compares.
-Its power check gives them leakage alone, because none of their inputs
-switches. Its placement check sees fixed, legal cells. A later metal-only
-change is judged by the ``frozen`` check with the base layers kept, and by
-equivalence against the changed RTL.
+netlist with constant inputs and no loads. Its equivalence check compares
+the final netlist with the synthesized one register by register, and the
+spare flops drive nothing that it compares. Its power check gives the gates
+leakage alone, because none of their inputs switches. Its placement check
+sees fixed, legal cells, and its clock checks see 208 more registers on the
+``clk`` tree. A later metal-only change is judged by the ``frozen`` check
+with the base layers kept, and by equivalence against the changed RTL.
 
 Sizes and margins
 -----------------

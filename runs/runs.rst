@@ -224,3 +224,13 @@ own.
      - 0 beyond a stock block's
      - base 18,558, final 20,381
      - `Release 1.1 <2026-12-25-release-1.1.rst>`_
+   * - Final: spare clusters, SRAM gate taps (eight tap schemes at the clock-tree stage, one routed), whole sign-off run
+     - a83848c to 48e3b26
+     - synthesis to GDS and views of the final, own checks, whole sign-off run
+     - final +22.8 (sign-off)
+     - 0
+     - FF: final +5.4
+     - 24 and 37 (route stage), pending
+     - 0 beyond a stock block's
+     - final 20,667 (282 of spares)
+     - `Final revision: spare clusters and the SRAM gates' taps <2026-12-25-spare-cells.rst>`_

@@ -19,16 +19,16 @@ gardiner_rsf-final,bench_ack_window_hits,552
 gardiner_rsf-final,bench_direct_latency_cycles,7
 gardiner_rsf-final,bench_requests_per_cycle,2
 gardiner_rsf-final,bench_restores,143
-gardiner_rsf-final,cell_area_um2,20381.3
+gardiner_rsf-final,cell_area_um2,20678.4
 gardiner_rsf-final,core_area_um2,78781.8
 gardiner_rsf-final,die_area_um2,80004.1
 gardiner_rsf-final,excepted_endpoints,8
 gardiner_rsf-final,exceptions,6
-gardiner_rsf-final,hold_slack_ns,0.004498
+gardiner_rsf-final,hold_slack_ns,0.007674
 gardiner_rsf-final,max_delays_ns,0.909
 gardiner_rsf-final,period_ns,0.909
-gardiner_rsf-final,power_mw,166.611
-gardiner_rsf-final,setup_slack_ns,0.020515
+gardiner_rsf-final,power_mw,167.032
+gardiner_rsf-final,setup_slack_ns,0.019865
 gardiner_rsf-final,synth_cells,107815
 gardiner_rsf-final,timed_endpoints,103422
-gardiner_rsf-final,wire_length_um,1.98998e+06
+gardiner_rsf-final,wire_length_um,1.96128e+06

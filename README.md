@@ -144,12 +144,20 @@ Open:
   90 um from it. Timing closes with them there. Fencing them into the room
   that the base kept in the bands made the global route overflow by
   thousands of tracks (run record "Victim-buffer placement").
-- The final's port-register skew at SS is 41.4 ps against sign-off's limit
-  of 45.5 ps (18.5 ps at release 1.0), at a tracker register of bank 1:
-  six SRAM gates are tapped on one BUFx4 net above it and slow its subtree
-  (run record "Release 1.1: release run with the final's SRAM clock
-  gates"). The own clock report counts fewer port registers than sign-off
-  and shows +10.6 ps. The final's hold slack at FF is +4.5 ps.
+- The final's spare clusters stay out of the SRAM channels and their
+  mouths, so the channel cells (SRAM interface registers, SEC-DED logic,
+  and the egress arbiters' priority registers that the placer puts in the
+  replacement tile's channel) are up to 53.6 um from a spare. A metal-only
+  change there needs about 111 ps of slack at SS for the longer wires. At
+  the 12 um reach an AOI or OAI spare, which the kit has at x1 at most,
+  adds 23.0 ps, 2.5 ps more than the worst path's margin.
+- The metal-only change that the integration notes describe has not been
+  made on the database; no spare has been connected in any run.
+- The spare flops are clocked by `clk` from the start, because sign-off
+  wants a clock at every register clock pin, and so draw clock power. A
+  first layout left their clock pins open and failed sign-off's structure
+  and constraint checks (run record "Final revision: spare clusters and the
+  SRAM gates' taps").
 - The final's pipeline model takes 264 s of its 300 s limit on a loaded
   machine.
 - No reset lands in each cycle of an ingress or egress transfer; the reset
@@ -169,11 +177,12 @@ the hold ECO and fillers, with its own checks (the gate after placement and
 on the routed design in both modes, the floorplan and scan check, the clock
 report, the utilization and threshold check, the M7 band check, the
 sign-off command's early run, the equivalence proof of the routed netlist,
-and the reset check and scan flush), each also shown rejecting a bad
-input. It then compares the two revisions' DEFs (`make def-compare`).
+and the reset check and scan flush, and for the final the spare spread
+check), each also shown rejecting a bad input. The final's finish stage
+also writes the digest of its base layers. It then compares the two revisions' DEFs (`make def-compare`).
 
 Other targets, each for `REVISION=base` (default) or `REVISION=final`:
-`make gds`, `make handoff` (GDS and the hand-off views: abstract LEF,
+`make gds`, `make spare-picture` (final), `make handoff` (GDS and the hand-off views: abstract LEF,
 Liberty at the slow and fast corners, gate-level netlist, SPEF and an SDC
 for each mode, each read alone by `make views-check`), `make picture`,
 `make power-sources`, `make frozen-pins`, and `make model` (protocol models,
@@ -186,7 +195,7 @@ bars.
 
 Needed tools: the sign-off command `signoff`, which is the project's
 sign-off (only SIGNOFF PASS signs a design off), OpenROAD, Verilator,
-KLayout, `jq`, and the team's synthesis, layout, simulation and
+KLayout, `jq`, Python with numpy (the spare spread check), and the team's synthesis, layout, simulation and
 equivalence tools. Which tool runs each step, their versions and all their
 commands are in `tools/README.rst`.
 
