@@ -24,16 +24,18 @@ serve both revisions.
 Status
 ------
 
-Release 1.1 is commit f9e659b. Both revisions are signed off: one
-release run rebuilt both from a clean checkout of that commit and gave
-SIGNOFF PASS for each with the release bars, and the two revisions'
-outline, pins and SRAM placement compare identical. Release 1.1 differs
-from release 1.0 (commit 540df2d) in the final revision alone, whose SRAM
-clocks are gated, and the base's layout is the same. One item stays open,
-the global-route overflow against the adjusted capacity before detailed
-routing; the detailed router closes both revisions with no violation. The
-README of the repository gives the figures of both revisions and the run
-that made them.
+Release 1.2 is commit d25e18c. Both revisions are signed off: one release run rebuilt both
+from a clean checkout of that commit and gave SIGNOFF PASS for each with
+the release bars, and the two revisions' outline, pins and SRAM placement
+compare identical. Release 1.2 differs
+from release 1.1 (commit f9e659b) in the final revision alone, which
+carries spare clusters for metal-only changes (section "Metal-only changes
+(final revision)" below) and feeds its SRAM clock gates through buffers of
+their own, and the base's layout is the one of releases 1.0 and 1.1. One
+item stays open, the global-route overflow against the adjusted capacity
+before detailed routing; the detailed router closes both revisions with no
+violation. The README of the repository gives the figures of both revisions
+and the run that made them.
 
 Pins
 ----
@@ -254,20 +256,20 @@ workload run.
    :header-rows: 1
 
    * - Figure
-     - Base, release run of commit f9e659b (release 1.1)
-     - Final, release run of commit f9e659b (release 1.1)
+     - Base, release run of commit d25e18c (release 1.2)
+     - Final, release run of commit d25e18c (release 1.2)
    * - Setup slack (SS)
      - +19.1 ps
-     - +20.5 ps
+     - +19.9 ps
    * - Hold slack (FF)
      - +6.2 ps
-     - +4.5 ps
+     - +7.7 ps
    * - Static IR drop, worse rail
      - 1.62% (11.3 mV)
-     - 0.95% (6.7 mV)
+     - 0.96% (6.7 mV)
    * - Power
      - 239.2 mW, 211.4 mW of it in the SRAMs
-     - 166.6 mW, 138.9 mW of it in the SRAMs (242.0 mW at release 1.0)
+     - 167.0 mW (166.6 mW at release 1.1, 242.0 mW at release 1.0)
 
 In the final revision each SRAM clock is gated with its bank's SRAM
 request, so the SRAMs' power follows the traffic. The ``fakeram`` Liberty

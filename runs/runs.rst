@@ -234,3 +234,13 @@ own.
      - 0 beyond a stock block's
      - final 20,667 (282 of spares)
      - `Final revision: spare clusters and the SRAM gates' taps <2026-12-25-spare-cells.rst>`_
+   * - Release 1.2: release run of both revisions, clean checkout
+     - d25e18c
+     - synthesis to GDS and views, own checks, whole sign-off run of each with the release bars: SIGNOFF PASS for both; final port-register skew 32.7 ps at SS
+     - base +19.1, final +19.9 (sign-off)
+     - 0
+     - FF: base +6.2, final +7.7
+     - 60 and 24 (route stage), pending
+     - 0 beyond a stock block's
+     - base 18,558, final 20,678
+     - `Release 1.2 <2026-12-25-release-1.2.rst>`_
