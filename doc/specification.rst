@@ -718,7 +718,7 @@ and have no input delay. ``scan_en`` and the scan inputs reach no register
 in the functional mode, where ``scan_en`` is held at 0 and keeps every scan
 multiplexer on its data input. The port budgets count from the mean register arrival, so the
 port registers must stay close to it: sign-off allows 5% of the period
-(45.5 ps for ``clk``), and the final revision is built to keep within 25 ps.
+(45.5 ps for ``clk``).
 
 The SRAMs are clocked early on purpose. Each ``fakeram`` input needs 50 ps of
 hold (55 ps with the 10% derate on the typical-only view), and its clock to
