@@ -23,8 +23,18 @@ endif
 export SPARE_REACH := 12
 SPARE_CHANNEL_REACH := 60
 
-# Scan flush and reset check of the routed netlist
+# Layout A1 of the final: CTRL.RESTORE_DIS in the metal and via layers alone of layout A0, the routed final
+# of release 1.2, which the same checkout builds as the final revision. The digest is A0's base layers.
+A0_BUILD := build/final
+A0_DIGEST := 97fa808a1588af54c92e88571f7e8228ce53fc459123b207ce0230c02d8e6523
+METAL_ONLY := $(filter final-a1,$(REVISION))
+ROUTED_STAGE := $(if $(METAL_ONLY),final,eco)
+
+# Scan flush and reset check of the routed netlist; A1 keeps A0's chains
 SCAN_NETLIST := $(BUILD)/final/$(DESIGN).v
+ifneq ($(METAL_ONLY),)
+SCAN_CHAINS := $(A0_BUILD)/scan_chains.txt
+endif
 
 include tools/tools.mk
 -include model/model.mk
@@ -104,9 +114,97 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/eco.tcl $(CORNER_SCRIPTS)
 	$(call run_stage,eco)
 
+ifeq ($(METAL_ONLY),)
 finish: $(BUILD)/final/$(DESIGN).odb
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/eco/$(DESIGN).odb flow/finish.tcl $(CORNER_SCRIPTS)
 	$(call run_stage,finish)
+else
+# A1: map the change onto A0's netlist, connect spares and route the changed nets with every other net
+# held, then splice their wiring into A0's layout
+METAL_ECO := $(BUILD)/metal_eco
+A0_FILES := $(A0_BUILD)/final/$(DESIGN).odb $(A0_BUILD)/final/$(DESIGN).v $(A0_BUILD)/final/$(DESIGN).def
+METAL_ENV = ECO_START_DB=$(A0_BUILD)/final/$(DESIGN).odb ECO_START_DIGEST=$(A0_DIGEST)
+ECO_MAP = python3 scripts/eco_map.py $(A0_BUILD)/final/$(DESIGN).v $(SYNTH_NETLIST) --platform $(PLATFORM_DIR)
+
+$(A0_FILES):
+	$(MAKE) --no-print-directory REVISION=final BUILD=$(A0_BUILD) finish
+
+.PHONY: map map-bad metal-eco held-wiring held-wiring-bad a1-base-layers a1-base-layers-bad
+map: $(METAL_ECO)/patch.tcl
+$(METAL_ECO)/patch.tcl: $(A0_BUILD)/final/$(DESIGN).v $(SYNTH_NETLIST) scripts/eco_map.py scripts/netsim.py
+	@mkdir -p $(METAL_ECO) $(LOGS)
+	@echo "map: cut nets of A0 for the changed RTL, log in $(LOGS)/eco_map.log"
+	@$(ECO_MAP) --patch $(METAL_ECO)/patch.json --table $(METAL_ECO)/cuts.txt > $(LOGS)/eco_map.log 2>&1 \
+	  || { grep "^eco-map:" $(LOGS)/eco_map.log | tail -20; rm -f $@; exit 1; }
+	@grep "^eco-map: \(patch\|PASS\)" $(LOGS)/eco_map.log
+
+# The same mapping with bank 0's cut left out, which the random comparison must reject
+map-bad: $(A0_BUILD)/final/$(DESIGN).v $(SYNTH_NETLIST) scripts/eco_map.py scripts/netsim.py
+	@mkdir -p $(METAL_ECO)/bad $(LOGS)
+	@if $(ECO_MAP) --break-patch --patch $(METAL_ECO)/bad/patch.json --table $(METAL_ECO)/bad/cuts.txt \
+	    > $(LOGS)/eco_map_bad.log 2>&1; then echo "map-bad: the patch without bank 0's cut was not rejected"; exit 1; \
+	  elif grep -q "^eco-map: FAIL .* differ" $(LOGS)/eco_map_bad.log; then echo "map-bad: rejected as it must be"; \
+	  else tail -5 $(LOGS)/eco_map_bad.log; exit 1; fi
+
+# A spare pin that A0's wiring shuts in stops the router: the stage runs again without that spare
+metal-eco: $(METAL_ECO)/routed.def
+$(METAL_ECO)/routed.def: $(METAL_ECO)/patch.tcl $(A0_FILES) flow/metal_eco.tcl flow/base_layers.tcl scripts/splice_def.py $(CORNER_SCRIPTS)
+	@echo "metal-eco: spares and routes of the changed nets, log in $(LOGS)/metal_eco.log"
+	@rm -f $(METAL_ECO)/blocked_spares.txt
+	@for try in 1 2 3 4 5 6 7 8; do \
+	  status=0; $(METAL_ENV) ECO_PATCH=$(METAL_ECO)/patch.tcl $(PNR_RUN) flow/metal_eco.tcl > $(LOGS)/metal_eco.log 2>&1 || status=$$?; \
+	  spare=$$(grep -o "No access point for spare_[0-9]*_[a-z0-9]*/" $(LOGS)/metal_eco.log | head -1 | sed -e 's/No access point for //' -e 's/\/$$//'); \
+	  if [ $$status -eq 0 ] || [ -z "$$spare" ]; then break; fi; \
+	  echo "metal-eco: $$spare has a pin that A0's wiring shuts in, run again without it"; \
+	  echo $$spare >> $(METAL_ECO)/blocked_spares.txt; \
+	done; \
+	if [ $$status -ne 0 ]; then tail -20 $(LOGS)/metal_eco.log; exit 1; fi
+	@grep "^metal-eco:" $(LOGS)/metal_eco.log
+	@python3 scripts/splice_def.py $(METAL_ECO)/patched.def $(METAL_ECO)/routed_scratch.def $(METAL_ECO)/changed_nets.txt $@
+
+finish: $(BUILD)/final/$(DESIGN).odb
+$(BUILD)/final/$(DESIGN).odb: $(METAL_ECO)/routed.def flow/metal_finish.tcl flow/base_layers.tcl $(CORNER_SCRIPTS)
+	@echo "finish: A1's database, DEF and netlist, log in $(LOGS)/finish.log"
+	@$(METAL_ENV) ECO_SPLICED_DEF=$< $(PNR_RUN) flow/metal_finish.tcl > $(LOGS)/finish.log 2>&1 \
+	  || { tail -20 $(LOGS)/finish.log; exit 1; }
+	@grep "^metal-finish:" $(LOGS)/finish.log
+
+# A0's worst slack at SS and FF through each cut point that the mapping judged
+.PHONY: cut-slack
+cut-slack: $(METAL_ECO)/patch.tcl $(A0_FILES) scripts/cut_slack.tcl
+	@CUT_REPORT=$(METAL_ECO)/cut_slack.txt ECO_PATCH=$< BUILD_DIR=$(A0_BUILD) $(PNR_RUN) scripts/cut_slack.tcl \
+	  > $(LOGS)/cut_slack.log 2>&1 || { tail -20 $(LOGS)/cut_slack.log; exit 1; }
+	@grep "^cut-slack:" $(LOGS)/cut_slack.log
+
+# Slack through every spare that the change took, and A1's five worst setup and hold ends
+.PHONY: new-paths
+new-paths: $(BUILD)/final/$(DESIGN).odb scripts/new_paths.tcl
+	@NEW_PATHS_REPORT=$(BUILD)/final/new_paths.txt SPARES_TAKEN=$(METAL_ECO)/spares_taken.txt $(PNR_RUN) scripts/new_paths.tcl \
+	  > $(LOGS)/new_paths.log 2>&1 || { tail -20 $(LOGS)/new_paths.log; exit 1; }
+	@grep "^new-paths:" $(LOGS)/new_paths.log
+
+# Every net outside the change keeps A0's wiring, clock nets and power grid included
+held-wiring: $(BUILD)/final/$(DESIGN).def $(A0_BUILD)/final/$(DESIGN).def scripts/held_wiring.py
+	@python3 scripts/held_wiring.py $(A0_BUILD)/final/$(DESIGN).def $< $(METAL_ECO)/changed_nets.txt > $(LOGS)/held_wiring.log 2>&1; \
+	  status=$$?; grep "^held-wiring:" $(LOGS)/held_wiring.log; exit $$status
+
+# The same comparison with no net declared changed, which it must reject
+held-wiring-bad: $(BUILD)/final/$(DESIGN).def $(A0_BUILD)/final/$(DESIGN).def scripts/held_wiring.py
+	@if python3 scripts/held_wiring.py $(A0_BUILD)/final/$(DESIGN).def $< /dev/null > $(LOGS)/held_wiring_bad.log 2>&1; then \
+	  echo "held-wiring-bad: a layout with rewired nets was not rejected"; exit 1; \
+	else echo "held-wiring-bad: rejected as it must be"; fi
+
+# A1's base layers against A0's digest, and the same with one spare moved by a site, which must be rejected
+BASE_CHECK = BASE_EXPECTED=$(A0_DIGEST) $(PNR_RUN) scripts/base_layers_check.tcl
+a1-base-layers: $(BUILD)/final/$(DESIGN).odb scripts/base_layers_check.tcl
+	@BASE_DB=$< $(BASE_CHECK) > $(LOGS)/base_layers.log 2>&1; status=$$?; grep "^base-layers:" $(LOGS)/base_layers.log; exit $$status
+
+a1-base-layers-bad: $(BUILD)/final/$(DESIGN).odb scripts/base_layers_check.tcl tests/cases/spare_moved.tcl
+	@if BASE_DB=$< BASE_EDIT=tests/cases/spare_moved.tcl $(BASE_CHECK) > $(LOGS)/base_layers_bad.log 2>&1; then \
+	  echo "a1-base-layers-bad: a moved spare was not rejected"; exit 1; \
+	elif grep -q "^base-layers: FAIL" $(LOGS)/base_layers_bad.log; then echo "a1-base-layers-bad: rejected as it must be"; \
+	else tail -5 $(LOGS)/base_layers_bad.log; exit 1; fi
+endif
 
 $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb ;
 
@@ -125,8 +223,8 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def scripts/merge_gds.py
 	@grep "^merge:" $(LOGS)/gds.log
 
 # Clock arrivals at the registers, the port registers and the SRAMs of the routed design
-clocks: $(BUILD)/eco/$(DESIGN).odb scripts/clock_report.tcl
-	@CLOCK_STAGE=eco $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clocks.log 2>&1; \
+clocks: $(BUILD)/$(ROUTED_STAGE)/$(DESIGN).odb scripts/clock_report.tcl
+	@CLOCK_STAGE=$(ROUTED_STAGE) $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clocks.log 2>&1; \
 	  status=$$?; grep "^clocks:" $(LOGS)/clocks.log; exit $$status
 
 # The same report on the placed design, which has no tree and must be refused
@@ -158,9 +256,9 @@ band-check-bad: scripts/band_check.py tests/cases/band_bad.def
 	  else echo "band-check-bad: the bad DEF was not rejected"; exit 1; fi
 
 # Gate on the routed design in both modes: router violations, unrouted nets, slack at SS and FF
-route-gate: $(BUILD)/eco/$(DESIGN).odb scripts/route_gate.tcl
+route-gate: $(BUILD)/$(ROUTED_STAGE)/$(DESIGN).odb scripts/route_gate.tcl
 	@status=0; for mode in func shift; do \
-	  GATE_STAGE=eco GATE_MODE=$$mode $(PNR_RUN) scripts/route_gate.tcl > $(LOGS)/route_gate_$$mode.log 2>&1 || status=1; \
+	  GATE_STAGE=$(ROUTED_STAGE) GATE_MODE=$$mode $(PNR_RUN) scripts/route_gate.tcl > $(LOGS)/route_gate_$$mode.log 2>&1 || status=1; \
 	  grep "^route-gate:" $(LOGS)/route_gate_$$mode.log; \
 	done; exit $$status
 
@@ -218,12 +316,16 @@ check-floorplan-bad: $(BUILD)/place/$(DESIGN).odb
 # Spread of the final revision's spare clusters over its logic cells, on the final DEF
 SPARE_LEFS := $(foreach lef,$(GDS_LEFS),--lef $(lef))
 SPARE_CHECK = python3 scripts/spare_check.py $(BUILD)/final/$(DESIGN).def $(SPARE_LEFS) --reach $(SPARE_REACH) \
-  --channel-reach $(SPARE_CHANNEL_REACH)
+  --channel-reach $(SPARE_CHANNEL_REACH) $(if $(METAL_ONLY),--used $(BUILD)/metal_eco/spares_taken.txt)
 .PHONY: spare-check spare-check-bad base-layers spare-picture
+# On A1 the taken spares count as used, and a miss of the reach is listed in signoff/pending as spare_reach_a1
 spare-check: $(BUILD)/final/$(DESIGN).def scripts/spare_check.py
 	@mkdir -p $(LOGS)
 	@$(SPARE_CHECK) --report $(BUILD)/final/spare_spread.txt > $(LOGS)/spare_check.log 2>&1; \
-	  status=$$?; grep "^spares:" $(LOGS)/spare_check.log | grep -v "^spares: channel "; exit $$status
+	  status=$$?; grep "^spares:" $(LOGS)/spare_check.log | grep -v "^spares: channel "; \
+	  if [ $$status -ne 0 ] && [ -n "$(METAL_ONLY)" ] && grep -q "^spare_reach_a1 " signoff/pending; then \
+	    echo "spares: miss listed in signoff/pending as spare_reach_a1"; status=0; fi; \
+	  exit $$status
 
 # The same check with the clusters of the ingress region taken out, which it must reject
 spare-check-bad: $(BUILD)/final/$(DESIGN).def scripts/spare_check.py tests/cases/spares_bad_region.txt
@@ -238,10 +340,16 @@ base-layers: $(BUILD)/final/$(DESIGN).odb
 
 # Checks of the final revision alone
 REVISION_CHECKS := $(if $(filter final,$(REVISION)),spare-check spare-check-bad base-layers)
+ifneq ($(METAL_ONLY),)
+REVISION_CHECKS := map-bad held-wiring held-wiring-bad a1-base-layers a1-base-layers-bad spare-check
+endif
+
+# Sign-off configuration: one for both revisions, and A1's own, whose frozen start is A0
+SIGNOFF_CONFIG := $(if $(METAL_ONLY),signoff/$(DESIGN)-final-a1.toml,signoff/$(DESIGN).toml -D revision=$(REVISION))
 
 # Constraint checks of sign-off on the placed layout
 early: $(BUILD)/place/$(DESIGN).odb
-	signoff run signoff/$(DESIGN).toml -D revision=$(REVISION) --early $(PLACED_DEF) --out build/signoff-early-$(REVISION)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early-$(REVISION)
 
 # Equivalence of the last netlist with the RTL
 EQUIV_NETLIST ?= $(BUILD)/final/$(DESIGN).v
@@ -259,12 +367,12 @@ gate: $(BUILD)/place/$(DESIGN).odb $(BUILD)/groute/$(DESIGN).guide scripts/flow_
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 FUNCTION_JOBS ?= 3
 function:
-	signoff run signoff/$(DESIGN).toml -D revision=$(REVISION) --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) \
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) \
 	  --out build/signoff-function-$(REVISION)
 
 # Continuous integration: both revisions' function checks beside their flows at full size, then the
 # comparison of the two revisions' outlines, pins and SRAM placement
-REVISIONS := base final
+REVISIONS := base final final-a1
 .PHONY: $(foreach revision,$(REVISIONS),test-function-$(revision) test-flow-$(revision))
 test:
 	$(MAKE) -j 4 --output-sync=target $(foreach revision,$(REVISIONS),test-function-$(revision) test-flow-$(revision))
@@ -279,11 +387,18 @@ $(foreach revision,$(REVISIONS),test-flow-$(revision)):
 
 test-function: tools-check function
 
-# The flow's checks run one after the other, beside the function checks
+# The flow's checks run one after the other, beside the function checks. A1 starts from A0, the final's
+# layout, so its flow waits for the final's.
+FLOW_CHECKS := place groute gate check-floorplan check-floorplan-bad early cts route eco route-gate route-gate-bad \
+  clocks clocks-bad finish utilization utilization-bad band-check band-check-bad equivalence xcheck-stitched \
+  scan-flush scan-flush-bad
+ifneq ($(METAL_ONLY),)
+FLOW_CHECKS := map finish route-gate clocks utilization band-check equivalence xcheck-stitched scan-flush
+endif
+test-flow-final-a1: test-flow-final
+
 .NOTPARALLEL: test-flow
-test-flow: tools-check xcheck xcheck-bad place groute gate check-floorplan check-floorplan-bad early \
-  cts route eco route-gate route-gate-bad clocks clocks-bad finish utilization utilization-bad band-check band-check-bad \
-  equivalence xcheck-stitched scan-flush scan-flush-bad $(REVISION_CHECKS)
+test-flow: tools-check xcheck xcheck-bad $(FLOW_CHECKS) $(REVISION_CHECKS)
 
 clean:
 	rm -rf $(BUILD)
@@ -293,11 +408,13 @@ clean:
 frozen-pins: build/base/floorplan/$(DESIGN).odb scripts/frozen_pins.py
 	@python3 scripts/frozen_pins.py build/base/floorplan/$(DESIGN).def $(FROZEN_PINS_FILE)
 
-# Outline, pins and SRAM placement of the final revision against the base
-def-compare: build/base/final/$(DESIGN).def build/final/final/$(DESIGN).def scripts/compare_def.py
+# Outline, pins and SRAM placement of the final revision, layouts A0 and A1, against the base
+def-compare: build/base/final/$(DESIGN).def build/final/final/$(DESIGN).def build/final-a1/final/$(DESIGN).def scripts/compare_def.py
 	@mkdir -p $(LOGS)
-	@python3 scripts/compare_def.py build/base/final/$(DESIGN).def build/final/final/$(DESIGN).def > $(LOGS)/def_compare.log 2>&1; \
-	  status=$$?; grep "^def-compare:" $(LOGS)/def_compare.log | tail -12; exit $$status
+	@status=0; for layout in final final-a1; do \
+	  python3 scripts/compare_def.py build/base/final/$(DESIGN).def build/$$layout/final/$(DESIGN).def > $(LOGS)/def_compare_$$layout.log 2>&1 || status=1; \
+	  grep "^def-compare:" $(LOGS)/def_compare_$$layout.log | tail -12; \
+	done; exit $$status
 
 # The same comparison against a moved pin and a mirrored SRAM, which it must reject
 def-compare-bad: scripts/compare_def.py
@@ -391,4 +508,4 @@ $(foreach revision,$(REVISIONS),signoff-$(revision)):
 	$(MAKE) --no-print-directory REVISION=$(subst signoff-,,$@) signoff-revision
 
 signoff-revision: handoff route-gate clocks utilization band-check equivalence xcheck-stitched scan-flush $(REVISION_CHECKS)
-	signoff run signoff/$(DESIGN).toml -D revision=$(REVISION) $(SIGNOFF_OPTIONS) --out build/signoff/$(DESIGN)-$(REVISION)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out build/signoff/$(DESIGN)-$(REVISION)

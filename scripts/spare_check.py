@@ -82,8 +82,13 @@ def main():
     parser.add_argument("--mouth-depth", type=float, default=4.0)
     parser.add_argument("--halo", nargs=2, type=float, default=[0.54, 1.08], metavar=("X", "Y"))
     parser.add_argument("--drop", nargs=4, type=float, metavar=("X1", "Y1", "X2", "Y2"))
+    parser.add_argument("--used", help="file whose lines begin with the names of spares already taken")
     parser.add_argument("--report")
     arguments = parser.parse_args()
+    used = set()
+    if arguments.used:
+        with open(arguments.used) as handle:
+            used = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
 
     # Read the cell sizes and the placed components
     print(f"spares: reading {arguments.def_file}")
@@ -113,6 +118,8 @@ def main():
             continue
         found = SPARE_NAME.match(name)
         if found:
+            if name in used:
+                continue
             if arguments.drop:
                 x1, y1, x2, y2 = arguments.drop
                 if x1 <= centre[0] <= x2 and y1 <= centre[1] <= y2:
@@ -152,7 +159,7 @@ def main():
         else:
             joined.append(channel)
     channels = joined
-    print(f"spares: {len(srams)} SRAMs, {len(channels)} channels, {len(logic)} logic cells")
+    print(f"spares: {len(srams)} SRAMs, {len(channels)} channels, {len(logic)} logic cells, {len(used)} spares taken")
     for channel in channels:
         print("spares: channel %.2f %.2f %.2f %.2f" % channel)
 
