@@ -445,9 +445,11 @@ interface now settle:
   not have changed ``CTRL``. Software writes ``CTRL`` again after the reset.
 
 The tests named in this table run in the final's testbench, which passes in
-the release runs. No case of the testbench bears the name
-final_reset_stray_ack of finding 23, so that part of its cover was not
-found by name.
+the release runs. The case final_reset_stray_ack of finding 23 runs in the
+reset_core run of the final and of A1: after a core reset it sends
+acknowledgements for every slot and one to a waiting slot, and checks that a
+later victim of the same die is still back-invalidated and restored with that
+die in its presence.
 
 SRAM clock gates of the final revision
 --------------------------------------
@@ -529,3 +531,116 @@ same-set bypass, a start next to a write-back, the clear and its last cycle,
 scan shift and capture, a core reset in mid-traffic, the glitch freedom of
 the gate, and the enable's setup (about 680 ps of budget) and hold (about
 90 ps at FF) at the gate.
+
+Review of the late change
+-------------------------
+
+The late change, ``CTRL.RESTORE_DIS`` in layout A1 of the final revision,
+was read against the requirements, the interface, the final's RTL and the
+routed A0 of release 1.2. The change has to be made in the metal and via
+layers alone, so the reading covered how it is mapped onto spare cells and
+signed off as well as what it does. Findings L1
+to L7 follow. L1, L3 and L4 are serious, L2, L5, L6 and L7 moderate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Only ``restore`` is gated, and the bit is set. Set S of bank 2 is
+       full and slot 0 is free. A miss moves region R, held by die 1, into
+       slot 0. Die 3 then reads R unique, a buffer hit. ``restore`` is 0,
+       but the final's ``no_allocate`` term needs every slot busy, so the
+       flit goes to home with the no-allocate bit clear, and die 3 caches
+       the line and stores into it. Slot 0 back-invalidates die 1 alone and
+       is freed, and no way or slot tracks R. Die 4 reads R, misses, goes
+       direct and gets stale data. The row with a free way fails in the
+       same way.
+     - serious
+     - Each bank gates ``restore`` and ``no_allocate``. While the bit is
+       set, every read that hits the buffer goes to home with the
+       no-allocate bit set and changes nothing, in all three buffer-hit
+       rows.
+     - a1_restore_dis_row_free_way, a1_restore_dis_row_free_slot,
+       a1_restore_dis_row_full (each checks the no-allocate bit and a later
+       read of the region by another die), rsf_pipeline_final and
+       rsf_messages_final with the bit as a free input,
+       rsf_pipeline_final-FINDING_L1, rsf_messages_final-FINDING_L1,
+       model_a1_restore_only
+   * - L2
+     - The bit is an enable with reset value 1. Software of release 1.2
+       writes ``CTRL`` = 0x7 after every reset, which clears bit 3, so A1
+       stops restoring at its first bring-up and every buffer hit goes to
+       home, although no software asked for it.
+     - moderate
+     - The bit is a disable, ``RESTORE_DIS``, with reset value 0. A write
+       of 0x7 leaves the restores on.
+     - a1_bringup_0x7_restores (a write of 0x7 after a core reset, then a
+       buffer hit that restores), a1_ctrl_readback in the base, A0 and A1
+   * - L3
+     - The reach of a spare cluster was derived from the wire to and from
+       the spare alone, 18.9 ps at 12 um. The spare cell itself was left
+       out. A ``NAND2`` adds 13 to 20 ps at SS, and a term of the other
+       polarity needs a second cell, so a change through two spares costs
+       about 40 ps against the +19.9 ps of setup margin that A0 has at SS.
+     - serious
+     - The cost of a spare includes its cells. Before a cut point is
+       chosen, A0's slack is reported at every endpoint below each
+       candidate cut point, and only points with room for the spare path
+       are used.
+     - Slack report of the candidate cut points on A0, setup at SS in
+       A1's sign-off run
+   * - L4
+     - The integration notes route the changed nets again and then run the
+       detailed router over the whole design. That route can move wires
+       that the change does not touch, clock trunks among them, on a layout
+       whose hold slack at FF is under 8 ps (+7.7 ps in release 1.2). A hold
+       violation found then cannot be repaired without base layers.
+     - serious
+     - Only the changed nets are routed, with every other net held. The
+       clock nets are shown to be unchanged against A0.
+     - The rerouted-net count of sign-off (``nets_rerouted``) against the
+       change's own net count, hold at FF in A1's sign-off run
+   * - L5
+     - The interface said that a read that goes to home only because the
+       tracker is full or an enable is clear still allocates, restores or
+       starts an eviction. Read with the new bit as one more ``CTRL``
+       control, that rule contradicts the new rows, and a testbench written
+       from it expects restores that A1 must not make.
+     - moderate
+     - The rule names ``DIRECT_EN`` and ``FORWARD_EN``. ``RESTORE_DIS`` has
+       a rule of its own in the interface (Decisions, Restores disabled
+       (A1)).
+     - a1_enables_clear_restores (restores with both enables clear and the
+       bit clear, none with the bit set), a1_restore_dis_row_full
+   * - L6
+     - The change is costed as one gate a bank. The routed netlist is flat,
+       and synthesis has merged ``restore`` and ``no_allocate`` into other
+       logic, so neither has a net of its own at which one gate could be
+       inserted, and the spares that the change needs cannot be counted.
+     - moderate
+     - The changed cones of A1's synthesized logic are mapped onto A0's
+       netlist. For each bank the run lists the nets to cut, the spare
+       clusters used and the kinds of cell taken.
+     - The patch table of A1's run record
+   * - L7
+     - Sign-off reads one configuration file for the final. A1 needs a
+       ``[frozen]`` table that holds the base layers of A0 and its own
+       locked limits, which the final's file cannot carry without changing
+       the final's sign-off.
+     - moderate
+     - A1 gets ``signoff/gardiner_rsf-final-a1.toml`` with its own
+       ``[frozen]`` table and the locked limits. The base's and the final's
+       files stay as they are.
+     - A1's sign-off run, the base's and A0's sign-off runs unchanged
+
+The bank copy of the bit and the write around a buffer hit are covered by
+a1_write_around_hit, which places the write in each cycle around a buffer
+hit in both directions, and the resets by a1_reset_first_cycle_core,
+a1_reset_first_cycle_axi and a1_reset_first_cycle_both. a1_restore_resumes
+checks that restores come back when the bit is cleared.

@@ -16,6 +16,12 @@ from which a later read can restore it. Everything on this page holds for
 both revisions, except where a row or paragraph is marked as the base's or
 the final's.
 
+The final revision has two layouts with the same pins. A0 is the layout of
+release 1.2. A1 (revision name ``final-a1``) is made from A0 by a change of
+the metal and via layers alone and adds one register bit,
+``CTRL.RESTORE_DIS``. What this page says of the final revision holds for
+both layouts, except where a row or paragraph is marked as A1's.
+
 Clocks and resets
 -----------------
 
@@ -51,7 +57,8 @@ A core reset (``rst_n``) does the following:
 * every request, decision, queued output flit, credit count, tracker slot and
   eviction is dropped, and in the final revision every victim buffer slot is
   emptied;
-* ``CTRL.FILTER_VALID`` is cleared and the enables return to 1;
+* ``CTRL.FILTER_VALID`` is cleared, the enables return to 1 and, in A1,
+  ``CTRL.RESTORE_DIS`` is cleared;
 * the ECC counters and ``ECC_INJECT`` are cleared;
 * once ``rst_n`` is high again, every bank clears its SRAMs, which takes 256
   cycles, and ``STATUS.CLEAR_DONE`` then rises;
@@ -388,6 +395,18 @@ to home otherwise. A forwarded request needs ``CTRL.FORWARD_EN`` and
      - home, no-allocate, no change
      - home, no change
      - home, no change
+   * - A1, ``CTRL.RESTORE_DIS`` set: buffer hit, free way in the set
+     - home, no-allocate, no change
+     - home, no change
+     - home, no change
+   * - A1, ``CTRL.RESTORE_DIS`` set: buffer hit, set full, a slot free
+     - home, no-allocate, no change
+     - home, no change
+     - home, no change
+   * - A1, ``CTRL.RESTORE_DIS`` set: buffer hit, set full, every slot busy
+     - home, no-allocate, no change
+     - home, no change
+     - home, no change
    * - Hit, P holds no die but r
      - direct; r added, count up
      - direct: count down; home: no change
@@ -426,12 +445,14 @@ to home otherwise. A forwarded request needs ``CTRL.FORWARD_EN`` and
 
 A read of a region that goes to home, or of a forwarded one, still adds the
 requester and counts one line. A read that goes to home only because the
-tracker is full or an enable is clear still allocates, restores or starts an
-eviction, exactly as the table says for the direct case. A count never goes
-below zero, and a count of 127 is saturated and is never changed again. A
-tracked region whose count reaches zero is freed. ``READ_UNIQUE`` sets the
-state to unique; a region allocated by ``READ_SHARED`` starts shared. The
-owner is the die that allocated the region.
+tracker is full, or because ``CTRL.DIRECT_EN`` or ``CTRL.FORWARD_EN`` is
+clear, still allocates, restores or starts an eviction, exactly as the table
+says for the direct case. ``CTRL.FILTER_VALID`` has its own rule below, and
+A1's ``CTRL.RESTORE_DIS`` is described under Restores disabled (A1). A count
+never goes below zero, and a count of 127 is saturated and is never changed
+again. A tracked region whose count reaches zero is freed. ``READ_UNIQUE``
+sets the state to unique; a region allocated by ``READ_SHARED`` starts
+shared. The owner is the die that allocated the region.
 
 In the final revision a restore writes the slot's entry into the way with
 its tag, owner and state (unique after ``READ_UNIQUE``), its count plus one,
@@ -460,9 +481,9 @@ its end.
 
 While ``CTRL.FILTER_VALID`` is clear, every request goes to home. Reads still
 allocate, add presence, count, start evictions and, in the final revision,
-restore, as in the table, while write-backs and clean drops change nothing.
-Evictions already running, and busy slots, go on unchanged when
-``CTRL.FILTER_VALID`` or an enable changes.
+restore (unless A1's ``CTRL.RESTORE_DIS`` is set), as in the table, while
+write-backs and clean drops change nothing. Evictions already running, and
+busy slots, go on unchanged when any bit of ``CTRL`` changes.
 
 Replacement
 ~~~~~~~~~~~
@@ -520,6 +541,60 @@ first slot is still busy. It then has back-invalidates open from two slots,
 which are acknowledged and freed separately. No request ever waits for a
 slot to become free, and ``STATUS.EVICTING`` is 1 while any slot of any bank
 is busy.
+
+Restores disabled (A1)
+~~~~~~~~~~~~~~~~~~~~~~
+
+In A1 you can turn restores off with ``CTRL.RESTORE_DIS``. While the bit is
+set, a read that hits the victim buffer goes to home with the no-allocate bit
+set and changes nothing, in each of the three buffer-hit rows of the table.
+No way is written, no victim moves into a slot, no slot is cancelled or
+taken out of the buffer compare, the pseudo-LRU bits stay as they are, and
+the requester is added nowhere. The die uses the fill once (die rule 3), and
+home retries a ``READ_UNIQUE``. While the bit is clear, the final's three
+buffer-hit rows apply as in A0.
+
+The no-allocate bit is set in every one of these rows, not only in the row
+with every slot busy. The region of a buffer hit is tracked by its slot
+alone, which forgets it when the slot is freed. A requester that cached the
+fill would then hold lines of a region that nothing tracks, and another
+die's read of the region could later miss, go direct and return stale data.
+
+Everything else is decided as without the bit: misses, hits in the set, and
+write-backs and clean drops that hit the buffer. Busy slots run to their
+end. A waiting slot drains and launches, a launched slot sends, collects and
+is freed, a cancel or restore that was decided before the bit was set
+stands, and the drain matrix is unchanged. The bit applies whatever
+``CTRL.FILTER_VALID``, the enables and the tracker are. A read to a poisoned
+set still goes to home without the no-allocate bit, like every request to a
+poisoned set.
+
+Each bank decides with its own copy of the bit, which is one cycle behind
+the register. For a ``CTRL`` write, let cycle B be the ``clk`` cycle in which
+its ``axi_bvalid`` rises. The bank copies take the new value at the start of
+cycle B, so every decision made in cycle B or later uses it, and every
+decision made in cycle B-1 or earlier uses the old value. The other bits of
+``CTRL`` reach the decisions one cycle earlier, from cycle B-1. An isolated
+read at the ``reqN_`` pins in cycle t is compared with the victim buffer in
+cycle t+3 and decided in cycle t+4, so it is decided with the new value when
+t is B-4 or later and with the old value when t is B-5 or earlier. A read
+that waits behind others is decided later. Every read at the pins from cycle
+B-4 on therefore sees the new value, which keeps the rule of Order and
+timing with four cycles to spare, and for an earlier read that waits the
+order is free.
+
+A core reset clears the bit. The bank copies follow one cycle later, long
+before the first decision after the SRAM clear, so after every core reset
+the slice restores until software sets the bit again. An AXI4-Lite reset
+alone leaves the bit as it is, and a ``CTRL`` write that it cuts short may or
+may not have changed it.
+
+Every ``CTRL`` write with ``axi_wstrb[0]`` set writes the bit. Software
+written for release 1.2 writes 0x7 after each reset, which leaves restores
+on. Software that keeps restores off must set the bit in every ``CTRL``
+write, including the one after an AXI4-Lite reset. ``ID`` is the same in A0
+and A1. You can tell them apart by writing the bit and reading it back,
+because A0 reads it as 0.
 
 Where requests meet in the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -591,6 +666,30 @@ both outcomes keep the filter exact.
        a slot's drain
      - A completion is seen by every request from cycle ``t`` on, as in the
        base, and by the drain check from cycle ``t+2`` on.
+   * - A1: a ``CTRL`` write that changes ``RESTORE_DIS``, and a read of a
+       buffered region between its buffer compare and its decision
+     - The compare does not read the bit, so the read is a buffer hit
+       either way. It is decided with the value in its decision cycle, as
+       given under Restores disabled (A1). An isolated read at the pins in
+       cycle B-4 or later takes the new value, and one in cycle B-5 or
+       earlier the old value. For an earlier read that waits behind others
+       the order is free.
+   * - A1: ``RESTORE_DIS`` set, and a read of a victim region in the launch
+       cycle of its slot
+     - The read goes to home no-allocate, and the slot launches and sends
+       every back-invalidate as if the read had not come. While the bit is
+       set no read cancels, so the windows of the first row do not apply.
+       When the write that changes the bit meets such a read, the value in
+       the read's decision cycle decides. Set, the slot launches. Clear, the
+       restore cancels the slot and wins over the launch.
+   * - A1: ``RESTORE_DIS`` set, and the last acknowledgement of a slot not
+       restored, or its free operation, and a read of its region
+     - Before and after are as in the row of the last acknowledgement. A
+       read decided before is a buffer hit, goes to home no-allocate and
+       changes nothing, and the slot is freed by its free operation as
+       usual. A read decided after finds the slot free and is decided as a
+       miss, which the bit does not change, so it can allocate the region
+       and evict the set's victim.
 
 Order and timing
 ----------------
@@ -622,7 +721,8 @@ Order and timing
   ``ha_``, exactly once.
 * A register write is seen by every request that reaches the ``reqN_`` pins
   from the cycle in which ``axi_bvalid`` rises. Requests that arrived
-  earlier may see either value.
+  earlier may see either value. The exact cycles for A1's
+  ``CTRL.RESTORE_DIS`` are given under Restores disabled (A1).
 
 Registers
 ---------
@@ -664,6 +764,14 @@ it, whatever its data and strobes.
      - RW
      - 1
      - Clear to send forwarded requests to home instead.
+   * -
+     -
+     - 3 ``RESTORE_DIS``
+     - RW in A1, reserved in the base and A0
+     - 0
+     - A1 only. Set to send every read that hits the victim buffer to home
+       no-allocate instead of restoring it. In the base and in A0 the bit
+       reads 0 and writes to it are ignored.
    * - 0x004
      - ``STATUS``
      - 0 ``CLEAR_DONE``

@@ -188,7 +188,8 @@ Results
 
 The base models are unchanged since commit 5481cc9. ``make model`` was run
 again on the models of commit a01752e, and the base runs gave the states,
-rules and verdicts below once more.
+rules and verdicts below once more. The ``make model`` that checked layout
+A1 gave the same states, rules and verdicts for every base run.
 
 .. list-table::
    :header-rows: 1
@@ -291,8 +292,10 @@ Final revision
 
 The final revision's victim buffer is checked by two models of its own,
 ``rsf_messages_final.m`` and ``rsf_pipeline_final.m``, which ``make model``
-runs after the base's. The base models stay as they are. The figures below
-are from ``make model`` on the models of commit a01752e.
+runs after the base's. The base models stay as they are. Both final models
+take A1's ``CTRL.RESTORE_DIS`` as an input in every run (see Restores
+disabled (A1)), and the figures below are from ``make model`` on those
+models.
 
 Final message model
 ~~~~~~~~~~~~~~~~~~~
@@ -374,9 +377,9 @@ direct request is allocated to a region whose slot is waiting. The
      - Verdict
    * - ``rsf_messages_final``
      - none
-     - 11,763,850
-     - 61,259,032
-     - 202
+     - 11,874,772
+     - 63,817,975
+     - 201
      - no error
    * - ``FINDING_15``
      - only reads restore
@@ -386,21 +389,21 @@ direct request is allocated to a region whose slot is waiting. The
      - eviction started by a clean drop
    * - ``FINDING_16``
      - a restore before launch cancels
-     - 1,432
-     - 2,830
-     - 0
+     - 1,513
+     - 2,948
+     - 1
      - direct request to a waiting slot's region
    * - ``FINDING_18``
      - restored presence is the unacknowledged dies plus the requester
-     - 2,896
-     - 6,010
+     - 3,203
+     - 6,580
      - 0
      - restored presence holds an acknowledged die
    * - ``FINDING_22``
      - a slot tag on ``binv_`` and ``binv_cpl_``
-     - 197,322
-     - 601,852
-     - 8
+     - 247,659
+     - 767,525
+     - 10
      - a die holds a line outside the presence
    * - ``DRAIN``
      - launch after the direct requests drain
@@ -408,23 +411,29 @@ direct request is allocated to a region whose slot is waiting. The
      - 76
      - 0
      - launch with a direct request in flight
+   * - ``FINDING_L1``
+     - ``RESTORE_DIS`` sets the no-allocate bit of a buffer hit
+     - 1,778
+     - 3,465
+     - 0
+     - a die holds a line outside the presence
    * - ``FINDING_15_SAFETY``
      - as ``FINDING_15``, rule check off
-     - 11,884,945
-     - 61,859,053
-     - 207
+     - 12,015,357
+     - 64,507,716
+     - 209
      - no error
    * - ``FINDING_18_SAFETY``
      - as ``FINDING_18``, rule check off
-     - 13,391,101
-     - 66,644,849
-     - 216
+     - 13,402,019
+     - 69,512,192
+     - 233
      - no error, a loss of performance only
    * - ``DRAIN_SAFETY``
      - as ``DRAIN``, rule check off
-     - 11,817,632
-     - 61,527,705
-     - 191
+     - 11,929,154
+     - 64,097,404
+     - 208
      - no error
 
 Die rule 1 already holds an acknowledgement until the die's own direct
@@ -532,38 +541,38 @@ The model makes the four cuts of the base pipeline model, and these as well:
      - Verdict
    * - ``rsf_pipeline_final``
      - none
-     - 21,863,564
-     - 85,452,678
-     - 264
+     - 23,125,188
+     - 89,765,874
+     - 248
      - no error
    * - ``rsf_pipeline_final_progress``
      - none (cut down)
-     - 4,704,633
-     - 19,389,186
-     - 204
+     - 4,925,875
+     - 20,115,474
+     - 194
      - no error, liveness proved
    * - ``rsf_pipeline_final-FINDING_15``
      - only reads restore
-     - 1,245
-     - 2,071
+     - 1,253
+     - 2,080
      - 0
      - a release moves a region into the buffer
    * - ``rsf_pipeline_final-FINDING_16``
      - a restore before the launch cancels the slot
-     - 13,867
-     - 25,064
+     - 14,214
+     - 25,641
      - 0
      - a slot launches while the tracker holds a direct request
    * - ``rsf_pipeline_final-FINDING_17``
      - the entry compare writes the matrix row
-     - 766,616
-     - 1,903,552
-     - 22
+     - 804,077
+     - 2,001,860
+     - 23
      - a slot launches while the tracker holds a direct request
    * - ``rsf_pipeline_final-FINDING_18``
      - the restored presence is the unacked dies and the requester
-     - 2,636
-     - 4,326
+     - 2,657
+     - 4,349
      - 0
      - a die that restores a region alone goes to home
    * - ``rsf_pipeline_final-FINDING_20``
@@ -574,10 +583,16 @@ The model makes the four cuts of the base pipeline model, and these as well:
      - deadlock
    * - ``rsf_pipeline_final-FINDING_21``
      - a restored slot leaves the compare
-     - 37,363
-     - 70,261
+     - 39,016
+     - 73,731
      - 1
      - a region in two ways
+   * - ``rsf_pipeline_final-FINDING_L1``
+     - ``RESTORE_DIS`` sets the no-allocate bit of a buffer hit
+     - 1,031
+     - 1,751
+     - 0
+     - a die holds a line outside its region's presence
 
 Without the cancel, a restore leaves its slot waiting with a row that was
 already written as zero at entry, so the slot launches while the restorer's
@@ -593,6 +608,68 @@ to launch. A release that hits the buffer leaves the slot's count as it is,
 so a restored count can be higher than the lines held, which only keeps the
 region tracked longer. Each counterexample is written as a directed test in
 ``tests/cases/model_final_*.txt``.
+
+Restores disabled (A1)
+~~~~~~~~~~~~~~~~~~~~~~
+
+Layout A1 adds ``CTRL.RESTORE_DIS``, and both final models take it as an
+input that may change between any two steps. A read that hits the buffer
+while the bit is set goes to home with the no-allocate bit set and changes
+nothing, in each of the three buffer-hit rows, as the RTL gates ``restore``
+and ``no_allocate``. Every other decision ignores the bit. The variant
+``FINDING_L1`` gates ``restore`` alone, so the read keeps the final's
+no-allocate term, which is set only in a full set with every slot busy.
+
+The models were built with these choices:
+
+* Only a read that hits the buffer reads the bit, so the models offer the
+  set value only for such a decision, and other states are not counted
+  twice. In the message model the decision is a rule of its own, and the
+  bit is a parameter of that rule. In the pipeline model the decision is
+  made inside each of the 19 clock rules, and doubling them cost about 10%
+  more time than a bit in the state. There the bit is a state variable that
+  a rule of its own sets while a read that hits the buffer is in the
+  decision stage, and every cycle clears it. Both give every decision a
+  free value.
+* The RTL holds the bit in the core register and then in each bank's copy,
+  one cycle later. A free input delayed by one cycle is still a free
+  input, so neither register, nor the AXI4-Lite write, is modelled. The
+  models allow a change before every decision, far more often than the
+  register port allows, which covers every sequence that software can
+  make. The cycle from which a write applies is derived from the RTL in
+  the specification and checked by the testbench, not by the models.
+* A no-allocate fill is used once. In the message model home answers a
+  no-allocate ``READ_UNIQUE`` with a retry, as for a full set with every
+  slot busy.
+* The variant ``FINDING_20`` of the pipeline model keeps the bit clear, as
+  A0 does. Setting the bit would release the read that the variant holds
+  and hide the deadlock that it must show.
+
+No size was cut for the input. The pipeline model grew from 21,863,564 to
+23,125,188 states and runs in 248 seconds, and the message model from
+11,763,850 to 11,874,772 states in 201 seconds, both within the limit of
+300 seconds on 4 threads.
+
+The models leave out the register itself, its reset and read-back, the
+write's timing against a read's compare and decision, resets,
+``CTRL.FILTER_VALID`` and the enables (held at 1), poison, and everything
+about how A1 is made from A0 in the metal layers. With the bit free, every
+property of the final models holds as before: ownership, one copy of a
+region in the set or the compare, the drain before a launch, the data
+invariants and order checks of the message model, and progress. Progress
+matters here because a read that hits the buffer with the bit set cancels
+nothing, so its slot must still launch, collect and be freed.
+
+Without the no-allocate term both models fail in the row with a free slot.
+A read of a region in slot 0, in a full set with slot 1 free, goes to home
+without the bit, the requester caches the fill, and the slot has only the
+old holders in its unacknowledged mask, so the requester holds a line of a
+region in whose presence it is not. In the pipeline model the read is also
+decided in the launch cycle of slot 0, so it shows that the slot launches
+when the bit is set. The counterexample is the directed test
+``tests/cases/model_a1_restore_only.txt``. A run stops at its first error,
+so the row with a free way, which fails for the same reason, is left to the
+testbench (``a1_restore_dis_row_free_way``).
 
 Modelling decisions
 -------------------
@@ -624,7 +701,8 @@ small. Each was needed for the models to run.
 * The owner and state fields of an entry do not change any decision and are
   left out. So are poison and ECC, ``CTRL.FILTER_VALID`` and the enables
   (all held at 1), resets, several banks and sets, and the order of
-  back-invalidates between dies. The final revision's victim buffer has
+  back-invalidates between dies. A1's ``CTRL.RESTORE_DIS`` is an input of
+  the final models only. The final revision's victim buffer has
   models of its own.
 * Idle fields are undefined in both models, and dies and regions are
   scalarsets, so that symmetric states are counted once.

@@ -560,8 +560,8 @@ entry. The slot registers have no check bits, like every other register.
 While ``CTRL.FILTER_VALID`` is clear every request goes to home, but reads
 still allocate, restore and start evictions as they do while it is set. A
 cleared ``DIRECT_EN`` or ``FORWARD_EN`` only changes destinations, restores
-included. Busy slots run to their end unchanged when the enables or
-``FILTER_VALID`` change.
+included. Busy slots run to their end unchanged when the enables,
+``FILTER_VALID`` or A1's ``RESTORE_DIS`` change.
 
 ``STATUS.EVICTING`` is 1 while any slot of any bank is busy.
 
@@ -575,6 +575,94 @@ new slot while the die still held lines of the region. Die rule 6 prevents
 this, as described under Core reset alone (finding 23). An acknowledgement
 that matches no busy slot after the reset is ignored. An AXI4-Lite reset
 (``aresetn``) alone does not touch the slots.
+
+Restores disabled (A1)
+~~~~~~~~~~~~~~~~~~~~~~
+
+Layout A1 of the final revision (revision name ``final-a1``) adds
+``CTRL.RESTORE_DIS``, bit 3 of ``CTRL``, read-write with reset 0. While it
+is set, every read that hits the victim buffer goes to home with the
+no-allocate bit set and changes nothing, in all three buffer-hit rows of the
+decision table. A1 is made from the routed A0 of release 1.2 in the metal
+and via layers alone, with the spare cells, so the change is kept to what
+they can build: one register in the register block, one register and two
+changed terms in each bank, and one read-back bit. In the base and in A0 the
+bit stays reserved and reads 0. A1's design description is given under
+Revisions.
+
+The bit disables, and resets to 0, because of the software of release 1.2.
+That software writes ``CTRL`` = 0x7, with bit 3 clear, after every reset. An
+enable with reset value 1 would be cleared by that write, and A1 would stop
+restoring without being asked to (finding L2). With the disable, old
+software keeps the restores, and software that wants them off sets the bit
+in each ``CTRL`` write.
+
+The bit is a register of ``rsf_core_regs`` beside ``FILTER_VALID`` and the
+enables, with the synchronous core reset to 0, and is loaded from write data
+bit 3 when a ``CTRL`` write fires with strobe 0. ``rsf_regs`` reads it back
+in bit 3. Each bank holds its own copy, ``restore_dis_q``, loaded from the
+core register at every ``clk`` edge. The copy gives the wire from the
+register block to the eight banks a whole cycle, so the decision stage,
+already one of the longest, takes no extra wire. It needs no reset, because
+the core register is held at 0 through the whole core reset, and the copy
+is therefore 0 from the second clock edge of any reset, long before the
+first decision after the SRAM clear. An AXI4-Lite reset alone does not
+touch either register.
+
+The decision gates two terms in ``rsf_bank_decision``. ``buffer_read`` is a
+read that hits the buffer in a set that is not poisoned.
+
+.. code-block:: systemverilog
+
+   restore     = buffer_read & (~set_full | slot_free) & ~restore_dis;
+   no_allocate = <the final's term> | (buffer_read & restore_dis);
+
+With ``restore`` clear, a buffer hit sets none of ``evict``, ``install`` and
+the direct terms, so no way, slot, pseudo-LRU bit or tracker slot changes,
+and the read goes to home. Gating ``restore`` alone would not do. The
+final's ``no_allocate`` term needs a full set with no free slot, so in the
+rows with a free way or a free slot the read would go to home with the bit
+clear, and the requester would cache the fill. The region is tracked only
+by its slot, so once the slot is freed no way and no slot holds it, and a
+later read by another die misses and goes direct while the requester holds
+lines (finding L1). Nothing else changes. Write-backs and clean drops never
+restore, and launch, send, collect, free, cancel and the drain matrix are
+untouched, so busy slots run to their end and a cancel already decided
+stands.
+
+The new value reaches the decisions as follows, counted in ``clk`` edges
+from the ``aclk`` edge at which ``rsf_regs`` commits the write. The two
+clocks are synchronous and every second ``clk`` edge is an ``aclk`` edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0 (``aclk``)
+     - The commit flips ``write_toggle`` and sets ``write_committed``.
+       ``toggle_seen`` takes the old toggle at this edge, so ``write_fire``
+       and ``write_ctrl`` are high in the cycle that follows.
+   * - 1
+     - The core register takes the new value. The other ``CTRL`` bits are
+       read by the decisions from here.
+   * - 2 (``aclk``)
+     - ``axi_bvalid`` rises, and the bank copies take the new value.
+   * - 3
+     - The first decision made with the new value is loaded into the
+       decision register.
+
+Call B the ``clk`` cycle that starts at edge 2, the cycle in which
+``axi_bvalid`` rises. Every decision made in cycle B or later uses the new
+value and every earlier one the old value, so the bound is 0 ``clk`` cycles
+from ``axi_bvalid`` at the decision stage. An isolated read at the
+``reqN_`` pins in cycle t has its buffer compare in cycle t+3 and its
+decision in cycle t+4, so it takes the new value from t = B-4 on. The
+interface's rule that a request at the pins from cycle B on sees the new
+value therefore holds with four cycles to spare, and a read at the pins in
+cycle B-5 or earlier that waits behind others may see either value. The
+compare reads no ``CTRL`` bit, so a write that falls between a read's compare
+and its decision changes only which value that decision takes.
 
 Area
 ~~~~
@@ -653,8 +741,10 @@ remove poison.
 
 The enables (``CTRL.DIRECT_EN``, ``CTRL.FORWARD_EN``) and
 ``CTRL.FILTER_VALID`` live in the ``clk`` domain and are read by every
-decision. The ECC counters also count in the ``clk`` domain. In one cycle
-each counter adds the number of banks that flagged an operation, so errors
+decision. A1's ``CTRL.RESTORE_DIS`` lives there too, and the decisions read
+it through each bank's copy, as described under Restores disabled (A1).
+The ECC counters also count in the ``clk`` domain. In one cycle each
+counter adds the number of banks that flagged an operation, so errors
 in several banks in one cycle are all counted. The AXI side reads the
 counters as a timed path. The two clocks are synchronous, and all bits of a
 counter are captured on the same ``aclk`` edge from one ``clk`` register
@@ -921,7 +1011,8 @@ Software takes the slice back into use in this order:
 2. Poll ``STATUS`` until ``CLEAR_DONE`` is 1.
 3. Make every compute die write back and drop every line of this slice's
    memory, and wait until all those write-backs and drops have completed.
-4. Write ``CTRL`` with ``FILTER_VALID`` set, and the enables as wanted.
+4. Write ``CTRL`` with ``FILTER_VALID`` set, and the enables (and in A1
+   ``RESTORE_DIS``) as wanted.
 
 Requests that reach the pins from the cycle in which ``axi_bvalid`` of that
 write rises see the filter as valid.
@@ -1344,6 +1435,18 @@ Results. The final revision's models, ``rsf_messages_final`` and
 ``rsf_pipeline_final``, hold the victim buffer. They were run in the same
 ``make model`` and are described in "Protocol models", Final revision.
 
+Both final models take A1's ``CTRL.RESTORE_DIS`` as an input that can change
+before any decision, with the gating of ``restore`` and ``no_allocate`` as
+the RTL has it. Every property of the final models holds with it. A variant
+that gates ``restore`` alone fails in both models, because a requester
+caches a fill of a region that only a slot tracks (finding L1). The models
+do not hold the core register, the bank copies or the AXI4-Lite write. A
+free input delayed by a register is still free, so the copy's lag adds no
+behaviour, and the cycle from which a write applies, derived under
+Restores disabled (A1), is checked by the testbench instead. "Protocol
+models", Restores disabled (A1), gives what the models show, what they
+leave out and how the input was modelled.
+
 Revisions
 ---------
 
@@ -1382,6 +1485,14 @@ and the sign-off configuration takes it as its ``revision`` variable. The
 testbench files are shared too. ``design-final.json`` passes the testbench
 the define ``RSF_REVISION_FINAL`` (value 1), and without it the testbench
 checks the base.
+
+Layout A1 of the final (revision name ``final-a1``, see Restores disabled
+(A1)) is described by ``design-final-a1.json``. It is ``design-final.json``
+with five files taken from ``rtl/final_a1/``: ``gardiner_rsf``,
+``rsf_core_regs``, ``rsf_regs``, ``rsf_bank`` and ``rsf_bank_decision``. It
+passes the testbench ``RSF_RESTORE_DIS`` (value 1) as well as
+``RSF_REVISION_FINAL``. The base's files and those of ``rtl/final/`` are not
+changed for A1, so the base and A0 stay as they were released.
 
 The victim slot field of ``binv_`` and ``binv_cpl_`` exists in both
 revisions and is always 0 in the base. In the final revision a slot is used

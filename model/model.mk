@@ -28,7 +28,7 @@ MODEL_EXPECT_rsf_pipeline-NO_BYPASS := every die that holds a line is in its reg
 MODEL_SIZE_rsf_pipeline-FINDING_6 := -e 's/^  REGION_COUNT : 3;/  REGION_COUNT : 4;/'
 
 # Final revision, pipeline model
-MODEL_PIPELINE_FINAL_FIXES := FINDING_15 FINDING_16 FINDING_17 FINDING_18 FINDING_20 FINDING_21
+MODEL_PIPELINE_FINAL_FIXES := FINDING_15 FINDING_16 FINDING_17 FINDING_18 FINDING_20 FINDING_21 FINDING_L1
 MODEL_RUNS += rsf_pipeline_final-NO_FIX_REMOVED rsf_pipeline_final_progress-NO_FIX_REMOVED \
               $(addprefix rsf_pipeline_final-,$(MODEL_PIPELINE_FINAL_FIXES))
 
@@ -40,6 +40,7 @@ MODEL_EXPECT_rsf_pipeline_final-FINDING_17 := a slot launches while the tracker 
 MODEL_EXPECT_rsf_pipeline_final-FINDING_18 := a die that restores a region alone goes direct
 MODEL_EXPECT_rsf_pipeline_final-FINDING_20 := deadlock
 MODEL_EXPECT_rsf_pipeline_final-FINDING_21 := a region is in at most one way or live slot
+MODEL_EXPECT_rsf_pipeline_final-FINDING_L1 := every die that holds a line is in its region's presence
 
 # The liveness proof needs a smaller model: a saturated count of 1 and no
 # request ahead of the free operation.
@@ -47,7 +48,7 @@ MODEL_SIZE_rsf_pipeline_final_progress := -e 's/^  PROVE_PROGRESS : 0;/  PROVE_P
   -e 's/^  COUNT_MAX : 2;/  COUNT_MAX : 1;/' -e 's/^  AHEAD_MAX : 1;/  AHEAD_MAX : 0;/'
 
 # Final revision, message model
-MODEL_MESSAGE_FINAL_FIXES := FINDING_15 FINDING_16 FINDING_18 FINDING_22 DRAIN
+MODEL_MESSAGE_FINAL_FIXES := FINDING_15 FINDING_16 FINDING_18 FINDING_22 DRAIN FINDING_L1
 MODEL_MESSAGE_FINAL_SAFETY := FINDING_15_SAFETY FINDING_18_SAFETY DRAIN_SAFETY
 MODEL_RUNS += rsf_messages_final-NO_FIX_REMOVED $(addprefix rsf_messages_final-,$(MODEL_MESSAGE_FINAL_FIXES)) \
               $(addprefix rsf_messages_final-,$(MODEL_MESSAGE_FINAL_SAFETY))
@@ -58,6 +59,7 @@ MODEL_EXPECT_rsf_messages_final-FINDING_16 := direct request to a region whose s
 MODEL_EXPECT_rsf_messages_final-FINDING_18 := restored presence holds a die that has acknowledged
 MODEL_EXPECT_rsf_messages_final-FINDING_22 := every die that holds a line is in its region's presence
 MODEL_EXPECT_rsf_messages_final-DRAIN := slot launches while a direct request to its region is in flight
+MODEL_EXPECT_rsf_messages_final-FINDING_L1 := every die that holds a line is in its region's presence
 MODEL_EXPECT_rsf_messages_final-FINDING_15_SAFETY := No error found
 MODEL_EXPECT_rsf_messages_final-FINDING_18_SAFETY := No error found
 MODEL_EXPECT_rsf_messages_final-DRAIN_SAFETY := No error found

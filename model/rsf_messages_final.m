@@ -17,6 +17,7 @@ const
   FINDING_18 : 18;
   FINDING_22 : 22;
   DRAIN : 30;
+  FINDING_L1 : 41;
 
   -- The same fix taken out with the checks of its rule turned off, so that
   -- only ownership, data, order and progress are checked.
@@ -404,7 +405,7 @@ end;
 
 -- bank decision
 
-procedure Decide(d : Die; r : Request);
+procedure Decide(d : Die; r : Request; restore_dis : boolean);
 var w : WayOrNone;
     b : BufferOrNone;
     free : WayOrNone;
@@ -423,6 +424,11 @@ begin
 
   if b != BUFFER_COUNT & !IsRead(r.op) & !Removed(FINDING_15) then
     SendHome(d, r, false);
+
+  elsif b != BUFFER_COUNT & IsRead(r.op) & restore_dis then
+    -- Without the no-allocate term a read with a way or a slot free caches
+    -- a line of a region that only the slot tracks.
+    SendHome(d, r, !Removed(FINDING_L1) | (free = WAY_COUNT & slot = BUFFER_COUNT));
 
   elsif b != BUFFER_COUNT then
     -- buffer hit: restore into a free way, or swap with the set's victim
@@ -778,12 +784,17 @@ endruleset;
 
 -- bank
 
-ruleset d : Die do
+-- CTRL.RESTORE_DIS is an input that can change between any two steps. Only
+-- a read that hits the buffer reads it, so the set value is offered only for
+-- such a read and no state is counted twice.
+ruleset d : Die; restore_dis : boolean do
 
   rule "bank decides a request"
     ingress[d].count > 0
+    & (!restore_dis
+       | (IsRead(ingress[d].entry[0].op) & BufferHit(ingress[d].entry[0].line) != BUFFER_COUNT))
   ==>
-    Decide(d, ingress[d].entry[0]);
+    Decide(d, ingress[d].entry[0], restore_dis);
     Pop(d);
   end;
 

@@ -20,6 +20,7 @@ const
   FINDING_18 : 18;
   FINDING_20 : 20;
   FINDING_21 : 21;
+  FINDING_L1 : 41;
   REMOVED : NO_FIX_REMOVED;
 
 type
@@ -121,6 +122,7 @@ var
   free_operation : FreeOperation;
   output : OutputQueue;
   dies : array [Die] of array [Region] of DieRegion;
+  restore_dis : boolean;
 
 -- functions
 
@@ -486,7 +488,11 @@ begin
 
   if b != BUFFER_COUNT then
     -- buffer hit
-    if op.kind = READ | REMOVED = FINDING_15 then
+    if op.kind = READ & restore_dis then
+      -- Without the no-allocate term a read with a way or a slot free caches
+      -- a line of a region that only the slot tracks.
+      SendElsewhere(op, REMOVED != FINDING_L1 | (free = WAY_COUNT & s = BUFFER_COUNT));
+    elsif op.kind = READ | REMOVED = FINDING_15 then
       if free != WAY_COUNT then
         Restore(op, c, free, b, t);
       elsif s != BUFFER_COUNT then
@@ -630,6 +636,7 @@ begin
     Decide(next_write.op, next_write.data, next_write.hit, hold);
     undefine next_write.hit;
   end;
+  restore_dis := false;
 
   -- A restore in the launch cycle cancels the slot, which wins over the launch.
   for s : BufferSlot do
@@ -708,6 +715,7 @@ begin
     FreeSlot(s);
   end;
   IdleFreeOperation();
+  restore_dis := false;
   undefine output;
   output.count := 0;
   for d : Die do
@@ -783,6 +791,22 @@ ruleset d : Die; g : Region do
   end;
 
 endruleset;
+
+-- CTRL.RESTORE_DIS
+
+-- The bit is the bank copy as the next decision reads it, and software can
+-- set it before any cycle. Only a read that hits the buffer reads it, so it
+-- is set only while such a read waits in the decision stage and is cleared
+-- by every cycle, which gives each decision a free value without counting
+-- other states twice.
+-- The variant of finding 20 keeps the bit clear, as A0 does. Setting it
+-- would release the held read and hide the deadlock that the variant shows.
+rule "software sets CTRL.RESTORE_DIS"
+  REMOVED != FINDING_20 & !restore_dis
+  & decide_stage.op.kind = READ & exists s : BufferSlot do decide_stage.hit[s] end
+==>
+  restore_dis := true;
+end;
 
 -- compute dies
 
