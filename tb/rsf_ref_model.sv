@@ -7,7 +7,7 @@ package rsf_ref_model_pkg;
   localparam int DEST_NONE = -1;
   localparam int DEST_BINV = 3;
 
-  localparam logic [2:0] CTRL_RESET = 3'b110;
+  localparam logic [3:0] CTRL_RESET = 4'b0110;
 
   // Victim slots of a bank; the base revision's eviction engine is slot 0
   localparam int VICTIM_SLOTS = 4;
@@ -45,7 +45,8 @@ package rsf_ref_model_pkg;
   localparam int ROW_RESTORE_EVICT = 11;
   localparam int ROW_RESTORE_BUSY = 12;
   localparam int ROW_BUFFER_RELEASE = 13;
-  localparam int ROWS = 14;
+  localparam int ROW_RESTORE_OFF = 14;
+  localparam int ROWS = 15;
 
   // back-invalidate and acknowledgement events at the pins
   localparam int EVENT_BINV = 0;
@@ -144,6 +145,7 @@ package rsf_ref_model_pkg;
       ROW_RESTORE_EVICT: return "buffer hit, restore over the pseudo-LRU victim";
       ROW_RESTORE_BUSY: return "buffer hit, full set, every slot busy";
       ROW_BUFFER_RELEASE: return "buffer hit by a write-back or clean drop";
+      ROW_RESTORE_OFF: return "buffer hit by a read while RESTORE_DIS is set";
       default: return "?";
     endcase
   endfunction
@@ -672,7 +674,7 @@ package rsf_ref_model_pkg;
   endclass
 
   class rsf_ctrl_version;
-    logic [2:0] value;
+    logic [3:0] value;
     longint t_start;
     longint t_effective;
   endclass
@@ -1101,7 +1103,7 @@ package rsf_ref_model_pkg;
     endfunction
 
     // Register writes as seen at the pins
-    function void ctrl_write(logic [2:0] value, longint t_start, longint t_effective);
+    function void ctrl_write(logic [3:0] value, longint t_start, longint t_effective);
       rsf_ctrl_version version;
       version = new();
       version.value = value;
@@ -1110,22 +1112,31 @@ package rsf_ref_model_pkg;
       ctrl_versions.push_back(version);
     endfunction
 
-    function logic [2:0] ctrl_now();
+    function logic [3:0] ctrl_now();
       return ctrl_versions[ctrl_versions.size() - 1].value;
     endfunction
 
-    function void ctrl_options(rsf_request request, ref logic [2:0] options [$]);
+    // CTRL values that the decision of request may take. RESTORE_DIS reaches the banks one cycle
+    // after the other bits, so a decision may take it from an older write than the rest.
+    function void ctrl_options(rsf_request request, ref logic [3:0] options [$]);
+      int allowed [$];
       options.delete();
       for (int i = 0; i < ctrl_versions.size(); i++) begin
         bit later_forced;
         bit excluded;
         later_forced = (i + 1 < ctrl_versions.size()) && request.t_in >= ctrl_versions[i + 1].t_effective;
         excluded = (i > 0) && request.t_out <= ctrl_versions[i].t_start;
-        if (!later_forced && !excluded) begin
+        if (!later_forced && !excluded) allowed.push_back(i);
+      end
+      foreach (allowed[a]) begin
+        foreach (allowed[b]) begin
+          logic [3:0] value;
           bit seen;
+          if (allowed[b] > allowed[a]) continue;
+          value = {ctrl_versions[allowed[b]].value[3], ctrl_versions[allowed[a]].value[2:0]};
           seen = 0;
-          foreach (options[k]) if (options[k] == ctrl_versions[i].value) seen = 1;
-          if (!seen) options.push_back(ctrl_versions[i].value);
+          foreach (options[k]) if (options[k] == value) seen = 1;
+          if (!seen) options.push_back(value);
         end
       end
     endfunction
@@ -1231,7 +1242,7 @@ package rsf_ref_model_pkg;
     endfunction
 
     // The base revision's decision table against the set and the engine
-    function void decide_base(set_t s, slot_t slots [VICTIM_SLOTS], rsf_request request, logic [2:0] ctrl,
+    function void decide_base(set_t s, slot_t slots [VICTIM_SLOTS], rsf_request request, logic [3:0] ctrl,
                               bit slot_free, ref outcome_t results [$]);
       outcome_t o;
       slot_t e;
@@ -1364,7 +1375,7 @@ package rsf_ref_model_pkg;
 
     // The final revision's decision table against the set and the victim buffer. A restore gives
     // one outcome for each way in which the pins leave its presence and its slot's launch open.
-    function void decide_final(set_t s, slot_t slots [VICTIM_SLOTS], rsf_request request, logic [2:0] ctrl,
+    function void decide_final(set_t s, slot_t slots [VICTIM_SLOTS], rsf_request request, logic [3:0] ctrl,
                                bit slot_free, ref outcome_t results [$]);
       outcome_t o;
       bit corrected;
@@ -1422,6 +1433,9 @@ package rsf_ref_model_pkg;
       end else if (buffer_slot >= 0) begin
         if (!read) begin
           o.row = ROW_BUFFER_RELEASE;
+        end else if (ctrl[3]) begin
+          o.row = ROW_RESTORE_OFF;
+          o.no_allocate = 1;
         end else if (free_way < 0 && free_slot < 0) begin
           o.row = ROW_RESTORE_BUSY;
           o.no_allocate = 1;
@@ -1602,7 +1616,7 @@ package rsf_ref_model_pkg;
       end
     endfunction
 
-    function void decide(set_t s, slot_t slots [VICTIM_SLOTS], rsf_request request, logic [2:0] ctrl, bit slot_free,
+    function void decide(set_t s, slot_t slots [VICTIM_SLOTS], rsf_request request, logic [3:0] ctrl, bit slot_free,
                          ref outcome_t results [$]);
       if (final_revision) decide_final(s, slots, request, ctrl, slot_free, results);
       else decide_base(s, slots, request, ctrl, slot_free, results);
@@ -1877,7 +1891,7 @@ package rsf_ref_model_pkg;
     // request at the pins after t, and after every request at the pins by t, except where the
     // request met an undecided request or operation at its bank: then both orders are allowed.
     function void evaluate(rsf_bank_model bank, rsf_request request);
-      logic [2:0] ctrl_list [$];
+      logic [3:0] ctrl_list [$];
       bit slot_list [$];
       rsf_world fit_world [$];
       outcome_t fit_outcome [$];

@@ -18,6 +18,14 @@ module rsf_tb;
   localparam bit FINAL_REVISION = 0;
 `endif
 
+  // CTRL.RESTORE_DIS exists in the final revision's layout A1 only, and reads 0 elsewhere
+`ifdef RSF_RESTORE_DIS
+  localparam bit RESTORE_DIS = 1;
+`else
+  localparam bit RESTORE_DIS = 0;
+`endif
+  localparam logic [3:0] CTRL_BITS = RESTORE_DIS ? 4'hF : 4'h7;
+
   // Clocks: aclk is clk divided by two, rising with every second clk edge
   logic clk;
   logic aclk;
@@ -224,12 +232,13 @@ module rsf_tb;
   bit drops_paused;
 
   // register shadows
-  logic [2:0] ctrl_shadow;
+  logic [3:0] ctrl_shadow;
   logic [31:0] inject_shadow;
 
   // AXI4-Lite master
   rsf_axi_op axi_queue [$];
   rsf_axi_op axi_op;
+  bit axi_early;
 
   function automatic void bench_fail(string message);
     bench_errors++;
@@ -675,7 +684,8 @@ module rsf_tb;
   always @(posedge aclk) begin
     longint now;
     now = cycle;
-    if (!aresetn) begin
+    // A test may start a transfer in the edge at which aresetn rises
+    if (!aresetn && !axi_early) begin
       if (axi_op != null) begin
         axi_op.abandoned = 1;
         axi_op = null;
@@ -768,8 +778,8 @@ module rsf_tb;
     case (op.addr)
       REG_CTRL: begin
         logic [31:0] merged;
-        merged = merge_strobes({29'd0, ctrl_shadow}, op.data, op.strb);
-        ctrl_shadow = merged[2:0];
+        merged = merge_strobes({28'd0, ctrl_shadow}, op.data, op.strb);
+        ctrl_shadow = merged[3:0] & CTRL_BITS;
         model.ctrl_write(ctrl_shadow, t_start, op.t_response);
       end
       REG_ECC_INJECT: begin
@@ -831,8 +841,8 @@ module rsf_tb;
                            expected, mask));
   endtask
 
-  task automatic write_ctrl(logic [2:0] value);
-    axi_write(REG_CTRL, {29'd0, value});
+  task automatic write_ctrl(logic [3:0] value);
+    axi_write(REG_CTRL, {28'd0, value});
   endtask
 
   // Waits
@@ -1222,6 +1232,7 @@ module rsf_tb;
     axi_araddr = '0;
     axi_rready = 1'b0;
     axi_op = null;
+    axi_early = 0;
 
     if (!$value$plusargs("test=%s", run_name)) run_name = "workload";
     seed = 1;
@@ -1286,7 +1297,7 @@ module rsf_tb;
     end
     model.num_banks = num_banks;
     $display("bench: slice has %0d banks", num_banks);
-    expect_register(REG_CTRL, 32'h7, 32'h6, "CTRL after reset");
+    expect_register(REG_CTRL, 32'hF, 32'h6, "CTRL after reset");
     bring_up();
 
     case (run_name)
@@ -1616,8 +1627,12 @@ module rsf_tb;
                              name, offset));
       if (FINAL_REVISION && lookup_victim) begin
         bit restored;
-        restored = lookup.row == ROW_RESTORE || lookup.row == ROW_RESTORE_EVICT;
-        $display("%s: the read at offset %0d was %s", name, offset, restored ? "a restore" : "a miss");
+        string kind;
+        restored = lookup.row == ROW_RESTORE || lookup.row == ROW_RESTORE_EVICT || lookup.row == ROW_RESTORE_OFF;
+        kind = "a miss";
+        if (lookup.row == ROW_RESTORE_OFF) kind = "a buffer hit without restore";
+        else if (restored) kind = "a restore";
+        $display("%s: the read at offset %0d was %s", name, offset, kind);
         if (offset < 0 && restored) bench_fail($sformatf("%s: read after the last acknowledgement restored", name));
         if (offset >= 0 && ahead_count == 0 && !restored)
           bench_fail($sformatf("%s: isolated read by the last acknowledgement's cycle missed", name));
@@ -2644,6 +2659,687 @@ module rsf_tb;
     end_test();
   endtask
 
+  // CTRL.RESTORE_DIS
+
+  // A full set whose pseudo-LRU victim, held by die 1, is in a launched slot with its
+  // acknowledgement held
+  task automatic buffered_victim(int bank, int set_index, ref logic [39:0] regions [$]);
+    longint sent;
+    silent_flush = 1;
+    fill_set(bank, set_index, 1, -1, regions);
+    auto_ack = 0;
+    step(OP_READ_SHARED, 0, line_in(new_region(bank, set_index), 0), DEST_MC, -1, "miss moves the victim into a slot");
+    wait_binv(bank, 1, sent);
+  endtask
+
+  // A read with RESTORE_DIS set changed nothing in the set, the buffer or the slots
+  task automatic expect_no_change(string name, int bank, int set_index, logic [39:0] victim, int slot, set_t set_was,
+                                  int busy_before, int restores_before, rsf_request read);
+    set_t set_now;
+    entry_t found;
+    set_now = model.banks[bank].get_set(set_index);
+    if (read.observed && read.row != ROW_RESTORE_OFF)
+      bench_fail($sformatf("%s: %s decided as %s", name, read.describe(), row_name(read.row)));
+    if (model.buffered(victim) != slot)
+      bench_fail($sformatf("%s: the victim left slot %0d (now %0d)", name, slot, model.buffered(victim)));
+    if (model.lookup(victim, found) >= 0) bench_fail($sformatf("%s: the victim was installed in the set", name));
+    if (!same_set(set_was, set_now)) bench_fail($sformatf("%s: the set changed", name));
+    if (model.busy_slots(bank) != busy_before || model.restores != restores_before)
+      bench_fail($sformatf("%s: %0d busy slots and %0d restores, expected %0d and %0d", name, model.busy_slots(bank),
+                           model.restores - restores_before, busy_before, 0));
+  endtask
+
+  // A later read by another die, once the slot has ended, misses and goes direct. It is exact only
+  // if no die cached a line of the region from a no-allocate fill.
+  task automatic later_read(string name, logic [39:0] victim, int die);
+    for (int d = 0; d < NUM_DIES; d++)
+      if (!dies.get(d, victim).holds_nothing())
+        bench_fail($sformatf("%s: die %0d holds a line of %010h, which the filter no longer tracks", name, d, victim));
+    if (model.buffered(victim) >= 0) bench_fail($sformatf("%s: the slot did not end", name));
+    step(OP_READ_SHARED, die, line_in(victim, 7), DEST_MC, -1, "later read by another die misses and goes direct");
+  endtask
+
+  // After a core reset, software that knows only CTRL bits 2:0 writes 0x7, and restores go on
+  task automatic a1_bringup_0x7_restores();
+    logic [39:0] regions [$];
+    rsf_request read;
+    entry_t found;
+    start_test("a1_bringup_0x7_restores");
+    core_reset(8);
+    bring_up(0);
+    axi_write(REG_CTRL, 32'h7);
+    expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'h7, "CTRL after bring-up with 0x7");
+    buffered_victim(2, 10, regions);
+    read = request_now(OP_READ_SHARED, 3, line_in(regions[0], 2));
+    expect_out(read, DEST_HA, 0, "buffer hit after bring-up with 0x7 restores");
+    wait_seen(read);
+    if (read.row != ROW_RESTORE_EVICT || model.buffered(regions[0]) >= 0 || model.lookup(regions[0], found) < 0 ||
+        found.presence != 8'h0A)
+      bench_fail($sformatf("a1_bringup_0x7_restores: read decided as %s, restored presence %02h", row_name(read.row),
+                           found.presence));
+    release_acks();
+    wait_idle();
+    end_test();
+  endtask
+
+  // Buffer hit with a free way. Die 1 holds line 0 unique and die 2 line 1, so that a clean drop
+  // and a write-back hit the buffer while the bit is set.
+  task automatic a1_row_free_way(string name, int bank, int set_index);
+    logic [39:0] regions [$];
+    logic [39:0] victim;
+    logic [39:0] incoming;
+    rsf_request miss;
+    rsf_request drop;
+    rsf_request write_back;
+    rsf_request read;
+    longint sent;
+    set_t set_was;
+    int slot;
+    int busy_before;
+    int restores_before;
+    start_test(name);
+    silent_flush = 1;
+    fill_set(bank, set_index, 1, 2, regions, OP_READ_UNIQUE);
+    victim = regions[0];
+    auto_ack = 0;
+    write_ctrl(4'hF);
+
+    // the entry, then the releases that hit the buffer
+    incoming = new_region(bank, set_index);
+    miss = request_now(OP_READ_SHARED, 0, line_in(incoming, 0));
+    wait_sent(miss);
+    drop = request_now(OP_CLEAN_DROP, 2, line_in(victim, 1), miss.t_in + 1);
+    expect_out(miss, DEST_MC, -1, "miss moves the victim into a slot");
+    expect_out(drop, DEST_HA, 0, "clean drop hitting the buffer, RESTORE_DIS set");
+    wait_binv(bank, 1, sent);
+    wait_idle(4000, 0);
+    write_back = last_request(1, line_in(victim, 0));
+    if (write_back == null || write_back.opcode != OP_WRITE_BACK || write_back.dest != int'(DEST_HA) ||
+        write_back.route != 0 || write_back.row != ROW_BUFFER_RELEASE)
+      bench_fail($sformatf("%s: die 1's write-back of the victim did not go to home as a buffer hit", name));
+    if (drop.row != ROW_BUFFER_RELEASE) bench_fail($sformatf("%s: the clean drop was not a buffer hit", name));
+    step(OP_CLEAN_DROP, 0, line_in(incoming, 0), DEST_HA, 0, "drop frees the incoming region's way");
+
+    // the read
+    slot = model.buffered(victim);
+    set_was = model.banks[bank].get_set(set_index);
+    busy_before = model.busy_slots(bank);
+    restores_before = model.restores;
+    read = request_now(OP_READ_SHARED, 3, line_in(victim, 2));
+    expect_out(read, DEST_HA, 1, "buffer hit with a free way, RESTORE_DIS set");
+    wait_idle(4000, 0);
+    expect_no_change(name, bank, set_index, victim, slot, set_was, busy_before, restores_before, read);
+    step(OP_READ_SHARED, 4, line_in(victim, 3), DEST_HA, 1, "second buffer hit, also no restore");
+    step(OP_READ_SHARED, 6, line_in(new_region(bank, set_index), 0), DEST_MC, -1, "miss takes the way that stayed free");
+    if (binv_count(bank, victim) != 2)
+      bench_fail($sformatf("%s: %0d back-invalidates of the victim, expected 2", name, binv_count(bank, victim)));
+
+    // the slot runs to its end
+    release_acks();
+    wait_idle();
+    expect_evicting(0, "the slot ran to its end");
+    if (binv_count(bank, victim, slot) != 2)
+      bench_fail($sformatf("%s: %0d back-invalidates from slot %0d, expected 2", name, binv_count(bank, victim, slot), slot));
+    later_read(name, victim, 5);
+    write_ctrl(4'h7);
+    wait_idle();
+    end_test();
+  endtask
+
+  // Buffer hit in a full set with a slot free, while the slot waits for a held direct read
+  task automatic a1_row_free_slot(string name, int bank, int set_index);
+    logic [39:0] regions [$];
+    logic [39:0] victim;
+    logic [39:0] next_victim;
+    rsf_request held;
+    rsf_request miss;
+    rsf_request read;
+    set_t set_was;
+    int slot;
+    int busy_before;
+    int restores_before;
+    entry_t found;
+    start_test(name);
+    silent_flush = 1;
+    auto_ack = 1;
+    victim_with_held_read(bank, set_index, regions, held);
+    victim = regions[0];
+    miss = request_now(OP_READ_SHARED, 0, line_in(new_region(bank, set_index), 0));
+    expect_out(miss, DEST_MC, -1, "miss moves the victim into a slot");
+    tick(20);
+    if (binv_count(bank, victim) != 0) bench_fail($sformatf("%s: the slot launched while the read was held", name));
+    write_ctrl(4'hF);
+
+    slot = model.buffered(victim);
+    set_was = model.banks[bank].get_set(set_index);
+    busy_before = model.busy_slots(bank);
+    restores_before = model.restores;
+    next_victim = lru_region(bank, set_index);
+    read = request_now(OP_READ_SHARED, 3, line_in(victim, 4));
+    expect_out(read, DEST_HA, 1, "buffer hit, set full, a slot free, RESTORE_DIS set");
+    tick(12);
+    expect_no_change(name, bank, set_index, victim, slot, set_was, busy_before, restores_before, read);
+    read = request_now(OP_READ_SHARED, 4, line_in(victim, 5));
+    expect_out(read, DEST_HA, 1, "second buffer hit, still no restore");
+    tick(20);
+    if (binv_count(bank, next_victim) != 0 || model.buffered(next_victim) >= 0)
+      bench_fail($sformatf("%s: the set's pseudo-LRU victim was evicted", name));
+
+    // the waiting slot was not cancelled: it launches after the completion and runs to its end
+    mc_hold = 0;
+    wait_idle();
+    expect_evicting(0, "the slot ran to its end");
+    if (binv_count(bank, victim, slot) != 1)
+      bench_fail($sformatf("%s: %0d back-invalidates from slot %0d, expected 1", name, binv_count(bank, victim, slot), slot));
+    if (model.lookup(next_victim, found) < 0) bench_fail($sformatf("%s: the set's pseudo-LRU victim is gone", name));
+    step(OP_READ_SHARED, 6, line_in(next_victim, 6), found.presence == 8'h02 ? DEST_OFW : DEST_HA,
+         found.presence == 8'h02 ? 1 : 0, "the set's pseudo-LRU victim is still in the set");
+    later_read(name, victim, 5);
+    write_ctrl(4'h7);
+    wait_idle();
+    end_test();
+  endtask
+
+  // Buffer hit in a full set with every slot busy
+  task automatic a1_row_full(string name, int bank, int set_index);
+    logic [39:0] regions [$];
+    logic [39:0] victims [4];
+    rsf_request read;
+    set_t set_was;
+    int busy_before;
+    int restores_before;
+    start_test(name);
+    silent_flush = 1;
+    fill_set(bank, set_index, 1, -1, regions);
+    auto_ack = 0;
+    for (int k = 0; k < 4; k++) begin
+      victims[k] = lru_region(bank, set_index);
+      step(OP_READ_SHARED, 0, line_in(new_region(bank, set_index), 0), DEST_MC, -1, "miss moves a victim into a slot");
+    end
+    tick(30);
+    write_ctrl(4'hF);
+    set_was = model.banks[bank].get_set(set_index);
+    busy_before = model.busy_slots(bank);
+    restores_before = model.restores;
+    read = request_now(OP_READ_SHARED, 2, line_in(victims[0], 5));
+    expect_out(read, DEST_HA, 1, "buffer hit, full set, every slot busy, RESTORE_DIS set");
+    wait_idle(4000, 0);
+    expect_no_change(name, bank, set_index, victims[0], 0, set_was, busy_before, restores_before, read);
+    step(OP_READ_SHARED, 3, line_in(victims[3], 5), DEST_HA, 1, "buffer hit on the last slot");
+    write_ctrl(4'h7);
+    step(OP_READ_SHARED, 4, line_in(victims[1], 5), DEST_HA, 1, "every slot busy, RESTORE_DIS clear");
+    write_ctrl(4'hF);
+    release_acks();
+    wait_idle();
+    expect_evicting(0, "every slot ran to its end");
+    for (int k = 0; k < 4; k++)
+      if (binv_count(bank, victims[k], k) != 1)
+        bench_fail($sformatf("%s: victim %0d has %0d back-invalidates from slot %0d", name, k,
+                             binv_count(bank, victims[k], k), k));
+    later_read(name, victims[0], 5);
+    write_ctrl(4'h7);
+    wait_idle();
+    end_test();
+  endtask
+
+  // Cleared again, restores resume, after the launch and before it
+  task automatic a1_restore_resumes(string name, int bank, int set_index);
+    logic [39:0] regions [$];
+    rsf_request unique_read;
+    rsf_request again;
+    rsf_request read;
+    rsf_request held;
+    entry_t found;
+    int waited;
+    start_test(name);
+
+    // after the launch, with a unique read retried across the change
+    buffered_victim(bank, set_index, regions);
+    write_ctrl(4'hF);
+    step(OP_READ_SHARED, 3, line_in(regions[0], 2), DEST_HA, 1, "no restore while RESTORE_DIS is set");
+    unique_read = request_now(OP_READ_UNIQUE, 4, line_in(regions[0], 3));
+    expect_out(unique_read, DEST_HA, 1, "unique buffer hit goes to home no-allocate, which retries it");
+    write_ctrl(4'h7);
+    read = request_now(OP_READ_SHARED, 2, line_in(regions[0], 4));
+    expect_out(read, DEST_HA, 0, "restore once RESTORE_DIS is clear");
+    wait_seen(read);
+    if (read.row != ROW_RESTORE_EVICT) bench_fail($sformatf("%s: the read was decided as %s", name, row_name(read.row)));
+    waited = 0;
+    again = unique_read;
+    while ((again == unique_read || !again.observed) && waited < 400) begin
+      @(posedge clk);
+      again = last_request(4, unique_read.line);
+      waited++;
+    end
+    if (again == unique_read || again.dest != int'(DEST_HA) || again.route != 0)
+      bench_fail($sformatf("%s: the retried unique read did not hit the restored entry", name));
+    wait_idle(4000, 0);
+    if (model.lookup(regions[0], found) < 0 || found.presence != 8'h16 || found.count != 3)
+      bench_fail($sformatf("%s: restored presence %02h count %0d, expected 16 and 3", name, found.presence, found.count));
+    release_acks();
+    wait_idle();
+
+    // before the launch: set, no cancel; cleared, the restore cancels
+    victim_with_held_read(bank, set_index + 4, regions, held);
+    step_held(OP_READ_SHARED, 0, line_in(new_region(bank, set_index + 4), 0), DEST_MC, -1, "miss moves the victim into a slot");
+    write_ctrl(4'hF);
+    step_held(OP_READ_SHARED, 3, line_in(regions[0], 3), DEST_HA, 1, "no restore of a waiting slot");
+    write_ctrl(4'h7);
+    step_held(OP_READ_SHARED, 1, line_in(regions[0], 4), DEST_MC, -1, "restore of the waiting slot, presence {1}");
+    mc_hold = 0;
+    wait_idle();
+    if (binv_count(bank, regions[0]) != 0)
+      bench_fail($sformatf("%s: %0d back-invalidates of the restored region, the restore did not cancel", name,
+                           binv_count(bank, regions[0])));
+    end_test();
+  endtask
+
+  // One request while memory completions are held
+  task automatic step_held(logic [3:0] opcode, int die, logic [45:0] line, int dest, int detail, string what);
+    rsf_request request;
+    request = request_now(opcode, die, line);
+    expect_out(request, dest, detail, what);
+    tick(12);
+  endtask
+
+  // CTRL written with no delays, taken by the master at its next aclk edge
+  task automatic timed_ctrl_write(logic [3:0] value, output rsf_axi_op op);
+    op = new();
+    op.write = 1;
+    op.addr = REG_CTRL;
+    op.data = {28'd0, value};
+    @(negedge clk);
+    axi_queue.push_back(op);
+  endtask
+
+  // The write of RESTORE_DIS placed in each cycle around a buffer hit, in both directions. A read at
+  // the pins from the cycle of axi_bvalid on sees the new value, one that left before the write
+  // began sees the old one, and in between either is allowed. The change must reach every read a
+  // fixed number of cycles after the write, so the outcomes form one step.
+  task automatic a1_write_around_hit(string name, int bank, int set_base);
+    rsf_axi_op op;
+    longint edge_cycle;
+    int latency;
+    int first_new [2];
+    start_test(name);
+
+    // time the write
+    @(posedge aclk);
+    edge_cycle = cycle;
+    timed_ctrl_write(4'h7, op);
+    while (!op.done) @(posedge clk);
+    latency = int'(op.t_response - edge_cycle);
+    $display("%s: axi_bvalid %0d cycles after the aclk edge", name, latency);
+
+    for (int direction = 0; direction < 2; direction++) begin
+      logic [3:0] old_value;
+      logic [3:0] new_value;
+      bit seen_new [int];
+      old_value = direction == 0 ? 4'h7 : 4'hF;
+      new_value = direction == 0 ? 4'hF : 4'h7;
+      first_new[direction] = 99;
+      for (int offset = -14; offset <= 2; offset++) begin
+        logic [39:0] regions [$];
+        rsf_request read;
+        longint planned;
+        bit took_new;
+        bit must_new;
+        bit must_old;
+        string verdict;
+        string stage;
+        buffered_victim(bank, set_base + 4 * (offset + 14) + direction, regions);
+        write_ctrl(old_value);
+        wait_idle(4000, 0);
+
+        // the read at the pins offset cycles from axi_bvalid
+        @(posedge aclk);
+        edge_cycle = cycle;
+        planned = edge_cycle + 12 + latency;
+        read = request_now(OP_READ_SHARED, 3, line_in(regions[0], 2), planned + offset);
+        repeat (6) @(posedge aclk);
+        timed_ctrl_write(new_value, op);
+        wait_seen(read);
+        while (!op.done) @(posedge clk);
+        if (op.t_response != planned || read.t_in != planned + offset)
+          bench_fail($sformatf("%s: write answered at %0d and read at %0d, planned %0d and %0d", name, op.t_response,
+                               read.t_in, planned, planned + offset));
+
+        took_new = read.route[0] == (direction == 0);
+        must_new = read.t_in >= op.t_response - 4;
+        must_old = !must_new;
+        verdict = must_new ? "new value required" : "old value required";
+
+        // where the bank copy changes in the read's pipeline: compare in t+3, decision in t+4
+        stage = "after its decision";
+        if (offset >= -2) stage = "before its compare";
+        else if (offset == -3) stage = "in its compare cycle";
+        else if (offset == -4) stage = "between compare and decision, in its decision cycle";
+        $display("%s: RESTORE_DIS %0d to %0d, read %0d cycles from axi_bvalid, bank copy changes %s, %s (%s)", name,
+                 old_value[3], new_value[3], offset, stage, took_new ? "new value" : "old value", verdict);
+        if (must_new && !took_new) bench_fail($sformatf("%s: read at offset %0d missed the new value", name, offset));
+        if (must_old && took_new) bench_fail($sformatf("%s: read at offset %0d saw a value not yet written", name, offset));
+        seen_new[offset] = took_new;
+        if (took_new && first_new[direction] == 99) first_new[direction] = offset;
+        if (!took_new && first_new[direction] != 99)
+          bench_fail($sformatf("%s: read at offset %0d saw the old value after one at offset %0d saw the new", name,
+                               offset, first_new[direction]));
+        release_acks();
+        wait_idle();
+      end
+    end
+    $display("%s: the new value reaches reads from %0d (set) and %0d (clear) cycles after axi_bvalid", name,
+             first_new[0], first_new[1]);
+    if (first_new[0] != first_new[1])
+      bench_fail($sformatf("%s: setting and clearing reach reads at different cycles", name));
+    write_ctrl(4'h7);
+    end_test();
+  endtask
+
+  // Counterexample of the final models with only the restore gated: a read two cycles behind the
+  // miss, in the window in which a restore would cancel, goes to home no-allocate and the slot
+  // launches. Swept over one to three cycles behind the miss.
+  task automatic model_a1_restore_only();
+    start_test("model_a1_restore_only");
+    silent_flush = 1;
+    for (int k = 1; k <= 3; k++) begin
+      logic [39:0] regions [$];
+      logic [39:0] victim;
+      rsf_request miss;
+      rsf_request read;
+      fill_set(2, 60 + 4 * k, 1, -1, regions);
+      victim = regions[0];
+      auto_ack = 0;
+      write_ctrl(4'hF);
+      miss = request_now(OP_READ_SHARED, 1, line_in(new_region(2, 60 + 4 * k), 0), cycle + 4);
+      read = request_now(OP_READ_SHARED, 0, line_in(victim, 0), cycle + 4 + k);
+      expect_out(miss, DEST_MC, -1, "miss moves V into slot 0");
+      expect_out(read, DEST_HA, 1, "buffer hit in the launch window goes to home no-allocate");
+      tick(40);
+      if (read.observed && read.t_in - miss.t_in != k)
+        bench_fail($sformatf("model_a1_restore_only: read %0d cycles behind the miss, planned %0d", read.t_in - miss.t_in, k));
+      if (binv_count(2, victim, 0) != 1 || model.busy_slots(2) != 1 || model.buffered(victim) != 0)
+        bench_fail($sformatf("model_a1_restore_only: %0d back-invalidates of V from slot 0 and %0d busy slots, expected 1 and 1",
+                             binv_count(2, victim, 0), model.busy_slots(2)));
+      $display("model_a1_restore_only: read %0d cycles behind the miss went to %s route %02h, slot 0 launched", k,
+               dest_name(read.dest), read.route);
+      release_acks();
+      wait_idle();
+      expect_evicting(0, "slot 0 freed");
+      later_read("model_a1_restore_only", victim, 2);
+      write_ctrl(4'h7);
+      wait_idle();
+    end
+    end_test();
+  endtask
+
+  // A read that goes to home only because both enables are clear, FILTER_VALID is clear or the
+  // tracker is full still restores while the bit is clear, and does not while it is set. The
+  // holder restores a waiting slot, which would otherwise go direct.
+  task automatic a1_enables_clear_restores(string name, int bank, int set_base);
+    logic [3:0] settings [3];
+    string what [3];
+    start_test(name);
+    settings[0] = 4'h1;
+    what[0] = "both enables clear";
+    settings[1] = 4'h6;
+    what[1] = "FILTER_VALID clear";
+    settings[2] = 4'h7;
+    what[2] = "tracker full";
+    silent_flush = 1;
+    auto_ack = 1;
+    for (int c = 0; c < 3; c++) begin
+      for (int restore_off = 0; restore_off <= 1; restore_off++) begin
+        logic [39:0] regions [$];
+        logic [39:0] victim;
+        int set_index;
+        rsf_request held;
+        rsf_request read;
+        entry_t found;
+        set_index = set_base + 8 * c + 4 * restore_off;
+        victim_with_held_read(bank, set_index, regions, held);
+        victim = regions[0];
+        step_held(OP_READ_SHARED, 0, line_in(new_region(bank, set_index), 0), DEST_MC, -1, "miss moves the victim into a slot");
+        if (c == 2)
+          for (int i = 0; i < TRACKER_SLOTS - 2; i++)
+            step_held(OP_READ_SHARED, 6, line_in(new_region(bank, set_index + 2), i), DEST_MC, -1, "tracker fill");
+        write_ctrl({restore_off[0], settings[c][2:0]});
+        read = request_now(OP_READ_SHARED, 1, line_in(victim, 4));
+        expect_out(read, DEST_HA, restore_off, "buffer hit, no-allocate as RESTORE_DIS");
+        tick(12);
+        if (read.observed && read.row != (restore_off ? ROW_RESTORE_OFF : ROW_RESTORE_EVICT))
+          bench_fail($sformatf("%s: %s, RESTORE_DIS %0d: read decided as %s", name, what[c], restore_off,
+                               row_name(read.row)));
+        $display("%s: %s, RESTORE_DIS %0d: %s", name, what[c], restore_off, row_name(read.row));
+        mc_hold = 0;
+        write_ctrl(4'h7);
+        wait_idle();
+        if ((model.lookup(victim, found) >= 0) == restore_off[0] || binv_count(bank, victim) != restore_off)
+          bench_fail($sformatf("%s: %s, RESTORE_DIS %0d: victim in the set %0d, %0d back-invalidates of it", name,
+                               what[c], restore_off, model.lookup(victim, found) >= 0, binv_count(bank, victim)));
+      end
+    end
+    end_test();
+  endtask
+
+  // A poisoned set comes first: a read of a buffered region of it goes to home without the
+  // no-allocate bit, whatever RESTORE_DIS is
+  task automatic a1_restore_dis_poisoned(string name, int bank, int set_index);
+    logic [39:0] regions [$];
+    start_test(name);
+    buffered_victim(bank, set_index, regions);
+    write_ctrl(4'hF);
+    inject(bank, 5, 10, 1);
+    step(OP_READ_SHARED, 1, line_in(regions[5], 3), DEST_MC, -1, "write with two flips in way 5");
+    step(OP_READ_SHARED, 2, line_in(regions[6], 3), DEST_HA, 0, "read that finds the error");
+    step(OP_READ_SHARED, 3, line_in(regions[0], 3), DEST_HA, 0, "buffer hit in a poisoned set, RESTORE_DIS set");
+    write_ctrl(4'h7);
+    step(OP_READ_SHARED, 4, line_in(regions[0], 4), DEST_HA, 0, "buffer hit in a poisoned set, RESTORE_DIS clear");
+    release_acks();
+    wait_idle();
+    expect_evicting(0, "the slot of the poisoned set ran to its end");
+    end_test();
+  endtask
+
+  // The last acknowledgement swept over an isolated read of a buffered region, with the bit set
+  task automatic a1_ack_sweep_restore_dis(string name, int bank);
+    start_test(name);
+    write_ctrl(4'hF);
+    ack_sweep(name, bank, 1, -4, 8, 0, 0);
+    write_ctrl(4'h7);
+    end_test();
+  endtask
+
+  task automatic run_restore_dis_cases();
+    a1_bringup_0x7_restores();
+    if (!RESTORE_DIS) return;
+    a1_row_free_way("a1_restore_dis_row_free_way", 3, 20);
+    a1_row_free_slot("a1_restore_dis_row_free_slot", 4, 24);
+    a1_row_full("a1_restore_dis_row_full", 5, 28);
+    a1_restore_resumes("a1_restore_resumes", 6, 32);
+    a1_enables_clear_restores("a1_enables_clear_restores", 0, 40);
+    a1_restore_dis_poisoned("a1_restore_dis_poisoned", 1, 70);
+    model_a1_restore_only();
+    a1_ack_sweep_restore_dis("a1_ack_sweep_restore_dis", 2);
+    a1_write_around_hit("a1_write_around_hit", 7, 100);
+  endtask
+
+  // Reset value and read-back of CTRL bit 3: read-write in layout A1, reserved and 0 elsewhere
+  task automatic a1_ctrl_readback();
+    logic [31:0] bit3;
+    start_test("a1_ctrl_readback");
+    bit3 = RESTORE_DIS ? 32'h8 : 32'h0;
+    expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'h7, "CTRL after bring-up");
+    axi_write(REG_CTRL, 32'hF);
+    expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'h7 | bit3, "CTRL after writing 0xF");
+    axi_write(REG_CTRL, 32'h8);
+    expect_register(REG_CTRL, 32'hFFFF_FFFF, bit3, "CTRL after writing 0x8");
+    axi_write(REG_CTRL, 32'h0, 4'hE);
+    expect_register(REG_CTRL, 32'hFFFF_FFFF, bit3, "CTRL after a write of 0 without byte 0");
+    axi_write(REG_CTRL, 32'hFFFF_FFFF, 4'h1);
+    expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'h7 | bit3, "CTRL after a write of ones in byte 0");
+    axi_write(REG_CTRL, 32'h7);
+    expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'h7, "CTRL after writing 0x7");
+
+    // the bit survives an AXI4-Lite reset and falls with a core reset
+    axi_write(REG_CTRL, 32'hF);
+    axi_reset(4);
+    expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'h7 | bit3, "CTRL over an AXI4-Lite reset");
+    core_reset(8);
+    expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'h6, "CTRL after a core reset");
+    bring_up();
+    expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'h7, "CTRL after bring-up");
+    end_test();
+  endtask
+
+  // Core reset, AXI4-Lite reset or both for 4 aclk cycles, with a transfer that the master starts in
+  // the edge at which they end
+  task automatic reset_with_transfer(bit core, bit axi, rsf_axi_op op);
+    @(posedge aclk);
+    if (core) begin
+      rst_n <= 1'b0;
+      rst_fall = cycle + 1;
+      rst_rise = -1;
+      link_reset(cycle + 1);
+      model_reset_due = 1;
+    end
+    if (axi) begin
+      aresetn <= 1'b0;
+      aresetn_fall = cycle + 1;
+    end
+    repeat (3) @(posedge aclk);
+    @(negedge clk);
+    axi_queue.push_back(op);
+    axi_early = 1;
+    @(posedge aclk);
+    if (core) begin
+      rst_n <= 1'b1;
+      rst_rise = cycle + 1;
+      credit_start = rst_rise + 8;
+      core_link_reset = 0;
+    end
+    if (axi) begin
+      aresetn <= 1'b1;
+      aresetn_rise = cycle + 1;
+    end
+    @(negedge clk);
+    axi_early = 0;
+  endtask
+
+  // CTRL written from the first cycle after a reset ends: core reset, AXI4-Lite reset or both.
+  // The write keeps FILTER_VALID clear after a core reset, because the dies still hold lines.
+  task automatic a1_reset_first_cycle(string name, bit core, bit axi);
+    logic [39:0] regions [$];
+    logic [39:0] owned;
+    logic [3:0] value;
+    rsf_axi_op op;
+    rsf_request read;
+    start_test(name);
+    value = core ? 4'hA : 4'hB;
+    op = new();
+    op.write = 1;
+    op.addr = REG_CTRL;
+    op.data = {28'd0, value};
+    reset_with_transfer(core, axi, op);
+    $display("%s: reset ends at cycle %0d, CTRL write of %0h from that edge", name, core ? rst_rise : aresetn_rise,
+             value);
+    for (int i = 0; i < 400 && !op.done; i++) @(posedge clk);
+    if (!op.done) bench_fail($sformatf("%s: the write after the reset got no response", name));
+    $display("%s: write at the pins from cycle %0d, taken at %0d, response at %0d", name, op.t_address,
+             op.t_address_taken, op.t_response);
+    if (op.done && op.resp !== RESP_OKAY) bench_fail($sformatf("%s: the write was answered %0d", name, op.resp));
+    expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'(value & CTRL_BITS), "CTRL written in the first cycle after the reset");
+    if (core) begin
+      bring_up(0);
+      expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'(value & CTRL_BITS), "CTRL over the SRAM clear and the flush");
+      write_ctrl(ctrl_shadow | 4'h1);
+    end
+
+    // FORWARD_EN clear: a read that the table forwards goes to home
+    owned = new_region(3, 26);
+    step(OP_READ_SHARED, 1, line_in(owned, 0), DEST_MC, -1, "die 1 allocates");
+    step(OP_READ_SHARED, 2, line_in(owned, 1), DEST_HA, 0, "forward with FORWARD_EN clear");
+
+    // RESTORE_DIS set in layout A1: a buffer hit goes to home no-allocate
+    buffered_victim(3, 30, regions);
+    read = request_now(OP_READ_SHARED, 3, line_in(regions[0], 2));
+    expect_out(read, DEST_HA, (FINAL_REVISION && !RESTORE_DIS) ? 0 : 1,
+               "read of the victim after the first-cycle write");
+    write_ctrl(4'h7);
+    release_acks();
+    wait_idle();
+    end_test();
+  endtask
+
+  // Acknowledgements after a core reset that match no busy slot change nothing: a victim of the
+  // same die that later takes the same slot is still back-invalidated and waited for
+  task automatic final_reset_stray_ack();
+    logic [39:0] regions [$];
+    logic [39:0] victim;
+    logic [39:0] victims [3];
+    rsf_request held;
+    rsf_request miss;
+    rsf_request read;
+    entry_t found;
+    longint sent;
+    int bank;
+    start_test("final_reset_stray_ack");
+    bank = 1;
+    silent_flush = 1;
+
+    // three slots of bank 1 with back-invalidates to die 5 open at the reset
+    for (int k = 0; k < 3; k++) begin
+      fill_set(bank, 40 + 4 * k, 5, -1, regions);
+      victims[k] = regions[0];
+    end
+    auto_ack = 0;
+    for (int k = 0; k < 3; k++)
+      step(OP_READ_SHARED, 0, line_in(new_region(bank, 40 + 4 * k), 0), DEST_MC, -1, "miss moves a victim of die 5 into a slot");
+    tick(30);
+    for (int k = 0; k < 3; k++)
+      if (binv_count(bank, victims[k], k) != 1)
+        bench_fail($sformatf("final_reset_stray_ack: victim %0d has %0d back-invalidates from slot %0d before the reset", k,
+                             binv_count(bank, victims[k], k), k));
+    expect_evicting(1, "three slots busy at the reset");
+    core_reset(8);
+
+    // stray acknowledgements for every slot: in the first cycles, in the clear, after the bring-up
+    for (int k = 0; k < 4; k++) ack_at(5, bank, k, cycle + 1 + k, null);
+    tick(120);
+    for (int k = 0; k < 4; k++) ack_at(5, bank, k, cycle + 1 + k, null);
+    bring_up();
+    for (int k = 0; k < 4; k++) ack_at(5, bank, k, cycle + 1 + k, null);
+    tick(10);
+    expect_evicting(0, "no slot busy after the reset and the stray acknowledgements");
+
+    // slot 0 takes a victim of die 5 and waits for a held read, through another stray acknowledgement
+    fill_set(bank, 40, 5, -1, regions);
+    victim = regions[0];
+    mc_hold = 1;
+    held = request_now(OP_READ_SHARED, 5, line_in(victim, 1));
+    expect_out(held, DEST_MC, -1, "direct read of the victim by die 5, completion held");
+    make_victim(bank, 40, victim, 2);
+    miss = request_now(OP_READ_SHARED, 0, line_in(new_region(bank, 40), 0));
+    expect_out(miss, DEST_MC, -1, "miss moves the victim into slot 0");
+    if (model.buffered(victim) != 0) bench_fail($sformatf("final_reset_stray_ack: the victim is in slot %0d",
+                                                          model.buffered(victim)));
+    ack_at(5, bank, 0, cycle + 2, null);
+    tick(20);
+    if (binv_count(bank, victim) != 0) bench_fail("final_reset_stray_ack: the slot launched while the read was held");
+    mc_hold = 0;
+    wait_binv(bank, 5, sent);
+    tick(20);
+    expect_evicting(1, "the slot still waits for die 5");
+    read = request_now(OP_READ_SHARED, 3, line_in(victim, 3));
+    expect_out(read, DEST_HA, 0, "restore with die 5 still in the presence");
+    wait_idle(4000, 0);
+    if (model.lookup(victim, found) < 0 || found.presence != 8'h28)
+      bench_fail($sformatf("final_reset_stray_ack: restored presence %02h, expected 28", found.presence));
+    release_acks();
+    wait_idle();
+    expect_evicting(0, "the slot ended on die 5's own acknowledgement");
+    end_test();
+  endtask
+
   task automatic run_final_cases();
     final_writeback_no_restore("final_writeback_no_restore", 2, 64, 1, 0);
     final_restore_launch_cycle("final_restore_launch_cycle", 3);
@@ -2679,6 +3375,7 @@ module rsf_tb;
       reread_after_writeback("model_no_request_during_writeback", 6);
       same_set_bypass("model_same_set_bypass", 7);
       tracker_full_writeback("model_writeback_home_count", 2, 1);
+      run_restore_dis_cases();
       return;
     end
     ack_after_reads("model_binv_ack_after_reads", 0, 10);
@@ -3210,6 +3907,7 @@ module rsf_tb;
 
   task automatic run_ecc();
     test_registers();
+    a1_ctrl_readback();
     ecc_each_target();
     dir_poison_release();
     dir_repl_flip_pending();
@@ -3498,16 +4196,20 @@ module rsf_tb;
   task automatic run_reset_core();
     core_reset_in_traffic("reset_core_in_traffic", 0);
     reset_sweep("reset_core_in_transfer", 1, 0);
+    a1_reset_first_cycle("a1_reset_first_cycle_core", 1, 0);
+    if (FINAL_REVISION) final_reset_stray_ack();
   endtask
 
   task automatic run_reset_axi();
     axi_reset_in_traffic();
     reset_sweep("reset_axi_in_transfer", 0, 1);
+    a1_reset_first_cycle("a1_reset_first_cycle_axi", 0, 1);
   endtask
 
   task automatic run_reset_both();
     core_reset_in_traffic("reset_both_in_traffic", 1);
     reset_sweep("reset_both_in_transfer", 1, 1);
+    a1_reset_first_cycle("a1_reset_first_cycle_both", 1, 1);
   endtask
 
   // True while a clean drop is queued or in the slice
@@ -3524,8 +4226,38 @@ module rsf_tb;
   // Random traffic with evictions, credit gaps, held completions and register changes. Some
   // acknowledgements are sent just after a request to the region under eviction that waits
   // behind another request at its bank, where either order is allowed.
+  bit toggling;
+  bit toggler_active;
+  int restore_dis_toggles;
+
+  // Flip RESTORE_DIS now and then, with a generator of its own so that the traffic stays that of
+  // the seed. A write waits for the port to be idle, so that it never undoes another bit.
+  task automatic toggle_restore_dis(rsf_random toggle_rng);
+    toggler_active = 1;
+    while (toggling) begin
+      rsf_axi_op op;
+      int pause;
+      pause = toggle_rng.range(20, 300);
+      for (int i = 0; i < pause && toggling; i++) @(posedge clk);
+      if (!toggling) break;
+      while (axi_op != null || axi_queue.size() > 0) @(posedge clk);
+      op = new();
+      op.write = 1;
+      op.addr = REG_CTRL;
+      op.data = {28'd0, ctrl_shadow ^ 4'h8};
+      op.address_delay = toggle_rng.below(2);
+      op.data_delay = toggle_rng.below(2);
+      op.response_delay = toggle_rng.below(2);
+      axi_run(op);
+      restore_dis_toggles++;
+    end
+    toggler_active = 0;
+  endtask
+
   task automatic run_random();
     int hits_before;
+    int restore_off_before;
+    rsf_random toggle_rng;
     start_test("random");
     silent_flush = 1;
     ack_window_bias = 1;
@@ -3546,6 +4278,15 @@ module rsf_tb;
     end
     traffic_backlog = 3;
     traffic_on = 1;
+    restore_off_before = model.row_count[ROW_RESTORE_OFF];
+    restore_dis_toggles = 0;
+    if (RESTORE_DIS) begin
+      toggle_rng = new(rng.state ^ 64'h0123_4567_89AB_CDEF);
+      toggling = 1;
+      fork
+        toggle_restore_dis(toggle_rng);
+      join_none
+    end
     for (int round = 0; round < 12; round++) begin
       tick(rng.range(200, 500));
       case (rng.below(4))
@@ -3554,11 +4295,11 @@ module rsf_tb;
           tick(rng.range(20, 120));
           mc_hold = 0;
         end
-        1: write_ctrl({2'(rng.below(4)), ctrl_shadow[0]});
+        1: write_ctrl({ctrl_shadow[3], 2'(rng.below(4)), ctrl_shadow[0]});
         2: begin
           drops_paused = 1;
           while (drop_in_flight()) @(posedge clk);
-          write_ctrl({ctrl_shadow[2:1], ~ctrl_shadow[0]});
+          write_ctrl({ctrl_shadow[3:1], ~ctrl_shadow[0]});
           drops_paused = 0;
         end
         default: begin
@@ -3570,6 +4311,8 @@ module rsf_tb;
         end
       endcase
     end
+    toggling = 0;
+    while (toggler_active) @(posedge clk);
     drops_paused = 1;
     while (drop_in_flight()) @(posedge clk);
     write_ctrl(3'b111);
@@ -3583,6 +4326,12 @@ module rsf_tb;
     $display("FIGURE ack_window_hits %0d", model.window_hits - hits_before);
     $display("random: at most %0d bank states at once, of %0d that the model can keep", model.most_worlds, MAX_WORLDS);
     if (model.window_hits == hits_before) bench_fail("random: no request met an acknowledgement where the order is free");
+    if (RESTORE_DIS) begin
+      $display("random: RESTORE_DIS flipped %0d times, %0d reads hit the buffer while it was set", restore_dis_toggles,
+               model.row_count[ROW_RESTORE_OFF] - restore_off_before);
+      if (restore_dis_toggles == 0 || model.row_count[ROW_RESTORE_OFF] == restore_off_before)
+        bench_fail("random: no read hit the buffer while RESTORE_DIS was set");
+    end
     end_test();
   endtask
 

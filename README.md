@@ -140,8 +140,6 @@ Open:
 - The flow swaps each SRAM's own clock gate from the RTL's ICGx2 LVT cell
   to the SLVT x5 cell. Equivalence of the routed netlist with the RTL
   covers the swap.
-- One case named in the design review's table for the final,
-  final_reset_stray_ack, has no case of that name in the testbench.
 
 - One base mutant survives: a constant of the replacement-word decoder's
   table of unused syndromes, which needs three or more flipped bits that no
