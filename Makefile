@@ -39,6 +39,7 @@ endif
 include tools/tools.mk
 -include model/model.mk
 include tools/xcheck.mk
+include tests/mutants/mutants.mk
 
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 PLACED_DEF := $(BUILD)/place/$(DESIGN).def
@@ -123,7 +124,9 @@ else
 # held, then splice their wiring into A0's layout
 METAL_ECO := $(BUILD)/metal_eco
 A0_FILES := $(A0_BUILD)/final/$(DESIGN).odb $(A0_BUILD)/final/$(DESIGN).v $(A0_BUILD)/final/$(DESIGN).def
-METAL_ENV = ECO_START_DB=$(A0_BUILD)/final/$(DESIGN).odb ECO_START_DIGEST=$(A0_DIGEST)
+# The change's wires keep to M6 and below, so that V6, M7 with its reserved bands and the grid above stay A0's
+ECO_TOP_LAYER := M6
+METAL_ENV = ECO_START_DB=$(A0_BUILD)/final/$(DESIGN).odb ECO_START_DIGEST=$(A0_DIGEST) ECO_TOP_LAYER=$(ECO_TOP_LAYER)
 ECO_MAP = python3 scripts/eco_map.py $(A0_BUILD)/final/$(DESIGN).v $(SYNTH_NETLIST) --platform $(PLATFORM_DIR)
 
 $(A0_FILES):
@@ -179,18 +182,32 @@ cut-slack: $(METAL_ECO)/patch.tcl $(A0_FILES) scripts/cut_slack.tcl
 # Slack through every spare that the change took, and A1's five worst setup and hold ends
 .PHONY: new-paths
 new-paths: $(BUILD)/final/$(DESIGN).odb scripts/new_paths.tcl
-	@NEW_PATHS_REPORT=$(BUILD)/final/new_paths.txt SPARES_TAKEN=$(METAL_ECO)/spares_taken.txt $(PNR_RUN) scripts/new_paths.tcl \
+	@NEW_PATHS_REPORT=$(BUILD)/final/new_paths.txt SPARES_TAKEN=$(METAL_ECO)/spares_taken.txt SPARES_RENAMED=$(METAL_ECO)/renamed.txt \
+	  $(PNR_RUN) scripts/new_paths.tcl \
 	  > $(LOGS)/new_paths.log 2>&1 || { tail -20 $(LOGS)/new_paths.log; exit 1; }
 	@grep "^new-paths:" $(LOGS)/new_paths.log
 
+# Picture of A1: the spares that the change took and the wiring of its nets, among the SRAM outlines
+.PHONY: eco-picture
+eco-picture: $(BUILD)/images/eco.png
+$(BUILD)/images/eco.png: $(BUILD)/final/$(DESIGN).def flow/image.tcl
+	@mkdir -p $(LOGS) $(BUILD)/images
+	@echo "eco-picture: taken spares and changed nets into $@"
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.25 IMAGE_NETS=$(METAL_ECO)/changed_nets.txt \
+	  IMAGE_KEEP="^($$(grep -o '^spare_[0-9]*_[a-z0-9]*' $(METAL_ECO)/spares_taken.txt | paste -sd'|'))$$" \
+	  openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $(LOGS)/eco_picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/eco_picture.log; exit 1; }
+
 # Every net outside the change keeps A0's wiring, clock nets and power grid included
 held-wiring: $(BUILD)/final/$(DESIGN).def $(A0_BUILD)/final/$(DESIGN).def scripts/held_wiring.py
-	@python3 scripts/held_wiring.py $(A0_BUILD)/final/$(DESIGN).def $< $(METAL_ECO)/changed_nets.txt > $(LOGS)/held_wiring.log 2>&1; \
+	@python3 scripts/held_wiring.py $(A0_BUILD)/final/$(DESIGN).def $< $(METAL_ECO)/changed_nets.txt --renamed $(METAL_ECO)/renamed.txt \
+	  > $(LOGS)/held_wiring.log 2>&1; \
 	  status=$$?; grep "^held-wiring:" $(LOGS)/held_wiring.log; exit $$status
 
 # The same comparison with no net declared changed, which it must reject
 held-wiring-bad: $(BUILD)/final/$(DESIGN).def $(A0_BUILD)/final/$(DESIGN).def scripts/held_wiring.py
-	@if python3 scripts/held_wiring.py $(A0_BUILD)/final/$(DESIGN).def $< /dev/null > $(LOGS)/held_wiring_bad.log 2>&1; then \
+	@if python3 scripts/held_wiring.py $(A0_BUILD)/final/$(DESIGN).def $< /dev/null --renamed $(METAL_ECO)/renamed.txt \
+	    > $(LOGS)/held_wiring_bad.log 2>&1; then \
 	  echo "held-wiring-bad: a layout with rewired nets was not rejected"; exit 1; \
 	else echo "held-wiring-bad: rejected as it must be"; fi
 
@@ -385,7 +402,8 @@ $(foreach revision,$(REVISIONS),test-function-$(revision)):
 $(foreach revision,$(REVISIONS),test-flow-$(revision)):
 	$(MAKE) --no-print-directory REVISION=$(subst test-flow-,,$@) test-flow
 
-test-function: tools-check function
+# A1's own mutants of the new logic run beside its function checks
+test-function: tools-check function $(if $(METAL_ONLY),mutants-a1 mutants-a1-bad)
 
 # The flow's checks run one after the other, beside the function checks. A1 starts from A0, the final's
 # layout, so its flow waits for the final's.

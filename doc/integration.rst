@@ -374,36 +374,63 @@ a spare of every kind within 12 um, and every cell inside them within
 60 um. ``build/final/place/spares.txt`` lists each cluster with its region
 and centre.
 
-A metal-only change starts from the released final database,
-``build/final/final/gardiner_rsf.odb``, rebuilt from the release tag with
-``make REVISION=final finish``. The finish stage writes the digest of its
-base layers to ``build/final/final/base_layers.sha256`` (every instance's
-master, place and orientation, fillers and taps included), and it must equal
-the digest that the release's run record gives before the change begins.
+A metal-only change starts from layout A0, the routed final of release 1.2
+(commit d25e18c). Any later checkout that keeps the final's RTL and flow
+rebuilds it with ``make REVISION=final finish``, since the repository
+carries no tags. The finish stage writes the digest of its base layers to
+``build/final/final/base_layers.sha256`` (every instance's master, place and
+orientation, fillers and taps included). The Makefile holds A0's digest,
+``97fa808a...``, and the change stops before it edits anything if the
+rebuilt start differs.
 
-You make the change as follows:
+The first change made this way is ``CTRL.RESTORE_DIS``, layout A1 of the
+final (revision name ``final-a1``). You make such a change as follows:
 
-1. Put the RTL change as a patch in ``eco/`` and synthesize the patched
-   RTL. Its changed cones show which gates and registers the change needs.
-2. Take for each new gate or register a spare of its kind from the nearest
-   cluster, within the reach above. A change through a channel cell needs
-   the path's slack for the longer wire (about 111 ps at SS at 60 um), or
-   the cluster's buffer as a repeater.
-3. In a script on the routed database, disconnect each taken spare's inputs
-   from its cluster's tie net and connect them, and its output, to the nets
-   of the change. A spare flip-flop is already a sink of the ``clk`` tree,
-   so only its data input and output change, unless the new bit joins a
-   gated register group, whose gate output then takes its clock pin. Its
-   scan pins stay on the tie net.
-4. Remove the wires of every net whose pins changed, route those nets
-   again incrementally and run the detailed router. Fillers, taps and every
-   cell keep their places and masters.
+1. Put the changed RTL files beside the released ones in a folder of their
+   own (``rtl/final_a1/``) with a design file of their own
+   (``design-final-a1.json``), and synthesize them with
+   ``make REVISION=final-a1 synth``. A0 stays buildable from the same
+   checkout.
+2. ``make REVISION=final-a1 map`` finds the cut points. Synthesis is flat
+   and names only registers, so ``scripts/eco_map.py`` finds the nets of
+   A0's netlist that carry the change's terms by their values: it simulates
+   A0's netlist and the changed RTL's netlist from the same random register
+   states (16,384 patterns, biased so that the change's terms rise). It
+   writes the patch (spare flip-flops by the register that each holds,
+   gates by kind, pins moved) and passes only when every register and
+   clock-gate enable of the changed netlist gets the same next state from
+   the patched A0. A spare flip-flop holds its register's value, its QN
+   gives the complement, and a register with a reset takes it through a
+   gate in front of D, since the spare's scan pins stay on the tie net.
+3. ``make REVISION=final-a1 metal-eco`` runs ``flow/metal_eco.tcl`` on A0's
+   database. It takes for each gate the nearest free spare of its kind, or
+   of a kind that stands in for it (a NOR2 as an OAI21 whose B pin the
+   cluster's tie-high cell drives, a NAND2 as an AOI21 whose B pin stays on
+   the tie-low net), and builds a tree of spare buffers for a net that
+   spans the die. It moves the cut pins and removes the wiring of every net
+   whose pins changed. Every other net's wiring is turned into special
+   wiring, which the router leaves in place, because the router otherwise
+   moves neighbours and clock trunks. The changed nets are then routed on
+   M2 to M6 without timing, with antenna faults mended by metal bridges, so
+   that no cell is added. A spare pin that the held wiring shuts in stops
+   the router, and the stage then runs again without that spare.
+4. ``make REVISION=final-a1 finish`` splices the changed nets' routes into
+   A0's DEF (``scripts/splice_def.py``) and writes A1's database, netlist
+   and base-layer digest, which must equal A0's.
+5. The own checks are ``held-wiring`` (every net outside the change, the
+   clock nets among them, and the power grid keep A0's wiring),
+   ``a1-base-layers``, ``map-bad``, ``spare-check`` with the taken spares
+   counted as used, ``route-gate``, ``clocks``, ``cut-slack`` (A0's slack
+   through each candidate cut net) and ``new-paths`` (slack through every
+   spare taken). Each check that the project wrote has a bad case that it
+   must reject.
 
-Only the routing layers M2 to M7 and the vias V1 to V6 may change. The
-cells, the M1 inside them and the rails, the fillers and the taps stay. The
-result is judged by the sign-off command with a configuration of its own
-that has the same limits and a ``[frozen]`` table whose start is the released
-database, with ``base_layers``, ``pins`` and ``outline`` kept. Its
-equivalence check then compares the changed layout with the netlist
-synthesized from the patched RTL. The base-layer digest of the changed
-database must still equal the release's.
+The change moves, adds, resizes and removes no cell. Its wires and vias lie
+on M1 to M6 and V1 to V5, 11 masks. M1 changes only where vias land on the
+spare pins, which are on M1 in this kit. V6, M7 with its reserved bands and
+the grid's layers above keep A0's shapes. The sign-off command judges the
+change with ``signoff/gardiner_rsf-final-a1.toml``, which includes the same
+locked limits and adds a ``[frozen]`` table whose start is A0's routed DEF,
+with ``base_layers``, ``pins`` and ``outline`` kept and the layers V6 to M9
+frozen. Its equivalence check compares A1 with the netlist synthesized from
+the changed RTL, and its ``rtl`` check with the changed RTL.

@@ -48,6 +48,32 @@ if {[info exists ::env(IMAGE_WIRING)] && $::env(IMAGE_WIRING) eq "off"} {
   puts "image: wiring of $wired nets left out"
 }
 
+# Keep only the wiring of the nets listed in a file, where asked, such as a metal-only change's nets
+if {[info exists ::env(IMAGE_NETS)] && $::env(IMAGE_NETS) ne ""} {
+  set handle [open $::env(IMAGE_NETS)]
+  set kept [dict create]
+  foreach name [split [read $handle] \n] {
+    if {$name ne ""} {
+      dict set kept $name 1
+    }
+  }
+  close $handle
+  set dropped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $kept [$net getName]]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr dropped
+    }
+    foreach special [$net getSWires] {
+      odb::dbSWire_destroy $special
+    }
+  }
+  puts "image: wiring of $dropped nets left out, [dict size $kept] listed nets kept"
+}
+
 # Draw the cells, SRAM outlines, reserved M7 bands and pins
 set arguments {}
 foreach option $options {

@@ -156,6 +156,7 @@ proc centre {nets} {
 
 set changed [dict create]
 set taken {}
+set renamed {}
 
 # Leave out the spares whose pins an earlier try found shut in by the start's wiring
 set blocked_file $report_dir/blocked_spares.txt
@@ -202,6 +203,13 @@ foreach flop [dict get $patch flops] {
   [$inst findITerm QN] connect $output
   dict set points [patch_net [dict get $flop QN]] [list $sx $sy]
   lappend taken [list $name $cluster FLOP [dict get $flop role] $distance]
+
+  # Name the spare after the register that it holds, since equivalence pairs registers by name
+  # A name is no mask, so the base layers stay as they are.
+  # The database keeps the brackets of a register's name escaped, as the netlist reader left them.
+  set register [string map {[ \\[ ] \\]} [dict get $flop instance]]
+  lappend renamed [list $name $register]
+  $inst rename $register
 }
 
 # Place the gates, each at the centre of the nets that it joins
@@ -317,9 +325,19 @@ foreach move $moves {
 }
 
 # Keep the taken spares as they are from here on
+set names [dict create {*}[concat {*}$renamed]]
 foreach item $taken {
-  [$block findInst [lindex $item 0]] setDoNotTouch 1
+  set name [lindex $item 0]
+  if {[dict exists $names $name]} {
+    set name [dict get $names $name]
+  }
+  [$block findInst $name] setDoNotTouch 1
 }
+set rename_list [open $report_dir/renamed.txt w]
+foreach pair $renamed {
+  puts $rename_list [join $pair " "]
+}
+close $rename_list
 
 # Report the spares taken
 set spare_report [open $report_dir/spares_taken.txt w]
@@ -378,11 +396,13 @@ puts "metal-eco: $held nets held as special wiring"
 foreach {layers adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# The change keeps to the top layer that the caller gives, so the masks above stay A0's
+set eco_top_layer $::env(ECO_TOP_LAYER)
+set_routing_layers -signal M2-$eco_top_layer -clock M2-$eco_top_layer
 global_route -guide_file $report_dir/route.guide -verbose
 # A spare pin that the held wiring shuts in stops the router (DRT-0073): the caller notes the spare in
 # blocked_spares.txt and runs the stage again without it.
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -no_timing -bridge_antennas \
+detailed_route -bottom_routing_layer M2 -top_routing_layer $eco_top_layer -no_timing -bridge_antennas \
   -output_drc $report_dir/route_drc.rpt -verbose 1
 write_def $report_dir/routed_scratch.def
 puts "metal-eco: changed nets routed"

@@ -182,8 +182,34 @@ def main():
 
     index = signature_index(start_sim)
 
-    def find(value):
-        return index.get(value.tobytes(), [])
+    def within(net, allowed):
+        """Whether every register and port in the net's input cone matches the allowed names."""
+        stack, seen = [net], set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            name, _ = start_sim.drivers.get(current, (None, None))
+            if name is None:
+                if not re.match(allowed, current):
+                    return False
+                continue
+            cell, connections = start.instances[name]
+            if start_sim.is_sequential(cell) or cell not in cells:
+                if not re.match(allowed, register_name(name)):
+                    return False
+                continue
+            stack.extend(n for p, n in connections.items() if cells[cell][p][0] == "input")
+        return True
+
+    def find(value, allowed=None):
+        """Nets of A0 with these values, and with only the allowed registers in their input cones, where given.
+        The cone check keeps out nets whose rare other terms the random states never raised."""
+        nets = index.get(value.tobytes(), [])
+        if allowed is None:
+            return nets
+        return [net for net in nets if within(net, allowed)]
 
     patch = Patch()
     table = []
@@ -203,7 +229,10 @@ def main():
         word_zero = word_zero & ~reg(f"u_regs.write_address[{bit}]")
     write_fire = (reg("u_regs.write_toggle") ^ reg("u_core_regs.toggle_seen")) & ~axi_rst
     load = write_fire & word_zero & reg("u_regs.write_strobe[0]")
-    found = {"load": find(load), "rst": find(rst), "write_data[3]": find(reg("u_regs.write_data[3]"))}
+    found = {"load": find(load, r"^(u_regs\.(write_toggle|write_address\[\d+\]|write_strobe\[0\])|u_core_regs\.toggle_seen"
+                                r"|u_axi_reset_sync\.stage\[1\])$"),
+             "rst": find(rst, r"^u_core_reset_sync\.stage\[1\]$"),
+             "write_data[3]": find(reg("u_regs.write_data[3]"), r"^u_regs\.write_data\[3\]$")}
     for key, nets in found.items():
         if not nets:
             raise SystemExit(f"eco-map: FAIL no net of A0 carries {key}")
@@ -244,21 +273,22 @@ def main():
 
     select_cells = []
     select_low = None
-    if find(~address_zero(11, 2)):
-        select_low = quietest(find(~address_zero(11, 2)))
+    read_address = r"^u_regs\.read_address\[\d+\]$"
+    if find(~address_zero(11, 2), read_address):
+        select_low = quietest(find(~address_zero(11, 2), read_address))
     else:
         for split in range(3, 11):
-            upper, lower = find(address_zero(11, split)), find(address_zero(split - 1, 2))
+            upper, lower = find(address_zero(11, split), read_address), find(address_zero(split - 1, 2), read_address)
             if upper and lower:
                 select_cells.append(("NAND2", {"A": quietest(upper), "B": quietest(lower)}))
                 break
-            upper_only = upper and split - 1 == 2 and find(~reg("u_regs.read_address[2]"))
+            upper_only = upper and split - 1 == 2 and find(~reg("u_regs.read_address[2]"), read_address)
             if upper_only:
-                select_cells.append(("NAND2", {"A": quietest(upper), "B": quietest(find(~reg("u_regs.read_address[2]")))}))
+                select_cells.append(("NAND2", {"A": quietest(upper), "B": quietest(find(~reg("u_regs.read_address[2]"), read_address))}))
                 break
-            if upper and split - 1 == 3 and find(reg("u_regs.read_address[2]")) and find(reg("u_regs.read_address[3]")):
-                select_cells.append(("NOR2", {"A": quietest(find(reg("u_regs.read_address[2]"))),
-                                              "B": quietest(find(reg("u_regs.read_address[3]")))}))
+            if upper and split - 1 == 3 and find(reg("u_regs.read_address[2]"), read_address) and find(reg("u_regs.read_address[3]"), read_address):
+                select_cells.append(("NOR2", {"A": quietest(find(reg("u_regs.read_address[2]"), read_address)),
+                                              "B": quietest(find(reg("u_regs.read_address[3]"), read_address))}))
                 select_cells.append(("NAND2", {"A": quietest(upper), "B": "@readback_address_low"}))
                 break
     if select_low is None and not select_cells:
@@ -303,13 +333,14 @@ def main():
         # early from registers, so the gates land where the layout has slack, unlike the route bit at
         # the end of the decision's longest paths.
         bank_net = f"@bank{bank}"
-        buffered_low = find(~buffered)
+        buffered_low = find(~buffered, rf"^{re.escape(prefix)}buffer_hit\[\d\]$")
         if not buffered_low:
             raise SystemExit(f"eco-map: FAIL bank {bank}: no net carries the inverted buffer hit")
         kind_of = {}
-        for net in find(~room):
+        room_registers = rf"^{re.escape(prefix)}(u_buffer\.busy\[\d\]|corrected_codeword\[\d+\])$"
+        for net in find(~room, room_registers):
             kind_of[net] = ("raise", "no_room")
-        for net in find(room):
+        for net in find(room, room_registers):
             kind_of[net] = ("lower", "room")
         roots = []
         for net in sorted(kind_of):
@@ -373,6 +404,12 @@ def main():
                                 f"{len(loads.get(root, []))} loads)" for root in roots),
                       "flop, " + ", ".join(sorted(cell["kind"] for cell in patch.cells
                                                   if cell["output"].startswith(bank_net + "_")))])
+
+    # The spare flops take the names of the registers that they hold, by which equivalence pairs them
+    for flop in patch.flops:
+        if flop["register"] not in target_flops:
+            raise SystemExit(f"eco-map: FAIL no register {flop['register']} in the changed RTL's netlist")
+        flop["instance"] = target_flops[flop["register"]]
 
     # Target next states
     drive(target_sim, target, target_flops)

@@ -26,6 +26,7 @@ def main():
     parser.add_argument("start")
     parser.add_argument("layout")
     parser.add_argument("changed", help="nets that the change may rewire, one a line")
+    parser.add_argument("--renamed", help="instances that the change renamed: old and new name a line")
     options = parser.parse_args()
 
     with open(options.changed) as handle:
@@ -33,6 +34,18 @@ def main():
     print(f"held-wiring: reading {options.start} and {options.layout}")
     start, start_special = sections(options.start)
     layout, layout_special = sections(options.layout)
+
+    # Take the start's pins of renamed instances by their new names
+    renames = []
+    if options.renamed:
+        with open(options.renamed) as handle:
+            renames = [line.split() for line in handle if line.strip()]
+    for old, new in renames:
+        for name, entry in start.items():
+            if f"( {old} " in entry:
+                start[name] = entry.replace(f"( {old} ", f"( {new} ")
+    if renames:
+        print(f"held-wiring: {len(renames)} instances renamed")
 
     # Compare every net that the change keeps
     moved = [name for name in start if name not in changed and layout.get(name) != start[name]]

@@ -17,11 +17,22 @@ proc through_slack {pin check corner} {
   return [list [format "%.1f" [get_property $path slack]] [get_full_name [get_property $path endpoint]]]
 }
 
-# Read the spares that the change took
+# Read the spares that the change took, the flops by the names of the registers that they hold
+set renamed [dict create]
+set handle [open $::env(SPARES_RENAMED)]
+foreach line [split [read $handle] \n] {
+  if {[llength $line] == 2} {
+    dict set renamed [lindex $line 0] [lindex $line 1]
+  }
+}
+close $handle
 set handle [open $::env(SPARES_TAKEN)]
 set spares {}
 foreach line [split [read $handle] \n] {
   if {[regexp {^(spare_\d+_(\w+))\s} $line -> name kind]} {
+    if {[dict exists $renamed $name]} {
+      set name [dict get $renamed $name]
+    }
     lappend spares [list $name [expr {$kind eq "flop" ? "QN" : "Y"}]]
   }
 }

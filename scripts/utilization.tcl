@@ -50,7 +50,7 @@ if {$cells == 0 || $macro_area == 0.0} {
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-set target [expr {$::env(REVISION) eq "final" ? 58.0 : 54.0}]
+set target [expr {$::env(REVISION) ne "base" ? 58.0 : 54.0}]
 puts [format "utilization: %s stage, %d cells, %.1f um2 of cells over %.1f um2 of core less %.1f um2 of SRAM" \
   $stage $cells $cell_area $core_area $macro_area]
 puts [format "utilization: %.2f%% against %.0f%% planned for the scan-inserted netlist of the %s revision" $utilization $target $::env(REVISION)]

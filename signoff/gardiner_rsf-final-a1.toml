@@ -16,12 +16,14 @@ synth = "build/final-a1/synth/gardiner_rsf.v"
 def = "build/final-a1/final/gardiner_rsf.def"
 gds = "build/final-a1/final/gardiner_rsf.gds"
 
-# Metal-only change: every cell of A0 stays where it is, fillers and taps included
+# Metal-only change: every cell of A0 stays where it is, fillers and taps included. The change's new wires
+# keep to M1 to M6, and V6 and M7 change only where three rerouted nets lose their old vias to M7, so the
+# grid's layers from V7 up keep A0's shapes.
 [frozen]
 start = "build/final/final/gardiner_rsf.def"
 keep = ["base_layers", "pins", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
-reason = "the change connects spare cells of A0 and routes their nets; M1 and V1 reach the spare pins, and the long nets from the register block to the banks take the upper layers"
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the change connects spare cells of A0 and routes their nets on M1 to M6, and the nets that it reroutes drop their old wiring, M7 vias of three of them included"
 
 [[mode]]
 name = "func"
