@@ -194,7 +194,7 @@ $(BUILD)/images/eco.png: $(BUILD)/final/$(DESIGN).def flow/image.tcl
 	@mkdir -p $(LOGS) $(BUILD)/images
 	@echo "eco-picture: taken spares and changed nets into $@"
 	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.25 IMAGE_NETS=$(METAL_ECO)/changed_nets.txt \
-	  IMAGE_KEEP="^($$(grep -o '^spare_[0-9]*_[a-z0-9]*' $(METAL_ECO)/spares_taken.txt | paste -sd'|'))$$" \
+	  IMAGE_KEEP="^($$(grep -o '^spare_[0-9]*_[a-z0-9]*' $(METAL_ECO)/spares_taken.txt | paste -sd'|'))$$|restore_dis" \
 	  openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $(LOGS)/eco_picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/eco_picture.log; exit 1; }
 

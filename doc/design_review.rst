@@ -644,3 +644,149 @@ a1_write_around_hit, which places the write in each cycle around a buffer
 hit in both directions, and the resets by a1_reset_first_cycle_core,
 a1_reset_first_cycle_axi and a1_reset_first_cycle_both. a1_restore_resumes
 checks that restores come back when the bit is cleared.
+
+The late change was then read a second time, on its own, from the
+requirements, the specification and the interface, and from the RTL of the
+base, A0 (``rtl/final/``) and A1 (``rtl/final_a1/``), by reading alone and
+without simulation. The reading worked through fifteen scenarios, R1 to R15,
+and found the change to the decision correct. While a bank's copy of the bit
+is set, a read that hits the buffer in a set that is not poisoned goes to
+home no-allocate and changes nothing, and no region is left untracked. R1 is
+serious, and it is older than A1. The other findings that need something are
+minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``rst_n`` falls while software writes ``CTRL`` = 0x9. The port's
+       accept flag is an ``aclk`` register fed by the synchronized core
+       reset, so it falls only at the first ``aclk`` edge at which the core
+       logic is in reset, and the port can still take the write's address
+       or data at that edge. The port holds the write through the reset and
+       commits it early in the SRAM clear. ``FILTER_VALID`` is then set
+       before the dies have flushed, and a read of a region that a die took
+       before the reset misses and goes direct while that die may hold it
+       dirty. The base and A0 as released do the same.
+     - serious (older than A1)
+     - The base layers of the base, A0 and A1 are frozen, so the fix is in
+       the documents for now. The interface (Clocks and resets) gives the
+       window in ``aclk`` and ``clk`` edges from ``rst_n`` and the software
+       rule: no register write in progress from the fall of ``rst_n`` to
+       the fifth ``clk`` edge after it, and ``CTRL`` written again once
+       ``CLEAR_DONE`` is 1.
+       The RTL fix (the readies and the commit gated with the core reset,
+       and a held write dropped at a core reset) is for the next revision
+       that changes base layers.
+     - A case that sweeps a ``CTRL`` write around the fall of ``rst_n``:
+       not written; listed as open. reset_core_in_transfer sweeps an
+       ``ECC_INJECT`` write across the reset but accepts either value
+       afterwards.
+   * - R2
+     - After a core reset, software sets ``FILTER_VALID`` and
+       ``RESTORE_DIS`` in one write of 0xF. The bit is clear through the
+       whole flush, and it reaches the decisions one cycle after
+       ``FILTER_VALID``, so a read at the pins in cycle B-5 or earlier that
+       waits at its bank can still restore and go direct. This matches the
+       documents, but it defeats software that wants restores off.
+     - minor
+     - The interface (Clocks and resets, Bring-up after a core reset) gives
+       the sequence: ``CTRL`` = 0x6 at ``CLEAR_DONE``, or 0xE in A1 to keep
+       restores off, then the flush, then ``FILTER_VALID`` set.
+     - a1_write_around_hit (the new value from cycle B-4 on, in both
+       directions), a1_reset_first_cycle_core and a1_reset_first_cycle_both
+       (a ``CTRL`` write in the first cycle after the reset holds through
+       the clear and the flush)
+   * - R7
+     - The register table and the first sentence of the specification's
+       Restores disabled (A1) said that every read that hits the buffer goes
+       to home no-allocate while the bit is set. In the RTL a read into a
+       poisoned set goes to home without the no-allocate bit, as in the
+       released final.
+     - minor (documents)
+     - Both now say "in a set that is not poisoned". The specification
+       gives the reason this is safe: the poison lasts until the SRAM clear
+       after the next core reset, and every request to the set goes to home
+       until then.
+     - a1_restore_dis_poisoned
+   * - R10
+     - The change was counted in registers and gates without a map onto
+       the spare cells. The spare flop has only an inverted output, the
+       clusters hold no AND, and in A0's flat netlist the RTL's terms need
+       not exist as nets, so the count could not be checked.
+     - minor
+     - The run record "Layout A1: CTRL.RESTORE_DIS in metal" gives the map
+       for the register block and each bank, the nets cut and the spares
+       taken (9 flops, 29 gates and 15 buffers from 22 clusters). In each
+       bank it gates the room term (set not full, or a slot free) with the
+       buffer hit and the bank copy. That one cut gates ``restore`` and
+       ``no_allocate`` alike, and A0's netlist has the room term as one net
+       a bank.
+     - Sign-off's equivalence of A1 against its RTL and its frozen check on
+       A1
+   * - R11
+     - The single-cycle paths that the change adds were not timed: the
+       bit's wire from the register block to eight banks, driven by a spare
+       flop of x1 drive, and the gate added in each decision against A0's
+       setup margin at SS.
+     - minor
+     - The same run record gives the tree of 15 spare buffers that carries
+       the bit to the banks, A0's slack at each candidate cut net, and the
+       timing of the new paths at SS and FF. The room net has 88 to 131 ps
+       of slack at SS in every bank of A0, so the cut stays off the worst
+       paths.
+     - Sign-off's setup slack at SS and hold slack at FF on A1, and its
+       frozen check
+   * - R13
+     - The nine registers that A1 adds (the core register and the eight
+       bank copies) are spare flops with their scan pins tied low. They are
+       in no chain, so scan tests none of their faults, while the interface
+       said that chains 0 to 14 hold the ``clk`` registers.
+     - minor
+     - The specification (Restores disabled (A1), Scan) and the interface
+       (Scan) say so. Their cover is functional.
+     - The A1 cases, which decide a buffer hit with the bit set in banks 0
+       and 2 to 7, and the random run of A1, which toggles the bit under
+       traffic to every bank
+   * - R14
+     - The requirements ask for the RTL of a metal-only change as a patch
+       in ``eco/`` that the flow applies to a copy of the RTL. A1 keeps its
+       five changed files whole in ``rtl/final_a1/``, beside the released
+       ones, with its own design description.
+     - minor (deviation)
+     - Kept, so that the sign-off command's design description can name
+       the files and the released final's RTL stays as it is. The
+       specification (Revisions) states the deviation, which is listed as
+       open.
+     - A1's sign-off run from its own design description, and the base's
+       and A0's sign-off runs unchanged
+   * - R15
+     - Software written for release 1.2 writes ``CTRL`` with bit 3 clear,
+       because its bring-up writes 0x7. A probe that writes bit 3 to tell A0
+       from A1 overwrites ``FILTER_VALID`` and the enables, and in A1 it
+       leaves restores off.
+     - minor
+     - The interface (Restores disabled (A1)) says what release 1.2
+       software writes, and gives the probe: read ``CTRL``, write it back
+       with bit 3 set, read it again, and write the first value back.
+     - a1_ctrl_readback (bit 3 reads back in A1 and reads 0 in the base
+       and A0), a1_bringup_0x7_restores
+
+The reading found no issue in R3 to R6, R8, R9 and R12, which the
+testbench covers as follows: the bit set or cleared with a slot waiting or
+launched (R3) by a1_restore_resumes, a1_restore_dis_row_free_slot and
+a1_ack_sweep_restore_dis, a read in or near the launch cycle (R4) by
+model_a1_restore_only, the write between a read's compare and its decision
+(R5) by a1_write_around_hit, the bit with ``FILTER_VALID`` or an enable
+clear (R6) by a1_enables_clear_restores, the three resets (R8) by
+a1_reset_first_cycle_core, a1_reset_first_cycle_axi,
+a1_reset_first_cycle_both, a1_ctrl_readback and final_reset_stray_ack, every
+slot busy and the last acknowledgement or free operation (R9) by
+a1_restore_dis_row_full and a1_ack_sweep_restore_dis, and the read-back
+from ``clk`` to ``aclk`` (R12) by a1_ctrl_readback.

@@ -81,9 +81,64 @@ the reset abandons may or may not have changed its register. Software
 therefore writes ``CTRL`` again after an AXI4-Lite reset that may have cut a
 write short.
 
-While the core logic is in reset, the AXI4-Lite port accepts no transfer
-(``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low). While the
-AXI4-Lite logic is in reset, its outputs are low.
+The AXI4-Lite port closes late, because its accept flag is an ``aclk``
+register that follows the synchronized core reset. It still takes transfers
+at the first ``aclk`` edge at which the core logic takes its reset, and
+closes there. Count ``clk`` edges from the first one after ``rst_n`` falls.
+The core logic takes its reset from the third edge (the fourth if the first
+flop of the core reset synchronizer goes metastable). The port can take a
+write address, write data or a read address at the first two ``aclk`` edges
+after ``rst_n`` falls, the second of which is the third or fourth ``clk``
+edge. After a metastable first flop it can take them at the first three, up
+to the fifth ``clk`` edge. From then until the core reset ends,
+``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low.
+
+A write whose address and data have not both been taken by the ``aclk`` edge
+before the last one at which the port takes transfers is held in the port
+through the reset. It is committed once the core reset ends, and its
+register changes at the sixth to eighth ``clk`` edge after ``rst_n`` rises
+at the earliest, early in the SRAM clear. Its ``axi_bvalid`` rises one
+``clk`` edge later. A held write with
+``FILTER_VALID`` set makes the filter valid before the dies have flushed.
+A write completed earlier is overwritten by the reset, even where its
+``axi_bvalid`` rises after ``rst_n`` has fallen. A read taken in the window
+is answered as usual.
+
+Software must therefore have no register write in progress from the fall
+of ``rst_n`` until the fifth ``clk`` edge after it. A write is in progress
+from its first ``axi_awvalid`` or ``axi_wvalid`` until its ``axi_bvalid``.
+A write started after that window waits for the end of the core reset and
+is committed at the same time as a held one. Software then writes ``CTRL``
+again once ``CLEAR_DONE`` is 1 (step 3 below), which overwrites any write
+that the port held. Requests that arrive between ``CLEAR_DONE`` and that
+write would still see the held value, so only the first rule keeps the
+filter exact. The base, A0 and A1 behave alike here.
+
+While the AXI4-Lite logic is in reset, its outputs are low.
+
+Bring-up after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+You take the slice back into use after a core reset in this order:
+
+1. With no register write in progress, apply ``rst_n`` for at least 8
+   ``clk`` cycles, together with the partners' link reset.
+2. Poll ``STATUS`` until ``CLEAR_DONE`` is 1.
+3. Write ``CTRL`` with ``FILTER_VALID`` clear and the enables as wanted
+   (0x6 for both enables). In A1, set ``RESTORE_DIS`` in this write as well
+   (0xE) if restores are to stay off.
+4. Make every compute die write back and drop every line of this slice's
+   memory, and wait until all those write-backs and drops have completed.
+5. Write the same value with ``FILTER_VALID`` set (0x7, or 0xF in A1 with
+   restores off).
+
+Requests that reach the pins from the cycle in which the ``axi_bvalid`` of
+step 5 rises see the filter as valid. In A1, step 3 keeps restores off
+through the flush. ``RESTORE_DIS`` is 0 after every core reset, and it
+reaches the decisions one cycle after ``FILTER_VALID`` does (Restores
+disabled (A1)). If it were first set in step 5, the slice would restore
+through the whole flush, and a read that waits at its bank could still be
+decided with the filter valid and the bit clear, restore and go direct.
 
 Request channels
 ----------------
@@ -590,11 +645,17 @@ alone leaves the bit as it is, and a ``CTRL`` write that it cuts short may or
 may not have changed it.
 
 Every ``CTRL`` write with ``axi_wstrb[0]`` set writes the bit. Software
-written for release 1.2 writes 0x7 after each reset, which leaves restores
-on. Software that keeps restores off must set the bit in every ``CTRL``
-write, including the one after an AXI4-Lite reset. ``ID`` is the same in A0
-and A1. You can tell them apart by writing the bit and reading it back,
-because A0 reads it as 0.
+written for release 1.2 writes ``CTRL`` with bit 3 clear (its bring-up
+writes 0x7 and leaves out step 3 of Bring-up after a core reset), which
+leaves restores on. Software that keeps restores off must set the bit in
+every ``CTRL`` write, including the one after an AXI4-Lite reset.
+
+``ID`` is the same in A0 and A1. To tell them apart, read ``CTRL``, write the
+value back with bit 3 set, read ``CTRL`` again, and then write the first
+value back. A1 returns bit 3 set and A0 returns it clear. A plain write of
+bit 3 would also overwrite ``FILTER_VALID`` and the enables, and in A1 it
+leaves restores off. Between the probe's two writes A1 makes no restore,
+which costs performance only.
 
 Where requests meet in the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -769,9 +830,9 @@ it, whatever its data and strobes.
      - 3 ``RESTORE_DIS``
      - RW in A1, reserved in the base and A0
      - 0
-     - A1 only. Set to send every read that hits the victim buffer to home
-       no-allocate instead of restoring it. In the base and in A0 the bit
-       reads 0 and writes to it are ignored.
+     - A1 only. Set to send every read that hits the victim buffer in a set
+       that is not poisoned to home no-allocate instead of restoring it. In
+       the base and in A0 the bit reads 0 and writes to it are ignored.
    * - 0x004
      - ``STATUS``
      - 0 ``CLEAR_DONE``
@@ -929,3 +990,7 @@ Scan
      - out
      - 16
      - Chain outputs, low in the functional mode.
+
+In A1 the nine registers of ``CTRL.RESTORE_DIS`` (the register and its copy
+in each bank) are spare flip-flops whose scan pins stay tied low, so they
+are in no chain.

@@ -581,12 +581,15 @@ Restores disabled (A1)
 
 Layout A1 of the final revision (revision name ``final-a1``) adds
 ``CTRL.RESTORE_DIS``, bit 3 of ``CTRL``, read-write with reset 0. While it
-is set, every read that hits the victim buffer goes to home with the
-no-allocate bit set and changes nothing, in all three buffer-hit rows of the
-decision table. A1 is made from the routed A0 of release 1.2 in the metal
-and via layers alone, with the spare cells, so the change is kept to what
-they can build: one register in the register block, one register and two
-changed terms in each bank, and one read-back bit. In the base and in A0 the
+is set, every read that hits the victim buffer in a set that is not poisoned
+goes to home with the no-allocate bit set and changes nothing, in all three
+buffer-hit rows of the decision table. A read into a poisoned set goes to
+home without the no-allocate bit, as in A0. That is safe, because the poison
+lasts until the SRAM clear after the next core reset, and every request to
+the set goes to home until then. A1 is made from the routed A0 of release
+1.2 in the metal and via layers alone, with the spare cells, so the change
+is kept to what they can build: one register in the register block, one
+register and two changed terms in each bank, and one read-back bit. In the base and in A0 the
 bit stays reserved and reads 0. A1's design description is given under
 Revisions.
 
@@ -663,6 +666,14 @@ value therefore holds with four cycles to spare, and a read at the pins in
 cycle B-5 or earlier that waits behind others may see either value. The
 compare reads no ``CTRL`` bit, so a write that falls between a read's compare
 and its decision changes only which value that decision takes.
+
+The nine registers that A1 adds, the core register and the eight bank
+copies, are spare flip-flops. The spares are added after the scan chains
+are stitched, and their scan enable and scan input stay on the cluster's
+tie-low net, so these registers are in no chain and scan tests none of their
+faults. Their cover is functional. The testbench's A1 cases decide a buffer
+hit with the bit set in banks 0 and 2 to 7, and the random run of A1 toggles
+the bit under traffic to every bank.
 
 Area
 ~~~~
@@ -977,6 +988,15 @@ domain. The core side writes a register half an ``aclk`` cycle before
 ``axi_bvalid`` rises, so an abandoned write may or may not have changed
 it.
 
+Because the ``aclk`` flop closes the port only at the first ``aclk`` edge at
+which the core logic is in reset, the port still takes transfers at that
+edge, and a write that it cannot commit by then is committed after the
+reset. The base layers of the base, A0 and A1 are frozen, so this stays, and
+the window and the software rule are given in "Gardiner-RSF interface",
+Clocks and resets. Gating the port's readies and its commit with the core
+reset, and dropping a held write at a core reset, is left to the next
+revision that changes base layers.
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
@@ -1004,18 +1024,12 @@ add presence and count, so the regions that the dies take after the reset
 are tracked. Write-backs and clean drops change nothing, because they may
 belong to lines taken before the reset.
 
-Software takes the slice back into use in this order:
-
-1. Apply ``rst_n`` for at least 8 ``clk`` cycles, with the partners' link
-   reset.
-2. Poll ``STATUS`` until ``CLEAR_DONE`` is 1.
-3. Make every compute die write back and drop every line of this slice's
-   memory, and wait until all those write-backs and drops have completed.
-4. Write ``CTRL`` with ``FILTER_VALID`` set, and the enables (and in A1
-   ``RESTORE_DIS``) as wanted.
-
-Requests that reach the pins from the cycle in which ``axi_bvalid`` of that
-write rises see the filter as valid.
+Software takes the slice back into use with the sequence of "Gardiner-RSF
+interface", Clocks and resets, Bring-up after a core reset. It writes
+``CTRL`` with ``FILTER_VALID`` clear once ``CLEAR_DONE`` is 1, in A1 with
+``RESTORE_DIS`` set if restores are to stay off, has the dies flush, and
+then sets ``FILTER_VALID``. Requests that reach the pins from the cycle in
+which ``axi_bvalid`` of that last write rises see the filter as valid.
 
 AXI4-Lite reset alone, and both together
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1032,8 +1046,10 @@ Scan
 The slice has 16 scan chains. Chains 0 to 14 hold the ``clk`` registers and
 chain 15 the ``aclk`` registers, so no chain mixes clocks. The ``clk``
 registers are spread evenly over their 15 chains, and each synchronizer's
-flops are on a chain of their own clock. Scan flops are swapped in after the
-floorplan and stitched by location after the first global placement. While
+flops are on a chain of their own clock. The nine registers that layout A1
+adds are in no chain (Restores disabled (A1)). Scan flops are swapped in
+after the floorplan and stitched by location after the first global
+placement. While
 ``scan_en`` is high, the SRAM wrappers hold their chip enables off and the
 clock gates are open. Shift runs at 100 MHz on both clocks, and the scan
 ports have 40% of the shift clock period as input and output delay.
@@ -1198,18 +1214,26 @@ The kit has the AOI21 and OAI21 at x1 at most.
 Reach of a cluster
 ^^^^^^^^^^^^^^^^^^
 
+Every logic cell outside the SRAM channels has a spare of every kind within
+12 um (Manhattan, centre to centre). That covers the register block, each
+bank's decision, tracker and victim buffer, the ingress and the egress,
+wherever the placer puts them. The reach keeps the wires of a change short.
+
 A change that takes a spare connects the net that it changes to the spare
 and the spare's output back to the loads. Both wires are about as long as
 the distance to the cluster. At SS the design's common x1 LVT driver slows by
 0.89 ps/um of extra wire, the x2 spares by 0.45 to 0.55 ps/um, and the wire
 itself adds 0.0028 ps/um\ :sup:`2` times the square of its length (32 ohm/um
-and 0.173 fF/um). With the 5% derate, a spare 12 um away adds 18.9 ps, within
-the 20.5 ps of setup margin that the final revision has at SS. An AOI or OAI
-adds 23.0 ps at that distance, so a change through one of them needs 2.5 ps
-more slack than the worst path has. Every logic cell outside the SRAM
-channels therefore has a spare of every kind within 12 um (Manhattan, centre
-to centre). That covers the register block, each bank's decision, tracker and
-victim buffer, the ingress and the egress, wherever the placer puts them.
+and 0.173 fF/um). With the 5% derate, the wire to a spare 12 um away adds
+18.9 ps. The spare's own delay comes on top: 13 to 20 ps for a NAND2 or NOR2
+at SS, and the clusters hold no AND or OR, so a change of polarity takes a
+second cell. A cut of one net through an inverter and a NOR2 therefore costs
+about 40 ps at SS, twice the final revision's setup margin of +19.9 ps. On
+layout A1 such cuts cost 31 to 54 ps where both spares lay within 10 um, and
+75 to 110 ps where one lay 17 to 35 um away (own timing of A1 against A0's,
+run record "Layout A1: CTRL.RESTORE_DIS in metal"). A change must therefore
+cut where A0 has that slack, which ``make REVISION=final-a1 cut-slack``
+reports for every candidate cut net, and never on the worst paths.
 
 Clusters stay out of the SRAM channels and out of their mouths, where the
 SRAM nets turn into the bands and the global route's overflow lies. The
@@ -1493,6 +1517,13 @@ with five files taken from ``rtl/final_a1/``: ``gardiner_rsf``,
 passes the testbench ``RSF_RESTORE_DIS`` (value 1) as well as
 ``RSF_REVISION_FINAL``. The base's files and those of ``rtl/final/`` are not
 changed for A1, so the base and A0 stay as they were released.
+
+This departs from the requirements, which ask for the RTL of a metal-only
+change as a patch in ``eco/`` that the flow applies to a copy of the RTL.
+A1's changed files are kept whole beside the released ones, with a design
+description of their own, so that the sign-off command's design description
+can name them and the released final's RTL stays as it is. The deviation is
+open.
 
 The victim slot field of ``binv_`` and ``binv_cpl_`` exists in both
 revisions and is always 0 in the base. In the final revision a slot is used
