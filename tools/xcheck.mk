@@ -74,12 +74,13 @@ xcheck-stitched: $(SCAN_NETLIST) $(CELL_LIST)
 
 # RTL copy with the reset of axi_bvalid removed
 BAD_RTL_DIR := $(VSCRIPTS)/bad
+XCHECK_BAD_PATCH ?= tests/cases/xcheck_bvalid_no_reset.patch
 BAD_RTL := $(patsubst rtl/%,$(BAD_RTL_DIR)/rtl/%,$(XCHECK_RTL))
 
 xcheck-bad-run:
 	@rm -rf $(BAD_RTL_DIR) && mkdir -p $(BAD_RTL_DIR)
 	@cp -r rtl $(BAD_RTL_DIR)/rtl
-	@patch -s -p1 -d $(BAD_RTL_DIR) < tests/cases/xcheck_bvalid_no_reset.patch
+	@patch -s -p1 -d $(BAD_RTL_DIR) < $(XCHECK_BAD_PATCH)
 	$(call sim_check,xcheck-bad-run,$(BAD_RTL) $(RTL_MODELS) $(XCHECK_TB),rsf_xcheck_tb,,xcheck: PASS)
 
 xcheck-bad:
