@@ -34,6 +34,7 @@ ROUTED_STAGE := $(if $(METAL_ONLY),final,eco)
 SCAN_NETLIST := $(BUILD)/final/$(DESIGN).v
 ifneq ($(METAL_ONLY),)
 SCAN_CHAINS := $(A0_BUILD)/scan_chains.txt
+XCHECK_BAD_PATCH := tests/cases/xcheck_bvalid_no_reset_a1.patch
 endif
 
 include tools/tools.mk
