@@ -32,3 +32,20 @@ gardiner_rsf-final,setup_slack_ns,0.019865
 gardiner_rsf-final,synth_cells,107815
 gardiner_rsf-final,timed_endpoints,103422
 gardiner_rsf-final,wire_length_um,1.96128e+06
+gardiner_rsf-final-a1,bench_ack_window_hits,522
+gardiner_rsf-final-a1,bench_direct_latency_cycles,7
+gardiner_rsf-final-a1,bench_requests_per_cycle,2
+gardiner_rsf-final-a1,bench_restores,143
+gardiner_rsf-final-a1,cell_area_um2,20678.4
+gardiner_rsf-final-a1,core_area_um2,78781.8
+gardiner_rsf-final-a1,die_area_um2,80004.1
+gardiner_rsf-final-a1,excepted_endpoints,8
+gardiner_rsf-final-a1,exceptions,6
+gardiner_rsf-final-a1,hold_slack_ns,0.007674
+gardiner_rsf-final-a1,max_delays_ns,0.909
+gardiner_rsf-final-a1,period_ns,0.909
+gardiner_rsf-final-a1,power_mw,167.037
+gardiner_rsf-final-a1,setup_slack_ns,0.01788
+gardiner_rsf-final-a1,synth_cells,108964
+gardiner_rsf-final-a1,timed_endpoints,103520
+gardiner_rsf-final-a1,wire_length_um,1.96307e+06
