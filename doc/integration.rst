@@ -37,6 +37,15 @@ before detailed routing; the detailed router closes both revisions with no
 violation. The README of the repository gives the figures of both revisions
 and the run that made them.
 
+Layout A1 of the final (revision name ``final-a1``) adds ``CTRL.RESTORE_DIS``
+to A0, the final of release 1.2, in the metal and via layers alone (section
+"Metal-only changes (final revision)" below). Its own whole sign-off run
+gives SIGNOFF PASS, with the base layers, pins and outline of A0 (run record
+"Layout A1: CTRL.RESTORE_DIS in metal"). A1 has the same pins, supply
+straps, feed points and port budgets as A0, and timing views of its own
+layout (``make REVISION=final-a1 views``), so a parent that takes A0
+takes A1 with its own views. It has not been through a release run.
+
 Pins
 ----
 
@@ -425,12 +434,17 @@ final (revision name ``final-a1``). You make such a change as follows:
    spare taken). Each check that the project wrote has a bad case that it
    must reject.
 
-The change moves, adds, resizes and removes no cell. Its wires and vias lie
-on M1 to M6 and V1 to V5, 11 masks. M1 changes only where vias land on the
-spare pins, which are on M1 in this kit. V6, M7 with its reserved bands and
-the grid's layers above keep A0's shapes. The sign-off command judges the
-change with ``signoff/gardiner_rsf-final-a1.toml``, which includes the same
-locked limits and adds a ``[frozen]`` table whose start is A0's routed DEF,
-with ``base_layers``, ``pins`` and ``outline`` kept and the layers V6 to M9
+The change moves, adds, resizes and removes no cell. Its new wires and vias
+lie on M1 to M6 and V1 to V5. M1 changes only where vias land on the spare
+pins, which are on M1 in this kit. V6 and M7 change only where nets that the
+change reroutes lose their old vias to M7 (three nets in A1), so 13 masks
+change, M1 to M7 and V1 to V6, and the reserved M7 bands keep no new shape.
+V7 to M9 keep A0's shapes. The spare flip-flops take the names of the
+registers that they hold, because the sign-off command's equivalence pairs
+registers by name; a name is no mask. The sign-off command judges the change
+with ``signoff/gardiner_rsf-final-a1.toml``, which includes the same locked
+limits and adds a ``[frozen]`` table whose start is A0's routed DEF, with
+``base_layers``, ``pins`` and ``outline`` kept and the layers V7 to M9
 frozen. Its equivalence check compares A1 with the netlist synthesized from
-the changed RTL, and its ``rtl`` check with the changed RTL.
+the changed RTL, and its ``rtl`` check with the changed RTL. Run record
+"Layout A1: CTRL.RESTORE_DIS in metal" gives the change as made.

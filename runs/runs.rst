@@ -244,3 +244,13 @@ own.
      - 0 beyond a stock block's
      - base 18,558, final 20,678
      - `Release 1.2 <2026-12-25-release-1.2.rst>`_
+   * - Layout A1: CTRL.RESTORE_DIS in metal (three cuts, three top layers judged), whole sign-off run of A1
+     - e28d9da to f890fef
+     - mapping onto A0, spares and routing of the changed nets, A1's DEF and GDS, own checks, whole sign-off run of A1: SIGNOFF PASS; frozen check: base layers unchanged, 100 nets rerouted
+     - A1 +17.9 (sign-off); new paths +10.9 (own)
+     - 0
+     - FF: A1 +7.7
+     - as A0 (only the changed nets routed)
+     - 0 beyond a stock block's
+     - A1 20,678 (A0's cells)
+     - `Layout A1: CTRL.RESTORE_DIS in metal <2026-12-25-layout-a1.rst>`_

@@ -9,7 +9,9 @@ the home agent. Each of its eight banks tracks 2,048 regions in four
 `gardiner_rsf` in ASAP7 at 1.1 GHz, in two revisions on one outline, pin
 placement and SRAM placement: `base`, and `final`, which adds a victim
 buffer of four slots to each bank and gates each SRAM's clock with its
-bank's SRAM request.
+bank's SRAM request. Layout A1 of the final (`final-a1`) adds the register
+bit `CTRL.RESTORE_DIS` to the final of release 1.2 in the metal and via
+layers alone, from the final's spare cells.
 
 <img src="runs/images/base-routed-layout.png" width="200" alt="Routed base revision"> <img src="runs/images/final-routed-layout.png" width="200" alt="Routed final revision">
 
@@ -25,31 +27,34 @@ releases 1.0 (commit 540df2d) and 1.1 (commit f9e659b). The final gates its
 SRAM clocks (run record "Final revision: SRAM clock gates"), and now
 carries spare clusters and feeds each SRAM gate through a buffer of its own
 (run record "Final revision: spare clusters and the SRAM gates' taps").
-Slack rests on the SRAMs' typical-only timing, and IR drop and power on
-their typical-only power, so those figures are estimates.
+The column of layout A1, the final with `CTRL.RESTORE_DIS` made in the
+metal and via layers alone, comes from A1's own whole sign-off run at commit
+f890fef (run record "Layout A1: CTRL.RESTORE_DIS in metal"), not from a
+release run. Slack rests on the SRAMs' typical-only timing, and IR drop and
+power on their typical-only power, so those figures are estimates.
 
-| Target | Specification | Base | Final |
-| --- | --- | --- | --- |
-| Core clock at SS 0.63 V 100 C, setup | 0.909 ns, slack >= 0 | +19.1 ps | +19.9 ps (+20.5 ps at release 1.1) |
-| Hold at FF (and SS) | slack >= 0 | +6.2 ps (+21.6 ps) | +7.7 ps (+23.3 ps) |
-| Sustained throughput | 2.0 requests a cycle | 2.00 | 2.00 |
-| Ingress to memory controller, no contention | at most 8 cycles | 7 cycles | 7 cycles |
-| SLVT share of cells | at most 32% | 22.4% | 21.5% |
-| Utilization (cells over core less SRAMs, scan-inserted) | 54% base, 58% final | 53.90% | 57.84%; 58.75% with the spare cells (floorplan check of the same placement) |
-| Outline | about 1:1.2, frozen at RTL freeze, at most 80,004.1 um2 | die 258.336 x 309.690 um (80,004.1 um2) | identical (DEF comparison) |
-| Pins and SRAM placement | final equal to base | frozen | identical: 1,201 pins, 40 SRAMs |
-| Cells | about 80,000 base, 86,000 final | 100,753 synthesized, 121,541 routed | 107,815 synthesized, 137,536 routed (2,288 of them spares) |
-| Spare cells (final) | every logic cell within 12 um of each kind, 60 um in the SRAM channels; 1 to 2% of cell area | none | 208 clusters, 2,288 cells, 282.0 um2 (1.4% of the cell area); farthest cells 11.7 and 53.6 um |
-| Static IR drop | 3% per rail | 1.62% | 0.96% (6.7 mV) |
-| Power at TT, workload activity | none; final at most 200 mW (goal of release 1.1), no worse than 166.6 mW (release 1.2) | 239.2 mW (211.4 mW SRAM) | 167.0 mW; 166.6 mW at release 1.1, 242.0 mW at release 1.0 |
-| DRC | no class beyond a stock block's | none (three window draws) | none (the release run's window draw) |
-| LVS, equivalence | clean | pass | pass |
-| Router violations | 0 | 0 | 0 |
-| Global-route overflow | 0 before detailed routing | 60 (route stage), pending | 24 (route stage), pending after three attempts |
-| Port-register skew of `clk` | sign-off's limit, 5% of the period (45.5 ps) from the mean; final at most 25 ps at SS (goal of release 1.2) | 17.1 ps (sign-off, SS) | 32.7 ps (sign-off, SS; 41.4 ps at release 1.1), over the 25 ps goal |
-| Bench runs | all pass | 12 of 12 | 12 of 12 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| Coverage | 90% lines and branches | 99.68%, 99.59% | 99.70%, 99.58% |
+| Target | Specification | Base | Final (A0) | Final, layout A1 |
+| --- | --- | --- | --- | --- |
+| Core clock at SS 0.63 V 100 C, setup | 0.909 ns, slack >= 0 | +19.1 ps | +19.9 ps (+20.5 ps at release 1.1) | +17.9 ps (the same ingress input paths as A0's worst) |
+| Hold at FF (and SS) | slack >= 0 | +6.2 ps (+21.6 ps) | +7.7 ps (+23.3 ps) | +7.7 ps (+23.3 ps) |
+| Sustained throughput | 2.0 requests a cycle | 2.00 | 2.00 | 2.00 |
+| Ingress to memory controller, no contention | at most 8 cycles | 7 cycles | 7 cycles | 7 cycles |
+| SLVT share of cells | at most 32% | 22.4% | 21.5% | 21.5% |
+| Utilization (cells over core less SRAMs, scan-inserted) | 54% base, 58% final | 53.90% | 57.84%; 58.75% with the spare cells (floorplan check of the same placement) | as A0: the same cells |
+| Outline | about 1:1.2, frozen at RTL freeze, at most 80,004.1 um2 | die 258.336 x 309.690 um (80,004.1 um2) | identical (DEF comparison) | identical (DEF comparison) |
+| Pins and SRAM placement | final equal to base | frozen | identical: 1,201 pins, 40 SRAMs | identical |
+| Cells | about 80,000 base, 86,000 final | 100,753 synthesized, 121,541 routed | 107,815 synthesized, 137,536 routed (2,288 of them spares) | 108,964 synthesized from the changed RTL; A0's 137,536 cells, 53 of the spares now in use |
+| Spare cells (final) | every logic cell within 12 um of each kind, 60 um in the SRAM channels; 1 to 2% of cell area | none | 208 clusters, 2,288 cells, 282.0 um2 (1.4% of the cell area); farthest cells 11.7 and 53.6 um | 53 spares of 22 clusters taken; 2,914 cells now beyond 12 um of a free spare of some kind (pending) |
+| Static IR drop | 3% per rail | 1.62% | 0.96% (6.7 mV) | 0.96% (6.7 mV) |
+| Power at TT, workload activity | none; final at most 200 mW (goal of release 1.1), no worse than 166.6 mW (release 1.2) | 239.2 mW (211.4 mW SRAM) | 167.0 mW; 166.6 mW at release 1.1, 242.0 mW at release 1.0 | 167.0 mW |
+| DRC | no class beyond a stock block's | none (three window draws) | none (the release run's window draw) | none |
+| LVS, equivalence | clean | pass | pass | pass (equivalence with the changed RTL) |
+| Router violations | 0 | 0 | 0 | 0 (the change's 100 nets) |
+| Global-route overflow | 0 before detailed routing | 60 (route stage), pending | 24 (route stage), pending after three attempts | as A0 (only the changed nets routed) |
+| Port-register skew of `clk` | sign-off's limit, 5% of the period (45.5 ps) from the mean; final at most 25 ps at SS (goal of release 1.2) | 17.1 ps (sign-off, SS) | 32.7 ps (sign-off, SS; 41.4 ps at release 1.1), over the 25 ps goal | 32.7 ps (sign-off, SS; own clock report 32.7 ps) |
+| Bench runs | all pass | 12 of 12 | 12 of 12 | 12 of 12 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20; own mutants of the new logic 6 of 6 |
+| Coverage | 90% lines and branches | 99.68%, 99.59% | 99.70%, 99.58% | 99.71%, 99.58% |
 
 The cell limit of 160,000 in the sign-off configuration is a ceiling at
 twice the first estimate, not a target. The throughput goal of 2.0 requests
@@ -67,7 +72,10 @@ um2) by the specification's rule: core 256.176 x 307.530 um, die 258.336 x
 live in `rtl/final/` (commit ba4f286, with the SRAM clock gates of
 commit ae36963) and are selected by
 `design-final.json`; every other file is shared. `make REVISION=final`
-builds the final. Its floorplan takes the base's pins from
+builds the final. Layout A1's changed files live in `rtl/final_a1/` and are
+selected by `design-final-a1.json`, beside the released final's, which stay
+as they are; `make REVISION=final-a1 finish` builds A1 from the final's
+routed database (integration notes, "Metal-only changes"). Its floorplan takes the base's pins from
 `flow/frozen_pins.tcl`, and `make def-compare` compares the two revisions'
 die area, pins and SRAM placement.
 
@@ -121,8 +129,37 @@ Open:
   25 ps at SS by sign-off, is missed at 32.7 ps (within sign-off's limit of
   45.5 ps), after the tap schemes of run record "Final revision: spare
   clusters and the SRAM gates' taps"; see the known weaknesses below.
+- Layout A1 (`CTRL.RESTORE_DIS`) passes its own whole sign-off run, but
+  release 1.3, one release run of the base, A0 and A1 from a clean
+  checkout, has not been recorded.
+- With A1's 53 spares counted as used, 2,914 logic cells outside the SRAM
+  channels are farther than 12 um from a free spare of some kind (listed in
+  `signoff/pending` as `spare_reach_a1`).
+- The design review's second reading of the late change found an older
+  fault of the base and the final: the AXI4-Lite port can still accept a
+  transfer at the first aclk edges of a core reset, and a write held then
+  commits after it. The interface now states the window and a software
+  rule; the RTL fix waits for a revision that changes base layers, and the
+  bench case that sweeps a write across that window is not written.
 
 ## Known weaknesses
+
+- A1's RTL change stands as whole files in `rtl/final_a1/` with a design
+  file of their own, not as a patch in `eco/` that make applies to a copy,
+  as the requirements describe an ECO; the sign-off command's design
+  description then names the changed files, and the released final's files
+  stay as they are.
+- A1's mapping onto A0 compares the two netlists by random simulation of
+  16,384 register states; the proof is the equivalence checks. A1's
+  sign-off frozen check counts 12 cells added and 9 removed: the nine spare
+  flops renamed after their registers, and three cells that were not
+  identified by name (probably the three tie-high cells that A1 connects).
+  The base-layer item reports no change.
+- A1's ingress input paths read 2.0 ps less setup slack at SS than A0's,
+  though their wires are A0's; the cause was not traced.
+- The mutants of the new logic are simulated with Verilator, the simulator
+  of sign-off's bench check, not with the team's simulator; one mutant
+  build takes about 9 minutes.
 
 - The final's power saving rests on the `fakeram` Liberty, which puts all
   of an SRAM's energy on its clock pin with no chip-enable condition, so
@@ -161,19 +198,18 @@ Open:
   25 ps. The worst register, `u_egress.u_mc.port_flit[123]`, is clocked
   through the memory-controller port's own clock gate, below which a BUFx4
   stage takes 60 ps, not below an SRAM gate's tap. The tap schemes were
-  judged by the own clock report, which agreed with sign-off on release
-  1.1's database but reads +8.9 ps on release 1.2's; the cause of that
-  difference was not found (run record "Release 1.2: spare clusters and
-  port-register skew").
+  judged by the own clock report, which then read +8.9 ps on release 1.2's
+  database because it timed a routed stage on placement estimates; it now
+  extracts a routed stage as sign-off does and agrees with sign-off within
+  0.1 ps on the base, A0 and A1. The tap schemes were not judged again.
 - The final's spare clusters stay out of the SRAM channels and their
   mouths, so the channel cells (SRAM interface registers, SEC-DED logic,
   and the egress arbiters' priority registers that the placer puts in the
   replacement tile's channel) are up to 53.6 um from a spare. A metal-only
   change there needs about 111 ps of slack at SS for the longer wires. At
-  the 12 um reach an AOI or OAI spare, which the kit has at x1 at most,
-  adds 23.0 ps, 2.5 ps more than the worst path's margin.
-- The metal-only change that the integration notes describe has not been
-  made on the database; no spare has been connected in any run.
+  the 12 um reach a cut through two spares costs about 40 ps at SS, more
+  than the worst path's margin, so a change must cut where A0 has slack
+  (A1's cuts cost 31 to 110 ps).
 - The spare flops are clocked by `clk` from the start, because sign-off
   wants a clock at every register clock pin, and so draw clock power. A
   first layout left their clock pins open and failed sign-off's structure
@@ -224,7 +260,7 @@ commands are in `tools/README.rst`.
 
 | Folder | Contents |
 | --- | --- |
-| `rtl/`, `rtl/final/` | SystemVerilog of the slice; the final revision's own bank files |
+| `rtl/`, `rtl/final/`, `rtl/final_a1/` | SystemVerilog of the slice; the final revision's own bank files; layout A1's changed files |
 | `tb/`, `tests/` | testbench and reference model; own checks and their cases |
 | `model/` | Murphi protocol models of both revisions |
 | `constraints/` | one SDC for each mode |
