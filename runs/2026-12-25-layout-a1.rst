@@ -170,8 +170,9 @@ rose in them, so ``u_core_regs.restore_dis`` differed; a net now matches
 only if its input cone holds no register but those of the term that it
 stands for.
 
-A0's slack through each candidate cut net (``make REVISION=final-a1
-cut-slack``, own timing at SS and FF) shows why the room net serves: it has
+A0's worst slack through each candidate cut net, over all the ends below
+it (``make REVISION=final-a1 cut-slack``, own timing at SS and FF), shows
+why the room net serves: it has
 88 to 131 ps at SS in every bank, where the route bit has 47 to 120 ps on
 four ends that sit at the end of the decision.
 

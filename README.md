@@ -95,8 +95,8 @@ buffer of its own at its tap, which takes the port-register skew at SS from
 41.4 ps to 32.7 ps (the goal of 25 ps is missed, see below), and the finish stage writes a digest of the base
 layers, which the working build and the release run give alike
 (`97fa808a...`). The base is as released at 1.0 and 1.1. Releases 1.0
-(commit 540df2d, tag v1.0) and 1.1 (commit f9e659b, tag v1.1) stay
-buildable from their tags.
+(commit 540df2d) and 1.1 (commit f9e659b) stay buildable from their
+commits; the repository carries no tags.
 
 The final's earlier misses were all in the testbench: its reference model
 first kept too few bank states for the random run, and then, with other
