@@ -240,6 +240,18 @@ module rsf_tb;
   rsf_axi_op axi_op;
   bit axi_early;
 
+  // Readies at each aclk edge, recorded while a test watches them
+  bit ready_watch = 1'b0;
+  longint watch_cycle [$];
+  logic [2:0] watch_ready [$];
+
+  always @(posedge aclk) begin
+    if (ready_watch) begin
+      watch_cycle.push_back(cycle);
+      watch_ready.push_back({axi_arready, axi_awready, axi_wready});
+    end
+  end
+
   function automatic void bench_fail(string message);
     bench_errors++;
     $display("ERROR cycle %0d: %s", cycle, message);
@@ -4193,11 +4205,216 @@ module rsf_tb;
     end_test();
   endtask
 
+  // Core reset with rst_n changed half a cycle after a clk edge. A change in the edge itself races
+  // the synchronizer's first flop, and its outcome could differ between builds.
+  task automatic core_reset_between_edges(int low_cycles = 8);
+    @(negedge clk);
+    rst_n = 1'b0;
+    rst_fall = cycle;
+    rst_rise = -1;
+    link_reset(cycle);
+    model_reset_due = 1;
+    repeat (low_cycles) @(negedge clk);
+    rst_n = 1'b1;
+    rst_rise = cycle;
+    credit_start = rst_rise + 8;
+    core_link_reset = 0;
+  endtask
+
+  // One CTRL write of 0x9 with rst_n falling offset clk cycles before its AW reaches the pins. Edges
+  // are counted from the first clk edge after rst_n falls (1) or rises (rise 1).
+  task automatic axi_window_offset(string name, bit split, int offset, int latency, ref int fourth_edge_resets);
+    rsf_axi_op op;
+    longint launch;
+    longint fall;
+    longint rise;
+    logic [31:0] status;
+    logic [31:0] ctrl_read;
+    logic [3:0] ctrl_expected;
+    int polls;
+    bit odd_phase;
+    int last_open;
+    int reset_edge;
+    int aw_first;
+    int w_first;
+    int aw_taken;
+    int w_taken;
+    int written_edge;
+    longint last_taken;
+    bit completed_early;
+    bit fully_held;
+    string outcome;
+    string sync;
+    string pattern;
+    string aw_where;
+    string w_where;
+    string written_where;
+
+    op = new();
+    op.write = 1;
+    op.addr = REG_CTRL;
+    op.data = 32'h9;
+    op.data_delay = split;
+
+    // place AW at the pins in cycle launch + 1 and rst_n low from cycle launch + 1 - offset
+    @(posedge aclk);
+    launch = cycle + 20;
+    watch_cycle.delete();
+    watch_ready.delete();
+    ready_watch = 1;
+    fork
+      begin
+        while (cycle != launch - 1) @(posedge clk);
+        axi_queue.push_back(op);
+      end
+      begin
+        while (cycle != launch - offset) @(posedge clk);
+        core_reset_between_edges(8);
+      end
+    join
+    fall = rst_fall;
+    rise = rst_rise;
+    for (int i = 0; i < 400 && !op.done; i++) @(posedge clk);
+    ready_watch = 0;
+    if (!op.done) begin
+      bench_fail($sformatf("%s: write at offset %0d got no response", name, offset));
+      return;
+    end
+    if (op.t_address != launch + 1 || fall != launch + 1 - offset)
+      bench_fail($sformatf("%s: AW at the pins in cycle %0d and rst_n low from %0d, planned %0d and %0d", name,
+                           op.t_address, fall, launch + 1, launch + 1 - offset));
+
+    // CTRL once the SRAM clear is done, before software writes it again
+    polls = 0;
+    do begin
+      axi_read(REG_STATUS, status);
+      polls++;
+    end while (!status[0] && polls < 400);
+    axi_read(REG_CTRL, ctrl_read);
+
+    // last aclk edge at which the port takes a transfer, from arready with no read in progress
+    odd_phase = ((watch_cycle[0] - fall + 1) % 2) != 0;
+    last_open = -99;
+    foreach (watch_cycle[i]) begin
+      int edge_index;
+      edge_index = int'(watch_cycle[i] - fall) + 1;
+      if (watch_cycle[i] - rise + 1 <= 2 && watch_ready[i][2] === 1'b1) last_open = edge_index;
+    end
+
+    // The simulated first flop of the core reset synchronizer never goes metastable, so this run
+    // sees the reset from the third edge and the port closing at edge 3 (aclk on odd edges) or 4.
+    // A metastable flop moves the reset to the fourth edge, which the interface allows, and keeps
+    // the port open to edge 5 in the odd phase. That window is accepted too, with the outcomes that
+    // follow from it. In the even phase both close at edge 4, and the labels assume the third edge.
+    if (last_open == (odd_phase ? 3 : 4)) begin
+      reset_edge = 3;
+      sync = "reset from edge 3";
+    end else if (odd_phase && last_open == 5) begin
+      reset_edge = 4;
+      sync = "reset from edge 4, first flop late";
+      fourth_edge_resets++;
+    end else begin
+      reset_edge = 3;
+      sync = "port window not allowed";
+      bench_fail($sformatf("%s: offset %0d, port takes transfers up to edge %0d, aclk on %s edges", name, offset,
+                           last_open, odd_phase ? "odd" : "even"));
+    end
+
+    // readies open up to the close and low from then until the core reset ends
+    foreach (watch_cycle[i]) begin
+      int edge_index;
+      edge_index = int'(watch_cycle[i] - fall) + 1;
+      if (edge_index <= last_open && watch_ready[i][2] !== 1'b1)
+        bench_fail($sformatf("%s: offset %0d, arready low at edge %0d before the port closes", name, offset,
+                             edge_index));
+      if (edge_index > last_open && watch_cycle[i] - rise + 1 <= 2 && watch_ready[i] !== 3'b000)
+        bench_fail($sformatf("%s: offset %0d, readies %03b at edge %0d while the core is in reset", name, offset,
+                             watch_ready[i], edge_index));
+    end
+
+    // Handshakes come at the first edge that sees the valid while the port is open, else after the
+    // reset. AW is high from cycle launch + 1, which ends in a clk edge between two aclk edges.
+    aw_first = offset + 2;
+    w_first = aw_first + 2 * split;
+    aw_taken = int'(op.t_address_taken - fall) + 1;
+    w_taken = int'(op.t_data_taken - fall) + 1;
+    if (aw_first <= last_open ? aw_taken != aw_first : op.t_address_taken - rise + 1 < 3)
+      bench_fail($sformatf("%s: offset %0d, AW from edge %0d taken at edge %0d, port open to edge %0d", name, offset,
+                           aw_first, aw_taken, last_open));
+    if (w_first <= last_open ? w_taken != w_first : op.t_data_taken - rise + 1 < 3)
+      bench_fail($sformatf("%s: offset %0d, W from edge %0d taken at edge %0d, port open to edge %0d", name, offset,
+                           w_first, w_taken, last_open));
+
+    // Register written one clk edge before axi_bvalid rises (Restores disabled (A1), cycle B-1)
+    last_taken = op.t_address_taken > op.t_data_taken ? op.t_address_taken : op.t_data_taken;
+    completed_early = aw_taken <= last_open - 2 && w_taken <= last_open - 2;
+    fully_held = !completed_early && aw_taken <= last_open && w_taken <= last_open;
+    written_edge = int'(op.t_response - fall) - 1;
+    if (completed_early) begin
+      ctrl_expected = CTRL_RESET;
+      outcome = written_edge < reset_edge ? "takes effect before the reset" : "dropped in the reset";
+      if (op.t_response != last_taken + latency)
+        bench_fail($sformatf("%s: offset %0d, axi_bvalid in cycle %0d, expected %0d", name, offset, op.t_response,
+                             last_taken + latency));
+    end else begin
+      ctrl_expected = 4'h9 & CTRL_BITS;
+      written_edge = int'(op.t_response - rise) - 1;
+      outcome = fully_held ? "held, committed after the reset" : "taken after the reset";
+      if (fully_held && (written_edge < 6 || written_edge > 8))
+        bench_fail($sformatf("%s: offset %0d, held write reaches CTRL at rise edge %0d, expected 6 to 8", name,
+                             offset, written_edge));
+      if (!fully_held && (op.t_response != last_taken + latency || written_edge < 6))
+        bench_fail($sformatf("%s: offset %0d, axi_bvalid in cycle %0d (rise edge %0d), expected %0d and edge 7 or later",
+                             name, offset, op.t_response, written_edge + 1, last_taken + latency));
+    end
+    if (op.resp !== RESP_OKAY) bench_fail($sformatf("%s: offset %0d, write answered %0d", name, offset, op.resp));
+    pattern = split ? "W one aclk cycle after AW" : "AW and W together";
+    aw_where = $sformatf("rise edge %0d", op.t_address_taken - rise + 1);
+    if (aw_taken <= last_open) aw_where = $sformatf("edge %0d", aw_taken);
+    w_where = $sformatf("rise edge %0d", op.t_data_taken - rise + 1);
+    if (w_taken <= last_open) w_where = $sformatf("edge %0d", w_taken);
+    written_where = $sformatf("rise edge %0d", written_edge);
+    if (completed_early) written_where = $sformatf("edge %0d", written_edge);
+    $display("%s: %s, offset %0d, AW at edge %0d, %s, port open to edge %0d, AW taken at %s, W at %s, CTRL written at %s, %s, CTRL %0h after CLEAR_DONE",
+             name, pattern, offset, aw_first, sync, last_open, aw_where, w_where, written_where, outcome, ctrl_read[3:0]);
+    if (ctrl_read !== 32'(ctrl_expected))
+      bench_fail($sformatf("%s: offset %0d, CTRL reads %08h after CLEAR_DONE, expected %0h (%s)", name, offset,
+                           ctrl_read, ctrl_expected, outcome));
+
+    // software's bring-up writes CTRL again
+    bring_up();
+  endtask
+
+  // A CTRL write swept across the fall of rst_n, with AW and W together and with W one aclk cycle
+  // later, from AW six cycles before the fall to four edges after the window ends at the fifth edge
+  task automatic reset_core_axi_window();
+    string name;
+    rsf_axi_op op;
+    int latency;
+    int fourth_edge_resets;
+    name = "reset_core_axi_window";
+    start_test(name);
+
+    // time a write away from any reset
+    @(posedge aclk);
+    timed_ctrl_write(4'h7, op);
+    while (!op.done) @(posedge clk);
+    latency = int'(op.t_response - op.t_address_taken);
+    $display("%s: axi_bvalid %0d cycles after AW and W are taken", name, latency);
+
+    fourth_edge_resets = 0;
+    for (int split = 0; split < 2; split++)
+      for (int offset = -6; offset <= 8; offset++) axi_window_offset(name, split, offset, latency, fourth_edge_resets);
+    $display("%s: %0d of 30 core resets taken from the fourth edge", name, fourth_edge_resets);
+    end_test();
+  endtask
+
   task automatic run_reset_core();
     core_reset_in_traffic("reset_core_in_traffic", 0);
     reset_sweep("reset_core_in_transfer", 1, 0);
     a1_reset_first_cycle("a1_reset_first_cycle_core", 1, 0);
     if (FINAL_REVISION) final_reset_stray_ack();
+    reset_core_axi_window();
   endtask
 
   task automatic run_reset_axi();
