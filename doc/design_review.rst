@@ -684,10 +684,12 @@ minor.
        The RTL fix (the readies and the commit gated with the core reset,
        and a held write dropped at a core reset) is for the next revision
        that changes base layers.
-     - A case that sweeps a ``CTRL`` write around the fall of ``rst_n``:
-       not written; listed as open. reset_core_in_transfer sweeps an
-       ``ECC_INJECT`` write across the reset but accepts either value
-       afterwards.
+     - reset_core_axi_window (reset_core run, all three builds): a
+       ``CTRL`` write, address and data together or data one ``aclk``
+       cycle later, swept from six ``clk`` cycles before the fall of
+       ``rst_n`` to eight after it; it checks the close edge, the readies,
+       each handshake, whether the write takes effect, is dropped, is held
+       or waits, and ``CTRL`` after ``CLEAR_DONE``.
    * - R2
      - After a core reset, software sets ``FILTER_VALID`` and
        ``RESTORE_DIS`` in one write of 0xF. The bit is clear through the

@@ -108,7 +108,8 @@ Software must therefore have no register write in progress from the fall
 of ``rst_n`` until the fifth ``clk`` edge after it. A write is in progress
 from its first ``axi_awvalid`` or ``axi_wvalid`` until its ``axi_bvalid``.
 A write started after that window waits for the end of the core reset and
-is committed at the same time as a held one. Software then writes ``CTRL``
+is committed one ``aclk`` cycle after a held one, at the eighth or ninth
+``clk`` edge after ``rst_n`` rises at the earliest. Software then writes ``CTRL``
 again once ``CLEAR_DONE`` is 1 (step 3 below), which overwrites any write
 that the port held. Requests that arrive between ``CLEAR_DONE`` and that
 write would still see the held value, so only the first rule keeps the

@@ -139,8 +139,8 @@ Open:
   fault of the base and the final: the AXI4-Lite port can still accept a
   transfer at the first aclk edges of a core reset, and a write held then
   commits after it. The interface now states the window and a software
-  rule; the RTL fix waits for a revision that changes base layers, and the
-  bench case that sweeps a write across that window is not written.
+  rule, which the bench case reset_core_axi_window checks in all three
+  builds; the RTL fix waits for a revision that changes base layers.
 
 ## Known weaknesses
 
