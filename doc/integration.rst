@@ -44,7 +44,10 @@ gives SIGNOFF PASS, with the base layers, pins and outline of A0 (run record
 "Layout A1: CTRL.RESTORE_DIS in metal"). A1 has the same pins, supply
 straps, feed points and port budgets as A0, and timing views of its own
 layout (``make REVISION=final-a1 views``), so a parent that takes A0
-takes A1 with its own views. It has not been through a release run.
+takes A1 with its own views. Release 1.3 is commit e88bce2: one release run
+from a clean checkout of it gave SIGNOFF PASS for the base, A0 and A1 with
+the release bars, and A0's and A1's outline, pins and SRAM placement compare
+identical with the base's.
 
 Pins
 ----

@@ -254,3 +254,13 @@ own.
      - 0 beyond a stock block's
      - A1 20,678 (A0's cells)
      - `Layout A1: CTRL.RESTORE_DIS in metal <2026-12-25-layout-a1.rst>`_
+   * - Release 1.3: release run of the base, A0 and A1, clean checkout
+     - e88bce2
+     - synthesis to GDS and views of the base and A0, A1 by the metal-only stage, own checks, whole sign-off run of each with the release bars: SIGNOFF PASS for all three
+     - base +19.1, A0 +19.9, A1 +17.9 (sign-off)
+     - 0
+     - FF: base +6.2, A0 +7.7, A1 +7.7
+     - 60 and 24 (route stage), pending
+     - 0 beyond a stock block's
+     - base 18,558, A0 and A1 20,678
+     - `Release 1.3 <2026-12-25-release-1.3.rst>`_

@@ -27,13 +27,17 @@ releases 1.0 (commit 540df2d) and 1.1 (commit f9e659b). The final gates its
 SRAM clocks (run record "Final revision: SRAM clock gates"), and now
 carries spare clusters and feeds each SRAM gate through a buffer of its own
 (run record "Final revision: spare clusters and the SRAM gates' taps").
-The column of layout A1, the final with `CTRL.RESTORE_DIS` made in the
-metal and via layers alone, comes from A1's own whole sign-off run at commit
-f890fef (run record "Layout A1: CTRL.RESTORE_DIS in metal"), not from a
-release run. Slack rests on the SRAMs' typical-only timing, and IR drop and
+**Release 1.3 is commit e88bce2.** One `make signoff RELEASE=1` in a clean
+checkout of it gave SIGNOFF PASS for the base, the final's layout A0 and
+layout A1, the final with `CTRL.RESTORE_DIS` made in the metal and via
+layers alone, with the release bars, and the DEF comparisons passed (run
+record "Release 1.3: layout A1 with CTRL.RESTORE_DIS"). Its figures equal
+the columns below, which come from release 1.2 for the base and A0, whose
+DEFs it rebuilt unchanged, and from A1's own whole sign-off run (run record
+"Layout A1: CTRL.RESTORE_DIS in metal"). Slack rests on the SRAMs' typical-only timing, and IR drop and
 power on their typical-only power, so those figures are estimates.
 
-| Target | Specification | Base | Final (A0) | Final, layout A1 |
+| Target | Specification | Base | Final (A0) | Final, layout A1 (release 1.3) |
 | --- | --- | --- | --- | --- |
 | Core clock at SS 0.63 V 100 C, setup | 0.909 ns, slack >= 0 | +19.1 ps | +19.9 ps (+20.5 ps at release 1.1) | +17.9 ps (the same ingress input paths as A0's worst) |
 | Hold at FF (and SS) | slack >= 0 | +6.2 ps (+21.6 ps) | +7.7 ps (+23.3 ps) | +7.7 ps (+23.3 ps) |
@@ -81,7 +85,9 @@ die area, pins and SRAM placement.
 
 ## What is closed and what is open
 
-**Release 1.2 is commit d25e18c.** Both revisions are **signed off**: one `make signoff RELEASE=1` in a
+**Release 1.3 is commit e88bce2**, with the base, the final's layout A0 and
+layout A1 **signed off** in one release run from a clean checkout (above).
+Before it, **release 1.2 was commit d25e18c**, when both revisions were signed off: one `make signoff RELEASE=1` in a
 clean checkout of that commit rebuilt both from synthesis to the GDS and the
 hand-off views, passed every own check of each routed design, and gave
 SIGNOFF PASS for the base (29 checks) and for the final (29 checks) with the
@@ -129,9 +135,6 @@ Open:
   25 ps at SS by sign-off, is missed at 32.7 ps (within sign-off's limit of
   45.5 ps), after the tap schemes of run record "Final revision: spare
   clusters and the SRAM gates' taps"; see the known weaknesses below.
-- Layout A1 (`CTRL.RESTORE_DIS`) passes its own whole sign-off run, but
-  release 1.3, one release run of the base, A0 and A1 from a clean
-  checkout, has not been recorded.
 - With A1's 53 spares counted as used, 2,914 logic cells outside the SRAM
   channels are farther than 12 um from a free spare of some kind (listed in
   `signoff/pending` as `spare_reach_a1`).
