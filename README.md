@@ -122,7 +122,10 @@ window draws; the release runs of both revisions from a clean checkout;
 the final's SRAM clock gates with their specification, their review and
 the power goal of release 1.1; the final's spare clusters with their plan,
 spread check and metal-only procedure, and its port-register skew, in
-release 1.2.
+release 1.2; layout A1, `CTRL.RESTORE_DIS` in the final's metal and via
+layers alone, with its specification, review, protocol models, bench cases
+and own mutants, its own clock report now agreeing with sign-off, in
+release 1.3.
 
 Open:
 
