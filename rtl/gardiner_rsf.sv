@@ -70,18 +70,26 @@ module gardiner_rsf import rsf_pkg::*; #(
 
   // Resets
   logic core_rst;
+  logic core_rst_pending;
   logic axi_rst;
 
-  rsf_reset_sync u_core_reset_sync (
+  // Hold the core reset two cycles past its synchronizer, so that the
+  // AXI4-Lite port, which closes on an aclk edge, is closed before the core
+  // logic enters reset.
+  rsf_reset_sync #(
+    .DELAY(2)
+  ) u_core_reset_sync (
     .clk(clk),
     .reset_pin_n(rst_n),
-    .reset(core_rst)
+    .reset(core_rst),
+    .reset_pending(core_rst_pending)
   );
 
   rsf_reset_sync u_axi_reset_sync (
     .clk(aclk),
     .reset_pin_n(aresetn),
-    .reset(axi_rst)
+    .reset(axi_rst),
+    .reset_pending()
   );
 
   // Registers
@@ -113,7 +121,7 @@ module gardiner_rsf import rsf_pkg::*; #(
   ) u_regs (
     .aclk(aclk),
     .axi_rst(axi_rst),
-    .core_rst(core_rst),
+    .core_rst_pending(core_rst_pending),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awaddr(axi_awaddr),
@@ -251,6 +259,7 @@ module gardiner_rsf import rsf_pkg::*; #(
 
   // Banks
   logic [NUM_BANKS-1:0] bank_out_valid;
+  logic [NUM_BANKS-1:0] bank_out_urgent;
   logic [NUM_BANKS-1:0][1:0] bank_out_dest;
   logic [NUM_BANKS-1:0][FLIT_W-1:0] bank_out_flit;
   logic [NUM_BANKS-1:0] bank_out_pop;
@@ -280,6 +289,7 @@ module gardiner_rsf import rsf_pkg::*; #(
       .in_flit(bank_in_flit[b]),
       .in_ready(bank_in_ready[b]),
       .out_valid(bank_out_valid[b]),
+      .out_urgent(bank_out_urgent[b]),
       .out_dest(bank_out_dest[b]),
       .out_flit(bank_out_flit[b]),
       .out_pop(bank_out_pop[b]),
@@ -309,6 +319,7 @@ module gardiner_rsf import rsf_pkg::*; #(
     .rst(core_rst),
     .scan_en(scan_en),
     .bank_out_valid(bank_out_valid),
+    .bank_out_urgent(bank_out_urgent),
     .bank_out_dest(bank_out_dest),
     .bank_out_flit(bank_out_flit),
     .bank_out_pop(bank_out_pop),

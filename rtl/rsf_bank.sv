@@ -18,6 +18,7 @@ module rsf_bank
   input  logic [FLIT_W-1:0] in_flit,
   output logic              in_ready,
   output logic              out_valid,
+  output logic              out_urgent,
   output logic [1:0]        out_dest,
   output logic [FLIT_W-1:0] out_flit,
   input  logic              out_pop,
@@ -194,6 +195,9 @@ module rsf_bank
   assign request_go = can_start & ~engine_turn & queue_valid & (output_count < OUTPUT_COUNT_W'(OUTPUT_DEPTH));
   assign start = engine_go | request_go;
   assign start_set = engine_turn ? engine_set : queue_head[REGION_LSB +: SET_W];
+
+  // Flag a request held back by a full output queue
+  assign out_urgent = queue_valid & (output_count == OUTPUT_COUNT_W'(OUTPUT_DEPTH));
 
   always_ff @(posedge clk) begin
     if (rst) begin

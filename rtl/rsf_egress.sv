@@ -7,6 +7,7 @@ module rsf_egress import rsf_pkg::*; #(
   input  logic rst,
   input  logic scan_en,
   input  logic [NUM_BANKS-1:0] bank_out_valid,
+  input  logic [NUM_BANKS-1:0] bank_out_urgent,
   input  logic [NUM_BANKS-1:0][1:0] bank_out_dest,
   input  logic [NUM_BANKS-1:0][FLIT_W-1:0] bank_out_flit,
   output logic [NUM_BANKS-1:0] bank_out_pop,
@@ -43,6 +44,38 @@ module rsf_egress import rsf_pkg::*; #(
 
   assign bank_out_pop = mc_pop | ofw_pop | ha_pop;
 
+  // Age each bank's head while it waits
+  logic [NUM_BANKS-1:0][3:0] head_wait;
+  logic [NUM_BANKS-1:0] head_aged;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_age
+    always_ff @(posedge clk) begin
+      if (rst || !bank_out_valid[b] || bank_out_pop[b]) begin
+        head_wait[b] <= 4'd0;
+      end else if (!head_aged[b]) begin
+        head_wait[b] <= head_wait[b] + 4'd1;
+      end
+    end
+
+    assign head_aged[b] = head_wait[b] == 4'd15;
+  end
+
+  // Offer each channel its first-class banks alone, when it has any
+  // A bank whose output queue is full while a request waits at its input
+  // decides nothing until one of its flits leaves. Serving it first keeps a
+  // destination that takes half of the traffic busy in every cycle. A head
+  // that has waited 15 cycles joins the first class, so that no bank waits
+  // behind stalled ones for ever.
+  logic [NUM_BANKS-1:0] first_class;
+  logic [NUM_BANKS-1:0] mc_offer;
+  logic [NUM_BANKS-1:0] ofw_offer;
+  logic [NUM_BANKS-1:0] ha_offer;
+
+  assign first_class = bank_out_urgent | head_aged;
+  assign mc_offer = (|(mc_request & first_class)) ? (mc_request & first_class) : mc_request;
+  assign ofw_offer = (|(ofw_request & first_class)) ? (ofw_request & first_class) : ofw_request;
+  assign ha_offer = (|(ha_request & first_class)) ? (ha_request & first_class) : ha_request;
+
   // Destination channels
   rsf_egress_channel #(
     .NUM_BANKS(NUM_BANKS)
@@ -50,7 +83,7 @@ module rsf_egress import rsf_pkg::*; #(
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .request(mc_request),
+    .request(mc_offer),
     .bank_flit(bank_out_flit),
     .pop(mc_pop),
     .port_valid(mc_valid),
@@ -64,7 +97,7 @@ module rsf_egress import rsf_pkg::*; #(
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .request(ofw_request),
+    .request(ofw_offer),
     .bank_flit(bank_out_flit),
     .pop(ofw_pop),
     .port_valid(ofw_valid),
@@ -78,7 +111,7 @@ module rsf_egress import rsf_pkg::*; #(
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .request(ha_request),
+    .request(ha_offer),
     .bank_flit(bank_out_flit),
     .pop(ha_pop),
     .port_valid(ha_valid),

@@ -12,12 +12,14 @@ module rsf_bank
   input  logic              filter_valid,
   input  logic              direct_en,
   input  logic              forward_en,
+  input  logic              restore_dis,
   output logic              clear_done,
   output logic              evicting,
   input  logic              in_valid,
   input  logic [FLIT_W-1:0] in_flit,
   output logic              in_ready,
   output logic              out_valid,
+  output logic              out_urgent,
   output logic [1:0]        out_dest,
   output logic [FLIT_W-1:0] out_flit,
   input  logic              out_pop,
@@ -122,6 +124,7 @@ module rsf_bank
   logic                                   evict;
   logic [ENTRY_DATA_W-1:0]                victim_entry;
   logic                                   restore;
+  logic                                   restore_dis_q;
   logic                                   tracker_full;
   logic [2:0]                             tracker_slot;
   logic [TRACKER_SLOTS-1:0]               probe_match;
@@ -202,6 +205,9 @@ module rsf_bank
   assign request_go = can_start & ~free_turn & queue_valid & (output_count < OUTPUT_COUNT_W'(OUTPUT_DEPTH));
   assign start = free_go | request_go;
   assign start_set = free_turn ? free_set : queue_head[REGION_LSB +: SET_W];
+
+  // Flag a request held back by a full output queue
+  assign out_urgent = queue_valid & (output_count == OUTPUT_COUNT_W'(OUTPUT_DEPTH));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -374,6 +380,13 @@ module rsf_bank
     buffer_hit <= lookup_hit;
   end
 
+  // Copy CTRL.RESTORE_DIS into the bank
+  // The copy gives the wire from the register block a whole cycle. It has no
+  // reset, because the core register is held at 0 through the reset.
+  always_ff @(posedge clk) begin
+    restore_dis_q <= restore_dis;
+  end
+
   // Decide
   rsf_bank_decision #(
     .BANK_INDEX  (BANK_INDEX),
@@ -390,6 +403,7 @@ module rsf_bank
     .filter_valid       (filter_valid),
     .direct_en          (direct_en),
     .forward_en         (forward_en),
+    .restore_dis        (restore_dis_q),
     .tracker_full       (tracker_full),
     .tracker_slot       (tracker_slot),
     .buffer_hit         (buffer_hit),

@@ -17,6 +17,7 @@ module rsf_bank_decision
   input  logic                                  filter_valid,
   input  logic                                  direct_en,
   input  logic                                  forward_en,
+  input  logic                                  restore_dis,
   input  logic                                  tracker_full,
   input  logic [2:0]                            tracker_slot,
   input  logic [VICTIM_SLOTS-1:0]               buffer_hit,
@@ -168,7 +169,7 @@ module rsf_bank_decision
   assign direct_allowed = filter_valid & direct_en & ~tracker_full;
   assign forward_allowed = filter_valid & forward_en;
   assign buffer_read = usable & is_read & buffered;
-  assign restore = buffer_read & (~set_full | slot_free);
+  assign restore = buffer_read & (~set_full | slot_free) & ~restore_dis;
   assign read_hit = normal & is_read & any_hit;
   assign read_allocate = normal & is_read & ~any_hit & ~set_full;
   assign read_evict = normal & is_read & ~any_hit & set_full & slot_free;
@@ -178,7 +179,7 @@ module rsf_bank_decision
   assign read_forward = forward_allowed & read_hit & hit_one_other;
   assign write_back_direct = normal & is_write_back & direct_allowed & (~any_hit | hit_only_requester);
   assign release_hit = (write_back_direct & any_hit) | (normal & is_clean_drop & any_hit & filter_valid);
-  assign no_allocate = usable & is_read & set_full & ~slot_free & (buffered | ~any_hit);
+  assign no_allocate = (usable & is_read & set_full & ~slot_free & (buffered | ~any_hit)) | (buffer_read & restore_dis);
 
   // Choose the destination and route field
   assign direct = read_direct | write_back_direct;

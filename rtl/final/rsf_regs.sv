@@ -5,7 +5,7 @@ module rsf_regs import rsf_pkg::*; #(
 ) (
   input  logic aclk,
   input  logic axi_rst,
-  input  logic core_rst,
+  input  logic core_rst_pending,
 
   input  logic axi_awvalid,
   output logic axi_awready,
@@ -55,14 +55,16 @@ module rsf_regs import rsf_pkg::*; #(
           || (word == REG_ID[11:2]));
   endfunction
 
-  // Accept transfers only while the core is out of reset
-  logic accepting;
+  // Close the port while a core reset is pending or in progress
+  // The core reset is delayed past its synchronizer, so this aclk register
+  // falls before the core logic enters reset.
+  logic port_open;
 
   always_ff @(posedge aclk) begin
     if (axi_rst) begin
-      accepting <= 1'b0;
+      port_open <= 1'b0;
     end else begin
-      accepting <= !core_rst;
+      port_open <= !core_rst_pending;
     end
   end
 
@@ -70,12 +72,13 @@ module rsf_regs import rsf_pkg::*; #(
   logic address_held;
   logic data_held;
   logic write_committed;
+  logic write_void;
   logic commit;
   logic [11:0] write_address;
 
-  assign axi_awready = accepting && !address_held;
-  assign axi_wready = accepting && !data_held;
-  assign commit = accepting && address_held && data_held && !write_committed && !axi_bvalid;
+  assign axi_awready = port_open && !address_held;
+  assign axi_wready = port_open && !data_held;
+  assign commit = port_open && address_held && data_held && !write_committed && !axi_bvalid;
 
   assign write_word = write_address[11:2];
 
@@ -93,11 +96,15 @@ module rsf_regs import rsf_pkg::*; #(
   // The core side writes the register at the next clk edge, half an aclk
   // cycle before the response is raised. A write to an unmapped address is
   // answered without a toggle.
+  // A write with its address or data held while the port is closed is void.
+  // It is answered SLVERR after the core reset, without a toggle, so that
+  // nothing taken before the reset reaches a register after it.
   always_ff @(posedge aclk) begin
     if (axi_rst) begin
       address_held <= 1'b0;
       data_held <= 1'b0;
       write_committed <= 1'b0;
+      write_void <= 1'b0;
       write_toggle <= 1'b0;
       axi_bvalid <= 1'b0;
       axi_bresp <= RESP_OKAY;
@@ -108,20 +115,24 @@ module rsf_regs import rsf_pkg::*; #(
       if (axi_wvalid && axi_wready) begin
         data_held <= 1'b1;
       end
+      if (!port_open && (address_held || data_held) && !write_committed && !axi_bvalid) begin
+        write_void <= 1'b1;
+      end
       if (commit) begin
-        write_toggle <= write_toggle ^ mapped(write_address);
+        write_toggle <= write_toggle ^ (mapped(write_address) && !write_void);
         write_committed <= 1'b1;
       end
       if (write_committed) begin
         write_committed <= 1'b0;
         axi_bvalid <= 1'b1;
-        axi_bresp <= mapped(write_address) ? RESP_OKAY : RESP_SLVERR;
+        axi_bresp <= (mapped(write_address) && !write_void) ? RESP_OKAY : RESP_SLVERR;
       end
       if (axi_bvalid && axi_bready) begin
         axi_bvalid <= 1'b0;
         axi_bresp <= RESP_OKAY;
         address_held <= 1'b0;
         data_held <= 1'b0;
+        write_void <= 1'b0;
       end
     end
   end
@@ -130,7 +141,7 @@ module rsf_regs import rsf_pkg::*; #(
   logic read_pending;
   logic [11:0] read_address;
 
-  assign axi_arready = accepting && !read_pending && !axi_rvalid;
+  assign axi_arready = port_open && !read_pending && !axi_rvalid;
 
   always_ff @(posedge aclk) begin
     if (axi_arvalid && axi_arready) begin
