@@ -23,18 +23,12 @@ endif
 export SPARE_REACH := 12
 SPARE_CHANNEL_REACH := 60
 
-# Layout A1 of the final: CTRL.RESTORE_DIS in the metal and via layers alone of layout A0, the routed final
-# of release 1.2, which the same checkout builds as the final revision. The digest is A0's base layers.
-A0_BUILD := build/final
-A0_DIGEST := 97fa808a1588af54c92e88571f7e8228ce53fc459123b207ce0230c02d8e6523
-METAL_ONLY := $(filter final-a1,$(REVISION))
-ROUTED_STAGE := $(if $(METAL_ONLY),final,eco)
+ROUTED_STAGE := eco
 
-# Scan flush and reset check of the routed netlist; A1 keeps A0's chains
+# Scan flush and reset check of the routed netlist; the final has its own copy of the register port
 SCAN_NETLIST := $(BUILD)/final/$(DESIGN).v
-ifneq ($(METAL_ONLY),)
-SCAN_CHAINS := $(A0_BUILD)/scan_chains.txt
-XCHECK_BAD_PATCH := tests/cases/xcheck_bvalid_no_reset_a1.patch
+ifeq ($(REVISION),final)
+XCHECK_BAD_PATCH := tests/cases/xcheck_bvalid_no_reset_final.patch
 endif
 
 include tools/tools.mk
@@ -99,7 +93,8 @@ $(BUILD)/groute/$(DESIGN).guide: $(BUILD)/place/$(DESIGN).odb flow/groute.tcl $(
 	$(call run_stage,groute)
 
 # Stages after placement, timed at SS and FF
-# The route stage stops on global-route overflow unless signoff/pending lists it.
+# The route stage stops on global-route overflow unless signoff/pending lists it, and the overflow check then
+# holds the stage's overflow to the listed figure.
 export ROUTE_ALLOW_OVERFLOW := $(shell grep -q '^groute_overflow ' signoff/pending 2>/dev/null && echo 1)
 CORNER_SCRIPTS := flow/settings.tcl flow/corners.tcl tools/pnr_stage.tcl
 
@@ -116,113 +111,22 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/eco.tcl $(CORNER_SCRIPTS)
 	$(call run_stage,eco)
 
-ifeq ($(METAL_ONLY),)
 finish: $(BUILD)/final/$(DESIGN).odb
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/eco/$(DESIGN).odb flow/finish.tcl $(CORNER_SCRIPTS)
 	$(call run_stage,finish)
-else
-# A1: map the change onto A0's netlist, connect spares and route the changed nets with every other net
-# held, then splice their wiring into A0's layout
-METAL_ECO := $(BUILD)/metal_eco
-A0_FILES := $(A0_BUILD)/final/$(DESIGN).odb $(A0_BUILD)/final/$(DESIGN).v $(A0_BUILD)/final/$(DESIGN).def
-# The change's wires keep to M6 and below, so that V6, M7 with its reserved bands and the grid above stay A0's
-ECO_TOP_LAYER := M6
-METAL_ENV = ECO_START_DB=$(A0_BUILD)/final/$(DESIGN).odb ECO_START_DIGEST=$(A0_DIGEST) ECO_TOP_LAYER=$(ECO_TOP_LAYER)
-ECO_MAP = python3 scripts/eco_map.py $(A0_BUILD)/final/$(DESIGN).v $(SYNTH_NETLIST) --platform $(PLATFORM_DIR)
 
-$(A0_FILES):
-	$(MAKE) --no-print-directory REVISION=final BUILD=$(A0_BUILD) finish
+# Global-route overflow of the route stage, zero or within the figure that signoff/pending lists
+.PHONY: overflow overflow-bad
+overflow: $(BUILD)/route/$(DESIGN).odb scripts/overflow_check.tcl scripts/pending.tcl
+	@tclsh scripts/overflow_check.tcl $(REVISION) $(LOGS)/route.log
 
-.PHONY: map map-bad metal-eco held-wiring held-wiring-bad a1-base-layers a1-base-layers-bad
-map: $(METAL_ECO)/patch.tcl
-$(METAL_ECO)/patch.tcl: $(A0_BUILD)/final/$(DESIGN).v $(SYNTH_NETLIST) scripts/eco_map.py scripts/netsim.py
-	@mkdir -p $(METAL_ECO) $(LOGS)
-	@echo "map: cut nets of A0 for the changed RTL, log in $(LOGS)/eco_map.log"
-	@$(ECO_MAP) --patch $(METAL_ECO)/patch.json --table $(METAL_ECO)/cuts.txt > $(LOGS)/eco_map.log 2>&1 \
-	  || { grep "^eco-map:" $(LOGS)/eco_map.log | tail -20; rm -f $@; exit 1; }
-	@grep "^eco-map: \(patch\|PASS\)" $(LOGS)/eco_map.log
-
-# The same mapping with bank 0's cut left out, which the random comparison must reject
-map-bad: $(A0_BUILD)/final/$(DESIGN).v $(SYNTH_NETLIST) scripts/eco_map.py scripts/netsim.py
-	@mkdir -p $(METAL_ECO)/bad $(LOGS)
-	@if $(ECO_MAP) --break-patch --patch $(METAL_ECO)/bad/patch.json --table $(METAL_ECO)/bad/cuts.txt \
-	    > $(LOGS)/eco_map_bad.log 2>&1; then echo "map-bad: the patch without bank 0's cut was not rejected"; exit 1; \
-	  elif grep -q "^eco-map: FAIL .* differ" $(LOGS)/eco_map_bad.log; then echo "map-bad: rejected as it must be"; \
-	  else tail -5 $(LOGS)/eco_map_bad.log; exit 1; fi
-
-# A spare pin that A0's wiring shuts in stops the router: the stage runs again without that spare
-metal-eco: $(METAL_ECO)/routed.def
-$(METAL_ECO)/routed.def: $(METAL_ECO)/patch.tcl $(A0_FILES) flow/metal_eco.tcl flow/base_layers.tcl scripts/splice_def.py $(CORNER_SCRIPTS)
-	@echo "metal-eco: spares and routes of the changed nets, log in $(LOGS)/metal_eco.log"
-	@rm -f $(METAL_ECO)/blocked_spares.txt
-	@for try in 1 2 3 4 5 6 7 8; do \
-	  status=0; $(METAL_ENV) ECO_PATCH=$(METAL_ECO)/patch.tcl $(PNR_RUN) flow/metal_eco.tcl > $(LOGS)/metal_eco.log 2>&1 || status=$$?; \
-	  spare=$$(grep -o "No access point for spare_[0-9]*_[a-z0-9]*/" $(LOGS)/metal_eco.log | head -1 | sed -e 's/No access point for //' -e 's/\/$$//'); \
-	  if [ $$status -eq 0 ] || [ -z "$$spare" ]; then break; fi; \
-	  echo "metal-eco: $$spare has a pin that A0's wiring shuts in, run again without it"; \
-	  echo $$spare >> $(METAL_ECO)/blocked_spares.txt; \
-	done; \
-	if [ $$status -ne 0 ]; then tail -20 $(LOGS)/metal_eco.log; exit 1; fi
-	@grep "^metal-eco:" $(LOGS)/metal_eco.log
-	@python3 scripts/splice_def.py $(METAL_ECO)/patched.def $(METAL_ECO)/routed_scratch.def $(METAL_ECO)/changed_nets.txt $@
-
-finish: $(BUILD)/final/$(DESIGN).odb
-$(BUILD)/final/$(DESIGN).odb: $(METAL_ECO)/routed.def flow/metal_finish.tcl flow/base_layers.tcl $(CORNER_SCRIPTS)
-	@echo "finish: A1's database, DEF and netlist, log in $(LOGS)/finish.log"
-	@$(METAL_ENV) ECO_SPLICED_DEF=$< $(PNR_RUN) flow/metal_finish.tcl > $(LOGS)/finish.log 2>&1 \
-	  || { tail -20 $(LOGS)/finish.log; exit 1; }
-	@grep "^metal-finish:" $(LOGS)/finish.log
-
-# A0's worst slack at SS and FF through each cut point that the mapping judged
-.PHONY: cut-slack
-cut-slack: $(METAL_ECO)/patch.tcl $(A0_FILES) scripts/cut_slack.tcl
-	@CUT_REPORT=$(METAL_ECO)/cut_slack.txt ECO_PATCH=$< BUILD_DIR=$(A0_BUILD) $(PNR_RUN) scripts/cut_slack.tcl \
-	  > $(LOGS)/cut_slack.log 2>&1 || { tail -20 $(LOGS)/cut_slack.log; exit 1; }
-	@grep "^cut-slack:" $(LOGS)/cut_slack.log
-
-# Slack through every spare that the change took, and A1's five worst setup and hold ends
-.PHONY: new-paths
-new-paths: $(BUILD)/final/$(DESIGN).odb scripts/new_paths.tcl
-	@NEW_PATHS_REPORT=$(BUILD)/final/new_paths.txt SPARES_TAKEN=$(METAL_ECO)/spares_taken.txt SPARES_RENAMED=$(METAL_ECO)/renamed.txt \
-	  $(PNR_RUN) scripts/new_paths.tcl \
-	  > $(LOGS)/new_paths.log 2>&1 || { tail -20 $(LOGS)/new_paths.log; exit 1; }
-	@grep "^new-paths:" $(LOGS)/new_paths.log
-
-# Picture of A1: the spares that the change took and the wiring of its nets, among the SRAM outlines
-.PHONY: eco-picture
-eco-picture: $(BUILD)/images/eco.png
-$(BUILD)/images/eco.png: $(BUILD)/final/$(DESIGN).def flow/image.tcl
-	@mkdir -p $(LOGS) $(BUILD)/images
-	@echo "eco-picture: taken spares and changed nets into $@"
-	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.25 IMAGE_NETS=$(METAL_ECO)/changed_nets.txt \
-	  IMAGE_KEEP="^($$(grep -o '^spare_[0-9]*_[a-z0-9]*' $(METAL_ECO)/spares_taken.txt | paste -sd'|'))$$|restore_dis" \
-	  openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $(LOGS)/eco_picture.log 2>&1 \
-	  || { tail -20 $(LOGS)/eco_picture.log; exit 1; }
-
-# Every net outside the change keeps A0's wiring, clock nets and power grid included
-held-wiring: $(BUILD)/final/$(DESIGN).def $(A0_BUILD)/final/$(DESIGN).def scripts/held_wiring.py
-	@python3 scripts/held_wiring.py $(A0_BUILD)/final/$(DESIGN).def $< $(METAL_ECO)/changed_nets.txt --renamed $(METAL_ECO)/renamed.txt \
-	  > $(LOGS)/held_wiring.log 2>&1; \
-	  status=$$?; grep "^held-wiring:" $(LOGS)/held_wiring.log; exit $$status
-
-# The same comparison with no net declared changed, which it must reject
-held-wiring-bad: $(BUILD)/final/$(DESIGN).def $(A0_BUILD)/final/$(DESIGN).def scripts/held_wiring.py
-	@if python3 scripts/held_wiring.py $(A0_BUILD)/final/$(DESIGN).def $< /dev/null --renamed $(METAL_ECO)/renamed.txt \
-	    > $(LOGS)/held_wiring_bad.log 2>&1; then \
-	  echo "held-wiring-bad: a layout with rewired nets was not rejected"; exit 1; \
-	else echo "held-wiring-bad: rejected as it must be"; fi
-
-# A1's base layers against A0's digest, and the same with one spare moved by a site, which must be rejected
-BASE_CHECK = BASE_EXPECTED=$(A0_DIGEST) $(PNR_RUN) scripts/base_layers_check.tcl
-a1-base-layers: $(BUILD)/final/$(DESIGN).odb scripts/base_layers_check.tcl
-	@BASE_DB=$< $(BASE_CHECK) > $(LOGS)/base_layers.log 2>&1; status=$$?; grep "^base-layers:" $(LOGS)/base_layers.log; exit $$status
-
-a1-base-layers-bad: $(BUILD)/final/$(DESIGN).odb scripts/base_layers_check.tcl tests/cases/spare_moved.tcl
-	@if BASE_DB=$< BASE_EDIT=tests/cases/spare_moved.tcl $(BASE_CHECK) > $(LOGS)/base_layers_bad.log 2>&1; then \
-	  echo "a1-base-layers-bad: a moved spare was not rejected"; exit 1; \
-	elif grep -q "^base-layers: FAIL" $(LOGS)/base_layers_bad.log; then echo "a1-base-layers-bad: rejected as it must be"; \
-	else tail -5 $(LOGS)/base_layers_bad.log; exit 1; fi
-endif
+# The same check on a log whose overflow is over the listed figure, which it must reject
+overflow-bad: scripts/overflow_check.tcl scripts/pending.tcl tests/cases/route_overflow_bad.log
+	@mkdir -p $(LOGS)
+	@if tclsh scripts/overflow_check.tcl $(REVISION) tests/cases/route_overflow_bad.log > $(LOGS)/overflow_bad.log 2>&1; then \
+	  echo "overflow-bad: an overflow over the listed figure was not rejected"; exit 1; \
+	elif grep -q "^overflow: FAIL" $(LOGS)/overflow_bad.log; then echo "overflow-bad: rejected as it must be"; \
+	else cat $(LOGS)/overflow_bad.log; exit 1; fi
 
 $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb ;
 
@@ -334,16 +238,12 @@ check-floorplan-bad: $(BUILD)/place/$(DESIGN).odb
 # Spread of the final revision's spare clusters over its logic cells, on the final DEF
 SPARE_LEFS := $(foreach lef,$(GDS_LEFS),--lef $(lef))
 SPARE_CHECK = python3 scripts/spare_check.py $(BUILD)/final/$(DESIGN).def $(SPARE_LEFS) --reach $(SPARE_REACH) \
-  --channel-reach $(SPARE_CHANNEL_REACH) $(if $(METAL_ONLY),--used $(BUILD)/metal_eco/spares_taken.txt)
+  --channel-reach $(SPARE_CHANNEL_REACH)
 .PHONY: spare-check spare-check-bad base-layers spare-picture
-# On A1 the taken spares count as used, and a miss of the reach is listed in signoff/pending as spare_reach_a1
 spare-check: $(BUILD)/final/$(DESIGN).def scripts/spare_check.py
 	@mkdir -p $(LOGS)
 	@$(SPARE_CHECK) --report $(BUILD)/final/spare_spread.txt > $(LOGS)/spare_check.log 2>&1; \
-	  status=$$?; grep "^spares:" $(LOGS)/spare_check.log | grep -v "^spares: channel "; \
-	  if [ $$status -ne 0 ] && [ -n "$(METAL_ONLY)" ] && grep -q "^spare_reach_a1 " signoff/pending; then \
-	    echo "spares: miss listed in signoff/pending as spare_reach_a1"; status=0; fi; \
-	  exit $$status
+	  status=$$?; grep "^spares:" $(LOGS)/spare_check.log; exit $$status
 
 # The same check with the clusters of the ingress region taken out, which it must reject
 spare-check-bad: $(BUILD)/final/$(DESIGN).def scripts/spare_check.py tests/cases/spares_bad_region.txt
@@ -358,12 +258,9 @@ base-layers: $(BUILD)/final/$(DESIGN).odb
 
 # Checks of the final revision alone
 REVISION_CHECKS := $(if $(filter final,$(REVISION)),spare-check spare-check-bad base-layers)
-ifneq ($(METAL_ONLY),)
-REVISION_CHECKS := map-bad held-wiring held-wiring-bad a1-base-layers a1-base-layers-bad spare-check
-endif
 
-# Sign-off configuration: one for both revisions, and A1's own, whose frozen start is A0
-SIGNOFF_CONFIG := $(if $(METAL_ONLY),signoff/$(DESIGN)-final-a1.toml,signoff/$(DESIGN).toml -D revision=$(REVISION))
+# Sign-off configuration, one for both revisions
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml -D revision=$(REVISION)
 
 # Constraint checks of sign-off on the placed layout
 early: $(BUILD)/place/$(DESIGN).odb
@@ -390,7 +287,7 @@ function:
 
 # Continuous integration: both revisions' function checks beside their flows at full size, then the
 # comparison of the two revisions' outlines, pins and SRAM placement
-REVISIONS := base final final-a1
+REVISIONS := base final
 .PHONY: $(foreach revision,$(REVISIONS),test-function-$(revision) test-flow-$(revision))
 test:
 	$(MAKE) -j 4 --output-sync=target $(foreach revision,$(REVISIONS),test-function-$(revision) test-flow-$(revision))
@@ -403,18 +300,13 @@ $(foreach revision,$(REVISIONS),test-function-$(revision)):
 $(foreach revision,$(REVISIONS),test-flow-$(revision)):
 	$(MAKE) --no-print-directory REVISION=$(subst test-flow-,,$@) test-flow
 
-# A1's own mutants of the new logic run beside its function checks
-test-function: tools-check function $(if $(METAL_ONLY),mutants-a1 mutants-a1-bad)
+# The final's own mutants of CTRL.RESTORE_DIS run beside its function checks
+test-function: tools-check function $(if $(filter final,$(REVISION)),mutants-restore-dis mutants-restore-dis-bad)
 
-# The flow's checks run one after the other, beside the function checks. A1 starts from A0, the final's
-# layout, so its flow waits for the final's.
-FLOW_CHECKS := place groute gate check-floorplan check-floorplan-bad early cts route eco route-gate route-gate-bad \
-  clocks clocks-bad finish utilization utilization-bad band-check band-check-bad equivalence xcheck-stitched \
-  scan-flush scan-flush-bad
-ifneq ($(METAL_ONLY),)
-FLOW_CHECKS := map finish route-gate clocks utilization band-check equivalence xcheck-stitched scan-flush
-endif
-test-flow-final-a1: test-flow-final
+# The flow's checks run one after the other, beside the function checks
+FLOW_CHECKS := place groute gate check-floorplan check-floorplan-bad early cts route overflow overflow-bad eco \
+  route-gate route-gate-bad clocks clocks-bad finish utilization utilization-bad band-check band-check-bad \
+  equivalence xcheck-stitched scan-flush scan-flush-bad
 
 .NOTPARALLEL: test-flow
 test-flow: tools-check xcheck xcheck-bad $(FLOW_CHECKS) $(REVISION_CHECKS)
@@ -427,13 +319,11 @@ clean:
 frozen-pins: build/base/floorplan/$(DESIGN).odb scripts/frozen_pins.py
 	@python3 scripts/frozen_pins.py build/base/floorplan/$(DESIGN).def $(FROZEN_PINS_FILE)
 
-# Outline, pins and SRAM placement of the final revision, layouts A0 and A1, against the base
-def-compare: build/base/final/$(DESIGN).def build/final/final/$(DESIGN).def build/final-a1/final/$(DESIGN).def scripts/compare_def.py
+# Outline, pins and SRAM placement of the final revision against the base
+def-compare: build/base/final/$(DESIGN).def build/final/final/$(DESIGN).def scripts/compare_def.py
 	@mkdir -p $(LOGS)
-	@status=0; for layout in final final-a1; do \
-	  python3 scripts/compare_def.py build/base/final/$(DESIGN).def build/$$layout/final/$(DESIGN).def > $(LOGS)/def_compare_$$layout.log 2>&1 || status=1; \
-	  grep "^def-compare:" $(LOGS)/def_compare_$$layout.log | tail -12; \
-	done; exit $$status
+	@python3 scripts/compare_def.py build/base/final/$(DESIGN).def build/final/final/$(DESIGN).def > $(LOGS)/def_compare.log 2>&1; \
+	  status=$$?; grep "^def-compare:" $(LOGS)/def_compare.log | tail -12; exit $$status
 
 # The same comparison against a moved pin and a mirrored SRAM, which it must reject
 def-compare-bad: scripts/compare_def.py
@@ -526,5 +416,5 @@ signoff:
 $(foreach revision,$(REVISIONS),signoff-$(revision)):
 	$(MAKE) --no-print-directory REVISION=$(subst signoff-,,$@) signoff-revision
 
-signoff-revision: handoff route-gate clocks utilization band-check equivalence xcheck-stitched scan-flush $(REVISION_CHECKS)
+signoff-revision: handoff overflow route-gate clocks utilization band-check equivalence xcheck-stitched scan-flush $(REVISION_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out build/signoff/$(DESIGN)-$(REVISION)

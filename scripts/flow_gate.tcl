@@ -3,31 +3,32 @@
 source flow/settings.tcl
 set stage $::env(GATE_STAGE)
 read_stage $stage
-set pending_file signoff/pending
 set failures 0
 
-# Read the project's own pending rows
-set pending {}
-if {[file exists $pending_file]} {
-  set handle [open $pending_file]
-  foreach line [split [read $handle] \n] {
-    if {[regexp {^\s*([A-Za-z0-9_]+)\s} $line -> key]} {
-      lappend pending $key
-    }
-  }
-  close $handle
-}
+# Let a figure miss only within the bound that signoff/pending lists for it
+# A count (max) may not exceed its bound and a slack (min) may not fall below it.
+source scripts/pending.tcl
+set revision $::env(REVISION)
 
-proc gate {name ok detail {key ""}} {
-  global failures pending
+proc gate {name ok detail {key ""} {figure ""} {sense max}} {
+  global failures revision
   if {$ok} {
     puts "gate: $name: pass ($detail)"
-  } elseif {$key ne "" && [lsearch -exact $pending $key] >= 0} {
-    puts "gate: $name: miss listed in signoff/pending as $key ($detail)"
-  } else {
-    puts "gate: $name: FAIL ($detail)"
-    incr failures
+    return
   }
+  if {$key ne ""} {
+    if {[catch {pending_bound $key $revision} bound]} {
+      puts "gate: $name: FAIL ($detail; $bound)"
+      incr failures
+      return
+    }
+    if {$bound ne "" && $figure ne "" && (($sense eq "max" && $figure <= $bound) || ($sense eq "min" && $figure >= $bound))} {
+      puts "gate: $name: miss listed in signoff/pending as $key ($detail, within $bound)"
+      return
+    }
+  }
+  puts "gate: $name: FAIL ($detail)"
+  incr failures
 }
 
 # Count unconstrained endpoints and unclocked registers
@@ -92,17 +93,15 @@ gate "legal placement" $legal [expr {$legal ? "check_placement is clean" : $mess
 # Check setup slack at SS on placement parasitics
 estimate_parasitics -placement
 set wns [worst_slack -max]
-gate "setup slack" [expr {$wns >= 0.0}] [format "worst %.1f ps" $wns] ${stage}_setup_slack
+gate "setup slack" [expr {$wns >= 0.0}] [format "worst %.1f ps" $wns] ${stage}_setup_slack $wns min
 
 # Check the overflow of the trial global route
 if {[info exists ::env(GATE_GROUTE_LOG)]} {
-  set handle [open $::env(GATE_GROUTE_LOG)]
-  set text [read $handle]
-  close $handle
-  if {![regexp {\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $text -> overflow]} {
+  set overflow [groute_overflow $::env(GATE_GROUTE_LOG)]
+  if {$overflow eq ""} {
     gate "global route overflow" 0 "no congestion total in $::env(GATE_GROUTE_LOG)"
   } else {
-    gate "global route overflow" [expr {$overflow == 0}] "$overflow tracks" groute_overflow
+    gate "global route overflow" [expr {$overflow == 0}] "$overflow tracks" groute_overflow $overflow max
   }
 }
 

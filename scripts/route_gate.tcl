@@ -6,31 +6,32 @@ set stage $::env(GATE_STAGE)
 set mode $::env(GATE_MODE)
 read_stage_corners $stage
 set block [ord::get_db_block]
-set pending_file signoff/pending
 set failures 0
 
-# Read the project's own pending rows
-set pending {}
-if {[file exists $pending_file]} {
-  set handle [open $pending_file]
-  foreach line [split [read $handle] \n] {
-    if {[regexp {^\s*([A-Za-z0-9_]+)\s} $line -> key]} {
-      lappend pending $key
-    }
-  }
-  close $handle
-}
+# Let a figure miss only within the bound that signoff/pending lists for it
+# A count (max) may not exceed its bound and a slack (min) may not fall below it.
+source scripts/pending.tcl
+set revision $::env(REVISION)
 
-proc gate {name ok detail {key ""}} {
-  global failures pending
+proc gate {name ok detail {key ""} {figure ""} {sense max}} {
+  global failures revision
   if {$ok} {
     puts "route-gate: $name: pass ($detail)"
-  } elseif {$key ne "" && [lsearch -exact $pending $key] >= 0} {
-    puts "route-gate: $name: miss listed in signoff/pending as $key ($detail)"
-  } else {
-    puts "route-gate: $name: FAIL ($detail)"
-    incr failures
+    return
   }
+  if {$key ne ""} {
+    if {[catch {pending_bound $key $revision} bound]} {
+      puts "route-gate: $name: FAIL ($detail; $bound)"
+      incr failures
+      return
+    }
+    if {$bound ne "" && $figure ne "" && (($sense eq "max" && $figure <= $bound) || ($sense eq "min" && $figure >= $bound))} {
+      puts "route-gate: $name: miss listed in signoff/pending as $key ($detail, within $bound)"
+      return
+    }
+  }
+  puts "route-gate: $name: FAIL ($detail)"
+  incr failures
 }
 
 # Count the router's violations, as the router checks them afresh
@@ -43,7 +44,7 @@ if {![file exists $drc_report]} {
   set handle [open $drc_report]
   set violations [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
-  gate "router violations" [expr {$violations == 0}] "$violations in $drc_report" route_violations
+  gate "router violations" [expr {$violations == 0}] "$violations in $drc_report" route_violations $violations max
 }
 
 # Count the signal nets with pins to join and no wire
@@ -72,7 +73,7 @@ dict for {corner values} [corner_slacks] {
   foreach check {setup hold} {
     set wns [dict get $values ${check}_wns]
     set tns [dict get $values ${check}_tns]
-    gate "$mode $check at $corner" [expr {$wns >= 0.0}] [format "WNS %.1f ps, TNS %.1f ps" $wns $tns] route_${mode}_${check}_${corner}
+    gate "$mode $check at $corner" [expr {$wns >= 0.0}] [format "WNS %.1f ps, TNS %.1f ps" $wns $tns] route_${mode}_${check}_${corner} $wns min
   }
 }
 

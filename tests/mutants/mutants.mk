@@ -1,22 +1,22 @@
-# Mutants of CTRL.RESTORE_DIS in layout A1 of the final revision
+# Mutants of CTRL.RESTORE_DIS in the final revision
 
-MUTANTS_A1 := tests/mutants/run_mutants.sh
-MUTANTS_A1_BAD_LOG := build/mutants-a1-bad.log
+MUTANTS_RESTORE_DIS := tests/mutants/run_mutants.sh
+MUTANTS_RESTORE_DIS_BAD_LOG := build/mutants-restore-dis-bad.log
 
-.PHONY: mutants-a1 mutants-a1-bad
+.PHONY: mutants-restore-dis mutants-restore-dis-bad
 
 # Every mutant must fail a run, and the unmutated copy must pass them all
-mutants-a1:
-	$(MUTANTS_A1)
+mutants-restore-dis:
+	$(MUTANTS_RESTORE_DIS)
 
 # A mutant that changes nothing must be reported as a survivor
-mutants-a1-bad:
+mutants-restore-dis-bad:
 	@mkdir -p build
-	@$(MUTANTS_A1) --bad > $(MUTANTS_A1_BAD_LOG) 2>&1; \
+	@$(MUTANTS_RESTORE_DIS) --bad > $(MUTANTS_RESTORE_DIS_BAD_LOG) 2>&1; \
 	  status=$$?; \
-	  cat $(MUTANTS_A1_BAD_LOG); \
-	  if [ $$status -ne 0 ] && grep -q "a1_no_change *SURVIVED" $(MUTANTS_A1_BAD_LOG); then \
-	    echo "mutants-a1-bad: the survivor was reported, as it must be"; \
+	  cat $(MUTANTS_RESTORE_DIS_BAD_LOG); \
+	  if [ $$status -ne 0 ] && grep -q "restore_dis_no_change *SURVIVED" $(MUTANTS_RESTORE_DIS_BAD_LOG); then \
+	    echo "mutants-restore-dis-bad: the survivor was reported, as it must be"; \
 	  else \
-	    echo "mutants-a1-bad: the survivor was not reported"; exit 1; \
+	    echo "mutants-restore-dis-bad: the survivor was not reported"; exit 1; \
 	  fi

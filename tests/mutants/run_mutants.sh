@@ -1,15 +1,15 @@
 #!/usr/bin/env bash
-# Mutants of CTRL.RESTORE_DIS in layout A1
+# Mutants of CTRL.RESTORE_DIS in the final revision
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-DESIGN=design-final-a1.json
-OUT=build/mutants-a1
+DESIGN=design-final.json
+OUT=build/mutants-restore-dis
 JOBS=4
 BAD=0
 while [ $# -gt 0 ]; do
   case "$1" in
-    --bad) BAD=1; OUT=build/mutants-a1-bad ;;
+    --bad) BAD=1; OUT=build/mutants-restore-dis-bad ;;
     --out) OUT=$2; shift ;;
     --jobs) JOBS=$2; shift ;;
     *) echo "mutants: unknown option $1"; exit 2 ;;
@@ -51,12 +51,12 @@ fi
 
 # The unmutated copy first, then every mutant; the bad case holds the mutant that changes nothing
 if [ "$BAD" -eq 1 ]; then
-  VARIANTS=(a1_no_change)
+  VARIANTS=(restore_dis_no_change)
 else
   VARIANTS=(unmutated)
-  for patch_file in tests/mutants/a1_*.patch; do
+  for patch_file in tests/mutants/restore_dis_*.patch; do
     name=$(basename "$patch_file" .patch)
-    if [ "$name" != a1_no_change ]; then VARIANTS+=("$name"); fi
+    if [ "$name" != restore_dis_no_change ]; then VARIANTS+=("$name"); fi
   done
 fi
 
