@@ -121,9 +121,9 @@ overflow: $(BUILD)/route/$(DESIGN).odb scripts/overflow_check.tcl scripts/pendin
 	@tclsh scripts/overflow_check.tcl $(REVISION) $(LOGS)/route.log
 
 # The same check on a log whose overflow is over the listed figure, which it must reject
-overflow-bad: scripts/overflow_check.tcl scripts/pending.tcl tests/cases/route_overflow_bad.log
+overflow-bad: scripts/overflow_check.tcl scripts/pending.tcl tests/cases/route_overflow_bad.txt
 	@mkdir -p $(LOGS)
-	@if tclsh scripts/overflow_check.tcl $(REVISION) tests/cases/route_overflow_bad.log > $(LOGS)/overflow_bad.log 2>&1; then \
+	@if tclsh scripts/overflow_check.tcl $(REVISION) tests/cases/route_overflow_bad.txt > $(LOGS)/overflow_bad.log 2>&1; then \
 	  echo "overflow-bad: an overflow over the listed figure was not rejected"; exit 1; \
 	elif grep -q "^overflow: FAIL" $(LOGS)/overflow_bad.log; then echo "overflow-bad: rejected as it must be"; \
 	else cat $(LOGS)/overflow_bad.log; exit 1; fi
