@@ -238,14 +238,15 @@ module rsf_tb;
   // AXI4-Lite master
   rsf_axi_op axi_queue [$];
   rsf_axi_op axi_op;
+  rsf_axi_op side_read;
   bit axi_early;
 
-  // Readies at each aclk edge, recorded while a test watches them
+  // Readies at each clk edge, recorded while a test watches them
   bit ready_watch = 1'b0;
   longint watch_cycle [$];
   logic [2:0] watch_ready [$];
 
-  always @(posedge aclk) begin
+  always @(posedge clk) begin
     if (ready_watch) begin
       watch_cycle.push_back(cycle);
       watch_ready.push_back({axi_arready, axi_awready, axi_wready});
@@ -316,7 +317,7 @@ module rsf_tb;
   endfunction
 
   function automatic bit in_reset_window(longint t);
-    return core_link_reset || (rst_rise >= 0 && t <= rst_rise + 2);
+    return core_link_reset || (rst_rise >= 0 && t <= rst_rise + 4);
   endfunction
 
   // Rule 1 of the die side, then one acknowledgement for each open back-invalidate after a short delay
@@ -390,12 +391,12 @@ module rsf_tb;
   function automatic void sample_pins(longint now);
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       if (req_credit[c] === 1'b1) begin
-        if (rst_fall >= 0 && now >= rst_fall + 3 && in_reset_window(now)) begin
+        if (rst_fall >= 0 && now >= rst_fall + 5 && in_reset_window(now)) begin
           bench_fail($sformatf("req%0d_credit high while the core is in reset", c));
         end else if (!core_link_reset) begin
           if (fabric_first_credit[c] < 0) begin
             fabric_first_credit[c] = now;
-            if (rst_rise >= 0 && now < rst_rise + 256)
+            if (rst_rise >= 0 && now < rst_rise + 258)
               bench_fail($sformatf("req%0d_credit returned %0d cycles after rst_n rose, before the SRAM clear",
                                    c, now - rst_rise));
           end
@@ -418,7 +419,7 @@ module rsf_tb;
   function automatic void observe_pin(int k, logic [FLIT_W-1:0] flit, longint now);
     rsf_request request;
     bit early;
-    early = rst_fall >= 0 && now < rst_fall + 3 && core_link_reset;
+    early = rst_fall >= 0 && now < rst_fall + 5 && core_link_reset;
     if (!early && rst_fall >= 0 && in_reset_window(now)) begin
       bench_fail($sformatf("%s_valid high while the core is in reset", k == OUT_BINV ? "binv" : dest_name(k)));
       return;
@@ -639,7 +640,7 @@ module rsf_tb;
     if (bench_live) begin
       sample_pins(now);
       model.tick(now, out_slice_credit[OUT_BINV] > 0);
-      if (model_reset_due && now >= rst_fall + 3) begin
+      if (model_reset_due && now >= rst_fall + 5) begin
         model_reset_due = 0;
         model.core_reset(now);
       end
@@ -713,14 +714,41 @@ module rsf_tb;
           bench_fail("AXI4-Lite outputs not low while aresetn is low");
       end
     end else begin
-      if (bench_live && rst_fall >= 0 && now >= rst_fall + 6 && (!rst_n || now <= rst_rise + 1)) begin
+      // The port is closed at every aclk edge from edge 6 after the fall to edge 5 after the rise.
+      // This holds with a late first synchronizer flop, and also where rst_n changes in a clk edge,
+      // which this simulator's synchronizer sees in that same edge.
+      if (bench_live && rst_fall >= 0 && now >= rst_fall + 5 && (!rst_n || now <= rst_rise + 4)) begin
         if (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1)
-          bench_fail("AXI4-Lite port ready while the core is in reset");
+          bench_fail("AXI4-Lite port ready while it is closed for a core reset");
       end
       if (axi_op == null && axi_queue.size() > 0) axi_op = axi_queue.pop_front();
       if (axi_op != null) axi_step(axi_op, now);
+      if (side_read != null) side_read_step(side_read, now);
     end
   end
+
+  // A read beside the master's write, stepped in the master's process so that the pins keep one
+  // driver. axi_rready is high from the start.
+  function automatic void side_read_step(rsf_axi_op op, longint now);
+    if (op.done) return;
+    if (axi_arvalid && axi_arready) begin
+      op.t_address_taken = now;
+      axi_arvalid <= 1'b0;
+    end else if (op.t_address < 0) begin
+      axi_arvalid <= 1'b1;
+      axi_araddr <= op.addr;
+      axi_rready <= 1'b1;
+      op.t_address = now + 1;
+    end
+    if (axi_rvalid === 1'b1 && op.t_response < 0) op.t_response = now - 1;
+    if (axi_rvalid === 1'b1 && axi_rready) begin
+      op.resp = axi_rresp;
+      op.rdata = axi_rdata;
+      op.t_done = now;
+      axi_rready <= 1'b0;
+      op.done = 1;
+    end
+  endfunction
 
 
   function automatic void axi_step(rsf_axi_op op, longint now);
@@ -787,6 +815,8 @@ module rsf_tb;
     longint t_start;
     t_start = (op.t_address > op.t_data) ? op.t_address : op.t_data;
     op.done = 1;
+    // A write voided by a core reset is answered SLVERR and leaves every register as it was
+    if (op.resp !== RESP_OKAY) return;
     case (op.addr)
       REG_CTRL: begin
         logic [31:0] merged;
@@ -977,7 +1007,7 @@ module rsf_tb;
     tick(low_cycles);
     rst_n <= 1'b1;
     rst_rise = cycle + 1;
-    credit_start = rst_rise + 8;
+    credit_start = rst_rise + 10;
     core_link_reset = 0;
   endtask
 
@@ -1296,7 +1326,7 @@ module rsf_tb;
     aresetn <= 1'b1;
     rst_rise = cycle + 1;
     aresetn_rise = cycle + 1;
-    credit_start = rst_rise + 8;
+    credit_start = rst_rise + 10;
     core_link_reset = 0;
     model.core_reset(cycle);
 
@@ -3226,7 +3256,7 @@ module rsf_tb;
     if (core) begin
       rst_n <= 1'b1;
       rst_rise = cycle + 1;
-      credit_start = rst_rise + 8;
+      credit_start = rst_rise + 10;
       core_link_reset = 0;
     end
     if (axi) begin
@@ -3376,6 +3406,41 @@ module rsf_tb;
     final_writeback_no_restore("model_final_writeback_hits_buffer_after", 4, 124, 0, 0);
   endtask
 
+  // A read of the pending allocation during the eviction counts one line, so the installed region
+  // stays tracked after its allocating die drops its line
+  task automatic pending_read_counts(string name, int bank, int set_index);
+    logic [39:0] regions [$];
+    logic [39:0] pending_region;
+    rsf_request third;
+    longint sent;
+    start_test(name);
+    silent_flush = 1;
+    fill_set(bank, set_index, 1, -1, regions);
+    auto_ack = 0;
+
+    // start the eviction, then read the pending region from a second die
+    pending_region = new_region(bank, set_index);
+    step(OP_READ_SHARED, 0, line_in(pending_region, 0), DEST_MC, -1, "miss starts an eviction");
+    wait_binv(bank, 1, sent);
+    step(OP_READ_SHARED, 2, line_in(pending_region, 1), DEST_HA, 0, "second die reads the pending allocation");
+    expect_evicting(1, "eviction held by its acknowledgement");
+    $display("%s: back-invalidate to die 1 at %0d, pending read by die 2 went to home", name, sent);
+
+    // install the pending allocation with two lines
+    release_acks();
+    wait_idle();
+    silent_flush = 0;
+
+    // drop the allocating die's line, then read from a third die
+    step(OP_CLEAN_DROP, 0, line_in(pending_region, 0), DEST_HA, 0, "allocating die drops its line");
+    third = request_now(OP_READ_SHARED, 3, line_in(pending_region, 2));
+    expect_out(third, DEST_HA, 0, "third die reads the region with one line still held");
+    wait_idle();
+    if (third.observed)
+      $display("%s: read by die 3 after the drop went to %s route %02h", name, dest_name(third.dest), third.route);
+    end_test();
+  endtask
+
   // Counterexamples of the protocol models, one test each
   task automatic run_cases();
     if (FINAL_REVISION) begin
@@ -3388,6 +3453,7 @@ module rsf_tb;
       same_set_bypass("model_same_set_bypass", 7);
       tracker_full_writeback("model_writeback_home_count", 2, 1);
       run_restore_dis_cases();
+      egress_wait_bound("egress_wait_bound", 1);
       return;
     end
     ack_after_reads("model_binv_ack_after_reads", 0, 10);
@@ -3405,6 +3471,8 @@ module rsf_tb;
     second_miss_busy_engine("model_second_miss_during_eviction", 0, 50);
     release_during_eviction("model_victim_release_during_eviction", 1, 15);
     tracker_full_writeback("model_writeback_home_count", 2, 1);
+    pending_read_counts("dir_pending_read_counts", 5, 16);
+    egress_wait_bound("egress_wait_bound", 1);
   endtask
 
   // Traffic sources
@@ -3427,15 +3495,23 @@ module rsf_tb;
     for (int c = 0; c < NUM_CHANNELS; c++) worker_channel[c].delete();
   endfunction
 
+  // Counts of the last measured window
+  int window_flits [4];
+  int window_sent;
+  int window_held [2];
+
   // Accepted requests a cycle over a window of steady traffic
   task automatic measure_rate(int warm, int window, output real rate);
     int starved [NUM_CHANNELS];
     int stalled [NUM_CHANNELS];
+    int flits_start [4];
     longint count_start;
     longint cycle_start;
     tick(warm);
     count_start = sent_total;
     cycle_start = cycle;
+    window_held[0] = sent_unobserved;
+    for (int k = 0; k < 4; k++) flits_start[k] = out_flits[k];
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       starved[c] = 0;
       stalled[c] = 0;
@@ -3448,6 +3524,9 @@ module rsf_tb;
       end
     end
     rate = real'(sent_total - count_start) / real'(cycle - cycle_start);
+    window_sent = int'(sent_total - count_start);
+    window_held[1] = sent_unobserved;
+    for (int k = 0; k < 4; k++) window_flits[k] = out_flits[k] - flits_start[k];
     for (int c = 0; c < NUM_CHANNELS; c++)
       $display("%s: req%0d had nothing to send in %0d cycles and waited in %0d cycles", test_name, c,
                starved[c], stalled[c]);
@@ -3462,59 +3541,434 @@ module rsf_tb;
     clear_workers();
   endtask
 
-  // Mixed traffic on every channel, every bank
-  task automatic test_mixed_traffic();
-    real rate;
-    int flits_before [3];
-    int flits [3];
-    int total;
-    start_test("workload");
-    for (int k = 0; k < 3; k++) flits_before[k] = out_flits[k];
+  // Kinds of request in the mixed traffic
+  localparam int MIXED_DIRECT = 0;
+  localparam int MIXED_FORWARD = 1;
+  localparam int MIXED_HOME = 2;
 
-    // Give each bank private, paired and shared regions, one region a set, so that no set fills.
-    for (int b = 0; b < num_banks; b++) begin
-      for (int c = 0; c < NUM_CHANNELS; c++) begin
-        int w;
-        w = add_worker(b, c, 1, b + c, 64, 8);
-        workers[w].unique_percent = 100;
-        w = add_worker(b, c + 16, 1, b + c + 3, 64, 2);
-        workers[w].unique_percent = 50;
-        workers[w].drop_percent = 50;
-        w = add_worker(b, c + 32, 2, b + 2 * c, 1, 2);
-        workers[w].unique_percent = 0;
-        workers[w].drop_percent = 100;
-        w = add_worker(b, c + 36, 2, b + 2 * c + 1, 1, 2);
-        workers[w].unique_percent = 0;
-        workers[w].drop_percent = 100;
-        w = add_worker(b, c + 40, 2, b + 2 * c + 5, 1, 2);
-        workers[w].unique_percent = 0;
-        workers[w].drop_percent = 100;
-        w = add_worker(b, c + 48, 3, b + 3 * c, 64, 1);
+  // A region waits in its pool behind this many later ones, so that no bank sees one region twice in a row
+  localparam int MIXED_AGE = 16;
+
+  localparam int MIXED_WARM = 500;
+  localparam int MIXED_WINDOW = 4000;
+
+  bit mixed_on;
+  int mixed_made [3];
+  int mixed_stand_ins;
+  int mixed_bank_count [MAX_BANKS];
+  int mixed_set_use [int];
+  logic [39:0] mixed_single_region [NUM_CHANNELS][$];
+  int mixed_single_die [NUM_CHANNELS][$];
+  logic [39:0] mixed_pair_region [NUM_CHANNELS][$];
+  int mixed_pair_dies [NUM_CHANNELS][$];
+  rsf_request mixed_direct [$];
+
+  // Results of the last run of the mix
+  int mixed_flits [4];
+  int mixed_total;
+  int mixed_extra;
+  int mixed_tracker_home;
+
+  // Draw a random region for a channel, whose bytes the bank hash then folds
+  function automatic logic [39:0] mixed_fresh_region(int channel);
+    logic [39:0] region;
+    region = 40'(rng.next());
+    region[1:0] = 2'(channel);
+    return region;
+  endfunction
+
+  // Draw a fresh region for a direct request into a set that holds fewer than limit regions, in any bank but one
+  function automatic logic [39:0] mixed_direct_region(int channel, int limit, int skip_bank);
+    logic [39:0] region;
+    region = mixed_fresh_region(channel);
+    while (bank_of(region, num_banks) == skip_bank ||
+           (mixed_set_use.exists(set_key(region)) && mixed_set_use[set_key(region)] >= limit))
+      region = mixed_fresh_region(channel);
+    if (!mixed_set_use.exists(set_key(region))) mixed_set_use[set_key(region)] = 0;
+    mixed_set_use[set_key(region)]++;
+    return region;
+  endfunction
+
+  function automatic bit mixed_quiet(logic [39:0] region);
+    for (int d = 0; d < NUM_DIES; d++) begin
+      bit [42:0] key;
+      key = {3'(d), region};
+      if (dies.regions.exists(key) && dies.regions[key].invalidating) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic rsf_request mixed_send(int channel, logic [3:0] opcode, int die, logic [39:0] region);
+    mixed_bank_count[bank_of(region, num_banks)]++;
+    return queue_request(channel, opcode, die, {region, 6'(rng.below(64))}, 0, -1);
+  endfunction
+
+  // Queue one request of a kind on a channel
+  function automatic void mixed_request(int channel, int kind);
+    logic [39:0] region;
+    int first;
+
+    // forward: a second die reads a region that one die holds
+    if (kind == MIXED_FORWARD && mixed_single_region[channel].size() > MIXED_AGE) begin
+      region = mixed_single_region[channel].pop_front();
+      first = mixed_single_die[channel].pop_front();
+      if (mixed_quiet(region)) begin
+        int second;
+        second = (first + 1 + rng.below(NUM_DIES - 1)) % NUM_DIES;
+        void'(mixed_send(channel, OP_READ_SHARED, second, region));
+        mixed_pair_region[channel].push_back(region);
+        mixed_pair_dies[channel].push_back(first * NUM_DIES + second);
+        mixed_made[kind]++;
+        return;
       end
     end
 
-    // In the final revision ten regions share one set of each bank, so that victims enter the
-    // buffer and come back from it.
-    traffic_backlog = 6;
-    traffic_on = 1;
-    measure_rate(400, 3000, rate);
-    stop_traffic();
-
-    total = 0;
-    for (int k = 0; k < 3; k++) begin
-      flits[k] = out_flits[k] - flits_before[k];
-      total += flits[k];
+    // home: a third die reads a region that two dies hold
+    if (kind == MIXED_HOME && mixed_pair_region[channel].size() > MIXED_AGE) begin
+      int pair;
+      region = mixed_pair_region[channel].pop_front();
+      pair = mixed_pair_dies[channel].pop_front();
+      if (mixed_quiet(region)) begin
+        int third;
+        third = rng.below(NUM_DIES);
+        while (third == pair / NUM_DIES || third == pair % NUM_DIES) third = (third + 1) % NUM_DIES;
+        void'(mixed_send(channel, OP_READ_SHARED, third, region));
+        mixed_made[kind]++;
+        return;
+      end
     end
-    $display("workload: %0d requests out, mc %0d ofw %0d ha %0d", total, flits[OUT_MC], flits[OUT_OFW],
-             flits[OUT_HA]);
+
+    // direct: the first read of a fresh region allocates it
+    // Draw again for the rare set that already holds six regions of the mix, because two reads that
+    // need an eviction in one bank from two channels at once have no fixed order.
+    if (kind == MIXED_DIRECT) begin
+      region = mixed_direct_region(channel, 6, -1);
+      first = rng.below(NUM_DIES);
+      mixed_direct.push_back(mixed_send(channel, rng.chance(30) ? OP_READ_UNIQUE : OP_READ_SHARED, first, region));
+      mixed_single_region[channel].push_back(region);
+      mixed_single_die[channel].push_back(first);
+      mixed_made[kind]++;
+      return;
+    end
+
+    // Send an opcode outside the table instead while the pools fill, which also goes to home
+    void'(mixed_send(channel, 4'h6, rng.below(NUM_DIES), mixed_fresh_region(channel)));
+    mixed_stand_ins++;
+    mixed_made[MIXED_HOME]++;
+  endfunction
+
+  // Keep every channel's queue full, in blocks of two direct requests, one forward and one home
+  function automatic void mixed_fill(int backlog);
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      while (fabric_queue[c].size() < backlog) begin
+        int kinds [4];
+        kinds = '{MIXED_DIRECT, MIXED_DIRECT, MIXED_FORWARD, MIXED_HOME};
+        for (int i = 3; i > 0; i--) begin
+          int j;
+          int kept;
+          j = rng.below(i + 1);
+          kept = kinds[i];
+          kinds[i] = kinds[j];
+          kinds[j] = kept;
+        end
+        foreach (kinds[i]) mixed_request(c, kinds[i]);
+      end
+    end
+  endfunction
+
+  // Run the mix with memory completions a given number of cycles after a direct request leaves, then drain
+  task automatic mixed_run(int latency, output real rate);
+    int flits_before [4];
+    int made;
+    int most;
+    int fewest;
+    int on_mc;
+    int no_allocate;
+    int latency_before;
+    longint sent_before;
+    for (int k = 0; k < 4; k++) flits_before[k] = out_flits[k];
+    sent_before = sent_total;
+    latency_before = mc_latency;
+    mc_latency = latency;
+
+    // Empty the pools and counts
+    for (int k = 0; k < 3; k++) mixed_made[k] = 0;
+    mixed_stand_ins = 0;
+    for (int b = 0; b < MAX_BANKS; b++) mixed_bank_count[b] = 0;
+    mixed_set_use.delete();
+    mixed_direct.delete();
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      mixed_single_region[c].delete();
+      mixed_single_die[c].delete();
+      mixed_pair_region[c].delete();
+      mixed_pair_dies[c].delete();
+    end
+    $display("%s: random regions on four channels at full credit, half direct, memory completions after %0d cycles",
+             test_name, mc_latency);
+
+    // Fill the queues at the falling edge, away from the bench's own work at the rising edge
+    mixed_on = 1;
+    fork
+      begin
+        longint next_report;
+        longint sent_at_report;
+        next_report = cycle + 1000;
+        sent_at_report = sent_total;
+        while (mixed_on) begin
+          @(negedge clk);
+          if (mixed_on) mixed_fill(INGRESS_DEPTH);
+          if (cycle >= next_report) begin
+            $display("%s: cycle %0d, %0.3f requests a cycle over the last 1000", test_name, cycle,
+                     real'(sent_total - sent_at_report) / 1000.0);
+            sent_at_report = sent_total;
+            next_report += 1000;
+          end
+        end
+      end
+    join_none
+    measure_rate(MIXED_WARM, MIXED_WINDOW, rate);
+    mixed_on = 0;
+    wait_idle();
+
+    // Count what the mix made and where it went
+    mixed_total = 0;
+    for (int k = 0; k < 4; k++) mixed_flits[k] = out_flits[k] - flits_before[k];
+    for (int k = 0; k < 3; k++) mixed_total += mixed_flits[k];
+    made = mixed_made[MIXED_DIRECT] + mixed_made[MIXED_FORWARD] + mixed_made[MIXED_HOME];
+    mixed_extra = int'(sent_total - sent_before) - made;
+    most = 0;
+    fewest = made;
+    for (int b = 0; b < num_banks; b++) begin
+      if (mixed_bank_count[b] > most) most = mixed_bank_count[b];
+      if (mixed_bank_count[b] < fewest) fewest = mixed_bank_count[b];
+    end
+
+    // Sort the direct requests by where they left
+    // A first read that goes to home and still allocates found its bank's tracker full, because the
+    // enables are set. One that goes to home without allocating met its set's eviction.
+    on_mc = 0;
+    no_allocate = 0;
+    mixed_tracker_home = 0;
+    foreach (mixed_direct[i]) begin
+      if (mixed_direct[i].dest == OUT_MC) on_mc++;
+      else if (mixed_direct[i].dest == OUT_HA && mixed_direct[i].route[0]) no_allocate++;
+      else if (mixed_direct[i].dest == OUT_HA) mixed_tracker_home++;
+    end
+
+    $display("%s: made %0d direct, %0d forward and %0d home requests, %0d home ones in place of reads", test_name,
+             mixed_made[MIXED_DIRECT], mixed_made[MIXED_FORWARD], mixed_made[MIXED_HOME], mixed_stand_ins);
+    $display("%s: banks got %0d to %0d of them, %0d requests came from the dies outside the mix", test_name, fewest,
+             most, mixed_extra);
+    $display("%s: %0d requests out, mc %0d ofw %0d ha %0d, %0d back-invalidates", test_name, mixed_total,
+             mixed_flits[OUT_MC], mixed_flits[OUT_OFW], mixed_flits[OUT_HA], mixed_flits[OUT_BINV]);
+    $display("%s: shares at the ports mc %0.1f%% ofw %0.1f%% ha %0.1f%%", test_name,
+             100.0 * real'(mixed_flits[OUT_MC]) / real'(mixed_total),
+             100.0 * real'(mixed_flits[OUT_OFW]) / real'(mixed_total),
+             100.0 * real'(mixed_flits[OUT_HA]) / real'(mixed_total));
+    $display("%s: %0d direct requests, %0d out on mc, %0d to home from full trackers, %0d to home no-allocate",
+             test_name, mixed_direct.size(), on_mc, mixed_tracker_home, no_allocate);
+    $display("%s: in the window mc %0d ofw %0d ha %0d, mc busy in %0.1f%% of the cycles", test_name,
+             window_flits[OUT_MC], window_flits[OUT_OFW], window_flits[OUT_HA],
+             100.0 * real'(window_flits[OUT_MC]) / real'(MIXED_WINDOW));
+    stop_traffic();
+    mc_latency = latency_before;
+
+    // Check the mix itself
+    if (2 * mixed_made[MIXED_DIRECT] != made)
+      bench_fail($sformatf("%s: %0d of %0d requests made direct, expected half", test_name, mixed_made[MIXED_DIRECT],
+                           made));
+    if (50 * mixed_flits[OUT_BINV] > mixed_total)
+      bench_fail($sformatf("%s: %0d back-invalidates for %0d requests, evictions must stay rare", test_name,
+                           mixed_flits[OUT_BINV], mixed_total));
+  endtask
+
+  // Random regions on every channel at full credit, exactly half of them direct
+  task automatic test_mixed_traffic();
+    real rate;
+    int mc_flits;
+    int other_flits;
+    int drawn;
+
+    // Complete direct requests after 6 cycles instead of 40, so that no tracker fills and exactly half
+    // of the requests leave on mc. At exactly half, 2.0 requests a cycle means mc at one flit a cycle.
+    start_test("workload_half");
+    mixed_run(6, rate);
+    mc_flits = window_flits[OUT_MC];
+    other_flits = window_flits[OUT_OFW] + window_flits[OUT_HA];
+    drawn = window_held[0] - window_held[1];
+    $display("workload_half: window %0d in, %0d out on mc, %0d on ofw and ha, held %0d at its start, %0d at its end",
+             window_sent, mc_flits, other_flits, window_held[0], window_held[1]);
+    $display("FIGURE requests_per_cycle_half %0.5f", rate);
+    $display("FIGURE mc_busy_percent_half %0.2f", 100.0 * real'(mc_flits) / real'(MIXED_WINDOW));
+    if (mixed_tracker_home != 0)
+      bench_fail($sformatf("workload_half: full trackers sent %0d direct requests to home", mixed_tracker_home));
+    if (mc_flits != MIXED_WINDOW)
+      bench_fail($sformatf("workload_half: mc idle in %0d of the %0d cycles of the window", MIXED_WINDOW - mc_flits,
+                           MIXED_WINDOW));
+
+    // Hold the counted rate to 2.0 less the window's own imbalance, which is the excess of mc's flits
+    // over those of ofw and ha plus the requests drawn from those held in the slice at the window's start.
+    // Every request taken in leaves in the window or stays held, so taken = mc + other - drawn exactly,
+    // and the bound comes down to mc sending a flit in every cycle, with no tolerance.
+    if (window_sent < 2 * MIXED_WINDOW - (mc_flits - other_flits) - drawn)
+      bench_fail($sformatf("workload_half: %0d requests taken in over %0d cycles, below %0d", window_sent,
+                           MIXED_WINDOW, 2 * MIXED_WINDOW - (mc_flits - other_flits) - drawn));
+    end_test();
+
+    // Complete direct requests after 40 cycles, the specification's memory model
+    start_test("workload");
+    mixed_run(40, rate);
+
+    // The mix is exactly half direct, so only the requests outside it can take a destination past half.
     for (int k = 0; k < 3; k++)
-      if (2 * flits[k] > total + total / 10)
-        bench_fail($sformatf("workload: %s took %0d of %0d requests, the mix must keep it near half or below",
-                             dest_name(k), flits[k], total));
-    $display("workload: %0.3f requests a cycle over 3000 cycles of mixed traffic", rate);
+      if (2 * mixed_flits[k] > mixed_total + 2 * mixed_extra)
+        bench_fail($sformatf("workload: %s took %0d of %0d requests, more than half", dest_name(k), mixed_flits[k],
+                             mixed_total));
+    $display("workload: %0.3f requests a cycle over %0d cycles of mixed traffic", rate, MIXED_WINDOW);
     $display("FIGURE requests_per_cycle %0.3f", rate);
-    if (rate < 0.5 * num_banks / 2.0)
+    if (rate < num_banks / 4.0)
       bench_fail($sformatf("workload: %0.3f requests a cycle, the slice must sustain %0.1f", rate, num_banks / 4.0));
+    end_test();
+
+    // Clear FORWARD_EN, so that the mix's forwarded reads go to home and mc and ha each take exactly half
+    start_test("workload_two_half");
+    write_ctrl({ctrl_shadow[3], 3'b011});
+    mixed_run(6, rate);
+    write_ctrl({ctrl_shadow[3], 3'b111});
+    $display("workload_two_half: window %0d in, mc %0d ofw %0d ha %0d, held %0d at its start, %0d at its end",
+             window_sent, window_flits[OUT_MC], window_flits[OUT_OFW], window_flits[OUT_HA], window_held[0],
+             window_held[1]);
+    $display("workload_two_half: mc busy in %0.2f%% and ha in %0.2f%% of the cycles, %0.5f requests a cycle",
+             100.0 * real'(window_flits[OUT_MC]) / real'(MIXED_WINDOW),
+             100.0 * real'(window_flits[OUT_HA]) / real'(MIXED_WINDOW), rate);
+
+    // Report the rate without checking it, because its shortfall is listed as a miss with this figure.
+    $display("FIGURE requests_per_cycle_two_half %0.5f", rate);
+    if (mixed_tracker_home != 0)
+      bench_fail($sformatf("workload_two_half: full trackers sent %0d direct requests to home", mixed_tracker_home));
+    if (mixed_flits[OUT_OFW] != 0)
+      bench_fail($sformatf("workload_two_half: %0d requests forwarded while FORWARD_EN was clear",
+                           mixed_flits[OUT_OFW]));
+    end_test();
+  endtask
+
+  // Direct requests that stall every other bank on mc
+  localparam int WAIT_BOUND = 32;
+  localparam int WAIT_WINDOW = 5000;
+
+  bit load_on;
+  longint load_cycles;
+  longint load_waits;
+
+  // Keep one way of every set free, so that no request of the load starts an eviction
+  function automatic void load_fill(int quiet_bank);
+    for (int c = 0; c < NUM_CHANNELS - 1; c++) begin
+      while (fabric_queue[c].size() < INGRESS_DEPTH) begin
+        logic [39:0] region;
+        region = mixed_direct_region(c, NUM_WAYS - 1, quiet_bank);
+        mixed_direct.push_back(mixed_send(c, OP_READ_SHARED, rng.below(NUM_DIES), region));
+      end
+    end
+  endfunction
+
+  // Single direct requests to one bank from the last channel, each sent after the one before has
+  // left, while the other channels keep mc saturated with direct requests to every other bank
+  task automatic egress_wait_bound(string name, int bank);
+    int latency_before;
+    int mc_before;
+    int set_index;
+    int longest;
+    int probes;
+    int off_mc;
+    longint total_wait;
+    longint window_start;
+    start_test(name);
+    latency_before = mc_latency;
+    mc_latency = 6;
+
+    // Count the regions that earlier tests left in each set
+    mixed_set_use.delete();
+    mixed_direct.delete();
+    for (int b = 0; b < num_banks; b++) begin
+      for (int s = 0; s < 256; s++) begin
+        set_t contents;
+        int used;
+        contents = model.banks[b].get_set(s);
+        used = 0;
+        for (int w = 0; w < NUM_WAYS; w++) used += contents.entry[w].valid;
+        if (used > 0) mixed_set_use[b * 256 + s] = used;
+      end
+    end
+
+    // Start the load at the falling edge, away from the bench's own work
+    load_on = 1;
+    load_cycles = 0;
+    load_waits = 0;
+    fork
+      while (load_on) begin
+        @(negedge clk);
+        if (load_on) begin
+          load_fill(bank);
+          load_cycles++;
+          for (int c = 0; c < NUM_CHANNELS - 1; c++) load_waits += fabric_credit[c] == 0;
+        end
+      end
+    join_none
+    tick(300);
+
+    // Send each probe a few cycles after the one before has left, so that the starts fall in every phase of
+    // the stalled banks' grants
+    window_start = cycle;
+    mc_before = out_flits[OUT_MC];
+    set_index = 3;
+    longest = 0;
+    total_wait = 0;
+    probes = 0;
+    while (cycle - window_start < WAIT_WINDOW) begin
+      rsf_request probe;
+      logic [39:0] region;
+      int waited;
+      while (mixed_set_use.exists(bank * 256 + set_index) && mixed_set_use[bank * 256 + set_index] >= NUM_WAYS - 1)
+        set_index = (set_index + 4) % 256;
+      region = new_region(bank, set_index);
+      if (!mixed_set_use.exists(set_key(region))) mixed_set_use[set_key(region)] = 0;
+      mixed_set_use[set_key(region)]++;
+      set_index = (set_index + 4) % 256;
+      probe = queue_request(channel_of(region), OP_READ_SHARED, rng.below(NUM_DIES), line_in(region, rng.below(64)),
+                            cycle + 1 + rng.below(8), -1);
+      wait_seen(probe, 2000);
+      if (!probe.observed) break;
+      probes++;
+      waited = int'(probe.t_out - probe.t_in);
+      total_wait += waited;
+      if (waited > longest) longest = waited;
+      if (probe.dest != OUT_MC)
+        bench_fail($sformatf("%s: %s went to %s, expected mc", name, probe.describe(), dest_name(probe.dest)));
+      else if (waited > WAIT_BOUND)
+        bench_fail($sformatf("%s: %s at the mc pins %0d cycles after the req%0d pins, the bound is %0d", name,
+                             probe.describe(), waited, probe.channel, WAIT_BOUND));
+    end
+    $display("%s: %0d requests to bank %0d over %0d cycles, at the mc pins after %0d cycles at most, %0.1f on average",
+             name, probes, bank, cycle - window_start, longest, real'(total_wait) / real'(probes > 0 ? probes : 1));
+    $display("%s: mc busy in %0d of %0d cycles, the loaded channels waited for a credit in %0.1f%% of theirs", name,
+             out_flits[OUT_MC] - mc_before, cycle - window_start,
+             100.0 * real'(load_waits) / real'((NUM_CHANNELS - 1) * (load_cycles > 0 ? load_cycles : 1)));
+    if (out_flits[OUT_MC] - mc_before != cycle - window_start)
+      bench_fail($sformatf("%s: mc idle in %0d cycles, the load must keep it busy", name,
+                           cycle - window_start - (out_flits[OUT_MC] - mc_before)));
+
+    // Drain, then check that the load stayed on mc
+    load_on = 0;
+    wait_idle();
+    off_mc = 0;
+    foreach (mixed_direct[i]) off_mc += mixed_direct[i].dest != OUT_MC;
+    $display("%s: %0d requests of the load, %0d of them not on mc", name, mixed_direct.size(), off_mc);
+    if (off_mc != 0)
+      bench_fail($sformatf("%s: %0d requests of the load went elsewhere than mc", name, off_mc));
+    flush_dies();
+    mixed_direct.delete();
+    mixed_set_use.delete();
+    mc_latency = latency_before;
     end_test();
   endtask
 
@@ -4217,46 +4671,55 @@ module rsf_tb;
     repeat (low_cycles) @(negedge clk);
     rst_n = 1'b1;
     rst_rise = cycle;
-    credit_start = rst_rise + 8;
+    credit_start = rst_rise + 10;
     core_link_reset = 0;
   endtask
 
-  // One CTRL write of 0x9 with rst_n falling offset clk cycles before its AW reaches the pins. Edges
-  // are counted from the first clk edge after rst_n falls (1) or rises (rise 1).
-  task automatic axi_window_offset(string name, bit split, int offset, int latency, ref int fourth_edge_resets);
+  // Edge names for the port sweep: counted from the fall up to the rise, from the rise after it
+  function automatic string port_edge_name(int edge_index, int rise_offset);
+    if (edge_index > rise_offset) return $sformatf("rise edge %0d", edge_index - rise_offset);
+    return $sformatf("edge %0d", edge_index);
+  endfunction
+
+  // A transfer offered from an aclk edge is taken there while the port is open, else when it opens again
+  function automatic int port_take_edge(int offered, int last_open, int reopen);
+    if (offered <= last_open || offered >= reopen) return offered;
+    return reopen;
+  endfunction
+
+  // One CTRL write of 0x7 over CTRL at 0x6 and one read of ID, with rst_n falling offset clk cycles
+  // before AW and AR reach the pins. Edges are counted from the first clk edge after rst_n falls (1),
+  // and named from the first clk edge after it rises (rise edge 1) once past it.
+  task automatic axi_port_offset(string name, bit split, int offset, ref int late_resets);
     rsf_axi_op op;
     longint launch;
     longint fall;
     longint rise;
+    rsf_axi_op read;
     logic [31:0] status;
     logic [31:0] ctrl_read;
-    logic [3:0] ctrl_expected;
     int polls;
-    bit odd_phase;
-    int last_open;
-    int reset_edge;
+    int rise_offset;
     int aw_first;
     int w_first;
     int aw_taken;
     int w_taken;
-    int written_edge;
-    longint last_taken;
-    bit completed_early;
-    bit fully_held;
-    string outcome;
-    string sync;
-    string pattern;
-    string aw_where;
-    string w_where;
-    string written_where;
+    int ar_edge;
+    int b_edge;
+    int r_edge;
+    int chosen;
 
     op = new();
     op.write = 1;
     op.addr = REG_CTRL;
-    op.data = 32'h9;
+    op.data = 32'h7;
     op.data_delay = split;
+    read = new();
+    read.write = 0;
+    read.addr = REG_ID;
+    write_ctrl(4'h6);
 
-    // place AW at the pins in cycle launch + 1 and rst_n low from cycle launch + 1 - offset
+    // place AW and AR at the pins in cycle launch + 1 and rst_n low from cycle launch + 1 - offset
     @(posedge aclk);
     launch = cycle + 20;
     watch_cycle.delete();
@@ -4266,6 +4729,7 @@ module rsf_tb;
       begin
         while (cycle != launch - 1) @(posedge clk);
         axi_queue.push_back(op);
+        side_read = read;
       end
       begin
         while (cycle != launch - offset) @(posedge clk);
@@ -4274,15 +4738,17 @@ module rsf_tb;
     join
     fall = rst_fall;
     rise = rst_rise;
-    for (int i = 0; i < 400 && !op.done; i++) @(posedge clk);
+    for (int i = 0; i < 400 && !(op.done && read.done); i++) @(posedge clk);
+    while (cycle < rise + 12) @(posedge clk);
     ready_watch = 0;
-    if (!op.done) begin
-      bench_fail($sformatf("%s: write at offset %0d got no response", name, offset));
+    side_read = null;
+    if (!op.done || !read.done) begin
+      bench_fail($sformatf("%s: offset %0d, %s got no response", name, offset, op.done ? "the read" : "the write"));
       return;
     end
-    if (op.t_address != launch + 1 || fall != launch + 1 - offset)
-      bench_fail($sformatf("%s: AW at the pins in cycle %0d and rst_n low from %0d, planned %0d and %0d", name,
-                           op.t_address, fall, launch + 1, launch + 1 - offset));
+    if (op.t_address != launch + 1 || read.t_address != launch + 1 || fall != launch + 1 - offset)
+      bench_fail($sformatf("%s: AW and AR at the pins in cycles %0d and %0d and rst_n low from %0d, planned %0d and %0d",
+                           name, op.t_address, read.t_address, fall, launch + 1, launch + 1 - offset));
 
     // CTRL once the SRAM clear is done, before software writes it again
     polls = 0;
@@ -4290,122 +4756,154 @@ module rsf_tb;
       axi_read(REG_STATUS, status);
       polls++;
     end while (!status[0] && polls < 400);
+    if (!status[0]) bench_fail($sformatf("%s: offset %0d, STATUS.CLEAR_DONE never rose", name, offset));
     axi_read(REG_CTRL, ctrl_read);
 
-    // last aclk edge at which the port takes a transfer, from arready with no read in progress
-    odd_phase = ((watch_cycle[0] - fall + 1) % 2) != 0;
-    last_open = -99;
-    foreach (watch_cycle[i]) begin
-      int edge_index;
-      edge_index = int'(watch_cycle[i] - fall) + 1;
-      if (watch_cycle[i] - rise + 1 <= 2 && watch_ready[i][2] === 1'b1) last_open = edge_index;
-    end
-
-    // The simulated first flop of the core reset synchronizer never goes metastable, so this run
-    // sees the reset from the third edge and the port closing at edge 3 (aclk on odd edges) or 4.
-    // A metastable flop moves the reset to the fourth edge, which the interface allows, and keeps
-    // the port open to edge 5 in the odd phase. That window is accepted too, with the outcomes that
-    // follow from it. In the even phase both close at edge 4, and the labels assume the third edge.
-    if (last_open == (odd_phase ? 3 : 4)) begin
-      reset_edge = 3;
-      sync = "reset from edge 3";
-    end else if (odd_phase && last_open == 5) begin
-      reset_edge = 4;
-      sync = "reset from edge 4, first flop late";
-      fourth_edge_resets++;
-    end else begin
-      reset_edge = 3;
-      sync = "port window not allowed";
-      bench_fail($sformatf("%s: offset %0d, port takes transfers up to edge %0d, aclk on %s edges", name, offset,
-                           last_open, odd_phase ? "odd" : "even"));
-    end
-
-    // readies open up to the close and low from then until the core reset ends
-    foreach (watch_cycle[i]) begin
-      int edge_index;
-      edge_index = int'(watch_cycle[i] - fall) + 1;
-      if (edge_index <= last_open && watch_ready[i][2] !== 1'b1)
-        bench_fail($sformatf("%s: offset %0d, arready low at edge %0d before the port closes", name, offset,
-                             edge_index));
-      if (edge_index > last_open && watch_cycle[i] - rise + 1 <= 2 && watch_ready[i] !== 3'b000)
-        bench_fail($sformatf("%s: offset %0d, readies %03b at edge %0d while the core is in reset", name, offset,
-                             watch_ready[i], edge_index));
-    end
-
-    // Handshakes come at the first edge that sees the valid while the port is open, else after the
-    // reset. AW is high from cycle launch + 1, which ends in a clk edge between two aclk edges.
+    // observed edges; aclk edges fall on the edges of the parity of offset
+    rise_offset = int'(rise - fall);
     aw_first = offset + 2;
     w_first = aw_first + 2 * split;
     aw_taken = int'(op.t_address_taken - fall) + 1;
     w_taken = int'(op.t_data_taken - fall) + 1;
-    if (aw_first <= last_open ? aw_taken != aw_first : op.t_address_taken - rise + 1 < 3)
-      bench_fail($sformatf("%s: offset %0d, AW from edge %0d taken at edge %0d, port open to edge %0d", name, offset,
-                           aw_first, aw_taken, last_open));
-    if (w_first <= last_open ? w_taken != w_first : op.t_data_taken - rise + 1 < 3)
-      bench_fail($sformatf("%s: offset %0d, W from edge %0d taken at edge %0d, port open to edge %0d", name, offset,
-                           w_first, w_taken, last_open));
+    ar_edge = int'(read.t_address_taken - fall) + 1;
+    b_edge = int'(op.t_response - fall);
+    r_edge = int'(read.t_response - fall);
 
-    // Register written one clk edge before axi_bvalid rises (Restores disabled (A1), cycle B-1)
-    last_taken = op.t_address_taken > op.t_data_taken ? op.t_address_taken : op.t_data_taken;
-    completed_early = aw_taken <= last_open - 2 && w_taken <= last_open - 2;
-    fully_held = !completed_early && aw_taken <= last_open && w_taken <= last_open;
-    written_edge = int'(op.t_response - fall) - 1;
-    if (completed_early) begin
-      ctrl_expected = CTRL_RESET;
-      outcome = written_edge < reset_edge ? "takes effect before the reset" : "dropped in the reset";
-      if (op.t_response != last_taken + latency)
-        bench_fail($sformatf("%s: offset %0d, axi_bvalid in cycle %0d, expected %0d", name, offset, op.t_response,
-                             last_taken + latency));
-    end else begin
-      ctrl_expected = 4'h9 & CTRL_BITS;
-      written_edge = int'(op.t_response - rise) - 1;
-      outcome = fully_held ? "held, committed after the reset" : "taken after the reset";
-      if (fully_held && (written_edge < 6 || written_edge > 8))
-        bench_fail($sformatf("%s: offset %0d, held write reaches CTRL at rise edge %0d, expected 6 to 8", name,
-                             offset, written_edge));
-      if (!fully_held && (op.t_response != last_taken + latency || written_edge < 6))
-        bench_fail($sformatf("%s: offset %0d, axi_bvalid in cycle %0d (rise edge %0d), expected %0d and edge 7 or later",
-                             name, offset, op.t_response, written_edge + 1, last_taken + latency));
+    // Judge against the timing of a first synchronizer flop on time, then late at the fall, the
+    // rise or both. The simulated flop is always on time, so a late match is counted and printed.
+    chosen = -1;
+    for (int variant = 0; variant <= 4 && chosen < 0; variant++) begin
+      int late_fall;
+      int late_rise;
+      int last_open;
+      int reset_first;
+      int reset_last;
+      int reopen;
+      int aw_expected;
+      int w_expected;
+      int ar_expected;
+      int b_expected;
+      logic [1:0] resp_expected;
+      logic [3:0] ctrl_expected;
+      string outcome;
+      string wrong [$];
+      wrong.delete();
+      late_fall = (variant % 4) % 2;
+      late_rise = (variant % 4) / 2;
+
+      // port open to the last aclk edge before edge 5, core in reset from edge 5 to rise edge 4,
+      // port open again from the first aclk edge from rise edge 7 on, each one edge later if late
+      last_open = 4 + late_fall;
+      if ((last_open - offset) % 2 != 0) last_open--;
+      reset_first = 5 + late_fall;
+      reset_last = rise_offset + 4 + late_rise;
+      reopen = rise_offset + 7 + late_rise;
+      if ((reopen - offset) % 2 != 0) reopen++;
+
+      // where each transfer is taken, and what the write comes to
+      aw_expected = port_take_edge(aw_first, last_open, reopen);
+      w_expected = port_take_edge(w_first, last_open, reopen);
+      ar_expected = port_take_edge(aw_first, last_open, reopen);
+      if (aw_expected <= last_open - 2 && w_expected <= last_open - 2) begin
+        resp_expected = RESP_OKAY;
+        ctrl_expected = CTRL_RESET;
+        b_expected = (aw_expected > w_expected ? aw_expected : w_expected) + 4;
+        outcome = "committed before the reset, cleared by it";
+      end else if (aw_expected <= last_open && w_expected <= last_open) begin
+        resp_expected = RESP_SLVERR;
+        ctrl_expected = CTRL_RESET;
+        b_expected = reopen + 2;
+        outcome = "held over the reset, void";
+      end else if (aw_expected <= last_open || w_expected <= last_open) begin
+        resp_expected = RESP_SLVERR;
+        ctrl_expected = CTRL_RESET;
+        b_expected = (aw_expected > w_expected ? aw_expected : w_expected) + 4;
+        outcome = "split by the reset, void";
+      end else begin
+        resp_expected = RESP_OKAY;
+        ctrl_expected = 4'h7;
+        b_expected = (aw_expected > w_expected ? aw_expected : w_expected) + 4;
+        outcome = "taken after the reset";
+      end
+
+      // readies low at every clk edge in the core reset and at every aclk edge while the port is closed
+      foreach (watch_cycle[i]) begin
+        int edge_index;
+        bit aclk_edge;
+        edge_index = int'(watch_cycle[i] - fall) + 1;
+        aclk_edge = ((edge_index - offset) % 2) == 0;
+        if (edge_index >= reset_first && edge_index <= reset_last && watch_ready[i] !== 3'b000)
+          wrong.push_back($sformatf("readies %03b (ar, aw, w) at %s with the core in reset", watch_ready[i],
+                                    port_edge_name(edge_index, rise_offset)));
+        else if (aclk_edge && edge_index > last_open && edge_index < reopen && watch_ready[i] !== 3'b000)
+          wrong.push_back($sformatf("readies %03b (ar, aw, w) at %s with the port closed", watch_ready[i],
+                                    port_edge_name(edge_index, rise_offset)));
+        if (edge_index == reopen && watch_ready[i][2] !== 1'b1)
+          wrong.push_back($sformatf("arready low at %s, where the port opens",
+                                    port_edge_name(edge_index, rise_offset)));
+      end
+      if (aw_taken != aw_expected)
+        wrong.push_back($sformatf("AW from %s taken at %s, expected %s", port_edge_name(aw_first, rise_offset),
+                                  port_edge_name(aw_taken, rise_offset), port_edge_name(aw_expected, rise_offset)));
+      if (w_taken != w_expected)
+        wrong.push_back($sformatf("W from %s taken at %s, expected %s", port_edge_name(w_first, rise_offset),
+                                  port_edge_name(w_taken, rise_offset), port_edge_name(w_expected, rise_offset)));
+      if (ar_edge != ar_expected)
+        wrong.push_back($sformatf("AR from %s taken at %s, expected %s", port_edge_name(aw_first, rise_offset),
+                                  port_edge_name(ar_edge, rise_offset), port_edge_name(ar_expected, rise_offset)));
+      if (op.resp !== resp_expected || b_edge != b_expected)
+        wrong.push_back($sformatf("write answered %0d with axi_bvalid from %s, expected %0d from %s (%s)", op.resp,
+                                  port_edge_name(b_edge, rise_offset), resp_expected,
+                                  port_edge_name(b_expected, rise_offset), outcome));
+      if (read.resp !== RESP_OKAY || read.rdata[31:16] !== 16'h5253 || r_edge != ar_expected + 2)
+        wrong.push_back($sformatf("read answered %0d, ID %08h, axi_rvalid from %s, expected OKAY from %s", read.resp,
+                                  read.rdata, port_edge_name(r_edge, rise_offset),
+                                  port_edge_name(ar_expected + 2, rise_offset)));
+      if (ctrl_read !== 32'(ctrl_expected))
+        wrong.push_back($sformatf("CTRL reads %08h after CLEAR_DONE, expected %0h (%s)", ctrl_read, ctrl_expected,
+                                  outcome));
+
+      // report against the first timing that fits, else against the flop on time
+      if (wrong.size() == 0 || variant == 4) begin
+        string pattern;
+        string phase;
+        string answer;
+        chosen = variant % 4;
+        if (wrong.size() == 0 && chosen != 0) late_resets++;
+        foreach (wrong[i]) bench_fail($sformatf("%s: offset %0d, %s", name, offset, wrong[i]));
+        pattern = "AW and W together";
+        if (split) pattern = "W one aclk cycle after AW";
+        phase = "even";
+        if ((offset % 2) != 0) phase = "odd";
+        answer = $sformatf("response %0d", op.resp);
+        if (op.resp === RESP_OKAY) answer = "OKAY";
+        if (op.resp === RESP_SLVERR) answer = "SLVERR";
+        if (wrong.size() != 0) outcome = "not as specified";
+        $display("%s: %s, offset %0d, aclk on %s edges, core in reset edge %0d to rise edge %0d, port open to edge %0d and from %s, AW at %s, W at %s, AR at %s, %s from %s, R from %s, CTRL %0h after CLEAR_DONE, %s",
+                 name, pattern, offset, phase, reset_first, reset_last - rise_offset, last_open,
+                 port_edge_name(reopen, rise_offset), port_edge_name(aw_taken, rise_offset),
+                 port_edge_name(w_taken, rise_offset), port_edge_name(ar_edge, rise_offset), answer,
+                 port_edge_name(b_edge, rise_offset), port_edge_name(r_edge, rise_offset), ctrl_read[3:0], outcome);
+      end
     end
-    if (op.resp !== RESP_OKAY) bench_fail($sformatf("%s: offset %0d, write answered %0d", name, offset, op.resp));
-    pattern = split ? "W one aclk cycle after AW" : "AW and W together";
-    aw_where = $sformatf("rise edge %0d", op.t_address_taken - rise + 1);
-    if (aw_taken <= last_open) aw_where = $sformatf("edge %0d", aw_taken);
-    w_where = $sformatf("rise edge %0d", op.t_data_taken - rise + 1);
-    if (w_taken <= last_open) w_where = $sformatf("edge %0d", w_taken);
-    written_where = $sformatf("rise edge %0d", written_edge);
-    if (completed_early) written_where = $sformatf("edge %0d", written_edge);
-    $display("%s: %s, offset %0d, AW at edge %0d, %s, port open to edge %0d, AW taken at %s, W at %s, CTRL written at %s, %s, CTRL %0h after CLEAR_DONE",
-             name, pattern, offset, aw_first, sync, last_open, aw_where, w_where, written_where, outcome, ctrl_read[3:0]);
-    if (ctrl_read !== 32'(ctrl_expected))
-      bench_fail($sformatf("%s: offset %0d, CTRL reads %08h after CLEAR_DONE, expected %0h (%s)", name, offset,
-                           ctrl_read, ctrl_expected, outcome));
 
-    // software's bring-up writes CTRL again
-    bring_up();
+    // software's bring-up, with CTRL left as the sweep found it
+    bring_up(0);
   endtask
 
-  // A CTRL write swept across the fall of rst_n, with AW and W together and with W one aclk cycle
-  // later, from AW six cycles before the fall to four edges after the window ends at the fifth edge
-  task automatic reset_core_axi_window();
+  // A CTRL write and an ID read swept across the fall of rst_n, with AW and W together and with W one
+  // aclk cycle later, from AW six cycles before the fall to eight cycles after it
+  task automatic reset_core_axi_port();
     string name;
-    rsf_axi_op op;
-    int latency;
-    int fourth_edge_resets;
-    name = "reset_core_axi_window";
+    int late_resets;
+    name = "reset_core_axi_port";
     start_test(name);
-
-    // time a write away from any reset
-    @(posedge aclk);
-    timed_ctrl_write(4'h7, op);
-    while (!op.done) @(posedge clk);
-    latency = int'(op.t_response - op.t_address_taken);
-    $display("%s: axi_bvalid %0d cycles after AW and W are taken", name, latency);
-
-    fourth_edge_resets = 0;
+    flush_dies();
+    late_resets = 0;
     for (int split = 0; split < 2; split++)
-      for (int offset = -6; offset <= 8; offset++) axi_window_offset(name, split, offset, latency, fourth_edge_resets);
-    $display("%s: %0d of 30 core resets taken from the fourth edge", name, fourth_edge_resets);
+      for (int offset = -6; offset <= 8; offset++) axi_port_offset(name, split, offset, late_resets);
+    $display("%s: %0d of 30 core resets fit only a late first synchronizer flop", name, late_resets);
+    write_ctrl(4'h7);
     end_test();
   endtask
 
@@ -4414,7 +4912,7 @@ module rsf_tb;
     reset_sweep("reset_core_in_transfer", 1, 0);
     a1_reset_first_cycle("a1_reset_first_cycle_core", 1, 0);
     if (FINAL_REVISION) final_reset_stray_ack();
-    reset_core_axi_window();
+    reset_core_axi_port();
   endtask
 
   task automatic run_reset_axi();
