@@ -446,7 +446,7 @@ interface now settle:
 
 The tests named in this table run in the final's testbench, which passes in
 the release runs. The case final_reset_stray_ack of finding 23 runs in the
-reset_core run of the final and of A1: after a core reset it sends
+reset_core run of the final: after a core reset it sends
 acknowledgements for every slot and one to a waiting slot, and checks that a
 later victim of the same die is still back-invalidated and restored with that
 die in its presence.
@@ -541,6 +541,12 @@ routed A0 of release 1.2. The change has to be made in the metal and via
 layers alone, so the reading covered how it is mapped onto spare cells and
 signed off as well as what it does. Findings L1
 to L7 follow. L1, L3 and L4 are serious, L2, L5, L6 and L7 moderate.
+
+Release 1.3 made the change as layout A1. Release 1.4 lays the final out
+anew with the bit in its RTL (``rtl/final/``), so the findings on the
+metal-only procedure (L3, L4, L6, L7 and R10, R11, R13, R14 below) concern
+release 1.3 alone, whose scripts run at commit 88c3a05. The findings on what
+the bit does hold for the final revision as it is now.
 
 .. list-table::
    :header-rows: 1
@@ -647,7 +653,7 @@ checks that restores come back when the bit is cleared.
 
 The late change was then read a second time, on its own, from the
 requirements, the specification and the interface, and from the RTL of the
-base, A0 (``rtl/final/``) and A1 (``rtl/final_a1/``), by reading alone and
+base, A0 (``rtl/final/``) and A1 (then ``rtl/final_a1/``), by reading alone and
 without simulation. The reading worked through fifteen scenarios, R1 to R15,
 and found the change to the decision correct. While a bank's copy of the bit
 is set, a read that hits the buffer in a set that is not poisoned goes to
@@ -666,30 +672,27 @@ minor.
      - Covered by
    * - R1
      - ``rst_n`` falls while software writes ``CTRL`` = 0x9. The port's
-       accept flag is an ``aclk`` register fed by the synchronized core
-       reset, so it falls only at the first ``aclk`` edge at which the core
-       logic is in reset, and the port can still take the write's address
-       or data at that edge. The port holds the write through the reset and
-       commits it early in the SRAM clear. ``FILTER_VALID`` is then set
-       before the dies have flushed, and a read of a region that a die took
-       before the reset misses and goes direct while that die may hold it
-       dirty. The base and A0 as released do the same.
-     - serious (older than A1)
-     - The base layers of the base, A0 and A1 are frozen, so the fix is in
-       the documents for now. The interface (Clocks and resets) gives the
-       window in ``aclk`` and ``clk`` edges from ``rst_n`` and the software
-       rule: no register write in progress from the fall of ``rst_n`` to
-       the fifth ``clk`` edge after it, and ``CTRL`` written again once
-       ``CLEAR_DONE`` is 1.
-       The RTL fix (the readies and the commit gated with the core reset,
-       and a held write dropped at a core reset) is for the next revision
-       that changes base layers.
-     - reset_core_axi_window (reset_core run, all three builds): a
-       ``CTRL`` write, address and data together or data one ``aclk``
-       cycle later, swept from six ``clk`` cycles before the fall of
-       ``rst_n`` to eight after it; it checks the close edge, the readies,
-       each handshake, whether the write takes effect, is dropped, is held
-       or waits, and ``CTRL`` after ``CLEAR_DONE``.
+       accept flag was an ``aclk`` register fed by the synchronized core
+       reset, so it fell only at the first ``aclk`` edge at which the core
+       logic was in reset, and the port could still take the write's
+       address or data at that edge. The port held the write through the
+       reset and committed it early in the SRAM clear. ``FILTER_VALID`` was
+       then set before the dies had flushed, and a read of a region that a
+       die took before the reset missed and went direct while that die
+       could hold it dirty. The base and the final of release 1.3 do this.
+     - serious (older than the late change)
+     - Mended in the RTL of both revisions for release 1.4. An ``aclk``
+       register loaded from the synchronizer's second flop closes the port,
+       and the core reset is held two ``clk`` cycles past the synchronizer,
+       so no ready is high at a ``clk`` edge at which the core logic is in
+       reset. A write whose address or data is held when the port closes
+       changes no register and gets ``SLVERR`` after the reset. The
+       interface (Clocks and resets) states the timing.
+     - reset_core_axi_port (reset_core run, base and final): a ``CTRL``
+       write, address and data together or data one ``aclk`` cycle later,
+       and a read, swept from six ``clk`` cycles before the fall of
+       ``rst_n`` to eight after it; it checks the readies at every edge,
+       each handshake, the response and ``CTRL`` after ``CLEAR_DONE``
    * - R2
      - After a core reset, software sets ``FILTER_VALID`` and
        ``RESTORE_DIS`` in one write of 0xF. The bit is clear through the
@@ -699,7 +702,7 @@ minor.
        documents, but it defeats software that wants restores off.
      - minor
      - The interface (Clocks and resets, Bring-up after a core reset) gives
-       the sequence: ``CTRL`` = 0x6 at ``CLEAR_DONE``, or 0xE in A1 to keep
+       the sequence: ``CTRL`` = 0x6 at ``CLEAR_DONE``, or 0xE in the final to keep
        restores off, then the flush, then ``FILTER_VALID`` set.
      - a1_write_around_hit (the new value from cycle B-4 on, in both
        directions), a1_reset_first_cycle_core and a1_reset_first_cycle_both
@@ -751,8 +754,9 @@ minor.
        in no chain, so scan tests none of their faults, while the interface
        said that chains 0 to 14 hold the ``clk`` registers.
      - minor
-     - The specification (Restores disabled (A1), Scan) and the interface
-       (Scan) say so. Their cover is functional.
+     - The specification and the interface said so for A1. In release
+       1.4 the bit is in the final's RTL, and its nine registers are scan
+       flops in the chains like every other.
      - The A1 cases, which decide a buffer hit with the bit set in banks 0
        and 2 to 7, and the random run of A1, which toggles the bit under
        traffic to every bank
@@ -762,10 +766,8 @@ minor.
        five changed files whole in ``rtl/final_a1/``, beside the released
        ones, with its own design description.
      - minor (deviation)
-     - Kept, so that the sign-off command's design description can name
-       the files and the released final's RTL stays as it is. The
-       specification (Revisions) states the deviation, which is listed as
-       open.
+     - Kept in release 1.3. In release 1.4 the final's own RTL holds the
+       bit, so no RTL of a metal-only change remains.
      - A1's sign-off run from its own design description, and the base's
        and A0's sign-off runs unchanged
    * - R15
@@ -774,9 +776,10 @@ minor.
        from A1 overwrites ``FILTER_VALID`` and the enables, and in A1 it
        leaves restores off.
      - minor
-     - The interface (Restores disabled (A1)) says what release 1.2
-       software writes, and gives the probe: read ``CTRL``, write it back
-       with bit 3 set, read it again, and write the first value back.
+     - Release 1.3's interface said what release 1.2 software writes and
+       gave the probe. In release 1.4 every final has the bit, so no probe
+       is needed, and the interface (Restores disabled) says that software
+       that writes bit 3 clear leaves restores on.
      - a1_ctrl_readback (bit 3 reads back in A1 and reads 0 in the base
        and A0), a1_bringup_0x7_restores
 
@@ -792,3 +795,61 @@ a1_reset_first_cycle_both, a1_ctrl_readback and final_reset_stray_ack, every
 slot busy and the last acknowledgement or free operation (R9) by
 a1_restore_dis_row_full and a1_ack_sweep_restore_dis, and the read-back
 from ``clk`` to ``aclk`` (R12) by a1_ctrl_readback.
+
+Review of the core reset and egress changes
+-------------------------------------------
+
+Release 1.4 changes two parts of the plan. The core reset is held two
+``clk`` cycles past its synchronizer, so that the AXI4-Lite port closes
+before the core logic enters reset (finding R1), and each destination's
+egress arbiter serves first the banks that are stalled on a full output
+queue and the heads that have waited 15 cycles, so that a destination that
+takes half of the traffic stays busy on random regions. One reader who had
+no part in either change read them against the requirements and the plan,
+checked the RTL, and ran the testbench with switches that take each part of
+the egress change out. The reset change held in every case worked through:
+both ``aclk`` phases, a metastable first flop, writes at the last open edge,
+each reset alone and both together at their minimum length, and the new
+timing paths. T1 and T2 concern the egress change and are moderate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Half of the requests go direct and half to home, on random regions,
+       with completions after 6 cycles, so that ``mc_`` and ``ha_`` each
+       take exactly half. When every bank is backed up, all eight heads can
+       be for ``ha_`` with the ``mc_`` flits queued behind them, and every
+       bank is urgent, so the first class is the same as plain round robin.
+       ``mc_`` then idles in 11 to 24 of 4,000 cycles (seeds 1 to 3, 1.986
+       to 1.9945 requests a cycle), against 112 to 133 without the first
+       class.
+     - moderate
+     - None in this release. The fix is a queue for each destination in
+       every bank, which costs about 1,300 um2 of multiplexers against no
+       room left in the final's 58% budget on the frozen outline. The miss
+       is listed with its figure, and the specification (Throughput,
+       tracker and power) states it.
+     - workload_two_half (workload run), which reports the rate without
+       failing on it
+   * - T2
+     - The bench's own mix, half direct and a quarter each forwarded and to
+       home. On 2 of 45 seeds (6 and 29) ``mc_`` idles in one cycle of the
+       4,000-cycle window, because the direct flits run out upstream of the
+       arbiter. The check that ``mc_`` is busy in every cycle then fails on
+       those seeds.
+     - moderate
+     - The check stays strict, and the seeds that miss by one cycle are
+       listed with the figure of T1 and given in the specification.
+     - workload_half (workload run)
+
+The reader also found that the aging is needed: without it a head waited up
+to 87 cycles behind stalled banks, and with it 21 at most. The interface
+(Order and timing) now gives the bound at the pins, which
+egress_wait_bound checks.

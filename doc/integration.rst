@@ -11,43 +11,31 @@ specified in "Gardiner-RSF interface", and the internal design in
 "Gardiner-RSF specification".
 
 The slice comes in two revisions, ``base`` and ``final``. They have the same
-outline, pins, SRAM placement, supply straps and feed points, and differ in
-the bank logic only. In the base a read that misses in a full set starts the
-bank's single eviction engine, and in the final it moves the victim into a
-victim buffer of four slots. Everything in these notes holds for both
-revisions unless a revision is named. The final revision takes every pin
-with the base's layer and box in database units, and ``make def-compare``
-checks that the two revisions' routed layouts have the same die, pins and
-SRAM placement. The parent's floorplan, routing and power grid therefore
-serve both revisions.
+outline, pins, SRAM placement, supply straps and feed points. In the base a
+read that misses in a full set starts the bank's single eviction engine,
+and in the final it moves the victim into a victim buffer of four slots.
+The final also has the register bit ``CTRL.RESTORE_DIS`` (bit 3), with
+which software stops reads from restoring entries out of the victim buffer
+("Gardiner-RSF interface", Restores disabled). In the base revision, bit 3
+is reserved and reads 0. Everything in these notes holds for both revisions
+unless a revision is named. The final revision takes every pin with the
+base's layer and box in database units, and ``make def-compare`` checks
+that the two revisions' routed layouts have the same die, pins and SRAM
+placement. The parent's floorplan, routing and power grid therefore serve
+both revisions.
 
 Status
 ------
 
-Release 1.2 is commit d25e18c. Both revisions are signed off: one release run rebuilt both
-from a clean checkout of that commit and gave SIGNOFF PASS for each with
-the release bars, and the two revisions' outline, pins and SRAM placement
-compare identical. Release 1.2 differs
-from release 1.1 (commit f9e659b) in the final revision alone, which
-carries spare clusters for metal-only changes (section "Metal-only changes
-(final revision)" below) and feeds its SRAM clock gates through buffers of
-their own, and the base's layout is the one of releases 1.0 and 1.1. One
-item stays open, the global-route overflow against the adjusted capacity
-before detailed routing; the detailed router closes both revisions with no
-violation. The README of the repository gives the figures of both revisions
-and the run that made them.
-
-Layout A1 of the final (revision name ``final-a1``) adds ``CTRL.RESTORE_DIS``
-to A0, the final of release 1.2, in the metal and via layers alone (section
-"Metal-only changes (final revision)" below). Its own whole sign-off run
-gives SIGNOFF PASS, with the base layers, pins and outline of A0 (run record
-"Layout A1: CTRL.RESTORE_DIS in metal"). A1 has the same pins, supply
-straps, feed points and port budgets as A0, and timing views of its own
-layout (``make REVISION=final-a1 views``), so a parent that takes A0
-takes A1 with its own views. Release 1.3 is commit e88bce2: one release run
-from a clean checkout of it gave SIGNOFF PASS for the base, A0 and A1 with
-the release bars, and A0's and A1's outline, pins and SRAM placement compare
-identical with the base's.
+These notes describe release 1.4 in progress. Both revisions are laid out
+anew from their RTL on the frozen outline, pin placement and SRAM
+placement. The final's RTL carries ``CTRL.RESTORE_DIS``, and both revisions
+carry the core reset described under Resets and links. The figures under
+Estimates are those of the layouts of release 1.2, from the release run of
+commit d25e18c. The global-route overflow against the adjusted
+capacity before detailed routing was still open in that run, and the
+detailed router closed both revisions with no violation. The README of the
+repository gives the figures of each release and the runs that made them.
 
 Pins
 ----
@@ -130,28 +118,72 @@ Resets and links
 ----------------
 
 Both resets are active low and asynchronous at the pin, and each is
-synchronized inside the slice in its own clock domain.
+synchronized inside the slice in its own clock domain. At power-on, apply
+both resets.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
      - Minimum low time
+     - Delay from the pin
      - Resets
    * - ``rst_n``
      - 8 ``clk`` cycles
+     - 4 to 5 ``clk`` cycles
      - The core logic, then the SRAMs are cleared
    * - ``aresetn``
      - 4 ``aclk`` cycles
+     - 2 to 3 ``aclk`` cycles
      - The AXI4-Lite port only
 
-The two minimums are equal in time, so one pulse can drive both pins. Either
-reset can also be applied alone. Apply ``rst_n`` together with the link
-reset of the partner on every channel. Each partner then resets its credit
-count and drops every completion that it owes the slice. An output partner
-may return its first credit from the eighth ``clk`` cycle after ``rst_n``
-rises. The slice returns the request credits only after its SRAM clear, from
-about 260 cycles after ``rst_n`` rises.
+The two minimums are equal in time, so one pulse can drive both pins.
+Either reset can also be applied alone.
+
+Apply ``rst_n`` together with the link reset of the partner on every
+channel. Each partner then resets its credit count and drops every
+completion that it owes the slice. Completions and credits that reach the
+slice while its core logic is in reset are ignored. An output partner may
+return its first credit from the tenth ``clk`` cycle after ``rst_n`` rises.
+Once the core logic has left reset, every bank clears its SRAMs in 256
+cycles, and ``STATUS.CLEAR_DONE`` then rises. Only after the clear does
+each request channel get its 8 credits back, one a cycle.
+
+A core reset closes the AXI4-Lite port before the core logic enters reset.
+For this the core reset is held two ``clk`` cycles past its synchronizer,
+while the ``aclk`` register that closes the port takes the reset straight
+from the synchronizer. Count ``clk`` edges from the first one after
+``rst_n`` falls. The port can take transfers at ``aclk`` edges up to the
+fourth ``clk`` edge. From the fifth, at which the core logic enters reset,
+``axi_awready``, ``axi_wready`` and ``axi_arready`` are low at every
+``aclk`` edge until the core reset has ended. Counted from the first
+``clk`` edge after ``rst_n`` rises, the core logic leaves reset at the
+fifth edge and the readies come back at the first ``aclk`` edge from the
+seventh. Each of these edges is one later if the first synchronizer flop
+goes metastable. A ready is never high at a ``clk`` edge at which the core
+logic is in reset.
+
+.. list-table:: Register transfers at a core reset
+   :header-rows: 1
+
+   * - Transfer
+     - Result
+   * - Write whose address and data were both taken by the second ``clk``
+       edge after ``rst_n`` falls (the third after a metastable first flop)
+     - Committed before the reset and answered OKAY. The core reset then
+       clears its register like every other.
+   * - Write whose address or data is held in the port when the port
+       closes
+     - Void. It changes no register and is answered SLVERR once the port
+       is open again.
+   * - Read whose address was taken before the port closed
+     - Answered as usual
+   * - Transfer offered while the port is closed
+     - Waits and is taken when the port opens. A write taken then is
+       committed as usual.
+
+Software therefore needs no rule about register writes in progress at a
+core reset.
 
 An AXI4-Lite reset leaves the registers and the request traffic alone. A
 write that it cuts short may or may not have changed its register, so
@@ -187,19 +219,15 @@ Software after a core reset
 ---------------------------
 
 A core reset clears the filter and ``CTRL.FILTER_VALID``, while the dies may
-still hold lines of this slice's memory. Until software sets
-``CTRL.FILTER_VALID`` again, every request goes to home. Software takes the
-slice back into use in this order:
+still hold lines of this slice's memory. Software takes the slice back into
+use with the steps of "Gardiner-RSF interface", Bring-up after a core
+reset. Until step 5 of that sequence sets ``CTRL.FILTER_VALID`` again,
+every request goes to home.
 
-1. Poll ``STATUS`` until ``CLEAR_DONE`` is 1.
-2. Make every compute die write back and drop every line of this slice's
-   memory, and wait until those write-backs and drops have completed.
-3. Write ``CTRL`` with ``FILTER_VALID`` set and ``DIRECT_EN`` and
-   ``FORWARD_EN`` as wanted.
-
-You must therefore give software a way to make every die write back and
-drop those lines and to learn when the requests have completed. The full
-sequence is in "Gardiner-RSF specification", Core reset alone.
+Step 4 of that sequence has every compute die write back and drop every
+line of this slice's memory, and software waits until those write-backs
+and drops have completed. You must therefore give software a way to make
+every die do this and to learn when the requests have completed.
 
 Routing and the M7 reservation
 ------------------------------
@@ -281,7 +309,7 @@ workload run.
      - 0.96% (6.7 mV)
    * - Power
      - 239.2 mW, 211.4 mW of it in the SRAMs
-     - 167.0 mW (166.6 mW at release 1.1, 242.0 mW at release 1.0)
+     - 167.0 mW
 
 In the final revision each SRAM clock is gated with its bank's SRAM
 request, so the SRAMs' power follows the traffic. The ``fakeram`` Liberty
@@ -373,6 +401,10 @@ drivers. ``make views-check`` reads each view alone in a new session and
 fails on any warning or error that the view raises, and ``make handoff``
 runs it after the views.
 
+Take each revision's views from the layout of the release that you
+integrate. The outline, pins and feed points stay the same, but the
+netlist, parasitics and timing models change with every new layout.
+
 Metal-only changes (final revision)
 -----------------------------------
 
@@ -383,71 +415,64 @@ cells (final revision)", gives their mix, reach and names. Each cluster has
 one flip-flop, one NAND, NOR, AOI, OAI, XOR and buffer, two inverters and a
 tie-high and a tie-low cell. Every logic cell outside the SRAM channels has
 a spare of every kind within 12 um, and every cell inside them within
-60 um. ``build/final/place/spares.txt`` lists each cluster with its region
-and centre.
+60 um. This reach holds for a layout before any change, because each change
+uses up spares around it. ``build/final/place/spares.txt`` lists each
+cluster with its region and centre.
 
-A metal-only change starts from layout A0, the routed final of release 1.2
-(commit d25e18c). Any later checkout that keeps the final's RTL and flow
-rebuilds it with ``make REVISION=final finish``, since the repository
-carries no tags. The finish stage writes the digest of its base layers to
-``build/final/final/base_layers.sha256`` (every instance's master, place and
-orientation, fillers and taps included). The Makefile holds A0's digest,
-``97fa808a...``, and the change stops before it edits anything if the
-rebuilt start differs.
+Release 1.3 made ``CTRL.RESTORE_DIS`` by a metal-only change on the final
+of release 1.2 (run record "Layout A1: CTRL.RESTORE_DIS in metal"). The bit
+is now part of the final's RTL. The scripts of that change stay in the
+tree and run at commit 88c3a05, since the repository carries no tags. A
+later metal-only change follows the same outline:
 
-The first change made this way is ``CTRL.RESTORE_DIS``, layout A1 of the
-final (revision name ``final-a1``). You make such a change as follows:
-
-1. Put the changed RTL files beside the released ones in a folder of their
-   own (``rtl/final_a1/``) with a design file of their own
-   (``design-final-a1.json``), and synthesize them with
-   ``make REVISION=final-a1 synth``. A0 stays buildable from the same
+1. Rebuild the routed final of the release to be changed from its commit.
+   The finish stage writes the digest of its base layers (every instance's
+   master, place and orientation, fillers and taps included) to
+   ``build/final/final/base_layers.sha256``. The change must stop before it
+   edits anything if this digest differs from the release's.
+2. Synthesize the changed RTL from a folder and a design description of
+   its own, so that the released final stays buildable from the same
    checkout.
-2. ``make REVISION=final-a1 map`` finds the cut points. Synthesis is flat
-   and names only registers, so ``scripts/eco_map.py`` finds the nets of
-   A0's netlist that carry the change's terms by their values: it simulates
-   A0's netlist and the changed RTL's netlist from the same random register
-   states (16,384 patterns, biased so that the change's terms rise). It
-   writes the patch (spare flip-flops by the register that each holds,
-   gates by kind, pins moved) and passes only when every register and
-   clock-gate enable of the changed netlist gets the same next state from
-   the patched A0. A spare flip-flop holds its register's value, its QN
-   gives the complement, and a register with a reset takes it through a
-   gate in front of D, since the spare's scan pins stay on the tie net.
-3. ``make REVISION=final-a1 metal-eco`` runs ``flow/metal_eco.tcl`` on A0's
-   database. It takes for each gate the nearest free spare of its kind, or
-   of a kind that stands in for it (a NOR2 as an OAI21 whose B pin the
-   cluster's tie-high cell drives, a NAND2 as an AOI21 whose B pin stays on
-   the tie-low net), and builds a tree of spare buffers for a net that
-   spans the die. It moves the cut pins and removes the wiring of every net
-   whose pins changed. Every other net's wiring is turned into special
-   wiring, which the router leaves in place, because the router otherwise
-   moves neighbours and clock trunks. The changed nets are then routed on
-   M2 to M6 without timing, with antenna faults mended by metal bridges, so
-   that no cell is added. A spare pin that the held wiring shuts in stops
-   the router, and the stage then runs again without that spare.
-4. ``make REVISION=final-a1 finish`` splices the changed nets' routes into
-   A0's DEF (``scripts/splice_def.py``) and writes A1's database, netlist
-   and base-layer digest, which must equal A0's.
-5. The own checks are ``held-wiring`` (every net outside the change, the
-   clock nets among them, and the power grid keep A0's wiring),
-   ``a1-base-layers``, ``map-bad``, ``spare-check`` with the taken spares
-   counted as used, ``route-gate``, ``clocks``, ``cut-slack`` (A0's slack
-   through each candidate cut net) and ``new-paths`` (slack through every
-   spare taken). Each check that the project wrote has a bad case that it
-   must reject.
+3. Find the cut points with ``scripts/eco_map.py``. Synthesis is flat and
+   names only registers, so the script finds the nets of the released
+   netlist that carry the change's terms by their values. It simulates the
+   released and the changed netlist from the same random register states,
+   biased so that the change's terms rise, and passes only when every
+   register and clock-gate enable of the changed netlist gets the same next
+   state from the patched one. A spare flip-flop holds its register's
+   value and its QN gives the complement. A register with a reset takes it
+   through a gate in front of D, since the spare's scan pins stay on the
+   tie net.
+4. Connect the spares and route the changed nets with
+   ``flow/metal_eco.tcl``. It takes for each gate the nearest free spare of
+   its kind or of a kind that can stand in for it, and builds a tree of
+   spare buffers for a net that spans the die. Every other net's wiring is
+   held as special wiring, because the router otherwise moves neighbours
+   and clock trunks. The changed nets are routed on M2 to M6 without
+   timing, and antenna faults are mended by metal bridges, so that no cell
+   is added. A spare pin that the held wiring shuts in stops the router,
+   and the stage must then run again without that spare.
+5. Splice the changed nets' routes into the released DEF with
+   ``scripts/splice_def.py``, and write the new database, netlist and
+   base-layer digest with ``flow/metal_finish.tcl``. The digest must equal
+   the start's.
+6. Check that every net outside the change, the clock nets among them, and
+   the power grid keep their wiring (``scripts/held_wiring.py``), that the
+   base layers are unchanged (``scripts/base_layers_check.tcl``), and that
+   the spare check passes with the taken spares counted as used. Report the
+   slack through each cut net (``scripts/cut_slack.tcl``) and through every
+   spare taken (``scripts/new_paths.tcl``). The mapping, the held-wiring
+   check, the base-layer check and the spare check each have a bad case
+   that they must reject.
 
-The change moves, adds, resizes and removes no cell. Its new wires and vias
-lie on M1 to M6 and V1 to V5. M1 changes only where vias land on the spare
-pins, which are on M1 in this kit. V6 and M7 change only where nets that the
-change reroutes lose their old vias to M7 (three nets in A1), so 13 masks
-change, M1 to M7 and V1 to V6, and the reserved M7 bands keep no new shape.
-V7 to M9 keep A0's shapes. The spare flip-flops take the names of the
-registers that they hold, because the sign-off command's equivalence pairs
-registers by name; a name is no mask. The sign-off command judges the change
-with ``signoff/gardiner_rsf-final-a1.toml``, which includes the same locked
-limits and adds a ``[frozen]`` table whose start is A0's routed DEF, with
+Such a change moves, adds, resizes and removes no cell. Its new wires and
+vias lie on M1 to M6 and V1 to V5. M1 changes only where vias land on the
+spare pins, which are on M1 in this kit, and V6 and M7 change only where a
+rerouted net loses its old via to M7. V7 to M9 and the reserved M7 bands
+keep their shapes. The spare flip-flops take the names of the registers
+that they hold, because the sign-off command's equivalence check pairs
+registers by name. The sign-off command judges the change with a
+configuration of its own, which includes the same locked limits and adds a
+``[frozen]`` table whose start is the released routed DEF, with
 ``base_layers``, ``pins`` and ``outline`` kept and the layers V7 to M9
-frozen. Its equivalence check compares A1 with the netlist synthesized from
-the changed RTL, and its ``rtl`` check with the changed RTL. Run record
-"Layout A1: CTRL.RESTORE_DIS in metal" gives the change as made.
+frozen. ``signoff/gardiner_rsf-final-a1.toml`` is the one of release 1.3.

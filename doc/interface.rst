@@ -16,11 +16,8 @@ from which a later read can restore it. Everything on this page holds for
 both revisions, except where a row or paragraph is marked as the base's or
 the final's.
 
-The final revision has two layouts with the same pins. A0 is the layout of
-release 1.2. A1 (revision name ``final-a1``) is made from A0 by a change of
-the metal and via layers alone and adds one register bit,
-``CTRL.RESTORE_DIS``. What this page says of the final revision holds for
-both layouts, except where a row or paragraph is marked as A1's.
+The final revision also has ``CTRL.RESTORE_DIS``, which turns the restores
+off.
 
 Clocks and resets
 -----------------
@@ -47,31 +44,32 @@ Clocks and resets
      - AXI4-Lite reset, active low, asynchronous at the pin. It must stay low
        for at least 4 ``aclk`` cycles.
 
-Both resets are synchronized inside the slice, so the logic behind each pin
-enters and leaves reset two to three cycles of its own clock after the pin
-changes. You can assert and release either reset at any time, alone or
-together with the other.
+Both resets are synchronized inside the slice. The AXI4-Lite logic enters
+and leaves reset two to three ``aclk`` cycles after ``aresetn`` changes. The
+core reset is held two ``clk`` cycles longer than its synchronizer needs, so
+the core logic enters and leaves reset four to five ``clk`` cycles after
+``rst_n`` changes. You can assert and release either reset at any time,
+alone or together with the other. At power-on, apply both resets.
 
 A core reset (``rst_n``) does the following:
 
 * every request, decision, queued output flit, credit count, tracker slot and
   eviction is dropped, and in the final revision every victim buffer slot is
   emptied;
-* ``CTRL.FILTER_VALID`` is cleared, the enables return to 1 and, in A1,
-  ``CTRL.RESTORE_DIS`` is cleared;
+* ``CTRL.FILTER_VALID`` is cleared, the enables return to 1 and, in the
+  final revision, ``CTRL.RESTORE_DIS`` is cleared;
 * the ECC counters and ``ECC_INJECT`` are cleared;
-* once ``rst_n`` is high again, every bank clears its SRAMs, which takes 256
-  cycles, and ``STATUS.CLEAR_DONE`` then rises;
+* once the core logic has left reset, every bank clears its SRAMs, which
+  takes 256 cycles, and ``STATUS.CLEAR_DONE`` then rises;
 * after the clear, each request channel gets its 8 credits back, one a cycle.
 
 ``rst_n`` must be applied together with the link reset of the partner on
 every channel. The partners reset their credit counts and drop every
 completion that they owe the slice, and the compute dies discard the
 back-invalidates that they received before the link reset ended (die rule
-6). An output
-channel's partner may return its first credit from the eighth ``clk`` cycle
-after ``rst_n`` rises. Completions and credits that reach the slice while
-its core logic is in reset are ignored.
+6). An output channel's partner may return its first credit from the tenth
+``clk`` cycle after ``rst_n`` rises. Completions and credits that reach the
+slice while its core logic is in reset are ignored.
 
 An AXI4-Lite reset (``aresetn``) resets the AXI4-Lite port only. A transfer
 in progress is abandoned, and the registers keep their values because they
@@ -81,39 +79,29 @@ the reset abandons may or may not have changed its register. Software
 therefore writes ``CTRL`` again after an AXI4-Lite reset that may have cut a
 write short.
 
-The AXI4-Lite port closes late, because its accept flag is an ``aclk``
-register that follows the synchronized core reset. It still takes transfers
-at the first ``aclk`` edge at which the core logic takes its reset, and
-closes there. Count ``clk`` edges from the first one after ``rst_n`` falls.
-The core logic takes its reset from the third edge (the fourth if the first
-flop of the core reset synchronizer goes metastable). The port can take a
-write address, write data or a read address at the first two ``aclk`` edges
-after ``rst_n`` falls, the second of which is the third or fourth ``clk``
-edge. After a metastable first flop it can take them at the first three, up
-to the fifth ``clk`` edge. From then until the core reset ends,
-``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low.
+The AXI4-Lite port takes no transfer while the core logic is in reset. Count
+``clk`` edges from the first one after ``rst_n`` falls. The core logic is in
+reset from the fifth edge, or from the sixth if the first flop of the
+synchronizer goes metastable. ``axi_awready``, ``axi_wready`` and
+``axi_arready`` are low at every ``aclk`` edge from that edge until the core
+reset has ended, and the port can still take a transfer at an ``aclk`` edge
+up to the fourth (fifth) ``clk`` edge. Counting again from the first ``clk``
+edge after ``rst_n`` rises, the core logic leaves reset at the fifth (sixth)
+edge, and the readies return at the first ``aclk`` edge from the seventh
+(eighth). A transfer offered during the reset waits for that edge, and a
+write taken then is committed as usual.
 
-A write whose address and data have not both been taken by the ``aclk`` edge
-before the last one at which the port takes transfers is held in the port
-through the reset. It is committed once the core reset ends, and its
-register changes at the sixth to eighth ``clk`` edge after ``rst_n`` rises
-at the earliest, early in the SRAM clear. Its ``axi_bvalid`` rises one
-``clk`` edge later. A held write with
-``FILTER_VALID`` set makes the filter valid before the dies have flushed.
-A write completed earlier is overwritten by the reset, even where its
-``axi_bvalid`` rises after ``rst_n`` has fallen. A read taken in the window
-is answered as usual.
-
-Software must therefore have no register write in progress from the fall
-of ``rst_n`` until the fifth ``clk`` edge after it. A write is in progress
-from its first ``axi_awvalid`` or ``axi_wvalid`` until its ``axi_bvalid``.
-A write started after that window waits for the end of the core reset and
-is committed one ``aclk`` cycle after a held one, at the eighth or ninth
-``clk`` edge after ``rst_n`` rises at the earliest. Software then writes ``CTRL``
-again once ``CLEAR_DONE`` is 1 (step 3 below), which overwrites any write
-that the port held. Requests that arrive between ``CLEAR_DONE`` and that
-write would still see the held value, so only the first rule keeps the
-filter exact. The base, A0 and A1 behave alike here.
+A write is committed to its register only while the port is open. One whose
+address and data have both been taken by the second (third) ``clk`` edge
+after ``rst_n`` falls is committed before the core logic enters reset and
+gets ``OKAY``, and the reset then clears its register like every other. A
+write whose address or data is held in the port when the port closes
+changes no register and gets ``SLVERR`` once the port is open again. Its
+``axi_bvalid`` rises one ``aclk`` cycle after the first edge at which the
+readies are high again or, if one half is only taken then or later, with
+the usual timing of a write. A read
+whose address was taken before the port closed is answered as usual, with
+the register values of the cycle in which it is answered.
 
 While the AXI4-Lite logic is in reset, its outputs are low.
 
@@ -122,24 +110,25 @@ Bring-up after a core reset
 
 You take the slice back into use after a core reset in this order:
 
-1. With no register write in progress, apply ``rst_n`` for at least 8
-   ``clk`` cycles, together with the partners' link reset.
+1. Apply ``rst_n`` for at least 8 ``clk`` cycles, together with the
+   partners' link reset.
 2. Poll ``STATUS`` until ``CLEAR_DONE`` is 1.
 3. Write ``CTRL`` with ``FILTER_VALID`` clear and the enables as wanted
-   (0x6 for both enables). In A1, set ``RESTORE_DIS`` in this write as well
-   (0xE) if restores are to stay off.
+   (0x6 for both enables). In the final revision, set ``RESTORE_DIS`` in this
+   write as well (0xE) if restores are to stay off.
 4. Make every compute die write back and drop every line of this slice's
    memory, and wait until all those write-backs and drops have completed.
-5. Write the same value with ``FILTER_VALID`` set (0x7, or 0xF in A1 with
-   restores off).
+5. Write the same value with ``FILTER_VALID`` set (0x7, or 0xF in the final
+   revision with restores off).
 
-Requests that reach the pins from the cycle in which the ``axi_bvalid`` of
-step 5 rises see the filter as valid. In A1, step 3 keeps restores off
-through the flush. ``RESTORE_DIS`` is 0 after every core reset, and it
-reaches the decisions one cycle after ``FILTER_VALID`` does (Restores
-disabled (A1)). If it were first set in step 5, the slice would restore
-through the whole flush, and a read that waits at its bank could still be
-decided with the filter valid and the bit clear, restore and go direct.
+Every request goes to home until step 5. Requests that reach the pins from
+the cycle in which the ``axi_bvalid`` of step 5 rises see the filter as
+valid. In the final revision, step 3 keeps restores off through the flush.
+``RESTORE_DIS`` is 0 after every core reset, and it reaches the decisions
+one cycle after ``FILTER_VALID`` does (Restores disabled). If it were first
+set in step 5, the slice would restore through the whole flush, and a read
+that waits at its bank could still be decided with the filter valid and the
+bit clear, restore and go direct.
 
 Request channels
 ----------------
@@ -341,7 +330,8 @@ Completions
    * - ``mc_cpl_tag``
      - in
      - 6
-     - Bits 5:3 bank, bits 2:0 tracker slot, as sent in the route field.
+     - Bits 5:3 the bank (route field bits 67:65), bits 2:0 the tracker
+       slot (route field bits 70:68).
    * - ``binv_cpl_valid``
      - in
      - 1
@@ -365,10 +355,12 @@ ignored. An acknowledgement matches by bank, slot and die. It counts only
 for the outstanding back-invalidate that that bank sent to that die from
 that slot, and in the base revision only slot 0 has any. A ``mc_cpl_``
 completion that is high at the pins in cycle ``t`` is seen by every request
-that reaches the ``reqN_`` pins from cycle ``t`` on. A ``binv_cpl_``
-acknowledgement that is high in cycle ``t`` is seen by every request from
-cycle ``t+1`` on. A request at the pins in cycle ``t`` or earlier that meets
-no other request at its bank is decided before it. One that waits behind
+that reaches the ``reqN_`` pins from cycle ``t`` on. An isolated request at
+the pins from cycle ``t-2`` on sees it, and one at ``t-3`` or earlier does
+not. A ``binv_cpl_`` acknowledgement that is high in cycle ``t`` is seen by
+every request from cycle ``t+1`` on. A request at the pins in cycle ``t`` or
+earlier that meets no other request at its bank is decided before the
+acknowledgement. One that waits behind
 other requests to its bank may be decided on either side of it, and both
 outcomes keep the filter exact. In the final revision a free operation at
 the bank counts as another request here, and what "before" and "after" mean
@@ -451,15 +443,15 @@ to home otherwise. A forwarded request needs ``CTRL.FORWARD_EN`` and
      - home, no-allocate, no change
      - home, no change
      - home, no change
-   * - A1, ``CTRL.RESTORE_DIS`` set: buffer hit, free way in the set
+   * - Final, ``CTRL.RESTORE_DIS`` set: buffer hit, free way in the set
      - home, no-allocate, no change
      - home, no change
      - home, no change
-   * - A1, ``CTRL.RESTORE_DIS`` set: buffer hit, set full, a slot free
+   * - Final, ``CTRL.RESTORE_DIS`` set: buffer hit, set full, a slot free
      - home, no-allocate, no change
      - home, no change
      - home, no change
-   * - A1, ``CTRL.RESTORE_DIS`` set: buffer hit, set full, every slot busy
+   * - Final, ``CTRL.RESTORE_DIS`` set: buffer hit, set full, every slot busy
      - home, no-allocate, no change
      - home, no change
      - home, no change
@@ -504,7 +496,7 @@ requester and counts one line. A read that goes to home only because the
 tracker is full, or because ``CTRL.DIRECT_EN`` or ``CTRL.FORWARD_EN`` is
 clear, still allocates, restores or starts an eviction, exactly as the table
 says for the direct case. ``CTRL.FILTER_VALID`` has its own rule below, and
-A1's ``CTRL.RESTORE_DIS`` is described under Restores disabled (A1). A count
+the final's ``CTRL.RESTORE_DIS`` is described under Restores disabled. A count
 never goes below zero, and a count of 127 is saturated and is never changed
 again. A tracked region whose count reaches zero is freed. ``READ_UNIQUE``
 sets the state to unique; a region allocated by ``READ_SHARED`` starts
@@ -537,7 +529,7 @@ its end.
 
 While ``CTRL.FILTER_VALID`` is clear, every request goes to home. Reads still
 allocate, add presence, count, start evictions and, in the final revision,
-restore (unless A1's ``CTRL.RESTORE_DIS`` is set), as in the table, while
+restore (unless ``CTRL.RESTORE_DIS`` is set), as in the table, while
 write-backs and clean drops change nothing. Evictions already running, and
 busy slots, go on unchanged when any bit of ``CTRL`` changes.
 
@@ -598,17 +590,17 @@ which are acknowledged and freed separately. No request ever waits for a
 slot to become free, and ``STATUS.EVICTING`` is 1 while any slot of any bank
 is busy.
 
-Restores disabled (A1)
-~~~~~~~~~~~~~~~~~~~~~~
+Restores disabled
+~~~~~~~~~~~~~~~~~
 
-In A1 you can turn restores off with ``CTRL.RESTORE_DIS``. While the bit is
+In the final revision you can turn restores off with ``CTRL.RESTORE_DIS``. While the bit is
 set, a read that hits the victim buffer goes to home with the no-allocate bit
 set and changes nothing, in each of the three buffer-hit rows of the table.
 No way is written, no victim moves into a slot, no slot is cancelled or
 taken out of the buffer compare, the pseudo-LRU bits stay as they are, and
 the requester is added nowhere. The die uses the fill once (die rule 3), and
-home retries a ``READ_UNIQUE``. While the bit is clear, the final's three
-buffer-hit rows apply as in A0.
+home retries a ``READ_UNIQUE``. While the bit is clear, the three buffer-hit
+rows apply as the table gives them without the bit.
 
 The no-allocate bit is set in every one of these rows, not only in the row
 with every slot busy. The region of a buffer hit is tracked by its slot
@@ -646,17 +638,10 @@ alone leaves the bit as it is, and a ``CTRL`` write that it cuts short may or
 may not have changed it.
 
 Every ``CTRL`` write with ``axi_wstrb[0]`` set writes the bit. Software
-written for release 1.2 writes ``CTRL`` with bit 3 clear (its bring-up
-writes 0x7 and leaves out step 3 of Bring-up after a core reset), which
-leaves restores on. Software that keeps restores off must set the bit in
-every ``CTRL`` write, including the one after an AXI4-Lite reset.
-
-``ID`` is the same in A0 and A1. To tell them apart, read ``CTRL``, write the
-value back with bit 3 set, read ``CTRL`` again, and then write the first
-value back. A1 returns bit 3 set and A0 returns it clear. A plain write of
-bit 3 would also overwrite ``FILTER_VALID`` and the enables, and in A1 it
-leaves restores off. Between the probe's two writes A1 makes no restore,
-which costs performance only.
+that writes ``CTRL`` with bit 3 clear (a bring-up that writes 0x7 and leaves
+out step 3 of Bring-up after a core reset) leaves restores on. Software that
+keeps restores off must set the bit in every ``CTRL`` write, including the
+one after an AXI4-Lite reset.
 
 Where requests meet in the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -728,15 +713,15 @@ both outcomes keep the filter exact.
        a slot's drain
      - A completion is seen by every request from cycle ``t`` on, as in the
        base, and by the drain check from cycle ``t+2`` on.
-   * - A1: a ``CTRL`` write that changes ``RESTORE_DIS``, and a read of a
+   * - A ``CTRL`` write that changes ``RESTORE_DIS``, and a read of a
        buffered region between its buffer compare and its decision
      - The compare does not read the bit, so the read is a buffer hit
        either way. It is decided with the value in its decision cycle, as
-       given under Restores disabled (A1). An isolated read at the pins in
+       given under Restores disabled. An isolated read at the pins in
        cycle B-4 or later takes the new value, and one in cycle B-5 or
        earlier the old value. For an earlier read that waits behind others
        the order is free.
-   * - A1: ``RESTORE_DIS`` set, and a read of a victim region in the launch
+   * - ``RESTORE_DIS`` set, and a read of a victim region in the launch
        cycle of its slot
      - The read goes to home no-allocate, and the slot launches and sends
        every back-invalidate as if the read had not come. While the bit is
@@ -744,7 +729,7 @@ both outcomes keep the filter exact.
        When the write that changes the bit meets such a read, the value in
        the read's decision cycle decides. Set, the slot launches. Clear, the
        restore cancels the slot and wins over the launch.
-   * - A1: ``RESTORE_DIS`` set, and the last acknowledgement of a slot not
+   * - ``RESTORE_DIS`` set, and the last acknowledgement of a slot not
        restored, or its free operation, and a read of its region
      - Before and after are as in the row of the last acknowledgement. A
        read decided before is a buffer hit, goes to home no-allocate and
@@ -768,8 +753,15 @@ Order and timing
 * A bank starts at most one request or operation every second cycle. An idle
   bank starts a request as soon as it reaches the bank, so the phase of the
   starts is not fixed, but a start never follows another in the next
-  cycle. The slice sustains ``NUM_BANKS``/4 requests a cycle while no
-  destination takes more than half of them.
+  cycle. The slice is specified to sustain ``NUM_BANKS``/4 requests a
+  cycle while no destination takes more than half of them. What it reaches
+  on random regions, and where it falls short, is given in the
+  specification (Throughput, tracker and power).
+* While the memory controller returns every credit at once, a direct
+  request that meets no other request at its bank and nothing ahead of it
+  on its request channel is at the ``mc_`` pins at most 32 cycles after it
+  was at its ``reqN_`` pins, however busy ``mc_`` is with other banks'
+  flits.
 * The base's final write and the final revision's free operation start in
   the bank's first free start cycle once they are armed and every request
   queued ahead of them has started. They need no room in the output queue
@@ -783,8 +775,11 @@ Order and timing
   ``ha_``, exactly once.
 * A register write is seen by every request that reaches the ``reqN_`` pins
   from the cycle in which ``axi_bvalid`` rises. Requests that arrived
-  earlier may see either value. The exact cycles for A1's
-  ``CTRL.RESTORE_DIS`` are given under Restores disabled (A1).
+  earlier may see either value. ``FILTER_VALID``, ``DIRECT_EN`` and
+  ``FORWARD_EN`` reach the decisions from cycle B-1, so an isolated request
+  at the pins from cycle B-5 on sees the new value and one at B-6 or earlier
+  the old. The exact cycles for ``CTRL.RESTORE_DIS`` are given under
+  Restores disabled.
 
 Registers
 ---------
@@ -829,11 +824,12 @@ it, whatever its data and strobes.
    * -
      -
      - 3 ``RESTORE_DIS``
-     - RW in A1, reserved in the base and A0
+     - RW in the final, reserved in the base
      - 0
-     - A1 only. Set to send every read that hits the victim buffer in a set
-       that is not poisoned to home no-allocate instead of restoring it. In
-       the base and in A0 the bit reads 0 and writes to it are ignored.
+     - Final revision only. Set to send every read that hits the victim
+       buffer in a set that is not poisoned to home no-allocate instead of
+       restoring it. In the base the bit reads 0 and writes to it are
+       ignored.
    * - 0x004
      - ``STATUS``
      - 0 ``CLEAR_DONE``
@@ -991,7 +987,3 @@ Scan
      - out
      - 16
      - Chain outputs, low in the functional mode.
-
-In A1 the nine registers of ``CTRL.RESTORE_DIS`` (the register and its copy
-in each bank) are spare flip-flops whose scan pins stay tied low, so they
-are in no chain.

@@ -188,8 +188,9 @@ Results
 
 The base models are unchanged since commit 5481cc9. ``make model`` was run
 again on the models of commit a01752e, and the base runs gave the states,
-rules and verdicts below once more. The ``make model`` that checked layout
-A1 gave the same states, rules and verdicts for every base run.
+rules and verdicts below once more. The ``make model`` that checked the
+final models with ``CTRL.RESTORE_DIS`` gave the same states, rules and
+verdicts for every base run.
 
 .. list-table::
    :header-rows: 1
@@ -293,9 +294,8 @@ Final revision
 The final revision's victim buffer is checked by two models of its own,
 ``rsf_messages_final.m`` and ``rsf_pipeline_final.m``, which ``make model``
 runs after the base's. The base models stay as they are. Both final models
-take A1's ``CTRL.RESTORE_DIS`` as an input in every run (see Restores
-disabled (A1)), and the figures below are from ``make model`` on those
-models.
+take ``CTRL.RESTORE_DIS`` as an input in every run (see Restores disabled),
+and the figures below are from ``make model`` on those models.
 
 Final message model
 ~~~~~~~~~~~~~~~~~~~
@@ -609,16 +609,17 @@ so a restored count can be higher than the lines held, which only keeps the
 region tracked longer. Each counterexample is written as a directed test in
 ``tests/cases/model_final_*.txt``.
 
-Restores disabled (A1)
-~~~~~~~~~~~~~~~~~~~~~~
+Restores disabled
+~~~~~~~~~~~~~~~~~
 
-Layout A1 adds ``CTRL.RESTORE_DIS``, and both final models take it as an
-input that may change between any two steps. A read that hits the buffer
-while the bit is set goes to home with the no-allocate bit set and changes
-nothing, in each of the three buffer-hit rows, as the RTL gates ``restore``
-and ``no_allocate``. Every other decision ignores the bit. The variant
-``FINDING_L1`` gates ``restore`` alone, so the read keeps the final's
-no-allocate term, which is set only in a full set with every slot busy.
+The final revision has ``CTRL.RESTORE_DIS``, and both final models take it
+as an input that may change between any two steps. A read that hits the
+buffer while the bit is set goes to home with the no-allocate bit set and
+changes nothing, in each of the three buffer-hit rows, as the RTL gates
+``restore`` and ``no_allocate``. Every other decision ignores the bit. The
+variant ``FINDING_L1`` gates ``restore`` alone, so the read keeps the
+final's no-allocate term, which is set only in a full set with every slot
+busy.
 
 The models were built with these choices:
 
@@ -641,9 +642,9 @@ The models were built with these choices:
 * A no-allocate fill is used once. In the message model home answers a
   no-allocate ``READ_UNIQUE`` with a retry, as for a full set with every
   slot busy.
-* The variant ``FINDING_20`` of the pipeline model keeps the bit clear, as
-  A0 does. Setting the bit would release the read that the variant holds
-  and hide the deadlock that it must show.
+* The variant ``FINDING_20`` of the pipeline model keeps the bit at its
+  reset value, clear. Setting the bit would release the read that the
+  variant holds and hide the deadlock that it must show.
 
 No size was cut for the input. The pipeline model grew from 21,863,564 to
 23,125,188 states and runs in 248 seconds, and the message model from
@@ -652,13 +653,12 @@ No size was cut for the input. The pipeline model grew from 21,863,564 to
 
 The models leave out the register itself, its reset and read-back, the
 write's timing against a read's compare and decision, resets,
-``CTRL.FILTER_VALID`` and the enables (held at 1), poison, and everything
-about how A1 is made from A0 in the metal layers. With the bit free, every
-property of the final models holds as before: ownership, one copy of a
-region in the set or the compare, the drain before a launch, the data
-invariants and order checks of the message model, and progress. Progress
-matters here because a read that hits the buffer with the bit set cancels
-nothing, so its slot must still launch, collect and be freed.
+``CTRL.FILTER_VALID`` and the enables (held at 1), and poison. With the bit
+free, every property of the final models holds as before: ownership, one
+copy of a region in the set or the compare, the drain before a launch, the
+data invariants and order checks of the message model, and progress.
+Progress matters here because a read that hits the buffer with the bit set
+cancels nothing, so its slot must still launch, collect and be freed.
 
 Without the no-allocate term both models fail in the row with a free slot.
 A read of a region in slot 0, in a full set with slot 1 free, goes to home
@@ -701,8 +701,8 @@ small. Each was needed for the models to run.
 * The owner and state fields of an entry do not change any decision and are
   left out. So are poison and ECC, ``CTRL.FILTER_VALID`` and the enables
   (all held at 1), resets, several banks and sets, and the order of
-  back-invalidates between dies. A1's ``CTRL.RESTORE_DIS`` is an input of
-  the final models only. The final revision's victim buffer has
+  back-invalidates between dies. ``CTRL.RESTORE_DIS`` is an input of the
+  final models only. The final revision's victim buffer has
   models of its own.
 * Idle fields are undefined in both models, and dies and regions are
   scalarsets, so that symmetric states are counted once.

@@ -49,7 +49,8 @@ back-invalidates on the fourth output channel.
      - 6,700 each
    * - Egress
      - 4
-     - An 8:1 round-robin arbiter, output buffer and credit counter for each
+     - An 8:1 round-robin arbiter with a first class of stalled and
+       long-waiting banks, output buffer and credit counter for each
        destination
      - 11,000 for all four
    * - Registers
@@ -561,7 +562,7 @@ While ``CTRL.FILTER_VALID`` is clear every request goes to home, but reads
 still allocate, restore and start evictions as they do while it is set. A
 cleared ``DIRECT_EN`` or ``FORWARD_EN`` only changes destinations, restores
 included. Busy slots run to their end unchanged when the enables,
-``FILTER_VALID`` or A1's ``RESTORE_DIS`` change.
+``FILTER_VALID`` or ``RESTORE_DIS`` change.
 
 ``STATUS.EVICTING`` is 1 while any slot of any bank is busy.
 
@@ -576,29 +577,28 @@ this, as described under Core reset alone (finding 23). An acknowledgement
 that matches no busy slot after the reset is ignored. An AXI4-Lite reset
 (``aresetn``) alone does not touch the slots.
 
-Restores disabled (A1)
-~~~~~~~~~~~~~~~~~~~~~~
+Restores disabled
+~~~~~~~~~~~~~~~~~
 
-Layout A1 of the final revision (revision name ``final-a1``) adds
-``CTRL.RESTORE_DIS``, bit 3 of ``CTRL``, read-write with reset 0. While it
-is set, every read that hits the victim buffer in a set that is not poisoned
-goes to home with the no-allocate bit set and changes nothing, in all three
-buffer-hit rows of the decision table. A read into a poisoned set goes to
-home without the no-allocate bit, as in A0. That is safe, because the poison
-lasts until the SRAM clear after the next core reset, and every request to
-the set goes to home until then. A1 is made from the routed A0 of release
-1.2 in the metal and via layers alone, with the spare cells, so the change
-is kept to what they can build: one register in the register block, one
-register and two changed terms in each bank, and one read-back bit. In the base and in A0 the
-bit stays reserved and reads 0. A1's design description is given under
-Revisions.
+The final revision has ``CTRL.RESTORE_DIS``, bit 3 of ``CTRL``, read-write
+with reset 0. While it is set, every read that hits the victim buffer in a
+set that is not poisoned goes to home with the no-allocate bit set and
+changes nothing, in all three buffer-hit rows of the decision table. A read
+into a poisoned set goes to home without the no-allocate bit, as with the
+bit clear. That is safe, because the poison lasts until the SRAM clear after
+the next core reset, and every request to the set goes to home until then.
+The logic is small: one register in the register block, one register and
+two changed terms in each bank, and one read-back bit. In the base revision,
+bit 3 is reserved and reads 0. Release 1.3 added the bit to the final
+revision by a metal-only change, whose scripts run at commit ``88c3a05``.
+The final revision now carries it in its RTL and is laid out from it.
 
 The bit disables, and resets to 0, because of the software of release 1.2.
 That software writes ``CTRL`` = 0x7, with bit 3 clear, after every reset. An
-enable with reset value 1 would be cleared by that write, and A1 would stop
-restoring without being asked to (finding L2). With the disable, old
-software keeps the restores, and software that wants them off sets the bit
-in each ``CTRL`` write.
+enable with reset value 1 would be cleared by that write, and the final
+revision would stop restoring without being asked to (finding L2). With the
+disable, old software keeps the restores, and software that wants them off
+sets the bit in each ``CTRL`` write.
 
 The bit is a register of ``rsf_core_regs`` beside ``FILTER_VALID`` and the
 enables, with the synchronous core reset to 0, and is loaded from write data
@@ -667,13 +667,12 @@ cycle B-5 or earlier that waits behind others may see either value. The
 compare reads no ``CTRL`` bit, so a write that falls between a read's compare
 and its decision changes only which value that decision takes.
 
-The nine registers that A1 adds, the core register and the eight bank
-copies, are spare flip-flops. The spares are added after the scan chains
-are stitched, and their scan enable and scan input stay on the cluster's
-tie-low net, so these registers are in no chain and scan tests none of their
-faults. Their cover is functional. The testbench's A1 cases decide a buffer
-hit with the bit set in banks 0 and 2 to 7, and the random run of A1 toggles
-the bit under traffic to every bank.
+The core register and the eight bank copies are scan flops in the ``clk``
+chains like every other register. The testbench's cases for the bit decide
+a buffer hit with the bit set in banks 0 and 2 to 7, and the random run of
+the final revision toggles the bit under traffic to every bank. The mutants
+of the bit's logic (``make mutants-restore-dis``) run in CI on the final
+revision.
 
 Area
 ~~~~
@@ -728,9 +727,12 @@ final revision a cancel by a restore wins over the slot's launch in the same
 cycle and suppresses it.
 
 A request started two cycles after another one to the same set reads the set
-before the other's write-back. It takes the entries and the replacement word
-from its predecessor's decision register into its own corrected register.
-A stream of requests to one region therefore runs at the bank's full rate.
+before the other's write-back. In place of the SRAM's read data it takes
+its predecessor's encoded write data, with the flips of an armed
+``ECC_INJECT`` included, and passes it through its own SEC-DED check into
+its corrected register. The follower therefore corrects or detects an
+injected error, and counts it, as the next read of the set would. With the
+bypass, a stream of requests to one region runs at the bank's full rate.
 A request four or more cycles behind reads the written set from the SRAM.
 
 Each bank has one output queue in decision order. A bank starts a request
@@ -752,8 +754,9 @@ remove poison.
 
 The enables (``CTRL.DIRECT_EN``, ``CTRL.FORWARD_EN``) and
 ``CTRL.FILTER_VALID`` live in the ``clk`` domain and are read by every
-decision. A1's ``CTRL.RESTORE_DIS`` lives there too, and the decisions read
-it through each bank's copy, as described under Restores disabled (A1).
+decision. In the final revision ``CTRL.RESTORE_DIS`` lives there too, and
+the decisions read it through each bank's copy, as described under Restores
+disabled.
 The ECC counters also count in the ``clk`` domain. In one cycle each
 counter adds the number of banks that flagged an operation, so errors
 in several banks in one cycle are all counted. The AXI side reads the
@@ -767,7 +770,8 @@ base's final write or a free operation. How you aim it at one set is given
 in "Gardiner-RSF interface", Registers. ``TARGET`` selects the half
 word of SRAM ``way / 2``, or the replacement word. ``ARM`` clears in the
 cycle of that write. Injected errors are stored like real ones, so the next
-read of the set corrects or detects them.
+request to the set corrects or detects them, whether it reads the SRAM or
+takes the same-set bypass.
 
 Clocks
 ------
@@ -838,12 +842,11 @@ SRAM clock gates (final revision)
 
 The ``fakeram`` views charge 1.345 pJ on each clock edge whether the chip
 enable is set or not, and the final revision gates each SRAM clock off in the
-cycles in which its chip enable is clear. In the workload run a bank's SRAMs
-are enabled in 32% to 48% of the cycles. The run's power window holds the
-mixed traffic at 2.0 requests a cycle, in which every bank works in about
-half of the cycles (a start and its write-back for each of its 0.25 requests
-a cycle), and then the four single-region streams, which load only the odd
-banks.
+cycles in which its chip enable is clear. The workload run's power window
+holds random traffic in two parts, at 2.0 and then about 2.4 requests a
+cycle, in which every bank works in about half of the cycles or more (a
+start and its write-back for each request), and then the four
+single-region streams, which load only the odd banks.
 
 Every SRAM has a clock gate of its own (``gen_entry_sram[k].u_clock_gate``
 and ``u_repl_clock_gate`` in each bank, 40 in all), an ICG cell behind the
@@ -939,8 +942,8 @@ clears ``clear_done`` and the stage valids, and the clear term is held off
 while the reset is asserted, so from the second cycle of the reset every
 SRAM clock is stopped. In the first cycle an operation already in flight may
 still read or write its set, as in the base, and the clear overwrites that
-set afterwards. Once ``rst_n`` is high again the clear term opens every
-gate for the 256 cycles of the SRAM clear, and ``STATUS.CLEAR_DONE`` rises
+set afterwards. Once the core logic has left reset, the clear term opens
+every gate for the 256 cycles of the SRAM clear, and ``STATUS.CLEAR_DONE`` rises
 after the last of them. An AXI4-Lite reset does not touch the gates.
 
 Resets
@@ -949,8 +952,12 @@ Resets
 Both resets are active low and asynchronous at the pin. Each passes through
 a two-flop synchronizer in its own clock domain, and every register then
 has a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
-What each reset does at the pins is given in "Gardiner-RSF interface",
-Clocks and resets.
+Two more flops behind the synchronizer of ``rst_n`` hold the core reset two
+``clk`` cycles longer, so the core logic enters and leaves reset four to
+five ``clk`` cycles after ``rst_n`` changes. The AXI4-Lite logic enters and
+leaves reset two to three ``aclk`` cycles after ``aresetn`` changes. What
+each reset does at the pins is given in "Gardiner-RSF interface", Clocks and
+resets.
 
 .. list-table::
    :header-rows: 1
@@ -967,16 +974,18 @@ Clocks and resets.
 
 The minimum of ``rst_n`` is derived as follows. The first synchronizer flop
 can go metastable on the first edge after the pin falls and on the first
-edge after it rises, so 8 cycles at the pin give the ``clk`` logic at least
-6 cycles of reset. One cycle resets every ``clk`` register, the pipelines,
+edge after it rises, so 8 cycles at the pin give the core logic at least 6
+cycles of reset. The two delay flops move both ends of the reset alike and
+do not shorten it. One cycle resets every ``clk`` register, the pipelines,
 trackers, credit counters and engines included, because the resets are
-synchronous and the clock gates are open. The ``aclk`` side sees the core
-reset through one flop on ``aclk``, which is a timed path. It needs the core
-reset for two ``clk`` cycles to be sure of one ``aclk`` edge, and it then
-keeps the AXI4-Lite port closed. The pin must therefore be low for one
-cycle lost at each end and two cycles of reset, 4 cycles in all, and 8 give
-a margin of 4. The 8 ``clk`` cycles equal the 4 ``aclk``
-cycles of ``aresetn`` in time, so one reset pulse can serve both pins.
+synchronous and the clock gates are open. The AXI4-Lite port sees the core
+reset through a pending flag, which is high from the second synchronizer
+flop until the delayed reset ends. The flag is two cycles longer than the
+core reset, so even one cycle of core reset gives it an ``aclk`` edge. The
+pin must therefore be low for one cycle lost at each end and one cycle of
+reset, 3 cycles in all, and 8 give a margin of 5. The 8 ``clk`` cycles equal
+the 4 ``aclk`` cycles of ``aresetn`` in time, so one reset pulse can serve
+both pins.
 
 The minimum of ``aresetn`` follows in the same way. One ``aclk`` cycle can
 be lost at each end of the pulse in its synchronizer, and one cycle resets
@@ -988,20 +997,32 @@ domain. The core side writes a register half an ``aclk`` cycle before
 ``axi_bvalid`` rises, so an abandoned write may or may not have changed
 it.
 
-Because the ``aclk`` flop closes the port only at the first ``aclk`` edge at
-which the core logic is in reset, the port still takes transfers at that
-edge, and a write that it cannot commit by then is committed after the
-reset. The base layers of the base, A0 and A1 are frozen, so this stays, and
-the window and the software rule are given in "Gardiner-RSF interface",
-Clocks and resets. Gating the port's readies and its commit with the core
-reset, and dropping a held write at a core reset, is left to the next
-revision that changes base layers.
+The AXI4-Lite port closes before the core logic enters reset. An ``aclk``
+register of ``rsf_regs`` (``port_open``) takes the inverse of the pending
+flag at every ``aclk`` edge, and ``axi_awready``, ``axi_wready``,
+``axi_arready`` and the commit of a write are gated with it. The flag rises
+two ``clk`` cycles ahead of the delayed core reset, so the register falls at
+an ``aclk`` edge before the first ``clk`` edge at which the core logic is in
+reset. It rises again at the first ``aclk`` edge after the core reset has
+ended. No ready is therefore high at a ``clk`` edge at which the core logic
+is in reset, and a transfer offered during the reset waits until the port
+opens.
+
+A write is committed one ``aclk`` cycle after the later of its address and
+data is taken, and only while the port is open. A write that was committed
+before the port closed is answered ``OKAY``, and the core reset then clears
+its register like every other. A write whose address or data is held in the
+port when it closes is marked void (``write_void``). It changes no register,
+and it is answered ``SLVERR`` once the port is open again and both halves
+have been taken. A read whose address was taken before the port closed is
+answered as usual. The ``clk`` and ``aclk`` edges at which all this happens
+are given in "Gardiner-RSF interface", Clocks and resets.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-A core reset drops all traffic in the slice and clears the filter. Once
-``rst_n`` is high again, every bank writes all-zero words into its five
+A core reset drops all traffic in the slice and clears the filter. Once the
+core logic has left reset, every bank writes all-zero words into its five
 SRAMs, one set a cycle, for 256 cycles. This removes every entry, pending
 flag and poison flag. ``STATUS.CLEAR_DONE`` then rises, and only then does
 ingress return its credits, so no request meets a bank that is still
@@ -1015,7 +1036,11 @@ back-invalidates are made by the dies, so each die also discards every
 back-invalidate that it received before the link reset ended and never
 acknowledges it (die rule 6). Otherwise a late acknowledgement could clear
 its die in an eviction started after the reset with the same bank and slot,
-which in the base is always slot 0.
+which in the base is always slot 0. Completions and credits that reach the
+slice while its core logic is in reset are ignored. An output channel's
+partner may return its first credit from the tenth ``clk`` cycle after
+``rst_n`` rises, once the core logic has left reset at the fifth (sixth)
+edge.
 
 The reset also clears ``CTRL.FILTER_VALID``. The dies may still hold lines
 that the cleared filter doesn't know about, so every request goes to home
@@ -1024,21 +1049,18 @@ add presence and count, so the regions that the dies take after the reset
 are tracked. Write-backs and clean drops change nothing, because they may
 belong to lines taken before the reset.
 
-Software takes the slice back into use with the sequence of "Gardiner-RSF
-interface", Clocks and resets, Bring-up after a core reset. It writes
-``CTRL`` with ``FILTER_VALID`` clear once ``CLEAR_DONE`` is 1, in A1 with
-``RESTORE_DIS`` set if restores are to stay off, has the dies flush, and
-then sets ``FILTER_VALID``. Requests that reach the pins from the cycle in
-which ``axi_bvalid`` of that last write rises see the filter as valid.
+Software takes the slice back into use with the steps of "Gardiner-RSF
+interface", Clocks and resets, Bring-up after a core reset, the last of
+which sets ``FILTER_VALID`` again.
 
 AXI4-Lite reset alone, and both together
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An AXI4-Lite reset resets the port only. Requests keep flowing, and the
 registers keep their values because they live in the ``clk`` domain. When
-both resets are asserted, each does what it does alone. The port accepts a
-transfer only when its own logic is out of reset and its copy of the core
-reset has been released, whichever reset ends last.
+both resets are asserted, each does what it does alone. The port takes a
+transfer only once its own logic is out of reset and ``port_open`` has risen
+after the core reset, whichever comes last.
 
 Scan
 ----
@@ -1046,10 +1068,8 @@ Scan
 The slice has 16 scan chains. Chains 0 to 14 hold the ``clk`` registers and
 chain 15 the ``aclk`` registers, so no chain mixes clocks. The ``clk``
 registers are spread evenly over their 15 chains, and each synchronizer's
-flops are on a chain of their own clock. The nine registers that layout A1
-adds are in no chain (Restores disabled (A1)). Scan flops are swapped in
-after the floorplan and stitched by location after the first global
-placement. While
+flops are on a chain of their own clock. Scan flops are swapped in after the
+floorplan and stitched by location after the first global placement. While
 ``scan_en`` is high, the SRAM wrappers hold their chip enables off and the
 clock gates are open. Shift runs at 100 MHz on both clocks, and the scan
 ports have 40% of the shift clock period as input and output delay.
@@ -1228,12 +1248,12 @@ and 0.173 fF/um). With the 5% derate, the wire to a spare 12 um away adds
 18.9 ps. The spare's own delay comes on top: 13 to 20 ps for a NAND2 or NOR2
 at SS, and the clusters hold no AND or OR, so a change of polarity takes a
 second cell. A cut of one net through an inverter and a NOR2 therefore costs
-about 40 ps at SS, twice the final revision's setup margin of +19.9 ps. On
-layout A1 such cuts cost 31 to 54 ps where both spares lay within 10 um, and
-75 to 110 ps where one lay 17 to 35 um away (own timing of A1 against A0's,
-run record "Layout A1: CTRL.RESTORE_DIS in metal"). A change must therefore
-cut where A0 has that slack, which ``make REVISION=final-a1 cut-slack``
-reports for every candidate cut net, and never on the worst paths.
+about 40 ps at SS, twice the setup margin of +19.9 ps that the final
+revision had in release 1.2. The metal-only change of release 1.3 measured
+31 to 54 ps a cut where both spares lay within 10 um, and 75 to 110 ps where
+one lay 17 to 35 um away (run record "Layout A1: CTRL.RESTORE_DIS in
+metal"). A change must therefore cut where the routed final has that slack,
+and never on the worst paths.
 
 Clusters stay out of the SRAM channels and out of their mouths, where the
 SRAM nets turn into the bands and the global route's overflow lies. The
@@ -1424,18 +1444,46 @@ Throughput, tracker and power
 
 A bank starts one request every two cycles, so eight banks could start
 four a cycle. The slice is specified to sustain ``NUM_BANKS``/4 requests a
-cycle (2.0 at eight banks), half of the banks' peak rate, which leaves the
-bank input queues room for uneven steering. With at most half of them to one
-destination, no output channel needs more than its one flit a cycle. Four
+cycle (2.0 at eight banks) with at most half of them to one destination.
+At exactly half, that destination's channel must carry a flit in every
+cycle, which its one flit a cycle allows with nothing to spare. Four
 streams to single regions in four banks also reach 2.0, because the
 same-set bypass keeps each of those banks at its full rate.
 
-At that rate each bank decides 0.25 requests a cycle, of which at most half,
-0.125 a cycle, go direct. A tracker slot is held from the decision to the
-completion, so 8 slots carry 0.125 a cycle for completions of up to 64
-cycles. The workload's memory model completes direct requests in 40 cycles,
-which leaves the tracker a margin of 1.6. Completions slower than 64 cycles
-would cap the direct rate.
+The bank hash spreads random regions evenly only on average. From cycle to
+cycle one bank gets more than its share, its output queue fills with
+flits for a busy destination, and its next request then waits at its input
+until one of them leaves. With plain round-robin arbitration such a bank
+is served no sooner than the others, so it decides nothing for a few
+cycles, and a destination that takes half of the traffic runs dry in about
+1% of the cycles (1.975 to 1.982 requests a cycle on random regions).
+Each destination's arbiter therefore offers its grant first to the banks
+whose output queue is full while a request waits at their input
+(``out_urgent``), and to any head that has waited 15 cycles. The second
+rule bounds the wait of a bank that is not stalled, because the stalled
+ones could otherwise keep the grant. Among the first class, and among all
+banks when the first class is empty, the grant goes round in turn.
+
+The workload run measures both cases on random regions from four channels
+at full credit, with half of the requests made as direct requests, a
+quarter forwarded and a quarter to home. In its first part the memory
+controller completes each direct request 6 cycles after it leaves, so no
+tracker fills and exactly half of the requests leave on ``mc_``. ``mc_``
+then carries a flit in every cycle of the 4,000-cycle window, which is the
+whole of 2.0 requests a cycle at exactly half. The counted rate of that
+window is 1.999 to 2.001 for seeds 1 to 4, because the window's own mix
+gives ``mc_`` slightly more or slightly less than half. In its second part
+the memory model completes direct requests in 40 cycles, and the run
+measures 2.39 to 2.42 requests a cycle (``requests_per_cycle``).
+
+At 2.0 requests a cycle each bank decides 0.25 requests a cycle on average,
+of which at most half, 0.125 a cycle, go direct. A tracker slot is held
+from the decision to the completion, so 8 slots carry 0.125 a cycle for
+completions of up to 64 cycles. Random steering gives a bank more than its
+share for a while, and with completions in 40 cycles full trackers send
+about 18% of the direct requests to home, where they are resolved as any
+other request. ``mc_`` then takes about 41% of the requests at the ports
+and home about 34%.
 
 The SRAM power at full activity is 2.5 mW for each ``fakeram_256x128`` and
 0.8 mW for each ``fakeram7_256x32``, 86.4 mW at eight banks. The power of
@@ -1459,7 +1507,7 @@ Results. The final revision's models, ``rsf_messages_final`` and
 ``rsf_pipeline_final``, hold the victim buffer. They were run in the same
 ``make model`` and are described in "Protocol models", Final revision.
 
-Both final models take A1's ``CTRL.RESTORE_DIS`` as an input that can change
+Both final models take ``CTRL.RESTORE_DIS`` as an input that can change
 before any decision, with the gating of ``restore`` and ``no_allocate`` as
 the RTL has it. Every property of the final models holds with it. A variant
 that gates ``restore`` alone fails in both models, because a requester
@@ -1467,21 +1515,20 @@ caches a fill of a region that only a slot tracks (finding L1). The models
 do not hold the core register, the bank copies or the AXI4-Lite write. A
 free input delayed by a register is still free, so the copy's lag adds no
 behaviour, and the cycle from which a write applies, derived under
-Restores disabled (A1), is checked by the testbench instead. "Protocol
-models", Restores disabled (A1), gives what the models show, what they
-leave out and how the input was modelled.
+Restores disabled, is checked by the testbench instead. "Protocol models",
+Restores disabled, gives what the models show, what they leave out and how
+the input was modelled.
 
 Revisions
 ---------
 
-The slice is delivered in two revisions, ``base`` and ``final``, on one
-outline, pin placement and SRAM placement. The base is signed off and
-frozen, so its RTL files and its behaviour never change, and the final
-revision must keep its outline, pins and SRAM placement exactly. Everything
-else may be rebuilt for the final.
+The slice is delivered in two revisions, ``base`` and ``final``. Both are
+laid out from their own RTL on one outline, pin placement and SRAM
+placement, which are frozen, and the final revision must keep them exactly.
+Everything else may be rebuilt for the final.
 
 Each revision has its own design description. ``design-base.json`` lists the
-base's files, and ``design-final.json`` the same list with four files
+base's files, and ``design-final.json`` the same list with seven files
 replaced by the final's own versions in ``rtl/final/``:
 
 .. list-table::
@@ -1490,6 +1537,15 @@ replaced by the final's own versions in ``rtl/final/``:
    * - Module
      - Base
      - Final
+   * - ``gardiner_rsf``
+     - ``rtl/gardiner_rsf.sv``
+     - ``rtl/final/gardiner_rsf.sv``
+   * - ``rsf_regs``
+     - ``rtl/rsf_regs.sv``
+     - ``rtl/final/rsf_regs.sv``
+   * - ``rsf_core_regs``
+     - ``rtl/rsf_core_regs.sv``
+     - ``rtl/final/rsf_core_regs.sv``
    * - ``rsf_bank``
      - ``rtl/rsf_bank.sv``
      - ``rtl/final/rsf_bank.sv``
@@ -1503,27 +1559,13 @@ replaced by the final's own versions in ``rtl/final/``:
      - ``rtl/rsf_evict_engine.sv``
      - ``rtl/final/rsf_victim_buffer.sv``
 
-The top, ``rtl/gardiner_rsf.sv``, and every other unit are shared. You
-select the revision with ``make REVISION=final`` (the default is ``base``),
-and the sign-off configuration takes it as its ``revision`` variable. The
-testbench files are shared too. ``design-final.json`` passes the testbench
-the define ``RSF_REVISION_FINAL`` (value 1), and without it the testbench
-checks the base.
-
-Layout A1 of the final (revision name ``final-a1``, see Restores disabled
-(A1)) is described by ``design-final-a1.json``. It is ``design-final.json``
-with five files taken from ``rtl/final_a1/``: ``gardiner_rsf``,
-``rsf_core_regs``, ``rsf_regs``, ``rsf_bank`` and ``rsf_bank_decision``. It
-passes the testbench ``RSF_RESTORE_DIS`` (value 1) as well as
-``RSF_REVISION_FINAL``. The base's files and those of ``rtl/final/`` are not
-changed for A1, so the base and A0 stay as they were released.
-
-This departs from the requirements, which ask for the RTL of a metal-only
-change as a patch in ``eco/`` that the flow applies to a copy of the RTL.
-A1's changed files are kept whole beside the released ones, with a design
-description of their own, so that the sign-off command's design description
-can name them and the released final's RTL stays as it is. The deviation is
-open.
+The final's top, register port and core registers differ from the base's
+only in ``CTRL.RESTORE_DIS``. Every other unit is shared. You select the
+revision with ``make REVISION=final`` (the default is ``base``), and the
+sign-off configuration takes it as its ``revision`` variable. The testbench
+files are shared too. ``design-final.json`` passes the testbench the defines
+``RSF_REVISION_FINAL`` and ``RSF_RESTORE_DIS`` (value 1 each), and without
+them the testbench checks the base.
 
 The victim slot field of ``binv_`` and ``binv_cpl_`` exists in both
 revisions and is always 0 in the base. In the final revision a slot is used
