@@ -13,11 +13,10 @@ export REVISION THREADS PLATFORM_DIR RTL_FILES
 export BUILD_DIR := $(BUILD)
 export TMPDIR := /tmp
 
-# The final revision takes the base's pin placement, frozen with its outline and SRAM placement
+# Both revisions take the pin placement frozen with the outline and SRAM placement at RTL freeze. The
+# base's netlist has changed since, and the pin placer would place its pins afresh from it.
 FROZEN_PINS_FILE := flow/frozen_pins.tcl
-ifneq ($(REVISION),base)
 export FROZEN_PINS := $(FROZEN_PINS_FILE)
-endif
 
 # Spare clusters of the final revision: reach from every logic cell outside the SRAM channels, and from those inside, in um
 export SPARE_REACH := 12
@@ -66,7 +65,7 @@ endef
 STAGE_SCRIPTS := flow/settings.tcl
 
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
-$(BUILD)/floorplan/$(DESIGN).odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(STAGE_SCRIPTS) $(if $(FROZEN_PINS),$(FROZEN_PINS))
+$(BUILD)/floorplan/$(DESIGN).odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(STAGE_SCRIPTS) $(FROZEN_PINS)
 	$(call run_stage,floorplan)
 
 pdn: $(BUILD)/pdn/$(DESIGN).odb
