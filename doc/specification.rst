@@ -1476,6 +1476,17 @@ gives ``mc_`` slightly more or slightly less than half. In its second part
 the memory model completes direct requests in 40 cycles, and the run
 measures 2.39 to 2.42 requests a cycle (``requests_per_cycle``).
 
+The slice falls short when two destinations each take half. A third part
+of the workload run sends half of the requests direct and half to home,
+with completions after 6 cycles. Every bank's output queue is one FIFO, so
+when all eight heads are for ``ha_`` the ``mc_`` flits behind them wait,
+every bank is then in the first class, and ``mc_`` idles in a few cycles of
+the window (1.99325 requests a cycle on seed 1). In the first part, too,
+``mc_`` idled in one cycle of 4,000 on 2 of 45 seeds that the design review
+ran. A queue for each destination in every bank would mend both, and the
+final's 58% budget on the frozen outline has no room for its multiplexers,
+so the miss is listed with its figure.
+
 At 2.0 requests a cycle each bank decides 0.25 requests a cycle on average,
 of which at most half, 0.125 a cycle, go direct. A tracker slot is held
 from the decision to the completion, so 8 slots carry 0.125 a cycle for
