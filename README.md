@@ -8,10 +8,10 @@ the home agent. Each of its eight banks tracks 2,048 regions in four
 256x128 SRAMs and one 256x32 SRAM, 40 SRAMs in all. It is built flat as
 `gardiner_rsf` in ASAP7 at 1.1 GHz, in two revisions on one outline, pin
 placement and SRAM placement: `base`, and `final`, which adds a victim
-buffer of four slots to each bank and gates each SRAM's clock with its
-bank's SRAM request. Layout A1 of the final (`final-a1`) adds the register
-bit `CTRL.RESTORE_DIS` to the final of release 1.2 in the metal and via
-layers alone, from the final's spare cells.
+buffer of four slots to each bank, gates each SRAM's clock with its bank's
+SRAM request, carries spare cells for changes in the metal layers, and has
+the register bit `CTRL.RESTORE_DIS`, which turns the victim buffer's
+restores off.
 
 <img src="runs/images/base-routed-layout.png" width="200" alt="Routed base revision"> <img src="runs/images/final-routed-layout.png" width="200" alt="Routed final revision">
 
@@ -20,162 +20,142 @@ wiring: placed cells, SRAM outlines, the reserved M7 bands and the pins.
 
 ## Targets and results
 
-Both columns come from one run of `make signoff RELEASE=1` in a clean
-checkout of commit d25e18c, release 1.2 (run record "Release 1.2: spare
-clusters and port-register skew"). The base's layout is the one of
-releases 1.0 (commit 540df2d) and 1.1 (commit f9e659b). The final gates its
-SRAM clocks (run record "Final revision: SRAM clock gates"), and now
-carries spare clusters and feeds each SRAM gate through a buffer of its own
-(run record "Final revision: spare clusters and the SRAM gates' taps").
-**Release 1.3 is commit e88bce2.** One `make signoff RELEASE=1` in a clean
-checkout of it gave SIGNOFF PASS for the base, the final's layout A0 and
-layout A1, the final with `CTRL.RESTORE_DIS` made in the metal and via
-layers alone, with the release bars, and the DEF comparisons passed (run
-record "Release 1.3: layout A1 with CTRL.RESTORE_DIS"). Its figures equal
-the columns below, which come from release 1.2 for the base and A0, whose
-DEFs it rebuilt unchanged, and from A1's own whole sign-off run (run record
-"Layout A1: CTRL.RESTORE_DIS in metal"). Slack rests on the SRAMs' typical-only timing, and IR drop and
-power on their typical-only power, so those figures are estimates.
+Both revisions were laid out anew from their RTL at commit 3e0220f
+(release 1.4 in progress) on the frozen outline, pins and SRAM placement
+(run record "Release 1.4: the AXI4-Lite port at a core reset"). Every own
+check of both routed designs passes and the DEF comparison passes, but no
+whole sign-off run has finished on these layouts yet, so **neither revision
+is signed off in release 1.4**. The columns give the flow's own figures,
+marked as such, and the sign-off command's function checks at this RTL. The base's and
+the final's RTL changed for the AXI4-Lite port at a core reset and for the
+egress arbitration, and the final now carries `CTRL.RESTORE_DIS` in its
+RTL. Slack rests on the SRAMs' typical-only timing, and IR drop and power
+on their typical-only power, so those figures are estimates.
 
-| Target | Specification | Base | Final (A0) | Final, layout A1 (release 1.3) |
-| --- | --- | --- | --- | --- |
-| Core clock at SS 0.63 V 100 C, setup | 0.909 ns, slack >= 0 | +19.1 ps | +19.9 ps (+20.5 ps at release 1.1) | +17.9 ps (the same ingress input paths as A0's worst) |
-| Hold at FF (and SS) | slack >= 0 | +6.2 ps (+21.6 ps) | +7.7 ps (+23.3 ps) | +7.7 ps (+23.3 ps) |
-| Sustained throughput | 2.0 requests a cycle | 2.00 | 2.00 | 2.00 |
-| Ingress to memory controller, no contention | at most 8 cycles | 7 cycles | 7 cycles | 7 cycles |
-| SLVT share of cells | at most 32% | 22.4% | 21.5% | 21.5% |
-| Utilization (cells over core less SRAMs, scan-inserted) | 54% base, 58% final | 53.90% | 57.84%; 58.75% with the spare cells (floorplan check of the same placement) | as A0: the same cells |
-| Outline | about 1:1.2, frozen at RTL freeze, at most 80,004.1 um2 | die 258.336 x 309.690 um (80,004.1 um2) | identical (DEF comparison) | identical (DEF comparison) |
-| Pins and SRAM placement | final equal to base | frozen | identical: 1,201 pins, 40 SRAMs | identical |
-| Cells | about 80,000 base, 86,000 final | 100,753 synthesized, 121,541 routed | 107,815 synthesized, 137,536 routed (2,288 of them spares) | 108,964 synthesized from the changed RTL; A0's 137,536 cells, 53 of the spares now in use |
-| Spare cells (final) | every logic cell within 12 um of each kind, 60 um in the SRAM channels; 1 to 2% of cell area | none | 208 clusters, 2,288 cells, 282.0 um2 (1.4% of the cell area); farthest cells 11.7 and 53.6 um | 53 spares of 22 clusters taken; 2,914 cells now beyond 12 um of a free spare of some kind (pending) |
-| Static IR drop | 3% per rail | 1.62% | 0.96% (6.7 mV) | 0.96% (6.7 mV) |
-| Power at TT, workload activity | none; final at most 200 mW (goal of release 1.1), no worse than 166.6 mW (release 1.2) | 239.2 mW (211.4 mW SRAM) | 167.0 mW; 166.6 mW at release 1.1, 242.0 mW at release 1.0 | 167.0 mW |
-| DRC | no class beyond a stock block's | none (three window draws) | none (the release run's window draw) | none |
-| LVS, equivalence | clean | pass | pass | pass (equivalence with the changed RTL) |
-| Router violations | 0 | 0 | 0 | 0 (the change's 100 nets) |
-| Global-route overflow | 0 before detailed routing | 60 (route stage), pending | 24 (route stage), pending after three attempts | as A0 (only the changed nets routed) |
-| Port-register skew of `clk` | sign-off's limit, 5% of the period (45.5 ps) from the mean; final at most 25 ps at SS (goal of release 1.2) | 17.1 ps (sign-off, SS) | 32.7 ps (sign-off, SS; 41.4 ps at release 1.1), over the 25 ps goal | 32.7 ps (sign-off, SS; own clock report 32.7 ps) |
-| Bench runs | all pass | 12 of 12 | 12 of 12 | 12 of 12 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20; own mutants of the new logic 6 of 6 |
-| Coverage | 90% lines and branches | 99.68%, 99.59% | 99.70%, 99.58% | 99.71%, 99.58% |
+| Target | Specification | Base | Final |
+| --- | --- | --- | --- |
+| Core clock at SS 0.63 V 100 C, setup | 0.909 ns, slack >= 0 | +3.6 ps (flow, not sign-off) | +6.4 ps (flow, not sign-off) |
+| Hold at FF (and SS) | slack >= 0 | +8.0 ps (+21.7 ps) (flow) | +5.2 ps (+18.7 ps) (flow) |
+| Sustained throughput, random regions, at most half to one destination | 2.0 requests a cycle | 2.385 (workload run, 40-cycle memory model, mc_ 41%); half on mc_: mc_ busy in every window cycle; half each on mc_ and ha_: 1.99325, pending | 2.385; half on mc_: mc_ busy in every window cycle; half each on mc_ and ha_: 1.99325, pending |
+| Ingress to memory controller, no contention | at most 8 cycles | 7 cycles | 7 cycles |
+| SLVT share of cells | at most 32% | 23.7% (flow) | 19.7% (flow) |
+| Utilization (cells over core less SRAMs, scan-inserted) | 54% base, 58% final | 54.31% | 57.99%; 58.90% with the spare cells |
+| Outline | about 1:1.2, frozen at RTL freeze, at most 80,004.1 um2 | die 258.336 x 309.690 um (80,004.1 um2) | identical (DEF comparison) |
+| Pins and SRAM placement | final equal to base | frozen | identical: 1,199 signal pins, 40 SRAMs |
+| Cells | about 80,000 base, 86,000 final | 101,856 synthesized, 128,477 routed | 108,712 synthesized, 136,819 routed (2,288 of them spares) |
+| Spare cells (final) | every logic cell within 12 um of each kind, 60 um in the SRAM channels; 1 to 2% of cell area | none | 208 clusters, 2,288 cells, 282.0 um2 (1.36% of the cell area); farthest cells 11.7 and 53.6 um |
+| Static IR drop | 3% per rail | not run | not run |
+| Power at TT, workload activity | none; final at most 200 mW (goal of release 1.1) | not run | not run |
+| DRC | no class beyond a stock block's | not run | not run |
+| LVS, equivalence | clean | LVS not run on this layout; equivalence of the routed netlist proved (own) | LVS pass (sign-off); equivalence proved (own) |
+| Router violations | 0 | 0 | 0 |
+| Global-route overflow | 0 before detailed routing | 128 in the route stage (76 at the trial), pending | 205 in the route stage (48 at the trial), pending |
+| Port-register skew of `clk` | sign-off's limit, 5% of the period (45.5 ps) from the mean; final at most 25 ps at SS (goal of release 1.2) | 16.5 ps (own clock report, SS) | 20.3 ps (own clock report, SS), within the 25 ps goal |
+| Bench runs | all pass | 12 of 12 (sign-off's bench check) | 12 of 12 (sign-off's bench check, on the testbench before its last two cases) |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 (sign-off's function checks at this RTL, before the case dir_pending_read_counts) | 28 of 30, 17 of 20 (sign-off's function checks at this RTL, before the case egress_wait_bound, written for two of the three control survivors) |
+| Coverage | 90% lines and branches | 99.69%, 99.60% (the same run) | 99.71%, 99.60% (the same run) |
 
 The cell limit of 160,000 in the sign-off configuration is a ceiling at
 twice the first estimate, not a target. The throughput goal of 2.0 requests
 a cycle is the specification's `NUM_BANKS`/4 at the eight banks that the
-design keeps. The SRAM powers of 2.5 and 0.8 mW are added by sign-off to
-each SRAM's Liberty power rather than standing for it, so the IR figures
-are pessimistic.
+design keeps. The sign-off figure `requests_per_cycle` comes from the
+workload run's part with the specification's 40-cycle memory model, where
+full trackers send about 18% of the direct requests to home and `mc_`
+takes about 41% of the requests; the part with exactly half on `mc_`
+checks that `mc_` carries a flit in every cycle, and the part with half on
+each of `mc_` and `ha_` falls short (below). The SRAM powers of 2.5 and
+0.8 mW are added by sign-off to each SRAM's Liberty power rather than
+standing for it, so the IR figures are pessimistic. Power rests on the
+workload run's activity, which now holds random traffic at 2.0 and 2.4
+requests a cycle, so it is not comparable with the figures of earlier
+releases (167.0 mW for the final of release 1.2 on bank-balanced traffic).
 
 ## Revisions and RTL freeze
 
-The base RTL is frozen at commit bdecf2b and is unchanged since. The
-outline was computed from the base's scan-inserted cell area (16,724.8
-um2) by the specification's rule: core 256.176 x 307.530 um, die 258.336 x
-309.690 um. The final revision's bank, decision, tracker and victim buffer
-live in `rtl/final/` (commit ba4f286, with the SRAM clock gates of
-commit ae36963) and are selected by
+The outline was computed at RTL freeze (commit bdecf2b) from the base's
+scan-inserted cell area (16,724.8 um2) by the specification's rule: core
+256.176 x 307.530 um, die 258.336 x 309.690 um. It, the pins and the SRAM
+placement are frozen. The base's RTL has changed since for the AXI4-Lite
+port at a core reset and the egress arbitration, which moves its
+scan-inserted area to 16,851.2 um2 (54.31%). The final revision's own files
+(bank, decision, tracker, victim buffer, and the top level and register
+files with `CTRL.RESTORE_DIS`) live in `rtl/final/` and are selected by
 `design-final.json`; every other file is shared. `make REVISION=final`
-builds the final. Layout A1's changed files live in `rtl/final_a1/` and are
-selected by `design-final-a1.json`, beside the released final's, which stay
-as they are; `make REVISION=final-a1 finish` builds A1 from the final's
-routed database (integration notes, "Metal-only changes"). Its floorplan takes the base's pins from
+builds the final. Its floorplan takes the base's pins from
 `flow/frozen_pins.tcl`, and `make def-compare` compares the two revisions'
 die area, pins and SRAM placement.
 
 ## What is closed and what is open
 
-**Release 1.3 is commit e88bce2**, with the base, the final's layout A0 and
-layout A1 **signed off** in one release run from a clean checkout (above).
-Before it, **release 1.2 was commit d25e18c**, when both revisions were signed off: one `make signoff RELEASE=1` in a
-clean checkout of that commit rebuilt both from synthesis to the GDS and the
-hand-off views, passed every own check of each routed design, and gave
-SIGNOFF PASS for the base (29 checks) and for the final (29 checks) with the
-sign-off command's release bars (`signoff run --release`), and the DEF
-comparison of the two revisions passed. The figures above come from that
-run. Release 1.2
-changes the final alone: it carries 208 spare clusters for changes in the
-metal and via layers (specification, "Spare cells (final revision)";
-integration notes, "Metal-only changes"), each SRAM clock gate is fed by a
-buffer of its own at its tap, which takes the port-register skew at SS from
-41.4 ps to 32.7 ps (the goal of 25 ps is missed, see below), and the finish stage writes a digest of the base
-layers, which the working build and the release run give alike
-(`97fa808a...`). The base is as released at 1.0 and 1.1. Releases 1.0
-(commit 540df2d) and 1.1 (commit f9e659b) stay buildable from their
-commits; the repository carries no tags.
+Release 1.4 is in progress and not signed off. The final's whole sign-off
+run on its new layout was stopped after it had passed lock, size,
+placement, design, structure, grid, crossings and LVS. The base's whole
+sign-off run on its first layout of this release, whose pins were not the
+frozen ones, had passed 17 groups, bench, coverage, slack and LVS among
+them, before it was stopped for the rebuild. Both whole runs, and then a release run from
+a clean checkout, are the next work.
+Release 1.3 was commit e88bce2 (the base, the final's layout A0 and layout
+A1, signed off in one release run from a clean checkout), release 1.2
+commit d25e18c, 1.1 commit f9e659b and 1.0 commit 540df2d; each stays
+buildable from its commit, since the repository carries no tags.
 
-The final's earlier misses were all in the testbench: its reference model
-first kept too few bank states for the random run, and then, with other
-random seeds, took requests from two channels in the order of the pins and
-so dropped the cancel of a slot that a restore meets in its launch cycle.
-Traced in the RTL, the final's victims follow the pseudo-LRU rule; the RTL
-did not change (run record "Final random run with other seeds: a
-reference-model fault").
+Done for release 1.4: the AXI4-Lite port takes no transfer while the core
+logic is in reset and commits nothing taken before it (review finding R1),
+with the bench case reset_core_axi_port; the final carries
+`CTRL.RESTORE_DIS` in its RTL and is laid out from it; the workload run
+drives random regions; each egress arbiter serves stalled banks first; the
+pending rows bound their figures, and the overflow check holds the route
+stage to them; the review of the core reset and egress changes.
 
-Closed: the specification, interface and review tables of both revisions,
-with a second review of the final (`doc/`); the protocol models of both
-revisions (`make model`); the final's RTL within the 58% budget; both
-revisions' flows from synthesis to the GDS and the hand-off views; the
-final on the frozen outline, pins and SRAM placement; the final's review
-and model cases in the bench; the DRC check of both revisions on two more
-window draws; the release runs of both revisions from a clean checkout;
-the final's SRAM clock gates with their specification, their review and
-the power goal of release 1.1; the final's spare clusters with their plan,
-spread check and metal-only procedure, and its port-register skew, in
-release 1.2; layout A1, `CTRL.RESTORE_DIS` in the final's metal and via
-layers alone, with its specification, review, protocol models, bench cases
-and own mutants, its own clock report now agreeing with sign-off, in
-release 1.3.
+Closed before: the specification, interface and review tables of both
+revisions (`doc/`); the protocol models of both revisions (`make model`);
+the final's victim buffer, SRAM clock gates, spare clusters and
+`CTRL.RESTORE_DIS`; both revisions' flows from synthesis to the GDS and the
+hand-off views; the final on the frozen outline, pins and SRAM placement.
 
 Open:
 
-- Global-route overflow against the adjusted capacity (60 tracks in the
-  base's route stage, 24 in the final's, none over the track capacity),
-  after three attempts at its hot spots
-  (run record "Global-route overflow: three attempts at its hot spots");
-  the detailed router closes both with no violation. It is listed in `signoff/pending`.
-- The goal of release 1.2 for the final's port-register skew, at most
-  25 ps at SS by sign-off, is missed at 32.7 ps (within sign-off's limit of
-  45.5 ps), after the tap schemes of run record "Final revision: spare
-  clusters and the SRAM gates' taps"; see the known weaknesses below.
-- With A1's 53 spares counted as used, 2,914 logic cells outside the SRAM
-  channels are farther than 12 um from a free spare of some kind (listed in
-  `signoff/pending` as `spare_reach_a1`).
-- The design review's second reading of the late change found an older
-  fault of the base and the final: the AXI4-Lite port can still accept a
-  transfer at the first aclk edges of a core reset, and a write held then
-  commits after it. The interface now states the window and a software
-  rule, which the bench case reset_core_axi_window checks in all three
-  builds; the RTL fix waits for a revision that changes base layers.
+- Global-route overflow against the adjusted capacity (69 tracks in the
+  base's route stage, 205 in the final's, none over the track capacity),
+  after three attempts at its hot spots (run record "Global-route
+  overflow: three attempts at its hot spots"); the detailed router closes
+  both with no violation. It is listed in `signoff/pending` with those
+  figures, and the overflow check fails above them.
+- Throughput with half of the requests to each of two destinations: on
+  random regions with half direct and half to home, `mc_` idles in some
+  cycles because every bank's head can be for `ha_` with its `mc_` flits
+  behind it, 1.99325 requests a cycle on seed 1 (1.986 to 1.9945 on seeds 1 to 3 of the review's runs) against 2.0 (review finding T1). A queue for each
+  destination in every bank would mend it, and the final's 58% budget has
+  no room for its multiplexers. On 2 of 45 seeds of the workload run's part
+  with half on `mc_` alone, `mc_` idles in one cycle of 4,000 (T2). Both
+  are listed in `signoff/pending` as `throughput_half`.
 
 ## Known weaknesses
 
-- A1's RTL change stands as whole files in `rtl/final_a1/` with a design
-  file of their own, not as a patch in `eco/` that make applies to a copy,
-  as the requirements describe an ECO; the sign-off command's design
-  description then names the changed files, and the released final's files
-  stay as they are.
-- A1's mapping onto A0 compares the two netlists by random simulation of
-  16,384 register states; the proof is the equivalence checks. A1's
-  sign-off frozen check counts 12 cells added and 9 removed: the nine spare
-  flops renamed after their registers, and three cells that were not
-  identified by name (probably the three tie-high cells that A1 connects).
-  The base-layer item reports no change.
-- A1's ingress input paths read 2.0 ps less setup slack at SS than A0's,
-  though their wires are A0's; the cause was not traced.
-- The mutants of the new logic are simulated with Verilator, the simulator
-  of sign-off's bench check, not with the team's simulator; one mutant
-  build takes about 9 minutes.
-
+- Survivors of the sign-off command's mutants: a constant of the
+  replacement-word decoder's table of unused syndromes, which needs three
+  or more flipped bits that no write through the ports or `ECC_INJECT` can
+  store; the second flop of the core reset synchronizer taken out of the
+  port's pending flag, which changes the port only for a `rst_n` pulse of
+  one cycle, shorter than the 8 cycles that the interface requires; and, in
+  the final's control draw, a steering arbiter whose priority returns to
+  channel 0 after an idle cycle, which changes only the order of requests
+  that reach one bank from two channels at once, which the interface leaves
+  free. The bench cases dir_pending_read_counts and egress_wait_bound were
+  added for the other survivors of this release's runs.
+- The bench changes `rst_n` at a `clk` edge in some reset tasks, which
+  Verilator runs as if blocking, so the slice sees those resets one edge
+  earlier than the bench counts; reset_core_axi_port changes `rst_n`
+  between edges and counts exactly.
+- A write committed just before a core reset but answered after it still
+  updates the bench's copy of `CTRL`, which the reset then clears; no case
+  reads `CTRL` before the next write.
+- The mutants of `CTRL.RESTORE_DIS` are simulated with Verilator, the
+  simulator of sign-off's bench check, not with the team's simulator.
 - The final's power saving rests on the `fakeram` Liberty, which puts all
   of an SRAM's energy on its clock pin with no chip-enable condition, so
   the SRAM saving that sign-off computes is an upper bound for a real
-  macro, whose idle-cycle energy is lower but not zero. The drop of the
-  other logic's power (SEC-DED decoders) rests on the SRAM simulation
-  model too, whose read output goes unknown on a disabled edge and so
-  changed in every idle cycle of the ungated workload run. Only the gates'
-  own power and the changes of the clock tree and the registers (together
-  a rise of about 1 mW) do not rest on the model.
+  macro.
 - A use of SRAM read data later than the cycle after its read edge could
   not show in any run of the final, because a stopped SRAM keeps its read
   output. The specification states the rule, and it was checked by
@@ -183,46 +163,19 @@ Open:
 - The flow swaps each SRAM's own clock gate from the RTL's ICGx2 LVT cell
   to the SLVT x5 cell. Equivalence of the routed netlist with the RTL
   covers the swap.
-
-- One base mutant survives: a constant of the replacement-word decoder's
-  table of unused syndromes, which needs three or more flipped bits that no
-  write through the ports or `ECC_INJECT` can store.
-- The bench's random run keeps one seed (5). Seeds 1 to 10 of the final's
-  random run were run by hand at 540df2d and pass
-  (run record "Final random run with other seeds: a reference-model
-  fault"); they are not in CI.
+- The bench's random run keeps one seed (5), and the workload run seed 1.
 - The reference model accepts a little more than the specification: each
   collected slot gets a free operation of its own in the model, where the
   specification frees every slot collected when the operation was armed.
 - The victim buffers' registers are placed by the placer's wire length,
-  not held beside their bank's tracker: in banks 0, 1 and 5 they lie 60 to
-  90 um from it. Timing closes with them there. Fencing them into the room
-  that the base kept in the bands made the global route overflow by
-  thousands of tracks (run record "Victim-buffer placement").
-- The final's port-register skew at SS is 32.7 ps by sign-off (41.4 ps at
-  release 1.1), within the limit of 45.5 ps but over release 1.2's goal of
-  25 ps. The worst register, `u_egress.u_mc.port_flit[123]`, is clocked
-  through the memory-controller port's own clock gate, below which a BUFx4
-  stage takes 60 ps, not below an SRAM gate's tap. The tap schemes were
-  judged by the own clock report, which then read +8.9 ps on release 1.2's
-  database because it timed a routed stage on placement estimates; it now
-  extracts a routed stage as sign-off does and agrees with sign-off within
-  0.1 ps on the base, A0 and A1. The tap schemes were not judged again.
+  not held beside their bank's tracker. Timing closes with them there.
 - The final's spare clusters stay out of the SRAM channels and their
-  mouths, so the channel cells (SRAM interface registers, SEC-DED logic,
-  and the egress arbiters' priority registers that the placer puts in the
-  replacement tile's channel) are up to 53.6 um from a spare. A metal-only
-  change there needs about 111 ps of slack at SS for the longer wires. At
-  the 12 um reach a cut through two spares costs about 40 ps at SS, more
-  than the worst path's margin, so a change must cut where A0 has slack
-  (A1's cuts cost 31 to 110 ps).
+  mouths, so the channel cells are up to 53.6 um from a spare. At the 12 um
+  reach a cut through two spares costs about 40 ps at SS (release 1.3's
+  cuts cost 31 to 110 ps), more than the worst path's margin, so a change
+  must cut where the layout has slack.
 - The spare flops are clocked by `clk` from the start, because sign-off
-  wants a clock at every register clock pin, and so draw clock power. A
-  first layout left their clock pins open and failed sign-off's structure
-  and constraint checks (run record "Final revision: spare clusters and the
-  SRAM gates' taps").
-- The final's pipeline model takes 264 s of its 300 s limit on a loaded
-  machine.
+  wants a clock at every register clock pin, and so draw clock power.
 - No reset lands in each cycle of an ingress or egress transfer; the reset
   sweeps walk the AXI transfers, which are the transfers between clocks.
 - The ECC counters' saturation at 0xFFFF is not reached by any run.
@@ -237,12 +190,14 @@ It runs four streams side by side: for each revision, the sign-off
 command's lock, design, bench, mutants and coverage checks, and the flow at
 full size from synthesis through placement, clock trees, detailed routing,
 the hold ECO and fillers, with its own checks (the gate after placement and
-on the routed design in both modes, the floorplan and scan check, the clock
-report, the utilization and threshold check, the M7 band check, the
+on the routed design in both modes, the route stage's overflow against its
+listed figure, the floorplan and scan check, the clock report, the utilization and threshold check, the M7 band check, the
 sign-off command's early run, the equivalence proof of the routed netlist,
 and the reset check and scan flush, and for the final the spare spread
-check), each also shown rejecting a bad input. The final's finish stage
-also writes the digest of its base layers. It then compares the two revisions' DEFs (`make def-compare`).
+check, and the own mutants of `CTRL.RESTORE_DIS`), each also shown
+rejecting a bad input. The final's finish stage also writes the digest of
+its base layers. It then compares the two revisions' DEFs (`make
+def-compare`).
 
 Other targets, each for `REVISION=base` (default) or `REVISION=final`:
 `make gds`, `make spare-picture` (final), `make handoff` (GDS and the hand-off views: abstract LEF,
@@ -254,11 +209,13 @@ to the GDS and the views, runs the own checks of each routed design and
 each revision's whole sign-off run, then compares the two DEFs. It takes
 about three hours at twelve cores; `make signoff-final` (or `signoff-base`)
 does one revision, and `RELEASE=1` adds the sign-off command's release
-bars.
+bars. Layout A1's metal-only stage (`REVISION=final-a1`), which made
+release 1.3, is no longer built; its scripts stay in the tree and run at
+commit 88c3a05 (`tools/README.rst`, "Layout A1").
 
 Needed tools: the sign-off command `signoff`, which is the project's
 sign-off (only SIGNOFF PASS signs a design off), OpenROAD, Verilator,
-KLayout, `jq`, Python with numpy (the spare spread check), and the team's synthesis, layout, simulation and
+KLayout, `jq`, `tclsh`, Python with numpy (the spare spread check), and the team's synthesis, layout, simulation and
 equivalence tools. Which tool runs each step, their versions and all their
 commands are in `tools/README.rst`.
 
@@ -266,7 +223,7 @@ commands are in `tools/README.rst`.
 
 | Folder | Contents |
 | --- | --- |
-| `rtl/`, `rtl/final/`, `rtl/final_a1/` | SystemVerilog of the slice; the final revision's own bank files; layout A1's changed files |
+| `rtl/`, `rtl/final/` | SystemVerilog of the slice; the final revision's own files |
 | `tb/`, `tests/` | testbench and reference model; own checks and their cases |
 | `model/` | Murphi protocol models of both revisions |
 | `constraints/` | one SDC for each mode |
