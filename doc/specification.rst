@@ -1481,7 +1481,8 @@ of the workload run sends half of the requests direct and half to home,
 with completions after 6 cycles. Every bank's output queue is one FIFO, so
 when all eight heads are for ``ha_`` the ``mc_`` flits behind them wait,
 every bank is then in the first class, and ``mc_`` idles in a few cycles of
-the window (1.99325 requests a cycle on seed 1). In the first part, too,
+the window (1.99325 requests a cycle in the base and 1.99150 in the final
+on seed 1). In the first part, too,
 ``mc_`` idled in one cycle of 4,000 on 2 of 45 seeds that the design review
 ran. A queue for each destination in every bank would mend both, and the
 final's 58% budget on the frozen outline has no room for its multiplexers,

@@ -179,7 +179,11 @@ stopped for the rebuild: lock, size, design, placement, structure, LVS,
 RTL, crossings, equivalence, grid, electrical, parasitics, corners, slack,
 bench (16 of 16 items), macros and coverage. A bench-only sign-off run of
 the same testbench on the base gave the workload run's figures 1.99975 in
-its first part, 2.385 in its second and 1.99325 in its third.
+its first part, 2.385 in its second and 1.99325 in its third; on the
+final the third part gives 1.99150, and base seeds 2 to 4 give 1.99725,
+1.99225 and 1.99600. In egress_wait_bound the largest latency from the
+``req3_`` pins to the ``mc_`` pins is 28 cycles in both revisions (base
+seeds 2 to 9 too), against the bound of 32.
 It took 82 minutes to get there beside a clean-clone CI run, and the rest
 (mutants, gate-level simulation, power, IR drop, DRC, routing, antennas,
 clocks and the constraint checks) had not reported.

@@ -36,7 +36,7 @@ on their typical-only power, so those figures are estimates.
 | --- | --- | --- | --- |
 | Core clock at SS 0.63 V 100 C, setup | 0.909 ns, slack >= 0 | +3.6 ps (flow, not sign-off) | +6.4 ps (flow, not sign-off) |
 | Hold at FF (and SS) | slack >= 0 | +8.0 ps (+21.7 ps) (flow) | +5.2 ps (+18.7 ps) (flow) |
-| Sustained throughput, random regions, at most half to one destination | 2.0 requests a cycle | 2.385 (workload run, 40-cycle memory model, mc_ 41%); half on mc_: mc_ busy in every window cycle; half each on mc_ and ha_: 1.99325, pending | 2.385; half on mc_: mc_ busy in every window cycle; half each on mc_ and ha_: 1.99325, pending |
+| Sustained throughput, random regions, at most half to one destination | 2.0 requests a cycle | 2.385 (workload run, 40-cycle memory model, mc_ 41%); half on mc_: mc_ busy in every window cycle; half each on mc_ and ha_: 1.99325, pending | 2.385; half on mc_: mc_ busy in every window cycle; half each on mc_ and ha_: 1.99150, pending |
 | Ingress to memory controller, no contention | at most 8 cycles | 7 cycles | 7 cycles |
 | SLVT share of cells | at most 32% | 23.7% (flow) | 19.7% (flow) |
 | Utilization (cells over core less SRAMs, scan-inserted) | 54% base, 58% final | 54.31% | 57.99%; 58.90% with the spare cells |
@@ -124,7 +124,7 @@ Open:
 - Throughput with half of the requests to each of two destinations: on
   random regions with half direct and half to home, `mc_` idles in some
   cycles because every bank's head can be for `ha_` with its `mc_` flits
-  behind it, 1.99325 requests a cycle on seed 1 (1.986 to 1.9945 on seeds 1 to 3 of the review's runs) against 2.0 (review finding T1). A queue for each
+  behind it, 1.99325 (base) and 1.99150 (final) requests a cycle on seed 1 of the workload run, 1.99225 to 1.99725 on base seeds 2 to 4 against 2.0 (review finding T1). A queue for each
   destination in every bank would mend it, and the final's 58% budget has
   no room for its multiplexers. On 2 of 45 seeds of the workload run's part
   with half on `mc_` alone, `mc_` idles in one cycle of 4,000 (T2). Both
