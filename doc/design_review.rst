@@ -829,7 +829,8 @@ timing paths. T1 and T2 concern the egress change and are moderate.
        bank is urgent, so the first class is the same as plain round robin.
        ``mc_`` then idles in 11 to 24 of 4,000 cycles (seeds 1 to 3, 1.986
        to 1.9945 requests a cycle), against 112 to 133 without the first
-       class.
+       class. The testbench's workload run gives 1.99325 (base) and 1.99150
+       (final) on its seed 1, and 1.99225 to 1.99725 on base seeds 2 to 4.
      - moderate
      - None in this release. The fix is a queue for each destination in
        every bank, which costs about 1,300 um2 of multiplexers against no

@@ -115,7 +115,7 @@ hand-off views; the final on the frozen outline, pins and SRAM placement.
 
 Open:
 
-- Global-route overflow against the adjusted capacity (69 tracks in the
+- Global-route overflow against the adjusted capacity (128 tracks in the
   base's route stage, 205 in the final's, none over the track capacity),
   after three attempts at its hot spots (run record "Global-route
   overflow: three attempts at its hot spots"); the detailed router closes
