@@ -100,10 +100,21 @@ variant() {
     return
   fi
 
-  # Compile the bench's long initial process without optimization, which takes the compiler
-  # minutes otherwise.
-  sed -i '/^  Vbench___024root__0 \\$/d' "$dir/obj/Vbench_classes.mk"
-  echo 'VM_CLASSES_SLOW += Vbench___024root__0' >> "$dir/obj/Vbench_classes.mk"
+  # Compile the bench's long initial process, the largest generated file, without optimization,
+  # which takes the compiler over an hour otherwise. It must stand in the fast list as a file of
+  # its own, not inside a group, or it would be linked twice.
+  local largest
+  largest=$(ls -S "$dir"/obj/Vbench_*.cpp | grep -v -e '__Slow\.cpp$' -e '_vm_classes_' | head -n 1)
+  largest=$(basename "$largest" .cpp)
+  if [ -z "$largest" ] || ! grep -q "^  $largest \\\\\$" "$dir/obj/Vbench_classes.mk" ||
+     grep -q "^#include \"$largest.cpp\"\$" "$dir"/obj/Vbench_vm_classes_*.cpp; then
+    echo "mutants: $name: the largest file ${largest:-(none)} is not a class file of its own"
+    echo "error" > "$dir/verdict"
+    return
+  fi
+  sed -i "/^  $largest \\\\\$/d" "$dir/obj/Vbench_classes.mk"
+  echo "VM_CLASSES_SLOW += $largest" >> "$dir/obj/Vbench_classes.mk"
+  echo "mutants: $name: $largest compiled without optimization"
   if ! make -s -C "$dir/obj" -f Vbench.mk -j 1 OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0 > "$dir/make.log" 2>&1; then
     echo "mutants: $name: the compiler failed, see $dir/make.log"
     echo "error" > "$dir/verdict"
