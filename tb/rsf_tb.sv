@@ -1342,24 +1342,141 @@ module rsf_tb;
     expect_register(REG_CTRL, 32'hF, 32'h6, "CTRL after reset");
     bring_up();
 
-    case (run_name)
-      "workload": run_workload();
-      "latency": test_latency();
-      "directed": run_directed();
-      "eviction": run_eviction();
-      "enables": run_enables();
-      "credits": run_credits();
-      "reset_core": run_reset_core();
-      "reset_axi": run_reset_axi();
-      "reset_both": run_reset_both();
-      "ecc": run_ecc();
-      "random": run_random();
-      "cases": run_cases();
-      default: bench_fail($sformatf("no run named %s", run_name));
-    endcase
+    -> run_start;
+    wait (run_done);
     wait_idle();
     expect_counters("end of run");
     finish_run();
+  end
+
+  // Start each run from a process of its own
+  // The simulator inlines every task into the process that calls it, and one process that called
+  // every run gave a single C++ function that took the compiler hours. The cases run is split in
+  // three processes, one after the other, for the same reason.
+  event run_start;
+  bit run_done = 0;
+  int cases_part = 0;
+
+  initial begin
+    @(run_start);
+    if (run_name == "workload") begin
+      run_workload();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (run_name == "latency") begin
+      test_latency();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (run_name == "directed") begin
+      run_directed();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (run_name == "eviction") begin
+      run_eviction();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (run_name == "enables") begin
+      run_enables();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (run_name == "credits") begin
+      run_credits();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (run_name == "reset_core") begin
+      run_reset_core();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (run_name == "reset_axi") begin
+      run_reset_axi();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (run_name == "reset_both") begin
+      run_reset_both();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (run_name == "ecc") begin
+      run_ecc();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (run_name == "random") begin
+      run_random();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (run_name == "cases") begin
+      run_cases_first();
+      cases_part = 1;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (run_name == "cases") begin
+      wait (cases_part == 1);
+      run_cases_second();
+      cases_part = 2;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (run_name == "cases") begin
+      wait (cases_part == 2);
+      run_cases_third();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (!(run_name inside {"workload", "latency", "directed", "eviction", "enables", "credits", "reset_core", "reset_axi", "reset_both", "ecc", "random", "cases"})) begin
+      bench_fail($sformatf("no run named %s", run_name));
+      run_done = 1;
+    end
   end
 
   // Fill one set with eight regions; the pseudo-LRU victim is then the first of them
@@ -3442,9 +3559,21 @@ module rsf_tb;
   endtask
 
   // Counterexamples of the protocol models, one test each
-  task automatic run_cases();
+  task automatic run_cases_first();
     if (FINAL_REVISION) begin
       run_final_cases();
+    end else begin
+      ack_after_reads("model_binv_ack_after_reads", 0, 10);
+      ack_after_writeback("model_binv_ack_after_writeback", 1, 11);
+      late_drop("model_clean_drop_completion", 2, 12);
+      ack_sweep("model_final_write_race", 3, 0, -4, 8);
+      ack_sweep("model_final_write_race_victim", 3, 1, -4, 8);
+      miss_no_wait("model_miss_full_set_no_wait", 4, 13);
+    end
+  endtask
+
+  task automatic run_cases_second();
+    if (FINAL_REVISION) begin
       ack_after_reads("model_binv_ack_after_reads", 0, 10);
       ack_after_writeback("model_binv_ack_after_writeback", 1, 11);
       late_drop("model_clean_drop_completion", 2, 12);
@@ -3452,26 +3581,25 @@ module rsf_tb;
       reread_after_writeback("model_no_request_during_writeback", 6);
       same_set_bypass("model_same_set_bypass", 7);
       tracker_full_writeback("model_writeback_home_count", 2, 1);
-      run_restore_dis_cases();
-      egress_wait_bound("egress_wait_bound", 1);
-      return;
+    end else begin
+      unique_no_allocate("model_no_allocate_unique_retry", 5, 14);
+      reread_after_writeback("model_no_request_during_writeback", 6);
+      same_set_bypass("model_same_set_bypass", 7);
+      second_miss_busy_engine("model_second_miss_during_eviction", 0, 0);
+      second_miss_busy_engine("model_second_miss_during_eviction", 0, 2);
+      second_miss_busy_engine("model_second_miss_during_eviction", 0, 10);
+      second_miss_busy_engine("model_second_miss_during_eviction", 0, 50);
     end
-    ack_after_reads("model_binv_ack_after_reads", 0, 10);
-    ack_after_writeback("model_binv_ack_after_writeback", 1, 11);
-    late_drop("model_clean_drop_completion", 2, 12);
-    ack_sweep("model_final_write_race", 3, 0, -4, 8);
-    ack_sweep("model_final_write_race_victim", 3, 1, -4, 8);
-    miss_no_wait("model_miss_full_set_no_wait", 4, 13);
-    unique_no_allocate("model_no_allocate_unique_retry", 5, 14);
-    reread_after_writeback("model_no_request_during_writeback", 6);
-    same_set_bypass("model_same_set_bypass", 7);
-    second_miss_busy_engine("model_second_miss_during_eviction", 0, 0);
-    second_miss_busy_engine("model_second_miss_during_eviction", 0, 2);
-    second_miss_busy_engine("model_second_miss_during_eviction", 0, 10);
-    second_miss_busy_engine("model_second_miss_during_eviction", 0, 50);
-    release_during_eviction("model_victim_release_during_eviction", 1, 15);
-    tracker_full_writeback("model_writeback_home_count", 2, 1);
-    pending_read_counts("dir_pending_read_counts", 5, 16);
+  endtask
+
+  task automatic run_cases_third();
+    if (FINAL_REVISION) begin
+      run_restore_dis_cases();
+    end else begin
+      release_during_eviction("model_victim_release_during_eviction", 1, 15);
+      tracker_full_writeback("model_writeback_home_count", 2, 1);
+      pending_read_counts("dir_pending_read_counts", 5, 16);
+    end
     egress_wait_bound("egress_wait_bound", 1);
   endtask
 
