@@ -30,9 +30,11 @@ Status
 These notes describe release 1.4 in progress. Both revisions are laid out
 anew from their RTL on the frozen outline, pin placement and SRAM
 placement. The final's RTL carries ``CTRL.RESTORE_DIS``, and both revisions
-carry the core reset described under Resets and links. The figures under
+carry the core reset described under Resets and links. Neither revision of
+release 1.4 has finished a whole sign-off run, so the figures under
 Estimates are those of the layouts of release 1.2, from the release run of
-commit d25e18c. The global-route overflow against the adjusted
+commit d25e18c. The base of release 1.4 read a static IR drop of 1.64% in
+a sign-off run that did not reach its end. The global-route overflow against the adjusted
 capacity before detailed routing was still open in that run, and the
 detailed router closed both revisions with no violation. The README of the
 repository gives the figures of each release and the runs that made them.

@@ -170,45 +170,79 @@ REVISION=final picture``); the base's is ``images/base-routed-layout.png``.
 Sign-off
 --------
 
-No whole sign-off run finished on the layouts of this record, so neither
-revision is signed off in release 1.4.
+``make signoff`` ran once in a checkout of commit e4a86c9 with an empty
+build folder and 12 sign-off jobs. Its flows rebuilt both layouts to the
+figures of the table above, which are those of the working builds of commit
+3e0220f, and every own check of both routed designs passed again. The
+final's base-layer digest is ``1e6f7e3a...``.
 
-The base's whole run (``make signoff``) on its first layout of this
-release, with the pins placed afresh, passed 17 groups before it was
-stopped for the rebuild: lock, size, design, placement, structure, LVS,
-RTL, crossings, equivalence, grid, electrical, parasitics, corners, slack,
-bench (16 of 16 items), macros and coverage. A bench-only sign-off run of
-the same testbench on the base gave the workload run's figures 1.99975 in
-its first part, 2.385 in its second and 1.99325 in its third; on the
-final the third part gives 1.99150, and base seeds 2 to 4 give 1.99725,
-1.99225 and 1.99600. In egress_wait_bound the largest latency from the
-``req3_`` pins to the ``mc_`` pins is 28 cycles in both revisions (base
-seeds 2 to 9 too), against the bound of 32.
-It took 82 minutes to get there beside a clean-clone CI run, and the rest
-(mutants, gate-level simulation, power, IR drop, DRC, routing, antennas,
-clocks and the constraint checks) had not reported.
-
-The final's whole run (``make signoff-final``) on the layout of this record
-passed lock, size, placement, design, structure, grid, crossings and LVS in
-its first 70 minutes; its bench, mutant and gate-level builds of the final
-were still compiling when it was stopped.
+The base's whole run passed 23 groups and was then ended by the kernel's
+out-of-memory killer, 109 minutes in, while its constraint audit of both
+modes at SS had been running for over an hour. A rehearsal of CI in a clean
+clone was compiling mutant testbenches beside it at the time, about 17 GB
+of the machine's 47 GB. The base is therefore not signed off in release 1.4.
 
 .. code-block:: text
 
-   PASS  lvs          7 of 7 items passed, 492 s
-   PASS  crossings    3 of 3 items passed, 183 s
-   def-compare: die (0, 0, 258336, 309690), 1201 pins, 40 SRAMs compared
-   def-compare: PASS outline, pins and SRAM placement identical
+   PASS  slack        36 of 36 items passed, 3385 s
+   PASS  gatesim      24 of 24 items passed, 5211 s
+   PASS  drc          3 of 3 items passed, 5663 s
+   PASS  mutants      2 of 2 items passed, 5934 s
+   PASS  ir           2 of 2 items passed, 6546 s
+   make[1]: *** [Makefile:419: signoff-revision] Killed
+   Out of memory: Killed process 12352 (python3) total-vm:14470728kB, anon-rss:9512080kB
 
-The sign-off command's function checks at this RTL (before the last two
-bench cases) passed lock, design, bench, coverage and mutants for both
-revisions: lines and branches 99.69% and 99.60% (base), 99.71% and 99.60%
-(final); mutants 28 of 30 in both, control 19 of 20 (base) and 17 of 20
-(final). The survivors that got new cases are the base's eviction count
-(dir_pending_read_counts) and the final's two aging mutants
-(egress_wait_bound; the case fails with the aging taken out, where a head
-waited up to 1,577 cycles, and passes with it at 28 cycles at most). The
-survivors without one are listed in the README.
+The groups that passed are lock, size, design, structure, placement, grid,
+crossings, LVS, equivalence, bench (16 of 16 items), macros, coverage,
+electrical, parasitics, slack (36 of 36), corners, RTL, gate-level
+simulation (24 of 24), routing, DRC, mutants, power and IR drop. The
+constraint audit and the groups after it did not report, and the run wrote
+no figures to ``runs/signoff.csv``. Its reports give a static IR drop of
+1.64% on VDD (11.5 mV) and 1.62% on VSS, and the workload run's figures
+2.385 requests a cycle, 1.99975 with half on ``mc_`` (``mc_`` busy in every
+window cycle) and 1.99325 with half on each of ``mc_`` and ``ha_``, with a
+direct latency of 7 cycles. Mutants: 28 of 30 caught, and 19 of 20 in the
+control draw. The survivors are the two listed in the README and, in the
+control draw, ``pending_count + 1'b1`` of bank 2's eviction engine with its
+constant bit inverted, so that a read of the pending allocation does not
+count its line. The case dir_pending_read_counts, written for that
+mutant's kind, exercises bank 5 only.
 
-Not run on these layouts: the whole sign-off runs to their end, IR drop,
-power and DRC of both, a release run from a clean checkout.
+The rehearsal of CI also found that the own mutants of ``CTRL.RESTORE_DIS``
+no longer linked. Their script moved the root module's file to the
+unoptimized list by name, but the bench's long initial process now lies in
+the testbench module's own file, and the root file was already part of a
+grouped file, so it was linked twice. The script now moves the largest
+generated file, and fails a variant where that file is not a class file of
+its own. Run on its own, ``make REVISION=final mutants-restore-dis`` then
+killed all six mutants with the unmutated copy passing, and the bad case
+reported its survivor.
+
+The final's whole run passed lock, size, placement, design, structure,
+grid, crossings, equivalence and LVS in its first 10 minutes. Its three
+builds of the testbench (bench, coverage and mutants) were still compiling
+after more than two and a half hours, and the run was then stopped, so the
+final is not signed off in release 1.4 either. The cause lies in the
+testbench: all its runs are called from one initial process, and the
+simulator inlines every task into it, which gives one C++ coroutine of
+244,000 lines (18.1 MB in one file) that the compiler takes hours over at
+-O1. The base's bench group, builds included, passed 49 minutes into its
+run.
+
+The testbench now starts each run from an initial process of its own, and
+the cases run from three processes that follow one another (commit 2f68a7c).
+The largest coroutine is then 66,000 lines in the final and 36,000 in the
+base, the simulator converts the final in 14 s instead of 210 s, and with
+the sign-off command's flags the C++ compiles in 290 s (final) and 139 s
+(base) at six jobs. All 12 runs pass on both revisions with the workload
+figures unchanged. Each run starts one ``clk`` cycle later after the
+bring-up, so the runs whose traffic draws depend on the cycle (credits,
+enables, random and the reset runs) send other requests than before.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 297 s
+   PASS  lvs          7 of 7 items passed, 570 s
+
+Not run on these layouts: either whole run to its end, the final's IR
+drop, power and DRC, a release run from a clean checkout.

@@ -266,11 +266,11 @@ own.
      - `Release 1.3 <2026-12-25-release-1.3.rst>`_
    * - Release 1.4: both revisions laid out anew (port at a core reset, egress first class, final with CTRL.RESTORE_DIS in its RTL, base on the frozen pins)
      - 3e0220f
-     - synthesis to GDS, own checks of both routed designs, DEF comparison; whole sign-off runs stopped before their end (none finished)
+     - synthesis to GDS, own checks of both routed designs, DEF comparison; make signoff at e4a86c9: base 23 groups passed (slack, bench, gate-level, mutants, DRC, IR 1.64%) before the out-of-memory killer ended it, final 9 groups passed before it was stopped in its testbench builds; neither finished
      - base +3.6, final +6.4 (flow, extracted)
      - 0
      - FF: base +8.0, final +5.2 (flow)
      - base 76, final 48 (trial); 128 and 205 in the route stage, pending
-     - not run
+     - base: sign-off's drc group passed; final not run
      - base 19,226, final 20,662 (routed)
      - `Release 1.4 <2026-12-26-release-1.4.rst>`_

@@ -21,12 +21,14 @@ wiring: placed cells, SRAM outlines, the reserved M7 bands and the pins.
 ## Targets and results
 
 Both revisions were laid out anew from their RTL at commit 3e0220f
-(release 1.4 in progress) on the frozen outline, pins and SRAM placement
-(run record "Release 1.4: the AXI4-Lite port at a core reset"). Every own
-check of both routed designs passes and the DEF comparison passes, but no
-whole sign-off run has finished on these layouts yet, so **neither revision
-is signed off in release 1.4**. The columns give the flow's own figures,
-marked as such, and the sign-off command's function checks at this RTL. The base's and
+(release 1.4 in progress) on the frozen outline, pins and SRAM placement,
+and `make signoff` rebuilt them to the same figures at commit e4a86c9 (run
+record "Release 1.4: the AXI4-Lite port at a core reset"). Every own check
+of both routed designs passes and the DEF comparison passes. Neither
+whole sign-off run reached its end, so **neither revision is signed off in
+release 1.4**.
+The columns give the flow's own figures, marked as such, and the sign-off
+command's figures where its runs reported them. The base's and
 the final's RTL changed for the AXI4-Lite port at a core reset and for the
 egress arbitration, and the final now carries `CTRL.RESTORE_DIS` in its
 RTL. Slack rests on the SRAMs' typical-only timing, and IR drop and power
@@ -34,8 +36,8 @@ on their typical-only power, so those figures are estimates.
 
 | Target | Specification | Base | Final |
 | --- | --- | --- | --- |
-| Core clock at SS 0.63 V 100 C, setup | 0.909 ns, slack >= 0 | +3.6 ps (flow, not sign-off) | +6.4 ps (flow, not sign-off) |
-| Hold at FF (and SS) | slack >= 0 | +8.0 ps (+21.7 ps) (flow) | +5.2 ps (+18.7 ps) (flow) |
+| Core clock at SS 0.63 V 100 C, setup | 0.909 ns, slack >= 0 | +3.6 ps (flow); sign-off's slack group passed (36 of 36 items) | +6.4 ps (flow, not sign-off) |
+| Hold at FF (and SS) | slack >= 0 | +8.0 ps (+21.7 ps) (flow); sign-off's slack group passed | +5.2 ps (+18.7 ps) (flow) |
 | Sustained throughput, random regions, at most half to one destination | 2.0 requests a cycle | 2.385 (workload run, 40-cycle memory model, mc_ 41%); half on mc_: mc_ busy in every window cycle; half each on mc_ and ha_: 1.99325, pending | 2.385; half on mc_: mc_ busy in every window cycle; half each on mc_ and ha_: 1.99150, pending |
 | Ingress to memory controller, no contention | at most 8 cycles | 7 cycles | 7 cycles |
 | SLVT share of cells | at most 32% | 23.7% (flow) | 19.7% (flow) |
@@ -44,16 +46,16 @@ on their typical-only power, so those figures are estimates.
 | Pins and SRAM placement | final equal to base | frozen | identical: 1,199 signal pins, 40 SRAMs |
 | Cells | about 80,000 base, 86,000 final | 101,856 synthesized, 128,477 routed | 108,712 synthesized, 136,819 routed (2,288 of them spares) |
 | Spare cells (final) | every logic cell within 12 um of each kind, 60 um in the SRAM channels; 1 to 2% of cell area | none | 208 clusters, 2,288 cells, 282.0 um2 (1.36% of the cell area); farthest cells 11.7 and 53.6 um |
-| Static IR drop | 3% per rail | not run | not run |
+| Static IR drop | 3% per rail | 1.64% (11.5 mV, VDD) | not run |
 | Power at TT, workload activity | none; final at most 200 mW (goal of release 1.1) | not run | not run |
-| DRC | no class beyond a stock block's | not run | not run |
-| LVS, equivalence | clean | LVS not run on this layout; equivalence of the routed netlist proved (own) | LVS pass (sign-off); equivalence proved (own) |
+| DRC | no class beyond a stock block's | pass | not run |
+| LVS, equivalence | clean | LVS and equivalence pass (sign-off); equivalence of the routed netlist proved (own) | LVS pass (sign-off); equivalence proved (own) |
 | Router violations | 0 | 0 | 0 |
 | Global-route overflow | 0 before detailed routing | 128 in the route stage (76 at the trial), pending | 205 in the route stage (48 at the trial), pending |
 | Port-register skew of `clk` | sign-off's limit, 5% of the period (45.5 ps) from the mean; final at most 25 ps at SS (goal of release 1.2) | 16.5 ps (own clock report, SS) | 20.3 ps (own clock report, SS), within the 25 ps goal |
-| Bench runs | all pass | 12 of 12 (sign-off's bench check) | 12 of 12 (sign-off's bench check, on the testbench before its last two cases) |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 (sign-off's function checks at this RTL, before the case dir_pending_read_counts) | 28 of 30, 17 of 20 (sign-off's function checks at this RTL, before the case egress_wait_bound, written for two of the three control survivors) |
-| Coverage | 90% lines and branches | 99.69%, 99.60% (the same run) | 99.71%, 99.60% (the same run) |
+| Bench runs | all pass | 16 of 16 items (sign-off's bench check); gate-level 24 of 24 | 12 of 12 (sign-off's bench check, on the testbench before its last two cases) |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | 28 of 30, 17 of 20 (sign-off's function checks at this RTL, before the case egress_wait_bound, written for two of the three control survivors) |
+| Coverage | 90% lines and branches | pass (3 of 3 items); 99.69%, 99.60% at the RTL before the last two cases | 99.71%, 99.60% (the same run) |
 
 The cell limit of 160,000 in the sign-off configuration is a ceiling at
 twice the first estimate, not a target. The throughput goal of 2.0 requests
@@ -87,13 +89,19 @@ die area, pins and SRAM placement.
 
 ## What is closed and what is open
 
-Release 1.4 is in progress and not signed off. The final's whole sign-off
-run on its new layout was stopped after it had passed lock, size,
-placement, design, structure, grid, crossings and LVS. The base's whole
-sign-off run on its first layout of this release, whose pins were not the
-frozen ones, had passed 17 groups, bench, coverage, slack and LVS among
-them, before it was stopped for the rebuild. Both whole runs, and then a release run from
-a clean checkout, are the next work.
+Release 1.4 is in progress and not signed off. The base's whole sign-off
+run at commit e4a86c9 passed 23 groups (slack, bench, gate-level
+simulation, mutants, coverage, LVS, DRC, power and IR drop among them) and
+was then ended by the out-of-memory killer during its constraint audit, so
+the base figures of the sign-off command in the table come from the reports
+of that run, and the base has no SIGNOFF PASS yet. The final's whole run
+passed lock, size, placement, design, structure, grid, crossings,
+equivalence and LVS, and was stopped after its testbench builds had
+compiled for over two and a half hours. The testbench called every run
+from one initial process, which the simulator turned into one C++ function
+of 244,000 lines; each run now starts from a process of its own, and the
+final's testbench compiles in about five minutes. A whole run of each
+revision, and then a release run from a clean checkout, are the next work.
 Release 1.3 was commit e88bce2 (the base, the final's layout A0 and layout
 A1, signed off in one release run from a clean checkout), release 1.2
 commit d25e18c, 1.1 commit f9e659b and 1.0 commit 540df2d; each stays
@@ -142,7 +150,11 @@ Open:
   channel 0 after an idle cycle, which changes only the order of requests
   that reach one bank from two channels at once, which the interface leaves
   free. The bench cases dir_pending_read_counts and egress_wait_bound were
-  added for the other survivors of this release's runs.
+  added for the other survivors of this release's runs. In the base's
+  whole run at commit e4a86c9 the control draw's survivor is the eviction
+  engine's `pending_count + 1'b1` in bank 2 with its constant bit
+  inverted; dir_pending_read_counts exercises that count in bank 5 only,
+  and needs to run in every bank.
 - The bench changes `rst_n` at a `clk` edge in some reset tasks, which
   Verilator runs as if blocking, so the slice sees those resets one edge
   earlier than the bench counts; reset_core_axi_port changes `rst_n`
@@ -206,8 +218,10 @@ for each mode, each read alone by `make views-check`), `make picture`,
 `make power-sources`, `make frozen-pins`, and `make model` (protocol models,
 outside CI). `make signoff` builds both revisions, one after the other,
 to the GDS and the views, runs the own checks of each routed design and
-each revision's whole sign-off run, then compares the two DEFs. It takes
-about three hours at twelve cores; `make signoff-final` (or `signoff-base`)
+each revision's whole sign-off run, then compares the two DEFs. It needs
+the machine's memory to itself: a whole run of the base was ended by the
+out-of-memory killer beside other work (run record "Release 1.4: the
+AXI4-Lite port at a core reset"); `make signoff-final` (or `signoff-base`)
 does one revision, and `RELEASE=1` adds the sign-off command's release
 bars. Layout A1's metal-only stage (`REVISION=final-a1`), which made
 release 1.3, is no longer built; its scripts stay in the tree and run at
