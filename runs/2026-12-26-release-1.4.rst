@@ -238,6 +238,21 @@ the sign-off command's flags the C++ compiles in 290 s (final) and 139 s
 figures unchanged. Each run starts one ``clk`` cycle later after the
 bring-up, so the runs whose traffic draws depend on the cycle (credits,
 enables, random and the reset runs) send other requests than before.
+The sign-off command's function checks (lock, design, bench, coverage and
+mutants) pass on both revisions at that commit. The bench group took 462 s
+(base) and 797 s (final), builds included. Mutants: base 28 of 30 and 20
+of 20 in the control draw, where the random run now catches the eviction
+engine's count mutant; final 28 of 30 and 18 of 20, with the steering
+arbiter's priority after an idle cycle and the aging counter of one bank's
+egress head (bit 0 stuck at 0) surviving. ``make REVISION=final
+mutants-restore-dis`` kills all six of its mutants on this testbench too.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 797 s
+   PASS  coverage     3 of 3 items passed, 805 s
+   PASS  mutants      2 of 2 items passed, 1888 s
+   note: survivor 102 (control): rtl/rsf_egress.sv:56: bit 0 of the value after 'head_wait[b] <= head_wait[b] + 4'd1;' stuck at 0
 
 .. code-block:: text
 

@@ -53,9 +53,9 @@ on their typical-only power, so those figures are estimates.
 | Router violations | 0 | 0 | 0 |
 | Global-route overflow | 0 before detailed routing | 128 in the route stage (76 at the trial), pending | 205 in the route stage (48 at the trial), pending |
 | Port-register skew of `clk` | sign-off's limit, 5% of the period (45.5 ps) from the mean; final at most 25 ps at SS (goal of release 1.2) | 16.5 ps (own clock report, SS) | 20.3 ps (own clock report, SS), within the 25 ps goal |
-| Bench runs | all pass | 16 of 16 items (sign-off's bench check); gate-level 24 of 24 | 12 of 12 (sign-off's bench check, on the testbench before its last two cases) |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | 28 of 30, 17 of 20 (sign-off's function checks at this RTL, before the case egress_wait_bound, written for two of the three control survivors) |
-| Coverage | 90% lines and branches | pass (3 of 3 items); 99.69%, 99.60% at the RTL before the last two cases | 99.71%, 99.60% (the same run) |
+| Bench runs | all pass | 16 of 16 items (sign-off's bench check, at 2f68a7c and in the whole run); gate-level 24 of 24 (whole run) | 16 of 16 items (sign-off's bench check at 2f68a7c) |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (sign-off's function checks at 2f68a7c); 28 of 30, 19 of 20 in the whole run | 28 of 30, 18 of 20 (sign-off's function checks at 2f68a7c) |
+| Coverage | 90% lines and branches | pass (3 of 3 items, at 2f68a7c and in the whole run); 99.69%, 99.60% at the RTL before the last two cases | pass (3 of 3 items, at 2f68a7c); 99.71%, 99.60% at the RTL before the last two cases |
 
 The cell limit of 160,000 in the sign-off configuration is a ceiling at
 twice the first estimate, not a target. The throughput goal of 2.0 requests
@@ -150,11 +150,15 @@ Open:
   channel 0 after an idle cycle, which changes only the order of requests
   that reach one bank from two channels at once, which the interface leaves
   free. The bench cases dir_pending_read_counts and egress_wait_bound were
-  added for the other survivors of this release's runs. In the base's
-  whole run at commit e4a86c9 the control draw's survivor is the eviction
-  engine's `pending_count + 1'b1` in bank 2 with its constant bit
-  inverted; dir_pending_read_counts exercises that count in bank 5 only,
-  and needs to run in every bank.
+  added for the other survivors of this release's runs. The base's
+  control-draw mutant of the eviction engine's `pending_count + 1'b1` in
+  bank 2 survived the whole run at commit e4a86c9 and is caught only by
+  the random run at commit 2f68a7c, whose traffic moved by one cycle;
+  dir_pending_read_counts exercises that count in bank 5 only, and needs
+  to run in every bank. In the final's control draw at commit 2f68a7c,
+  the egress aging counter of one bank's head with bit 0 stuck at 0 (the
+  head never ages) survives: egress_wait_bound holds back one bank's head
+  only, and needs to do so for every bank.
 - The bench changes `rst_n` at a `clk` edge in some reset tasks, which
   Verilator runs as if blocking, so the slice sees those resets one edge
   earlier than the bench counts; reset_core_axi_port changes `rst_n`
