@@ -261,3 +261,41 @@ mutants-restore-dis`` kills all six of its mutants on this testbench too.
 
 Not run on these layouts: either whole run to its end, the final's IR
 drop, power and DRC, a release run from a clean checkout.
+
+Tests for two control-draw survivors
+------------------------------------
+
+Two control-draw mutants survived because their cases held back one bank
+only: the eviction engine's ``pending_count + 1'b1`` with its constant bit
+inverted (a read of the pending allocation counts no line), drawn in bank
+2 of the base, and the egress aging counter with bit 0 stuck at 0 (the head
+never ages), drawn in one bank of the final. dir_pending_read_counts now
+runs in every bank of the base, and egress_wait_bound holds back each bank
+in turn for 700 cycles after 300 cycles of settling, while the other three
+channels keep ``mc_`` busy with direct requests to the other banks.
+
+Both mutants were copied by hand into the RTL, selected for one bank by a
+simulation argument, and the cases run was simulated with the sign-off
+command's bench flags for each bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant, bank 0 to 7
+     - Cases run before (commit 906df23)
+     - Cases run after
+   * - ``pending_count + 1'b0`` (base)
+     - survives in banks 0 and 2, caught in bank 5 (of 0, 2 and 5 run)
+     - caught in all 8 by dir_pending_read_counts
+   * - aging counter bit 0 stuck at 0 (base)
+     - survives in banks 0, 2 and 5 (of those run)
+     - caught in all 8 by egress_wait_bound
+   * - aging counter bit 0 stuck at 0 (final)
+     - not run
+     - caught in all 8 by egress_wait_bound (a probe waits 699 to 1,919 cycles, or
+       not within the 2,000 cycles that the case allows)
+
+Unmutated, the cases run passes in both revisions, and each bank's probes
+reach the ``mc_`` pins at most 28 cycles after their request pins (23 to 26
+probes a bank), against the bound of 32. The hand-made copies are not part
+of the repository.

@@ -3598,9 +3598,9 @@ module rsf_tb;
     end else begin
       release_during_eviction("model_victim_release_during_eviction", 1, 15);
       tracker_full_writeback("model_writeback_home_count", 2, 1);
-      pending_read_counts("dir_pending_read_counts", 5, 16);
+      for (int bank = 0; bank < num_banks; bank++) pending_read_counts("dir_pending_read_counts", bank, 16);
     end
-    egress_wait_bound("egress_wait_bound", 1);
+    egress_wait_bound("egress_wait_bound");
   endtask
 
   // Traffic sources
@@ -3982,7 +3982,8 @@ module rsf_tb;
 
   // Direct requests that stall every other bank on mc
   localparam int WAIT_BOUND = 32;
-  localparam int WAIT_WINDOW = 5000;
+  localparam int WAIT_WINDOW = 700;
+  localparam int WAIT_SETTLE = 300;
 
   bit load_on;
   longint load_cycles;
@@ -4001,10 +4002,10 @@ module rsf_tb;
 
   // Single direct requests to one bank from the last channel, each sent after the one before has
   // left, while the other channels keep mc saturated with direct requests to every other bank
-  task automatic egress_wait_bound(string name, int bank);
+  task automatic egress_wait_bound(string name);
     int latency_before;
     int mc_before;
-    int set_index;
+    int quiet_bank;
     int longest;
     int probes;
     int off_mc;
@@ -4029,6 +4030,7 @@ module rsf_tb;
     end
 
     // Start the load at the falling edge, away from the bench's own work
+    quiet_bank = 0;
     load_on = 1;
     load_cycles = 0;
     load_waits = 0;
@@ -4036,54 +4038,63 @@ module rsf_tb;
       while (load_on) begin
         @(negedge clk);
         if (load_on) begin
-          load_fill(bank);
+          load_fill(quiet_bank);
           load_cycles++;
           for (int c = 0; c < NUM_CHANNELS - 1; c++) load_waits += fabric_credit[c] == 0;
         end
       end
     join_none
-    tick(300);
 
-    // Send each probe a few cycles after the one before has left, so that the starts fall in every phase of
-    // the stalled banks' grants
-    window_start = cycle;
-    mc_before = out_flits[OUT_MC];
-    set_index = 3;
-    longest = 0;
-    total_wait = 0;
-    probes = 0;
-    while (cycle - window_start < WAIT_WINDOW) begin
-      rsf_request probe;
-      logic [39:0] region;
-      int waited;
-      while (mixed_set_use.exists(bank * 256 + set_index) && mixed_set_use[bank * 256 + set_index] >= NUM_WAYS - 1)
+    // Hold back each bank in turn, since every bank has its own aging counter
+    for (int bank = 0; bank < num_banks; bank++) begin
+      int set_index;
+
+      // Let the bank's queue drain of the load before its first probe
+      quiet_bank = bank;
+      tick(WAIT_SETTLE);
+
+      // Send each probe a few cycles after the one before has left, so that the starts fall in every phase
+      // of the stalled banks' grants
+      window_start = cycle;
+      mc_before = out_flits[OUT_MC];
+      set_index = 3;
+      longest = 0;
+      total_wait = 0;
+      probes = 0;
+      while (cycle - window_start < WAIT_WINDOW) begin
+        rsf_request probe;
+        logic [39:0] region;
+        int waited;
+        while (mixed_set_use.exists(bank * 256 + set_index) && mixed_set_use[bank * 256 + set_index] >= NUM_WAYS - 1)
+          set_index = (set_index + 4) % 256;
+        region = new_region(bank, set_index);
+        if (!mixed_set_use.exists(set_key(region))) mixed_set_use[set_key(region)] = 0;
+        mixed_set_use[set_key(region)]++;
         set_index = (set_index + 4) % 256;
-      region = new_region(bank, set_index);
-      if (!mixed_set_use.exists(set_key(region))) mixed_set_use[set_key(region)] = 0;
-      mixed_set_use[set_key(region)]++;
-      set_index = (set_index + 4) % 256;
-      probe = queue_request(channel_of(region), OP_READ_SHARED, rng.below(NUM_DIES), line_in(region, rng.below(64)),
-                            cycle + 1 + rng.below(8), -1);
-      wait_seen(probe, 2000);
-      if (!probe.observed) break;
-      probes++;
-      waited = int'(probe.t_out - probe.t_in);
-      total_wait += waited;
-      if (waited > longest) longest = waited;
-      if (probe.dest != OUT_MC)
-        bench_fail($sformatf("%s: %s went to %s, expected mc", name, probe.describe(), dest_name(probe.dest)));
-      else if (waited > WAIT_BOUND)
-        bench_fail($sformatf("%s: %s at the mc pins %0d cycles after the req%0d pins, the bound is %0d", name,
-                             probe.describe(), waited, probe.channel, WAIT_BOUND));
+        probe = queue_request(channel_of(region), OP_READ_SHARED, rng.below(NUM_DIES), line_in(region, rng.below(64)),
+                              cycle + 1 + rng.below(8), -1);
+        wait_seen(probe, 2000);
+        if (!probe.observed) break;
+        probes++;
+        waited = int'(probe.t_out - probe.t_in);
+        total_wait += waited;
+        if (waited > longest) longest = waited;
+        if (probe.dest != OUT_MC)
+          bench_fail($sformatf("%s: %s went to %s, expected mc", name, probe.describe(), dest_name(probe.dest)));
+        else if (waited > WAIT_BOUND)
+          bench_fail($sformatf("%s: %s at the mc pins %0d cycles after the req%0d pins, the bound is %0d", name,
+                               probe.describe(), waited, probe.channel, WAIT_BOUND));
+      end
+      $display("%s: %0d requests to bank %0d over %0d cycles, at the mc pins after %0d cycles at most, %0.1f on average",
+               name, probes, bank, cycle - window_start, longest, real'(total_wait) / real'(probes > 0 ? probes : 1));
+      if (probes == 0)
+        bench_fail($sformatf("%s: no request to bank %0d left the slice", name, bank));
+      if (out_flits[OUT_MC] - mc_before != cycle - window_start)
+        bench_fail($sformatf("%s: mc idle in %0d cycles while bank %0d was held back, the load must keep it busy",
+                             name, cycle - window_start - (out_flits[OUT_MC] - mc_before), bank));
     end
-    $display("%s: %0d requests to bank %0d over %0d cycles, at the mc pins after %0d cycles at most, %0.1f on average",
-             name, probes, bank, cycle - window_start, longest, real'(total_wait) / real'(probes > 0 ? probes : 1));
-    $display("%s: mc busy in %0d of %0d cycles, the loaded channels waited for a credit in %0.1f%% of theirs", name,
-             out_flits[OUT_MC] - mc_before, cycle - window_start,
+    $display("%s: the loaded channels waited for a credit in %0.1f%% of their cycles", name,
              100.0 * real'(load_waits) / real'((NUM_CHANNELS - 1) * (load_cycles > 0 ? load_cycles : 1)));
-    if (out_flits[OUT_MC] - mc_before != cycle - window_start)
-      bench_fail($sformatf("%s: mc idle in %0d cycles, the load must keep it busy", name,
-                           cycle - window_start - (out_flits[OUT_MC] - mc_before)));
 
     // Drain, then check that the load stayed on mc
     load_on = 0;

@@ -150,15 +150,10 @@ Open:
   channel 0 after an idle cycle, which changes only the order of requests
   that reach one bank from two channels at once, which the interface leaves
   free. The bench cases dir_pending_read_counts and egress_wait_bound were
-  added for the other survivors of this release's runs. The base's
-  control-draw mutant of the eviction engine's `pending_count + 1'b1` in
-  bank 2 survived the whole run at commit e4a86c9 and is caught only by
-  the random run at commit 2f68a7c, whose traffic moved by one cycle;
-  dir_pending_read_counts exercises that count in bank 5 only, and needs
-  to run in every bank. In the final's control draw at commit 2f68a7c,
-  the egress aging counter of one bank's head with bit 0 stuck at 0 (the
-  head never ages) survives: egress_wait_bound holds back one bank's head
-  only, and needs to do so for every bank.
+  written for two control-draw survivors of this release's runs (the
+  eviction engine's count of reads of the pending allocation, and the
+  egress aging counter of one bank's head), and each now runs in every
+  bank.
 - The bench changes `rst_n` at a `clk` edge in some reset tasks, which
   Verilator runs as if blocking, so the slice sees those resets one edge
   earlier than the bench counts; reset_core_axi_port changes `rst_n`
