@@ -27,16 +27,14 @@ both revisions.
 Status
 ------
 
-These notes describe release 1.4 in progress. Both revisions are laid out
-anew from their RTL on the frozen outline, pin placement and SRAM
-placement. The final's RTL carries ``CTRL.RESTORE_DIS``, and both revisions
-carry the core reset described under Resets and links. Neither revision of
-release 1.4 has finished a whole sign-off run, so the figures under
-Estimates are those of the layouts of release 1.2, from the release run of
-commit d25e18c. The base of release 1.4 read a static IR drop of 1.64% in
-a sign-off run that did not reach its end. The global-route overflow against the adjusted
-capacity before detailed routing was still open in that run, and the
-detailed router closed both revisions with no violation. The README of the
+These notes describe release 1.4. Both revisions are laid out anew from
+their RTL on the frozen outline, pin placement and SRAM placement. The
+final's RTL carries ``CTRL.RESTORE_DIS``, and both revisions carry the core
+reset described under Resets and links. Both revisions gave SIGNOFF PASS
+in the whole sign-off runs of commit 906df23, and the figures under
+Estimates come from those runs. The global-route overflow against the
+adjusted capacity before detailed routing stays open, and the detailed
+router closes both revisions with no violation. The README of the
 repository gives the figures of each release and the runs that made them.
 
 Pins
@@ -298,20 +296,20 @@ workload run.
    :header-rows: 1
 
    * - Figure
-     - Base, release run of commit d25e18c (release 1.2)
-     - Final, release run of commit d25e18c (release 1.2)
+     - Base, sign-off run of commit 906df23 (release 1.4)
+     - Final, sign-off run of commit 906df23 (release 1.4)
    * - Setup slack (SS)
-     - +19.1 ps
-     - +19.9 ps
+     - +13.2 ps
+     - +17.4 ps
    * - Hold slack (FF)
-     - +6.2 ps
-     - +7.7 ps
+     - +7.6 ps
+     - +3.4 ps
    * - Static IR drop, worse rail
-     - 1.62% (11.3 mV)
+     - 1.64% (11.5 mV)
      - 0.96% (6.7 mV)
    * - Power
-     - 239.2 mW, 211.4 mW of it in the SRAMs
-     - 167.0 mW
+     - 245.9 mW, 212.0 mW of it in the SRAMs
+     - 165.4 mW, 134.9 mW of it in the SRAMs
 
 In the final revision each SRAM clock is gated with its bank's SRAM
 request, so the SRAMs' power follows the traffic. The ``fakeram`` Liberty

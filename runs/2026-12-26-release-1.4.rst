@@ -6,7 +6,9 @@ pin placement and SRAM placement, for two RTL changes that touch base layers
 in both revisions (the port at a core reset and the egress arbitration), and
 because the final now carries ``CTRL.RESTORE_DIS`` in its own RTL instead
 of release 1.3's metal-only change. This record gives the faults, the
-fixes, the layouts and the sign-off runs of commit 3e0220f (layouts) and the commits after it (documents and pending rows).
+fixes, the layouts of commit 3e0220f and the sign-off runs of the commits
+after it (documents, pending rows and the testbench), which signed off both
+revisions at commit 906df23.
 
 The port at a core reset
 ------------------------
@@ -259,8 +261,76 @@ mutants-restore-dis`` kills all six of its mutants on this testbench too.
    PASS  equiv        6 of 6 items passed, 297 s
    PASS  lvs          7 of 7 items passed, 570 s
 
-Not run on these layouts: either whole run to its end, the final's IR
-drop, power and DRC, a release run from a clean checkout.
+Neither whole run of commit e4a86c9 reached its end, and the final's IR
+drop, power and DRC were not run on these layouts then.
+
+Whole runs of commit 906df23
+----------------------------
+
+``make signoff`` ran again in the working checkout of commit 906df23,
+whose flow inputs are those of commit e4a86c9, with 12 sign-off jobs. Make
+found the layouts that the run of commit e4a86c9 had built up to date, ran
+the own checks of both routed designs, which passed, then each revision's
+whole run and the DEF comparison. Beside
+the runs, nothing larger than four cores ran (testbench builds and the
+function checks of the next section). Both revisions were signed off:
+
+.. code-block:: text
+
+   SIGNOFF PASS gardiner_rsf-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS gardiner_rsf-final: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   def-compare: PASS outline, pins and SRAM placement identical
+
+The base's run took 4,728 s and the final's 5,871 s, of which the
+constraint audit (the sdc, exceptions, clocks and constrained groups) took
+the last 47 and 51 minutes on one thread. The run wrote its figures to
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Base
+     - Final
+   * - Setup slack, func, SS
+     - +13.2 ps (bank 3 decision region to decision entry)
+     - +17.4 ps (``write_toggle`` to ``inject_target``)
+   * - Hold slack, FF (SS)
+     - +7.6 ps (+22.2 ps), ``axi_araddr[10]`` to ``read_address``
+     - +3.4 ps (+17.9 ps), ``axi_bready`` to ``axi_bvalid``
+   * - Port-register skew of ``clk``, SS
+     - 16.5 ps of 45.5
+     - 20.3 ps of 45.5 (goal 25)
+   * - Static IR drop, worse rail
+     - 1.64% VDD (11.5 mV)
+     - 0.96% VSS (6.7 mV)
+   * - Power, TT, workload
+     - 245.9 mW (212.0 in the SRAMs)
+     - 165.4 mW (134.9 in the SRAMs)
+   * - Mutants, all and control
+     - 28 of 30, 20 of 20
+     - 28 of 30, 18 of 20
+   * - Coverage, lines and branches
+     - 99.69%, 99.60%
+     - 99.71%, 99.60%
+   * - DRC, routing, LVS
+     - 0 judged violations, 0 opens or shorts, pass
+     - 0 judged violations, 0 opens or shorts, pass
+
+.. code-block:: text
+
+   slack | setup/func/SS | 0.013182 ns (at least 0), gen_bank[3].u_bank.decision_region[36]$_DFF_P_/QN to gen_bank[3].u_bank.decision_entry[5]$_DFF_P_/D
+   slack | hold/func/FF | 0.003435 ns (at least 0), axi_bready to u_regs.axi_bvalid$_DFFE_PP_/D
+   ir | drop/VDD | 1.6406 % (at most 3), 11.5 mV at gen_bank[7].u_bank.u_repl_sram.u_macro (152.516, 176.592)
+   mutants | control | 90 % (at least 70), 18 of 20 caught (1 others proved equivalent, 1 set aside)
+
+The flow's own timing reports (+3.6 ps base and +6.4 ps final at SS) stay
+below sign-off's, as in earlier releases. The final's two control-draw
+survivors are the steering arbiter's priority after an idle cycle, which the
+interface leaves free, and the egress aging counter of one bank's head,
+for which the next section gives the better test. Not run: a release run
+from a clean checkout, which would also apply the release bars and compare
+the figures with ``runs/signoff.csv``.
 
 Tests for two control-draw survivors
 ------------------------------------
@@ -299,3 +369,11 @@ Unmutated, the cases run passes in both revisions, and each bank's probes
 reach the ``mc_`` pins at most 28 cycles after their request pins (23 to 26
 probes a bank), against the bound of 32. The hand-made copies are not part
 of the repository.
+
+The sign-off command's function checks (lock, design, bench, coverage and
+mutants, four jobs) pass on both revisions with the testbench of commit
+3ea4cf7, run in a checkout of its own beside the whole runs above. The bench group
+took 328 s (base) and 873 s (final). Mutants: base 28 of 30 and 20 of 20;
+final 28 of 30 and 19 of 20, where the aging counter's mutant (number 102)
+is now caught and the steering arbiter's (number 109) is the only control
+survivor. Coverage and the workload figures are unchanged.

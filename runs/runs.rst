@@ -274,3 +274,13 @@ own.
      - base: sign-off's drc group passed; final not run
      - base 19,226, final 20,662 (routed)
      - `Release 1.4 <2026-12-26-release-1.4.rst>`_
+   * - Release 1.4: whole sign-off runs of both revisions on the layouts of commit 3e0220f
+     - 906df23
+     - make signoff: own checks, SIGNOFF PASS for the base (28 checks) and the final (28 checks), DEF comparison passes
+     - base +13.2, final +17.4 (sign-off)
+     - 0
+     - FF: base +7.6, final +3.4 (sign-off)
+     - 128 and 205 in the route stage, pending
+     - 0 beyond a stock block's
+     - base 19,226, final 20,662 (routed)
+     - `Release 1.4 <2026-12-26-release-1.4.rst>`_

@@ -21,41 +21,42 @@ wiring: placed cells, SRAM outlines, the reserved M7 bands and the pins.
 ## Targets and results
 
 Both revisions were laid out anew from their RTL at commit 3e0220f
-(release 1.4 in progress) on the frozen outline, pins and SRAM placement,
-and `make signoff` rebuilt them to the same figures at commit e4a86c9 (run
-record "Release 1.4: the AXI4-Lite port at a core reset"). Every own check
-of both routed designs passes and the DEF comparison passes. Neither
-whole sign-off run reached its end, so **neither revision is signed off in
-release 1.4**.
-The columns give the flow's own figures, marked as such, and the sign-off
-command's figures where its runs reported them. The base's and
-the final's RTL changed for the AXI4-Lite port at a core reset and for the
-egress arbitration, and the final now carries `CTRL.RESTORE_DIS` in its
-RTL. Slack rests on the SRAMs' typical-only timing, and IR drop and power
-on their typical-only power, so those figures are estimates.
+(release 1.4) on the frozen outline, pins and SRAM placement. `make
+signoff` at commit 906df23 rebuilt them to the same layouts, and the sign-off
+command gave **SIGNOFF PASS** for the base and for the final in one run
+each (run record "Release 1.4: the AXI4-Lite port at a core reset"). Every
+own check of both routed designs passes and the DEF comparison passes.
+The testbench changed after that run (commit 3ea4cf7, two cases run in
+every bank), and sign-off's function checks (lock, design, bench, coverage
+and mutants) pass on both revisions with it. A release run from a clean
+checkout has not been made for release 1.4.
+The columns give the sign-off command's figures of those runs, and the
+flow's own figures where marked. Slack rests on the SRAMs' typical-only
+timing, and IR drop and power on their typical-only power, so those
+figures are estimates.
 
 | Target | Specification | Base | Final |
 | --- | --- | --- | --- |
-| Core clock at SS 0.63 V 100 C, setup | 0.909 ns, slack >= 0 | +3.6 ps (flow); sign-off's slack group passed (36 of 36 items) | +6.4 ps (flow, not sign-off) |
-| Hold at FF (and SS) | slack >= 0 | +8.0 ps (+21.7 ps) (flow); sign-off's slack group passed | +5.2 ps (+18.7 ps) (flow) |
+| Core clock at SS 0.63 V 100 C, setup | 0.909 ns, slack >= 0 | +13.2 ps | +17.4 ps |
+| Hold at FF (and SS) | slack >= 0 | +7.6 ps (+22.2 ps) | +3.4 ps (+17.9 ps) |
 | Sustained throughput, random regions, at most half to one destination | 2.0 requests a cycle | 2.385 (workload run, 40-cycle memory model, mc_ 41%); half on mc_: mc_ busy in every window cycle; half each on mc_ and ha_: 1.99325, pending | 2.385; half on mc_: mc_ busy in every window cycle; half each on mc_ and ha_: 1.99150, pending |
 | Ingress to memory controller, no contention | at most 8 cycles | 7 cycles | 7 cycles |
 | SLVT share of cells | at most 32% | 23.7% (flow) | 19.7% (flow) |
 | Utilization (cells over core less SRAMs, scan-inserted) | 54% base, 58% final | 54.31% | 57.99%; 58.90% with the spare cells |
 | Outline | about 1:1.2, frozen at RTL freeze, at most 80,004.1 um2 | die 258.336 x 309.690 um (80,004.1 um2) | identical (DEF comparison) |
 | Pins and SRAM placement | final equal to base | frozen | identical: 1,199 signal pins, 40 SRAMs |
-| Cells | about 80,000 base, 86,000 final | 101,856 synthesized, 128,477 routed | 108,712 synthesized, 136,819 routed (2,288 of them spares) |
+| Cells | about 80,000 base, 86,000 final | 101,856 synthesized (flow), 128,477 routed | 108,712 synthesized (flow), 136,819 routed (2,288 of them spares) |
 | Spare cells (final) | every logic cell within 12 um of each kind, 60 um in the SRAM channels; 1 to 2% of cell area | none | 208 clusters, 2,288 cells, 282.0 um2 (1.36% of the cell area); farthest cells 11.7 and 53.6 um |
-| Static IR drop | 3% per rail | 1.64% (11.5 mV, VDD) | not run |
-| Power at TT, workload activity | none; final at most 200 mW (goal of release 1.1) | not run | not run |
-| DRC | no class beyond a stock block's | pass | not run |
-| LVS, equivalence | clean | LVS and equivalence pass (sign-off); equivalence of the routed netlist proved (own) | LVS pass (sign-off); equivalence proved (own) |
+| Static IR drop | 3% per rail | 1.64% (11.5 mV, VDD); 1.62% VSS | 0.96% (6.7 mV, VSS); 0.92% VDD |
+| Power at TT, workload activity | none; final at most 200 mW (goal of release 1.1) | 245.9 mW, 212.0 mW of it in the SRAMs | 165.4 mW, 134.9 mW of it in the SRAMs |
+| DRC | no class beyond a stock block's | pass (0 judged violations) | pass (0 judged violations) |
+| LVS, equivalence | clean | LVS and equivalence pass; equivalence of the routed netlist proved (own) | LVS and equivalence pass; equivalence of the routed netlist proved (own) |
 | Router violations | 0 | 0 | 0 |
 | Global-route overflow | 0 before detailed routing | 128 in the route stage (76 at the trial), pending | 205 in the route stage (48 at the trial), pending |
-| Port-register skew of `clk` | sign-off's limit, 5% of the period (45.5 ps) from the mean; final at most 25 ps at SS (goal of release 1.2) | 16.5 ps (own clock report, SS) | 20.3 ps (own clock report, SS), within the 25 ps goal |
-| Bench runs | all pass | 16 of 16 items (sign-off's bench check, at 2f68a7c and in the whole run); gate-level 24 of 24 (whole run) | 16 of 16 items (sign-off's bench check at 2f68a7c) |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (sign-off's function checks at 2f68a7c); 28 of 30, 19 of 20 in the whole run | 28 of 30, 18 of 20 (sign-off's function checks at 2f68a7c) |
-| Coverage | 90% lines and branches | pass (3 of 3 items, at 2f68a7c and in the whole run); 99.69%, 99.60% at the RTL before the last two cases | pass (3 of 3 items, at 2f68a7c); 99.71%, 99.60% at the RTL before the last two cases |
+| Port-register skew of `clk` | sign-off's limit, 5% of the period (45.5 ps) from the mean; final at most 25 ps at SS (goal of release 1.2) | 16.5 ps at SS | 20.3 ps at SS, within the 25 ps goal |
+| Bench runs | all pass | 16 of 16 items; gate-level 24 of 24 | 16 of 16 items; gate-level 24 of 24 |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | 28 of 30, 18 of 20 in the whole run; 19 of 20 with the testbench of commit 3ea4cf7 |
+| Coverage | 90% lines and branches | 99.69% lines, 99.60% branches | 99.71% lines, 99.60% branches |
 
 The cell limit of 160,000 in the sign-off configuration is a ceiling at
 twice the first estimate, not a target. The throughput goal of 2.0 requests
@@ -89,19 +90,13 @@ die area, pins and SRAM placement.
 
 ## What is closed and what is open
 
-Release 1.4 is in progress and not signed off. The base's whole sign-off
-run at commit e4a86c9 passed 23 groups (slack, bench, gate-level
-simulation, mutants, coverage, LVS, DRC, power and IR drop among them) and
-was then ended by the out-of-memory killer during its constraint audit, so
-the base figures of the sign-off command in the table come from the reports
-of that run, and the base has no SIGNOFF PASS yet. The final's whole run
-passed lock, size, placement, design, structure, grid, crossings,
-equivalence and LVS, and was stopped after its testbench builds had
-compiled for over two and a half hours. The testbench called every run
-from one initial process, which the simulator turned into one C++ function
-of 244,000 lines; each run now starts from a process of its own, and the
-final's testbench compiles in about five minutes. A whole run of each
-revision, and then a release run from a clean checkout, are the next work.
+Both revisions of release 1.4 are signed off: the whole sign-off runs of
+commit 906df23 gave SIGNOFF PASS for the base (28 checks passed, 79
+minutes at 12 cores) and for the final (28 checks, 98 minutes), one after
+the other, and the DEF comparison passed after them. A release
+run from a clean checkout (`make signoff RELEASE=1`), which also applies
+the sign-off command's release bars and compares the figures with
+`runs/signoff.csv`, has not been made for release 1.4.
 Release 1.3 was commit e88bce2 (the base, the final's layout A0 and layout
 A1, signed off in one release run from a clean checkout), release 1.2
 commit d25e18c, 1.1 commit f9e659b and 1.0 commit 540df2d; each stays
@@ -113,7 +108,8 @@ with the bench case reset_core_axi_port; the final carries
 `CTRL.RESTORE_DIS` in its RTL and is laid out from it; the workload run
 drives random regions; each egress arbiter serves stalled banks first; the
 pending rows bound their figures, and the overflow check holds the route
-stage to them; the review of the core reset and egress changes.
+stage to them; the review of the core reset and egress changes; SIGNOFF
+PASS for both revisions on the layouts of commit 3e0220f.
 
 Closed before: the specification, interface and review tables of both
 revisions (`doc/`); the protocol models of both revisions (`make model`);
