@@ -328,9 +328,19 @@ The flow's own timing reports (+3.6 ps base and +6.4 ps final at SS) stay
 below sign-off's, as in earlier releases. The final's two control-draw
 survivors are the steering arbiter's priority after an idle cycle, which the
 interface leaves free, and the egress aging counter of one bank's head,
-for which the next section gives the better test. Not run: a release run
-from a clean checkout, which would also apply the release bars and compare
-the figures with ``runs/signoff.csv``.
+for which the next section gives the better test.
+
+A release run of the base alone, ``make signoff-base RELEASE=1`` in a clean
+clone of commit ccc0a41 with an empty build folder, rebuilt the base's
+layout to a routed DEF byte-identical to the working build's and gave
+SIGNOFF PASS with the release bars, the record check against
+``runs/signoff.csv`` included (21 of 21 figures). Not run: the final's
+release run.
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS gardiner_rsf-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Tests for two control-draw survivors
 ------------------------------------

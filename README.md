@@ -29,7 +29,7 @@ own check of both routed designs passes and the DEF comparison passes.
 The testbench changed after that run (commit 3ea4cf7, two cases run in
 every bank), and sign-off's function checks (lock, design, bench, coverage
 and mutants) pass on both revisions with it. A release run from a clean
-checkout has not been made for release 1.4.
+checkout gave SIGNOFF PASS for the base; the final's was not made.
 The columns give the sign-off command's figures of those runs, and the
 flow's own figures where marked. Slack rests on the SRAMs' typical-only
 timing, and IR drop and power on their typical-only power, so those
@@ -96,7 +96,10 @@ minutes at 12 cores) and for the final (28 checks, 98 minutes), one after
 the other, and the DEF comparison passed after them. A release
 run from a clean checkout (`make signoff RELEASE=1`), which also applies
 the sign-off command's release bars and compares the figures with
-`runs/signoff.csv`, has not been made for release 1.4.
+`runs/signoff.csv`, was made for the base alone (`make signoff-base
+RELEASE=1` at commit ccc0a41): SIGNOFF PASS with 29 checks, the record
+check included, and a routed DEF byte-identical to the working build's. The
+final's release run has not been made.
 Release 1.3 was commit e88bce2 (the base, the final's layout A0 and layout
 A1, signed off in one release run from a clean checkout), release 1.2
 commit d25e18c, 1.1 commit f9e659b and 1.0 commit 540df2d; each stays
