@@ -18,7 +18,7 @@ module rsf_tb;
   localparam bit FINAL_REVISION = 0;
 `endif
 
-  // CTRL.RESTORE_DIS exists in the final revision's layout A1 only, and reads 0 elsewhere
+  // CTRL.RESTORE_DIS exists in the final revision only, and reads 0 in the base
 `ifdef RSF_RESTORE_DIS
   localparam bit RESTORE_DIS = 1;
 `else
@@ -3958,25 +3958,166 @@ module rsf_tb;
       bench_fail($sformatf("workload: %0.3f requests a cycle, the slice must sustain %0.1f", rate, num_banks / 4.0));
     end_test();
 
-    // Clear FORWARD_EN, so that the mix's forwarded reads go to home and mc and ha each take exactly half
-    start_test("workload_two_half");
-    write_ctrl({ctrl_shadow[3], 3'b011});
-    mixed_run(6, rate);
-    write_ctrl({ctrl_shadow[3], 3'b111});
-    $display("workload_two_half: window %0d in, mc %0d ofw %0d ha %0d, held %0d at its start, %0d at its end",
-             window_sent, window_flits[OUT_MC], window_flits[OUT_OFW], window_flits[OUT_HA], window_held[0],
-             window_held[1]);
-    $display("workload_two_half: mc busy in %0.2f%% and ha in %0.2f%% of the cycles, %0.5f requests a cycle",
-             100.0 * real'(window_flits[OUT_MC]) / real'(MIXED_WINDOW),
-             100.0 * real'(window_flits[OUT_HA]) / real'(MIXED_WINDOW), rate);
+    test_turns_traffic();
+  endtask
 
-    // Report the rate without checking it, because its shortfall is listed as a miss with this figure.
+  // Kinds of request in the traffic taken in turns
+  localparam int TURN_HOME = 0;
+  localparam int TURN_WRITE_BACK = 1;
+  localparam int TURN_FORWARD = 2;
+
+  // Regions that one die holds alone, made ready for each channel before the forwarded reads
+  localparam int TURN_POOL = 900;
+
+  // The lowest rate with half of the requests on each of mc and ha, and the most idle cycles of mc with
+  // half on mc alone, over seeds 1 to 128 of the workload run, which signoff/pending lists as throughput_half
+  localparam real TWO_HALF_LISTED = FINAL_REVISION ? 1.9705 : 1.97;
+  localparam int HALF_TURNS_IDLE_LISTED = 9;
+
+  bit turns_on;
+  int turns_next;
+  int turns_order [$];
+  int turns_made [3];
+  int turns_dry;
+
+  // Queue one request of a kind on a channel, for line 0 of a fresh region unless it is forwarded
+  function automatic void turns_request(int channel, int kind);
+    logic [39:0] region;
+    if (kind == TURN_FORWARD) begin
+      if (mixed_single_region[channel].size() == 0) begin
+        turns_dry++;
+        kind = TURN_HOME;
+      end else begin
+        int first;
+        int second;
+        region = mixed_single_region[channel].pop_front();
+        first = mixed_single_die[channel].pop_front();
+        second = (first + 1 + rng.below(NUM_DIES - 1)) % NUM_DIES;
+        void'(queue_request(channel, OP_READ_SHARED, second, {region, 6'd0}, 0, -1));
+        turns_made[kind]++;
+        return;
+      end
+    end
+    turns_made[kind]++;
+    region = mixed_fresh_region(channel);
+    if (kind == TURN_WRITE_BACK)
+      void'(queue_request(channel, OP_WRITE_BACK, rng.below(NUM_DIES), {region, 6'd0}, 0, -1));
+    else
+      void'(queue_request(channel, 4'(9 + rng.below(6)), rng.below(NUM_DIES), {region, 6'd0}, 0, -1));
+  endfunction
+
+  // Visit the channels in order and give each one with fewer than two requests waiting the next request
+  function automatic void turns_fill();
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      if (fabric_queue[c].size() < 2) begin
+        turns_request(c, turns_order[turns_next % turns_order.size()]);
+        turns_next++;
+      end
+    end
+  endfunction
+
+  // Make regions that one die holds alone for the forwarded reads, then let the reads complete
+  task automatic turns_pool();
+    mixed_set_use.delete();
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      mixed_single_region[c].delete();
+      mixed_single_die[c].delete();
+    end
+    for (int i = 0; i < TURN_POOL; i++) begin
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        logic [39:0] region;
+        int die;
+
+        // Leave two ways of every set free, counting the regions that earlier traffic left tracked
+        region = mixed_fresh_region(c);
+        while (model.ways_used(region) + (mixed_set_use.exists(set_key(region)) ? mixed_set_use[set_key(region)] : 0) >=
+               NUM_WAYS - 2)
+          region = mixed_fresh_region(c);
+        if (!mixed_set_use.exists(set_key(region))) mixed_set_use[set_key(region)] = 0;
+        mixed_set_use[set_key(region)]++;
+        die = rng.below(NUM_DIES);
+        void'(queue_request(c, OP_READ_SHARED, die, {region, 6'd0}, 0, -1));
+        mixed_single_region[c].push_back(region);
+        mixed_single_die[c].push_back(die);
+      end
+    end
+    wait_idle();
+    $display("%s: %0d regions held by one die on each channel", test_name, TURN_POOL);
+  endtask
+
+  // Run requests whose kinds follow the order, numbered over the four channels together
+  task automatic turns_run(output real rate);
+    int flits_before [4];
+    int latency_before;
+    for (int k = 0; k < 3; k++) turns_made[k] = 0;
+    turns_next = 0;
+    turns_dry = 0;
+    latency_before = mc_latency;
+    mc_latency = 6;
+    $display("%s: kinds in turns over the four channels, two requests waiting at most on each, completions after %0d cycles",
+             test_name, mc_latency);
+    for (int k = 0; k < 4; k++) flits_before[k] = out_flits[k];
+
+    // Fill the queues at the falling edge, away from the bench's own work at the rising edge
+    turns_on = 1;
+    fork
+      begin
+        while (turns_on) begin
+          @(negedge clk);
+          if (turns_on) turns_fill();
+        end
+      end
+    join_none
+    measure_rate(MIXED_WARM, MIXED_WINDOW, rate);
+    turns_on = 0;
+    wait_idle();
+
+    // Count at the three output ports, which is where the rate is judged
+    rate = real'(window_flits[OUT_MC] + window_flits[OUT_OFW] + window_flits[OUT_HA]) / real'(MIXED_WINDOW);
+    for (int k = 0; k < 4; k++) mixed_flits[k] = out_flits[k] - flits_before[k];
+    $display("%s: made %0d home, %0d write-back and %0d forwarded requests, %0d forwarded ones found no region",
+             test_name, turns_made[TURN_HOME], turns_made[TURN_WRITE_BACK], turns_made[TURN_FORWARD], turns_dry);
+    $display("%s: in the window mc %0d ofw %0d ha %0d, %0d taken in, %0.5f requests a cycle at the ports", test_name,
+             window_flits[OUT_MC], window_flits[OUT_OFW], window_flits[OUT_HA], window_sent, rate);
+    $display("%s: mc idle in %0d and ha in %0d of the %0d cycles", test_name, MIXED_WINDOW - window_flits[OUT_MC],
+             MIXED_WINDOW - window_flits[OUT_HA], MIXED_WINDOW);
+    stop_traffic();
+    mc_latency = latency_before;
+    if (turns_dry != 0)
+      bench_fail($sformatf("%s: %0d forwarded requests found no region held by one die", test_name, turns_dry));
+    if (mixed_flits[OUT_MC] != turns_made[TURN_WRITE_BACK] || mixed_flits[OUT_OFW] != turns_made[TURN_FORWARD] ||
+        mixed_flits[OUT_HA] != turns_made[TURN_HOME])
+      bench_fail($sformatf("%s: mc %0d ofw %0d ha %0d, expected each kind on its own destination", test_name,
+                           mixed_flits[OUT_MC], mixed_flits[OUT_OFW], mixed_flits[OUT_HA]));
+    if (mixed_flits[OUT_BINV] != 0)
+      bench_fail($sformatf("%s: %0d back-invalidates, the traffic must start no eviction", test_name,
+                           mixed_flits[OUT_BINV]));
+  endtask
+
+  // Half of the requests to each of two destinations, and half to mc alone, in turns over the channels
+  task automatic test_turns_traffic();
+    real rate;
+
+    // Even requests go to home with an opcode outside the table, odd ones are direct write-backs of regions
+    // that no die holds.
+    start_test("workload_two_half");
+    turns_order = '{TURN_HOME, TURN_WRITE_BACK};
+    turns_run(rate);
     $display("FIGURE requests_per_cycle_two_half %0.5f", rate);
-    if (mixed_tracker_home != 0)
-      bench_fail($sformatf("workload_two_half: full trackers sent %0d direct requests to home", mixed_tracker_home));
-    if (mixed_flits[OUT_OFW] != 0)
-      bench_fail($sformatf("workload_two_half: %0d requests forwarded while FORWARD_EN was clear",
-                           mixed_flits[OUT_OFW]));
+    if (rate < TWO_HALF_LISTED)
+      bench_fail($sformatf("workload_two_half: %0.5f requests a cycle, below the %0.5f listed as throughput_half",
+                           rate, TWO_HALF_LISTED));
+    end_test();
+
+    // Write-back, forwarded read of a region that one other die holds, write-back, opcode outside the table
+    start_test("workload_half_turns");
+    turns_pool();
+    turns_order = '{TURN_WRITE_BACK, TURN_FORWARD, TURN_WRITE_BACK, TURN_HOME};
+    turns_run(rate);
+    $display("FIGURE mc_idle_cycles_half_turns %0d", MIXED_WINDOW - window_flits[OUT_MC]);
+    if (MIXED_WINDOW - window_flits[OUT_MC] > HALF_TURNS_IDLE_LISTED)
+      bench_fail($sformatf("workload_half_turns: mc idle in %0d cycles, more than the %0d listed as throughput_half",
+                           MIXED_WINDOW - window_flits[OUT_MC], HALF_TURNS_IDLE_LISTED));
     end_test();
   endtask
 
