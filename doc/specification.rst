@@ -1464,29 +1464,38 @@ rule bounds the wait of a bank that is not stalled, because the stalled
 ones could otherwise keep the grant. Among the first class, and among all
 banks when the first class is empty, the grant goes round in turn.
 
-The workload run measures both cases on random regions from four channels
-at full credit, with half of the requests made as direct requests, a
-quarter forwarded and a quarter to home. In its first part the memory
+The workload run measures these cases on random regions from four channels
+at full credit. In its first part half of the requests are made as direct
+requests, a quarter forwarded and a quarter to home, and the memory
 controller completes each direct request 6 cycles after it leaves, so no
 tracker fills and exactly half of the requests leave on ``mc_``. ``mc_``
-then carries a flit in every cycle of the 4,000-cycle window, which is the
-whole of 2.0 requests a cycle at exactly half. The counted rate of that
-window is 1.999 to 2.001 for seeds 1 to 4, because the window's own mix
-gives ``mc_`` slightly more or slightly less than half. In its second part
-the memory model completes direct requests in 40 cycles, and the run
-measures 2.39 to 2.42 requests a cycle (``requests_per_cycle``).
+then carries a flit in every cycle of the 4,000-cycle window on seed 1, which
+is the whole of 2.0 requests a cycle at exactly half. In its second part the
+memory model completes direct requests in 40 cycles, and the run measures
+2.39 to 2.42 requests a cycle (``requests_per_cycle``).
 
-The slice falls short when two destinations each take half. A third part
-of the workload run sends half of the requests direct and half to home,
-with completions after 6 cycles. Every bank's output queue is one FIFO, so
-when all eight heads are for ``ha_`` the ``mc_`` flits behind them wait,
-every bank is then in the first class, and ``mc_`` idles in a few cycles of
-the window (1.99325 requests a cycle in the base and 1.99150 in the final
-on seed 1). In the first part, too,
-``mc_`` idled in one cycle of 4,000 on 2 of 45 seeds that the design review
-ran. A queue for each destination in every bank would mend both, and the
-final's 58% budget on the frozen outline has no room for its multiplexers,
-so the miss is listed with its figure.
+The slice falls short when two destinations each take half. The third part
+(``workload_two_half``) numbers its requests over the four channels
+together. In every cycle it visits the channels in order and gives each one
+with fewer than two requests waiting the next request. Even requests go to
+home with an opcode outside the table, and odd ones are write-backs of
+regions that no die holds, which go direct. Every bank's output queue is
+one FIFO in decision order, so a bank whose head is for one destination
+holds its flits for the other. ``mc_`` idles in exactly the cycles that come
+two after one in which no bank's head is for ``mc_``. On seed 1 of this part
+run alone after the bring-up (``+workload_part=turns``), all eight heads
+were for ``ha_`` in 37 of the 61 idle cycles, and in the other 24 some banks
+had no decided flit. The three output ports then carry 1.98000 requests a
+cycle on seed 1 of the workload run, and 1.96875 at the lowest of seeds 1 to
+128, in the whole run and in the part run alone (mean 1.980). The fourth part
+(``workload_half_turns``) sends half of the requests to ``mc_`` alone, in the
+turns write-back, forwarded read of a region that one other die holds alone,
+write-back and opcode outside the table. ``mc_`` idles there in up to 9 of
+the 4,000 window cycles, and with the first part's mix in up to 6, on other
+seeds than seed 1. A queue for each destination in every bank would mend
+both, and the final's 58% budget on the frozen outline has no room for its
+multiplexers, so the miss is listed with these figures. The third part
+fails below the listed rate and the fourth above the listed idle cycles.
 
 At 2.0 requests a cycle each bank decides 0.25 requests a cycle on average,
 of which at most half, 0.125 a cycle, go direct. A tracker slot is held

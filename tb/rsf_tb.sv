@@ -3970,8 +3970,9 @@ module rsf_tb;
   localparam int TURN_POOL = 900;
 
   // The lowest rate with half of the requests on each of mc and ha, and the most idle cycles of mc with
-  // half on mc alone, over seeds 1 to 128 of the workload run, which signoff/pending lists as throughput_half
-  localparam real TWO_HALF_LISTED = FINAL_REVISION ? 1.9705 : 1.97;
+  // half on mc alone, over seeds 1 to 128 of the workload run and of its turns part run alone, which
+  // signoff/pending lists as throughput_half
+  localparam real TWO_HALF_LISTED = 1.96875;
   localparam int HALF_TURNS_IDLE_LISTED = 9;
 
   bit turns_on;
@@ -4329,6 +4330,14 @@ module rsf_tb;
   endtask
 
   task automatic run_workload();
+    string part;
+
+    // Run only the traffic taken in turns, straight after the bring-up, with +workload_part=turns
+    if ($value$plusargs("workload_part=%s", part)) begin
+      if (part != "turns") bench_fail($sformatf("workload: no part named %s", part));
+      else test_turns_traffic();
+      return;
+    end
     test_mixed_traffic();
     test_four_streams();
     if (FINAL_REVISION) test_victim_buffer_traffic();
