@@ -27,12 +27,12 @@ both revisions.
 Status
 ------
 
-These notes describe release 1.4. Both revisions are laid out anew from
-their RTL on the frozen outline, pin placement and SRAM placement. The
-final's RTL carries ``CTRL.RESTORE_DIS``, and both revisions carry the core
-reset described under Resets and links. Both revisions gave SIGNOFF PASS
-in the whole sign-off runs of commit 906df23, and the figures under
-Estimates come from those runs. The global-route overflow against the
+These notes describe release 1.4. Both revisions are laid out from their
+RTL on the frozen outline, pin placement and SRAM placement. The final's
+RTL carries ``CTRL.RESTORE_DIS``, and both revisions carry the core reset
+described under Resets and links. Both revisions gave SIGNOFF PASS in the
+release run of commit ca300cc from a clean checkout, and the figures under
+Estimates come from that run. The global-route overflow against the
 adjusted capacity before detailed routing stays open, and the detailed
 router closes both revisions with no violation. The README of the
 repository gives the figures of each release and the runs that made them.
@@ -296,8 +296,8 @@ workload run.
    :header-rows: 1
 
    * - Figure
-     - Base, sign-off run of commit 906df23 (release 1.4)
-     - Final, sign-off run of commit 906df23 (release 1.4)
+     - Base, release run of commit ca300cc (release 1.4)
+     - Final, release run of commit ca300cc (release 1.4)
    * - Setup slack (SS)
      - +13.2 ps
      - +17.4 ps
@@ -306,10 +306,10 @@ workload run.
      - +3.4 ps
    * - Static IR drop, worse rail
      - 1.64% (11.5 mV)
-     - 0.96% (6.7 mV)
+     - 0.97% (6.8 mV)
    * - Power
-     - 245.9 mW, 212.0 mW of it in the SRAMs
-     - 165.4 mW, 134.9 mW of it in the SRAMs
+     - 246.5 mW, 212.0 mW of it in the SRAMs
+     - 168.0 mW, 136.9 mW of it in the SRAMs
 
 In the final revision each SRAM clock is gated with its bank's SRAM
 request, so the SRAMs' power follows the traffic. The ``fakeram`` Liberty

@@ -387,3 +387,7 @@ took 328 s (base) and 873 s (final). Mutants: base 28 of 30 and 20 of 20;
 final 28 of 30 and 19 of 20, where the aging counter's mutant (number 102)
 is now caught and the steering arbiter's (number 109) is the only control
 survivor. Coverage and the workload figures are unchanged.
+
+The throughput listing and the release run of both revisions from a clean
+checkout that followed are in run record "Release 1.4 from a clean
+checkout".

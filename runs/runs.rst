@@ -7,9 +7,8 @@ on the parasitics of the stage reached (ideal clocks before the clock tree).
 Hold is judged from the clock tree on. Overflow is that of a trial global
 route. Area is the standard-cell area. Figures that rest on the SRAMs'
 typical-only timing are estimates. ``signoff.csv`` beside this file is
-written by ``signoff run --record`` (``make signoff``) and holds the figures
-of the last whole sign-off run, which the next whole run compares with its
-own.
+written by ``signoff run --record`` (``make signoff``), and a release run
+(``make signoff RELEASE=1``) compares its own figures with it.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +275,7 @@ own.
      - `Release 1.4 <2026-12-26-release-1.4.rst>`_
    * - Release 1.4: whole sign-off runs of both revisions on the layouts of commit 3e0220f
      - 906df23
-     - make signoff: own checks, SIGNOFF PASS for the base (28 checks) and the final (28 checks), DEF comparison passes
+     - make signoff in a working checkout, on the layouts that the run of e4a86c9 had built: own checks, SIGNOFF PASS for the base (28 checks) and the final (28 checks), DEF comparison passes
      - base +13.2, final +17.4 (sign-off)
      - 0
      - FF: base +7.6, final +3.4 (sign-off)
@@ -284,3 +283,13 @@ own.
      - 0 beyond a stock block's
      - base 19,226, final 20,662 (routed)
      - `Release 1.4 <2026-12-26-release-1.4.rst>`_
+   * - Release 1.4 from a clean checkout: throughput parts in turns, both revisions rebuilt
+     - ca300cc
+     - make signoff RELEASE=1 in a clean clone with an empty build folder: own checks, SIGNOFF PASS for the base (29 checks) and the final (29 checks), record check included, DEF comparison passes
+     - base +13.2, final +17.4 (sign-off)
+     - 0
+     - FF: base +7.6, final +3.4 (sign-off)
+     - 128 and 205 in the route stage, pending
+     - 0 beyond a stock block's
+     - base 19,226, final 20,662 (routed)
+     - `Release 1.4 from a clean checkout <2026-12-27-release-1.4-clean.rst>`_

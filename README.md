@@ -20,42 +20,37 @@ wiring: placed cells, SRAM outlines, the reserved M7 bands and the pins.
 
 ## Targets and results
 
-Both revisions were laid out anew from their RTL at commit 3e0220f
-(release 1.4) on the frozen outline, pins and SRAM placement. `make
-signoff` at commit 906df23 rebuilt them to the same layouts, and the sign-off
-command gave **SIGNOFF PASS** for the base and for the final in one run
-each (run record "Release 1.4: the AXI4-Lite port at a core reset"). Every
-own check of both routed designs passes and the DEF comparison passes.
-The testbench changed after that run (commit 3ea4cf7, two cases run in
-every bank), and sign-off's function checks (lock, design, bench, coverage
-and mutants) pass on both revisions with it. A release run from a clean
-checkout gave SIGNOFF PASS for the base; the final's was not made.
-The columns give the sign-off command's figures of those runs, and the
-flow's own figures where marked. Slack rests on the SRAMs' typical-only
-timing, and IR drop and power on their typical-only power, so those
-figures are estimates.
+`make signoff RELEASE=1` in a clean checkout of commit ca300cc (release
+1.4) rebuilt both revisions from their RTL on the frozen outline, pins and
+SRAM placement, with an empty build folder, and the sign-off command gave
+**SIGNOFF PASS** for the base and for the final with its release bars
+(run record "Release 1.4 from a clean checkout"). Every own check of both
+routed designs passed in that run, and so did the DEF comparison. The
+columns give the sign-off command's figures of that run, and the flow's own
+figures where marked. Slack rests on the SRAMs' typical-only timing, and IR
+drop and power on their typical-only power, so those figures are estimates.
 
 | Target | Specification | Base | Final |
 | --- | --- | --- | --- |
 | Core clock at SS 0.63 V 100 C, setup | 0.909 ns, slack >= 0 | +13.2 ps | +17.4 ps |
 | Hold at FF (and SS) | slack >= 0 | +7.6 ps (+22.2 ps) | +3.4 ps (+17.9 ps) |
-| Sustained throughput, random regions, at most half to one destination | 2.0 requests a cycle | 2.385 (workload run, 40-cycle memory model, mc_ 41%); half on mc_: mc_ busy in every window cycle; half each on mc_ and ha_: 1.99325, pending | 2.385; half on mc_: mc_ busy in every window cycle; half each on mc_ and ha_: 1.99150, pending |
+| Sustained throughput, random regions, at most half to one destination | 2.0 requests a cycle | 2.385 (workload run, 40-cycle memory model, mc_ 41%); half on mc_: mc_ busy in every window cycle on seed 1, idle in up to 9 of 4,000 on other seeds, pending; half each on mc_ and ha_: 1.98000 on seed 1, 1.96875 at the lowest of 128 seeds, pending | 2.385; half on mc_: as the base; half each on mc_ and ha_: 1.98000 on seed 1, 1.96875 at the lowest, pending |
 | Ingress to memory controller, no contention | at most 8 cycles | 7 cycles | 7 cycles |
 | SLVT share of cells | at most 32% | 23.7% (flow) | 19.7% (flow) |
 | Utilization (cells over core less SRAMs, scan-inserted) | 54% base, 58% final | 54.31% | 57.99%; 58.90% with the spare cells |
 | Outline | about 1:1.2, frozen at RTL freeze, at most 80,004.1 um2 | die 258.336 x 309.690 um (80,004.1 um2) | identical (DEF comparison) |
 | Pins and SRAM placement | final equal to base | frozen | identical: 1,199 signal pins, 40 SRAMs |
 | Cells | about 80,000 base, 86,000 final | 101,856 synthesized (flow), 128,477 routed | 108,712 synthesized (flow), 136,819 routed (2,288 of them spares) |
-| Spare cells (final) | every logic cell within 12 um of each kind, 60 um in the SRAM channels; 1 to 2% of cell area | none | 208 clusters, 2,288 cells, 282.0 um2 (1.36% of the cell area); farthest cells 11.7 and 53.6 um |
-| Static IR drop | 3% per rail | 1.64% (11.5 mV, VDD); 1.62% VSS | 0.96% (6.7 mV, VSS); 0.92% VDD |
-| Power at TT, workload activity | none; final at most 200 mW (goal of release 1.1) | 245.9 mW, 212.0 mW of it in the SRAMs | 165.4 mW, 134.9 mW of it in the SRAMs |
+| Spare cells (final) | every logic cell within 12 um of each kind, 60 um in the SRAM channels; 1 to 2% of cell area | none | 208 clusters, 2,288 cells, 282.0 um2 (1.36% of the cell area); farthest cells 11.7 and 53.5 um |
+| Static IR drop | 3% per rail | 1.64% (11.5 mV, VDD); 1.63% VSS | 0.97% (6.8 mV, VSS); 0.94% VDD |
+| Power at TT, workload activity | none; final at most 200 mW (goal of release 1.1) | 246.5 mW, 212.0 mW of it in the SRAMs | 168.0 mW, 136.9 mW of it in the SRAMs |
 | DRC | no class beyond a stock block's | pass (0 judged violations) | pass (0 judged violations) |
 | LVS, equivalence | clean | LVS and equivalence pass; equivalence of the routed netlist proved (own) | LVS and equivalence pass; equivalence of the routed netlist proved (own) |
 | Router violations | 0 | 0 | 0 |
 | Global-route overflow | 0 before detailed routing | 128 in the route stage (76 at the trial), pending | 205 in the route stage (48 at the trial), pending |
 | Port-register skew of `clk` | sign-off's limit, 5% of the period (45.5 ps) from the mean; final at most 25 ps at SS (goal of release 1.2) | 16.5 ps at SS | 20.3 ps at SS, within the 25 ps goal |
 | Bench runs | all pass | 16 of 16 items; gate-level 24 of 24 | 16 of 16 items; gate-level 24 of 24 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | 28 of 30, 18 of 20 in the whole run; 19 of 20 with the testbench of commit 3ea4cf7 |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 |
 | Coverage | 90% lines and branches | 99.69% lines, 99.60% branches | 99.71% lines, 99.60% branches |
 
 The cell limit of 160,000 in the sign-off configuration is a ceiling at
@@ -69,9 +64,8 @@ checks that `mc_` carries a flit in every cycle, and the part with half on
 each of `mc_` and `ha_` falls short (below). The SRAM powers of 2.5 and
 0.8 mW are added by sign-off to each SRAM's Liberty power rather than
 standing for it, so the IR figures are pessimistic. Power rests on the
-workload run's activity, which now holds random traffic at 2.0 and 2.4
-requests a cycle, so it is not comparable with the figures of earlier
-releases (167.0 mW for the final of release 1.2 on bank-balanced traffic).
+workload run's activity, which holds random traffic at 2.0 and 2.4
+requests a cycle.
 
 ## Revisions and RTL freeze
 
@@ -90,35 +84,19 @@ die area, pins and SRAM placement.
 
 ## What is closed and what is open
 
-Both revisions of release 1.4 are signed off: the whole sign-off runs of
-commit 906df23 gave SIGNOFF PASS for the base (28 checks passed, 79
-minutes at 12 cores) and for the final (28 checks, 98 minutes), one after
-the other, and the DEF comparison passed after them. A release
-run from a clean checkout (`make signoff RELEASE=1`), which also applies
-the sign-off command's release bars and compares the figures with
-`runs/signoff.csv`, was made for the base alone (`make signoff-base
-RELEASE=1` at commit ccc0a41): SIGNOFF PASS with 29 checks, the record
-check included, and a routed DEF byte-identical to the working build's. The
-final's release run has not been made.
+Both revisions of release 1.4 are signed off by the release run above.
 Release 1.3 was commit e88bce2 (the base, the final's layout A0 and layout
-A1, signed off in one release run from a clean checkout), release 1.2
-commit d25e18c, 1.1 commit f9e659b and 1.0 commit 540df2d; each stays
-buildable from its commit, since the repository carries no tags.
+A1), release 1.2 commit d25e18c, 1.1 commit f9e659b and 1.0 commit 540df2d;
+each stays buildable from its commit, since the repository carries no tags.
 
-Done for release 1.4: the AXI4-Lite port takes no transfer while the core
-logic is in reset and commits nothing taken before it (review finding R1),
-with the bench case reset_core_axi_port; the final carries
-`CTRL.RESTORE_DIS` in its RTL and is laid out from it; the workload run
-drives random regions; each egress arbiter serves stalled banks first; the
-pending rows bound their figures, and the overflow check holds the route
-stage to them; the review of the core reset and egress changes; SIGNOFF
-PASS for both revisions on the layouts of commit 3e0220f.
-
-Closed before: the specification, interface and review tables of both
-revisions (`doc/`); the protocol models of both revisions (`make model`);
+Closed: the specification, interface and review tables of both revisions
+(`doc/`); the protocol models of both revisions (`make model`); the
+AXI4-Lite port, which takes no transfer while the core logic is in reset
+(review finding R1); the egress arbiters, which serve stalled banks first;
 the final's victim buffer, SRAM clock gates, spare clusters and
-`CTRL.RESTORE_DIS`; both revisions' flows from synthesis to the GDS and the
-hand-off views; the final on the frozen outline, pins and SRAM placement.
+`CTRL.RESTORE_DIS` in its RTL; both revisions' flows from synthesis to the
+GDS and the hand-off views; the final on the frozen outline, pins and SRAM
+placement.
 
 Open:
 
@@ -128,14 +106,16 @@ Open:
   overflow: three attempts at its hot spots"); the detailed router closes
   both with no violation. It is listed in `signoff/pending` with those
   figures, and the overflow check fails above them.
-- Throughput with half of the requests to each of two destinations: on
-  random regions with half direct and half to home, `mc_` idles in some
-  cycles because every bank's head can be for `ha_` with its `mc_` flits
-  behind it, 1.99325 (base) and 1.99150 (final) requests a cycle on seed 1 of the workload run, 1.99225 to 1.99725 on base seeds 2 to 4 against 2.0 (review finding T1). A queue for each
-  destination in every bank would mend it, and the final's 58% budget has
-  no room for its multiplexers. On 2 of 45 seeds of the workload run's part
-  with half on `mc_` alone, `mc_` idles in one cycle of 4,000 (T2). Both
-  are listed in `signoff/pending` as `throughput_half`.
+- Throughput with half of the requests to each of two destinations: every
+  bank's output queue is one FIFO in decision order, so `mc_` idles whenever
+  no bank's head is for it. With requests taken in turns over the four
+  channels, half to home and half direct, the output ports carry 1.96875
+  requests a cycle at the lowest of 128 seeds (1.98000 on the workload run's
+  seed 1) against 2.0 (review finding T1), and with half on `mc_` alone
+  `mc_` idles in up to 9 of 4,000 cycles (T2). A queue for each destination
+  in every bank would mend it, and the final's 58% budget has no room for
+  its multiplexers. Both figures are listed in `signoff/pending` as
+  `throughput_half`, and the workload run fails beyond them.
 
 ## Known weaknesses
 
@@ -148,11 +128,7 @@ Open:
   the final's control draw, a steering arbiter whose priority returns to
   channel 0 after an idle cycle, which changes only the order of requests
   that reach one bank from two channels at once, which the interface leaves
-  free. The bench cases dir_pending_read_counts and egress_wait_bound were
-  written for two control-draw survivors of this release's runs (the
-  eviction engine's count of reads of the pending allocation, and the
-  egress aging counter of one bank's head), and each now runs in every
-  bank.
+  free.
 - The bench changes `rst_n` at a `clk` edge in some reset tasks, which
   Verilator runs as if blocking, so the slice sees those resets one edge
   earlier than the bench counts; reset_core_axi_port changes `rst_n`
@@ -173,14 +149,15 @@ Open:
 - The flow swaps each SRAM's own clock gate from the RTL's ICGx2 LVT cell
   to the SLVT x5 cell. Equivalence of the routed netlist with the RTL
   covers the swap.
-- The bench's random run keeps one seed (5), and the workload run seed 1.
+- The bench's random run keeps one seed (5), and the workload run seed 1;
+  the throughput figures of other seeds come from runs outside sign-off.
 - The reference model accepts a little more than the specification: each
   collected slot gets a free operation of its own in the model, where the
   specification frees every slot collected when the operation was armed.
 - The victim buffers' registers are placed by the placer's wire length,
   not held beside their bank's tracker. Timing closes with them there.
 - The final's spare clusters stay out of the SRAM channels and their
-  mouths, so the channel cells are up to 53.6 um from a spare. At the 12 um
+  mouths, so the channel cells are up to 53.5 um from a spare. At the 12 um
   reach a cut through two spares costs about 40 ps at SS (release 1.3's
   cuts cost 31 to 110 ps), more than the worst path's margin, so a change
   must cut where the layout has slack.
@@ -217,9 +194,8 @@ for each mode, each read alone by `make views-check`), `make picture`,
 outside CI). `make signoff` builds both revisions, one after the other,
 to the GDS and the views, runs the own checks of each routed design and
 each revision's whole sign-off run, then compares the two DEFs. It needs
-the machine's memory to itself: a whole run of the base was ended by the
-out-of-memory killer beside other work (run record "Release 1.4: the
-AXI4-Lite port at a core reset"); `make signoff-final` (or `signoff-base`)
+the machine's memory to itself, because beside other work the
+out-of-memory killer can end it; `make signoff-final` (or `signoff-base`)
 does one revision, and `RELEASE=1` adds the sign-off command's release
 bars. Layout A1's metal-only stage (`REVISION=final-a1`), which made
 release 1.3, is no longer built; its scripts stay in the tree and run at
