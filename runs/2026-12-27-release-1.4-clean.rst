@@ -203,6 +203,5 @@ recorded one, so that file holds this run's figures.
 
 The pictures of the routed layouts are unchanged, because both DEFs are
 (``images/base-routed-layout.png`` and ``images/final-routed-layout.png``).
-Not run: a rehearsal of CI in a clean clone on these commits, because the
-release run needed the machine's memory. The checks that CI runs passed
-inside the record runs and the release run.
+After the run, ``.ci/run`` in a clean clone of commit f707030 with an empty
+home folder passed in 38 minutes.
