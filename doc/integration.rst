@@ -30,12 +30,16 @@ Status
 These notes describe release 1.4. Both revisions are laid out from their
 RTL on the frozen outline, pin placement and SRAM placement. The final's
 RTL carries ``CTRL.RESTORE_DIS``, and both revisions carry the core reset
-described under Resets and links. Both revisions gave SIGNOFF PASS in the
-release run of commit ca300cc from a clean checkout, and the figures under
-Estimates come from that run. The global-route overflow against the
-adjusted capacity before detailed routing stays open, and the detailed
-router closes both revisions with no violation. The README of the
-repository gives the figures of each release and the runs that made them.
+described under Resets and links.
+
+Release 1.4 is not signed off, because the targets of ``throughput_half``
+and ``groute_overflow`` are missed and stay listed in ``signoff/pending``.
+Both revisions gave SIGNOFF PASS in the release run of commit ca300cc from
+a clean checkout, since the sign-off command measures neither figure
+against its target, and the figures under Estimates come from that run.
+The detailed router closes both revisions with no violation. The README of
+the repository gives the figures of each release and the runs that made
+them.
 
 Pins
 ----

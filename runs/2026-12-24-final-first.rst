@@ -5,9 +5,9 @@ The final revision adds a victim buffer of four slots to each bank (RTL of
 commit ba4f286, selected by ``design-final.json``). It was built once at
 full size on the frozen outline, pins and SRAM placement, from synthesis to
 the GDS, with the flow of commit 5f3a31b (``make gds REVISION=final`` in a
-clean clone, 4 threads), and then signed off by a whole run. This record
-gives the synthesis, placement and routed figures against the signed-off
-base, the own checks, and the sign-off lines.
+clean clone, 4 threads), and then given a whole sign-off run. This record
+gives the synthesis, placement and routed figures against the base,
+the own checks, and the sign-off lines.
 
 .. image:: images/final-routed-layout.png
    :width: 360
@@ -25,7 +25,7 @@ Synthesis
    :header-rows: 1
 
    * - Figure
-     - Base (signed off)
+     - Base
      - Final
      - Change
    * - Synthesized cells

@@ -7,8 +7,8 @@ in both revisions (the port at a core reset and the egress arbitration), and
 because the final now carries ``CTRL.RESTORE_DIS`` in its own RTL instead
 of release 1.3's metal-only change. This record gives the faults, the
 fixes, the layouts of commit 3e0220f and the sign-off runs of the commits
-after it (documents, pending rows and the testbench), which signed off both
-revisions at commit 906df23.
+after it (documents, pending rows and the testbench), which gave SIGNOFF
+PASS for both revisions at commit 906df23.
 
 The port at a core reset
 ------------------------
@@ -273,7 +273,7 @@ found the layouts that the run of commit e4a86c9 had built up to date, ran
 the own checks of both routed designs, which passed, then each revision's
 whole run and the DEF comparison. Beside
 the runs, nothing larger than four cores ran (testbench builds and the
-function checks of the next section). Both revisions were signed off:
+function checks of the next section). Both revisions gave SIGNOFF PASS:
 
 .. code-block:: text
 

@@ -202,6 +202,7 @@ recorded one, so that file holds this run's figures.
    record | power_mw | 167.99, recorded as 167.99 (within 3.36)
 
 The pictures of the routed layouts are unchanged, because both DEFs are
+byte-identical to those of the working build of commit 3e0220f
 (``images/base-routed-layout.png`` and ``images/final-routed-layout.png``).
 After the run, ``.ci/run`` in a clean clone of commit f707030 with an empty
 home folder passed in 38 minutes.

@@ -84,7 +84,10 @@ die area, pins and SRAM placement.
 
 ## What is closed and what is open
 
-Both revisions of release 1.4 are signed off by the release run above.
+Release 1.4 is not signed off, because the targets of `throughput_half`
+and `groute_overflow` are missed and stay listed in `signoff/pending`
+(below, under Open). The SIGNOFF PASS of its release run stands, since the
+sign-off command measures neither figure against its target.
 Release 1.3 was commit e88bce2 (the base, the final's layout A0 and layout
 A1), release 1.2 commit d25e18c, 1.1 commit f9e659b and 1.0 commit 540df2d;
 each stays buildable from its commit, since the repository carries no tags.
