@@ -299,8 +299,8 @@ $(foreach revision,$(REVISIONS),test-function-$(revision)):
 $(foreach revision,$(REVISIONS),test-flow-$(revision)):
 	$(MAKE) --no-print-directory REVISION=$(subst test-flow-,,$@) test-flow
 
-# The final's own mutants of CTRL.RESTORE_DIS run beside its function checks
-test-function: tools-check function $(if $(filter final,$(REVISION)),mutants-restore-dis mutants-restore-dis-bad)
+# The final's own mutants of CTRL.RESTORE_DIS and of the AXI4-Lite port run beside its function checks
+test-function: tools-check function $(if $(filter final,$(REVISION)),mutants-restore-dis mutants-restore-dis-bad mutants-port)
 
 # The flow's checks run one after the other, beside the function checks
 FLOW_CHECKS := place groute gate check-floorplan check-floorplan-bad early cts route overflow overflow-bad eco \

@@ -734,6 +734,7 @@ module rsf_tb;
     if (axi_arvalid && axi_arready) begin
       op.t_address_taken = now;
       axi_arvalid <= 1'b0;
+      axi_araddr <= ~op.addr;
     end else if (op.t_address < 0) begin
       axi_arvalid <= 1'b1;
       axi_araddr <= op.addr;
@@ -751,11 +752,15 @@ module rsf_tb;
   endfunction
 
 
+  // A channel's payload means nothing while its valid is low. After each handshake the master
+  // drives the complement of the transfer's address, data and strobes, so that a port that
+  // takes them at any edge but the handshake's writes or reads with other values.
   function automatic void axi_step(rsf_axi_op op, longint now);
     if (op.write) begin
       if (axi_awvalid && axi_awready) begin
         op.t_address_taken = now;
         axi_awvalid <= 1'b0;
+        axi_awaddr <= ~op.addr;
       end else if (op.t_address < 0 && op.address_due()) begin
         axi_awvalid <= 1'b1;
         axi_awaddr <= op.addr;
@@ -764,6 +769,8 @@ module rsf_tb;
       if (axi_wvalid && axi_wready) begin
         op.t_data_taken = now;
         axi_wvalid <= 1'b0;
+        axi_wdata <= ~op.data;
+        axi_wstrb <= ~op.strb;
       end else if (op.t_data < 0 && op.data_due()) begin
         axi_wvalid <= 1'b1;
         axi_wdata <= op.data;
@@ -784,6 +791,7 @@ module rsf_tb;
       if (axi_arvalid && axi_arready) begin
         op.t_address_taken = now;
         axi_arvalid <= 1'b0;
+        axi_araddr <= ~op.addr;
       end else if (op.t_address < 0 && op.address_due()) begin
         axi_arvalid <= 1'b1;
         axi_araddr <= op.addr;

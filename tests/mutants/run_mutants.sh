@@ -1,15 +1,18 @@
 #!/usr/bin/env bash
-# Mutants of CTRL.RESTORE_DIS in the final revision
+# Own mutants of the final revision, in two sets: restore_dis, the logic of CTRL.RESTORE_DIS
+# (default), and port, the AXI4-Lite port's capture of write address, write data and read address
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 DESIGN=design-final.json
-OUT=build/mutants-restore-dis
+SET=restore_dis
+OUT=
 JOBS=4
 BAD=0
 while [ $# -gt 0 ]; do
   case "$1" in
-    --bad) BAD=1; OUT=build/mutants-restore-dis-bad ;;
+    --bad) BAD=1 ;;
+    --set) SET=$2; shift ;;
     --out) OUT=$2; shift ;;
     --jobs) JOBS=$2; shift ;;
     *) echo "mutants: unknown option $1"; exit 2 ;;
@@ -17,6 +20,18 @@ while [ $# -gt 0 ]; do
   shift
 done
 if [ "$JOBS" -gt 4 ]; then JOBS=4; fi
+case "$SET" in
+  restore_dis | port) ;;
+  *) echo "mutants: unknown set $SET"; exit 2 ;;
+esac
+if [ "$BAD" -eq 1 ] && [ "$SET" != restore_dis ]; then
+  echo "mutants: the bad case belongs to the restore_dis set"
+  exit 2
+fi
+if [ -z "$OUT" ]; then
+  OUT=build/mutants-${SET//_/-}
+  if [ "$BAD" -eq 1 ]; then OUT=$OUT-bad; fi
+fi
 
 # Check the tools and the design description
 for tool in verilator jq patch make timeout; do
@@ -41,7 +56,8 @@ if [ -z "$RTL_FILES" ] || [ -z "$TB_FILES" ] || [ -z "$DEFINES" ]; then
   exit 1
 fi
 
-# The runs that hold the cases of RESTORE_DIS, with the design description's seeds
+# The runs that hold the cases of RESTORE_DIS and the AXI4-Lite transfers around resets and ECC,
+# with the design description's seeds
 mapfile -t RUNS < <(jq -r '.bench.plusargs[]' "$DESIGN" |
   grep -E '^\+test=(cases|ecc|reset_core|reset_axi|reset_both|random)( |$)')
 if [ "${#RUNS[@]}" -ne 6 ]; then
@@ -54,7 +70,8 @@ if [ "$BAD" -eq 1 ]; then
   VARIANTS=(restore_dis_no_change)
 else
   VARIANTS=(unmutated)
-  for patch_file in tests/mutants/restore_dis_*.patch; do
+  for patch_file in tests/mutants/"$SET"_*.patch; do
+    [ -f "$patch_file" ] || continue
     name=$(basename "$patch_file" .patch)
     if [ "$name" != restore_dis_no_change ]; then VARIANTS+=("$name"); fi
   done
@@ -62,6 +79,10 @@ fi
 
 rm -rf "$OUT"
 mkdir -p "$OUT"
+if [ "${#VARIANTS[@]}" -lt 2 ] && [ "$BAD" -eq 0 ]; then
+  echo "mutants: no mutant of the $SET set in tests/mutants"
+  exit 1
+fi
 echo "mutants: ${#VARIANTS[@]} variants, ${#RUNS[@]} runs each, $JOBS at a time, in $OUT"
 
 # Copy, mutate, build and run one variant; its verdict goes to its own file
