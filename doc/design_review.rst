@@ -185,7 +185,11 @@ Every test that the table names is in the testbench, and all twelve runs
 pass in the sign-off command's bench check: workload (with four_streams),
 latency, directed, eviction, enables, credits, reset_core, reset_axi,
 reset_both, ecc, random and cases. The cases run holds one test for each
-counterexample of the protocol models (model_*). The four_streams test
+counterexample of the protocol models (model_*). After each AXI4-Lite
+handshake the bench's master drives the complement of the transfer's
+address, data and strobes, which the protocol leaves free while valid is
+low, so that a port taking them at any edge but the handshake's writes or
+reads other values in every run. The four_streams test
 checks that four single-region streams are not held to the rate of a
 same-set stall (1.0 requests a cycle) and reach 95% of what their busiest
 output allows (1.52 requests a cycle). It does not reach 2.0, because a

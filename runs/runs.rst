@@ -293,3 +293,13 @@ written by ``signoff run --record`` (``make signoff``), and a release run
      - 0 beyond a stock block's
      - base 19,226, final 20,662 (routed)
      - `Release 1.4 from a clean checkout <2026-12-27-release-1.4-clean.rst>`_
+   * - AXI4-Lite port's capture at the handshake: bench payload after each handshake, port mutants
+     - 7551726
+     - bench only: own mutants of the port (both revisions, twelve runs each, bench of b4b7d0d and of 7551726), sign-off function checks of both revisions
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `The AXI4-Lite port's capture at the handshake <2026-12-27-port-capture.rst>`_

@@ -139,8 +139,11 @@ Open:
 - A write committed just before a core reset but answered after it still
   updates the bench's copy of `CTRL`, which the reset then clears; no case
   reads `CTRL` before the next write.
-- The mutants of `CTRL.RESTORE_DIS` are simulated with Verilator, the
-  simulator of sign-off's bench check, not with the team's simulator.
+- The own mutants, of `CTRL.RESTORE_DIS` and of the AXI4-Lite port's
+  capture, are simulated with Verilator, the simulator of sign-off's bench
+  check, not with the team's simulator. The port's mutants mutate the
+  final's register file only; the base's copy of the same lines was mutated
+  by hand (run record "The AXI4-Lite port's capture at the handshake").
 - The final's power saving rests on the `fakeram` Liberty, which puts all
   of an SRAM's energy on its clock pin with no chip-enable condition, so
   the SRAM saving that sign-off computes is an upper bound for a real
@@ -184,8 +187,10 @@ on the routed design in both modes, the route stage's overflow against its
 listed figure, the floorplan and scan check, the clock report, the utilization and threshold check, the M7 band check, the
 sign-off command's early run, the equivalence proof of the routed netlist,
 and the reset check and scan flush, and for the final the spare spread
-check, and the own mutants of `CTRL.RESTORE_DIS`), each also shown
-rejecting a bad input. The final's finish stage also writes the digest of
+check, and the own mutants of `CTRL.RESTORE_DIS` and of the AXI4-Lite
+port's capture of address and data), each also shown rejecting a bad input
+(the port's mutants are judged by the same script as those of
+`CTRL.RESTORE_DIS`, whose bad case runs). The final's finish stage also writes the digest of
 its base layers. It then compares the two revisions' DEFs (`make
 def-compare`).
 
