@@ -56,10 +56,10 @@ the same build by hand for the base), with the bench of commit b4b7d0d
      - not run
      - none of 12
 
-With the write-data mutant the bring-up write of ``CTRL`` stores the
-complement of its data under the complement of its strobes, and the first
-errors are at the output pins of the slice, in the workload run of the
-final::
+With the write-data mutant the bring-up write of ``CTRL`` reaches the core
+register with the complement of its data and strobes, so ``CTRL`` does not
+take the bring-up value, and the first errors are at the output pins of the
+slice, in the workload run of the final::
 
    ERROR model: #18 ch2 die5 op2 region b54940579a set 154 bank 1 in 295 out 302 ha route 00 went to ha, the decision table gives mc bank 1 (miss, free way)
 
@@ -106,5 +106,29 @@ window reached 348 times (base) and 514 (final), and the final's 150
 restores. Mutants: 28 of 30 and 20 of 20 (base), 28 of 30 and 19 of 20
 (final), with the survivors that the README lists; coverage 99.688% of
 lines and 99.603% of branches (base), 99.711% and 99.6% (final), as in
-release 1.4. The sign-off command's gate-level check was not run with the
-new bench, since no routed netlist was built for this record.
+release 1.4.
+
+CI and the gate-level check
+---------------------------
+
+``.ci/run`` in a clean clone of commit 35baa8e with an empty home folder
+passed in 46 minutes; its own mutant set ``port`` gave:
+
+.. code-block:: text
+
+   mutants: unmutated                    PASSED    -
+   mutants: port_read_address_outside_handshake KILLED    test=reset_core test=reset_axi test=reset_both test=ecc test=random test=cases
+   mutants: port_write_address_outside_handshake KILLED    test=reset_core test=reset_axi test=reset_both test=ecc test=random test=cases
+   mutants: port_write_data_outside_handshake KILLED    test=reset_core test=reset_axi test=reset_both test=ecc test=random test=cases
+   mutants: PASS
+
+On the routed netlists that this CI run built, the sign-off command's
+gate-level check (``signoff run --only gatesim``, four jobs, each revision
+with its own output folder) passed with the new bench:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1241 s    (base)
+   PASS  gatesim      24 of 24 items passed, 2032 s    (final)
+
+No whole sign-off run was made with the new bench.

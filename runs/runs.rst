@@ -295,7 +295,7 @@ written by ``signoff run --record`` (``make signoff``), and a release run
      - `Release 1.4 from a clean checkout <2026-12-27-release-1.4-clean.rst>`_
    * - AXI4-Lite port's capture at the handshake: bench payload after each handshake, port mutants
      - 7551726
-     - bench only: own mutants of the port (both revisions, twelve runs each, bench of b4b7d0d and of 7551726), sign-off function checks of both revisions
+     - bench only: own mutants of the port (both revisions, twelve runs each, bench of b4b7d0d and of 7551726), sign-off function checks of both revisions; CI at 35baa8e passes, and the gate-level check on its routed netlists (24 of 24 on each revision)
      - 
      - 
      - 
